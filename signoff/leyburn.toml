@@ -1,0 +1,60 @@
+# ---------------------------------------------------------------------------
+# leyburn.toml : sign-off configuration of the leyburn chip level
+# ---------------------------------------------------------------------------
+
+include = "signoff/leyburn.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Corners: the kit's, with the pad cells' Liberty beside the core cells
+# ---------------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops and chain stitching are added by the flow after synthesis; scan_out is tied low in the RTL"
