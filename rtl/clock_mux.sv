@@ -1,0 +1,20 @@
+// ============================================================================
+// clock_mux.sv  Test clock selection at a clock root
+// ============================================================================
+
+module clock_mux (
+    input  logic clk_func,
+    input  logic clk_test,
+    input  logic test_mode,
+    output logic clk_out
+);
+
+    // A kit cell keeps the clock path to one known mux.
+    sg13g2_mux2_2 u_mux (
+        .A0 (clk_func),
+        .A1 (clk_test),
+        .S  (test_mode),
+        .X  (clk_out)
+    );
+
+endmodule

@@ -1,0 +1,36 @@
+#!/bin/sh
+# ============================================================================
+# run.sh  Build and run the input side unit testbench
+# ============================================================================
+
+set -e
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/input/unit}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    -DFUNCTIONAL --top-module input_unit_tb -Mdir "$build" \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+    "$root/rtl/sync_cell.sv" \
+    "$root/rtl/reset_sync.sv" \
+    "$root/rtl/clock_mux.sv" \
+    "$root/rtl/sram_2p_256x32.sv" \
+    "$root/rtl/tdm_port.sv" \
+    "$root/rtl/elastic_buffer.sv" \
+    "$root/rtl/input_scheduler.sv" \
+    "$root/rtl/ratio_tracker.sv" \
+    "$root/tests/unit/input/input_unit_tb.sv" > "$build.log" 2>&1 || { tail -30 "$build.log"; exit 1; }
+
+failed=0
+for test in ${TESTS:-deskew deskew2 lost overflow tracker tracker_low trim}; do
+    "$build/Vinput_unit_tb" +test=$test > "$build.$test.log" 2>&1 || true
+    result=$(grep "^BENCH" "$build.$test.log" | tail -1)
+    echo "$test: $result"
+    grep -E "^(INFO|ERROR|FIGURE)" "$build.$test.log" | sed 's/^/    /'
+    [ "$result" = "BENCH PASS" ] || failed=1
+done
+exit $failed
