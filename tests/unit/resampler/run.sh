@@ -1,0 +1,49 @@
+#!/bin/sh
+# ============================================================================
+# run.sh  Build and run the resampler unit testbench
+# ============================================================================
+
+set -e
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/resampler/unit}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+mkdir -p "$build"
+cd "$build"
+
+# Vectors from the model
+for set in sinc64 ramp256; do
+    python3 "$root/tests/unit/resampler/make_vectors.py" --set $set --out "$build/$set"
+done
+
+# Testbench
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module resampler_tb -Mdir "$build/obj" -o resampler_tb \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
+    "$root/rtl/sram_1p_256x48.sv" \
+    "$root/rtl/resampler.sv" \
+    "$root/rtl/linear_interpolator.sv" \
+    "$root/tests/unit/resampler/resampler_tb.sv" > "$build/verilator.log" 2>&1 || {
+    tail -20 "$build/verilator.log"
+    exit 1
+}
+
+# Runs
+status=0
+for set in sinc64 ramp256; do
+    for room in "" "+room_always"; do
+        name=$set${room:+_room_always}
+        timeout 120 "$build/obj/resampler_tb" +vectors="$build/$set" $room +verilator+seed+7 > "$build/$name.log" 2>&1 || true
+        last=$(grep -v '^- ' "$build/$name.log" | tail -n 1)
+        if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH ERROR\|BENCH FAIL" "$build/$name.log"; then
+            echo "PASS $name"
+        else
+            echo "FAIL $name"
+            grep "BENCH" "$build/$name.log" | head -5
+            status=1
+        fi
+    done
+done
+exit $status
