@@ -1,0 +1,1003 @@
+.. ===========================================================================
+.. specification.rst  Architecture, floorplan and budgets of Leyburn-DSD
+.. ===========================================================================
+
+=========================
+Leyburn-DSD Specification
+=========================
+
+1 Design
+========
+
+1.1 Data flow
+-------------
+
+Leyburn-DSD converts sixteen channels of TDM PCM into sixteen one-bit DSD
+streams in IHP SG13G2. Four TDM ports each carry four 24-bit channels on their
+own bit clock. Every port writes a dual-clock elastic buffer, and the core
+reads all four buffers in one 137 MHz clock. Ratio trackers measure the input
+frame rate and the output frame rate in core cycles and give each sync group
+its resampling step. A polyphase resampler produces every channel at eight
+times the output frame rate (8 fs_out), a linear interpolator lifts that to the
+DSD rate, and two fifth-order one-bit modulator engines each serve eight
+channels in turn. An output buffer crosses into the DSD clock and drives the
+sixteen DSD pins. An SPI target, sampled by the core clock, sets modes and
+groups and loads the filter table.
+
+What is seen at the pins and registers is given in the Leyburn-DSD Interface.
+This document gives the architecture, the floorplan and the budgets behind it.
+
+1.2 Hierarchy
+-------------
+
+The chip is implemented flat as one level. The chip top ``leyburn_chip`` holds
+the pad cells (``u_pad_<name>``, brackets dropped) and the core ``u_core``
+(``leyburn_core``). A hardened partition would add abstract skew and antenna
+hazards around the engine state, the SRAM read paths and the core clock tree,
+which lie together in the core, and would not shorten the runs at this size.
+
+The units of the core are listed below.
+
+==============================  =====================  ===================  ==============================================
+Unit                            Instances              Clock                Function
+==============================  =====================  ===================  ==============================================
+``tdm_port``                    ``u_tdm0`` .. 3        BCLKp                Slot deserializer, FSYNC detection, frames
+``elastic_buffer``              ``u_eb0`` .. 3         BCLKp and CORE_CLK   2P 256x32 SRAM, pointers, Gray synchronizers
+``input_scheduler``             ``u_scheduler``        CORE_CLK             Admission, deskew, frame reads, staging
+``ratio_tracker``               ``u_tracker0`` .. 3    CORE_CLK             Step measurement and fill correction
+``resampler``                   ``u_resampler``        CORE_CLK             History and table SRAMs, two 24x24 MACs
+``linear_interpolator``         ``u_interpolator``     CORE_CLK             Value, slope and next sample per channel
+``modulator_engine``            ``u_engine0``, 1       CORE_CLK             Fifth-order loop for eight channels
+``output_buffer``               ``u_output``           CORE_CLK and DSD     Word FIFO in flops, DSD output registers
+``spi_target``                  ``u_spi``              CORE_CLK             SPI mode 0 target
+``register_file``               ``u_registers``        CORE_CLK             Configuration, status, counters, table access
+==============================  =====================  ===================  ==============================================
+
+The SRAMs, clock gates, clock multiplexers, synchronizers and reset
+synchronizers sit behind the wrappers ``sram_1p_256x48``, ``sram_2p_256x32``,
+``clock_gate``, ``clock_mux``, ``sync_cell`` and ``reset_sync``. The macro
+itself is instance ``u_macro`` inside its wrapper.
+
+2 Units and pipeline
+====================
+
+2.1 Segments and rounds
+-----------------------
+
+An output frame is one sample period at fs_out. The resampler produces one
+sample of every channel per segment of 1/(8 fs_out). In a segment the engines
+produce M DSD words, M = 32 at 256x and M = 8 at 64x, and the resampler runs
+one round. A segment lasts 356.8 core cycles on the 48 kHz family and 388.3 on
+the 44.1 kHz family, in both DSD modes.
+
+In each round the resampler first advances every running group. The group's
+position frac is a 32-bit fraction, and frac + step with a carry out means
+that the group pulls one input frame. In the first round of a group frac is
+set to the start phase, and the group pulls its frame 0. Then the eight
+channel pairs are served in order. A pair whose group pulled takes one history
+write, and every pair of a running group takes 32 tap cycles. A pair of a group
+that does not run takes one cycle and produces 0. A round is therefore at most
+8 x 33 = 264 issue cycles plus the pull handshake and the pipeline depth.
+
+The round runs as follows. In the cycle of the round start every group's
+position is updated and a group may start or stop. The pull request leaves one
+cycle later, and the scheduler answers 11 cycles after the request, once the
+pulled frames are staged. The pairs start in the cycle after the answer, or at
+once when no group pulls. The last result leaves the pipeline 10 cycles after
+the last issue, and the round is done one cycle later. A full round with every
+pair pulling therefore takes 264 + 3 + 11 + 11 = 289 cycles at most, plus one
+cycle for each table access that falls in it. This is well inside the 356.8
+cycles of the shortest segment. The resampler unit bench, with a stand-in
+scheduler that answers in 0 to 6 cycles, measured full rounds of 282 to 286
+cycles, 291 at the longest with table accesses, and 264 busy cycles per full
+round (runs sinc64 and ramp256 with their room_always variants, all passed).
+
+The segment boundary comes when the engines have finished word M - 1 and the
+round is done. At the boundary the interpolator updates every channel, and the
+next round starts. No round starts while a clear runs.
+
+2.2 Resampler
+-------------
+
+The resampler arithmetic is bit exact, so that the reference model can follow
+it. For tap t (0 to 31) the table index is n = 64t + k with k = frac[31:26],
+and mu = frac[25:16]. The table word gives c0 = p[n] and c1 = p[n + 1]
+(section 3.2). The coefficient is c = c0 + ((c1 - c0) x mu >>> 10), a floor
+shift with a 24-bit result. The sample s of tap t is the one pulled t pulls
+ago, tap 0 being the newest, and taps older than the group's start read as 0.
+The accumulator sums c x s exactly in 54 bits, and the output is
+y = saturate_24((acc + 2^21) >>> 22).
+
+Two MACs work on the two channels of a pair in the same cycle. Every SRAM
+input comes from a flop and every SRAM output is caught by a flop at the pin
+edge with nothing in between (section 9.3). The pipeline is given below, from
+the cycle T in which the round controller issues a tap.
+
+======  ======  ======================================================================
+Stage   Cycle   Work
+======  ======  ======================================================================
+Issue   T       Pair and tap chosen, n folded into bank, word, swap and zero flags
+Access  T+1     Coefficient macro samples its pin flops
+Read    T+2     Coefficient word caught in flops at the macro pins
+C1      T+3     Bank select, half swap, zero neighbour, c1 - c0, history pin flops
+C2      T+4     Carry-save tree of c0 x 1024 + (c1 - c0) x mu, history access
+C3      T+5     Carry-propagate add and shift by 10 give c, history word caught
+M1      T+6     Sample masked to 0 before the group's start, carry-save tree of c x s
+M2      T+7     48-bit product add, both channels
+M3      T+8     Accumulate, starting from the rounding constant 2^21
+Out     T+9     Saturate the accumulator shifted by 22, register N for the pair
+======  ======  ======================================================================
+
+The history port runs three stages behind the coefficient port, so a sample
+meets its interpolated coefficient at the MACs. A table access takes the
+coefficient port for one cycle and holds the round controller for that cycle.
+
+2.3 Linear interpolator
+-----------------------
+
+The interpolator holds a value A, a slope D (25 bits) and a next sample N for
+each channel. During a segment the resampler writes N of both channels of a
+pair as the round finishes that pair. At the segment boundary all sixteen
+channels update together, A <= A + D and D <= N - (A + D). DSD word m of the
+segment (0 to M - 1) uses u = A + ((D x m) >>> L), with L = 5 at 256x and
+L = 3 at 64x. Because every channel moves at the same boundary, channels with
+identical input see identical inputs to their loops, whatever the order of the
+pairs in the round.
+
+A group's channels hold their loop state at 0 and carry the core silence
+pattern until the first boundary after the round that pulled the group's frame
+0. At every boundary a channel that is not running takes A <= 0 and D <= N, so
+from its first running segment on, a channel's DSD stream is the model's stream
+modulator(interpolate(0, y0, y1, ...)), starting from A = 0 and D = y0.
+
+A DSD word starts only when the output buffer has room for it, the output side
+is out of reset and no round start is pending. The issue stage presents each
+channel one cycle ahead of its engine update. The core silence bit of word w is
+bit 7 - (w mod 8) of 0x69, with w counted from the output reset, and an output
+reset stops new words while a word in progress completes.
+
+2.4 Modulator engine
+--------------------
+
+Each engine serves eight channels, one channel-bit per core cycle, so one DSD
+word of eight channels takes eight cycles. A channel is issued in the cycle
+before its update with its prepared input term, and the same channel may be
+issued in consecutive cycles. The update is one register-to-register path:
+state flop, eight-way one-hot select, carry-save reduction, final add, clip and
+write-back. Each channel bank (five integrators, the run counter and the last
+bit) has its own clock gate, enabled by the registered select with SCE on
+``scan_en``, so write-back needs no enable multiplexer. The one-hot select is
+registered in six copies per channel, plus one for the clock gate, to limit
+the fan-out of each copy.
+
+The loop is a fifth-order one-bit CIFB structure with five delaying
+integrators. With v = +1 when the stored quantizer bit q is 1 and v = -1
+otherwise, the update in full-scale units is as follows:
+
+* x1' = x1 + 2^-11 u - 2^-11 v
+* x2' = x2 + x1 - 2^-7 v - 2^-10 x3
+* x3' = x3 + x2 - 2^-4 v
+* x4' = x4 + x3 - 2^-1 v - 2^-9 x5
+* x5' = x5 + x4 - v
+
+The quantizer bit q is the sign of the stored x5 (1 when x5 >= 0), with no flop
+of its own, and the DSD bit of an update is q before the update. The noise
+transfer function has zeros at z = 1 and at 1 +- j sqrt(g) for the resonator
+gains g = 2^-10 and 2^-9, which at 64x on 44.1 kHz places them at 14.0 kHz and
+19.9 kHz. Its poles are those of a Butterworth high-pass with an out-of-band
+gain of 1.5. The CIFB gains solved for that function were rounded to powers of
+two, and the set was chosen among the rounded candidates by sine and DC sweeps
+of a floating-point model as the best stable one.
+
+Because every gain is a power of two, each integrator sums at most four
+operands (its own state, the shifted previous state or the input term, the
+feedback level selected by q, and a resonator term), which is two 3:2 levels.
+A resonator term is subtracted as its complement plus 1, and the 1 is folded
+into the feedback constant. The sum is W + 2 bits wide and stays below 2^(W+1)
+in magnitude at every width from 24 to 32 (model test
+``test_sum_fits_two_bits_above_width``). Overflow flags are taken from the top
+three sum bits for both values of the carry into bit W - 1, beside the
+parallel-prefix adder, and the carry selects them. The clip forces the sum to the ends of the
+W-bit range by gates after the add, with no multiplexer.
+
+2.5 Integrator formats
+----------------------
+
+Integrator i clips at 2^(K_i - 1) of full scale, with K = (-5, -2, 1, 3, 4),
+which is 1/64, 1/8, 1, 4 and 8 of full scale. Full scale is an input of 2^23,
+which equals the feedback of integrator 1 and gives 100% modulation (the SACD 0
+dB level is 50%). The stored state of a W-bit integrator is
+X_i = x_i x 2^(W - K_i), so every shift count below is independent of W. All
+shifts are floor shifts.
+
+The integer update of each integrator is given below.
+
+=====  ================  ==================  ===================  ==============  ========
+Stage  Own state         Chain term          Feedback (q = 1/0)   Resonator       Operands
+=====  ================  ==================  ===================  ==============  ========
+1      X1                input term          -/+ 2^(W-6)          none            3
+2      X2                X1 >>> 3            -/+ 2^(W-5)          -(X3 >>> 7)     4
+3      X3                X2 >>> 3            -/+ 2^(W-5)          none            3
+4      X4                X3 >>> 2            -/+ 2^(W-4)          -(X5 >>> 8)     4
+5      X5                X4 >>> 1            -/+ 2^(W-4)          none            3
+=====  ================  ==================  ===================  ==============  ========
+
+The input term is the 24-bit input shifted left by W - 29 bits, which is a
+floor shift to the right below 29. The formats for every legal
+INTEGRATOR_WIDTH are given below.
+
+=====  ===========  ==============  ================  ==========  =========================
+W      Input term   Input bits      Integrator 1 LSB  Sum width   Clip
+=====  ===========  ==============  ================  ==========  =========================
+24     u >>> 5      19              2^-29 FS          26          -2^23 to 2^23 - 1
+25     u >>> 4      20              2^-30 FS          27          -2^24 to 2^24 - 1
+26     u >>> 3      21              2^-31 FS          28          -2^25 to 2^25 - 1
+27     u >>> 2      22              2^-32 FS          29          -2^26 to 2^26 - 1
+28     u >>> 1      23              2^-33 FS          30          -2^27 to 2^27 - 1
+29     u            24              2^-34 FS          31          -2^28 to 2^28 - 1
+30     u << 1       24              2^-35 FS          32          -2^29 to 2^29 - 1
+31     u << 2       24              2^-36 FS          33          -2^30 to 2^30 - 1
+32     u << 3       24              2^-37 FS          34          -2^31 to 2^31 - 1
+=====  ===========  ==============  ================  ==========  =========================
+
+At the rated input the peaks of the integrators are 0.44 to 0.66 of their clip
+levels, which is about one guard bit per stage. INTEGRATOR_WIDTH is 28, set in
+the package and read from there by the model. It may be set from 24 to 32 after
+the first synthesis to bring the logic cell count nearest 31,000, and the
+throughput does not depend on it.
+
+2.6 Stability and instability reset
+-----------------------------------
+
+The rated input is a DC level of at most 0.65 of full scale or a sine of at
+most 0.70 of full scale. At the rated input the loop never clips and never
+resets, which the model test ``test_rated_input_never_clips`` checks at
+W = 24, 28 and 32 over 16,384 updates each. Sweeps of the model at W = 28 over
+65,536 updates found DC stable up to 0.68 and a sine stable up to 0.76, a sine
+of 0.78 clipping briefly, and DC of 0.70 or more overloading the loop with
+clipping and repeated resets. These sweeps are not part of the repository.
+
+Each channel keeps its last output bit and a 6-bit run counter. An update whose
+bit equals the last one counts a repeat, and the 64th repeat in a row (65 equal
+bits) is taken as instability. That update writes zero state instead of its
+result, still outputs its bit, and pulses ``instability_event`` with
+``bit_valid``. The longest repeat count seen in the model sweeps of a stable
+loop is 21 (DC 0.68), and a clipped unstable loop gives counts of 100 to 136. A held update
+(``issue_active`` = 0) writes zero state, clears the run counter, sets the last
+bit to the stored q and outputs the silence bit. After ``rst_n`` the state is 0
+(so q = 1), the run counter 0 and the last bit 0. After an overload burst of
+4,000 updates (sine 0.95) and a return to a sine of 0.5, the loop neither clips
+nor resets from 2,000 updates after the return on (model test
+``test_recovers_after_overload``).
+
+The in-band SQNR of the model with a 1 kHz sine at 0.5 of full scale, over a
+20 kHz band with a Hann window, is given below. The 256x figure at W = 28 is
+close to the 117.0 dB of the unquantized loop, so at W = 28 and above the loop
+limits the noise and not the width.
+
+=========================  =====================  ==========  ==========  ==========
+Rate                       Updates                W = 24      W = 28      W = 32
+=========================  =====================  ==========  ==========  ==========
+64x on 44.1 kHz            65,536                 106.5 dB    109.1 dB    108.6 dB
+256x on 44.1 kHz           262,144                109.2 dB    116.6 dB    116.7 dB
+=========================  =====================  ==========  ==========  ==========
+
+The W = 28 figures at both rates and the W = 24 figure at 64x come from the
+model tests ``test_sqnr_64x``, ``test_sqnr_256x`` and ``test_sqnr_24_bit_64x``
+(pytest with ``-s``, which prints them). The other three are from exploration
+runs of the same model, which are not part of the repository.
+
+2.7 Input scheduler and ratio trackers
+--------------------------------------
+
+The scheduler admits each port after its reset, deskews it against its group,
+reads whole frames from the buffers of every member when the group pulls, and
+stages the samples for the resampler. It keeps one group frame counter G for
+each group, and member p reads its frame G + offset(p). The offsets do not
+depend on which port is the reference, so when the reference is lost or reset
+and passes to the lowest-numbered live member, no read pointer moves and the
+group keeps its alignment. A port is LIVE only after its frame offset is fixed,
+and the rules of admission, LIVE and LOST are given in the Leyburn-DSD
+Interface, section 9.1.
+
+The pull runs in eleven cycles. For each port of a pulling group the scheduler
+compares the wanted frame with the frames held. A held frame is read in four
+cycles (one word per cycle, the sample two cycles after the read enable), a
+missing frame of a live port gives zeros and an underflow, and a port that is
+not live gives zeros without an event. The staged samples then stay unchanged
+until the next pull, because the resampler reads them during the whole round.
+
+The tracker of group g counts core cycles over 16 input frames of the
+reference (C_in) and over 2 output frames (C_out), divides them serially into
+step_meas = C_out / C_in, and adds a fill correction and the trim:
+
+* e = fill(reference) - 64 - frac[31:30] words, clipped to +-64
+* step_used = step_meas + e x 2^-16 + TRIM x 2^-24
+
+A round consumes 4 x step words of the reference buffer on average, so a step
+error decays with a time constant of 2^16 / 4 = 16,384 segments, without
+overshoot, and an error of the step by 2^-16 moves the steady fill by one word.
+The counts are exact to one core cycle at each end of each window, which gives
+the step error and the fill bound of the Leyburn-DSD Interface, section 9.2.
+The correction reaches its limit of 2^-10 at e = 64 words, so a TRIM beyond
++-16,384 or a larger step error drifts the fill until a buffer overflows or
+runs empty.
+
+2.8 Output buffer
+-----------------
+
+The output buffer holds 16 words of 16 bits in core-clock flops, bit i being
+channel i, with 5-bit Gray pointers registered at their source and a two-flop
+synchronizer at each end. Engine 0's channel number indexes the bits of both
+engines, and a word is pushed with channel 7. The core side raises ``room``
+while the stored words plus the word in assembly are fewer than 14, so the
+engines start a word only when it will fit. The DSD side starts after 8 words
+have arrived following an output reset and then reads one word per DSD_CLK
+period. An empty buffer at a read gives the silence pattern for that period
+and one underrun.
+
+Four delay cells (sg13g2_dlygate4sd3_1) follow each DSD output register before
+its pad. They add about 1.2 ns at the fast corner and about 2.4 ns at the slow
+corner (Liberty, light load), and the flow must keep them (dont_touch).
+
+The output side also sends an output frame event to the trackers, a toggle
+every 64 (64x) or 256 (256x) DSD_CLK edges from a counter that only the output
+reset resets. The core declares the output stopped when no event arrives for
+32,768 core cycles. DSD_MODE reaches the DSD side and the interpolator through
+a core flop that follows CONTROL.DSD_MODE only while the output side is in
+reset, which makes it a static crossing.
+
+3 Memories
+==========
+
+3.1 Instances
+-------------
+
+The nine SRAMs are kit macros, used at full size. They are listed below with
+their sizes from the kit LEF.
+
+============================  ===================================  ================  ===========  ======================================
+Instance                      Macro                                Size (um)         Area (um2)   Use
+============================  ===================================  ================  ===========  ======================================
+``u_eb0`` .. ``u_eb3``        RM_IHPSG13_2P_256x32_c2_bm_bist      702.83 x 136.97   96,266.6     Elastic buffer of port p
+``u_hist``                    RM_IHPSG13_1P_256x48_c2_bm_bist      596.48 x 118.78   70,849.9     Histories of the eight channel pairs
+``u_coef0`` .. ``u_coef3``    RM_IHPSG13_1P_256x48_c2_bm_bist      596.48 x 118.78   70,849.9     Bank B of the folded table
+============================  ===================================  ================  ===========  ======================================
+
+The nine macros cover 739,316 um2. The BIST ports are tied off, A_DLY (and
+B_DLY) are tied to 1, and the bit masks are all ones. Port A of each elastic
+buffer is written on BCLKp, and port B is read on CORE_CLK. Every signal pin
+of both macros is on one long edge (south in R0), and the supply pins are on
+Metal4.
+
+An elastic buffer word is {8'b0, sample[23:0]}, and frame f of the buffer
+occupies words 4f to 4f + 3 in slot order. The history memory holds 32 samples
+for each of the eight pairs, two 24-bit samples a word (channel 2q in bits
+23:0 and 2q + 1 in bits 47:24), with a circular head for each pair.
+
+3.2 Coefficient fold
+--------------------
+
+The prototype p[n] has 2,048 taps, indexed n = 64t + k for tap t and phase k,
+and it is symmetric, p[n] = p[2047 - n]. Word n (0 to 1,023) holds p[n + 1] in
+bits 47:24 and p[n] in bits 23:0, so the interval from phase 63 of one tap to
+phase 0 of the next is one word like any other. The read of index n is given
+below.
+
+===================  =====================  ============  ============
+Index n              Word read              c0            c1
+===================  =====================  ============  ============
+0 to 1,023           n                      bits 23:0     bits 47:24
+1,024 to 2,046       2046 - n               bits 47:24    bits 23:0
+2,047                0                      bits 23:0     0
+===================  =====================  ============  ============
+
+Word n lives in bank ``u_coef{n[9:8]}`` at address n[7:0]. As an example,
+n = 1,500 (tap 23, phase 28) reads word 546, whose high half p[547] equals
+p[1500] and whose low half p[546] equals p[1501]. Only the last index has no
+neighbour, and 0 is used there because the filter ends at that tap.
+
+3.3 Clear
+---------
+
+After ``rst_n`` a sequencer writes 0 to all 256 words of ``u_hist`` and of each
+coefficient bank in parallel, which takes 256 core cycles. A datapath reset
+clears only ``u_hist``, and while the datapath is held in reset the clear
+restarts at address 0, so one full pass always follows the release. The
+resampler unit bench measured the end of that clear 257 cycles after the
+release. A loaded table therefore survives a datapath reset, and no round
+starts while a clear runs. Table access is refused while the resampler runs,
+the datapath is in reset or a clear runs (Leyburn-DSD Interface, section 7.1),
+so a table access never changes the data of a round. A refused access still
+takes the coefficient port for one cycle and delays the round by that cycle.
+
+4 Clocks and modes
+==================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. The SDC names are fixed.
+
+=========  ==========================  =========  ==============  ==============  ===================================
+Clock      Port                        Period     Setup uncert.   Hold uncert.    Source
+=========  ==========================  =========  ==============  ==============  ===================================
+CORE_CLK   ``core_clk``                7.299 ns   0.22 ns         0.05 ns         Board oscillator, south, westmost
+BCLK0..3   ``tdm0_bclk`` .. 3          40.69 ns   1.221 ns        0.05 ns         Each source's receiver, west
+DSD_CLK    ``dsd_clk``                 81.38 ns   2.442 ns        0.05 ns         DAC clock, east
+SCAN_CLK   ``core_clk``                40.0 ns    1.2 ns          0.05 ns         Tester, shift mode only
+=========  ==========================  =========  ==============  ==============  ===================================
+
+All functional clocks are mutually asynchronous. DSD_CLK is constrained at
+12.288 MHz, which covers every lower rate and 64x. A ``clock_mux`` at the root
+of each BCLK and of DSD_CLK selects ``core_clk`` when ``test_mode`` is 1, so in
+test every register is on the one test clock. Every clock gate is the kit's
+gate with a test enable (sg13g2_slgcp_1, SCE driven by ``scan_en``).
+
+4.2 Modes
+---------
+
+Timing is closed in the two modes given below, at the slow corner with OCV for
+setup and hold and at the fast corner for hold.
+
+=======  =============  ===========  =============  =====================================================
+Mode     ``test_mode``  ``scan_en``  Clocks         Exceptions
+=======  =============  ===========  =============  =====================================================
+func     0              0            CORE_CLK,      Crossings only (section 6)
+                                     BCLK0..3,
+                                     DSD_CLK
+shift    1              free         SCAN_CLK       None
+=======  =============  ===========  =============  =====================================================
+
+In shift ``scan_en`` is left free, so both the shift paths and the capture
+paths are timed on SCAN_CLK. A functional crossing is then a path inside one
+clock, and it is timed as an ordinary path with its hold repaired, because an
+exception there would hide a capture failure.
+
+DSD_MODE reaches the output side only during an output reset (section 2.8).
+Group membership and the override settings change only while the affected
+group is stopped. No setting reaches the BCLK domains, and the DSD domain sees
+only the held DSD_MODE, which is static while that domain runs.
+
+5 Resets
+========
+
+The reset input ``rst_n`` is asserted asynchronously and released through a
+``reset_sync`` in each clock that it reaches, which releases after two edges of
+that clock. The register file adds a soft reset for each domain. Each soft
+reset request is registered in a core flop, so that no decode glitch can reach
+an asynchronous clear, and it combines with ``rst_n`` in front of the domain's
+synchronizers. A port reset and the output reset each cover both ends of their
+buffer, through a synchronizer in each of the two clocks. The reset nets are
+listed below.
+
+======================  ======================  ===========  =============================================  ======================================================
+Net                     Synchronizer            Clock        Asserted by                                    Resets
+======================  ======================  ===========  =============================================  ======================================================
+``por_n``               ``u_por_sync``          CORE_CLK     ``rst_n``                                      SPI target, register file, clear sequencer, table
+                                                                                                            access, SRAM pin flops, soft reset requests
+``dsd_por_n``           ``u_dsd_por_sync``      DSD root     ``rst_n``                                      Silence counter and DSD output registers
+``output_rst_n``        ``u_output_sync``       CORE_CLK     ``rst_n``, OUT_RST                             Output buffer core side, interpolator word sequencing
+``dsd_rst_n``           ``u_dsd_output_sync``   DSD root     ``rst_n``, OUT_RST                             Output buffer DSD side, output frame counter
+``datapath_rst_n``      ``u_datapath_sync``     CORE_CLK     ``rst_n``, DP_RST                              Scheduler, trackers, resampler rounds, interpolator,
+                                                                                                            engines
+``port_rst_n[p]``       ``u_port{p}_sync``      CORE_CLK     ``rst_n``, PORT_RST[p], DP_RST, OUT_RST,       Read side of ``u_eb{p}``, port p in the scheduler
+                                                             RUN = 0, output stopped
+``bclk_rst_n[p]``       ``u_bclk{p}_sync``      BCLKp root   as ``port_rst_n[p]``                           ``u_tdm{p}``, write side of ``u_eb{p}``
+======================  ======================  ===========  =============================================  ======================================================
+
+The effect of each reset applied alone is given below. The behaviour at the
+pins is given in the Leyburn-DSD Interface, section 8.
+
+============  ==============================================================================
+Reset         Effect when applied alone
+============  ==============================================================================
+Port p        Port p writes nothing, both pointers and their synchronizers are held at 0,
+              the port is not LIVE and its channels get zeros. The reference of its group
+              passes to the next live member. After release the port is admitted and
+              deskewed again.
+Output side   Both ends of the output buffer and the word sequencing are held. Every pin
+              carries the DSD-side silence pattern. Every port is held too, so every group
+              restarts after release.
+Datapath      Trackers, scheduler, resampler, interpolator and engines are held and lose
+              their state, and every port is held. After release ``u_hist`` is cleared, and
+              the table is kept. The output buffer runs empty, so the DSD side underruns.
+``rst_n``     Everything is reset, and the history and the four coefficient banks are
+              cleared.
+============  ==============================================================================
+
+Holding both ends of every elastic buffer whenever the datapath or the output
+side is stopped or in reset, or DSD_CLK is lost, keeps the buffers from
+overflowing while nothing reads them. Every group is then admitted and
+deskewed again when it restarts. In ``test_mode`` the chain and the output of
+every reset synchronizer come directly from ``rst_n``, so no shifted register
+bit can reset a domain during the shift.
+
+6 Crossings
+===========
+
+Every crossing is one of the schemes listed below. In func each crossing path
+has a ``set_max_delay`` of 5 ns with ``-ignore_clock_latency`` and a hold false
+path, which is allowed because the two clocks are asynchronous. In shift there
+is no crossing exception (section 4.2).
+
+=================================================  ========  ====================================================
+Crossing                                           Count     Scheme
+=================================================  ========  ====================================================
+Elastic buffer write pointer, BCLKp to core        4 x 9     Gray, two-flop synchronizer
+Elastic buffer read pointer, core to BCLKp         4 x 9     Gray, two-flop synchronizer
+Output buffer write pointer, core to DSD           5         Gray, two-flop synchronizer
+Output buffer read pointer, DSD to core            5         Gray, two-flop synchronizer
+Output buffer words, core to DSD                   16 x 16   Qualified by the synchronized write pointer
+Frame events, overflow, output frame, underrun     toggles   Toggle and two-flop synchronizer
+Configuration into BCLK and DSD domains            static    Static while the domain runs, or synchronized
+Soft resets into every domain                      levels    Through the domain's ``reset_sync``
+SPI pins and ``rst_n``                             4         Two-flop synchronizer at the pad, 5 ns from the pin
+=================================================  ========  ====================================================
+
+A Gray launch register drives the first synchronizer stage directly. The
+write pointer of an elastic buffer is registered one BCLK period after its
+word is written, so a word is in the array one period before the core can see
+it. The scheduler may move a read pointer by several words at once, so the read
+side steps its crossing copy by one word per core cycle towards it, and the
+Gray bus still changes one bit at a time. The write side therefore sees a read
+pointer that lags, which is safe.
+
+Both ends of each Gray bus sit together. All signal pins of an elastic buffer
+face one channel, so the write side and the read side of a port, with both
+Gray buses, are placed in that channel. The spread of each of the ten Gray
+buses (bit-to-bit arrival at the first synchronizer stage, launch clock
+included) must be at most 1.0 ns and its delay at most 5 ns, on the signed-off
+database at the slow and the fast corner.
+
+7 Floorplan
+===========
+
+7.1 Core and die
+----------------
+
+The die is square. The core side S is set for 52% utilization at the
+floorplan, counted as the standard cell area after scan replacement A_cells
+plus the macro area A_macro, over the core area S^2 inside the core ring::
+
+    S = sqrt((A_cells + A_macro) / 0.52)
+
+A_macro is 739,316 um2 from the kit LEF (section 3.1). A_cells comes from the
+first synthesis with scan replacement, which has not run. Until then it is
+estimated from the planned 31,000 cells at a mean of 19 um2 a cell (the
+kit's scan flop sg13g2_sdfrbp_1 is 68.9 um2 and its nand2_1 is 7.3 um2), which
+gives the figures below. Every figure in this table is an estimate.
+
+=============================================  ==================  ===========
+Quantity                                       Value               Status
+=============================================  ==================  ===========
+A_macro                                        739,316 um2         kit LEF
+A_cells (31,000 cells at 19 um2)               589,000 um2         estimate
+Core side S                                    1,600 um            estimate
+Die side D = S + 710 um                        2,310 um            estimate
+Change of S per 1,000 cells                    about 11 um         estimate
+Change of S per 100,000 um2 of cells           about 60 um         estimate
+=============================================  ==================  ===========
+
+The trial syntheses of single units, each without wires, point higher. The
+resampler (about 222,000 um2 of cells), the interpolator (169,300 um2), the
+scheduler (87,900 um2) and the four trackers (89,000 um2) give 568,000 um2 before
+scan replacement, without the engines, the ports, the output buffer and the
+register file. A_cells of 800,000 um2 would give S = 1,721 um and D = 2,431 um.
+These are estimates as well, and the first synthesis decides.
+
+The die adds to the core, on each side, the seal ring allowance (70 um) and the
+bond pad (70 um) of the flow's pad ring settings, the pad height (180 um, the
+sg13g2_IOPadIn and sg13g2_Corner LEF), and a core margin of 35 um for the core
+ring and the supply connections from the pads, so D = S + 2 x 355 um. The core
+ring needs 4.5 um of offset, two conductors of up to 10 um and 2 um of spacing,
+26.5 um in all, which leaves 8.5 um inside the margin. The outline is fixed at
+RTL freeze from the synthesized A_cells.
+
+A side between its two corner cells is D - 640 um long, 1,670 um at the
+estimated die. The longest sides (west and south) have 18 pads of 80 um, 1,440
+um, which leaves 230 um for pad fillers. The pad ring fits any core side of
+1,370 um or more.
+
+7.2 Macro placement
+-------------------
+
+The SRAMs block Metal1 to Metal4, and only Metal5 crosses them. They are
+therefore placed in tiers along the south and north edges, in pairs whose pin
+edges face a shared channel, and the logic occupies a central band that runs
+west to east with the data. The elastic buffers form the west column and the
+resampler memories the east column. The first placement is given below in core
+coordinates (origin at the southwest corner of the core), for S = 1,600 um.
+The north tiers move with S.
+
+============  ===========  ===========  ================  ==============================
+Macro         Orientation  Pins facing  Lower left (um)   Placed
+============  ===========  ===========  ================  ==============================
+``u_eb0``     MX           north        80, 0             south edge
+``u_eb1``     R0           south        80, 266.97        above channel A (130 um)
+``u_eb2``     MX           north        80, S - 403.94    below channel B (130 um)
+``u_eb3``     R0           south        80, S - 136.97    north edge
+``u_coef0``   MX           north        863, 0            south edge
+``u_coef1``   R0           south        863, 238.78       above channel C (120 um)
+``u_hist``    MX           north        863, 377.56       back to back on ``u_coef1``, 20 um
+``u_coef2``   MX           north        863, S - 357.56   below channel D (120 um)
+``u_coef3``   R0           south        863, S - 118.78   north edge
+============  ===========  ===========  ================  ==============================
+
+The east column starts at x = 863 um, which is the 80 um west corridor, the
+702.83 um width of an elastic buffer and an 80 um corridor between the
+columns. The east column ends at x = 1,459.5 um, which leaves a band of 140 um
+along the east edge at the estimated S.
+
+7.3 Channels, corridors and regions
+-----------------------------------
+
+The channels and corridors are listed below.
+
+==============  ==============================  ==========  ===================================================
+Space           Between                         Width       Holds
+==============  ==============================  ==========  ===================================================
+Channel A       ``u_eb0`` and ``u_eb1``         130 um      Ports 0 and 1, both ends of their buffers
+Channel B       ``u_eb2`` and ``u_eb3``         130 um      Ports 2 and 3, both ends of their buffers
+Channel C       ``u_coef0`` and ``u_coef1``     120 um      Pin registers of banks 0 and 1
+Channel D       ``u_coef2`` and ``u_coef3``     120 um      Pin registers of banks 2 and 3
+West corridor   core edge and the buffers       80 um       CORE_CLK trunk, south pad signals
+Mid corridor    the two columns                 80 um       Routing between the band and the tiers
+==============  ==============================  ==========  ===================================================
+
+Ports 0 and 1 lie in channel A and ports 2 and 3 in channel B, beside their
+west pads, so each Gray bus stays inside one channel. The MACs and the
+coefficient interpolation sit on the north pin edge of ``u_hist``. The engines
+and the interpolator occupy the centre of the band, the scheduler and the
+trackers its west part, and the output buffer the east band beside the DSD
+pads. The SPI target and the register file sit at the south edge near their
+pads. The channel widths are first values, and their congestion is read from
+the first global placement, which has not run. The placement density target is
+set so that the logic stays clustered near its macros.
+
+7.4 Clock distribution
+----------------------
+
+CORE_CLK enters at the westmost south pad, next to the southwest corner. A
+buffered trunk with double-width, double-spacing wires runs from the pad up the
+west corridor to the centroid of the core registers and SRAM clock pins, and
+the tree is built from there. Each BCLK tree starts at its pad and its
+``clock_mux`` and serves one port in channel A or B. The DSD_CLK tree serves the
+DSD side of the output buffer in the east band.
+
+8 Pinout
+========
+
+The pinout is inherited by side. The pad order is frozen with the outline, and
+it is given below, west and east from south to north, north and south from
+west to east. Signal pins use sg13g2_IOPadIn, sg13g2_IOPadOut16mA (DSD data)
+and sg13g2_IOPadOut4mA (``spi_miso``, ``scan_out``). Supply pads use
+sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss.
+
+West (18 pads):
+
+====  ==============  ====  ==============  ====  ==============
+No.   Pad             No.   Pad             No.   Pad
+====  ==============  ====  ==============  ====  ==============
+1     vdd_w0          7     tdm1_fsync      13    tdm2_data
+2     vss_w0          8     tdm1_data       14    tdm3_bclk
+3     tdm0_bclk       9     iovdd_w         15    tdm3_fsync
+4     tdm0_fsync      10    iovss_w         16    tdm3_data
+5     tdm0_data       11    tdm2_bclk       17    vdd_w1
+6     tdm1_bclk       12    tdm2_fsync      18    vss_w1
+====  ==============  ====  ==============  ====  ==============
+
+East (15 pads):
+
+====  ==============  ====  ==============  ====  ==============
+No.   Pad             No.   Pad             No.   Pad
+====  ==============  ====  ==============  ====  ==============
+1     vdd_e0          6     dsd_data[2]     11    dsd_data[5]
+2     vss_e0          7     dsd_data[3]     12    dsd_data[6]
+3     dsd_clk         8     iovdd_e         13    dsd_data[7]
+4     dsd_data[0]     9     iovss_e         14    vdd_e1
+5     dsd_data[1]     10    dsd_data[4]     15    vss_e1
+====  ==============  ====  ==============  ====  ==============
+
+North (14 pads):
+
+====  ==============  ====  ==============  ====  ==============
+No.   Pad             No.   Pad             No.   Pad
+====  ==============  ====  ==============  ====  ==============
+1     vdd_n0          6     dsd_data[11]    11    dsd_data[14]
+2     vss_n0          7     iovdd_n         12    dsd_data[15]
+3     dsd_data[8]     8     iovss_n         13    vdd_n1
+4     dsd_data[9]     9     dsd_data[12]    14    vss_n1
+5     dsd_data[10]    10    dsd_data[13]
+====  ==============  ====  ==============  ====  ==============
+
+South (18 pads):
+
+====  ==============  ====  ==============  ====  ==============
+No.   Pad             No.   Pad             No.   Pad
+====  ==============  ====  ==============  ====  ==============
+1     core_clk        7     spi_mosi        13    scan_in[0]
+2     rst_n           8     spi_miso        14    scan_in[1]
+3     vdd_s           9     iovdd_s         15    scan_in[2]
+4     vss_s           10    iovss_s         16    scan_out[0]
+5     spi_sclk        11    test_mode       17    scan_out[1]
+6     spi_cs_n        12    scan_en         18    scan_out[2]
+====  ==============  ====  ==============  ====  ==============
+
+The ring holds 65 pads, 43 signal pads and 22 supply pads (7 VDD, 7 VSS, 4
+IOVDD, 4 IOVSS). The south side has room for 18 pads on the expected die, which
+is why three scan chains are used.
+
+9 Timing budgets
+================
+
+9.1 Engine update path
+----------------------
+
+The engine update is the tightest path. The kit has no adder cells and its
+xor2 exists only at drive 1, so each 3:2 level costs about 0.66 ns at the slow
+corner. The budget below uses the kit's slow-corner delays against the period
+less the setup uncertainty, 7.079 ns. It rests on the kit's cell delays and an
+allowance for wire, so it is an estimate until the first placed timing run.
+
+==================================================  =========
+Step                                                ns
+==================================================  =========
+Select register clock-to-output (scan flop)         0.50
+Select fan-out, one buffer level                    0.20
+Eight-way one-hot select                            0.54
+Carry-save reduction, two 3:2 levels                1.33
+28-bit parallel-prefix add                          2.02
+Clip, detected beside the add, forcing gates        0.70
+Wire                                                0.40
+State register setup                                0.39
+Total                                               6.08
+Total with the 5% late derate on delays             6.36
+==================================================  =========
+
+This leaves 0.72 ns for skew and the gated capture clock. A third 3:2 level or a
+clip multiplexer after the add would use all of it, which is why the loop of
+section 2.4 keeps every integrator to four operands.
+
+A trial synthesis of one engine alone (Yosys with the slow library, then
+OpenSTA at 7.299 ns with 0.22 ns uncertainty and the 5% derate, ideal clocks,
+no wires, and buffering repair on the unplaced netlist) gave the figures below.
+They are estimates, because the netlist had no wires, and the run is not part
+of the repository.
+
+=====  ======================  ===================  ==================  ===========  =======
+W      Arrival before repair   Arrival after        Slack after         Logic cells  Flops
+=====  ======================  ===================  ==================  ===========  =======
+24     7.03 ns                 5.28 ns              +1.49 ns            3,179        1,103
+28     7.24 ns                 5.38 ns              +1.38 ns            3,652        1,267
+32     6.86 ns                 6.72 ns              +0.004 ns           4,026        1,428
+=====  ======================  ===================  ==================  ===========  =======
+
+The misses before repair are unbuffered fan-outs (the quantizer bit with about
+40 loads, the clip force flags with about W loads). At W = 32 one force flag
+still drives 31 loads after repair and must be replicated. The default
+synthesis script, which runs ABC before the Liberty mapping, turned the prefix
+adder into a ripple chain (-1.12 ns here, and about -7 ns in the resampler's
+trial). Synthesis must therefore keep the prefix structure of every wide adder,
+by running without that ABC pass or by an equivalent setting.
+
+9.2 Clock insertion and skew
+----------------------------
+
+Insertion delay counts from the clock pad's pin to every register and SRAM
+clock pin of the domain. The CORE_CLK budget is given below. Its lines sum to
+3.3 ns raw, so that the 5% late derate keeps it within the 3.5 ns limit.
+
+======================================  =========
+Line                                    ns
+======================================  =========
+Pad                                     0.20
+Trunk, pad to centroid                  1.10
+Distribution                            1.25
+Clock gates and leaves                  0.75
+Total raw                               3.30
+Total with the 5% late derate           3.47
+======================================  =========
+
+Each BCLK tree and the DSD_CLK tree are small and have the same 3.5 ns limit,
+with the ``clock_mux`` in place of the trunk. Skew must be at most 0.6 ns on
+CORE_CLK and at most 0.5 ns on each BCLK and on DSD_CLK. Insertion, skew,
+utilization and Gray spread are measured by the project's own scripts on the
+routed database with extracted parasitics, in func at the slow corner with the
+sign-off derates, and the Gray spread also at the fast corner.
+
+9.3 SRAM read path
+------------------
+
+The slow-corner clock-to-output of both macros is 5.15 ns to 5.57 ns over the
+Liberty tables, and 5.3 ns to 5.5 ns at the load of a flop at the pin.
+Every read is therefore caught in a flop at the pin edge with no logic between.
+The budget is given below. It is an estimate until the first placed timing run.
+
+======================================================  =========
+Step                                                    ns
+======================================================  =========
+SRAM clock-to-output, slow corner                       5.40
+5% late derate on it                                    0.27
+Wire, pin to the flop at the pin edge                   0.05
+Capture flop setup (scan flop, slow corner)             0.35
+Setup uncertainty                                       0.22
+OCV on the unshared clock leaves                        0.08
+Total                                                   6.37
+Left for skew between SRAM and flop clock pins          0.93
+======================================================  =========
+
+The trial synthesis of the resampler alone (OpenSTA, slow corner, ideal
+clock, no wires) timed the ``u_hist`` read at 5.256 ns arrival with +1.618 ns of
+slack, an estimate that has no wire, derate on the clock or skew.
+
+The SRAM address, data and control inputs need up to 1.1 ns of hold at the slow
+corner (Liberty), so hold buffers are expected on them. They are driven from
+flops next to the pins, so the hold repair adds no logic depth.
+
+9.4 Port budgets
+----------------
+
+Port budgets count from the clock edge at the pin, and the external delays are
+those of the Leyburn-DSD Interface, section 2.3. The budgets inside the chip are
+given below.
+
+==================  ===========================================================  ==================================================
+Ports               Setup                                                        Hold
+==================  ===========================================================  ==================================================
+TDM data, FSYNC     40.69 - 18.0 - 1.221 = 21.47 ns for pad and wire, plus the   2.0 ns plus pad and wire must exceed the BCLK
+                    BCLK insertion                                               insertion at the fast corner plus flop hold
+DSD data            81.38 - 36.0 - 2.442 = 42.94 ns for insertion, register,     Insertion, register, delay cells and pad at the
+                    delay cells and Out16mA pad into 10 pF                       fast corner must exceed 3.05 ns
+SPI inputs, rst_n   5.0 ns from the pin to the first flop                        none (asynchronous)
+spi_miso            7.299 - 0.5 - 0.22 = 6.58 ns from the MISO register's        none
+                    clock pin to the pad, into 5 pF
+scan_in, test_mode  40.0 - 16.0 - 1.2 = 22.8 ns for pad and wire                 2.0 ns plus pad and wire against the insertion
+scan_en             40.0 - 12.0 - 1.2 = 26.8 ns, to every scan flop and gate     2.0 ns plus pad and wire against the insertion
+scan_out            40.0 - 16.0 - 1.2 = 22.8 ns for insertion, register, pad     0 ns
+==================  ===========================================================  ==================================================
+
+In the shift mode the functional inputs are budgeted like ``scan_in`` and the
+functional outputs like ``scan_out``. ``spi_miso`` is constrained as an output of
+CORE_CLK with 0.5 ns of external delay, which gives the register-to-pad bound
+above. The Out4mA pad alone takes about 5.3 ns into 5 pF at the slow corner, so
+the MISO register must sit next to its pad.
+
+At the fast corner the DSD output path without added delay is about 2 ns (pad,
+multiplexer, tree, register and an Out16mA pad of about 1.4 ns into 10 pF),
+so about 1.2 ns of delay cells is placed between each output register and its
+pad to hold the 3 ns at the DAC (section 2.8). At the slow corner the same
+cells cost about 2.4 ns, well inside the setup budget. The TDM inputs are
+expected to meet hold without added delay, because a BCLK tree serves one
+channel. MISO changes three to four core cycles after the SCLK falling edge, so
+with the 3.5 ns insertion it is valid 29.2 + 3.5 + 6.58 = 39.3 ns after that
+edge (Leyburn-DSD Interface, section 5.2).
+
+9.5 Crossings
+-------------
+
+Each crossing of section 6 is bounded at 5 ns from its launch flop to the first
+synchronizer flop, without clock latency. The ten Gray buses in addition have a
+spread of at most 1.0 ns with the launch clock included. The 5 ns bound also
+holds the SPI pins and ``rst_n`` to their first flop.
+
+10 Throughput and load
+======================
+
+Each engine produces one channel-bit per core cycle. At 256x on the 48 kHz
+family each engine must produce 8 x 12.288 M = 98.3 M channel-bits per second,
+which is 71.8% of the core cycles. The resampler spends 256 tap cycles in every
+round, 71.8% of a 356.8-cycle segment, plus 8 history writes in a round that
+pulls. Every round pulling would give 264 cycles, 74.0%, and the resampler load
+lies between these two figures. A group pulls in a share of the rounds equal
+to its step, which at 192 kHz input is 0.5 on the 48 kHz family and 0.544 on
+the 44.1 kHz family. This gives 72.9% at 192 kHz input on the 48 kHz family.
+The loads of each case are given below.
+
+=========================  =============  ==============  ================  ================
+Case                       Segment        Engine busy     Resampler busy    Load figure
+=========================  =============  ==============  ================  ================
+256x, 48 kHz, 192 kHz in   356.8 cycles   71.8%           72.9%             72.9%
+256x, 48 kHz, bound        356.8 cycles   71.8%           71.8% to 74.0%    74.0%
+256x, 44.1 kHz, bound      388.3 cycles   65.9%           65.9% to 68.0%    68.0%
+64x, 48 kHz, bound         356.8 cycles   17.9%           71.8% to 74.0%    74.0%
+=========================  =============  ==============  ================  ================
+
+The load figure is the larger of the two busy shares, which the workload run
+reports as ``FIGURE load_pct`` from the status counters, with the limit of 75%
+and no underrun. These figures are computed from the schedule. The measured
+figures come from the workload run, which has not run yet. The output buffer of
+16 words absorbs the difference between the engines' bursts and the steady DSD
+rate, and the DSD side starts only after 8 words.
+
+11 Power and IR drop
+====================
+
+The core ring is on TopMetal1 and TopMetal2 and is joined to every core supply
+pad, 7 VDD and 7 VSS. TopMetal1 and TopMetal2 straps cover the core, Metal5
+straps cross the SRAMs to meet their Metal4 supply pins, and Metal1 rails
+follow the rows. The static IR drop must be at most 2.5% on each rail, which
+is 30 mV at the nominal 1.2 V. The chip is one level, so the whole 2.5% belongs
+to it. The SRAM abstracts model no internal grid, so the drop inside a macro
+is not part of the figure.
+
+The power is taken from the final netlist with its parasitics on the activity
+of the workload run, and the drop from that power. Neither has run, so this
+document gives no power figure yet.
+
+12 Routing layers
+=================
+
+The routing layers are given below.
+
+=============  ========================================================
+Layer          Use
+=============  ========================================================
+Metal1         Signals, standard cell rails
+Metal2         Signals, SRAM signal pins
+Metal3         Signals
+Metal4         Signals, SRAM supply pins, blocked over the SRAMs
+Metal5         Signals, supply straps across the SRAMs
+TopMetal1      Core ring and supply straps only
+TopMetal2      Core ring and supply straps only
+=============  ========================================================
+
+Signals are routed on Metal1 to Metal5 only. Over the SRAMs only Metal5 is
+free, so the routes between the tiers and the band cross the macros on Metal5
+or use the corridors. The CORE_CLK trunk uses double-width, double-spacing
+wires.
+
+13 Scan
+=======
+
+The design is full scan with three chains, from ``scan_in[2:0]`` to
+``scan_out[2:0]``, inserted by the flow. In ``test_mode`` every register is
+clocked from ``core_clk`` through the ``clock_mux`` at the root of each BCLK
+and of DSD_CLK, and every clock gate is opened in shift by its test enable,
+driven by ``scan_en``. A lockup latch is placed wherever a chain passes from
+one clock tree to another, because the BCLK, DSD and core trees have their own
+insertion delays even on the one test clock. Every reset net comes from
+``rst_n`` in ``test_mode``.
+
+The chains are balanced, so each holds a third of the scan flops. The flop
+count comes from the first synthesis. The unit trial syntheses give 2,534
+flops for the two engines at a width of 28, 1,386 for the resampler and 1,349
+for the interpolator, without the scheduler, the trackers and the smaller
+units. The chains therefore hold at least 1,760 flops each (estimate), and a
+chain of L flops takes L x 40 ns to load at 25 MHz, at least 70 us. A scan
+shift simulation through every chain, with patterns that set every soft-reset
+bit, is part of the verification and has not run.
+
+14 Status and open points
+=========================
+
+The floorplan, timing and load figures of this document are computed from the
+kit data and the schedule, and none of them comes from a run of the flow yet.
+The standard cell area, the core and die sides, the north tier placement, the
+engine and SRAM path budgets and the scan chain length are estimates until the
+first synthesis and the first placed timing run. The engine trial synthesis of
+section 9.1, the unit trial syntheses of sections 7.1 and 9.3, and the model
+sweeps of section 2.6 were run outside the repository. The model figures of
+section 2.6 that name a test come from one run of
+``pytest -s model/tests/test_engine.py``, in which all 34 tests passed. Power
+and IR drop have no figure yet.
+
+The following points are open:
+
+* A running group must stop only when it has no live member (section 2.7 and
+  the Leyburn-DSD Interface, section 9.3). In the present RTL the resampler
+  stops a group whenever ``group_ready`` falls, and the scheduler drops
+  ``group_ready`` when the reference fill falls below 64 words, which the fill
+  loop allows. Until one of them changes, a running group in tracker mode can
+  stop and restart.
+* MISO is valid 39.3 ns after the SCLK falling edge, so a read at the minimum
+  SCLK low time of 40 ns leaves 0.7 ns for the board and the host.
+* A port readmitted while the lowest-numbered member of its group is not live
+  is aligned only if it lies within the skew range of the temporary reference.
+* Frames around a dropped frame of a live member are not guaranteed to be
+  aligned, and the tracker's step moves at every new input window by up to its
+  stated error.
+* A burst read of TABLE_DATA that crosses a word returns 0 for the first part
+  of the next word.
+* At INTEGRATOR_WIDTH = 32 one clip force flag drives 31 loads and must be
+  replicated.
