@@ -414,6 +414,7 @@ module input_scheduler (
 
     for (genvar g = 0; g < 4; g++) begin : g_status
         logic [1:0] shown;
+        logic       running;
 
         always_comb begin
             shown = 2'd0;
@@ -434,13 +435,22 @@ module input_scheduler (
                 reference_frame_event[g] <= 1'b0;
                 reference_changed[g]     <= 1'b0;
                 group_ready[g]           <= 1'b0;
+                running                  <= 1'b0;
             end else begin
                 reference[g]             <= shown;
                 reference_fill[g]        <= reference_live[g] ? fill[reference_port[g]] : 9'd0;
                 reference_frame_event[g] <= reference_live[g] && write_event[reference_port[g]];
                 reference_changed[g]     <= reference_moved[g];
-                group_ready[g]           <= reference_live[g] && tracker_valid[g]
-                                         && (fill[reference_port[g]] >= READY_WORDS);
+                group_ready[g]           <= reference_live[g]
+                                         && (running || (tracker_valid[g] && (fill[reference_port[g]] >= READY_WORDS)));
+
+                // A started group keeps running while any member is live,
+                // because the fill loop moves the reference fill around 64 words
+                if (!reference_live[g]) begin
+                    running <= 1'b0;
+                end else if (step == 4'd1 && started_groups[g]) begin
+                    running <= 1'b1;
+                end
             end
         end
     end
