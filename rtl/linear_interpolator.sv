@@ -27,8 +27,16 @@ module linear_interpolator (
 );
 
     // ------------------------------------------------------------------------
-    // Channel registers
+    // Channel rings
     // ------------------------------------------------------------------------
+
+    // The A and D registers of engine e form a ring of eight with its head at
+    // index 8e. Each ring turns once per selected channel, so the head holds
+    // the channel in the issue stage and the ring is back in channel order
+    // after every word. At a segment boundary the two rings are joined into
+    // one ring of sixteen, which turns sixteen times through a single update
+    // at index 0 and ends in channel order again. N turns only during this
+    // walk, so the resampler always writes it in channel order.
 
     logic signed [23:0] value [16];
     logic signed [24:0] slope [16];
@@ -39,21 +47,33 @@ module linear_interpolator (
     logic [4:0]         word;
     logic               segment_complete;
     logic               boundary;
+    logic               walking;
+    logic [3:0]         walk_step;
+    logic [15:0]        running_held;
+    logic               select_valid;
+    logic               turn;
 
-    logic signed [23:0] value_sum [16];
-    logic signed [24:0] slope_new [16];
+    logic signed [23:0] value_sum;
+    logic signed [24:0] slope_new;
+    logic signed [23:0] value_tail;
+    logic signed [24:0] slope_tail;
 
-    always_comb begin
-        for (int ch = 0; ch < 16; ch++) begin
-            value_sum[ch] = 24'(25'(value[ch]) + slope[ch]);
-            slope_new[ch] = 25'(next[ch]) - 25'(value_sum[ch]);
-        end
-    end
-
-    assign boundary = segment_complete & round_done & ~word_active & ~round_start;
+    assign turn = walking | select_valid;
 
     // A channel that did not run in the closing segment starts the next one
     // from zero with the new sample as its slope.
+    always_comb begin
+        value_sum = 24'(25'(value[0]) + slope[0]);
+        slope_new = 25'(next[0]) - 25'(value_sum);
+        if (running_held[walk_step]) begin
+            value_tail = value_sum;
+            slope_tail = slope_new;
+        end else begin
+            value_tail = 24'sd0;
+            slope_tail = 25'(next[0]);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int ch = 0; ch < 16; ch++) begin
@@ -62,21 +82,39 @@ module linear_interpolator (
                 next[ch]  <= 24'sd0;
             end
         end else begin
+            if (turn) begin
+                for (int ch = 0; ch < 15; ch++) begin
+                    value[ch] <= value[ch + 1];
+                    slope[ch] <= slope[ch + 1];
+                end
+                value[7]  <= walking ? value[8] : value[0];
+                slope[7]  <= walking ? slope[8] : slope[0];
+                value[15] <= walking ? value_tail : value[8];
+                slope[15] <= walking ? slope_tail : slope[8];
+            end
+
+            // The resampler writes nothing between round_done and the next
+            // round_start, so a write never meets the walk. Testing the write
+            // first keeps the walk flop off the N enables, which synthesis
+            // does not buffer.
             if (next_write) begin
                 next[{next_pair, 1'b0}] <= next_data[23:0];
                 next[{next_pair, 1'b1}] <= next_data[47:24];
-            end
-            if (boundary) begin
-                for (int ch = 0; ch < 16; ch++) begin
-                    if (channel_running[ch]) begin
-                        value[ch] <= value_sum[ch];
-                        slope[ch] <= slope_new[ch];
-                    end else begin
-                        value[ch] <= 24'sd0;
-                        slope[ch] <= 25'(next[ch]);
-                    end
+            end else if (walking) begin
+                for (int ch = 0; ch < 15; ch++) begin
+                    next[ch] <= next[ch + 1];
                 end
+                next[15] <= next[0];
             end
+        end
+    end
+
+    // Running flags for the walk, as they stood at the boundary
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running_held <= 16'd0;
+        end else if (boundary) begin
+            running_held <= channel_running;
         end
     end
 
@@ -106,9 +144,13 @@ module linear_interpolator (
         end
     end
 
+    // Words and the next round wait for the end of the walk. The rings are out
+    // of channel order until then, and the new round's N writes and running
+    // flags must not reach a ring that is still turning.
+    assign boundary  = segment_complete & round_done & ~word_active & ~walking & ~round_start;
     assign last_word = dsd_mode ? (word == 5'd31) : (word >= 5'd7);
     assign word_end  = word_active & (channel == 3'd7);
-    assign may_start = output_ready & room & ~round_start;
+    assign may_start = output_ready & room & ~walking & ~round_start;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -116,13 +158,23 @@ module linear_interpolator (
             channel          <= 3'd0;
             word             <= 5'd0;
             segment_complete <= 1'b0;
+            walking          <= 1'b0;
+            walk_step        <= 4'd0;
             round_start      <= 1'b0;
         end else begin
-            round_start <= boundary;
+            round_start <= walking & (walk_step == 4'd15);
+
             if (boundary) begin
                 word             <= 5'd0;
                 segment_complete <= 1'b0;
+                walking          <= 1'b1;
+            end else if (walking) begin
+                walk_step <= walk_step + 4'd1;
+                if (walk_step == 4'd15) begin
+                    walking <= 1'b0;
+                end
             end
+
             if (word_active) begin
                 channel <= channel + 3'd1;
                 if (word_end) begin
@@ -145,59 +197,51 @@ module linear_interpolator (
     // Issue pipeline
     // ------------------------------------------------------------------------
 
-    // The select stage picks one channel of each engine, and the issue stage
-    // forms u = A + ((D * m) >>> L) one cycle ahead of the engine update.
+    // The select stage registers the word count and flags, and the issue stage
+    // forms u = A + ((D * m) >>> L) from the ring heads one cycle ahead of the
+    // engine update. A 64x word count is scaled by four, so both modes shift
+    // by five. Only bits [28:5] of 32A + D * m reach the result, so the sum is
+    // formed modulo 2^29.
     localparam logic [7:0] SILENCE_PATTERN = 8'h69;
 
-    logic               select_valid;
-    logic [2:0]         select_channel;
-    logic [4:0]         select_word;
-    logic               select_silence;
-    logic [1:0]         select_active;
-    logic signed [23:0] select_value [2];
-    logic signed [24:0] select_slope [2];
-    logic signed [29:0] ramp [2];
-    logic signed [29:0] ramp_shifted [2];
+    logic [2:0]  select_channel;
+    logic [4:0]  select_word;
+    logic        select_silence;
+    logic [1:0]  select_active;
+    logic [28:0] ramp [2];
+    logic [28:0] ramp_sum [2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            select_valid    <= 1'b0;
-            select_channel  <= 3'd0;
-            select_word     <= 5'd0;
-            select_silence  <= 1'b0;
-            select_active   <= 2'd0;
-            select_value[0] <= 24'sd0;
-            select_value[1] <= 24'sd0;
-            select_slope[0] <= 25'sd0;
-            select_slope[1] <= 25'sd0;
+            select_valid   <= 1'b0;
+            select_channel <= 3'd0;
+            select_word    <= 5'd0;
+            select_silence <= 1'b0;
+            select_active  <= 2'd0;
         end else begin
             select_valid     <= word_active;
             select_channel   <= channel;
-            select_word      <= word;
+            select_word      <= dsd_mode ? word : {word[2:0], 2'b00};
             select_silence   <= SILENCE_PATTERN[3'd7 - silence_count];
             select_active[0] <= channel_running[{1'b0, channel}];
             select_active[1] <= channel_running[{1'b1, channel}];
-            select_value[0]  <= value[{1'b0, channel}];
-            select_value[1]  <= value[{1'b1, channel}];
-            select_slope[0]  <= slope[{1'b0, channel}];
-            select_slope[1]  <= slope[{1'b1, channel}];
         end
     end
 
     always_comb begin
         for (int e = 0; e < 2; e++) begin
-            ramp[e]         = select_slope[e] * $signed({1'b0, select_word});
-            ramp_shifted[e] = dsd_mode ? (ramp[e] >>> 5) : (ramp[e] >>> 3);
+            ramp[e]     = 29'(slope[8 * e]) * 29'(select_word);
+            ramp_sum[e] = {value[8 * e], 5'b00000} + ramp[e];
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_valid   <= 1'b0;
-            issue_channel <= 3'd0;
-            issue_active  <= 2'd0;
-            silence_bit   <= 1'b0;
-            word_issued   <= 1'b0;
+            issue_valid    <= 1'b0;
+            issue_channel  <= 3'd0;
+            issue_active   <= 2'd0;
+            silence_bit    <= 1'b0;
+            word_issued    <= 1'b0;
             issue_input[0] <= 24'sd0;
             issue_input[1] <= 24'sd0;
         end else begin
@@ -207,7 +251,7 @@ module linear_interpolator (
             silence_bit   <= select_silence;
             word_issued   <= select_valid & (select_channel == 3'd0);
             for (int e = 0; e < 2; e++) begin
-                issue_input[e] <= 24'(30'(select_value[e]) + ramp_shifted[e]);
+                issue_input[e] <= ramp_sum[e][28:5];
             end
         end
     end
