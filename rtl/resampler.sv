@@ -501,43 +501,150 @@ module resampler (
     // Carry-save reduction
     // ------------------------------------------------------------------------
 
-    // Rows are reduced by 3:2 compressors to a sum and a carry, which are
-    // registered before the carry-propagate add, because a whole multiply does
-    // not fit one period at the slow corner.
-    localparam int ROWS = 26;
+    // Partial-product bits are dropped into weight columns and reduced by Dadda
+    // stages of full and half adders to a sum and a carry. Both are registered
+    // before the carry-propagate add, because a whole multiply does not fit one
+    // period at the slow corner.
+    localparam int COLUMNS = 48;
+    localparam int HEIGHT  = 26;
 
-    typedef logic [53:0] row_t;
+    typedef logic [HEIGHT-1:0]  column_t;
+    typedef logic [COLUMNS-1:0] word_t;
 
-    function automatic void compress(input row_t rows [ROWS], input int count, output row_t sum, output row_t carry);
-        row_t work [ROWS];
-        row_t x;
-        row_t y;
-        row_t z;
-        int   n;
-        int   m;
-        work = rows;
-        n = count;
-        while (n > 2) begin
-            m = 0;
-            for (int i = 0; i < ROWS; i += 3) begin
-                if (i + 2 < n) begin
-                    x = work[i];
-                    y = work[i + 1];
-                    z = work[i + 2];
-                    work[m]     = x ^ y ^ z;
-                    work[m + 1] = ((x & y) | (x & z) | (y & z)) << 1;
-                    m += 2;
-                end else begin
-                    for (int r = i; r < n; r++) begin
-                        work[m] = work[r];
-                        m++;
+    function automatic void reduce(input column_t bits [COLUMNS], input int count [COLUMNS],
+                                   output word_t sum, output word_t carry);
+        column_t work [COLUMNS];
+        column_t next [COLUMNS];
+        int      size [COLUMNS];
+        int      next_size [COLUMNS];
+        int      tallest;
+        int      target;
+        int      live;
+        int      k;
+        logic    x;
+        logic    y;
+        logic    z;
+
+        work = bits;
+        size = count;
+        tallest = 0;
+        for (int c = 0; c < COLUMNS; c++) begin
+            tallest = size[c] > tallest ? size[c] : tallest;
+        end
+
+        while (tallest > 2) begin
+            target = 2;
+            while (target * 3 / 2 < tallest) begin
+                target = target * 3 / 2;
+            end
+
+            next      = '{default: '0};
+            next_size = '{default: 0};
+            tallest   = 0;
+
+            // Carries from column c - 1 are already in next[c] when column c
+            // is visited, and count towards its height.
+            for (int c = 0; c < COLUMNS; c++) begin
+                live = size[c] + next_size[c];
+                k = 0;
+                while (live > target && k + 1 < size[c]) begin
+                    x = work[c][k];
+                    y = work[c][k + 1];
+                    if (live == target + 1 || k + 2 == size[c]) begin
+                        next[c][next_size[c]] = x ^ y;
+                        next_size[c]++;
+                        if (c + 1 < COLUMNS) begin
+                            next[c + 1][next_size[c + 1]] = x & y;
+                            next_size[c + 1]++;
+                        end
+                        k += 2;
+                        live -= 1;
+                    end else begin
+                        z = work[c][k + 2];
+                        next[c][next_size[c]] = x ^ y ^ z;
+                        next_size[c]++;
+                        if (c + 1 < COLUMNS) begin
+                            next[c + 1][next_size[c + 1]] = (x & y) | (x & z) | (y & z);
+                            next_size[c + 1]++;
+                        end
+                        k += 3;
+                        live -= 2;
                     end
                 end
+                next[c] |= column_t'(work[c] >> k) << next_size[c];
+                next_size[c] += size[c] - k;
+                tallest = next_size[c] > tallest ? next_size[c] : tallest;
             end
-            n = m;
+
+            work = next;
+            size = next_size;
         end
-        sum   = work[0];
-        carry = work[1];
+
+        for (int c = 0; c < COLUMNS; c++) begin
+            sum[c]   = size[c] > 0 ? work[c][0] : 1'b0;
+            carry[c] = size[c] > 1 ? work[c][1] : 1'b0;
+        end
+    endfunction
+
+    // Signed 24 x 24 product in Baugh-Wooley form. The four sign-weighted
+    // groups of bits are inverted and the correction 2^24 + 2^47 is added as
+    // two constant bits, which gives the product modulo 2^48.
+    function automatic void multiply(input logic [23:0] a, input logic [23:0] b,
+                                     output word_t sum, output word_t carry);
+        column_t bits [COLUMNS];
+        int      count [COLUMNS];
+
+        for (int c = 0; c < COLUMNS; c++) begin
+            bits[c]  = '0;
+            count[c] = 0;
+        end
+
+        for (int i = 0; i < 24; i++) begin
+            for (int j = 0; j < 24; j++) begin
+                bits[i + j][count[i + j]] = (a[j] & b[i]) ^ ((i == 23) != (j == 23));
+                count[i + j]++;
+            end
+        end
+
+        bits[24][count[24]] = 1'b1;
+        count[24]++;
+        bits[47][count[47]] = 1'b1;
+        count[47]++;
+
+        reduce(bits, count, sum, carry);
+    endfunction
+
+    // c0 * 1024 + difference * mu modulo 2^34, which holds every bit kept by
+    // the shift. The sign bits of c0 and of each difference row are inverted,
+    // and the correction 2^24 + 2^33 is added as two constant bits.
+    function automatic void interpolate(input logic [23:0] c0, input logic [24:0] d, input logic [9:0] mu,
+                                        output word_t sum, output word_t carry);
+        column_t bits [COLUMNS];
+        int      count [COLUMNS];
+
+        for (int c = 0; c < COLUMNS; c++) begin
+            bits[c]  = '0;
+            count[c] = 0;
+        end
+
+        for (int i = 0; i < 10; i++) begin
+            for (int j = 0; j < 25; j++) begin
+                bits[i + j][count[i + j]] = (d[j] & mu[i]) ^ (j == 24);
+                count[i + j]++;
+            end
+        end
+
+        for (int j = 0; j < 24; j++) begin
+            bits[10 + j][count[10 + j]] = c0[j] ^ (j == 23);
+            count[10 + j]++;
+        end
+
+        bits[24][count[24]] = 1'b1;
+        count[24]++;
+        bits[33][count[33]] = 1'b1;
+        count[33]++;
+
+        reduce(bits, count, sum, carry);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -553,12 +660,11 @@ module resampler (
     logic signed [23:0] c1_select;
     logic signed [23:0] c0_stage3;
     logic signed [24:0] difference;
-    row_t               scale_rows [ROWS];
-    row_t               scale_sum;
-    row_t               scale_carry;
-    logic        [35:0] scaled_sum;
-    logic        [35:0] scaled_carry;
-    logic signed [35:0] scaled;
+    word_t              scale_sum;
+    word_t              scale_carry;
+    logic        [33:0] scaled_sum;
+    logic        [33:0] scaled_carry;
+    logic        [33:0] scaled;
     logic signed [23:0] coefficient;
 
     assign coef_word = coef_read[token_bank[3]];
@@ -573,25 +679,20 @@ module resampler (
     end
 
     always_comb begin
-        for (int r = 0; r < ROWS; r++) begin
-            scale_rows[r] = '0;
-        end
-        for (int i = 0; i < 10; i++) begin
-            scale_rows[i] = token_mu[4][i] ? row_t'(54'(difference) <<< i) : '0;
-        end
-        scale_rows[10] = row_t'(54'(c0_stage3) <<< 10);
-        compress(scale_rows, 11, scale_sum, scale_carry);
+        interpolate(c0_stage3, difference, token_mu[4], scale_sum, scale_carry);
     end
 
     always_ff @(posedge clk) begin
-        scaled_sum   <= scale_sum[35:0];
-        scaled_carry <= scale_carry[35:0];
+        scaled_sum   <= scale_sum[33:0];
+        scaled_carry <= scale_carry[33:0];
     end
 
     assign scaled = scaled_sum + scaled_carry;
 
+    // Taps older than the group start are zeroed here rather than at the two
+    // samples, which keeps the gate off the multiplier path.
     always_ff @(posedge clk) begin
-        coefficient <= 24'(scaled >>> 10);
+        coefficient <= token_mask[5] ? scaled[33:10] : 24'sd0;
     end
 
     // ------------------------------------------------------------------------
@@ -599,36 +700,27 @@ module resampler (
     // ------------------------------------------------------------------------
 
     logic signed [23:0] sample [2];
-    row_t               product_rows [2][ROWS];
-    row_t               product_sum [2];
-    row_t               product_carry [2];
+    word_t              product_sum [2];
+    word_t              product_carry [2];
     logic        [47:0] partial_sum [2];
     logic        [47:0] partial_carry [2];
     logic signed [47:0] product [2];
-    logic signed [53:0] accumulator [2];
+    logic signed [52:0] accumulator [2];
     logic        [23:0] result [2];
 
-    assign sample[0] = token_mask[6] ? hist_read[23:0] : 24'sd0;
-    assign sample[1] = token_mask[6] ? hist_read[47:24] : 24'sd0;
+    assign sample[0] = hist_read[23:0];
+    assign sample[1] = hist_read[47:24];
 
-    // The sample sign bit weighs -2^23, so its row is the negated coefficient.
     always_comb begin
         for (int e = 0; e < 2; e++) begin
-            for (int r = 0; r < ROWS; r++) begin
-                product_rows[e][r] = '0;
-            end
-            for (int i = 0; i < 23; i++) begin
-                product_rows[e][i] = sample[e][i] ? row_t'(54'(coefficient) <<< i) : '0;
-            end
-            product_rows[e][23] = sample[e][23] ? row_t'(-(54'(coefficient) <<< 23)) : '0;
-            compress(product_rows[e], 24, product_sum[e], product_carry[e]);
+            multiply(coefficient, sample[e], product_sum[e], product_carry[e]);
         end
     end
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < 2; e++) begin
-            partial_sum[e]   <= product_sum[e][47:0];
-            partial_carry[e] <= product_carry[e][47:0];
+            partial_sum[e]   <= product_sum[e];
+            partial_carry[e] <= product_carry[e];
         end
     end
 
@@ -639,11 +731,11 @@ module resampler (
     end
 
     // The accumulator starts at 2^21, the rounding constant, so the output
-    // stage needs no adder.
+    // stage needs no adder. Its 53 bits hold 32 products of at most 2^46 each.
     always_ff @(posedge clk) begin
         for (int e = 0; e < 2; e++) begin
             if (token_tap[8]) begin
-                accumulator[e] <= (token_first[8] ? 54'sd2097152 : accumulator[e]) + 54'(product[e]);
+                accumulator[e] <= (token_first[8] ? 53'sd2097152 : accumulator[e]) + 53'(product[e]);
             end
         end
     end
@@ -651,10 +743,10 @@ module resampler (
     // Saturation
     always_comb begin
         for (int e = 0; e < 2; e++) begin
-            if (accumulator[e][53:45] == 9'h000 || accumulator[e][53:45] == 9'h1FF) begin
+            if (accumulator[e][52:45] == 8'h00 || accumulator[e][52:45] == 8'hFF) begin
                 result[e] = accumulator[e][45:22];
             end else begin
-                result[e] = accumulator[e][53] ? 24'h800000 : 24'h7FFFFF;
+                result[e] = accumulator[e][52] ? 24'h800000 : 24'h7FFFFF;
             end
         end
     end
