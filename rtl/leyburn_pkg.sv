@@ -4,7 +4,7 @@
 
 package leyburn_pkg;
 
-    localparam int INTEGRATOR_WIDTH = 28;
+    localparam int INTEGRATOR_WIDTH = 24;
 
     // ------------------------------------------------------------------------
     // Modulator loop
