@@ -58,3 +58,35 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops and chain stitching are added by the flow after synthesis; scan_out is tied low in the RTL"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n", "spi_mosi", "spi_sclk"]
+reason = "SPI pins are asynchronous to the core and pass a two-flop synchronizer next to the pads"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_eb*.write_gray", "u_core.u_eb*.read_gray", "u_core.u_eb*.overflow_toggle",
+          "u_core.u_output.write_gray", "u_core.u_output.write_pointer[4]", "u_core.u_output.read_gray",
+          "u_core.u_output.frame_toggle", "u_core.u_output.underrun_toggle"]
+reason = "Gray pointers of the elastic and output buffers and single-bit toggles, each bit into its own two-flop synchronizer; synthesis merges the top Gray bit with the equal binary pointer bit"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.output_release", "u_core.port_release"]
+modes  = ["func"]
+reason = "rst_n and the registered soft-reset requests reach only the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.dsd_mode_held"]
+reason = "DSD mode is passed to the DSD domain only while the output side is in reset, so it is constant whenever that domain runs"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_output.storage"]
+reason = "output buffer words are read in the DSD domain only once the synchronized write pointer shows them"
