@@ -155,8 +155,15 @@ module register_file (
 
     // The word part advances on a completed read frame, not on reg_read,
     // because the SPI target takes read data for a frame before it knows
-    // that the frame will complete.
+    // that the frame will complete. The next word is fetched when the third
+    // part is taken, so that a read burst finds it in place for its next frame.
     logic        table_allowed;
+    logic [9:0]  address_value;
+    logic        fetch_next;
+    logic [47:0] next_word;
+    logic        next_pending;
+    logic [1:0]  next_age;
+    logic        take_last;
     logic [31:0] table_stage;
     logic [1:0]  write_part;
     logic [1:0]  read_part;
@@ -172,11 +179,17 @@ module register_file (
     assign table_allowed = !run && !datapath_reset && datapath_rst_n && !clear_busy;
     assign commit        = write_strobe[TABLE_DATA] && write_part == 2'd2;
     assign read_complete = reg_read_done && reg_address == TABLE_DATA && read_part == 2'd2;
-    assign start_fetch   = write_strobe[TABLE_ADDR] || read_complete;
+    assign take_last     = reg_read && reg_address == TABLE_DATA && read_part == 2'd2 && !fetch_pending;
+    assign start_fetch   = write_strobe[TABLE_ADDR];
+    assign table_address = fetch_next ? address_value + 10'd1 : address_value;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            table_address    <= '0;
+            address_value    <= '0;
+            fetch_next       <= 1'b0;
+            next_word        <= '0;
+            next_pending     <= 1'b0;
+            next_age         <= '0;
             table_stage      <= '0;
             write_part       <= '0;
             read_part        <= '0;
@@ -191,11 +204,12 @@ module register_file (
         end else begin
             table_write   <= 1'b0;
             table_fetch   <= 1'b0;
+            fetch_next    <= 1'b0;
             refused_local <= 1'b0;
 
             // Address register
             if (write_strobe[TABLE_ADDR]) begin
-                table_address <= reg_write_data[9:0];
+                address_value <= reg_write_data[9:0];
                 write_part    <= '0;
                 read_part     <= '0;
             end
@@ -218,7 +232,7 @@ module register_file (
                 refused_local <= !table_allowed;
             end
             if (commit_advance) begin
-                table_address <= table_address + 10'd1;
+                address_value <= address_value + 10'd1;
             end
 
             // Read sequence
@@ -227,7 +241,29 @@ module register_file (
             end
 
             if (read_complete) begin
-                table_address <= table_address + 10'd1;
+                address_value <= address_value + 10'd1;
+            end
+
+            // Prefetch of the next word
+            if (take_last) begin
+                table_fetch  <= table_allowed;
+                fetch_next   <= 1'b1;
+                next_pending <= table_allowed;
+                next_age     <= '0;
+                next_word    <= '0;
+                if (!table_allowed) begin
+                    refused_local <= 1'b1;
+                end
+            end else if (next_pending && !datapath_rst_n) begin
+                next_pending <= 1'b0;
+                refused_local <= 1'b1;
+            end else if (next_pending && !read_complete) begin
+                if (next_age != 2'd2) begin
+                    next_age <= next_age + 2'd1;
+                end else if (!table_busy) begin
+                    next_word    <= table_read_data;
+                    next_pending <= 1'b0;
+                end
             end
 
             // Fetch. A fetch that the datapath reset interrupts ends as a
@@ -238,6 +274,11 @@ module register_file (
                 fetch_age     <= '0;
                 table_word    <= '0;
                 refused_local <= !table_allowed;
+            end else if (read_complete) begin
+                table_word    <= next_word;
+                fetch_pending <= next_pending;
+                fetch_age     <= next_age;
+                next_pending  <= 1'b0;
             end else if (fetch_pending && !datapath_rst_n) begin
                 fetch_pending <= 1'b0;
                 refused_local <= 1'b1;
@@ -402,7 +443,7 @@ module register_file (
             SOFT_RESET:    live_data = {10'd0, datapath_reset, output_reset, port_reset};
             GROUP:         live_data = {8'd0, group_of_port};
             OVERRIDE:      live_data = {12'd0, override};
-            TABLE_ADDR:    live_data = {6'd0, table_address};
+            TABLE_ADDR:    live_data = {6'd0, address_value};
             TABLE_DATA: begin
                 if (!fetch_pending) begin
                     case (read_part)
