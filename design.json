@@ -24,28 +24,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk",  "period_ns": 7.299, "target_ns": 7.299},
-    {"port": "tdm0_bclk", "period_ns": 40.69, "target_ns": 40.69},
-    {"port": "tdm1_bclk", "period_ns": 40.69, "target_ns": 40.69},
-    {"port": "tdm2_bclk", "period_ns": 40.69, "target_ns": 40.69},
-    {"port": "tdm3_bclk", "period_ns": 40.69, "target_ns": 40.69},
-    {"port": "dsd_clk",   "period_ns": 81.38, "target_ns": 81.38}
+    {
+      "port": "core_clk",
+      "period_ns": 7.299,
+      "target_ns": 7.299
+    },
+    {
+      "port": "tdm0_bclk",
+      "period_ns": 40.69,
+      "target_ns": 40.69
+    },
+    {
+      "port": "tdm1_bclk",
+      "period_ns": 40.69,
+      "target_ns": 40.69
+    },
+    {
+      "port": "tdm2_bclk",
+      "period_ns": 40.69,
+      "target_ns": 40.69
+    },
+    {
+      "port": "tdm3_bclk",
+      "period_ns": 40.69,
+      "target_ns": 40.69
+    },
+    {
+      "port": "dsd_clk",
+      "period_ns": 81.38,
+      "target_ns": 81.38
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "leyburn_tb",
-    "files": ["tb/leyburn_tb.sv"],
+    "files": [
+      "tb/leyburn_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=identity",
+      "+test=exact_256",
+      "+test=exact_64",
+      "+test=tracker",
+      "+test=table",
+      "+test=faults",
+      "+test=review"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/leyburn/chain.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_load_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_load_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
