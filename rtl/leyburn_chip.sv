@@ -322,16 +322,21 @@ module leyburn_chip (
         .p2c (scan_en_core)
     );
 
+    // The scan inputs have no reader until the chains are stitched, so
+    // their pads are kept through synthesis
+    (* keep *)
     sg13g2_IOPadIn u_pad_scan_in0 (
         .pad (scan_in[0]),
         .p2c (scan_in_core[0])
     );
 
+    (* keep *)
     sg13g2_IOPadIn u_pad_scan_in1 (
         .pad (scan_in[1]),
         .p2c (scan_in_core[1])
     );
 
+    (* keep *)
     sg13g2_IOPadIn u_pad_scan_in2 (
         .pad (scan_in[2]),
         .p2c (scan_in_core[2])

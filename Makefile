@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------
+# Makefile  Leyburn-DSD synthesis and physical flow
+# ----------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD    := build/flow
+THREADS  := 4
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+PYTHON   ?= $(PYTHON_EXE)
+
+ORFS_WORK    := $(CURDIR)/$(BUILD)/orfs
+ORFS_NETLIST := $(ORFS_WORK)/results/ihp-sg13g2/leyburn/base/1_2_yosys.v
+ORFS         := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS)
+
+RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))')
+CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+SETUP       := flow/setup.tcl
+
+.PHONY: all synth floorplan scan pdn global_place place ci-flow check-constraints check-floorplan check-demo clean FORCE
+all: place
+
+# ======================================================================
+# Content stamps
+# ======================================================================
+# A stage reruns when the hash of its inputs changes. The .sum file is
+# rewritten only then, so its date moves only with the content.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log && \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/runtimes.txt
+endef
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+$(BUILD)/synth.sum: $(RTL_FILES) flow/config.mk FORCE
+	$(stamp)
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@start=$$(date +%s); \
+	$(ORFS) clean_synth > /dev/null && \
+	$(ORFS) $(ORFS_NETLIST) 2>&1 | tail -n 40 && \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/runtimes.txt
+	cp $(ORFS_NETLIST) $@
+	cp $(ORFS_WORK)/logs/ihp-sg13g2/leyburn/base/1_2_yosys.log $(BUILD)/logs/synth.log
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/leyburn/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+	$(PYTHON) flow/count_cells.py $(BUILD)/reports/synth_stat.txt > $(BUILD)/reports/synth_cells.txt
+	sed -nE 's/.*localparam +int +INTEGRATOR_WIDTH *= *([0-9]+).*/integrator    \1/p' \
+	    $(filter %leyburn_pkg.sv,$(RTL_FILES)) >> $(BUILD)/reports/synth_cells.txt
+	cat $(BUILD)/reports/synth_cells.txt
+
+synth: $(BUILD)/synth.v
+
+# ======================================================================
+# Floorplan, scan replacement, power grid
+# ======================================================================
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/floorplan.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	$(call run_stage,floorplan)
+
+$(BUILD)/scan.sum: $(BUILD)/floorplan.odb flow/scan.tcl $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/scan.odb: $(BUILD)/scan.sum
+	$(call run_stage,scan)
+
+$(BUILD)/pdn.sum: $(BUILD)/scan.odb flow/pdn.tcl $(SETUP) FORCE
+	$(stamp)
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sum
+	$(call run_stage,pdn)
+
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+
+# ======================================================================
+# Placement
+# ======================================================================
+$(BUILD)/global_place.sum: $(BUILD)/pdn.odb flow/global_place.tcl flow/stitch.tcl $(SETUP) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD)/global_place.odb: $(BUILD)/global_place.sum
+	$(call run_stage,global_place)
+
+$(BUILD)/place.sum: $(BUILD)/global_place.odb flow/place.tcl flow/timing.tcl flow/image.py $(SETUP) $(CONSTRAINTS) FORCE
+	$(stamp)
+$(BUILD)/place.odb: $(BUILD)/place.sum
+	$(call run_stage,place)
+	MODE=func  $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_func.log
+	MODE=shift $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_shift.log
+	$(PYTHON) flow/image.py $(BUILD)/place.def $(BUILD)/reports/place.png
+
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/place.odb
+
+# ======================================================================
+# CI
+# ======================================================================
+check-floorplan: $(BUILD)/global_place.odb
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+check-constraints: $(BUILD)/global_place.odb
+	MODE=func  STAGE=global_place $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/check_func.log
+	MODE=shift STAGE=global_place $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/check_shift.log
+
+ci-flow: check-constraints check-floorplan
+
+# Each check is run once on a damaged copy and must fail there.
+check-demo: $(BUILD)/global_place.odb
+	flow/check_demo.sh
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
