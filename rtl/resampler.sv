@@ -505,147 +505,160 @@ module resampler (
     // stages of full and half adders to a sum and a carry. Both are registered
     // before the carry-propagate add, because a whole multiply does not fit one
     // period at the slow corner.
-    localparam int COLUMNS = 48;
-    localparam int HEIGHT  = 26;
+    //
+    // The adder schedule is worked out once at elaboration, so simulation sees
+    // only fixed gates. Each bit of a tree has a slot in one flat vector. Slot 0
+    // holds 0 and slot 1 holds 1, the input bits follow in the order they enter
+    // their columns, and adder n writes its sum and carry to the next two slots
+    // after the inputs.
+    localparam int COLUMNS      = 48;
+    localparam int HEIGHT       = 26;
+    localparam int MOST_ADDERS  = 640;
+    localparam int SLOT_WIDTH   = 12;
+    localparam int OUTPUT_ENTRY = 1 + 3 * MOST_ADDERS;
+    localparam int ENTRIES      = OUTPUT_ENTRY + 2 * COLUMNS;
 
-    typedef logic [HEIGHT-1:0]  column_t;
-    typedef logic [COLUMNS-1:0] word_t;
+    typedef logic [COLUMNS-1:0]                   word_t;
+    typedef logic [ENTRIES*SLOT_WIDTH-1:0]        plan_t;
+    typedef logic [COLUMNS*HEIGHT*SLOT_WIDTH-1:0] stack_t;
 
-    function automatic void reduce(input column_t bits [COLUMNS], input int count [COLUMNS],
-                                   output word_t sum, output word_t carry);
-        column_t work [COLUMNS];
-        column_t next [COLUMNS];
-        int      size [COLUMNS];
-        int      next_size [COLUMNS];
-        int      tallest;
-        int      target;
-        int      live;
-        int      k;
-        logic    x;
-        logic    y;
-        logic    z;
+    // Plan entries, SLOT_WIDTH bits each
+    //   0                             adder count
+    //   1 + 3n to 3 + 3n              adder n inputs x, y and z (z = 0 in a half adder)
+    //   OUTPUT_ENTRY + 2c, + 2c + 1   slots of sum[c] and carry[c]
+    //
+    // MOST_ADDERS leaves room over the 506 adders of a product tree. The
+    // working columns are packed vectors, because Verilator cannot write a
+    // two-dimensional array in a constant function and took about 10 s instead
+    // of 2 s to evaluate this one with a flattened array.
+    function automatic int place(input int column, input int row);
+        return (column * HEIGHT + row) * SLOT_WIDTH;
+    endfunction
 
-        work = bits;
-        size = count;
+    function automatic plan_t dadda(input bit scale);
+        stack_t work;
+        stack_t next;
+        int     size [COLUMNS];
+        int     next_size [COLUMNS];
+        int     slot;
+        int     adders;
+        int     tallest;
+        int     target;
+        int     live;
+        int     k;
+        bit     half;
+        plan_t  plan;
+
+        plan = plan_t'(0);
+        work = stack_t'(0);
+        next = stack_t'(0);
+        for (int c = 0; c < COLUMNS; c++) begin
+            size[c] = 0;
+        end
+
+        // Input bits
+        slot = 2;
+        if (scale) begin
+            for (int i = 0; i < 10; i++) begin
+                for (int j = 0; j < 25; j++) begin
+                    work[place(i + j, size[i + j]) +: SLOT_WIDTH] = SLOT_WIDTH'(slot);
+                    size[i + j]++;
+                    slot++;
+                end
+            end
+            for (int j = 0; j < 24; j++) begin
+                work[place(10 + j, size[10 + j]) +: SLOT_WIDTH] = SLOT_WIDTH'(slot);
+                size[10 + j]++;
+                slot++;
+            end
+            work[place(24, size[24]) +: SLOT_WIDTH] = SLOT_WIDTH'(1);
+            size[24]++;
+            work[place(33, size[33]) +: SLOT_WIDTH] = SLOT_WIDTH'(1);
+            size[33]++;
+        end else begin
+            for (int i = 0; i < 24; i++) begin
+                for (int j = 0; j < 24; j++) begin
+                    work[place(i + j, size[i + j]) +: SLOT_WIDTH] = SLOT_WIDTH'(slot);
+                    size[i + j]++;
+                    slot++;
+                end
+            end
+            work[place(24, size[24]) +: SLOT_WIDTH] = SLOT_WIDTH'(1);
+            size[24]++;
+            work[place(47, size[47]) +: SLOT_WIDTH] = SLOT_WIDTH'(1);
+            size[47]++;
+        end
+
         tallest = 0;
         for (int c = 0; c < COLUMNS; c++) begin
             tallest = size[c] > tallest ? size[c] : tallest;
         end
 
+        // Dadda stages
+        adders = 0;
         while (tallest > 2) begin
             target = 2;
             while (target * 3 / 2 < tallest) begin
                 target = target * 3 / 2;
             end
 
-            next      = '{default: '0};
-            next_size = '{default: 0};
-            tallest   = 0;
+            for (int c = 0; c < COLUMNS; c++) begin
+                next_size[c] = 0;
+            end
+            tallest = 0;
 
-            // Carries from column c - 1 are already in next[c] when column c
-            // is visited, and count towards its height.
+            // Carries from column c - 1 are already in column c of next when
+            // column c is visited, and count towards its height.
             for (int c = 0; c < COLUMNS; c++) begin
                 live = size[c] + next_size[c];
                 k = 0;
                 while (live > target && k + 1 < size[c]) begin
-                    x = work[c][k];
-                    y = work[c][k + 1];
-                    if (live == target + 1 || k + 2 == size[c]) begin
-                        next[c][next_size[c]] = x ^ y;
-                        next_size[c]++;
-                        if (c + 1 < COLUMNS) begin
-                            next[c + 1][next_size[c + 1]] = x & y;
-                            next_size[c + 1]++;
-                        end
-                        k += 2;
-                        live -= 1;
-                    end else begin
-                        z = work[c][k + 2];
-                        next[c][next_size[c]] = x ^ y ^ z;
-                        next_size[c]++;
-                        if (c + 1 < COLUMNS) begin
-                            next[c + 1][next_size[c + 1]] = (x & y) | (x & z) | (y & z);
-                            next_size[c + 1]++;
-                        end
-                        k += 3;
-                        live -= 2;
+                    half = live == target + 1 || k + 2 == size[c];
+                    plan[(1 + 3 * adders) * SLOT_WIDTH +: SLOT_WIDTH] = work[place(c, k) +: SLOT_WIDTH];
+                    plan[(2 + 3 * adders) * SLOT_WIDTH +: SLOT_WIDTH] = work[place(c, k + 1) +: SLOT_WIDTH];
+                    plan[(3 + 3 * adders) * SLOT_WIDTH +: SLOT_WIDTH] = half ? '0 : work[place(c, k + 2) +: SLOT_WIDTH];
+
+                    next[place(c, next_size[c]) +: SLOT_WIDTH] = SLOT_WIDTH'(slot);
+                    next_size[c]++;
+                    if (c + 1 < COLUMNS) begin
+                        next[place(c + 1, next_size[c + 1]) +: SLOT_WIDTH] = SLOT_WIDTH'(slot + 1);
+                        next_size[c + 1]++;
                     end
+
+                    slot += 2;
+                    adders++;
+                    k += half ? 2 : 3;
+                    live -= half ? 1 : 2;
                 end
-                next[c] |= column_t'(work[c] >> k) << next_size[c];
-                next_size[c] += size[c] - k;
+
+                for (int r = k; r < size[c]; r++) begin
+                    next[place(c, next_size[c]) +: SLOT_WIDTH] = work[place(c, r) +: SLOT_WIDTH];
+                    next_size[c]++;
+                end
                 tallest = next_size[c] > tallest ? next_size[c] : tallest;
             end
 
             work = next;
-            size = next_size;
-        end
-
-        for (int c = 0; c < COLUMNS; c++) begin
-            sum[c]   = size[c] > 0 ? work[c][0] : 1'b0;
-            carry[c] = size[c] > 1 ? work[c][1] : 1'b0;
-        end
-    endfunction
-
-    // Signed 24 x 24 product in Baugh-Wooley form. The four sign-weighted
-    // groups of bits are inverted and the correction 2^24 + 2^47 is added as
-    // two constant bits, which gives the product modulo 2^48.
-    function automatic void multiply(input logic [23:0] a, input logic [23:0] b,
-                                     output word_t sum, output word_t carry);
-        column_t bits [COLUMNS];
-        int      count [COLUMNS];
-
-        for (int c = 0; c < COLUMNS; c++) begin
-            bits[c]  = '0;
-            count[c] = 0;
-        end
-
-        for (int i = 0; i < 24; i++) begin
-            for (int j = 0; j < 24; j++) begin
-                bits[i + j][count[i + j]] = (a[j] & b[i]) ^ ((i == 23) != (j == 23));
-                count[i + j]++;
+            for (int c = 0; c < COLUMNS; c++) begin
+                size[c] = next_size[c];
             end
         end
 
-        bits[24][count[24]] = 1'b1;
-        count[24]++;
-        bits[47][count[47]] = 1'b1;
-        count[47]++;
-
-        reduce(bits, count, sum, carry);
-    endfunction
-
-    // c0 * 1024 + difference * mu modulo 2^34, which holds every bit kept by
-    // the shift. The sign bits of c0 and of each difference row are inverted,
-    // and the correction 2^24 + 2^33 is added as two constant bits.
-    function automatic void interpolate(input logic [23:0] c0, input logic [24:0] d, input logic [9:0] mu,
-                                        output word_t sum, output word_t carry);
-        column_t bits [COLUMNS];
-        int      count [COLUMNS];
-
+        // Sum and carry rows
+        plan[0 +: SLOT_WIDTH] = SLOT_WIDTH'(adders);
         for (int c = 0; c < COLUMNS; c++) begin
-            bits[c]  = '0;
-            count[c] = 0;
+            plan[(OUTPUT_ENTRY + 2 * c) * SLOT_WIDTH +: SLOT_WIDTH]     = size[c] > 0 ? work[place(c, 0) +: SLOT_WIDTH] : '0;
+            plan[(OUTPUT_ENTRY + 2 * c + 1) * SLOT_WIDTH +: SLOT_WIDTH] = size[c] > 1 ? work[place(c, 1) +: SLOT_WIDTH] : '0;
         end
-
-        for (int i = 0; i < 10; i++) begin
-            for (int j = 0; j < 25; j++) begin
-                bits[i + j][count[i + j]] = (d[j] & mu[i]) ^ (j == 24);
-                count[i + j]++;
-            end
-        end
-
-        for (int j = 0; j < 24; j++) begin
-            bits[10 + j][count[10 + j]] = c0[j] ^ (j == 23);
-            count[10 + j]++;
-        end
-
-        bits[24][count[24]] = 1'b1;
-        count[24]++;
-        bits[33][count[33]] = 1'b1;
-        count[33]++;
-
-        reduce(bits, count, sum, carry);
+        return plan;
     endfunction
+
+    localparam plan_t PRODUCT_PLAN = dadda(1'b0);
+    localparam plan_t SCALE_PLAN   = dadda(1'b1);
+
+    if (int'(PRODUCT_PLAN[0 +: SLOT_WIDTH]) > MOST_ADDERS || int'(SCALE_PLAN[0 +: SLOT_WIDTH]) > MOST_ADDERS) begin : plan_overflow
+        $fatal(1, "Dadda plan needs more than MOST_ADDERS adders");
+    end
 
     // ------------------------------------------------------------------------
     // Coefficient interpolation
@@ -678,10 +691,6 @@ module resampler (
         difference <= 25'(c1_select) - 25'(c0_select);
     end
 
-    always_comb begin
-        interpolate(c0_stage3, difference, token_mu[4], scale_sum, scale_carry);
-    end
-
     always_ff @(posedge clk) begin
         scaled_sum   <= scale_sum[33:0];
         scaled_carry <= scale_carry[33:0];
@@ -710,12 +719,6 @@ module resampler (
 
     assign sample[0] = hist_read[23:0];
     assign sample[1] = hist_read[47:24];
-
-    always_comb begin
-        for (int e = 0; e < 2; e++) begin
-            multiply(coefficient, sample[e], product_sum[e], product_carry[e]);
-        end
-    end
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < 2; e++) begin
@@ -766,5 +769,80 @@ module resampler (
     end
 
     assign last_pair_written = next_write & (next_pair == 3'd7);
+
+    // ------------------------------------------------------------------------
+    // Carry-save trees
+    // ------------------------------------------------------------------------
+
+    // Trees 0 and 1 are the two products and tree 2 is the interpolation.
+    for (genvar t = 0; t < 3; t++) begin : tree
+        localparam bit    SCALE  = t == 2;
+        localparam plan_t PLAN   = SCALE ? SCALE_PLAN : PRODUCT_PLAN;
+        localparam int    INPUTS = SCALE ? 10 * 25 + 24 : 24 * 24;
+        localparam int    ADDERS = int'(PLAN[0 +: SLOT_WIDTH]);
+        localparam int    SLOTS  = 2 + INPUTS + 2 * ADDERS;
+
+        // Because the slots feed one another, the Verilator dataflow optimizer
+        // spends about 15 s on node unless it is split into single bits.
+        logic [SLOTS-1:0] node /*verilator split_var*/;
+        word_t            sum;
+        word_t            carry;
+
+        assign node[1:0] = 2'b10;
+
+        // c0 * 1024 + difference * mu modulo 2^34, which holds every bit kept
+        // by the shift. The sign bits of c0 and of each difference row are
+        // inverted, and the correction 2^24 + 2^33 enters as two constant bits.
+        if (SCALE) begin : scale_bits
+            for (genvar i = 0; i < 10; i++) begin : row
+                for (genvar j = 0; j < 25; j++) begin : term
+                    assign node[2 + 25 * i + j] = (difference[j] & token_mu[4][i]) ^ (j == 24);
+                end
+            end
+            for (genvar j = 0; j < 24; j++) begin : base
+                assign node[2 + 10 * 25 + j] = c0_stage3[j] ^ (j == 23);
+            end
+
+        // Signed 24 x 24 product in Baugh-Wooley form. The four sign-weighted
+        // groups of bits are inverted and the correction 2^24 + 2^47 enters as
+        // two constant bits, which gives the product modulo 2^48.
+        end else begin : product_bits
+            for (genvar i = 0; i < 24; i++) begin : row
+                for (genvar j = 0; j < 24; j++) begin : term
+                    assign node[2 + 24 * i + j] = (coefficient[j] & sample[t][i]) ^ ((i == 23) != (j == 23));
+                end
+            end
+        end
+
+        // Adders. A carry out of the top column is never read and is removed
+        // in synthesis.
+        for (genvar n = 0; n < ADDERS; n++) begin : adder
+            localparam int X   = int'(PLAN[(1 + 3 * n) * SLOT_WIDTH +: SLOT_WIDTH]);
+            localparam int Y   = int'(PLAN[(2 + 3 * n) * SLOT_WIDTH +: SLOT_WIDTH]);
+            localparam int Z   = int'(PLAN[(3 + 3 * n) * SLOT_WIDTH +: SLOT_WIDTH]);
+            localparam int OUT = 2 + INPUTS + 2 * n;
+
+            if (Z == 0) begin : half
+                assign node[OUT]     = node[X] ^ node[Y];
+                assign node[OUT + 1] = node[X] & node[Y];
+            end else begin : full
+                assign node[OUT]     = node[X] ^ node[Y] ^ node[Z];
+                assign node[OUT + 1] = (node[X] & node[Y]) | (node[X] & node[Z]) | (node[Y] & node[Z]);
+            end
+        end
+
+        for (genvar c = 0; c < COLUMNS; c++) begin : column
+            assign sum[c]   = node[int'(PLAN[(OUTPUT_ENTRY + 2 * c) * SLOT_WIDTH +: SLOT_WIDTH])];
+            assign carry[c] = node[int'(PLAN[(OUTPUT_ENTRY + 2 * c + 1) * SLOT_WIDTH +: SLOT_WIDTH])];
+        end
+
+        if (SCALE) begin : scale_out
+            assign scale_sum   = sum;
+            assign scale_carry = carry;
+        end else begin : product_out
+            assign product_sum[t]   = sum;
+            assign product_carry[t] = carry;
+        end
+    end
 
 endmodule
