@@ -6,6 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 BUILD    := build/flow
+export FLOW_BUILD := $(BUILD)
 THREADS  := 4
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 PYTHON   ?= $(PYTHON_EXE)
@@ -124,3 +125,10 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ======================================================================
+# Tests run on every landing
+# ======================================================================
+.PHONY: ci
+ci:
+	tests/run_ci.sh

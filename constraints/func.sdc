@@ -63,11 +63,12 @@ set_output_delay {*}[at_mean_arrival DSD_CLK] -max 36.0 [get_ports {dsd_data[*]}
 # SPI
 # ======================================================================
 # MISO changes at most 29.2 ns (four core cycles) after the SCLK falling
-# edge and the host samples 40 ns after it. The 0.5 ns budget lets the
-# pin settle 6.6 ns after its core_clk edge, which leaves the host 4.2 ns
-# of setup at 10 MHz.
+# edge and the host samples at least 50 ns after it. The zero budget
+# lets the pin settle within one core period of its core_clk edge, which
+# leaves the host 13 ns of setup at 10 MHz. The Out4mA pad into 5 pF
+# takes about 5.3 ns of that period.
 set_output_delay {*}[at_mean_arrival CORE_CLK] -min 0.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival CORE_CLK] -max 0.5 [get_ports spi_miso]
+set_output_delay {*}[at_mean_arrival CORE_CLK] -max 0.0 [get_ports spi_miso]
 
 # The SPI pins are sampled by two-flop synchronizers in core_clk. Their
 # first stage is bounded instead of timed against a clock. The zero
@@ -96,7 +97,7 @@ set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0.5 $test_inputs
 set_input_delay {*}[at_mean_arrival CORE_CLK] -max 2.0 $test_inputs
 set_output_delay {*}[at_mean_arrival CORE_CLK] -min 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival CORE_CLK] -max 0.5 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival CORE_CLK] -max 0.0 [get_ports {scan_out[*]}]
 
 # ======================================================================
 # Clock domain crossings

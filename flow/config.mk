@@ -57,6 +57,9 @@ export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
 # ======================================================================
 # Synthesis
 # ======================================================================
+# Yosys's generic abc pass, run before the Liberty mapping, turns the
+# Kogge-Stone adders into ripple chains (the MAC accumulator read 13.4 ns).
+export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7299
 export REMOVE_ABC_BUFFERS     = 1

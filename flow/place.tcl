@@ -37,6 +37,10 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+
+# Setup repair at the slow corner; hold waits for the clock tree
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring

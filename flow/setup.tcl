@@ -5,7 +5,7 @@
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams    {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-set build    build/flow
+set build    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 
 # ======================================================================
 # Flow settings

@@ -4,15 +4,16 @@
 
 module output_delay #(
     parameter int WIDTH  = 16,
-    parameter int STAGES = 4
+    parameter int STAGES = 6
 ) (
     input  logic [WIDTH-1:0] d,
     output logic [WIDTH-1:0] q
 );
 
-    // Four sg13g2_dlygate4sd3_1 give about 1.2 ns at the fast corner, which
-    // holds the DAC's 3 ns hold time. The flow must keep these cells
-    // (dont_touch), because buffer removal would take them out.
+    // Six sg13g2_dlygate4sd3_1 hold the DAC's 3 ns hold time at the fast
+    // corner. Four, about 1.2 ns, left the placed output hold 0.41 ns short.
+    // The flow must keep these cells (dont_touch), because buffer removal
+    // would take them out.
     logic [WIDTH-1:0] tap [STAGES+1];
 
     assign tap[0] = d;

@@ -50,6 +50,42 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Port budgets that the specification sets beside the locked ones
+# ---------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["spi_miso", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+load_ff   = 5000.0
+
+[[timing.port]]
+name     = ["scan_in*", "scan_en", "test_mode"]
+modes    = ["func"]
+input_ns = [0.5, 2.0]
+
+[[timing.port]]
+name     = ["scan_in*", "test_mode", "tdm*_fsync", "tdm*_data", "spi_sclk", "spi_cs_n", "spi_mosi", "rst_n"]
+modes    = ["shift"]
+input_ns = [2.0, 16.0]
+
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [2.0, 12.0]
+
+[[timing.port]]
+name      = ["scan_out*", "spi_miso", "dsd_data"]
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
+
+# Output pads drive the board's load, which lies above their Liberty limits
+# and inside their tables' range
+[[timing.macro_pin]]
+name   = ["u_pad_dsd_data*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out*/pad"]
+reason = "board loads of 5 pF and 10 pF exceed the output pads' Liberty capacitance limits but lie inside their delay tables"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
