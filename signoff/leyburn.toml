@@ -65,7 +65,7 @@ modes    = ["func"]
 input_ns = [0.5, 2.0]
 
 [[timing.port]]
-name     = ["scan_in*", "test_mode", "tdm*_fsync", "tdm*_data", "spi_sclk", "spi_cs_n", "spi_mosi", "rst_n"]
+name     = ["scan_in*", "test_mode", "tdm*_fsync", "tdm*_data", "tdm*_bclk", "dsd_clk", "spi_sclk", "spi_cs_n", "spi_mosi", "rst_n"]
 modes    = ["shift"]
 input_ns = [2.0, 16.0]
 
@@ -75,9 +75,21 @@ modes    = ["shift"]
 input_ns = [2.0, 12.0]
 
 [[timing.port]]
-name      = ["scan_out*", "spi_miso", "dsd_data"]
+name      = ["scan_out*", "spi_miso"]
 modes     = ["shift"]
 output_ns = [0.0, 16.0]
+load_ff   = 5000.0
+
+[[timing.port]]
+name      = ["dsd_data"]
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
+load_ff   = 10000.0
+
+# Every input is driven from the board through a buffer of drive 4
+[[timing.port]]
+name   = ["*"]
+driver = "sg13g2_buf_4"
 
 # Output pads drive the board's load, which lies above their Liberty limits
 # and inside their tables' range
