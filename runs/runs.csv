@@ -1,0 +1,6 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+S1,a3c117c,synth,,,,,,,"INTEGRATOR_WIDTH 24/28/32: 60256/62077/64313 logic cells (ORFS, ABC_AREA 1, generic abc on)"
+P1,3f7a1f8,place,-6.680,-6769.9,-0.723,,,,"first placement, no setup repair; MAC accumulator a ripple chain"
+P2,fc49244,place,-0.831,-2.899,-0.721,,,1843852,"SYNTH_ARGS -noabc, setup repair; worst on spi_miso and scan_out"
+P2a,fc49244,place,-4.072,-1171.6,-0.721,,,1811498,"as P2 with ABC_AREA 0; MAC accumulator and interpolator miss"
+P3,fc49244,place,-0.196,-6.781,-0.721,,,1843485,"port budgets of spi_miso and scan_out 0 ns; 57146 logic cells; core 1849 um, die 2559 um"
