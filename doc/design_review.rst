@@ -18,130 +18,139 @@ are part of the Leyburn-DSD Specification, and the behaviour at the pins is
 given in the Leyburn-DSD Interface.
 
 The findings are listed in the table below. The last column names the bench
-run or flow check that covers each fault. The chip-level bench runs and the
-flow checks have not run yet and are marked planned. Where a unit bench or a
-model test already covers the fault, its result is given as well, from one run
-of each unit bench and of the model tests.
+run, unit bench, model test or flow run that covers each fault, with its
+result. The nine chip-level bench runs passed on the RTL in run B2
+(``signoff --only lock,design,bench``). Timing figures from run P3 come from
+placement with ideal clocks and are estimates. Unit bench and model test
+results come from one run of each. What has not run is marked planned.
 
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| Id   | Failing case                             | Severity  | Fix                                        | Covered by                               |
-+======+==========================================+===========+============================================+==========================================+
-| R1   | Mirroring word (k, t) to (63-k, 31-t)    | serious   | Words n = 0 to 1,023 hold p[n] and p[n+1]. | Model test test_fold over every n:       |
-|      | interpolated phase 40.5 of tap 20        |           | An index n of 1,024 or more reads word     | passed. Resampler unit bench, phase 63   |
-|      | between phases 39 and 40, and the        |           | 2046-n with its halves swapped, and n =    | with full history: passed. Bench run     |
-|      | interval from phase 63 to phase 0 of the |           | 2,047 reads the low half of word 0 with 0  | exact_256: planned.                      |
-|      | next tap had no word at all.             |           | beside it.                                 |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| R2   | With only a value and a slope per        | serious   | A next-sample register per channel is      | Bench runs workload (no underrun) and    |
-|      | channel, a 256x segment of 356.8 core    |           | filled during the round, and all channels  | identity: planned.                       |
-|      | cycles either waits for all sixteen      |           | move it into value and slope together at   |                                          |
-|      | results (529 cycles) or lets pair 0      |           | the segment boundary.                      |                                          |
-|      | change slope about 224 cycles before     |           |                                            |                                          |
-|      | pair 7, so identical channels differ.    |           |                                            |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| R3   | A 48 kHz frame is 2,854.17 core cycles,  | serious   | A ratio override holds a group's step and  | Bench runs exact_256, exact_64 and       |
-|      | so a tracker count is 2,854 or 2,855     |           | phase at programmed values for bit-exact   | identity on RTL and both netlists        |
-|      | depending on the capturing edge, which   |           | runs. Runs with the trackers active are    | (sign-off gatesim), and tracker:         |
-|      | differs between RTL and netlist. One     |           | checked against tolerances.                | planned.                                 |
-|      | count changes an LSB and the loop then   |           |                                            |                                          |
-|      | diverges, so bit-exact netlist runs      |           |                                            |                                          |
-|      | fail.                                    |           |                                            |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| R4   | Members skewed by exactly half a frame   | serious   | Members must lie within half a frame less  | Input unit bench deskew and deskew2 (-63 |
-|      | early and late present the same FSYNC    |           | one BCLK period of the reference. The      | and +63 BCLK): passed. Bench run         |
-|      | phase, and near that skew the pairing    |           | offset is fixed once when a port is        | identity: planned.                       |
-|      | flips with synchronizer timing.          |           | admitted.                                  |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| R5   | A port reset cleared only the write end  | serious   | Each domain reset covers both ends of its  | Input unit bench lost (ports 0 and 2     |
-|      | of its buffer. With the read pointer at  |           | buffer, pointers and synchronizers,        | reset in traffic): passed. Port resets   |
-|      | 300 the reader saw 212 words and read    |           | through a reset synchronizer in each       | in exact_256 and the output reset in     |
-|      | stale ones, and at 100 it saw 412, more  |           | clock. A port is admitted again only after | exact_64, with an access in the first    |
-|      | than exist. The output reset had the     |           | its new write pointer has arrived, and is  | cycle after release: planned.            |
-|      | same fault.                              |           | deskewed again.                            |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| R6   | A datapath reset cleared the coefficient | serious   | Only rst_n clears the coefficient banks,   | Resampler unit bench (history clear 257  |
-|      | banks again, and table writes made       |           | and a datapath reset clears the history    | cycles after release, refusals): passed. |
-|      | during it were accepted and then erased, |           | only. Commits and fetches are refused and  | Datapath reset in exact_256 and refused  |
-|      | which left all sixteen outputs silent.   |           | flagged while the datapath is in reset or  | writes in table: planned.                |
-|      |                                          |           | a clear runs.                              |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| R7   | The DSD pins were driven low during the  | serious   | During output reset and underrun every pin | Control unit bench (pattern in reset and |
-|      | output reset, which is a negative        |           | carries 0x69 from a DSD_CLK counter that   | underrun): passed. Output reset in       |
-|      | full-scale step at every DAC channel.    |           | only rst_n resets.                         | exact_64 and underrun in exact_256, all  |
-|      |                                          |           |                                            | sixteen pins: planned.                   |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| R8   | In scan shift, a soft-reset bit shifted  | serious   | In test_mode every reset net, the soft     | Scan shift simulation through all three  |
-|      | to its active value reset the trackers,  |           | resets included, comes directly from       | chains with each soft-reset bit set:     |
-|      | the resampler and 2,240 engine state     |           | rst_n.                                     | planned.                                 |
-|      | bits in the middle of the shift.         |           |                                            |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| R9   | Three 3:2 levels, a 28-bit prefix add    | serious   | Loop gains are powers of two, so every     | Engine unit bench against the model:     |
-|      | and a clip multiplexer gave about 7.76   |           | integrator sums at most four operands in   | passed. Engine trial synthesis outside   |
-|      | ns with derate against 7.079 ns.         |           | two 3:2 levels. Feedback is a constant     | the repository, +1.38 ns at W = 28       |
-|      |                                          |           | plus a quantizer-gated term, the sum is    | without wires (estimate). Sign-off slack |
-|      |                                          |           | two bits wider than the integrator, and    | at the slow corner: planned.             |
-|      |                                          |           | the clip is applied by forcing gates.      |                                          |
-|      |                                          |           | Selects are one-hot and replicated. The    |                                          |
-|      |                                          |           | budget is 6.36 ns with derate.             |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| m1   | The earliest DSD output change is about  | minor     | About 1.2 ns of delay cells sit between    | Sign-off slack, output hold at the fast  |
-|      | 2 ns after the DSD_CLK edge at the pin,  |           | each DSD output register and its pad.      | corner: planned.                         |
-|      | against a 3 ns hold at the DAC.          |           |                                            |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| m2   | The insertion budget lines summed to 3.5 | minor     | The raw budget is 3.3 ns, which is 3.465   | Insertion and skew script on the         |
-|      | ns, so the 5% late derate took a tree    |           | ns with derate.                            | signed-off database: planned.            |
-|      | that met every line to 3.675 ns.         |           |                                            |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| m3   | Adding or removing the lowest-numbered   | minor     | Membership changes only while the group is | Bench run review (restart after RUN =    |
-|      | member of a running group moves its      |           | stopped. Loss of the reference while       | 0): planned.                             |
-|      | reference and steps the phase of the     |           | running is handled by S1.                  |                                          |
-|      | other members by up to half a frame.     |           |                                            |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| m4   | A 28-bit sum of four 28-bit operands     | minor     | The sum is two bits wider than the         | Model test                               |
-|      | loses its carry, so a full integrator    |           | integrator.                                | test_sum_fits_two_bits_above_width, W =  |
-|      | plus a full-scale input wraps before the |           |                                            | 24 to 32: passed. Overload channels of   |
-|      | clip sees it.                            |           |                                            | port 3 in faults: planned.               |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| m5   | Loading 1,024 words over SPI at 10 MHz   | minor     | Runs load only the words that they use,    | Bench run table and the bench time       |
-|      | takes about 6.5 ms (0.9 M core cycles)   |           | after the clear. One run loads and reads   | limit: planned.                          |
-|      | in every run.                            |           | back table words.                          |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| m6   | At 24 bits the input must lose LSBs to   | minor     | The specification derives the formats for  | Model tests at W = 24, 28 and 32:        |
-|      | keep loop headroom, which the plan did   |           | every width from 24 to 32.                 | passed.                                  |
-|      | not say for other widths.                |           |                                            |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| m7   | Counting the 16-bit FIFO word as the     | minor     | The tracker's output event is the output   | Input unit bench tracker and             |
-|      | tracker's output event puts the step off |           | frame at fs_out.                           | tracker_low: passed. Bench run tracker   |
-|      | by a factor of 64 or 256.                |           |                                            | at 256x: planned. No tracker run at 64x  |
-|      |                                          |           |                                            | is planned.                              |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| S1   | Losing or resetting the reference port   | serious   | A port with no frame for 8,192 core cycles | Input unit bench lost (reference lost    |
-|      | stopped every port of its group.         |           | is marked LOST. The reference passes to    | and returned, alignment kept): passed.   |
-|      |                                          |           | the lowest-numbered live member with the   | Bench run review: planned.               |
-|      |                                          |           | alignment kept, and a returning port is    |                                          |
-|      |                                          |           | admitted against it.                       |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| S2   | The resampling step was open loop. A     | serious   | The reference fill is fed back on the      | Input unit bench trim (TRIM 8,192        |
-|      | count error of one core cycle in 11,417  |           | step, clipped to 2^-10, which holds the    | lowered the mean fill by 32.6 words, 32  |
-|      | at 192 kHz drifts the fill by about 17   |           | fill within the bound given in the         | expected): passed. Bench runs review and |
-|      | frames per second, so a buffer overflows |           | specification. TRIM forces a known step    | tracker: planned.                        |
-|      | or runs empty within seconds.            |           | error.                                     |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| S3   | While the datapath was stopped the ports | serious   | Both ends of every elastic buffer are held | Bench runs review (RUN = 0), exact_256   |
-|      | kept writing, so their buffers           |           | in reset while the datapath or output side | (datapath reset), exact_64 (output       |
-|      | overflowed, and after the restart the    |           | is stopped or in reset, or DSD_CLK is      | reset) and faults (DSD_CLK lost):        |
-|      | members were no longer aligned.          |           | lost. Groups are admitted and deskewed     | planned.                                 |
-|      |                                          |           | again on restart.                          |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
-| S4   | Scan capture was not timed, so a         | serious   | The shift mode leaves scan_en free, so     | Sign-off slack and exceptions checks in  |
-|      | functional crossing clocked by SCAN_CLK  |           | shift and capture are both timed on        | the shift mode at both corners: planned. |
-|      | in capture could fail hold.              |           | SCAN_CLK with no functional crossing       |                                          |
-|      |                                          |           | exceptions, and hold is repaired.          |                                          |
-+------+------------------------------------------+-----------+--------------------------------------------+------------------------------------------+
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| Id   | Failing case                             | Severity  | Fix                                        | Covered by                                 |
++======+==========================================+===========+============================================+============================================+
+| R1   | Mirroring word (k, t) to (63-k, 31-t)    | serious   | Words n = 0 to 1,023 hold p[n] and p[n+1]. | Model test test_fold over every n: passed. |
+|      | interpolated phase 40.5 of tap 20        |           | An index n of 1,024 or more reads word     | Resampler unit bench, phase 63 with full   |
+|      | between phases 39 and 40, and the        |           | 2046-n with its halves swapped, and n =    | history: passed. Bench run exact_256 with  |
+|      | interval from phase 63 to phase 0 of the |           | 2,047 reads the low half of word 0 with 0  | phase 63: passed (run B2).                 |
+|      | next tap had no word at all.             |           | beside it.                                 |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| R2   | With only a value and a slope per        | serious   | A next-sample register per channel is      | Bench runs workload (no underrun, load     |
+|      | channel, a 256x segment of 356.8 core    |           | filled during the round, and all channels  | 72.82%) and identity: passed (run B2).     |
+|      | cycles either waits for all sixteen      |           | move it into value and slope together at   |                                            |
+|      | results (529 cycles) or lets pair 0      |           | the segment boundary.                      |                                            |
+|      | change slope about 224 cycles before     |           |                                            |                                            |
+|      | pair 7, so identical channels differ.    |           |                                            |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| R3   | A 48 kHz frame is 2,854.17 core cycles,  | serious   | A ratio override holds a group's step and  | Bench runs exact_256 and exact_64 on the   |
+|      | so a tracker count is 2,854 or 2,855     |           | phase at programmed values for bit-exact   | RTL: passed (run B2). The same runs on     |
+|      | depending on the capturing edge, which   |           | runs. Runs with the trackers active are    | both netlists (sign-off gatesim): planned. |
+|      | differs between RTL and netlist. One     |           | checked against tolerances.                |                                            |
+|      | count changes an LSB and the loop then   |           |                                            |                                            |
+|      | diverges, so bit-exact netlist runs      |           |                                            |                                            |
+|      | fail.                                    |           |                                            |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| R4   | Members skewed by exactly half a frame   | serious   | Members must lie within half a frame less  | Input unit bench deskew and deskew2 (-63   |
+|      | early and late present the same FSYNC    |           | one BCLK period of the reference. The      | and +63 BCLK): passed. Bench run identity: |
+|      | phase, and near that skew the pairing    |           | offset is fixed once when a port is        | passed (run B2).                           |
+|      | flips with synchronizer timing.          |           | admitted.                                  |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| R5   | A port reset cleared only the write end  | serious   | Each domain reset covers both ends of its  | Input unit bench lost (ports 0 and 2 reset |
+|      | of its buffer. With the read pointer at  |           | buffer, pointers and synchronizers,        | in traffic): passed. Port resets in        |
+|      | 300 the reader saw 212 words and read    |           | through a reset synchronizer in each       | exact_256 with the read pointer below and  |
+|      | stale ones, and at 100 it saw 412, more  |           | clock. A port is admitted again only after | above 256 words: passed (run B2).          |
+|      | than exist. The output reset had the     |           | its new write pointer has arrived, and is  |                                            |
+|      | same fault.                              |           | deskewed again.                            |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| R6   | A datapath reset cleared the coefficient | serious   | Only rst_n clears the coefficient banks,   | Resampler unit bench (history clear 257    |
+|      | banks again, and table writes made       |           | and a datapath reset clears the history    | cycles after release, refusals): passed.   |
+|      | during it were accepted and then erased, |           | only. Commits and fetches are refused and  | Datapath reset in exact_256 and refused    |
+|      | which left all sixteen outputs silent.   |           | flagged while the datapath is in reset or  | writes in table: passed (run B2).          |
+|      |                                          |           | a clear runs.                              |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| R7   | The DSD pins were driven low during the  | serious   | During output reset and underrun every pin | Control unit bench (pattern in reset and   |
+|      | output reset, which is a negative        |           | carries 0x69 from a DSD_CLK counter that   | underrun): passed. Output reset in         |
+|      | full-scale step at every DAC channel.    |           | only rst_n resets.                         | exact_64 and the faults run: passed (run   |
+|      |                                          |           |                                            | B2).                                       |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| R8   | In scan shift, a soft-reset bit shifted  | serious   | In test_mode every reset net, the soft     | Scan shift simulation through all three    |
+|      | to its active value reset the trackers,  |           | resets included, comes directly from       | chains with each soft-reset bit set:       |
+|      | the resampler and 2,240 engine state     |           | rst_n.                                     | planned.                                   |
+|      | bits in the middle of the shift.         |           |                                            |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| R9   | Three 3:2 levels, a 28-bit prefix add    | serious   | Loop gains are powers of two, so every     | Engine unit bench against the model:       |
+|      | and a clip multiplexer gave about 7.76   |           | integrator sums at most four operands in   | passed. Engine path +0.378 ns at placement |
+|      | ns with derate against 7.079 ns.         |           | two 3:2 levels. Feedback is a constant     | (run P3, ideal clocks, estimate).          |
+|      |                                          |           | plus a quantizer-gated term, the sum is    | Signed-off slack at the slow corner:       |
+|      |                                          |           | two bits wider than the integrator, and    | planned.                                   |
+|      |                                          |           | the clip is applied by forcing gates.      |                                            |
+|      |                                          |           | Selects are one-hot and replicated. The    |                                            |
+|      |                                          |           | budget is 6.36 ns with derate.             |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| m1   | The earliest DSD output change is about  | minor     | Six delay cells, about 1.8 ns at the fast  | Placed hold with four cells: 0.41 ns short |
+|      | 2 ns after the DSD_CLK edge at the pin,  |           | corner, sit between each DSD output        | (run P1), hence six. Output hold at the    |
+|      | against a 3 ns hold at the DAC.          |           | register and its pad.                      | fast corner after the clock tree: planned. |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| m2   | The insertion budget lines summed to 3.5 | minor     | The raw budget is 3.3 ns, which is 3.465   | Insertion and skew script on the           |
+|      | ns, so the 5% late derate took a tree    |           | ns with derate.                            | signed-off database: not yet written,      |
+|      | that met every line to 3.675 ns.         |           |                                            | planned.                                   |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| m3   | Adding or removing the lowest-numbered   | minor     | Membership changes only while the group is | A bench run that changes membership while  |
+|      | member of a running group moves its      |           | stopped. Loss of the reference while       | the group is stopped: planned.             |
+|      | reference and steps the phase of the     |           | running is handled by S1.                  |                                            |
+|      | other members by up to half a frame.     |           |                                            |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| m4   | A 28-bit sum of four 28-bit operands     | minor     | The sum is two bits wider than the         | Model test                                 |
+|      | loses its carry, so a full integrator    |           | integrator.                                | test_sum_fits_two_bits_above_width, W = 24 |
+|      | plus a full-scale input wraps before the |           |                                            | to 32: passed. Overload with instability   |
+|      | clip sees it.                            |           |                                            | resets in faults: passed (run B2).         |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| m5   | Loading 1,024 words over SPI at 10 MHz   | minor     | Runs load only the words that they use,    | Bench run table, which loads only the      |
+|      | takes about 6.5 ms (0.9 M core cycles)   |           | after the clear. One run loads and reads   | words it needs: passed (run B2). The nine  |
+|      | in every run.                            |           | back table words.                          | bench runs take 15.6 s of Verilator time.  |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| m6   | At 24 bits the input must lose LSBs to   | minor     | The specification derives the formats for  | Formats for W = 24 to 32 in the            |
+|      | keep loop headroom, which the plan did   |           | every width from 24 to 32.                 | specification. Model tests at W = 24, 28   |
+|      | not say for other widths.                |           |                                            | and 32: passed.                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| m7   | Counting the 16-bit FIFO word as the     | minor     | The tracker's output event is the output   | Input unit bench tracker and tracker_low:  |
+|      | tracker's output event puts the step off |           | frame at fs_out.                           | passed. Bench run tracker at 64x and 256x: |
+|      | by a factor of 64 or 256.                |           |                                            | passed (run B2).                           |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| S1   | Losing or resetting the reference port   | serious   | A port with no frame for 8,192 core cycles | Input unit bench lost (reference lost and  |
+|      | stopped every port of its group.         |           | is marked LOST. The reference passes to    | returned, alignment kept): passed. Bench   |
+|      |                                          |           | the lowest-numbered live member with the   | run review: passed (run B2).               |
+|      |                                          |           | alignment kept, and a returning port is    |                                            |
+|      |                                          |           | admitted against it.                       |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| S2   | The resampling step was open loop. A     | serious   | The reference fill is fed back on the      | Input unit bench trim (TRIM 8,192 lowered  |
+|      | count error of one core cycle in 11,417  |           | step, clipped to 2^-10, which holds the    | the mean fill by 32.6 words, 32 expected): |
+|      | at 192 kHz drifts the fill by about 17   |           | fill within the bound given in the         | passed. TRIM in bench run review: passed   |
+|      | frames per second, so a buffer overflows |           | specification. TRIM forces a known step    | (run B2).                                  |
+|      | or runs empty within seconds.            |           | error.                                     |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| S3   | While the datapath was stopped the ports | serious   | Both ends of every elastic buffer are held | Bench run review (restart after RUN = 0):  |
+|      | kept writing, so their buffers           |           | in reset while the datapath or output side | passed (run B2).                           |
+|      | overflowed, and after the restart the    |           | is stopped or in reset, or DSD_CLK is      |                                            |
+|      | members were no longer aligned.          |           | lost. Groups are admitted and deskewed     |                                            |
+|      |                                          |           | again on restart.                          |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| S4   | Scan capture was not timed, so a         | serious   | The shift mode leaves scan_en free, so     | Shift mode timed with scan_en free, setup  |
+|      | functional crossing clocked by SCAN_CLK  |           | shift and capture are both timed on        | +11.51 ns at placement (run P3, estimate). |
+|      | in capture could fail hold.              |           | SCAN_CLK with no functional crossing       | Hold repair after the clock tree and       |
+|      |                                          |           | exceptions, and hold is repaired.          | sign-off in shift at both corners:         |
+|      |                                          |           |                                            | planned.                                   |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 
 2 Open points
 =============
 
-Two points of cover are still open. No tracker run is planned at 64x (m7). The
-engine path budget of R9 rests on slow-corner cell delays without placement,
-and it stands as an estimate until the first placed timing run.
+The following points of cover are still open:
+
+* The mutant runs do not pass yet. Run M1 passed coverage (90% of lines and
+  branches) but stopped before drawing a mutant, because the identity run
+  fails on the RTL as Yosys reads it. A fix is in progress.
+* The scan shift simulation of R8 has not run.
+* The insertion and skew script of m2 has not been written.
+* No run changes group membership (m3).
+* The netlist runs of R3 and the signed-off figures of R9, m1 and S4 wait for
+  the clock tree, routing and extraction. Hold is repaired after the clock
+  tree.

@@ -88,29 +88,30 @@ DSD_CLK    ``dsd_clk``     12.288 MHz (81.38 ns)       DSD outputs, 64x and 256x
 SCAN_CLK   ``core_clk``    25 MHz (40.0 ns)            Scan shift and capture
 =========  ==============  ==========================  ============================
 
-Pin timing is counted from the clock edge at the pin. The budgets are given
-below. In the shift mode the functional inputs (``tdmp_fsync``, ``tdmp_data``,
-``rst_n`` and the SPI inputs) are timed like ``scan_in``, and the functional
-outputs like ``scan_out``.
+Pin timing is counted from the clock edge at the pin, and every input is
+driven by sg13g2_buf_4. The budgets of both modes, with the load on each
+output, are given below.
 
-==============================  ============  ==========================  ========  ===========
-Pins                            Reference     Budget                      Min (ns)  Max (ns)
-==============================  ============  ==========================  ========  ===========
-``tdmp_fsync``, ``tdmp_data``   BCLKp rising  Input delay                 2.0       18.0
-``dsd_data[15:0]``              DSD_CLK rise  Output delay, 10 pF load    -3.0      36.0
-``spi_sclk``, ``spi_cs_n``,     none          Pin to first flop           n/a       5.0
-``spi_mosi``, ``rst_n``
-``spi_miso``                    SCLK falling  Valid after the SCLK edge   n/a       39.3
-``scan_in``, ``test_mode``      SCAN_CLK      Input delay                 2.0       16.0
-``scan_en``                     SCAN_CLK      Input delay                 2.0       12.0
-``scan_out``                    SCAN_CLK      Output delay, 5 pF load     0.0       16.0
-==============================  ============  ==========================  ========  ===========
+====================================================  ======  =============  ==================  =========  =========  =====
+Pins                                                  Mode    Reference      Budget              Min (ns)   Max (ns)   Load
+====================================================  ======  =============  ==================  =========  =========  =====
+``tdmp_fsync``, ``tdmp_data``                         func    BCLKp rising   Input delay         2.0        18.0
+``dsd_data[15:0]``                                    func    DSD_CLK rise   Output delay        -3.0       36.0       10 pF
+``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``rst_n``   func    none           Pin to first flop   n/a        5.0
+``spi_miso``, ``scan_out[2:0]``                       func    CORE_CLK       Output delay        0.0        0.0        5 pF
+``scan_in[2:0]``, ``scan_en``, ``test_mode``          func    CORE_CLK       Input delay         0.5        2.0
+Every input but ``core_clk`` and ``scan_en``          shift   SCAN_CLK       Input delay         2.0        16.0
+``scan_en``                                           shift   SCAN_CLK       Input delay         2.0        12.0
+``dsd_data[15:0]``                                    shift   SCAN_CLK       Output delay        0.0        16.0       10 pF
+``spi_miso``, ``scan_out[2:0]``                       shift   SCAN_CLK       Output delay        0.0        16.0       5 pF
+====================================================  ======  =============  ==================  =========  =========  =====
 
 The DSD output delay of -3.0 ns is the hold requirement of the DAC, so every
 ``dsd_data`` pin must hold its value for 3 ns after the DSD_CLK rising edge at
-the pin. ``spi_miso`` drives a 5 pF load, and the host samples it on the next
-SCLK rising edge (section 5.2). In functional use ``test_mode`` and ``scan_en``
-are static.
+the pin. The ``spi_miso`` budget lets the pin settle within one core period of
+the ``core_clk`` edge that launches it, and the host samples it on a later
+SCLK rising edge (section 5.2). In functional use ``test_mode`` and
+``scan_en`` are static.
 
 3 TDM input
 ===========
@@ -227,7 +228,12 @@ their phase follows the word count and not c.
 
 An underrun is counted in UNDERRUNS and flagged in STATUS.OUT_UNDERRUN. It is
 counted only after the DSD side has started, so the periods before the first
-8 words are not underruns.
+8 words are not underruns. After ``rst_n`` the history clear holds back the
+first round while the DSD side has already started, so the output buffer
+underruns about 11 times before data flows (bench run B2). OUT_UNDERRUN is
+therefore set and UNDERRUNS counts these underruns. A host that
+watches for underruns clears both (COUNTER_CTRL.CLEAR and a write of 1 to
+OUT_UNDERRUN) when it sets RUN to 1.
 
 4.3 Loss of DSD_CLK
 -------------------
@@ -276,20 +282,20 @@ All three SPI inputs pass a two-flop synchronizer at the pad and are sampled by
 Parameter                                            Limit
 ===================================================  ===========
 SCLK frequency                                       10 MHz max
-SCLK high time, SCLK low time                        40 ns min
+SCLK high time, SCLK low time                        50 ns min
 MOSI stable before and after SCLK rising             15 ns min
 ``spi_cs_n`` falling to first SCLK rising            40 ns min
 Last SCLK falling to ``spi_cs_n`` rising             40 ns min
 ``spi_cs_n`` high between transactions               100 ns min
-MISO valid after SCLK falling                        39.3 ns max
+MISO valid after SCLK falling                        36.5 ns max
 ===================================================  ===========
 
-MISO changes three to four core cycles (21.9 ns to 29.2 ns) after the SCLK
-falling edge reaches the pin. With the insertion delay of ``core_clk`` (3.5 ns)
-and at most 6.6 ns from the MISO register to the pad, it is valid 39.3 ns after
-the falling edge. The host therefore needs an SCLK low time of 39.3 ns plus its
-own setup time and the board delay for reads. At 10 MHz with equal phases the
-low time is 50 ns, which leaves 10.7 ns.
+The SCLK limits are those of 10 MHz at a 50% duty cycle. MISO changes three to
+four core cycles (21.9 ns to 29.2 ns) after the SCLK falling edge reaches the
+pin, and it settles at the pin within one core period (7.3 ns) of the
+``core_clk`` edge that launches it. It is therefore valid 36.5 ns after the
+falling edge, and at 10 MHz the host has about 13 ns for the board delay and
+its own setup time before the next SCLK rising edge.
 
 6 Registers
 ===========
@@ -466,15 +472,17 @@ A word is read as follows:
 1. Write TABLE_ADDR with n. This starts a fetch of word n, and TABLE_BUSY is 1
    until the word is held, about 5 and at most 8 core cycles later.
 2. Read TABLE_DATA three times, which returns bits 47:32, 31:16 and 15:0.
-3. When the third read frame completes, TABLE_ADDR increments and the next word
-   is fetched.
+3. When the third part is taken, word n + 1 is fetched (1,023 wraps to 0).
+4. When the third read frame completes, TABLE_ADDR increments and word n + 1
+   takes the place of word n.
 
-TABLE_DATA reads 0 while TABLE_BUSY is 1. Because the read data of a frame is
-taken right after the previous frame ends, a fourth TABLE_DATA frame in the
-same transaction is sampled while the next fetch runs and reads 0. The host
-must therefore end the transaction after every third frame, or read STATUS
-between words. The 100 ns gap between transactions is longer than any fetch. A
-read frame cut short by ``spi_cs_n`` does not count as one of the three.
+A read burst of TABLE_DATA in one transaction therefore returns consecutive
+words, three frames to a word, because the fetch of the next word ends long
+before the third frame does. TABLE_DATA reads 0 while TABLE_BUSY is 1. The 100
+ns gap between transactions is longer than any fetch, so the first frame after
+a TABLE_ADDR write never meets one. TABLE_ADDR moves only when a third frame
+completes, and a read frame cut short by ``spi_cs_n`` does not count as one of
+the three.
 
 A commit or a fetch is accepted only while all of the following hold:
 
@@ -484,8 +492,9 @@ A commit or a fetch is accepted only while all of the following hold:
 
 A commit at any other time is refused. The word is not written,
 STATUS.TABLE_REFUSED is set, and TABLE_ADDR still increments. A refused fetch
-returns 0 and sets TABLE_REFUSED. A fetch that a datapath reset interrupts ends
-as a refused one. Every commit or fetch, accepted or refused, takes the
+returns 0 and sets TABLE_REFUSED. The fetch of the next word in a burst is
+refused in the same way. A fetch that a datapath reset interrupts ends as a
+refused one. Every commit or fetch, accepted or refused, takes the
 coefficient port for one cycle, so a refused one during a round delays that
 round by one cycle and changes no result.
 

@@ -79,22 +79,33 @@ write, and every pair of a running group takes 32 tap cycles. A pair of a group
 that does not run takes one cycle and produces 0. A round is therefore at most
 8 x 33 = 264 issue cycles plus the pull handshake and the pipeline depth.
 
-The round runs as follows. In the cycle of the round start every group's
-position is updated and a group may start or stop. The pull request leaves one
-cycle later, and the scheduler answers 11 cycles after the request, once the
-pulled frames are staged. The pairs start in the cycle after the answer, or at
-once when no group pulls. The last result leaves the pipeline 10 cycles after
-the last issue, and the round is done one cycle later. A full round with every
-pair pulling therefore takes 264 + 3 + 11 + 11 = 289 cycles at most, plus one
-cycle for each table access that falls in it. This is well inside the 356.8
-cycles of the shortest segment. The resampler unit bench, with a stand-in
-scheduler that answers in 0 to 6 cycles, measured full rounds of 282 to 286
-cycles, 291 at the longest with table accesses, and 264 busy cycles per full
-round (runs sinc64 and ramp256 with their room_always variants, all passed).
+The round runs as follows. The round start comes 17 cycles after the segment
+boundary, once the interpolator has finished its walk. In the cycle of the
+round start every group's position is updated and a group may start or stop.
+The pull request leaves one cycle later, and the scheduler answers 11 cycles
+after the request, once the pulled frames are staged. The pairs start in the
+cycle after the answer, or at once when no group pulls. The last result leaves
+the pipeline 10 cycles after the last issue, and the round is done one cycle
+later. A full round with every pair pulling therefore takes 264 + 3 + 11 + 11 =
+289 cycles at most, plus one cycle for each table access that falls in it. With
+the 17 cycles before the round start this is well inside the 356.8 cycles of
+the shortest segment. The resampler unit bench, with a stand-in scheduler that
+answers in 0 to 6 cycles, measured full rounds of 282 to 286 cycles, 291 at the
+longest with table accesses, and 264 busy cycles per full round (runs sinc64
+and ramp256 with their room_always variants, all passed).
 
 The segment boundary comes when the engines have finished word M - 1 and the
-round is done. At the boundary the interpolator updates every channel, and the
-next round starts. No round starts while a clear runs.
+round is done. At the boundary the interpolator walks the sixteen channels
+through its update (section 2.3), and the next round starts when the walk
+ends. No round starts while a clear runs.
+
+The first DSD word of a segment starts at the end of cycle 18 after the
+boundary, so a segment lasts at least 18 + 8M cycles, and at least 17 cycles
+plus the round, even when the output buffer always has room. The resampler unit
+bench with the shared update measured the longest segment at 304 to 306 core
+cycles (runs sinc64, ramp256 and their room_always variants, all passed). This
+is below the 356.8 cycles of a 256x segment on the 48 kHz family, so the output
+buffer gains words in every segment and the engines then wait for room.
 
 2.2 Resampler
 -------------
@@ -137,12 +148,20 @@ coefficient port for one cycle and holds the round controller for that cycle.
 
 The interpolator holds a value A, a slope D (25 bits) and a next sample N for
 each channel. During a segment the resampler writes N of both channels of a
-pair as the round finishes that pair. At the segment boundary all sixteen
-channels update together, A <= A + D and D <= N - (A + D). DSD word m of the
-segment (0 to M - 1) uses u = A + ((D x m) >>> L), with L = 5 at 256x and
-L = 3 at 64x. Because every channel moves at the same boundary, channels with
-identical input see identical inputs to their loops, whatever the order of the
-pairs in the round.
+pair as the round finishes that pair. At the segment boundary every channel
+takes A <= A + D and D <= N - (A + D). DSD word m of the segment (0 to M - 1)
+uses u = A + ((D x m) >>> L), with L = 5 at 256x and L = 3 at 64x. Because
+every channel moves at the same boundary, channels with identical input see
+identical inputs to their loops, whatever the order of the pairs in the round.
+
+The boundary update is shared. A, D and N of the sixteen channels form one
+ring, which turns once a cycle for sixteen cycles through a single adder pair
+at its head, so the ring ends in channel order again. Outside the walk A and D
+form two rings of eight, one for each engine, and N stays in place. Words and
+the next round wait for the walk, because the rings are out of channel order
+until it ends. The round start and the first word follow the walk (section
+2.1). The resampler writes no N between the end of a round and the next round
+start, so its writes never meet the walk.
 
 A group's channels hold their loop state at 0 and carry the core silence
 pattern until the first boundary after the round that pulled the group's frame
@@ -151,10 +170,11 @@ from its first running segment on, a channel's DSD stream is the model's stream
 modulator(interpolate(0, y0, y1, ...)), starting from A = 0 and D = y0.
 
 A DSD word starts only when the output buffer has room for it, the output side
-is out of reset and no round start is pending. The issue stage presents each
-channel one cycle ahead of its engine update. The core silence bit of word w is
-bit 7 - (w mod 8) of 0x69, with w counted from the output reset, and an output
-reset stops new words while a word in progress completes.
+is out of reset, the walk has ended and no round start is pending. The issue
+stage presents each channel one cycle ahead of its engine update. The core
+silence bit of word w is bit 7 - (w mod 8) of 0x69, with w counted from the
+output reset, and an output reset stops new words while a word in progress
+completes.
 
 2.4 Modulator engine
 --------------------
@@ -241,10 +261,25 @@ W      Input term   Input bits      Integrator 1 LSB  Sum width   Clip
 =====  ===========  ==============  ================  ==========  =========================
 
 At the rated input the peaks of the integrators are 0.44 to 0.66 of their clip
-levels, which is about one guard bit per stage. INTEGRATOR_WIDTH is 28, set in
-the package and read from there by the model. It may be set from 24 to 32 after
-the first synthesis to bring the logic cell count nearest 31,000, and the
-throughput does not depend on it.
+levels, which is about one guard bit per stage. INTEGRATOR_WIDTH is 24, set in
+the package and read from there by the model. It was chosen as the width whose
+logic cell count lies nearest the planned 31,000, and the throughput does not
+depend on it. Run S1 synthesized the whole chip by the flow's settings of the
+time (ABC_AREA = 1, Yosys's generic abc pass still on) at three widths, with
+the counts below (logic cells without buffers and ties).
+
+=====  ============
+W      Logic cells
+=====  ============
+24     60,256
+28     62,077
+32     64,313
+=====  ============
+
+No width comes within 10% of 31,000. The size comes from the resampler's two
+24x24 MACs with their coefficient interpolation (about 16,000 cells), the four
+trackers' serial dividers and the scheduler. The synthesis of the final RTL is
+given in section 7.1.
 
 2.6 Stability and instability reset
 -----------------------------------
@@ -285,7 +320,9 @@ Rate                       Updates                W = 24      W = 28      W = 32
 The W = 28 figures at both rates and the W = 24 figure at 64x come from the
 model tests ``test_sqnr_64x``, ``test_sqnr_256x`` and ``test_sqnr_24_bit_64x``
 (pytest with ``-s``, which prints them). The other three are from exploration
-runs of the same model, which are not part of the repository.
+runs of the same model, which are not part of the repository. At the chosen
+width of 24 the figures are 106.5 dB at 64x and 109.2 dB at 256x, so at 256x
+the width and not the loop limits the noise.
 
 2.7 Input scheduler and ratio trackers
 --------------------------------------
@@ -299,6 +336,12 @@ and passes to the lowest-numbered live member, no read pointer moves and the
 group keeps its alignment. A port is LIVE only after its frame offset is fixed,
 and the rules of admission, LIVE and LOST are given in the Leyburn-DSD
 Interface, section 9.1.
+
+The scheduler raises ``group_ready`` for a group that has not started when its
+reference is LIVE, its tracker is valid (always in override) and the reference
+holds at least 64 words. Once the group has started, ``group_ready`` stays high
+while any member is LIVE, so the fill condition gates only the start and a fill
+that dips below 64 words under the fill loop never stops a running group.
 
 The pull runs in eleven cycles. For each port of a pulling group the scheduler
 compares the wanted frame with the frames held. A held frame is read in four
@@ -336,16 +379,24 @@ have arrived following an output reset and then reads one word per DSD_CLK
 period. An empty buffer at a read gives the silence pattern for that period
 and one underrun.
 
-Four delay cells (sg13g2_dlygate4sd3_1) follow each DSD output register before
-its pad. They add about 1.2 ns at the fast corner and about 2.4 ns at the slow
-corner (Liberty, light load), and the flow must keep them (dont_touch).
+Six delay cells (sg13g2_dlygate4sd3_1) follow each DSD output register before
+its pad. Each adds about 0.3 ns at the fast corner and about 0.6 ns at the slow
+corner (Liberty, light load), and the flow must keep them (dont_touch). Four
+cells left the placed output hold 0.41 ns short at the fast corner in run P1.
+
+After ``rst_n`` the output side starts while the history clear still holds the
+first round, and in the bench (run B2) the output buffer underruns about 11
+times before data flows. OUT_UNDERRUN is therefore set and UNDERRUNS counts
+these underruns, and a run that measures underruns clears both when it sets RUN
+= 1. The workload run does so (section 10).
 
 The output side also sends an output frame event to the trackers, a toggle
 every 64 (64x) or 256 (256x) DSD_CLK edges from a counter that only the output
 reset resets. The core declares the output stopped when no event arrives for
 32,768 core cycles. DSD_MODE reaches the DSD side and the interpolator through
-a core flop that follows CONTROL.DSD_MODE only while the output side is in
-reset, which makes it a static crossing.
+a core flop (``dsd_mode_held``) that follows CONTROL.DSD_MODE only while the
+output side is in reset, which makes it a static crossing. A change of
+DSD_MODE therefore takes effect at the next output reset.
 
 3 Memories
 ==========
@@ -550,6 +601,10 @@ buses (bit-to-bit arrival at the first synchronizer stage, launch clock
 included) must be at most 1.0 ns and its delay at most 5 ns, on the signed-off
 database at the slow and the fast corner.
 
+The sign-off crossings check passes on the synthesized netlist with 9 of 9
+items (run X2). The Gray spread and the crossing delays have not been measured,
+because no routed database exists yet.
+
 7 Floorplan
 ===========
 
@@ -563,28 +618,31 @@ plus the macro area A_macro, over the core area S^2 inside the core ring::
     S = sqrt((A_cells + A_macro) / 0.52)
 
 A_macro is 739,316 um2 from the kit LEF (section 3.1). A_cells comes from the
-first synthesis with scan replacement, which has not run. Until then it is
-estimated from the planned 31,000 cells at a mean of 19 um2 a cell (the
-kit's scan flop sg13g2_sdfrbp_1 is 68.9 um2 and its nand2_1 is 7.3 um2), which
-gives the figures below. Every figure in this table is an estimate.
+flow's synthesis of the final RTL with scan replacement (run P3). That
+synthesis, with SYNTH_ARGS = -noabc (section 9.1), gives 57,146 logic cells,
+among them 9,107 flops and 16 clock gates, and 61,923 synthesis buffers and
+ties, which are removed at the floorplan. Two area changes preceded it. The
+interpolator's shared boundary update (section 2.3) cut that unit from 13,085
+to 6,348 logic cells, and Baugh-Wooley multiplier trees reduced by column cut
+the resampler from 17,613 to 16,325 logic cells, both in unit synthesis. The
+floorplan of run P3 is given below.
 
-=============================================  ==================  ===========
-Quantity                                       Value               Status
-=============================================  ==================  ===========
-A_macro                                        739,316 um2         kit LEF
-A_cells (31,000 cells at 19 um2)               589,000 um2         estimate
-Core side S                                    1,600 um            estimate
-Die side D = S + 710 um                        2,310 um            estimate
-Change of S per 1,000 cells                    about 11 um         estimate
-Change of S per 100,000 um2 of cells           about 60 um         estimate
-=============================================  ==================  ===========
+=============================================  ==========================================
+Quantity                                       Value
+=============================================  ==========================================
+A_cells, after scan replacement                1,037,503 um2
+A_macro                                        739,316 um2
+Target utilization                             52%
+Core side S                                    1,849 um
+Core box                                       (355.2, 355.32) to (2203.68, 2203.74) um
+Die side D = S + 710 um                        2,559 um
+Utilization after placement and repair         54%
+Change of S per 100,000 um2 of cells           about 52 um
+=============================================  ==========================================
 
-The trial syntheses of single units, each without wires, point higher. The
-resampler (about 222,000 um2 of cells), the interpolator (169,300 um2), the
-scheduler (87,900 um2) and the four trackers (89,000 um2) give 568,000 um2 before
-scan replacement, without the engines, the ports, the output buffer and the
-register file. A_cells of 800,000 um2 would give S = 1,721 um and D = 2,431 um.
-These are estimates as well, and the first synthesis decides.
+The core is larger than the planned side of 1,550 to 1,650 um, because the
+logic is about 1.8 times the planned 31,000 cells. The rows make the core up
+to one row shorter than it is wide.
 
 The die adds to the core, on each side, the seal ring allowance (70 um) and the
 bond pad (70 um) of the flow's pad ring settings, the pad height (180 um, the
@@ -594,9 +652,9 @@ ring needs 4.5 um of offset, two conductors of up to 10 um and 2 um of spacing,
 26.5 um in all, which leaves 8.5 um inside the margin. The outline is fixed at
 RTL freeze from the synthesized A_cells.
 
-A side between its two corner cells is D - 640 um long, 1,670 um at the
-estimated die. The longest sides (west and south) have 18 pads of 80 um, 1,440
-um, which leaves 230 um for pad fillers. The pad ring fits any core side of
+A side between its two corner cells is D - 640 um long, 1,919 um at the die
+of run P3. The longest sides (west and south) have 18 pads of 80 um, 1,440
+um, which leaves 479 um for pad fillers. The pad ring fits any core side of
 1,370 um or more.
 
 7.2 Macro placement
@@ -606,9 +664,9 @@ The SRAMs block Metal1 to Metal4, and only Metal5 crosses them. They are
 therefore placed in tiers along the south and north edges, in pairs whose pin
 edges face a shared channel, and the logic occupies a central band that runs
 west to east with the data. The elastic buffers form the west column and the
-resampler memories the east column. The first placement is given below in core
-coordinates (origin at the southwest corner of the core), for S = 1,600 um.
-The north tiers move with S.
+resampler memories the east column. The placement is given below in core
+coordinates (origin at the southwest corner of the core). The north tiers
+move with S, which is 1,849 um in run P3.
 
 ============  ===========  ===========  ================  ==============================
 Macro         Orientation  Pins facing  Lower left (um)   Placed
@@ -626,8 +684,8 @@ Macro         Orientation  Pins facing  Lower left (um)   Placed
 
 The east column starts at x = 863 um, which is the 80 um west corridor, the
 702.83 um width of an elastic buffer and an 80 um corridor between the
-columns. The east column ends at x = 1,459.5 um, which leaves a band of 140 um
-along the east edge at the estimated S.
+columns. The east column ends at x = 1,459.5 um, which leaves a band of about
+390 um along the east edge at S = 1,849 um.
 
 7.3 Channels, corridors and regions
 -----------------------------------
@@ -651,9 +709,10 @@ coefficient interpolation sit on the north pin edge of ``u_hist``. The engines
 and the interpolator occupy the centre of the band, the scheduler and the
 trackers its west part, and the output buffer the east band beside the DSD
 pads. The SPI target and the register file sit at the south edge near their
-pads. The channel widths are first values, and their congestion is read from
-the first global placement, which has not run. The placement density target is
-set so that the logic stays clustered near its macros.
+pads. The channel widths are first values. Placement has run (run P3), but
+global routing has not, so the congestion of the channels is not known yet.
+The global placement density target of 0.60 lies well above the average
+utilization, so that the logic stays clustered near its macros.
 
 7.4 Clock distribution
 ----------------------
@@ -738,7 +797,8 @@ The engine update is the tightest path. The kit has no adder cells and its
 xor2 exists only at drive 1, so each 3:2 level costs about 0.66 ns at the slow
 corner. The budget below uses the kit's slow-corner delays against the period
 less the setup uncertainty, 7.079 ns. It rests on the kit's cell delays and an
-allowance for wire, so it is an estimate until the first placed timing run.
+allowance for wire, and it was drawn up at W = 28, whose add is wider than that
+of the chosen W = 24. The placed figure is given in section 9.6.
 
 ==================================================  =========
 Step                                                ns
@@ -775,11 +835,17 @@ W      Arrival before repair   Arrival after        Slack after         Logic ce
 
 The misses before repair are unbuffered fan-outs (the quantizer bit with about
 40 loads, the clip force flags with about W loads). At W = 32 one force flag
-still drives 31 loads after repair and must be replicated. The default
-synthesis script, which runs ABC before the Liberty mapping, turned the prefix
-adder into a ripple chain (-1.12 ns here, and about -7 ns in the resampler's
-trial). Synthesis must therefore keep the prefix structure of every wide adder,
-by running without that ABC pass or by an equivalent setting.
+still drives 31 loads after repair, so it must be replicated if the width is
+ever raised to 32.
+
+Yosys's generic abc pass, which the default synthesis script runs before the
+Liberty mapping, turns the Kogge-Stone adders into ripple chains (-1.12 ns in
+the engine trial). The flow therefore synthesizes with SYNTH_ARGS = -noabc and
+keeps ABC_AREA = 1 for the mapping. Run P1, placed with the generic pass still
+on and without setup repair, missed worst on the resampler's MAC accumulator.
+Run P2, with -noabc and setup repair, met every core register path and missed
+only on ``spi_miso`` and ``scan_out``, whose budgets have since changed
+(sections 9.4 and 9.6).
 
 9.2 Clock insertion and skew
 ----------------------------
@@ -812,7 +878,7 @@ sign-off derates, and the Gray spread also at the fast corner.
 The slow-corner clock-to-output of both macros is 5.15 ns to 5.57 ns over the
 Liberty tables, and 5.3 ns to 5.5 ns at the load of a flop at the pin.
 Every read is therefore caught in a flop at the pin edge with no logic between.
-The budget is given below. It is an estimate until the first placed timing run.
+The budget is given below, and the placed slack of each macro in section 9.6.
 
 ======================================================  =========
 Step                                                    ns
@@ -833,45 +899,51 @@ slack, an estimate that has no wire, derate on the clock or skew.
 
 The SRAM address, data and control inputs need up to 1.1 ns of hold at the slow
 corner (Liberty), so hold buffers are expected on them. They are driven from
-flops next to the pins, so the hold repair adds no logic depth.
+flops next to the pins, so the hold repair adds no logic depth. The worst hold
+of run P3 is at the data inputs of ``u_hist`` (section 9.6), and hold is
+repaired after the clock tree is built.
 
 9.4 Port budgets
 ----------------
 
-Port budgets count from the clock edge at the pin, and the external delays are
-those of the Leyburn-DSD Interface, section 2.3. The budgets inside the chip are
-given below.
+Port budgets count from the clock edge at the pin, and the external delays,
+loads and drivers are those of the Leyburn-DSD Interface, section 2.3. The
+budgets inside the chip are given below. The test inputs are ``scan_in``,
+``scan_en`` and ``test_mode``.
 
-==================  ===========================================================  ==================================================
-Ports               Setup                                                        Hold
-==================  ===========================================================  ==================================================
-TDM data, FSYNC     40.69 - 18.0 - 1.221 = 21.47 ns for pad and wire, plus the   2.0 ns plus pad and wire must exceed the BCLK
-                    BCLK insertion                                               insertion at the fast corner plus flop hold
-DSD data            81.38 - 36.0 - 2.442 = 42.94 ns for insertion, register,     Insertion, register, delay cells and pad at the
-                    delay cells and Out16mA pad into 10 pF                       fast corner must exceed 3.05 ns
-SPI inputs, rst_n   5.0 ns from the pin to the first flop                        none (asynchronous)
-spi_miso            7.299 - 0.5 - 0.22 = 6.58 ns from the MISO register's        none
-                    clock pin to the pad, into 5 pF
-scan_in, test_mode  40.0 - 16.0 - 1.2 = 22.8 ns for pad and wire                 2.0 ns plus pad and wire against the insertion
-scan_en             40.0 - 12.0 - 1.2 = 26.8 ns, to every scan flop and gate     2.0 ns plus pad and wire against the insertion
-scan_out            40.0 - 16.0 - 1.2 = 22.8 ns for insertion, register, pad     0 ns
-==================  ===========================================================  ==================================================
+==================  =====  ===========================================================  ==================================================
+Ports               Mode   Setup                                                        Hold
+==================  =====  ===========================================================  ==================================================
+TDM data, FSYNC     func   40.69 - 18.0 - 1.221 = 21.47 ns for pad and wire, plus the   2.0 ns plus pad and wire must exceed the BCLK
+                           BCLK insertion                                               insertion at the fast corner plus flop hold
+DSD data            func   81.38 - 36.0 - 2.442 = 42.94 ns for insertion, register,     Insertion, register, delay cells and pad at the
+                           delay cells and Out16mA pad into 10 pF                       fast corner must exceed 3.05 ns
+SPI inputs, rst_n   func   5.0 ns from the pin to the first flop                        none (asynchronous)
+spi_miso, scan_out  func   7.299 - 0.0 - 0.22 = 7.08 ns from the register's clock pin   0 ns
+                           to the pad, into 5 pF
+Test inputs         func   7.299 - 2.0 - 0.22 = 5.08 ns for pad and wire                0.5 ns plus pad and wire against the insertion
+Inputs but scan_en  shift  40.0 - 16.0 - 1.2 = 22.8 ns for pad and wire                 2.0 ns plus pad and wire against the insertion
+scan_en             shift  40.0 - 12.0 - 1.2 = 26.8 ns, to every scan flop and gate     2.0 ns plus pad and wire against the insertion
+Outputs             shift  40.0 - 16.0 - 1.2 = 22.8 ns for insertion, register, pad     0 ns
+==================  =====  ===========================================================  ==================================================
 
-In the shift mode the functional inputs are budgeted like ``scan_in`` and the
-functional outputs like ``scan_out``. ``spi_miso`` is constrained as an output of
-CORE_CLK with 0.5 ns of external delay, which gives the register-to-pad bound
-above. The Out4mA pad alone takes about 5.3 ns into 5 pF at the slow corner, so
-the MISO register must sit next to its pad.
+The host samples MISO at least 50 ns after the SCLK falling edge that moves it,
+and the core launches it at most four core cycles (29.2 ns) after that edge.
+The 0 ns output budget on CORE_CLK lets the pin settle within one core period
+of its launching edge, so MISO is valid 36.5 ns after the SCLK edge and the
+host has about 13 ns of setup at 10 MHz (Leyburn-DSD Interface, section 5.2).
+The Out4mA pad alone takes about 5.3 ns of the period into 5 pF at the slow
+corner, so the MISO register must sit next to its pad. The ``scan_out``
+registers are budgeted the same way in func, because the chains end on
+``core_clk`` registers.
 
 At the fast corner the DSD output path without added delay is about 2 ns (pad,
-multiplexer, tree, register and an Out16mA pad of about 1.4 ns into 10 pF),
-so about 1.2 ns of delay cells is placed between each output register and its
-pad to hold the 3 ns at the DAC (section 2.8). At the slow corner the same
-cells cost about 2.4 ns, well inside the setup budget. The TDM inputs are
-expected to meet hold without added delay, because a BCLK tree serves one
-channel. MISO changes three to four core cycles after the SCLK falling edge, so
-with the 3.5 ns insertion it is valid 29.2 + 3.5 + 6.58 = 39.3 ns after that
-edge (Leyburn-DSD Interface, section 5.2).
+multiplexer, tree, register and an Out16mA pad of about 1.4 ns into 10 pF).
+Six delay cells, about 1.8 ns, are therefore placed between each output
+register and its pad to hold the 3 ns at the DAC (section 2.8). At the slow
+corner the same cells cost about 3.6 ns, well inside the setup budget. The TDM
+inputs are expected to meet hold without added delay, because a BCLK tree
+serves one channel.
 
 9.5 Crossings
 -------------
@@ -880,6 +952,54 @@ Each crossing of section 6 is bounded at 5 ns from its launch flop to the first
 synchronizer flop, without clock latency. The ten Gray buses in addition have a
 spread of at most 1.0 ns with the launch clock included. The 5 ns bound also
 holds the SPI pins and ``rst_n`` to their first flop.
+
+9.6 Placed timing
+-----------------
+
+Run P3 took the final RTL through synthesis, floorplan, scan replacement,
+power grid, global placement with the chains stitched, repair_design, setup
+repair at the slow corner and detailed placement. Its timing uses ideal
+clocks, placement parasitics, the 5% derates and the locked uncertainties,
+with the scan flops and clock gates in place. Every figure of this section is
+therefore an estimate. No clock tree, routing, extraction or sign-off timing
+has run. The figures of run P3 are given below.
+
+====================================================  ===============  ========================
+Figure                                                Slack (ns)       Corner
+====================================================  ===============  ========================
+Setup WNS, func                                       -0.196           slow
+Setup TNS, func                                       -6.78            slow
+Setup WNS, shift                                      +11.51           slow
+Engine update path                                    +0.378           slow
+SRAM read, ``u_hist``                                 +0.787           slow
+SRAM read, ``u_coef0`` .. ``u_coef3``                 +0.525, +0.598,  slow
+                                                      +0.578, +0.445
+SRAM read, ``u_eb0`` .. ``u_eb3``                     +1.178, +1.079,  slow
+                                                      +0.838, +0.684
+Hold WNS, fast corner                                 -0.299           fast
+Hold WNS                                              -0.721           worst of slow and fast
+Hold TNS                                              -48.6            worst of slow and fast
+====================================================  ===============  ========================
+
+The func setup WNS is within the placement target of -0.365 ns, which is 5%
+of the period, so the target is met. The fast-corner hold misses are SRAM
+data-input hold, the worst at ``u_hist`` and about -0.21 ns at the write ports
+of the elastic buffers on BCLK. Hold is repaired after the clock tree, which
+has not been built.
+
+The func setup WNS of the three placements is given below.
+
+=====  ===========================================================  ==========  ==========================
+Run    Change                                                       WNS (ns)    Worst path
+=====  ===========================================================  ==========  ==========================
+P1     First placement, generic abc on, no setup repair             -6.680      MAC accumulator
+P2     SYNTH_ARGS = -noabc, setup repair, six DSD delay cells       -0.831      ``spi_miso``
+P3     Output budgets of ``spi_miso`` and ``scan_out`` at 0 ns      -0.196      Configuration register
+=====  ===========================================================  ==========  ==========================
+
+The early sign-off checks (``signoff --early``) on the global-placement
+database pass in run E3: lock, sdc (27 of 27), constrained (19 of 19) and
+exceptions (3 of 3).
 
 10 Throughput and load
 ======================
@@ -905,10 +1025,24 @@ Case                       Segment        Engine busy     Resampler busy    Load
 
 The load figure is the larger of the two busy shares, which the workload run
 reports as ``FIGURE load_pct`` from the status counters, with the limit of 75%
-and no underrun. These figures are computed from the schedule. The measured
-figures come from the workload run, which has not run yet. The output buffer of
-16 words absorbs the difference between the engines' bursts and the steady DSD
-rate, and the DSD side starts only after 8 words.
+and no underrun. The figures of the table are computed from the schedule. The
+workload run is the first case, with four ports at 192 kHz into 256x on the
+48 kHz family, and in run B2 it reported the figures below.
+
+=====================  ==========  ==========
+Figure                 Computed    Run B2
+=====================  ==========  ==========
+``load_pct``           72.9%       72.82%
+``underruns``          0           0
+=====================  ==========  ==========
+
+The workload run counts underruns from RUN = 1, where it clears the counters,
+so the underruns that follow ``rst_n`` (section 2.8) are not part of its
+figure. The output buffer of 16 words absorbs the difference between the
+engines' bursts and the steady DSD rate, and the DSD side starts only after 8
+words. Because the longest measured segment is well short of the 356.8 cycles
+available (section 2.1), the engines wait for room in every segment and the
+walk at the boundary costs no throughput.
 
 11 Power and IR drop
 ====================
@@ -959,45 +1093,42 @@ one clock tree to another, because the BCLK, DSD and core trees have their own
 insertion delays even on the one test clock. Every reset net comes from
 ``rst_n`` in ``test_mode``.
 
-The chains are balanced, so each holds a third of the scan flops. The flop
-count comes from the first synthesis. The unit trial syntheses give 2,534
-flops for the two engines at a width of 28, 1,386 for the resampler and 1,349
-for the interpolator, without the scheduler, the trackers and the smaller
-units. The chains therefore hold at least 1,760 flops each (estimate), and a
-chain of L flops takes L x 40 ns to load at 25 MHz, at least 70 us. A scan
-shift simulation through every chain, with patterns that set every soft-reset
-bit, is part of the verification and has not run.
+The chains are balanced, so each holds a third of the scan flops. The
+synthesis of run P3 has 9,107 flops, so each chain holds about 3,036 of them
+and takes about 121 us to load at 25 MHz (40 ns a flop). The shift mode is
+timed with ``scan_en`` free, and its placed setup slack is given in section
+9.6. A scan shift simulation through every chain, with patterns that
+set every soft-reset bit, is part of the verification and has not run.
 
 14 Status and open points
 =========================
 
-The floorplan, timing and load figures of this document are computed from the
-kit data and the schedule, and none of them comes from a run of the flow yet.
-The standard cell area, the core and die sides, the north tier placement, the
-engine and SRAM path budgets and the scan chain length are estimates until the
-first synthesis and the first placed timing run. The engine trial synthesis of
-section 9.1, the unit trial syntheses of sections 7.1 and 9.3, and the model
-sweeps of section 2.6 were run outside the repository. The model figures of
-section 2.6 that name a test come from one run of
-``pytest -s model/tests/test_engine.py``, in which all 34 tests passed. Power
-and IR drop have no figure yet.
+The synthesis, floorplan and placement figures of this document come from run
+P3, whose timing is an estimate with ideal clocks (section 9.6). The clock
+tree, routing, extraction, sign-off timing, hold repair, the insertion and
+skew measurement, power and IR drop have not run. The engine trial synthesis of
+section 9.1, the unit trial syntheses of sections 7.1 and 9.3, and the
+model sweeps of section 2.6 were run outside the repository. The model figures
+of section 2.6 that name a test come from one run of
+``pytest -s model/tests/test_engine.py``, in which all 34 tests passed.
+
+The chip-level bench (``signoff --only lock,design,bench``, run B2) passes all
+nine runs on the RTL: smoke, workload, identity, exact_256, exact_64, tracker,
+table, faults and review. The nine runs take 15.6 s of Verilator time.
+Coverage passes with 90% of lines and branches (run M1). The gate-level runs on
+the netlists have not run.
 
 The following points are open:
 
-* A running group must stop only when it has no live member (section 2.7 and
-  the Leyburn-DSD Interface, section 9.3). In the present RTL the resampler
-  stops a group whenever ``group_ready`` falls, and the scheduler drops
-  ``group_ready`` when the reference fill falls below 64 words, which the fill
-  loop allows. Until one of them changes, a running group in tracker mode can
-  stop and restart.
-* MISO is valid 39.3 ns after the SCLK falling edge, so a read at the minimum
-  SCLK low time of 40 ns leaves 0.7 ns for the board and the host.
+* The mutant runs do not pass yet. Run M1 stopped before drawing a mutant,
+  because the identity run fails on the RTL as Yosys reads it. A fix is in
+  progress.
+* The hold misses at placement (section 9.6) are repaired after the clock
+  tree, which has not been built.
 * A port readmitted while the lowest-numbered member of its group is not live
   is aligned only if it lies within the skew range of the temporary reference.
 * Frames around a dropped frame of a live member are not guaranteed to be
   aligned, and the tracker's step moves at every new input window by up to its
   stated error.
-* A burst read of TABLE_DATA that crosses a word returns 0 for the first part
-  of the next word.
-* At INTEGRATOR_WIDTH = 32 one clip force flag drives 31 loads and must be
-  replicated.
+* Should INTEGRATOR_WIDTH be raised to 32, one clip force flag drives 31 loads
+  and must be replicated.

@@ -1,0 +1,81 @@
+# Leyburn-DSD
+
+Leyburn-DSD is a 16-channel asynchronous PCM-to-DSD converter in IHP SG13G2.
+Four TDM input ports, each on its own bit clock, write dual-clock elastic
+buffers that the 137 MHz core reads. Ratio trackers give each sync group its
+resampling step, a polyphase resampler and a linear interpolator lift every
+channel to the DSD rate, and two fifth-order one-bit modulator engines drive
+sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
+table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
+two modes, `func` and `shift`.
+
+![Placed chip, run P3](runs/p3_placed.png)
+
+The design is **not signed off**. It is placed (trial netlist); the clock
+tree, routing, GDS and the whole sign-off run are still to come. The figures
+below come from commit fc49244 and the runs named beside them, recorded in
+`runs/`.
+
+## Targets and results
+
+Each target of the specification is listed with the measured figure.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, func, slow corner, placed | WNS >= -0.365 ns (5% of 7.299 ns) | -0.196 ns, TNS -6.78 ns | P3 |
+| Engine update path, placed | >= 0 ns | +0.378 ns | P3 |
+| SRAM read paths, placed | >= 0 ns | +0.445 ns worst (u_coef3) | P3 |
+| Shift mode, placed | >= 0 ns | +11.51 ns | P3 |
+| Hold, fast corner, ideal clocks | >= 0 ns | -0.299 ns (SRAM input hold, repaired after the tree) | P3 |
+| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | B2 |
+| Load | <= 75% | 72.82% | B2 |
+| Bench runs on RTL | all pass | 9 of 9 | B2 |
+| Coverage, lines and branches | >= 90% | passes | M1 |
+| Mutants | 26 of 30, 14 of 20 | open (see below) | M1 |
+| Logic cells | planned 31,000 | 57,146 at INTEGRATOR_WIDTH 24 | P3 |
+| Utilization at floorplan | 52% | 52%, 54% after repair | P3 |
+| Core and die | square | core 1,849 um, die 2,559 um | P3 |
+| Clock insertion, skew, Gray spread, IR drop, DRC, LVS | specification section 9 | not yet measured | |
+
+## Tools
+
+The project needs these tools on the path: `signoff` (the sign-off command;
+only its SIGNOFF PASS signs the design off), OpenROAD with OpenROAD-flow-scripts
+in `$FLOW_HOME`, Yosys with read_slang, Verilator, KLayout, Python 3 with
+pytest and docutils, and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Tests
+
+The test command is:
+
+    make ci
+
+It runs the model tests, the unit benches, `signoff lock`, `signoff run
+signoff/leyburn.toml --only lock,design,bench,mutants`, the flow through
+global placement with its constraint and floorplan checks, and `signoff run
+--early` on the placed database. `.ci/run` installs what it uses and calls it.
+
+## Build
+
+`make synth`, `make floorplan`, `make pdn` and `make place` run the flow
+stages into `build/flow/`; each stage reruns only when the content of its
+inputs changes. `make check-demo` shows every floorplan and constraint check
+failing once on a damaged input.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | chip testbench and its vector generator |
+| `tests/` | generated test cases, unit benches, CI script |
+| `model/` | bit-exact Python reference model and its tests |
+| `constraints/` | SDC per mode |
+| `flow/` | ORFS synthesis settings and the OpenROAD stages |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table and records |
+
+## Open items
+
+Items that do not pass yet are listed in `signoff/pending`.
