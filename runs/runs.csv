@@ -4,3 +4,4 @@ P1,3f7a1f8,place,-6.680,-6769.9,-0.723,,,,"first placement, no setup repair; MAC
 P2,fc49244,place,-0.831,-2.899,-0.721,,,1843852,"SYNTH_ARGS -noabc, setup repair; worst on spi_miso and scan_out"
 P2a,fc49244,place,-4.072,-1171.6,-0.721,,,1811498,"as P2 with ABC_AREA 0; MAC accumulator and interpolator miss"
 P3,fc49244,place,-0.196,-6.781,-0.721,,,1843485,"port budgets of spi_miso and scan_out 0 ns; 57146 logic cells; core 1849 um, die 2559 um"
+C1,3f7a1f8,global_place,,,,,,,"each floorplan and constraint check fails once on a damaged copy"
