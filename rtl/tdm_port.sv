@@ -77,7 +77,14 @@ module tdm_port (
         if (!rst_n) begin
             assembled <= '0;
         end else if (slot_last_bit && !frame_last_bit) begin
-            assembled[24*position[6:5] +: 24] <= sample_next;
+            // Write each slot through a constant part-select. Yosys turns a
+            // variable one into a shift by a negative offset, which Verilator
+            // evaluates as all X in the netlist that the mutants are drawn from.
+            for (int s = 0; s < 3; s++) begin
+                if (position[6:5] == 2'(s)) begin
+                    assembled[24*s +: 24] <= sample_next;
+                end
+            end
         end
     end
 
