@@ -987,7 +987,7 @@ data-input hold, the worst at ``u_hist`` and about -0.21 ns at the write ports
 of the elastic buffers on BCLK. Hold is repaired after the clock tree, which
 has not been built.
 
-The func setup WNS of the three placements is given below.
+The func setup WNS of the four placements is given below.
 
 =====  ===========================================================  ==========  ==========================
 Run    Change                                                       WNS (ns)    Worst path
@@ -995,7 +995,15 @@ Run    Change                                                       WNS (ns)    
 P1     First placement, generic abc on, no setup repair             -6.680      MAC accumulator
 P2     SYNTH_ARGS = -noabc, setup repair, six DSD delay cells       -0.831      ``spi_miso``
 P3     Output budgets of ``spi_miso`` and ``scan_out`` at 0 ns      -0.196      Configuration register
+P4     TDM slot write through constant part-selects                 -0.209      MAC accumulator
 =====  ===========================================================  ==========  ==========================
+
+Run P4 repeats P3 on the RTL after the last change of the trial netlist (the
+TDM port's slot write). It gives 57,038 logic cells, a core of 1,846 um and a
+die of 2,556 um, a func setup TNS of -0.243 ns, a shift setup WNS of
++11.21 ns, an engine update slack of +0.677 ns, SRAM read slacks of +0.442 ns
+(``u_coef3``) and better, and a fast-corner hold WNS of -0.302 ns at the
+data inputs of ``u_hist``.
 
 The early sign-off checks (``signoff --early``) on the global-placement
 database pass in run E3: lock, sdc (27 of 27), constrained (19 of 19) and

@@ -32,7 +32,7 @@ The setup WNS is within the target of -0.365 ns (5% of the period). The worst
 setup path is a configuration register (``u_registers.override``) into the
 resampler's group state. The hold misses are SRAM data-input hold at
 ``u_hist`` and at the elastic-buffer write ports, which are repaired after the
-clock tree. The excerpt in ``p3_timing_func.txt`` holds the engine update
+clock tree. The excerpt in ``p4_timing_func.txt`` (run P4) holds the engine update
 path and one SRAM read path.
 
 Not run: clock tree, routing, extraction and sign-off timing.

@@ -9,11 +9,11 @@ sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
 table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
 two modes, `func` and `shift`.
 
-![Placed chip, run P3](runs/p3_placed.png)
+![Placed chip, run P4](runs/p4_placed.png)
 
 The design is **not signed off**. It is placed (trial netlist); the clock
 tree, routing, GDS and the whole sign-off run are still to come. The figures
-below come from commit fc49244 and the runs named beside them, recorded in
+below come from commit f275eee and the runs named beside them, recorded in
 `runs/`.
 
 ## Targets and results
@@ -22,19 +22,19 @@ Each target of the specification is listed with the measured figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, func, slow corner, placed | WNS >= -0.365 ns (5% of 7.299 ns) | -0.196 ns, TNS -6.78 ns | P3 |
-| Engine update path, placed | >= 0 ns | +0.378 ns | P3 |
-| SRAM read paths, placed | >= 0 ns | +0.445 ns worst (u_coef3) | P3 |
-| Shift mode, placed | >= 0 ns | +11.51 ns | P3 |
-| Hold, fast corner, ideal clocks | >= 0 ns | -0.299 ns (SRAM input hold, repaired after the tree) | P3 |
+| Core clock, func, slow corner, placed | WNS >= -0.365 ns (5% of 7.299 ns) | -0.209 ns, TNS -0.243 ns | P4 |
+| Engine update path, placed | >= 0 ns | +0.677 ns | P4 |
+| SRAM read paths, placed | >= 0 ns | +0.442 ns worst (u_coef3) | P4 |
+| Shift mode, placed | >= 0 ns | +11.21 ns | P4 |
+| Hold, fast corner, ideal clocks | >= 0 ns | -0.302 ns (SRAM input hold, repaired after the tree) | P4 |
 | Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | B2 |
 | Load | <= 75% | 72.82% | B2 |
 | Bench runs on RTL | all pass | 9 of 9 | B2 |
 | Coverage, lines and branches | >= 90% | passes | M1 |
 | Mutants | 26 of 30, 14 of 20 | open (see below) | M1 |
-| Logic cells | planned 31,000 | 57,146 at INTEGRATOR_WIDTH 24 | P3 |
-| Utilization at floorplan | 52% | 52%, 54% after repair | P3 |
-| Core and die | square | core 1,849 um, die 2,559 um | P3 |
+| Logic cells | planned 31,000 | 57,038 at INTEGRATOR_WIDTH 24 | P4 |
+| Utilization at floorplan | 52% | 52%, 54% after repair | P4 |
+| Core and die | square | core 1,846 um, die 2,556 um | P4 |
 | Clock insertion, skew, Gray spread, IR drop, DRC, LVS | specification section 9 | not yet measured | |
 
 ## Tools
