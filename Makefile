@@ -132,3 +132,13 @@ FORCE:
 .PHONY: ci
 ci:
 	tests/run_ci.sh
+
+# ======================================================================
+# Own checks on the placed netlist
+# ======================================================================
+.PHONY: check-scan check-xcheck
+check-scan: $(BUILD)/place.odb
+	tests/scan/run_shift.sh $(BUILD)/place.v $(BUILD)/logs/global_place.log
+
+check-xcheck: $(BUILD)/place.odb
+	tests/scan/run_xcheck.sh $(BUILD)/place.v

@@ -206,8 +206,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             if {$source_root ne "" && $source_root ne $domain($inst)} {
                 set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$latches]
                 set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_${chain}_$latches]
-                set tie_net [odb::dbNet_create $block scan_lockup_tie_${chain}_$latches]
-                set latch_net [odb::dbNet_create $block scan_lockup_${chain}_$latches]
+                set tie_net [odb::dbNet_create $block scan_lockup_tie_net_${chain}_$latches]
+                set latch_net [odb::dbNet_create $block scan_lockup_net_${chain}_$latches]
                 [$tie findITerm L_HI] connect $tie_net
                 [$latch findITerm RESET_B] connect $tie_net
                 [$latch findITerm D] connect $source
