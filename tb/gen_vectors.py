@@ -162,11 +162,12 @@ def make_runs():
     run["words"] = list(range(0, 32)) + list(range(500, 516)) + list(range(1008, 1024))
     runs.append(run)
 
-    # Overflow (port 0), underflow (port 1), lost BCLK (port 2), overload (port 3)
-    run = base_run("faults", 256, 48000, (192000, 96000, 192000, 192000))
+    # Overflow (ports 0 and 1), underflow (port 2), lost BCLK (ports 1 and 2),
+    # overload (port 3)
+    run = base_run("faults", 256, 48000, (192000, 192000, 96000, 192000))
     run["offsets"] = [0.0, 11.0, 47.5, 90.25]
     run["override"] = 0xF
-    run["steps"] = [0x10000000, 0x80000000, 0x80000000, 0x80000000]
+    run["steps"] = [0x10000000, 0x10000000, 0x80000000, 0x80000000]
     run["phases"] = [0, 0, 0, 0x1000]
     run["used_centre"] = True
     run["bits"] = 8192

@@ -326,6 +326,7 @@ module leyburn_tb;
     logic [15:0] spi_buffer [4096];
     event        spi_frame_end;
     real         spi_frame_end_time;
+    real         spi_command_end_time;
 
     task automatic spi_shift(input logic value, output logic sampled);
         spi_mosi = value;
@@ -344,6 +345,7 @@ module leyburn_tb;
         #(spi_half);
         for (int index = 7; index >= 0; index--)
             spi_shift(command[index], sampled);
+        spi_command_end_time = $realtime - spi_half;
         for (int frame = 0; frame < count; frame++) begin
             for (int index = 15; index >= 0; index--) begin
                 spi_shift(spi_buffer[frame][index], sampled);
@@ -529,15 +531,26 @@ module leyburn_tb;
         end
     endtask
 
+    // With lead_in set the group must have started on a word count that is a
+    // multiple of eight, so the core pattern ends in 0x69 just before it.
     task automatic check_channels(input logic [15:0] channels, input int first, input int last,
-                                  input int minimum, input string what);
+                                  input int minimum, input string what, input bit lead_in = 1'b0);
         int start;
         int reported;
+        logic [7:0] lead;
 
         reported = -1;
         for (int channel = 0; channel < 16; channel++)
             if (channels[channel]) begin
                 check_stream(channel, first, last, minimum, what, start);
+                if (lead_in && start >= first + 8) begin
+                    for (int index = 0; index < 8; index++)
+                        lead[7 - index] = captured[start - 8 + index][channel];
+                    if (lead !== SILENCE)
+                        fail($sformatf("%s: channel %0d carries %02h before its stream, expected the core pattern %02h",
+                                       what, channel, lead, SILENCE));
+                end else if (lead_in && start >= 0)
+                    fail($sformatf("%s: channel %0d starts too early for its lead-in", what, channel));
                 if (start >= 0 && reported < 0) begin
                     reported = start;
                     note($sformatf("%s: model stream from period %0d, %0d bits compared on channels %04h",
@@ -671,10 +684,22 @@ module leyburn_tb;
     // Run: smoke
     // ------------------------------------------------------------------------
 
+    // Writes take effect and reads sample a fixed number of cycles after
+    // the SCLK edge, so the count matches the edge spacing to a cycle or two.
+    task automatic check_cycles(input logic [31:0] count, input real span, input string what);
+        int expected;
+
+        expected = int'(span / core_period);
+        if (int'(count) < expected - 3 || int'(count) > expected + 3)
+            fail($sformatf("%s: reads %0d, expected %0d +- 3 cycles", what, count, expected));
+    endtask
+
     task automatic run_smoke();
         logic [15:0] value;
         logic [15:0] first_cycles;
         logic sampled;
+        real cleared;
+        real frozen;
 
         expect_register(ID, 16'hFFFF, CHIP_ID, "ID");
         expect_register(CONTROL, 16'hFFFF, 16'h0000, "CONTROL after reset");
@@ -741,6 +766,20 @@ module leyburn_tb;
         if (spi_buffer[1] <= value)
             fail("CYCLES does not resume after FREEZE");
 
+        // CYCLES against the SPI edge times
+        reg_write(COUNTER_CTRL, 16'h0001);
+        cleared = spi_frame_end_time;
+        wait_us(3.0);
+        burst_read(7'h16, 2);
+        check_cycles({spi_buffer[0], spi_buffer[1]}, spi_command_end_time - cleared, "CYCLES running");
+        wait_us(9.0);
+        reg_write(COUNTER_CTRL, 16'h0002);
+        frozen = spi_frame_end_time;
+        wait_us(2.0);
+        burst_read(7'h16, 2);
+        check_cycles({spi_buffer[0], spi_buffer[1]}, frozen - cleared, "CYCLES frozen");
+        reg_write(COUNTER_CTRL, 16'h0000);
+
         // Pins idle with the silence pattern
         wait (captured_count >= 300);
         check_silence(20, captured_count, "idle pins");
@@ -805,8 +844,14 @@ module leyburn_tb;
     task automatic run_identity();
         logic [15:0] status;
         int first;
+        int reference_reset;
 
         configure(1'b1);
+
+        // Datapath and output side released together, so that segments
+        // start at word 0 and the core pattern phase is known at the start
+        reg_write(SOFT_RESET, 16'((1 << DP_RST_BIT) | (1 << OUT_RST_BIT)));
+        reg_write(SOFT_RESET, 16'h0000);
         wait_us(1.0);
         resume_ports(4'hF);
         first = captured_count;
@@ -815,10 +860,27 @@ module leyburn_tb;
         if (status[5:4] !== 2'd0)
             fail($sformatf("identity: reference of group 0 is port %0d", status[5:4]));
         check_ports_clean(4'hF, "identity");
-        wait_us(400.0);
-        check_ports_clean(4'hF, "identity end");
-        check_identical(0, captured_count, "identity");
-        check_channels(16'hFFFF, first, captured_count, 4096, "identity");
+        wait_us(150.0);
+
+        // Reference reset: port 1 takes over and the group keeps its alignment,
+        // although port 3 lies more than half a frame from port 1
+        reference_reset = captured_count;
+        reg_write(SOFT_RESET, 16'h0001);
+        wait_us(10.0);
+        reg_read(GROUP_STATUS, status);
+        if (!status[0] || status[5:4] !== 2'd1)
+            fail($sformatf("identity: group 0 after its reference reset, GROUP_STATUS %04h", status));
+        wait_us(240.0);
+        check_ports_clean(4'hE, "identity end");
+        check_identical(0, reference_reset, "identity");
+        for (int index = reference_reset; index < captured_count; index++)
+            if (captured[index][15:4] !== 12'h000 && captured[index][15:4] !== 12'hFFF) begin
+                fail($sformatf("identity: ports 1 to 3 differ in period %0d: %04h", index, captured[index]));
+                break;
+            end
+        check_channels(16'h000F, first, reference_reset, 1024, "identity", 1'b1);
+        check_channels(16'hFFF0, first, captured_count, 4096, "identity through the reference reset", 1'b1);
+        reg_write(SOFT_RESET, 16'h0000);
     endtask
 
     // ------------------------------------------------------------------------
@@ -994,7 +1056,11 @@ module leyburn_tb;
         real         used;
         logic [15:0] fills [4];
         logic [15:0] value;
+        logic [31:0] base [4];
+        logic [31:0] want;
+        logic [15:0] trims [5];
 
+        trims = '{16'h0100, 16'h0001, 16'h7FFF, 16'h8000, 16'hAAAA};
         periods = '{81.380, 354.308, 88.577, 325.521};
         modes = '{256, 64, 256, 64};
         tolerance = 1.0 / 1024.0 + 1.0 / 4096.0;
@@ -1035,6 +1101,27 @@ module leyburn_tb;
             if (value[OUT_UNDERRUN_BIT])
                 fail("tracker: OUT_UNDERRUN set");
         end
+
+        // TRIM steps with RUN = 0
+        // Every port is then in reset, so the fill error clips at -64 words and
+        // no window completes, and STEP_USED moves by exactly TRIM x 2^8.
+        halt_ports(4'hF);
+        reg_write(CONTROL, control_value(1'b0));
+        wait_us(5.0);
+        burst_read(STEP_USED_HI, 8);
+        for (int group = 0; group < 4; group++)
+            base[group] = {spi_buffer[2 * group], spi_buffer[2 * group + 1]};
+        foreach (trims[index]) begin
+            reg_write(TRIM, trims[index]);
+            burst_read(STEP_USED_HI, 8);
+            for (int group = 0; group < 4; group++) begin
+                want = 32'(longint'(base[group]) + 256 * longint'($signed(trims[index])));
+                if ({spi_buffer[2 * group], spi_buffer[2 * group + 1]} !== want)
+                    fail($sformatf("tracker group %0d: STEP_USED %04h%04h with TRIM %04h, expected %08h",
+                                   group, spi_buffer[2 * group], spi_buffer[2 * group + 1], trims[index], want));
+            end
+        end
+        reg_write(TRIM, 16'h0000);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1147,29 +1234,41 @@ module leyburn_tb;
         if (value !== 16'h0)
             fail($sformatf("faults: %0d underruns at 12.288 MHz", value));
 
-        // Lost BCLK on port 2
-        bclk_enable[2] = 1'b0;
-
-        // Overflow on port 0, underflow on port 1, loss on port 2
+        // Overflow on ports 0 and 1, underflow on port 2
         deadline = $realtime + 600000.0;
         forever begin
             reg_read(PORT_STATUS, value);
-            if (value[4] && value[9] && value[14])
+            if (value[4] && value[5] && value[10])
                 break;
             if ($realtime > deadline) begin
-                fail($sformatf("faults: PORT_STATUS %04h (overflow 0, underflow 1 and loss 2 expected)", value));
+                fail($sformatf("faults: PORT_STATUS %04h (overflow 0 and 1, underflow 2 expected)", value));
+                break;
+            end
+            wait_us(20.0);
+        end
+
+        // Lost BCLK on ports 1 and 2
+        bclk_enable[1] = 1'b0;
+        bclk_enable[2] = 1'b0;
+        deadline = $realtime + 300000.0;
+        forever begin
+            reg_read(PORT_STATUS, value);
+            if (value[13] && value[14])
+                break;
+            if ($realtime > deadline) begin
+                fail($sformatf("faults: PORT_STATUS %04h (loss of ports 1 and 2 expected)", value));
                 break;
             end
             wait_us(20.0);
         end
         note($sformatf("faults: PORT_STATUS %04h", value));
-        if (value[2])
-            fail("faults: port 2 still live with its BCLK stopped");
-        if (value[7] || value[6] || value[5] || value[11] || value[10] || value[8])
-            fail($sformatf("faults: unexpected overflow or underflow flags (PORT_STATUS %04h)", value));
-        reg_write(PORT_STATUS, 16'h4000);
+        if (value[1] || value[2])
+            fail("faults: port 1 or 2 still live with its BCLK stopped");
+        if (value[7] || value[6] || value[11] || value[9] || value[8] || value[12] || value[15])
+            fail($sformatf("faults: unexpected overflow, underflow or loss flags (PORT_STATUS %04h)", value));
+        reg_write(PORT_STATUS, 16'h6000);
         reg_read(PORT_STATUS, value);
-        if (value[14])
+        if (value[13] || value[14])
             fail("faults: LOST not cleared by a write of 1");
 
         // Overload on port 3
@@ -1256,6 +1355,10 @@ module leyburn_tb;
         real step_end;
         real truth;
         real trim;
+        real deadline;
+        logic [15:0] fill;
+        logic [15:0] held [3];
+        int read_pointer;
 
         configure(1'b1);
         wait_us(1.0);
@@ -1338,6 +1441,37 @@ module leyburn_tb;
         check_channels(16'h00F0, started, stopped, 8192, "port 1 through the reference reset and loss");
         check_channels(16'hF000, started, stopped, 8192, "port 3 beside the reference loss");
         check_channels(16'hF0FF, released, captured_count, 1024, "after RUN restart");
+
+        // Loss of port 3 with its read pointer in the upper half of its range
+        deadline = $realtime + 400000.0;
+        forever begin
+            reg_read(FILL + 7'd3, fill);
+            read_pointer = (4 * frames_sent[3] - int'(fill)) & 511;
+            if (read_pointer >= 256 && read_pointer <= 400)
+                break;
+            if ($realtime > deadline) begin
+                fail($sformatf("review: port 3 read pointer %0d never reached 256..400 words", read_pointer));
+                break;
+            end
+            wait_us(5.0);
+        end
+        bclk_enable[3] = 1'b0;
+        wait_us(80.0);
+        reg_read(PORT_STATUS, value);
+        if (!value[15] || value[3])
+            fail($sformatf("review: PORT_STATUS %04h after the BCLK of port 3 stopped", value));
+
+        // A port that is not live holds its frames below 32 frames
+        for (int sample = 0; sample < 3; sample++) begin
+            reg_read(FILL + 7'd3, held[sample]);
+            wait_us(3.0 + 4.0 * sample);
+        end
+        note($sformatf("review: port 3 read pointer %0d words at the stop, FILL %0d -> %0d after the loss",
+                       read_pointer, fill, held[0]));
+        if (held[0] > fill || held[1] !== held[0] || held[2] !== held[0])
+            fail($sformatf("review: FILL of lost port 3 reads %0d %0d %0d, from %0d before the stop",
+                           held[0], held[1], held[2], fill));
+        bclk_enable[3] = 1'b1;
     endtask
 
     // ------------------------------------------------------------------------
