@@ -524,8 +524,8 @@ Domain              Reset by                                      Contains
 ==================  ============================================  =================================================
 Port p              ``rst_n``, PORT_RST[p], DP_RST, OUT_RST,      TDM receiver p, both ends of its elastic buffer,
                     CONTROL.RUN = 0, OUT_STOPPED                  its read logic in the core
-Output side         ``rst_n``, OUT_RST                            Both ends of the output buffer, the word and
-                                                                  segment sequencing
+Output side         ``rst_n``, OUT_RST                            Both ends of the output buffer, the word
+                                                                  counter of the core silence pattern
 Datapath            ``rst_n``, DP_RST                             Ratio trackers, scheduler, resampler,
                                                                   interpolator, modulator engines
 SPI and registers   ``rst_n``                                     SPI target, register file, counters
@@ -533,6 +533,12 @@ SPI and registers   ``rst_n``                                     SPI target, re
 
 In ``test_mode`` every reset, the soft resets included, comes directly from
 ``rst_n``.
+
+The count of words within a segment belongs to the datapath. After an output
+reset alone, segment boundaries therefore need not fall on a multiple of eight
+words of the silence-pattern counter, so the phase of the core silence pattern
+at a group's start is fixed only when DP_RST and OUT_RST are released
+together.
 
 8.2 Each reset alone
 --------------------
