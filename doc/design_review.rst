@@ -145,10 +145,14 @@ results come from one run of each. What has not run is marked planned.
 
 The following points of cover are still open:
 
-* The mutant runs do not pass yet. Run M1 passed coverage (90% of lines and
-  branches) but stopped before drawing a mutant, because the identity run
-  fails on the RTL as Yosys reads it. A fix is in progress.
-* The scan shift simulation of R8 has not run.
+* Two mutants over all modules survive in run M2 (28 of 30 caught, bar 26):
+  the lost reset of one engine bank, which the held-channel zeroing always
+  masks, and a coefficient-bank write that only changes a read register no
+  output uses before its next read. Two control-logic mutants survive
+  (18 of 20, bar 14) in realignment and boundary terms that only a skew or a
+  GROUP write outside the specification would show.
+* The scan shift simulation of R8 ran on the placed netlist of run P5 only,
+  without cell delays (run S2). It passes and fails on a broken chain.
 * The insertion and skew script of m2 has not been written.
 * No run changes group membership (m3).
 * The netlist runs of R3 and the signed-off figures of R9, m1 and S4 wait for

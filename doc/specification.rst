@@ -1128,9 +1128,10 @@ the netlists have not run.
 
 The following points are open:
 
-* The mutant runs do not pass yet. Run M1 stopped before drawing a mutant,
-  because the identity run fails on the RTL as Yosys reads it. A fix is in
-  progress.
+* Two mutants over all modules and two in control logic survive run M2
+  (28 of 30 and 18 of 20 caught, against bars of 26 and 14). Each changes
+  nothing that the specification lets a test observe, for the reasons given
+  in the run record.
 * The hold misses at placement (section 9.6) are repaired after the clock
   tree, which has not been built.
 * A port readmitted while the lowest-numbered member of its group is not live

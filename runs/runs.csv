@@ -6,3 +6,4 @@ P2a,fc49244,place,-4.072,-1171.6,-0.721,,,1811498,"as P2 with ABC_AREA 0; MAC ac
 P3,fc49244,place,-0.196,-6.781,-0.721,,,1843485,"port budgets of spi_miso and scan_out 0 ns; 57146 logic cells; core 1849 um, die 2559 um"
 C1,3f7a1f8,global_place,,,,,,,"each floorplan and constraint check fails once on a damaged copy"
 P4,f275eee,place,-0.209,-0.243,-0.729,,,1836141,"TDM slot write fix; 57038 logic cells; core 1846 um, die 2556 um; fast-corner hold -0.302"
+P5,029daac,place,-0.209,-0.243,-0.729,,,1836141,"lockup nets renamed; timing equal to P4; scan shift and reset checks pass (S2)"

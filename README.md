@@ -27,11 +27,13 @@ Each target of the specification is listed with the measured figure.
 | SRAM read paths, placed | >= 0 ns | +0.442 ns worst (u_coef3) | P4 |
 | Shift mode, placed | >= 0 ns | +11.21 ns | P4 |
 | Hold, fast corner, ideal clocks | >= 0 ns | -0.302 ns (SRAM input hold, repaired after the tree) | P4 |
-| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | B2 |
-| Load | <= 75% | 72.82% | B2 |
-| Bench runs on RTL | all pass | 9 of 9 | B2 |
-| Coverage, lines and branches | >= 90% | passes | M1 |
-| Mutants | 26 of 30, 14 of 20 | open (see below) | M1 |
+| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2 |
+| Load | <= 75% | 72.82% | M2 |
+| Bench runs on RTL | all pass | 9 of 9, 17.3 s | M2 |
+| Coverage, lines and branches | >= 90% | passes | M2 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | M2 |
+| Scan shift through three chains, placed netlist | intact | 3,036/3,036/3,035 flops shift intact | S2 |
+| No unknown control output after reset | 0 | 0 of 69 bits | S2 |
 | Logic cells | planned 31,000 | 57,038 at INTEGRATOR_WIDTH 24 | P4 |
 | Utilization at floorplan | 52% | 52%, 54% after repair | P4 |
 | Core and die | square | core 1,846 um, die 2,556 um | P4 |
@@ -60,7 +62,10 @@ global placement with its constraint and floorplan checks, and `signoff run
 `make synth`, `make floorplan`, `make pdn` and `make place` run the flow
 stages into `build/flow/`; each stage reruns only when the content of its
 inputs changes. `make check-demo` shows every floorplan and constraint check
-failing once on a damaged input.
+failing once on a damaged input. `make check-scan` shifts a pattern through
+the three scan chains of the placed netlist, and `make check-xcheck` checks
+that no control output is unknown after reset; both are the project's own
+scripts in `tests/scan/`.
 
 ## Layout of the repository
 
