@@ -36,17 +36,35 @@ as a select at a negative offset, and Verilator evaluates such a select as
 unknown. The RTL now writes each slot through a constant part-select (commit
 f275eee); the behaviour is unchanged, and the mutant draw then ran.
 
-The mutant figures are given below.
+The mutant figures of the first draw (run M1, after the fix) and of the final
+bench (run M2, commit 5a17ccc onwards) are given below.
 
-================  ======  ===========
-Set               Bar     Caught
-================  ======  ===========
-All modules       26/30   24
-Control logic     14/20   14
-================  ======  ===========
+================  ======  ======  ======
+Set               Bar     M1      M2
+================  ======  ======  ======
+All modules       26/30   24      28
+Control logic     14/20   14      18
+================  ======  ======  ======
 
-The survivors over all modules change the core silence bit of the
-interpolator, the reset of one engine bank, a coefficient-bank write, a
-frame-counter bit and a realignment term of the scheduler, and one bit of the
-tracker's trimmed step. They stay open in ``signoff/pending`` until the bench
-catches them.
+Between M1 and M2 the bench gained checks that catch eight of the survivors:
+the exact phase of the core silence pattern when the datapath and output side
+are released together, alignment of every member after a reference reset
+with a member more than half a frame from the new reference, FILL after a
+port is lost with its read pointer above 256, exact STEP_USED steps for
+several TRIM values while the ports are held, the CYCLES counter read while
+counting and frozen, a second overflowing port and a lost port with its
+LIVE bit.
+
+Four survivors remain, each one a change that no input the specification
+allows can show at the pins:
+
+* the lost reset of ``u_engine1.g_bank[7]``, because a channel that is not
+  running is written with zero state on every issue, and no group can run
+  before many segments have been issued after a reset;
+* ``u_coef0.write`` stuck at 0 in bank 2's read enable, which only makes the
+  bank's read register take the written word, and every use of that register
+  follows a new read;
+* the overflow term of port 1's realignment, which only a member drifting past
+  half a frame of its reference would show;
+* the boundary condition of the interpolator's held running flags, which only
+  a GROUP write to a running group would show.
