@@ -140,7 +140,7 @@ $(BUILD)/final.sum: $(BUILD)/eco.odb flow/finish.tcl $(SETUP) FORCE
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	SOURCE_STAGE=eco $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
 	for mode in func shift; do \
-	    MODE=$$mode STAGE=final SPEF=$(BUILD)/final.spef $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_final_$$mode.log; \
+	    MODE=$$mode STAGE=final SPEF=$(BUILD)/final $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_final_$$mode.log; \
 	done
 	$(PYTHON) flow/image.py $(BUILD)/final.def $(BUILD)/reports/final.png
 
@@ -165,7 +165,7 @@ VIEWS := $(BUILD)/views
 .PHONY: views
 views: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(VIEWS)/
 	for corner in slow fast; do \
 	    VIEW=liberty CORNER=$$corner MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_lib_$$corner.log; \
 	done
@@ -184,12 +184,12 @@ views: $(BUILD)/final.gds
 .PHONY: check-clocks check-gray check-top-layer check-utilization check-scan-final check-xcheck-final own-demo own-checks
 check-clocks: $(BUILD)/final.odb
 	for mode in func shift; do \
-	    STAGE=final MODE=$$mode SPEF=$(BUILD)/final.spef REPORT=$(BUILD)/reports/clocks_$$mode.txt \
+	    STAGE=final MODE=$$mode SPEF=$(BUILD)/final REPORT=$(BUILD)/reports/clocks_$$mode.txt \
 	        $(OPENROAD) flow/clock_check.tcl 2>&1 | tee $(BUILD)/logs/clocks_$$mode.log || exit 1; \
 	done
 
 check-gray: $(BUILD)/final.odb
-	STAGE=final SPEF=$(BUILD)/final.spef REPORT=$(BUILD)/reports/gray.txt \
+	STAGE=final SPEF=$(BUILD)/final REPORT=$(BUILD)/reports/gray.txt \
 	    $(OPENROAD) flow/gray_check.tcl 2>&1 | tee $(BUILD)/logs/gray.log
 
 check-top-layer: $(BUILD)/final.odb

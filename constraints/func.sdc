@@ -42,42 +42,37 @@ set_disable_timing -from A1 -to X [get_cells {u_core.u_bclk*_mux.u_mux u_core.u_
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]
-source /opt/signoff/sdc.tcl
 
 # ======================================================================
 # TDM inputs
 # ======================================================================
 foreach port {0 1 2 3} {
     set inputs [get_ports [list tdm${port}_fsync tdm${port}_data]]
-    set_input_delay {*}[at_mean_arrival BCLK$port] -min  2.0 $inputs
-    set_input_delay {*}[at_mean_arrival BCLK$port] -max 18.0 $inputs
+    set_input_delay -clock BCLK$port -min  2.0 $inputs
+    set_input_delay -clock BCLK$port -max 18.0 $inputs
 }
 
 # ======================================================================
 # DSD outputs
 # ======================================================================
-set_output_delay {*}[at_mean_arrival DSD_CLK] -min -3.0 [get_ports {dsd_data[*]}]
-set_output_delay {*}[at_mean_arrival DSD_CLK] -max 36.0 [get_ports {dsd_data[*]}]
+set_output_delay -clock DSD_CLK -min -3.0 [get_ports {dsd_data[*]}]
+set_output_delay -clock DSD_CLK -max 36.0 [get_ports {dsd_data[*]}]
 
 # ======================================================================
 # SPI
 # ======================================================================
 # MISO changes at most 29.2 ns (four core cycles) after the SCLK falling
-# edge and the host samples at least 50 ns after it. The zero budget
-# lets the pin settle within one core period of its core_clk edge, which
-# leaves the host 13 ns of setup at 10 MHz. The Out4mA pad into 5 pF
-# takes about 5.3 ns of that period.
-set_output_delay {*}[at_mean_arrival CORE_CLK] -min 0.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival CORE_CLK] -max 0.0 [get_ports spi_miso]
+# edge and the host samples at least 50 ns after it. The pin may settle
+# up to 3 ns past the next core_clk edge at the pin, which leaves the
+# host 10.5 ns of setup at 10 MHz. The Out4mA pad into 5 pF alone takes
+# about 5.3 ns at the slow corner, on top of the 2.6 ns clock tree.
+set_output_delay -clock CORE_CLK -min  0.0 [get_ports spi_miso]
+set_output_delay -clock CORE_CLK -max -3.0 [get_ports spi_miso]
 
 # The SPI pins are sampled by two-flop synchronizers in core_clk. Their
 # first stage is bounded instead of timed against a clock. The zero
 # input delay only gives the bound a start, since a path without one is
 # not timed.
-# The delay counts from the clock's edge at its source, not from the
-# registers' mean arrival: with a reference pin the bound would also
-# carry the clock tree's latency, which -ignore_clock_latency leaves out
-# everywhere else.
 set spi_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
 set_input_delay -clock CORE_CLK 0.0 $spi_inputs
 set_max_delay 5.0 -ignore_clock_latency -from $spi_inputs
@@ -88,7 +83,6 @@ set_false_path -hold -from $spi_inputs
 # ======================================================================
 # rst_n is asserted asynchronously and released through a reset
 # synchronizer in each domain, so only its delay to those is bounded.
-# As for the SPI inputs, the delay counts from the clock's source edge.
 set_input_delay -clock CORE_CLK 0.0 [get_ports rst_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
@@ -97,12 +91,13 @@ set_false_path -hold -from [get_ports rst_n]
 # Test pins
 # ======================================================================
 # Held by case analysis here. The scan chains start and end on core_clk
-# registers, so the chain ports are budgeted on CORE_CLK.
+# registers, so the chain ports are budgeted on CORE_CLK, and scan_out
+# like spi_miso.
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}[at_mean_arrival CORE_CLK] -min 0.5 $test_inputs
-set_input_delay {*}[at_mean_arrival CORE_CLK] -max 2.0 $test_inputs
-set_output_delay {*}[at_mean_arrival CORE_CLK] -min 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival CORE_CLK] -max 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock CORE_CLK -min 0.5 $test_inputs
+set_input_delay -clock CORE_CLK -max 2.0 $test_inputs
+set_output_delay -clock CORE_CLK -min  0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock CORE_CLK -max -3.0 [get_ports {scan_out[*]}]
 
 # ======================================================================
 # Clock domain crossings

@@ -98,7 +98,7 @@ Pins                                                  Mode    Reference      Bud
 ``tdmp_fsync``, ``tdmp_data``                         func    BCLKp rising   Input delay         2.0        18.0
 ``dsd_data[15:0]``                                    func    DSD_CLK rise   Output delay        -3.0       36.0       10 pF
 ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``rst_n``   func    none           Pin to first flop   n/a        5.0
-``spi_miso``, ``scan_out[2:0]``                       func    CORE_CLK       Output delay        0.0        0.0        5 pF
+``spi_miso``, ``scan_out[2:0]``                       func    CORE_CLK       Output delay        0.0        -3.0       5 pF
 ``scan_in[2:0]``, ``scan_en``, ``test_mode``          func    CORE_CLK       Input delay         0.5        2.0
 Every input but ``core_clk`` and ``scan_en``          shift   SCAN_CLK       Input delay         2.0        16.0
 ``scan_en``                                           shift   SCAN_CLK       Input delay         2.0        12.0
@@ -108,9 +108,9 @@ Every input but ``core_clk`` and ``scan_en``          shift   SCAN_CLK       Inp
 
 The DSD output delay of -3.0 ns is the hold requirement of the DAC, so every
 ``dsd_data`` pin must hold its value for 3 ns after the DSD_CLK rising edge at
-the pin. The ``spi_miso`` budget lets the pin settle within one core period of
-the ``core_clk`` edge that launches it, and the host samples it on a later
-SCLK rising edge (section 5.2). In functional use ``test_mode`` and
+the pin. The ``spi_miso`` budget lets the pin settle up to 3 ns past the
+``core_clk`` edge that follows its launching edge, both at the pin, and the host
+samples it on a later SCLK rising edge (section 5.2). In functional use ``test_mode`` and
 ``scan_en`` are static.
 
 3 TDM input
@@ -287,15 +287,16 @@ MOSI stable before and after SCLK rising             15 ns min
 ``spi_cs_n`` falling to first SCLK rising            40 ns min
 Last SCLK falling to ``spi_cs_n`` rising             40 ns min
 ``spi_cs_n`` high between transactions               100 ns min
-MISO valid after SCLK falling                        36.5 ns max
+MISO valid after SCLK falling                        39.5 ns max
 ===================================================  ===========
 
 The SCLK limits are those of 10 MHz at a 50% duty cycle. MISO changes three to
 four core cycles (21.9 ns to 29.2 ns) after the SCLK falling edge reaches the
-pin, and it settles at the pin within one core period (7.3 ns) of the
-``core_clk`` edge that launches it. It is therefore valid 36.5 ns after the
-falling edge, and at 10 MHz the host has about 13 ns for the board delay and
-its own setup time before the next SCLK rising edge.
+pin, and it settles at the pin within one core period and 3 ns (10.3 ns) of
+the ``core_clk`` edge that launches it. The Out4mA pad into 5 pF and the clock
+tree take most of that time. MISO is therefore valid 39.5 ns after the falling
+edge, and at 10 MHz the host has about 10.5 ns for the board delay and its own
+setup time before the next SCLK rising edge.
 
 6 Registers
 ===========

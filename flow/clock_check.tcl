@@ -8,11 +8,11 @@
 # Sinks are grouped by clock and active edge: a register's triggering
 # edge, a latch's closing edge (where it captures).
 # Insertion delay is the largest arrival of a group, skew the largest
-# less the smallest. Clock gates and muxes are no sinks. Parasitics come from SPEF when SPEF names a file,
+# less the smallest. Clock gates and muxes are no sinks. Parasitics come from SPEF_slow.spef when SPEF names a stem,
 # else from placement estimates (then the figures are estimates).
 #
 # Environment: STAGE (database under the build folder), MODE (func or
-# shift), SPEF (optional), REPORT (output file), LIMITS (optional, a
+# shift), SPEF (optional stem), REPORT (output file), LIMITS (optional, a
 # Tcl dict of clock -> {insertion skew} in ns overriding the
 # specification's limits; used only to show the check failing).
 # Exits with status 1 when a clock misses a limit or reaches no sink.
@@ -40,11 +40,11 @@ read_libraries
 read_db $build/$stage.odb
 set ::clock_tree_built 1
 read_constraints $mode
-source $platform/setRC.tcl
+read_rc
 set_routing_layers -signal [join $signal_layers -]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef -corner slow $::env(SPEF)
-    set source "SPEF $::env(SPEF)"
+    read_parasitics $::env(SPEF)
+    set source "SPEF $::env(SPEF)_slow.spef"
 } else {
     estimate_parasitics -placement
     set source "placement estimates"

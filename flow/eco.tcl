@@ -14,21 +14,10 @@ read_libraries
 read_db $build/$source.odb
 set ::clock_tree_built 1
 read_constraints $mode
-source $platform/setRC.tcl
+read_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use
-# Sign-off's extraction (maximum RC at the slow corner, minimum at the
-# fast one, and the kit's via resistances) reads 0.13 ns worse on the
-# engine update path than the flow's single nominal set, so an ECO round
-# reads sign-off's parasitics where they are given.
-foreach corner {slow fast} {
-    set variable SPEF_[string toupper $corner]
-    if {[info exists ::env($variable)]} {
-        read_spef -corner $corner $::env($variable)
-    } else {
-        read_spef -corner $corner $build/$source.spef
-    }
-}
+read_parasitics $build/$source
 
 set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
@@ -58,8 +47,17 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+# The nets of the held DSD delay chains are released for the design
+# repair: a chain's first net, from its output register, runs long
+# enough to load the register's Q past its limit. The cells stay held.
+set held {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { lappend held $net }
+}
 if {$electrical > 0} {
+    foreach net $held { $net setDoNotTouch 0 }
     repair_design -slew_margin 5 -cap_margin 5 -max_utilization 75
+    foreach net $held { $net setDoNotTouch 1 }
 }
 if {$hold < 0} {
     repair_timing -hold -hold_margin 0.05 -max_utilization 75
@@ -78,6 +76,15 @@ foreach inst [$block getInsts] {
 # before the router runs again.
 filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+# The incremental router left the double-width trunk nets cut at a
+# buffer input, where it rerouted them around their tapered pin stubs,
+# so they are routed afresh.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        utl::info FLW 82 "[$net getName] routed afresh"
+    }
+}
 global_route -end_incremental
 
 # ======================================================================

@@ -17,7 +17,5 @@ write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
 
-# One nominal extraction with the platform's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/final.spef
+# Extraction as sign-off's, with a view for each corner
+write_parasitics $build/final

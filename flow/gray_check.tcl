@@ -12,7 +12,7 @@
 # Spread is the bus's largest late arrival less its smallest early one.
 # Limits: spread 1.0 ns, delay 5.0 ns, at the slow and the fast corner.
 #
-# Environment: STAGE, SPEF (optional; else placement estimates), REPORT,
+# Environment: STAGE, SPEF (optional stem; else placement estimates), REPORT,
 # SPREAD_LIMIT and DELAY_LIMIT (optional overrides, used only to show the
 # check failing). Exits with status 1 on a miss or a bus not found.
 
@@ -39,13 +39,11 @@ read_libraries
 read_db $build/$stage.odb
 set ::clock_tree_built 1
 read_constraints func
-source $platform/setRC.tcl
+read_rc
 set_routing_layers -signal [join $signal_layers -]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(SPEF)
-    }
-    set source "SPEF $::env(SPEF)"
+    read_parasitics $::env(SPEF)
+    set source "SPEF $::env(SPEF)_slow.spef and _fast.spef"
 } else {
     estimate_parasitics -placement
     set source "placement estimates"

@@ -197,6 +197,7 @@ proc hang_late_sinks {late_sinks} {
 
     set load_count {}
     set refine {}
+    set hang_reach 250.0
     set driver_cell [[ord::get_db] findMaster sg13g2_buf_16]
     set buffer_delay 0.15
     dict for {key members} $groups {
@@ -235,6 +236,17 @@ proc hang_late_sinks {late_sinks} {
         }
         set target [expr {[dict get $means $root] - $delay}]
         lassign [hang_choose [dict get $candidates $root] $sx $sy $target $load_count $name $sink] best best_t best_d
+        # A lockup latch whose nearby leaves are full would hang a
+        # millimetre away, and its clock pin's slew broke the limit at
+        # that length. It shares a buffer with a register of the nearest
+        # leaf instead.
+        if {$best_d > $hang_reach && [string match sg13g2_dllrq* [[[$sink getInst] getMaster] getName]]} {
+            lassign [hang_split [dict get $candidates $root] $sink $sx $sy] best best_t best_d
+            $sink disconnect
+            $sink connect $best
+            utl::info FLW 64 [format "%-60s shares %s with a leaf register (%.0f um)" $name [$best getName] $best_d]
+            continue
+        }
         dict incr load_count [$best getName]
         $sink disconnect
         $sink connect $best
@@ -304,4 +316,41 @@ proc hang_choose {candidates sx sy target load_count name {self ""}} {
         utl::error FLW 61 "no tree net can take $name"
     }
     return $best
+}
+
+# A buffer beside the sink, driven from the leaf net nearest to it in
+# place of that leaf's nearest register, which moves below the buffer
+# with the sink. The leaf keeps its load count. Returns the buffer's
+# net, its driver's arrival (empty) and the leaf's distance.
+proc hang_split {candidates sink sx sy} {
+    set block [ord::get_db_block]
+    set leaf ""
+    set register ""
+    set best 1e9
+    foreach candidate $candidates {
+        set net [lindex $candidate 0]
+        foreach iterm [hang_registers [list $net]] {
+            lassign [hang_xy $iterm] x y
+            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$distance < $best} {
+                set best $distance
+                set leaf $net
+                set register $iterm
+            }
+        }
+    }
+    if {$leaf eq ""} {
+        utl::error FLW 65 "no leaf register near [hang_pin_name $sink]"
+    }
+    set name [[$sink getInst] getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_hang_$name]
+    $buffer setLocation [expr {round($sx * 1000)}] [expr {round($sy * 1000)}]
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block clk_hang_${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm X] connect $out
+    $register disconnect
+    $register connect $out
+    [$buffer findITerm A] connect $leaf
+    list $out "" $best
 }

@@ -15,7 +15,7 @@ openroad="openroad -no_init -threads 4 -exit"
 mkdir -p "$work"
 rm -f "$work"/*.log
 spef=""
-[ -f "$build/$stage.spef" ] && spef=$build/$stage.spef
+[ -f "$build/${stage}_slow.spef" ] && spef=$build/$stage
 failed_to_fail=0
 
 expect_failure() {

@@ -6,7 +6,7 @@ source flow/setup.tcl
 read_libraries
 read_db $build/global_place.odb
 read_constraints func
-source $platform/setRC.tcl
+read_rc
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use
 estimate_parasitics -placement

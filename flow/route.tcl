@@ -7,7 +7,7 @@ read_libraries
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints func
-source $platform/setRC.tcl
+read_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use
 set block [ord::get_db_block]

@@ -45,6 +45,62 @@ proc read_libraries {} {
 }
 
 # ======================================================================
+# Parasitics
+# ======================================================================
+# Sign-off extracts once with the kit's rules and via resistances and
+# scales capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+# The estimates and the flow's extraction follow the same scheme, so
+# that a repair sees the delays that sign-off will.
+set corner_scale {slow 1.12 fast 0.88}
+set via_ohms     {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc read_rc {} {
+    global platform corner_scale via_ohms
+    source $platform/setRC.tcl
+    set layers {Metal2 1.69121E-04 Metal3 1.82832E-04 Metal4 1.66454E-04 Metal5 8.57431E-05}
+    dict for {corner scale} $corner_scale {
+        dict for {layer cap} $layers {
+            set_layer_rc -corner $corner -layer $layer -capacitance [expr {$cap * $scale}]
+        }
+        set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+        set_wire_rc -corner $corner -clock  -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+        dict for {via ohms} $via_ohms {
+            if {$via eq "Cont"} continue
+            set_layer_rc -corner $corner -via $via -resistance [expr {$ohms * 1e-3}]
+        }
+    }
+}
+
+# Extracts the loaded database and writes NAME.spef (nominal) with
+# NAME_slow.spef and NAME_fast.spef, whose capacitance unit is scaled.
+proc write_parasitics {name} {
+    global platform corner_scale via_ohms
+    set tech [ord::get_db_tech]
+    dict for {via ohms} $via_ohms {
+        [$tech findLayer $via] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $name.spef
+    dict for {corner scale} $corner_scale {
+        exec sed "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $name.spef > ${name}_$corner.spef
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" ${name}_$corner.spef}]} {
+            utl::error FLW 3 "$name.spef has no *C_UNIT 1 PF line"
+        }
+    }
+}
+
+# Reads NAME_slow.spef and NAME_fast.spef, one for each corner.
+proc read_parasitics {name} {
+    foreach corner {slow fast} {
+        if {![file exists ${name}_$corner.spef]} {
+            utl::error FLW 4 "no parasitics ${name}_$corner.spef"
+        }
+        read_spef -corner $corner ${name}_$corner.spef
+    }
+}
+
+# ======================================================================
 # Constraints
 # ======================================================================
 # OpenSTA only warns when a query matches nothing, so every warning while

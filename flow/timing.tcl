@@ -12,13 +12,12 @@ if {$stage ni {global_place place}} {
     set ::clock_tree_built 1
 }
 read_constraints $mode
-source $platform/setRC.tcl
+read_rc
 set_routing_layers -signal [join $signal_layers -]
-# Extracted parasitics where SPEF names them, else placement estimates
+# Extracted parasitics where SPEF names them (SPEF_slow.spef and
+# SPEF_fast.spef), else placement estimates
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(SPEF)
-    }
+    read_parasitics $::env(SPEF)
 } else {
     estimate_parasitics -placement
 }

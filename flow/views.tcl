@@ -34,7 +34,7 @@ switch $view {
         }
         set ::clock_tree_built 1
         read_constraints $mode
-        read_spef $build/final.spef
+        read_spef $build/final_$corner.spef
         write_timing_model -library_name leyburn_chip_${corner} $views/leyburn_chip_${corner}.lib
     }
     sdc {
@@ -42,9 +42,7 @@ switch $view {
         read_libraries
         set ::clock_tree_built 1
         read_constraints $mode
-        foreach corner {slow fast} {
-            read_spef -corner $corner $build/final.spef
-        }
+        read_parasitics $build/final
         write_sdc -no_timestamp $views/leyburn_chip_${mode}.sdc
     }
     default {

@@ -56,7 +56,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[timing.port]]
 name      = ["spi_miso", "scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, -3.0]
 load_ff   = 5000.0
 
 [[timing.port]]
