@@ -144,7 +144,7 @@ $(BUILD)/final.odb: $(BUILD)/final.sum
 	done
 	$(PYTHON) flow/image.py $(BUILD)/final.def $(BUILD)/reports/final.png
 
-$(BUILD)/gds.sum: $(BUILD)/final.odb flow/gds.sh flow/fill.py FORCE
+$(BUILD)/gds.sum: $(BUILD)/final.odb flow/gds.sh flow/metal_fill.py flow/fill.py FORCE
 	$(stamp)
 $(BUILD)/final.gds: $(BUILD)/gds.sum
 	flow/gds.sh $(BUILD)

@@ -18,6 +18,7 @@
 # Exits with status 1 when a clock misses a limit or reaches no sink.
 
 source flow/setup.tcl
+read_clock_helpers
 set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set stage  $::env(STAGE)
 set report $::env(REPORT)

@@ -119,6 +119,15 @@ proc read_constraints {mode} {
     if {[llength $warnings]} {
         utl::error FLW 2 "$file has [llength $warnings] warnings, first: [lindex $warnings 0]"
     }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Clock arrival helpers (::clock_arrival) that the sign-off command
+# ships for constraint files
+proc read_clock_helpers {} {
+    source /opt/signoff/sdc.tcl
 }
 
 proc write_stage {name} {
