@@ -8,6 +8,8 @@
 # tree, among nets with room for one more load (fanout limit 8). Arrivals
 # are late, rising, slow corner, from the loaded parasitics.
 
+read_clock_helpers
+
 proc hang_is_buffer {inst} {
     regexp {^sg13g2_buf_} [[$inst getMaster] getName]
 }
@@ -138,19 +140,33 @@ proc hang_late_sinks {late_sinks} {
 
     # A lockup latch goes beside the register that feeds it, the last of
     # the chain segment in its own clock domain, so that it hangs on that
-    # domain's tree nearby.
+    # domain's tree nearby. The search passes back through the buffers
+    # that the repair put on long chain wires.
     foreach entry $late_sinks {
         lassign $entry iterm root
         set inst [$iterm getInst]
         if {![string match sg13g2_dllrq* [[$inst getMaster] getName]]} continue
         set feed [[$inst findITerm D] getNet]
-        foreach other [$feed getITerms] {
-            if {[$other isOutputSignal]} {
-                lassign [[$other getInst] getLocation] x y
-                $inst setLocation $x [expr {$y + 3780}]
-                $inst setPlacementStatus PLACED
+        set register ""
+        for {set depth 0} {$depth < 20 && $register eq ""} {incr depth} {
+            set driver ""
+            foreach other [$feed getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {$driver eq ""} break
+            if {[hang_is_buffer $driver]} {
+                set feed [[$driver findITerm A] getNet]
+            } else {
+                set register $driver
             }
         }
+        if {$register eq ""} {
+            utl::error FLW 66 "no register feeds [$inst getName]"
+        }
+        lassign [$register getLocation] x y
+        $inst setLocation $x [expr {$y + 3780}]
+        $inst setPlacementStatus PLACED
+        utl::info FLW 67 "[$inst getName] beside [$register getName]"
     }
 
     # Downstream delay of each late sink, measured where it hangs now.
