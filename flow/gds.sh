@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 # Reads BUILD/final.def. Writes BUILD/merged.gds (cells and wires, as
 # the database), BUILD/sealed.gds (with the seal ring in the top cell)
-# and BUILD/final.gds (with metal, Activ and GatPoly fill). Every step must finish cleanly.
+# and BUILD/final.gds (with metal, Activ and GatPoly fill). Every step
+# must finish cleanly.
 set -euo pipefail
 
 build=$(cd "$1" && pwd)
@@ -55,9 +56,11 @@ fi
 # Seal ring and fill
 # ======================================================================
 # The seal ring spans the die, in the top cell. The kit's fill script
-# fills the metals and top metals inside it. Its Activ and poly step
-# does not finish at this die size, so fill.py fills those two layers
-# in tiles instead.
+# fills the metals and top metals inside it, metal_fill.py adds denser
+# Metal2 to Metal5 fill between the routed wires, where the kit's grid
+# leaves 800 um windows under their 25% coverage, and fill.py fills
+# Activ and GatPoly in tiles, since the kit's step for those two layers
+# does not finish at this die size.
 die=$(awk '/^DIEAREA/ { printf "%.3f", $7 / 1000.0 }' "$build/final.def")
 export PDK=ihp-sg13g2
 export KLAYOUT_PATH=$tech
@@ -74,6 +77,10 @@ klayout -n sg13g2 -zz \
 test -s "$build/metal_filled.gds"
 klayout -n sg13g2 -zz \
     -rd input="$build/metal_filled.gds" \
+    -rd output="$build/dense_filled.gds" \
+    -r flow/metal_fill.py 2>&1 | tee "$build/logs/gds_fill_dense.log"
+klayout -n sg13g2 -zz \
+    -rd input="$build/dense_filled.gds" \
     -rd output="$build/final.gds" \
     -r flow/fill.py 2>&1 | tee "$build/logs/gds_fill_front.log"
 test -s "$build/final.gds"
