@@ -94,7 +94,25 @@ detailed_route \
     -output_drc $build/reports/${target}_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+
+# Antennas left after routing: diodes in the gaps of the fill and one
+# more routing pass, as in the route stage
+utl::teeStringBegin
 check_antennas -report_file $build/reports/antenna_$target.rpt
+set antenna_log [utl::teeStringEnd]
+if {![regexp {Found 0 net violations} $antenna_log]} {
+    remove_fillers
+    foreach net $held { $net setDoNotTouch 0 }
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    foreach net $held { $net setDoNotTouch 1 }
+    filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route \
+        -output_drc $build/reports/${target}_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    check_antennas -report_file $build/reports/antenna_$target.rpt
+}
 global_connect
 check_placement -verbose
 write_db $build/$target.odb

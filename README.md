@@ -58,11 +58,11 @@ database (run R1).
 
 | View | File |
 |---|---|
-| Layout | `final.gds` (seal ring, metal, Activ and GatPoly fill) |
+| Layout | `final.gds` (seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill) |
 | Abstract | `leyburn_chip.lef` |
 | Timing | `leyburn_chip_slow.lib`, `leyburn_chip_fast.lib`, one OpenROAD session each |
 | Netlist | `final.v` |
-| Parasitics | `final.spef` (one nominal extraction) |
+| Parasitics | `final.spef` (nominal), `final_slow.spef` and `final_fast.spef` (capacitance scaled by 1.12 and 0.88, as sign-off extracts) |
 | Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` |
 
 ## Tools
