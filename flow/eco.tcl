@@ -47,17 +47,14 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-# The nets of the held DSD delay chains are released for the design
-# repair: a chain's first net, from its output register, runs long
-# enough to load the register's Q past its limit. The cells stay held.
+# The nets of the held DSD delay chains stay held here: the resizer
+# stops with an error where it would buffer ahead of a held cell.
 set held {}
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} { lappend held $net }
 }
 if {$electrical > 0} {
-    foreach net $held { $net setDoNotTouch 0 }
     repair_design -slew_margin 5 -cap_margin 5 -max_utilization 75
-    foreach net $held { $net setDoNotTouch 1 }
 }
 if {$hold < 0} {
     repair_timing -hold -hold_margin 0.05 -max_utilization 75
@@ -68,9 +65,20 @@ if {$setup < 0} {
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 # Unchanged cells stay locked until the new ones are legal, so that none
-# moves off its routed wires.
+# moves off its routed wires. Where a new cell found no room between
+# locked ones (two buffers overlapped in one round), everything is
+# legalized again with all cells free, and the incremental route takes
+# the nets of the cells that moved.
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+set_placement_padding -global -left 0 -right 0
+if {[catch {check_placement} message]} {
+    utl::warn FLW 83 "new cells overlap: legalizing again with every cell free"
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    check_placement
 }
 # The decap cells came out with the fill; they go back into the gaps
 # before the router runs again.
