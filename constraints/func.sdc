@@ -62,11 +62,12 @@ set_output_delay -clock DSD_CLK -max 36.0 [get_ports {dsd_data[*]}]
 # SPI
 # ======================================================================
 # MISO changes at most 29.2 ns (four core cycles) after the SCLK falling
-# edge and the host samples at least 50 ns after it. The pin may settle
-# up to 3 ns past the next core_clk edge at the pin, which leaves the
-# host 10.5 ns of setup at 10 MHz. The Out4mA pad into 5 pF alone takes
-# about 5.3 ns at the slow corner, on top of the 2.6 ns clock tree.
-set_output_delay -clock CORE_CLK -min  0.0 [get_ports spi_miso]
+# edge and the host samples at least 50 ns after it. The pin holds its
+# value for 3 ns after each core_clk edge at the pin and settles within
+# 3 ns after the next one, which leaves the host 10.5 ns of setup at
+# 10 MHz. The Out4mA pad into 5 pF alone takes about 5.3 ns at the slow
+# corner, on top of the 2.6 ns clock tree.
+set_output_delay -clock CORE_CLK -min -3.0 [get_ports spi_miso]
 set_output_delay -clock CORE_CLK -max -3.0 [get_ports spi_miso]
 
 # The SPI pins are sampled by two-flop synchronizers in core_clk. Their
@@ -96,7 +97,7 @@ set_false_path -hold -from [get_ports rst_n]
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay -clock CORE_CLK -min 0.5 $test_inputs
 set_input_delay -clock CORE_CLK -max 2.0 $test_inputs
-set_output_delay -clock CORE_CLK -min  0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock CORE_CLK -min -3.0 [get_ports {scan_out[*]}]
 set_output_delay -clock CORE_CLK -max -3.0 [get_ports {scan_out[*]}]
 
 # ======================================================================

@@ -98,7 +98,7 @@ Pins                                                  Mode    Reference      Bud
 ``tdmp_fsync``, ``tdmp_data``                         func    BCLKp rising   Input delay         2.0        18.0
 ``dsd_data[15:0]``                                    func    DSD_CLK rise   Output delay        -3.0       36.0       10 pF
 ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``rst_n``   func    none           Pin to first flop   n/a        5.0
-``spi_miso``, ``scan_out[2:0]``                       func    CORE_CLK       Output delay        0.0        -3.0       5 pF
+``spi_miso``, ``scan_out[2:0]``                       func    CORE_CLK       Output delay        -3.0       -3.0       5 pF
 ``scan_in[2:0]``, ``scan_en``, ``test_mode``          func    CORE_CLK       Input delay         0.5        2.0
 Every input but ``core_clk`` and ``scan_en``          shift   SCAN_CLK       Input delay         2.0        16.0
 ``scan_en``                                           shift   SCAN_CLK       Input delay         2.0        12.0
@@ -108,9 +108,10 @@ Every input but ``core_clk`` and ``scan_en``          shift   SCAN_CLK       Inp
 
 The DSD output delay of -3.0 ns is the hold requirement of the DAC, so every
 ``dsd_data`` pin must hold its value for 3 ns after the DSD_CLK rising edge at
-the pin. The ``spi_miso`` budget lets the pin settle up to 3 ns past the
-``core_clk`` edge that follows its launching edge, both at the pin, and the host
-samples it on a later SCLK rising edge (section 5.2). In functional use ``test_mode`` and
+the pin. The ``spi_miso`` budget holds the pin for 3 ns after each ``core_clk``
+edge and lets it settle up to 3 ns past the edge that follows its launching
+edge, both at the pin, and the host samples it on a later SCLK rising edge
+(section 5.2). In functional use ``test_mode`` and
 ``scan_en`` are static.
 
 3 TDM input

@@ -919,8 +919,8 @@ TDM data, FSYNC     func   40.69 - 18.0 - 1.221 = 21.47 ns for pad and wire, plu
 DSD data            func   81.38 - 36.0 - 2.442 = 42.94 ns for insertion, register,     Insertion, register, delay cells and pad at the
                            delay cells and Out16mA pad into 10 pF                       fast corner must exceed 3.05 ns
 SPI inputs, rst_n   func   5.0 ns from the pin to the first flop                        none (asynchronous)
-spi_miso, scan_out  func   7.299 + 3.0 - 0.22 = 10.08 ns for insertion, register and    0 ns
-                           the pad into 5 pF
+spi_miso, scan_out  func   7.299 + 3.0 - 0.22 = 10.08 ns for insertion, register and    Insertion, register and pad at the fast corner
+                           the pad into 5 pF                                            must exceed 3.05 ns
 Test inputs         func   7.299 - 2.0 - 0.22 = 5.08 ns for pad and wire                0.5 ns plus pad and wire against the insertion
 Inputs but scan_en  shift  40.0 - 16.0 - 1.2 = 22.8 ns for pad and wire                 2.0 ns plus pad and wire against the insertion
 scan_en             shift  40.0 - 12.0 - 1.2 = 26.8 ns, to every scan flop and gate     2.0 ns plus pad and wire against the insertion
@@ -929,8 +929,10 @@ Outputs             shift  40.0 - 16.0 - 1.2 = 22.8 ns for insertion, register, 
 
 The host samples MISO at least 50 ns after the SCLK falling edge that moves it,
 and the core launches it at most four core cycles (29.2 ns) after that edge.
-The output budget of -3.0 ns on CORE_CLK lets the pin settle within one core
-period and 3 ns of its launching edge at the pin, so MISO is valid 39.5 ns after
+Both output delays of -3.0 ns on CORE_CLK hold the pin for 3 ns after each
+core_clk edge at the pin, which the pad into 5 pF meets with little to spare at
+the fast corner, and let it settle within one core period and 3 ns of its
+launching edge, so MISO is valid 39.5 ns after
 the SCLK edge and the host has about 10.5 ns of setup at 10 MHz (Leyburn-DSD
 Interface, section 5.2). Counted from the pin edge, the CORE_CLK tree takes
 about 2.6 ns and the Out4mA pad about 5.3 ns into 5 pF at the slow corner, which

@@ -56,7 +56,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[timing.port]]
 name      = ["spi_miso", "scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, -3.0]
+output_ns = [-3.0, -3.0]
 load_ff   = 5000.0
 
 [[timing.port]]
@@ -94,9 +94,8 @@ driver = "sg13g2_buf_4"
 # Output pads drive the board's load, which lies above their Liberty limits
 # and inside their tables' range
 [[timing.macro_pin]]
-name   = ["u_pad_dsd_data*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out*/pad",
-          "IO_BOND_u_pad_dsd_data*/pad", "IO_BOND_u_pad_spi_miso/pad", "IO_BOND_u_pad_scan_out*/pad"]
-reason = "board loads of 5 pF and 10 pF exceed the output pads' Liberty capacitance limits but lie inside their delay tables; each bond pad's pin is the same node as its pad's"
+name   = ["u_pad_dsd_data*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out*/pad"]
+reason = "board loads of 5 pF and 10 pF exceed the output pads' Liberty capacitance limits but lie inside their delay tables"
 
 # ---------------------------------------------------------------------------
 # Scan
