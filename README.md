@@ -9,44 +9,47 @@ sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
 table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
 two modes, `func` and `shift`.
 
-![Routed chip, run R1](runs/r1_routed.png)
+![Routed chip, run R2](runs/r2_routed.png)
 
 The design is **not signed off**. The chip is routed to a filled GDS with a
-seal ring (run R1), and the whole `signoff run signoff/leyburn.toml` has run
-on it in both modes (run SO1), with the verdict given below. Every item that
-does not pass stands in `signoff/pending` with its figure. The figures below
-come from the runs named beside them, recorded in `runs/`.
+seal ring (run R2), and the sign-off command's timing, routing, LVS and
+antenna checks have run on it in both modes (run SO2). The whole `signoff run
+signoff/leyburn.toml` last ran on the previous layout (run SO1). Every item
+that does not pass stands in `signoff/pending` with its figure. The figures
+below come from the runs named beside them, recorded in `runs/`.
 
 ## Targets and results
 
-Each target of the specification is listed with the measured figure. Run SO1
-is the sign-off command's own reading of the final database and GDS; run R1
-is the flow's and the project's own scripts' reading of the same database.
+Each target of the specification is listed with the measured figure. Runs SO1
+and SO2 are the sign-off command's own readings, SO2 of the layout of run R2
+and SO1 of the one before it. Run R2 is the project's own scripts' reading of
+its layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, whole run, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, drc, lvs, parasitics, slack, clocks, electrical and sdc fail | SO1 |
-| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | func -0.145 ns slow (134 endpoints, TNS -4.72 ns), +2.777 ns typical, +3.224 ns fast; shift +11.436 ns slow | SO1 |
-| Hold, func and shift, all corners | >= 0 ns | +0.064 ns worst (fast corner, both modes) | SO1 |
+| Sign-off verdict, whole run, both modes | SIGNOFF PASS | SIGNOFF FAIL on the previous layout; on R2 the timing, routing, LVS and antenna checks alone were run | SO1, SO2 |
+| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | func -0.376 ns slow (319 endpoints, TNS -29.08 ns), +2.603 ns typical, +3.156 ns fast; shift +9.325 ns slow | SO2 |
+| Hold, func and shift, all corners | >= 0 ns | +0.058 ns worst (fast corner, both modes) | SO2 |
+| Port budgets against the pin edge | as specified | pass | SO2 |
+| Clock-pin slew, typical corner | <= 150 ps | 160 ps on 2 pins | SO2 |
+| Slew and capacitance, Liberty and SDC | within limits | 6 SRAM outputs up to 74.9 fF (64 fF), 10 internal pins over their slew limit, 20 bond-pad pins judged | SO2 |
+| Antenna | pass | pass | SO2 |
 | Gate-level bench, synthesised and final netlists | all pass | 18 of 18 | SO1 |
 | Equivalence, RTL match, crossings, structure | pass | pass | SO1 |
 | Static IR drop, VDD and VSS | <= 2.5% | 0.126% (1.5 mV) | SO1 |
 | Power, func workload at 137 MHz, typical corner | | 90.2 mW (clock 38.2 mW, pads 8.8 mW) | SO1 |
 | Coverage, lines and branches | >= 90% | 99.2% and 98.0% | SO1 |
 | Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% | SO1 |
-| DRC (kit deck, density) | 0 | 42: Metal2 global density, 37 fill-coverage windows on Metal2 to Metal5, 4 Metal3 area markers at the trunk opens | SO1 |
-| LVS | clean | 2 opens on the CORE_CLK trunk | SO1 |
-| Setup WNS, func, slow corner, flow extraction | >= 0 ns | -0.014 ns, TNS -0.030 ns (engine update path) | R1 |
-| Hold WNS, func and shift, flow extraction | >= 0 ns | +0.045 ns func, +0.040 ns shift | R1 |
-| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.650 ns, 0.497 ns | R1 |
-| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.649 ns, 0.339 ns worst (BCLK2) | R1 |
-| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.574 ns, 0.083 ns | R1 |
-| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.482 ns worst (slow) | R1 |
-| Gray bus delay, ten buses, slow and fast | 5.0 ns | 0.523 ns worst (slow) | R1 |
-| Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | R1 |
-| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R1 |
-| Utilization at floorplan | 52% | 52.01%, 57.91% final without fill | R1 |
-| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | R1 |
+| DRC (kit deck, density) | 0 | not run on R2; 42 on the previous layout, of which 38 density | SO1 |
+| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.813 ns, 0.507 ns | R2 |
+| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.690 ns, 0.352 ns worst (BCLK3) | R2 |
+| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.688 ns, 0.081 ns | R2 |
+| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.485 ns worst (slow) | R2 |
+| Gray bus delay, ten buses, slow and fast | 5.0 ns | 0.542 ns worst (slow) | R2 |
+| Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | R2 |
+| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R2 |
+| Utilization at floorplan | 52% | 52.01%, 58.18% final without fill | R2 |
+| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | R2 |
 | Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2 |
 | Load | <= 75% | 72.82% | M2 |
 | Logic cells | planned 31,000 | 57,038 at INTEGRATOR_WIDTH 24 | P4 |
@@ -54,7 +57,7 @@ is the flow's and the project's own scripts' reading of the same database.
 ## Hand-off views
 
 `make views` writes the following into `build/flow/views/` from the routed
-database (run R1).
+database (run R2).
 
 | View | File |
 |---|---|
@@ -145,21 +148,26 @@ from west to east.
 ## Open items
 
 Items that do not pass yet are listed in `signoff/pending`, one row each with
-its figure and the run that gave it. In short, run SO1 failed on the setup of
-the engine update path and on slew and capacitance, both only with sign-off's
-maximum-RC extraction, on port budgets that the SDC counts from the mean clock
-arrival where the pads need pin timing, on two opens in the CORE_CLK trunk,
-on a lockup latch's clock slew, and on the metal fill density of the DRC
-deck.
+its figure and the run that gave it. In short, run SO2 fails on the setup of
+a resampler path, on slew and capacitance at a few SRAM pins, fanout buffers
+and the first DSD delay net, and on the clock-pin slew of two registers. The
+setup miss comes from the ECO round, which timed the nets it changed on
+wire-load models. The DRC deck has not run on the layout of run R2. On the
+previous layout a trial of the same fill method passed every density rule
+(run D1), and the spacing and grid faults that it found were fixed before
+run R2.
 
-One row is a fault of the sign-off command rather than of the design. Its
-`top_layer` item counts each port pin, which is its bond pad's square on
-TopMetal2, as a signal net above Metal5. `flow/top_layer_check.py` stands in
-for it: it reads the routed DEF and fails on any wire or via of a signal net
-above Metal5 (`make check-top-layer`, shown failing on a damaged DEF by `make
-own-demo`).
+One row, and part of another, are faults of the sign-off command rather than
+of the design. Its `top_layer` item counts each port pin, which is its bond pad's square on
+TopMetal2, as a signal net above Metal5, and it does so again with version
+1.6d. `flow/top_layer_check.py` stands in for it: it reads the routed DEF and
+fails on any wire or via of a signal net above Metal5 (`make check-top-layer`,
+shown failing on a damaged DEF by `make own-demo`). Its `electrical` check,
+whose row also holds the design's own misses, judges the slew at the bond-pad pins of the output pads but refuses those
+pins under `[[timing.macro_pin]]`, where their pads' own pins are listed. The
+bond-pad pins are the same nodes as the listed pad pins, so no own check
+stands in for that part.
 
-The figures of run SO1 come from commit 8c4974a of the flow. The ECO stage
-has changed since (it reads sign-off's parasitics and repairs slew and
-capacitance) and has not yet run to GDS, so `make` now rebuilds from the ECO
-stage on.
+Run R2 was built by the stages of commit 0e6f0ac. The output budgets of
+`spi_miso` and `scan_out` changed after its ECO round, from a hold of 0 ns to
+3 ns, so `make` now rebuilds every stage from the floorplan on.
