@@ -17,6 +17,11 @@ read_constraints $mode
 read_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use
+# Placement estimates first, so that the resizer has a source for the
+# nets that it changes, then the extraction for every other net. Without
+# a source it timed its new nets on wire-load models (EST-0027), and a
+# drive-1 fanout buffer that it took for light carried 224 fF once routed.
+estimate_parasitics -placement
 read_parasitics $build/$source
 
 set setup [sta::worst_slack_cmd max]
