@@ -57,7 +57,8 @@ its layout.
 ## Hand-off views
 
 `make views` writes the following into `build/flow/views/` from the routed
-database (run R2).
+database. The views of run R2 were written by the same commands, run one by
+one on its database.
 
 | View | File |
 |---|---|
