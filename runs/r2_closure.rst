@@ -131,6 +131,7 @@ SRAM output capacitance, slow      131 fF (30 pins)     74.9 fF (6 pins)
 Internal slew over 1.5 ns, slow    169 pins             10 pins
 Antenna                            pass                 pass
 Routing opens and rule markers     2 opens, 4 markers   none
+LVS                                2 opens              clean
 =================================  ===================  ===================
 
 The flow's own report of the final database reads -0.624 ns on the same

@@ -16,4 +16,4 @@ SO1,8c4974a,final,-0.145,-4.721,+0.170,0,,1971627,"whole signoff run, both modes
 E2,8c4974a,eco,+0.053,,,,,,"trial ECO round with sign-off parasitics (resizer estimate); incremental route stopped on the two open trunk nets, no database"
 D1,807e94b,gds,,,,,,,"signoff drc on the SO1 database with the first version of the dense metal fill: every density rule passes (Metal2 39.6% global); MxFil.b about 500 and filler off the 5 nm grid, both fixed in the next version"
 R2,0e6f0ac,final,-0.624,-109.7,+0.039,0,0,1980616,"floorplan to GDS with sign-off's parasitic scaling, pin-edge port budgets, lockups beside their registers, trunk nets routed afresh in the ECO, dense metal fill; flow report of the final database; own checks all pass (CORE_CLK skew 0.507, Gray spread 0.485)"
-SO2,1a4ddb2,final,-0.376,-29.08,+0.058,0,,1980616,"signoff timing, routing, LVS and antenna groups on R2: sdc, parasitics, antenna pass; slack, clocks (160 ps), electrical fail; DRC not run"
+SO2,1a4ddb2,final,-0.376,-29.08,+0.058,0,,1980616,"signoff timing, routing, LVS and antenna groups on R2: sdc, parasitics, antenna, LVS and routing opens pass; slack, clocks (160 ps), electrical fail; DRC not run"

@@ -34,6 +34,7 @@ its layout.
 | Clock-pin slew, typical corner | <= 150 ps | 160 ps on 2 pins | SO2 |
 | Slew and capacitance, Liberty and SDC | within limits | 6 SRAM outputs up to 74.9 fF (64 fF), 10 internal pins over their slew limit, 20 bond-pad pins judged | SO2 |
 | Antenna | pass | pass | SO2 |
+| LVS and routing opens | clean | clean (the two CORE_CLK trunk opens of SO1 are gone) | SO2 |
 | Gate-level bench, synthesised and final netlists | all pass | 18 of 18 | SO1 |
 | Equivalence, RTL match, crossings, structure | pass | pass | SO1 |
 | Static IR drop, VDD and VSS | <= 2.5% | 0.126% (1.5 mV) | SO1 |
