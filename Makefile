@@ -117,14 +117,14 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	MODE=func  STAGE=cts $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_cts_func.log
 	MODE=shift STAGE=cts $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_cts_shift.log
 
-$(BUILD)/route.sum: $(BUILD)/cts.odb flow/route.tcl $(SETUP) $(CONSTRAINTS) FORCE
+$(BUILD)/route.sum: $(BUILD)/cts.odb flow/route.tcl flow/macro_pins.tcl $(SETUP) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD)/route.odb: $(BUILD)/route.sum
 	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) route-stage
 route-stage:
 	$(call run_stage,route)
 
-$(BUILD)/eco.sum: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(SETUP) $(CONSTRAINTS) FORCE
+$(BUILD)/eco.sum: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/macro_pins.tcl $(SETUP) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	STAGE=route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_route.log

@@ -197,6 +197,48 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# ======================================================================
+# Stray sinks
+# ======================================================================
+# The tree builder left a few registers on branch nets among the leaf
+# buffers. In run R2 u_eb0.read_sample[9] hung 266 um from its branch
+# driver, whose load of five leaf buffers gave that clock pin 160 ps of
+# slew at the typical corner (limit 150 ps), and its arrival came a leaf
+# buffer early. Each such register gets a leaf buffer of its own beside it.
+set strays 0
+set stray_cell [[ord::get_db] findMaster sg13g2_buf_8]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]]} {
+            incr buffers
+        } elseif {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffers == 0} continue
+    foreach iterm $registers {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        set buffer [odb::dbInst_create $block $stray_cell clk_stray_$strays]
+        $buffer setLocation $x [expr {$y + 3780}]
+        $buffer setPlacementStatus PLACED
+        set out [odb::dbNet_create $block clk_stray_${strays}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm X] connect $out
+        $iterm disconnect
+        $iterm connect $out
+        [$buffer findITerm A] connect $net
+        utl::info FLW 55 "[$inst getName] on branch [$net getName]: leaf buffer [$buffer getName]"
+        incr strays
+    }
+}
+utl::info FLW 56 "$strays stray sinks given a leaf buffer"
+
 # The clock gates go on their tree's root for a first measurement of
 # their own trees. The rest stay off until they are hung: an SRAM or a
 # lockup latch far out on a mux's root net slowed that tree by over a

@@ -60,6 +60,10 @@ foreach net [$block getNets] {
 }
 if {$electrical > 0} {
     repair_design -slew_margin 5 -cap_margin 5 -max_utilization 75
+    # SRAM pins at 90% of their limits in the extraction get a buffer
+    # beside them (flow/macro_pins.tcl).
+    source flow/macro_pins.tcl
+    buffer_macro_pins 0.9 sram_pin_$target
 }
 if {$hold < 0} {
     repair_timing -hold -hold_margin 0.05 -max_utilization 75

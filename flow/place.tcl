@@ -14,6 +14,29 @@ estimate_parasitics -placement
 # ======================================================================
 # Repair
 # ======================================================================
+# The first cell of each held DSD delay chain gets a buffer of its own
+# beside it, so that the net from the output register, which also feeds
+# the next scan flop, stays free for the resizer. In run R2 that net was
+# held with the chain and ran 1.78 ns of slew from dsd_word[0] to a chain
+# placed across the core. The load is released only while the buffer goes
+# in: the resizer inserts nothing ahead of a held cell.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set chain_inputs 0
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] || ![regexp {g_stage\\?\[0\\?\]} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    $inst setDoNotTouch 0
+    insert_buffer -load_pins [list [sta::find_pin "[$inst getName]/A"]] -buffer_cell sg13g2_buf_2 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name dsd_chain_in_$chain_inputs -net_name dsd_chain_in_net_$chain_inputs
+    $inst setDoNotTouch 1
+    incr chain_inputs
+}
+if {$chain_inputs != 16} {
+    utl::error FLW 94 "$chain_inputs DSD delay chain inputs buffered, 16 expected"
+}
+
 # The resizer stops on a net whose loads it may not touch, so the nets of
 # the held DSD delay chains are held as well. This waits until the chains
 # are stitched, since scan replacement skips a flop on a held net.

@@ -80,6 +80,10 @@ report_worst_slack -min -digits 3
 # setup and hold are repaired again here, and the nets of moved cells are
 # routed again.
 repair_design -slew_margin 10 -cap_margin 10
+# SRAM pins at 70% of their tight limits get a buffer beside them: global
+# route estimates fell short of the routed nets there.
+source flow/macro_pins.tcl
+buffer_macro_pins 0.7 sram_pin_route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
