@@ -3,13 +3,17 @@
 # ----------------------------------------------------------------------
 # One round a mode. The shift round (MODE=shift) repairs hold only, on
 # the paths between clock trees that scan capture times and func does
-# not. The func round repairs hold at the fast corner and setup at the
-# slow one. With nothing to repair, the database passes through.
+# not. The func round repairs slew and capacitance, hold at the fast
+# corner and setup at the slow one. A last func round (ROUND=timing)
+# repairs setup and hold only, on the extraction of the round before: in
+# run R2 the one func round left -0.38 ns at sign-off. With nothing to
+# repair, the database passes through.
 
 source flow/setup.tcl
 set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set source $::env(SOURCE_STAGE)
 set target $::env(TARGET_STAGE)
+set round  [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : "full"}]
 read_libraries
 read_db $build/$source.odb
 set ::clock_tree_built 1
@@ -31,6 +35,11 @@ utl::info FLW 80 [format "%s on %s: setup WNS %.3f ns, hold WNS %.3f ns, %d slew
     $mode $source [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
 if {$mode eq "shift"} {
     set setup 0.0
+    set electrical 0
+}
+# The output pads' board loads always exceed their Liberty limits, so
+# the timing round leaves slew and capacitance to the round before.
+if {$round eq "timing"} {
     set electrical 0
 }
 
