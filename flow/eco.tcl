@@ -21,6 +21,17 @@ read_constraints $mode
 read_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use
+# Fill comes out and unchanged cells are locked before any parasitics are
+# loaded: removing cells after them left the resizer's parasitics
+# inconsistent (EST-0104). Locked cells stay put, so that only new and
+# resized ones move.
+set block [ord::get_db_block]
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 # Placement estimates first, so that the resizer has a source for the
 # nets that it changes, then the extraction for every other net. Without
 # a source it timed its new nets on wire-load models (EST-0027), and a
@@ -44,22 +55,14 @@ if {$round eq "timing"} {
 }
 
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
-    utl::info FLW 81 "no repair needed"
-    write_db $build/$target.odb
+    utl::info FLW 81 "no repair needed: the database passes through unchanged"
+    file copy -force $build/$source.odb $build/$target.odb
     exit
 }
 
 # ======================================================================
 # Repair
 # ======================================================================
-# Unchanged cells are locked, so that only new and resized ones move.
-set block [ord::get_db_block]
-remove_fillers
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
 global_route -start_incremental
 # The nets of the held DSD delay chains stay held here: the resizer
 # stops with an error where it would buffer ahead of a held cell.
