@@ -132,7 +132,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	STAGE=eco_shift $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco_shift.log
 	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) MODE=func SOURCE_STAGE=eco_shift TARGET_STAGE=eco_func eco-stage
 	STAGE=eco_func $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco_func.log
-	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) MODE=func ROUND=timing SOURCE_STAGE=eco_func TARGET_STAGE=eco eco-stage
+	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) MODE=func SOURCE_STAGE=eco_func TARGET_STAGE=eco eco-stage
 eco-stage:
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/$(TARGET_STAGE).log

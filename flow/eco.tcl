@@ -3,17 +3,16 @@
 # ----------------------------------------------------------------------
 # One round a mode. The shift round (MODE=shift) repairs hold only, on
 # the paths between clock trees that scan capture times and func does
-# not. The func round repairs slew and capacitance, hold at the fast
-# corner and setup at the slow one. A last func round (ROUND=timing)
-# repairs setup and hold only, on the extraction of the round before: in
-# run R2 the one func round left -0.38 ns at sign-off. With nothing to
-# repair, the database passes through.
+# not. A func round repairs slew and capacitance, hold at the fast corner
+# and setup at the slow one. Two func rounds run, the second on the
+# extraction of the first: in run R2 one round left -0.38 ns at sign-off,
+# and in run R3 the first round's rerouting left 29 pins over the slew
+# limit. With nothing to repair, the database passes through.
 
 source flow/setup.tcl
 set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set source $::env(SOURCE_STAGE)
 set target $::env(TARGET_STAGE)
-set round  [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : "full"}]
 read_libraries
 read_db $build/$source.odb
 set ::clock_tree_built 1
@@ -39,18 +38,35 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 read_parasitics $build/$source
 
+# Slew and capacitance misses that a repair can mend. The output pads'
+# outside pins, their bond pads and the ports carry the board's load,
+# which always exceeds the pads' Liberty limits, so they are not counted.
+proc internal_electrical_misses {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    set text [utl::redirectStringEnd]
+    set count 0
+    set listed 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
+        incr listed
+        if {![string match */* $pin] || [regexp {^(IO_BOND_)?u_pad_[^/]*/pad$} $pin]} continue
+        incr count
+    }
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$misses > 0 && $listed == 0} {
+        utl::error FLW 84 "$misses slew and capacitance misses, but none read from the report"
+    }
+    return $count
+}
+
 set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::info FLW 80 [format "%s on %s: setup WNS %.3f ns, hold WNS %.3f ns, %d slew and capacitance misses" \
+set electrical [internal_electrical_misses]
+utl::info FLW 80 [format "%s on %s: setup WNS %.3f ns, hold WNS %.3f ns, %d internal slew and capacitance misses" \
     $mode $source [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
 if {$mode eq "shift"} {
     set setup 0.0
-    set electrical 0
-}
-# The output pads' board loads always exceed their Liberty limits, so
-# the timing round leaves slew and capacitance to the round before.
-if {$round eq "timing"} {
     set electrical 0
 }
 
