@@ -9,48 +9,51 @@ sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
 table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
 two modes, `func` and `shift`.
 
-![Routed chip, run R2](runs/r2_routed.png)
+![Routed chip, run R3](runs/r3_routed.png)
 
 The design is **not signed off**. The chip is routed to a filled GDS with a
-seal ring (run R2), and the sign-off command's timing, routing, LVS and
-antenna checks have run on it in both modes (run SO2). The whole `signoff run
-signoff/leyburn.toml` last ran on the previous layout (run SO1). Every item
-that does not pass stands in `signoff/pending` with its figure. The figures
-below come from the runs named beside them, recorded in `runs/`.
+seal ring (run R3). On its layout the sign-off command's timing checks pass
+in both modes except the slew of 29 internal pins and of the bond-pad pins
+(run SO3). Its routing, LVS and DRC checks, and the whole `signoff run
+signoff/leyburn.toml` as one command, have not run on this layout; the whole
+command last ran on the layout of run SO1. Every item that does not pass
+stands in `signoff/pending` with its figure. The figures below come from the
+runs named beside them, recorded in `runs/`.
 
 ## Targets and results
 
-Each target of the specification is listed with the measured figure. Runs SO1
-and SO2 are the sign-off command's own readings, SO2 of the layout of run R2
-and SO1 of the one before it. Run R2 is the project's own scripts' reading of
-its layout.
+Each target of the specification is listed with the measured figure. Runs
+SO1, SO2 and SO3 are the sign-off command's own readings: SO3 of the layout
+of run R3, SO2 of run R2 and SO1 of the one before. Run R3 is the project's
+own scripts' reading of its layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, whole run, both modes | SIGNOFF PASS | SIGNOFF FAIL on the previous layout; on R2 the timing, routing, LVS and antenna checks alone were run | SO1, SO2 |
-| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | func -0.376 ns slow (319 endpoints, TNS -29.08 ns), +2.603 ns typical, +3.156 ns fast; shift +9.325 ns slow | SO2 |
-| Hold, func and shift, all corners | >= 0 ns | +0.058 ns worst (fast corner, both modes) | SO2 |
-| Port budgets against the pin edge | as specified | pass | SO2 |
-| Clock-pin slew, typical corner | <= 150 ps | 160 ps on 2 pins | SO2 |
-| Slew and capacitance, Liberty and SDC | within limits | 6 SRAM outputs up to 74.9 fF (64 fF), 10 internal pins over their slew limit, 20 bond-pad pins judged | SO2 |
-| Antenna | pass | pass | SO2 |
-| LVS and routing opens | clean | clean (the two CORE_CLK trunk opens of SO1 are gone) | SO2 |
+| Sign-off verdict, whole run, both modes | SIGNOFF PASS | SIGNOFF FAIL on the layout of SO1; on R3 the timing checks alone were run | SO1, SO3 |
+| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.087 ns worst (func, slow) | SO3 |
+| Hold, func and shift, all corners | >= 0 ns | +0.087 ns worst | SO3 |
+| Port budgets against the pin edge | as specified | pass | SO3 |
+| Clock-pin slew, typical corner | <= 150 ps | pass | SO3 |
+| Slew and capacitance, Liberty and SDC | within limits | slew over 1.5 ns on 29 internal pins (up to 1.79 ns), 20 bond-pad pins judged; capacitance passes, SRAM pins included | SO3 |
+| Antenna | pass | pass | SO3 |
+| LVS and routing opens | clean | clean on R2; not run on R3 | SO2 |
 | Gate-level bench, synthesised and final netlists | all pass | 18 of 18 | SO1 |
 | Equivalence, RTL match, crossings, structure | pass | pass | SO1 |
 | Static IR drop, VDD and VSS | <= 2.5% | 0.126% (1.5 mV) | SO1 |
 | Power, func workload at 137 MHz, typical corner | | 90.2 mW (clock 38.2 mW, pads 8.8 mW) | SO1 |
 | Coverage, lines and branches | >= 90% | 99.2% and 98.0% | SO1 |
 | Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% | SO1 |
-| DRC (kit deck, density) | 0 | not run on R2; 42 on the previous layout, of which 38 density | SO1 |
-| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.813 ns, 0.507 ns | R2 |
-| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.690 ns, 0.352 ns worst (BCLK3) | R2 |
-| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.688 ns, 0.081 ns | R2 |
-| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.485 ns worst (slow) | R2 |
-| Gray bus delay, ten buses, slow and fast | 5.0 ns | 0.542 ns worst (slow) | R2 |
-| Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | R2 |
-| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R2 |
-| Utilization at floorplan | 52% | 52.01%, 58.18% final without fill | R2 |
-| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | R2 |
+| DRC (kit deck, density) | 0 | not run on R2 or R3; 42 on the layout of SO1, of which 38 density | SO1 |
+| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.772 ns, 0.363 ns | R3 |
+| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.646 ns (BCLK0), 0.249 ns (BCLK3) worst | R3 |
+| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.679 ns, 0.101 ns | R3 |
+| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 2.785 ns, 0.377 ns | R3 |
+| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.488 ns worst (slow) | R3 |
+| Gray bus delay, ten buses, slow and fast | 5.0 ns | 0.589 ns worst (slow) | R3 |
+| Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | R3 |
+| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R3 |
+| Utilization at floorplan | 52% | 52.01%, 58.24% final without fill | R3 |
+| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | R3 |
 | Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2 |
 | Load | <= 75% | 72.82% | M2 |
 | Logic cells | planned 31,000 | 57,038 at INTEGRATOR_WIDTH 24 | P4 |
@@ -150,14 +153,15 @@ from west to east.
 ## Open items
 
 Items that do not pass yet are listed in `signoff/pending`, one row each with
-its figure and the run that gave it. In short, run SO2 fails on the setup of
-a resampler path, on slew and capacitance at a few SRAM pins, fanout buffers
-and the first DSD delay net, and on the clock-pin slew of two registers. The
-setup miss comes from the ECO round, which timed the nets it changed on
-wire-load models. The DRC deck has not run on the layout of run R2. On the
-previous layout a trial of the same fill method passed every density rule
-(run D1), and the spacing and grid faults that it found were fixed before
-run R2.
+its figure and the run that gave it. In short, the timing checks of run SO3
+fail only on slew: 29 internal pins on about ten nets, left over 1.5 ns by
+the rerouting of the first func ECO round, and the bond-pad pins below. The
+ECO's second func round passed the database through, since it counted every
+slew miss, the output pads' board loads included, as one that it could not
+mend. It now counts only the internal ones; that change has run as a trial
+round on the database of run R3 (see `runs/r3_closure.rst`) and not yet as a
+stage. The DRC deck has not run on the layouts of runs R2 and R3, nor have
+the routing and LVS checks on R3.
 
 One row, and part of another, are faults of the sign-off command rather than
 of the design. Its `top_layer` item counts each port pin, which is its bond pad's square on
@@ -170,6 +174,5 @@ pins under `[[timing.macro_pin]]`, where their pads' own pins are listed. The
 bond-pad pins are the same nodes as the listed pad pins, so no own check
 stands in for that part.
 
-Run R2 was built by the stages of commit 0e6f0ac. The output budgets of
-`spi_miso` and `scan_out` changed after its ECO round, from a hold of 0 ns to
-3 ns, so `make` now rebuilds every stage from the floorplan on.
+Run R3 was built by the stages of commit cb84645. The ECO script has
+changed since, so `make` reruns the ECO rounds from the routed database.
