@@ -114,6 +114,23 @@ sign-off found), so that the second round repairs them.
 The flow's own report of the final database reads setup +0.052 ns and hold
 +0.057 ns, against sign-off's +0.087 ns for both.
 
+Trial round E3
+--------------
+
+The changed miss count was tried by hand as one more func round of
+``flow/eco.tcl`` on R3's ECO database (``MODE=func SOURCE_STAGE=eco_func
+TARGET_STAGE=eco_trial``, 8 threads), with the timing group of the sign-off
+command run on its result through a scratch configuration that names that
+database (run E3). The round counted 29 internal misses, its design repair
+found 13 slew violations with its 5% margin and resized ten cells, and it
+buffered one more SRAM pin. Setup and hold stayed at +0.087 ns, clock-pin
+slew at 140 ps, and the internal slew misses fell from 29 to 15 pins on
+three nets: two drive-1 fanout buffers that each drive five or six fanout
+buffers or diodes (up to 1.565 ns), and one XNOR into ``product[0][9]`` (1.527
+ns). Neither fanout buffer was resized; why the repair left them was not
+found. E3 is not a stage of the flow, and its database is not the one that
+the GDS of R3 was written from.
+
 The own checks on the final database all pass. The figures are given below.
 
 ==================================  ===========================================

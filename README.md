@@ -158,9 +158,11 @@ fail only on slew: 29 internal pins on about ten nets, left over 1.5 ns by
 the rerouting of the first func ECO round, and the bond-pad pins below. The
 ECO's second func round passed the database through, since it counted every
 slew miss, the output pads' board loads included, as one that it could not
-mend. It now counts only the internal ones; that change has run as a trial
-round on the database of run R3 (see `runs/r3_closure.rst`) and not yet as a
-stage. The DRC deck has not run on the layouts of runs R2 and R3, nor have
+mend. It now counts only the internal ones. That change has run as a trial round
+on the database of run R3 and not yet as a stage: the trial (run E3) kept
+setup and hold at +0.087 ns and left 15 internal pins on three nets, two of
+them drive-1 fanout buffers that its repair did not resize (see
+`runs/r3_closure.rst`). The DRC deck has not run on the layouts of runs R2 and R3, nor have
 the routing and LVS checks on R3.
 
 One row, and part of another, are faults of the sign-off command rather than
