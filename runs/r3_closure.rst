@@ -151,5 +151,10 @@ The CORE_CLK skew fell from 0.507 ns to 0.363 ns. The 41 registers that
 hung on branch nets came a leaf buffer early in R2; they now sit behind
 buffers of their own like the rest.
 
-Not run on this layout: the routing, antenna, LVS and DRC checks, and the
-whole sign-off command as one run.
+The antenna and LVS checks of the sign-off command were run on the final
+database and GDS of R3 in one run with the routing and DRC checks (``--only
+routing,antenna,lvs,drc``). Antenna passed, and LVS passed all 25 items
+(2,403 s). The routing and DRC checks had not finished when this record was
+written. The whole sign-off command has not run on this layout as one run.
+The hand-off views were written from R3's database by the commands of ``make
+views``, run one by one.

@@ -13,10 +13,11 @@ two modes, `func` and `shift`.
 
 The design is **not signed off**. The chip is routed to a filled GDS with a
 seal ring (run R3). On its layout the sign-off command's timing checks pass
-in both modes except the slew of 29 internal pins and of the bond-pad pins
-(run SO3). Its routing, LVS and DRC checks, and the whole `signoff run
-signoff/leyburn.toml` as one command, have not run on this layout; the whole
-command last ran on the layout of run SO1. Every item that does not pass
+in both modes except the slew of 29 internal pins and of the bond-pad pins,
+and its LVS and antenna checks pass (run SO3). Its routing and DRC checks
+had not finished on this layout when this was written, and the whole
+`signoff run signoff/leyburn.toml` as one command has not run on it; the
+whole command last ran on the layout of run SO1. Every item that does not pass
 stands in `signoff/pending` with its figure. The figures below come from the
 runs named beside them, recorded in `runs/`.
 
@@ -36,7 +37,8 @@ own scripts' reading of its layout.
 | Clock-pin slew, typical corner | <= 150 ps | pass | SO3 |
 | Slew and capacitance, Liberty and SDC | within limits | slew over 1.5 ns on 29 internal pins (up to 1.79 ns), 20 bond-pad pins judged; capacitance passes, SRAM pins included | SO3 |
 | Antenna | pass | pass | SO3 |
-| LVS and routing opens | clean | clean on R2; not run on R3 | SO2 |
+| LVS | clean | clean | SO3 |
+| Routing opens and rules | clean | clean on R2; not finished on R3 | SO2 |
 | Gate-level bench, synthesised and final netlists | all pass | 18 of 18 | SO1 |
 | Equivalence, RTL match, crossings, structure | pass | pass | SO1 |
 | Static IR drop, VDD and VSS | <= 2.5% | 0.126% (1.5 mV) | SO1 |
@@ -61,7 +63,7 @@ own scripts' reading of its layout.
 ## Hand-off views
 
 `make views` writes the following into `build/flow/views/` from the routed
-database. The views of run R2 were written by the same commands, run one by
+database. The views of run R3 were written by the same commands, run one by
 one on its database.
 
 | View | File |
@@ -162,8 +164,8 @@ mend. It now counts only the internal ones. That change has run as a trial round
 on the database of run R3 and not yet as a stage: the trial (run E3) kept
 setup and hold at +0.087 ns and left 15 internal pins on three nets, two of
 them drive-1 fanout buffers that its repair did not resize (see
-`runs/r3_closure.rst`). The DRC deck has not run on the layouts of runs R2 and R3, nor have
-the routing and LVS checks on R3.
+`runs/r3_closure.rst`). The DRC deck has not run to an end on the layouts of runs R2 and R3, nor
+has the routing check on R3.
 
 One row, and part of another, are faults of the sign-off command rather than
 of the design. Its `top_layer` item counts each port pin, which is its bond pad's square on
