@@ -156,16 +156,16 @@ from west to east.
 
 Items that do not pass yet are listed in `signoff/pending`, one row each with
 its figure and the run that gave it. In short, the timing checks of run SO3
-fail only on slew: 29 internal pins on about ten nets, left over 1.5 ns by
-the rerouting of the first func ECO round, and the bond-pad pins below. The
-ECO's second func round passed the database through, since it counted every
-slew miss, the output pads' board loads included, as one that it could not
-mend. It now counts only the internal ones. That change has run as a trial round
-on the database of run R3 and not yet as a stage: the trial (run E3) kept
-setup and hold at +0.087 ns and left 15 internal pins on three nets, two of
-them drive-1 fanout buffers that its repair did not resize (see
-`runs/r3_closure.rst`). The DRC deck has not run to an end on the layouts of runs R2 and R3, nor
-has the routing check on R3.
+fail only on slew: 29 internal pins on about ten nets, left over 1.5 ns by the
+rerouting of the first func ECO round, and the bond-pad pins below. The ECO's
+second func round passed the database through, since it counted every slew
+miss, the output pads' board loads included, as one that it could not mend. It
+now counts only the internal ones. That change has run as a trial round on the
+database of run R3 and not yet as a stage: the trial (run E3) kept setup and
+hold at +0.087 ns and left 15 internal pins on three nets, two of them drive-1
+fanout buffers that its repair did not resize (see `runs/r3_closure.rst`). The
+DRC deck has not run to an end on the layouts of runs R2 and R3, nor has the
+routing check on R3.
 
 One row, and part of another, are faults of the sign-off command rather than
 of the design. Its `top_layer` item counts each port pin, which is its bond pad's square on
