@@ -153,8 +153,10 @@ buffers of their own like the rest.
 
 The antenna and LVS checks of the sign-off command were run on the final
 database and GDS of R3 in one run with the routing and DRC checks (``--only
-routing,antenna,lvs,drc``). Antenna passed, and LVS passed all 25 items
-(2,403 s). The routing and DRC checks had not finished when this record was
-written. The whole sign-off command has not run on this layout as one run.
+routing,antenna,lvs,drc``). Antenna passed, LVS passed all 25 items
+(2,403 s), and routing passed five of six items (2,897 s): its top_layer item
+again counts the 43 ports whose pins are bond-pad squares on TopMetal2, the
+fault of the command that its pending row names. The DRC check had not
+finished when this record was written. The whole sign-off command has not run on this layout as one run.
 The hand-off views were written from R3's database by the commands of ``make
 views``, run one by one.

@@ -14,8 +14,9 @@ two modes, `func` and `shift`.
 The design is **not signed off**. The chip is routed to a filled GDS with a
 seal ring (run R3). On its layout the sign-off command's timing checks pass
 in both modes except the slew of 29 internal pins and of the bond-pad pins,
-and its LVS and antenna checks pass (run SO3). Its routing and DRC checks
-had not finished on this layout when this was written, and the whole
+and its LVS, antenna and routing checks pass but for one tool fault (run
+SO3). Its DRC check had not finished on this layout when this was written,
+and the whole
 `signoff run signoff/leyburn.toml` as one command has not run on it; the
 whole command last ran on the layout of run SO1. Every item that does not pass
 stands in `signoff/pending` with its figure. The figures below come from the
@@ -38,7 +39,7 @@ own scripts' reading of its layout.
 | Slew and capacitance, Liberty and SDC | within limits | slew over 1.5 ns on 29 internal pins (up to 1.79 ns), 20 bond-pad pins judged; capacitance passes, SRAM pins included | SO3 |
 | Antenna | pass | pass | SO3 |
 | LVS | clean | clean | SO3 |
-| Routing opens and rules | clean | clean on R2; not finished on R3 | SO2 |
+| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (a fault of the command, see below) | SO3 |
 | Gate-level bench, synthesised and final netlists | all pass | 18 of 18 | SO1 |
 | Equivalence, RTL match, crossings, structure | pass | pass | SO1 |
 | Static IR drop, VDD and VSS | <= 2.5% | 0.126% (1.5 mV) | SO1 |
@@ -164,13 +165,12 @@ now counts only the internal ones. That change has run as a trial round on the
 database of run R3 and not yet as a stage: the trial (run E3) kept setup and
 hold at +0.087 ns and left 15 internal pins on three nets, two of them drive-1
 fanout buffers that its repair did not resize (see `runs/r3_closure.rst`). The
-DRC deck has not run to an end on the layouts of runs R2 and R3, nor has the
-routing check on R3.
+DRC deck has not run to an end on the layouts of runs R2 and R3.
 
 One row, and part of another, are faults of the sign-off command rather than
 of the design. Its `top_layer` item counts each port pin, which is its bond pad's square on
 TopMetal2, as a signal net above Metal5, and it does so again with version
-1.6d. `flow/top_layer_check.py` stands in for it: it reads the routed DEF and
+1.6d (runs SO1 to SO3). `flow/top_layer_check.py` stands in for it: it reads the routed DEF and
 fails on any wire or via of a signal net above Metal5 (`make check-top-layer`,
 shown failing on a damaged DEF by `make own-demo`). Its `electrical` check,
 whose row also holds the design's own misses, judges the slew at the bond-pad pins of the output pads but refuses those
