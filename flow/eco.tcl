@@ -88,6 +88,16 @@ foreach net [$block getNets] {
 }
 if {$electrical > 0} {
     repair_design -slew_margin 5 -cap_margin 5 -max_utilization 75
+    # The resizer leaves nets under case analysis alone, so scan_en and
+    # test_mode are released for a second pass, as at placement. In trial
+    # round E3 the scan_en fanout tree kept two drive-1 buffers at 1.565 ns
+    # of slew, which a scratch pass with both released mended. Only func
+    # rounds reach here, and func holds both at 0.
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 5 -cap_margin 5 -max_utilization 75
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
     # SRAM pins at 90% of their limits in the extraction get a buffer
     # beside them (flow/macro_pins.tcl).
     source flow/macro_pins.tcl
