@@ -127,9 +127,15 @@ buffered one more SRAM pin. Setup and hold stayed at +0.087 ns, clock-pin
 slew at 140 ps, and the internal slew misses fell from 29 to 15 pins on
 three nets: two drive-1 fanout buffers that each drive five or six fanout
 buffers or diodes (up to 1.565 ns), and one XNOR into ``product[0][9]`` (1.527
-ns). Neither fanout buffer was resized; why the repair left them was not
-found. E3 is not a stage of the flow, and its database is not the one that
-the GDS of R3 was written from.
+ns). Neither fanout buffer was resized. Both belong to the fanout tree of
+``scan_en``, which the func constraints hold at 0, and the resizer leaves
+nets under case analysis alone. A scratch session on E3's database, with
+its own extraction, traced the net back to ``u_pad_scan_en`` and ran the
+design repair again with ``scan_en`` and ``test_mode`` released: it resized
+three cells and inserted one buffer, and ``fanout9087`` became a drive-2
+buffer. The ECO's func round now runs that second pass, as the placement
+stage does; it has not run as a stage. E3 is not a stage of the flow, and
+its database is not the one that the GDS of R3 was written from.
 
 The own checks on the final database all pass. The figures are given below.
 

@@ -164,8 +164,11 @@ miss, the output pads' board loads included, as one that it could not mend. It
 now counts only the internal ones. That change has run as a trial round on the
 database of run R3 and not yet as a stage: the trial (run E3) kept setup and
 hold at +0.087 ns and left 15 internal pins on three nets, two of them drive-1
-fanout buffers that its repair did not resize (see `runs/r3_closure.rst`). The
-DRC deck has not run to an end on the layouts of runs R2 and R3.
+buffers of the scan_en fanout tree, which the resizer skipped since scan_en is
+under case analysis. The func round now repairs once more with scan_en and
+test_mode released, which mended those nets in a scratch session; it has not
+run as a stage (see `runs/r3_closure.rst`). The DRC deck has not run to an end
+on the layouts of runs R2 and R3.
 
 One row, and part of another, are faults of the sign-off command rather than
 of the design. Its `top_layer` item counts each port pin, which is its bond pad's square on
