@@ -162,7 +162,10 @@ database and GDS of R3 in one run with the routing and DRC checks (``--only
 routing,antenna,lvs,drc``). Antenna passed, LVS passed all 25 items
 (2,403 s), and routing passed five of six items (2,897 s): its top_layer item
 again counts the 43 ports whose pins are bond-pad squares on TopMetal2, the
-fault of the command that its pending row names. The DRC check had not
-finished when this record was written. The whole sign-off command has not run on this layout as one run.
+fault of the command that its pending row names. The DRC check passed
+(7,597 s): no marker on the chip, with the density rules met by the dense
+fill, and 843 markers inside the kit's cells where a bond pad meets its I/O
+cell, which the command does not count. Its pending row was removed. The
+whole sign-off command has not run on this layout as one run.
 The hand-off views were written from R3's database by the commands of ``make
 views``, run one by one.

@@ -18,5 +18,5 @@ D1,807e94b,gds,,,,,,,"signoff drc on the SO1 database with the first version of 
 R2,0e6f0ac,final,-0.624,-109.7,+0.039,0,0,1980616,"floorplan to GDS with sign-off's parasitic scaling, pin-edge port budgets, lockups beside their registers, trunk nets routed afresh in the ECO, dense metal fill; flow report of the final database; own checks all pass (CORE_CLK skew 0.507, Gray spread 0.485)"
 SO2,1a4ddb2,final,-0.376,-29.08,+0.058,0,,1980616,"signoff timing, routing, LVS and antenna groups on R2: sdc, parasitics, antenna, LVS and routing opens pass; slack, clocks (160 ps), electrical fail; DRC not run"
 R3,cb84645,final,+0.052,0.000,+0.057,0,0,1982721,"placement to GDS with a buffer ahead of each DSD delay chain, leaf buffers for 41 registers on branch nets, buffers beside SRAM pins near their limits, ECO estimates loaded before the extraction and a second func round; flow report of the final database; own checks all pass (CORE_CLK skew 0.363, Gray spread 0.488)"
-SO3,cb84645,final,+0.087,0.000,+0.087,0,,1982721,"signoff timing group on R3, and antenna, LVS (clean) and routing (top_layer tool fault only) in a layout run: slack, clocks, sdc, parasitics, constrained, exceptions, corners pass (slack and clocks fail only on their stale pending rows, now removed); electrical open on 29 internal slew pins and 20 bond-pad pins; routing, LVS and DRC not run"
+SO3,cb84645,final,+0.087,0.000,+0.087,0,,1982721,"signoff timing group on R3, and DRC (0), antenna, LVS (clean) and routing (top_layer tool fault only) in a layout run: slack, clocks, sdc, parasitics, constrained, exceptions, corners pass (slack and clocks fail only on their stale pending rows, now removed); electrical open on 29 internal slew pins and 20 bond-pad pins"
 E3,6a3fe23,eco_trial,+0.087,0.000,+0.087,,0,,"trial func ECO round by hand on R3's ECO database with the internal miss count; signoff timing group (parasitics, slack, clocks, electrical) through a scratch configuration: slack and clocks pass, internal slew misses 29 -> 15 pins on three nets (two drive-1 fanout buffers not resized, up to 1.565 ns)"

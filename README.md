@@ -14,9 +14,8 @@ two modes, `func` and `shift`.
 The design is **not signed off**. The chip is routed to a filled GDS with a
 seal ring (run R3). On its layout the sign-off command's timing checks pass
 in both modes except the slew of 29 internal pins and of the bond-pad pins,
-and its LVS, antenna and routing checks pass but for one tool fault (run
-SO3). Its DRC check had not finished on this layout when this was written,
-and the whole
+and its DRC, LVS, antenna and routing checks pass but for one tool fault
+(run SO3). The whole
 `signoff run signoff/leyburn.toml` as one command has not run on it; the
 whole command last ran on the layout of run SO1. Every item that does not pass
 stands in `signoff/pending` with its figure. The figures below come from the
@@ -46,7 +45,7 @@ own scripts' reading of its layout.
 | Power, func workload at 137 MHz, typical corner | | 90.2 mW (clock 38.2 mW, pads 8.8 mW) | SO1 |
 | Coverage, lines and branches | >= 90% | 99.2% and 98.0% | SO1 |
 | Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% | SO1 |
-| DRC (kit deck, density) | 0 | not run on R2 or R3; 42 on the layout of SO1, of which 38 density | SO1 |
+| DRC (kit deck, density) | 0 | 0 (843 markers where a bond pad meets its I/O cell, inside the kit's cells, not counted by the command) | SO3 |
 | CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.772 ns, 0.363 ns | R3 |
 | BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.646 ns (BCLK0), 0.249 ns (BCLK3) worst | R3 |
 | DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.679 ns, 0.101 ns | R3 |
@@ -167,8 +166,7 @@ hold at +0.087 ns and left 15 internal pins on three nets, two of them drive-1
 buffers of the scan_en fanout tree, which the resizer skipped since scan_en is
 under case analysis. The func round now repairs once more with scan_en and
 test_mode released, which mended those nets in a scratch session; it has not
-run as a stage (see `runs/r3_closure.rst`). The DRC deck has not run to an end
-on the layouts of runs R2 and R3.
+run as a stage (see `runs/r3_closure.rst`).
 
 One row, and part of another, are faults of the sign-off command rather than
 of the design. Its `top_layer` item counts each port pin, which is its bond pad's square on
