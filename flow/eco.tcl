@@ -60,6 +60,64 @@ proc internal_electrical_misses {} {
     return $count
 }
 
+# Nets that still miss the slew limit once the design repair has run,
+# and a drive-4 buffer beside each one's driver. In run R4 the second func
+# round's design repair counted two slew misses on the net from XNOR
+# _215183_ to product[0][9]/D and changed nothing: the XNOR has no larger
+# size, and the resizer, which judges a net it would rebuffer on its
+# Steiner estimate, saw no miss on a wire that the router had taken
+# 0.12 pF long (1.53 ns of slew at the slow corner in the extraction).
+# Nets into held cells, clock nets and nets driven by a port or an SRAM
+# (flow/macro_pins.tcl) are left alone and reported.
+proc buffer_slew_drivers {prefix} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -digits 3
+    set text [utl::redirectStringEnd]
+    set nets [dict create]
+    set listed 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
+        incr listed
+        if {![string match */* $pin] || [regexp {^(IO_BOND_)?u_pad_[^/]*/pad$} $pin]} continue
+        set split [string last / $pin]
+        set inst_name [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { utl::error FLW 85 "slew miss on $pin: no instance $inst_name" }
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm eq "NULL"} { utl::error FLW 85 "slew miss on $pin: no such pin" }
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set nets [$net getName] $net }
+    }
+    if {[sta::max_slew_violation_count] > 0 && $listed == 0} {
+        utl::error FLW 86 "[sta::max_slew_violation_count] slew misses, but none read from the report"
+    }
+    set count 0
+    dict for {name net} $nets {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || $driver eq "NULL"
+            || [[[$driver getInst] getMaster] isBlock]} {
+            utl::warn FLW 87 "slew miss on net $name left: held, clock, port or SRAM driven"
+            continue
+        }
+        set inst [$driver getInst]
+        set pin [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 85 "no timing pin for the driver of $name" }
+        lassign [$driver getAvgXY] ok px py
+        insert_buffer -net [sta::Pin_net $pin] -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        utl::info FLW 88 "slew miss on net $name: buffer beside its driver [$inst getName]"
+        incr count
+    }
+    utl::info FLW 89 "$count nets buffered beside their drivers for slew"
+    return $count
+}
+
 set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
 set electrical [internal_electrical_misses]
@@ -102,6 +160,9 @@ if {$electrical > 0} {
     # beside them (flow/macro_pins.tcl).
     source flow/macro_pins.tcl
     buffer_macro_pins 0.9 sram_pin_$target
+    # A slew miss that both passes left gets a drive-4 buffer beside the
+    # net's driver, which then drives the buffer alone.
+    buffer_slew_drivers slew_driver_$target
 }
 if {$hold < 0} {
     repair_timing -hold -hold_margin 0.05 -max_utilization 75
