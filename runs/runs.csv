@@ -20,3 +20,7 @@ SO2,1a4ddb2,final,-0.376,-29.08,+0.058,0,,1980616,"signoff timing, routing, LVS 
 R3,cb84645,final,+0.052,0.000,+0.057,0,0,1982721,"placement to GDS with a buffer ahead of each DSD delay chain, leaf buffers for 41 registers on branch nets, buffers beside SRAM pins near their limits, ECO estimates loaded before the extraction and a second func round; flow report of the final database; own checks all pass (CORE_CLK skew 0.363, Gray spread 0.488)"
 SO3,cb84645,final,+0.087,0.000,+0.087,0,,1982721,"signoff timing group on R3, and DRC (0), antenna, LVS (clean) and routing (top_layer tool fault only) in a layout run: slack, clocks, sdc, parasitics, constrained, exceptions, corners pass (slack and clocks fail only on their stale pending rows, now removed); electrical open on 29 internal slew pins and 20 bond-pad pins"
 E3,6a3fe23,eco_trial,+0.087,0.000,+0.087,,0,,"trial func ECO round by hand on R3's ECO database with the internal miss count; signoff timing group (parasitics, slack, clocks, electrical) through a scratch configuration: slack and clocks pass, internal slew misses 29 -> 15 pins on three nets (two drive-1 fanout buffers not resized, up to 1.565 ns)"
+SO4,88caa06,final,+0.087,0.000,+0.087,,0,1982721,"whole signoff run, both modes, on R3's final database and GDS copied aside (scratch configuration naming the copies, -j 6): 27 checks pass; routing (top_layer tool fault), electrical (29 internal slew pins, 20 bond-pad pins) and record (scratch name has no row) fail; LVS 25/25, DRC 0, IR 0.135%, power 90.7 mW, gatesim 18/18"
+R4,88caa06,final,+0.004,0.000,+0.057,0,0,1982768,"ECO rounds rerun from R3's routed database with the internal miss count and a second design repair with scan_en and test_mode released; flow report of the final database; one internal net left over the slew limit (XNOR _215183_, 1.53 ns); own checks all pass (CORE_CLK skew 0.363, Gray spread 0.488)"
+E4,9ccb640,eco_trial4,+0.087,0.000,+0.087,,0,,"trial func ECO round of the committed script on R4's final database with the new slew driver buffer; signoff parasitics, slack, clocks, electrical through a scratch configuration: slack and clocks pass, no internal slew miss left, only the 20 bond-pad pins"
+SO5,88caa06,final,+0.087,0.000,+0.087,,0,1982768,"whole signoff run, both modes, on R4's final database and GDS with the committed configuration (-j 8 --record, 8613 s): SIGNOFF OPEN, 27 checks pass; electrical (2 internal slew pins on one net at 1.527 ns, 20 bond-pad pins) and routing (top_layer tool fault) fail on their pending rows; LVS 25/25, DRC 0, IR 0.135%, power 90.7 mW, gatesim 18/18, hold +0.087 (shift, fast)"

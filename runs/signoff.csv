@@ -3,16 +3,16 @@ leyburn,bench_load_pct,72.82
 leyburn,bench_load_window_end_ns,699634
 leyburn,bench_load_window_start_ns,481801
 leyburn,bench_underruns,0
-leyburn,cell_area_um2,1.23231e+06
+leyburn,cell_area_um2,1.24345e+06
 leyburn,core_area_um2,3.40447e+06
 leyburn,die_area_um2,6.53314e+06
 leyburn,excepted_endpoints,326
 leyburn,exceptions,16
-leyburn,hold_slack_ns,0.063532
+leyburn,hold_slack_ns,0.087153
 leyburn,max_delays_ns,5
 leyburn,period_ns,7.299
-leyburn,power_mw,90.1528
-leyburn,setup_slack_ns,-0.144528
+leyburn,power_mw,90.693
+leyburn,setup_slack_ns,0.086692
 leyburn,synth_cells,119153
 leyburn,timed_endpoints,62513
-leyburn,wire_length_um,4.05983e+06
+leyburn,wire_length_um,4.11134e+06

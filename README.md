@@ -9,53 +9,55 @@ sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
 table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
 two modes, `func` and `shift`.
 
-![Routed chip, run R3](runs/r3_routed.png)
+![Routed chip, run R4](runs/r4_routed.png)
 
 The design is **not signed off**. The chip is routed to a filled GDS with a
-seal ring (run R3). On its layout the sign-off command's timing checks pass
-in both modes except the slew of 29 internal pins and of the bond-pad pins,
-and its DRC, LVS, antenna and routing checks pass but for one tool fault
-(run SO3). The whole
-`signoff run signoff/leyburn.toml` as one command has not run on it; the
-whole command last ran on the layout of run SO1. Every item that does not pass
-stands in `signoff/pending` with its figure. The figures below come from the
+seal ring (run R4), and the whole `signoff run signoff/leyburn.toml` ran on
+it as one command in both modes (run SO5): its verdict is SIGNOFF OPEN. Every
+check passes but two, whose items stand in `signoff/pending` with their
+figures: the slew check (`electrical`), on two pins of one internal net and
+on the bond-pad pins of the output pads, and the routing check's
+`top_layer` item, a fault of the command (see Open items). The ECO stage
+has since gained a step that clears that internal net; it has run as a
+trial round (E4) and not yet as a stage. The figures below come from the
 runs named beside them, recorded in `runs/`.
 
 ## Targets and results
 
 Each target of the specification is listed with the measured figure. Runs
-SO1, SO2 and SO3 are the sign-off command's own readings: SO3 of the layout
-of run R3, SO2 of run R2 and SO1 of the one before. Run R3 is the project's
-own scripts' reading of its layout.
+SO1 to SO5 are the sign-off command's own readings: SO5 of the layout of
+run R4, SO4 and SO3 of run R3, SO2 of run R2 and SO1 of an earlier one. Run R4 is the
+project's own scripts' reading of its layout, and E4 a trial ECO round on
+it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, whole run, both modes | SIGNOFF PASS | SIGNOFF FAIL on the layout of SO1; on R3 the timing checks alone were run | SO1, SO3 |
-| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.087 ns worst (func, slow) | SO3 |
-| Hold, func and shift, all corners | >= 0 ns | +0.087 ns worst | SO3 |
-| Port budgets against the pin edge | as specified | pass | SO3 |
-| Clock-pin slew, typical corner | <= 150 ps | pass | SO3 |
-| Slew and capacitance, Liberty and SDC | within limits | slew over 1.5 ns on 29 internal pins (up to 1.79 ns), 20 bond-pad pins judged; capacitance passes, SRAM pins included | SO3 |
-| Antenna | pass | pass | SO3 |
-| LVS | clean | clean | SO3 |
-| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (a fault of the command, see below) | SO3 |
-| Gate-level bench, synthesised and final netlists | all pass | 18 of 18 | SO1 |
-| Equivalence, RTL match, crossings, structure | pass | pass | SO1 |
-| Static IR drop, VDD and VSS | <= 2.5% | 0.126% (1.5 mV) | SO1 |
-| Power, func workload at 137 MHz, typical corner | | 90.2 mW (clock 38.2 mW, pads 8.8 mW) | SO1 |
-| Coverage, lines and branches | >= 90% | 99.2% and 98.0% | SO1 |
-| Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% | SO1 |
-| DRC (kit deck, density) | 0 | 0 (843 markers where a bond pad meets its I/O cell, inside the kit's cells, not counted by the command) | SO3 |
-| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.772 ns, 0.363 ns | R3 |
-| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.646 ns (BCLK0), 0.249 ns (BCLK3) worst | R3 |
-| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.679 ns, 0.101 ns | R3 |
-| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 2.785 ns, 0.377 ns | R3 |
-| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.488 ns worst (slow) | R3 |
-| Gray bus delay, ten buses, slow and fast | 5.0 ns | 0.589 ns worst (slow) | R3 |
-| Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | R3 |
-| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R3 |
-| Utilization at floorplan | 52% | 52.01%, 58.24% final without fill | R3 |
-| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | R3 |
+| Sign-off verdict, whole run, both modes | SIGNOFF PASS | SIGNOFF OPEN on the layout of R4: electrical and routing fail, on their pending rows; 27 checks pass and five have nothing to judge | SO5 |
+| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.087 ns worst (func, slow) | SO5 |
+| Hold, func and shift, all corners | >= 0 ns | +0.087 ns worst (shift, fast) | SO5 |
+| Port budgets against the pin edge | as specified | pass | SO5 |
+| Clock-pin slew, typical corner | <= 150 ps | 140 ps | SO5 |
+| Slew and capacitance, Liberty and SDC | within limits | slew over 1.5 ns on 2 internal pins of one net (1.527 ns) and 20 bond-pad pins judged; none internal after trial round E4; capacitance passes, SRAM pins included | SO5, E4 |
+| Antenna | pass | pass | SO5 |
+| LVS | clean | clean, 25 of 25 items | SO5 |
+| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (a fault of the command, see below) | SO5 |
+| Gate-level bench, synthesised and final netlists | all pass | 18 of 18 | SO5 |
+| Equivalence, RTL match, crossings, structure | pass | pass | SO5 |
+| Static IR drop, VDD and VSS | <= 2.5% | 0.135% (1.62 mV) | SO5 |
+| Power, func workload at 137 MHz, typical corner | | 90.7 mW (clock 38.7 mW, pads 8.8 mW) | SO5 |
+| Coverage, lines and branches | >= 90% | 99.2% and 98.0% | SO5 |
+| Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% | SO5 |
+| DRC (kit deck, density) | 0 | 0 (markers where a bond pad meets its I/O cell, inside the kit's cells, are not counted by the command) | SO5 |
+| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.772 ns, 0.363 ns | R4 |
+| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.643 ns (BCLK0), 0.249 ns (BCLK3) worst | R4 |
+| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.679 ns, 0.101 ns | R4 |
+| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 2.785 ns, 0.377 ns | R4 |
+| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.488 ns worst (slow) | R4 |
+| Gray bus delay, ten buses, slow and fast | 5.0 ns | 0.589 ns worst (slow) | R4 |
+| Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | R4 |
+| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R4 |
+| Utilization at floorplan | 52% | 52.01%, 58.24% final without fill | R4 |
+| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | R4 |
 | Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2 |
 | Load | <= 75% | 72.82% | M2 |
 | Logic cells | planned 31,000 | 57,038 at INTEGRATOR_WIDTH 24 | P4 |
@@ -63,8 +65,7 @@ own scripts' reading of its layout.
 ## Hand-off views
 
 `make views` writes the following into `build/flow/views/` from the routed
-database. The views of run R3 were written by the same commands, run one by
-one on its database.
+database. The views of run R4 were written by `make views` on its database.
 
 | View | File |
 |---|---|
@@ -155,29 +156,29 @@ from west to east.
 ## Open items
 
 Items that do not pass yet are listed in `signoff/pending`, one row each with
-its figure and the run that gave it. In short, the timing checks of run SO3
-fail only on slew: 29 internal pins on about ten nets, left over 1.5 ns by the
-rerouting of the first func ECO round, and the bond-pad pins below. The ECO's
-second func round passed the database through, since it counted every slew
-miss, the output pads' board loads included, as one that it could not mend. It
-now counts only the internal ones. That change has run as a trial round on the
-database of run R3 and not yet as a stage: the trial (run E3) kept setup and
-hold at +0.087 ns and left 15 internal pins on three nets, two of them drive-1
-buffers of the scan_en fanout tree, which the resizer skipped since scan_en is
-under case analysis. The func round now repairs once more with scan_en and
-test_mode released, which mended those nets in a scratch session; it has not
-run as a stage (see `runs/r3_closure.rst`).
+its figure and the run that gave it. In short, run SO5 fails two checks.
+
+The slew check fails on two pins of one internal net at the slow corner:
+XNOR `_215183_` into `u_core.u_resampler.product[0][9]` (1.527 ns against
+1.5 ns). The XNOR has no larger size in the library, the router took the
+wire 0.12 pF long, and the resizer, which judges a net that it would
+rebuffer on its Steiner estimate, changed nothing in either ECO round. The
+ECO's func rounds now put a drive-4 buffer beside the driver of each net
+still over the limit after both design repairs. A trial round of that
+script on R4's database (run E4) left no internal pin over a limit, with
+setup and hold at +0.087 ns; it has not run as a stage. Run R4 was built by
+the stages of commit 88caa06. The ECO script has changed since, so `make`
+reruns the ECO rounds from the routed database.
 
 One row, and part of another, are faults of the sign-off command rather than
-of the design. Its `top_layer` item counts each port pin, which is its bond pad's square on
-TopMetal2, as a signal net above Metal5, and it does so again with version
-1.6d (runs SO1 to SO3). `flow/top_layer_check.py` stands in for it: it reads the routed DEF and
-fails on any wire or via of a signal net above Metal5 (`make check-top-layer`,
-shown failing on a damaged DEF by `make own-demo`). Its `electrical` check,
-whose row also holds the design's own misses, judges the slew at the bond-pad pins of the output pads but refuses those
-pins under `[[timing.macro_pin]]`, where their pads' own pins are listed. The
-bond-pad pins are the same nodes as the listed pad pins, so no own check
-stands in for that part.
-
-Run R3 was built by the stages of commit cb84645. The ECO script has
-changed since, so `make` reruns the ECO rounds from the routed database.
+of the design. Its `top_layer` item counts each port pin, which is its bond
+pad's square on TopMetal2, as a signal net above Metal5, and it does so
+again with version 1.6d (runs SO1 to SO5). `flow/top_layer_check.py` stands
+in for it: it reads the routed DEF and fails on any wire or via of a signal
+net above Metal5 (`make check-top-layer`, shown failing on a damaged DEF by
+`make own-demo`). Its `electrical` check, whose row also holds the design's
+own miss, judges the slew at the bond-pad pins of the output pads but
+refuses those pins under `[[timing.macro_pin]]`, where their pads' own pins
+are listed (tried again on R3's layout with 1.6d): the flow platform's LEF
+gives the bond pad the class COVER. The bond-pad pins are the same nodes as
+the listed pad pins, so no own check stands in for that part.
