@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 
 BUILD    := build/flow
 export FLOW_BUILD := $(BUILD)
-THREADS  := 4
+THREADS  := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 PYTHON   ?= $(PYTHON_EXE)
 
@@ -34,12 +34,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Wall time and peak memory of each step go to stage_times.txt.
+TIMES := $(BUILD)/reports/stage_times.txt
+timed = /usr/bin/time -a -o $(TIMES) -f "$(1) %e %M"
+
 define run_stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@echo "== $(1)"
-	@start=$$(date +%s); \
-	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log && \
-	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/runtimes.txt
+	$(call timed,$(1)) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 endef
 
 # ======================================================================
@@ -50,10 +52,8 @@ $(BUILD)/synth.sum: $(RTL_FILES) flow/config.mk FORCE
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@start=$$(date +%s); \
-	$(ORFS) clean_synth > /dev/null && \
-	$(ORFS) $(ORFS_NETLIST) 2>&1 | tail -n 40 && \
-	echo "synth $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/runtimes.txt
+	$(ORFS) clean_synth > /dev/null
+	$(call timed,synth) $(ORFS) $(ORFS_NETLIST) 2>&1 | tail -n 40
 	cp $(ORFS_NETLIST) $@
 	cp $(ORFS_WORK)/logs/ihp-sg13g2/leyburn/base/1_2_yosys.log $(BUILD)/logs/synth.log
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/leyburn/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
@@ -98,9 +98,10 @@ $(BUILD)/place.sum: $(BUILD)/global_place.odb flow/place.tcl flow/timing.tcl flo
 	$(stamp)
 $(BUILD)/place.odb: $(BUILD)/place.sum
 	$(call run_stage,place)
-	MODE=func  $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_func.log
-	MODE=shift $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_shift.log
+	MODE=func  $(call timed,place_report_func) $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_func.log
+	MODE=shift $(call timed,place_report_shift) $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_shift.log
 	$(PYTHON) flow/image.py $(BUILD)/place.def $(BUILD)/reports/place.png
+	$(PYTHON) flow/unit_image.py $(BUILD)/place.def $(BUILD)/reports/place_units.png
 
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
@@ -108,14 +109,14 @@ place: $(BUILD)/place.odb
 # ======================================================================
 # Clock trees, routing, ECO and the final database
 # ======================================================================
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 
 $(BUILD)/cts.sum: $(BUILD)/place.odb flow/cts.tcl flow/hang.tcl $(SETUP) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call run_stage,cts)
-	MODE=func  STAGE=cts $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_cts_func.log
-	MODE=shift STAGE=cts $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_cts_shift.log
+	MODE=func  STAGE=cts $(call timed,cts_report_func) $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_cts_func.log
+	MODE=shift STAGE=cts $(call timed,cts_report_shift) $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_cts_shift.log
 
 $(BUILD)/route.sum: $(BUILD)/cts.odb flow/route.tcl flow/macro_pins.tcl $(SETUP) $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -124,39 +125,52 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 route-stage:
 	$(call run_stage,route)
 
-$(BUILD)/eco.sum: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/macro_pins.tcl $(SETUP) $(CONSTRAINTS) FORCE
+# Three ECO rounds on sign-off's extraction, each saved, so that a stopped
+# run resumes at the round it stopped in.
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/macro_pins.tcl $(SETUP) $(CONSTRAINTS)
+
+$(BUILD)/eco_shift.sum: $(BUILD)/route.odb $(ECO_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.sum
+	$(MAKE) --no-print-directory SOURCE_STAGE=route MODE=shift TARGET_STAGE=eco_shift eco-round
+
+$(BUILD)/eco_func.sum: $(BUILD)/eco_shift.odb $(ECO_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/eco_func.odb: $(BUILD)/eco_func.sum
+	$(MAKE) --no-print-directory SOURCE_STAGE=eco_shift MODE=func TARGET_STAGE=eco_func eco-round
+
+$(BUILD)/eco.sum: $(BUILD)/eco_func.odb $(ECO_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
-	STAGE=route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_route.log
-	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) MODE=shift SOURCE_STAGE=route TARGET_STAGE=eco_shift eco-stage
-	STAGE=eco_shift $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco_shift.log
-	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) MODE=func SOURCE_STAGE=eco_shift TARGET_STAGE=eco_func eco-stage
-	STAGE=eco_func $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco_func.log
-	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) MODE=func SOURCE_STAGE=eco_func TARGET_STAGE=eco eco-stage
-eco-stage:
-	@mkdir -p $(BUILD)/logs
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/$(TARGET_STAGE).log
+	$(MAKE) --no-print-directory SOURCE_STAGE=eco_func MODE=func TARGET_STAGE=eco eco-round
+
+eco-round:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	STAGE=$(SOURCE_STAGE) $(call timed,extract_$(SOURCE_STAGE)) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_$(SOURCE_STAGE).log
+	$(call timed,$(TARGET_STAGE)) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee $(BUILD)/logs/$(TARGET_STAGE).log
 
 $(BUILD)/final.sum: $(BUILD)/eco.odb flow/finish.tcl $(SETUP) FORCE
 	$(stamp)
 $(BUILD)/final.odb: $(BUILD)/final.sum
-	SOURCE_STAGE=eco $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	SOURCE_STAGE=eco $(call timed,finish) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
 	for mode in func shift; do \
-	    MODE=$$mode STAGE=final SPEF=$(BUILD)/final $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_final_$$mode.log; \
+	    MODE=$$mode STAGE=final SPEF=$(BUILD)/final $(call timed,final_report_$$mode) $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/logs/timing_final_$$mode.log || exit 1; \
 	done
 	$(PYTHON) flow/image.py $(BUILD)/final.def $(BUILD)/reports/final.png
 
 $(BUILD)/gds.sum: $(BUILD)/final.odb flow/gds.sh flow/metal_fill.py flow/fill.py FORCE
 	$(stamp)
 $(BUILD)/final.gds: $(BUILD)/gds.sum
-	flow/gds.sh $(BUILD)
+	@mkdir -p $(BUILD)/reports
+	$(call timed,gds) flow/gds.sh $(BUILD)
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-.PHONY: cts route eco final gds route-stage eco-stage
+.PHONY: cts route eco final gds route-stage eco-round
 
 # ======================================================================
 # Hand-off views
@@ -168,11 +182,11 @@ VIEWS := $(BUILD)/views
 views: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(VIEWS)/
-	for corner in slow fast; do \
-	    VIEW=liberty CORNER=$$corner MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_lib_$$corner.log; \
+	for corner in slow typ fast; do \
+	    VIEW=liberty CORNER=$$corner MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_lib_$$corner.log || exit 1; \
 	done
 	for mode in func shift; do \
-	    VIEW=sdc MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_sdc_$$mode.log; \
+	    VIEW=sdc MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_sdc_$$mode.log || exit 1; \
 	done
 	VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_lef.log
 	ls -l $(VIEWS)
@@ -222,17 +236,28 @@ own-checks:
 # ======================================================================
 # Sign-off
 # ======================================================================
-# Builds the chip from the committed files to GDS and its views, runs the
-# whole sign-off in both modes and the own checks. Both always run; the
-# target fails if either failed.
+# Builds the chip from the committed files to GDS, then writes the views
+# and runs the whole sign-off and the own checks side by side. Every part
+# always runs; the target fails if any did.
+SIGNOFF_JOBS := 8
+
 .PHONY: signoff
-signoff: views
-	@mkdir -p $(BUILD)/reports
-	signoff run signoff/leyburn.toml -j 8 2>&1 | tee $(BUILD)/reports/signoff.log; \
-	status=$${PIPESTATUS[0]}; \
-	$(MAKE) --no-print-directory own-checks; own=$$?; \
+signoff: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@( $(call timed,views) $(MAKE) --no-print-directory views > $(BUILD)/logs/views.log 2>&1; \
+	   echo $$? > $(BUILD)/reports/views.status ) & \
+	( $(call timed,own_checks) $(MAKE) --no-print-directory own-checks > $(BUILD)/logs/own_checks.log 2>&1; \
+	   echo $$? > $(BUILD)/reports/own_checks.status ) & \
+	$(call timed,signoff) signoff run signoff/leyburn.toml -j $(SIGNOFF_JOBS) > $(BUILD)/reports/signoff.log 2>&1; \
+	echo $$? > $(BUILD)/reports/signoff.status; \
+	wait; \
+	tail -n 3 $(BUILD)/logs/own_checks.log; \
 	grep -E '^SIGNOFF' $(BUILD)/reports/signoff.log; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+	for part in views own_checks signoff; do \
+	    echo "$$part exit $$(cat $(BUILD)/reports/$$part.status)"; \
+	done; \
+	grep -qx 0 $(BUILD)/reports/views.status && grep -qx 0 $(BUILD)/reports/own_checks.status && \
+	    grep -qx 0 $(BUILD)/reports/signoff.status
 
 # ======================================================================
 # CI

@@ -23,18 +23,21 @@ switch $view {
         set corner $::env(CORNER)
         set mode   $::env(MODE)
         define_corners $corner
-        if {$corner eq "slow"} {
-            read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-            foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib }
-            read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-        } else {
-            read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-            foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib }
-            read_liberty $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+        set names {
+            slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_3p0V_125C}
+            typ  {typ_1p20V_25C   typ_1p20V_25C   typ_1p2V_3p3V_25C}
+            fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_3p6V_m40C}
         }
+        if {![dict exists $names $corner]} {
+            utl::error FLW 96 "unknown corner $corner"
+        }
+        lassign [dict get $names $corner] cells sram_corner pads
+        read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+        foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib }
+        read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
         set ::clock_tree_built 1
         read_constraints $mode
-        read_spef $build/final_$corner.spef
+        read_spef [expr {$corner eq "typ" ? "$build/final.spef" : "$build/final_$corner.spef"}]
         write_timing_model -library_name leyburn_chip_${corner} $views/leyburn_chip_${corner}.lib
     }
     sdc {

@@ -66,3 +66,8 @@ max = 0
 [[goal]]
 figure = "bench_load_pct"
 max = 75
+
+# Outline fixed at RTL freeze: 2,556 um square die from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6533136
