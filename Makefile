@@ -195,9 +195,10 @@ views: $(BUILD)/final.gds
 # Own checks on the routed chip
 # ======================================================================
 # Insertion delay and skew in each mode, Gray bus spread and delay,
-# utilization, scan shift and the four-state reset check on the final
-# netlist, and each of the first three shown failing on a bad input.
-.PHONY: check-clocks check-gray check-top-layer check-utilization check-scan-final check-xcheck-final own-demo own-checks
+# internal slew, utilization, scan shift and the four-state reset check
+# on the final netlist, and each of the first four shown failing on a
+# bad input.
+.PHONY: check-clocks check-gray check-slew check-top-layer check-utilization check-scan-final check-xcheck-final own-demo own-checks
 check-clocks: $(BUILD)/final.odb
 	for mode in func shift; do \
 	    STAGE=final MODE=$$mode SPEF=$(BUILD)/final REPORT=$(BUILD)/reports/clocks_$$mode.txt \
@@ -207,6 +208,10 @@ check-clocks: $(BUILD)/final.odb
 check-gray: $(BUILD)/final.odb
 	STAGE=final SPEF=$(BUILD)/final REPORT=$(BUILD)/reports/gray.txt \
 	    $(OPENROAD) flow/gray_check.tcl 2>&1 | tee $(BUILD)/logs/gray.log
+
+check-slew: $(BUILD)/final.odb
+	STAGE=final REPORT=$(BUILD)/reports/slew.txt \
+	    $(OPENROAD) flow/slew_check.tcl 2>&1 | tee $(BUILD)/logs/slew.log
 
 check-top-layer: $(BUILD)/final.odb
 	$(PYTHON) flow/top_layer_check.py $(BUILD)/final.def
@@ -227,7 +232,7 @@ own-demo: $(BUILD)/final.odb
 # if any did.
 own-checks:
 	@failed=""; \
-	for target in check-clocks check-gray check-top-layer check-utilization check-scan-final check-xcheck-final own-demo; do \
+	for target in check-clocks check-gray check-slew check-top-layer check-utilization check-scan-final check-xcheck-final own-demo; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \

@@ -2,10 +2,10 @@
 # ----------------------------------------------------------------------
 # own_demo.sh STAGE  The routed chip's own checks shown failing
 # ----------------------------------------------------------------------
-# Each check of the clock trees, the Gray buses and the utilization runs
-# once with a limit it cannot meet and once on a database that does not
-# exist, and the top-layer check once on a DEF with a wire on TopMetal1,
-# and each must fail with its own message.
+# Each check of the clock trees, the Gray buses, the internal slew and
+# the utilization runs once with a limit it cannot meet and once on a
+# database that does not exist, and the top-layer check once on a DEF
+# with a wire on TopMetal1, and each must fail with its own message.
 set -u -o pipefail
 
 build=${FLOW_BUILD:-build/flow}
@@ -44,6 +44,12 @@ expect_failure gray_spread_limit "write_sync.*FAIL" \
 expect_failure gray_delay_limit "read_sync.*FAIL" \
     STAGE=$stage SPEF=$spef REPORT=$work/gray_delay.txt DELAY_LIMIT=0.1 \
     $openroad flow/gray_check.tcl
+expect_failure slew_limit "func *slow .* 1\.0000 *-" \
+    STAGE=$stage REPORT=$work/slew.txt MAX_SLEW=1.0 \
+    $openroad flow/slew_check.tcl
+expect_failure slew_no_database "final.missing.odb does not exist" \
+    STAGE=final.missing REPORT=$work/slew_missing.txt \
+    $openroad flow/slew_check.tcl
 expect_failure utilization_target "starting utilization.*is not within" \
     FINAL_STAGE=$stage REPORT=$work/util.txt TARGET=60 \
     $openroad flow/utilization_check.tcl
