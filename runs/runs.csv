@@ -25,3 +25,4 @@ R4,88caa06,final,+0.004,0.000,+0.057,0,0,1982768,"ECO rounds rerun from R3's rou
 E4,9ccb640,eco_trial4,+0.087,0.000,+0.087,,0,,"trial func ECO round of the committed script on R4's final database with the new slew driver buffer; signoff parasitics, slack, clocks, electrical through a scratch configuration: slack and clocks pass, no internal slew miss left, only the 20 bond-pad pins"
 SO5,88caa06,final,+0.087,0.000,+0.087,,0,1982768,"whole signoff run, both modes, on R4's final database and GDS with the committed configuration (-j 8 --record, 8613 s): SIGNOFF OPEN, 27 checks pass; electrical (2 internal slew pins on one net at 1.527 ns, 20 bond-pad pins) and routing (top_layer tool fault) fail on their pending rows; LVS 25/25, DRC 0, IR 0.135%, power 90.7 mW, gatesim 18/18, hold +0.087 (shift, fast)"
 P6,6657662,place,+0.114,0.000,,,,1830066,"trial: timing-driven global placement on R4 power grid, 8 threads; 16 setup endpoints repaired (2644 in R4); product register D-net 90th percentile 255 -> 120 um, largest 394 -> 485 um; ideal clocks"
+SO6,1d9d79d,final,,,,,,,"retry of the tool rows on R4 (signoff 1.6d, --only parasitics,electrical,routing -j 3): top_layer fails again on the 43 bond-pad port pins on TopMetal2; the narrowed electrical:slew/* row holds the 20 bond-pad pins and the two internal pins of R4 (SIGNOFF PARTIAL)"
