@@ -18,11 +18,20 @@ are part of the Leyburn-DSD Specification, and the behaviour at the pins is
 given in the Leyburn-DSD Interface.
 
 The findings are listed in the table below. The last column names the bench
-run, unit bench, model test or flow run that covers each fault, with its
-result. The nine chip-level bench runs passed on the RTL in run B2
-(``signoff --only lock,design,bench``). Timing figures from run P3 come from
-placement with ideal clocks and are estimates. Unit bench and model test
-results come from one run of each. What has not run is marked planned.
+run, unit bench, model test, flow run or sign-off run that covers each fault,
+with its result and the run that gave it. The nine chip-level bench runs
+passed on the RTL in run B2 (``signoff --only lock,design,bench``). They
+passed again in the whole sign-off run SO5, which also ran them on the
+synthesized netlist and on the final netlist of run R4 (gatesim, 18 of 18
+items). Timing figures from run P3 come from placement with ideal clocks and
+are estimates. Those of run SO5 come from sign-off's own extraction of the
+layout of run R4. Unit bench and model test results come from one run of
+each, which the run table does not name. What has not run is marked planned.
+
+Run SO5 did not sign the design off. Its two open checks, the slew limit on
+one internal net and on the bond-pad pins of the output pads, and a fault of
+the command's layer check, concern no finding below (Leyburn-DSD Integration
+Notes, section 8).
 
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | Id   | Failing case                             | Severity  | Fix                                        | Covered by                                 |
@@ -30,68 +39,76 @@ results come from one run of each. What has not run is marked planned.
 | R1   | Mirroring word (k, t) to (63-k, 31-t)    | serious   | Words n = 0 to 1,023 hold p[n] and p[n+1]. | Model test test_fold over every n: passed. |
 |      | interpolated phase 40.5 of tap 20        |           | An index n of 1,024 or more reads word     | Resampler unit bench, phase 63 with full   |
 |      | between phases 39 and 40, and the        |           | 2046-n with its halves swapped, and n =    | history: passed. Bench run exact_256 with  |
-|      | interval from phase 63 to phase 0 of the |           | 2,047 reads the low half of word 0 with 0  | phase 63: passed (run B2).                 |
+|      | interval from phase 63 to phase 0 of the |           | 2,047 reads the low half of word 0 with 0  | phase 63: passed (runs B2, SO5).           |
 |      | next tap had no word at all.             |           | beside it.                                 |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R2   | With only a value and a slope per        | serious   | A next-sample register per channel is      | Bench runs workload (no underrun, load     |
-|      | channel, a 256x segment of 356.8 core    |           | filled during the round, and all channels  | 72.82%) and identity: passed (run B2).     |
-|      | cycles either waits for all sixteen      |           | move it into value and slope together at   |                                            |
+|      | channel, a 256x segment of 356.8 core    |           | filled during the round, and all channels  | 72.82%) and identity: passed (runs B2,     |
+|      | cycles either waits for all sixteen      |           | move it into value and slope together at   | SO5).                                      |
 |      | results (529 cycles) or lets pair 0      |           | the segment boundary.                      |                                            |
 |      | change slope about 224 cycles before     |           |                                            |                                            |
 |      | pair 7, so identical channels differ.    |           |                                            |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R3   | A 48 kHz frame is 2,854.17 core cycles,  | serious   | A ratio override holds a group's step and  | Bench runs exact_256 and exact_64 on the   |
-|      | so a tracker count is 2,854 or 2,855     |           | phase at programmed values for bit-exact   | RTL: passed (run B2). The same runs on     |
-|      | depending on the capturing edge, which   |           | runs. Runs with the trackers active are    | both netlists (sign-off gatesim): planned. |
-|      | differs between RTL and netlist. One     |           | checked against tolerances.                |                                            |
+|      | so a tracker count is 2,854 or 2,855     |           | phase at programmed values for bit-exact   | RTL: passed (runs B2, SO5). The same runs  |
+|      | depending on the capturing edge, which   |           | runs. Runs with the trackers active are    | on the synthesized and final netlists      |
+|      | differs between RTL and netlist. One     |           | checked against tolerances.                | (sign-off gatesim): passed (run SO5).      |
 |      | count changes an LSB and the loop then   |           |                                            |                                            |
 |      | diverges, so bit-exact netlist runs      |           |                                            |                                            |
 |      | fail.                                    |           |                                            |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R4   | Members skewed by exactly half a frame   | serious   | Members must lie within half a frame less  | Input unit bench deskew and deskew2 (-63   |
 |      | early and late present the same FSYNC    |           | one BCLK period of the reference. The      | and +63 BCLK): passed. Bench run identity: |
-|      | phase, and near that skew the pairing    |           | offset is fixed once when a port is        | passed (run B2).                           |
+|      | phase, and near that skew the pairing    |           | offset is fixed once when a port is        | passed (runs B2, SO5).                     |
 |      | flips with synchronizer timing.          |           | admitted.                                  |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R5   | A port reset cleared only the write end  | serious   | Each domain reset covers both ends of its  | Input unit bench lost (ports 0 and 2 reset |
 |      | of its buffer. With the read pointer at  |           | buffer, pointers and synchronizers,        | in traffic): passed. Port resets in        |
 |      | 300 the reader saw 212 words and read    |           | through a reset synchronizer in each       | exact_256 with the read pointer below and  |
-|      | stale ones, and at 100 it saw 412, more  |           | clock. A port is admitted again only after | above 256 words: passed (run B2).          |
+|      | stale ones, and at 100 it saw 412, more  |           | clock. A port is admitted again only after | above 256 words: passed (runs B2, SO5).    |
 |      | than exist. The output reset had the     |           | its new write pointer has arrived, and is  |                                            |
 |      | same fault.                              |           | deskewed again.                            |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R6   | A datapath reset cleared the coefficient | serious   | Only rst_n clears the coefficient banks,   | Resampler unit bench (history clear 257    |
 |      | banks again, and table writes made       |           | and a datapath reset clears the history    | cycles after release, refusals): passed.   |
 |      | during it were accepted and then erased, |           | only. Commits and fetches are refused and  | Datapath reset in exact_256 and refused    |
-|      | which left all sixteen outputs silent.   |           | flagged while the datapath is in reset or  | writes in table: passed (run B2).          |
+|      | which left all sixteen outputs silent.   |           | flagged while the datapath is in reset or  | writes in table: passed (runs B2, SO5).    |
 |      |                                          |           | a clear runs.                              |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R7   | The DSD pins were driven low during the  | serious   | During output reset and underrun every pin | Control unit bench (pattern in reset and   |
 |      | output reset, which is a negative        |           | carries 0x69 from a DSD_CLK counter that   | underrun): passed. Output reset in         |
-|      | full-scale step at every DAC channel.    |           | only rst_n resets.                         | exact_64 and the faults run: passed (run   |
-|      |                                          |           |                                            | B2).                                       |
+|      | full-scale step at every DAC channel.    |           | only rst_n resets.                         | exact_64 and the faults run: passed (runs  |
+|      |                                          |           |                                            | B2, SO5).                                  |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R8   | In scan shift, a soft-reset bit shifted  | serious   | In test_mode every reset net, the soft     | Scan shift simulation through all three    |
-|      | to its active value reset the trackers,  |           | resets included, comes directly from       | chains with each soft-reset bit set:       |
-|      | the resampler and 2,240 engine state     |           | rst_n.                                     | planned.                                   |
-|      | bits in the middle of the shift.         |           |                                            |                                            |
+|      | to its active value reset the trackers,  |           | resets included, comes directly from       | chains, all six soft-reset bits at 1 for   |
+|      | the resampler and 2,240 engine state     |           | rst_n.                                     | 72 edges: chains intact, no clear during   |
+|      | bits in the middle of the shift.         |           |                                            | shift, on the placed netlist (run S2) and  |
+|      |                                          |           |                                            | the final netlist (run R4). A reset pin    |
+|      |                                          |           |                                            | driven by a soft-reset bit fails it (run   |
+|      |                                          |           |                                            | S2).                                       |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R9   | Three 3:2 levels, a 28-bit prefix add    | serious   | Loop gains are powers of two, so every     | Engine unit bench against the model:       |
 |      | and a clip multiplexer gave about 7.76   |           | integrator sums at most four operands in   | passed. Engine path +0.378 ns at placement |
-|      | ns with derate against 7.079 ns.         |           | two 3:2 levels. Feedback is a constant     | (run P3, ideal clocks, estimate).          |
-|      |                                          |           | plus a quantizer-gated term, the sum is    | Signed-off slack at the slow corner:       |
-|      |                                          |           | two bits wider than the integrator, and    | planned.                                   |
-|      |                                          |           | the clip is applied by forcing gates.      |                                            |
+|      | ns with derate against 7.079 ns.         |           | two 3:2 levels. Feedback is a constant     | (run P3, ideal clocks, estimate), and      |
+|      |                                          |           | plus a quantizer-gated term, the sum is    | -0.145 ns as the worst path of run SO1.    |
+|      |                                          |           | two bits wider than the integrator, and    | Sign-off setup at the slow corner, worst   |
+|      |                                          |           | the clip is applied by forcing gates.      | of every func path: +0.087 ns (run SO5).   |
 |      |                                          |           | Selects are one-hot and replicated. The    |                                            |
 |      |                                          |           | budget is 6.36 ns with derate.             |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m1   | The earliest DSD output change is about  | minor     | Six delay cells, about 1.8 ns at the fast  | Placed hold with four cells: 0.41 ns short |
-|      | 2 ns after the DSD_CLK edge at the pin,  |           | corner, sit between each DSD output        | (run P1), hence six. Output hold at the    |
-|      | against a 3 ns hold at the DAC.          |           | register and its pad.                      | fast corner after the clock tree: planned. |
+|      | 2 ns after the DSD_CLK edge at the pin,  |           | corner, sit between each DSD output        | (run P1), hence six. Sign-off hold at the  |
+|      | against a 3 ns hold at the DAC.          |           | register and its pad.                      | fast corner, worst of every func endpoint, |
+|      |                                          |           |                                            | the DSD outputs held to 3 ns at the pin    |
+|      |                                          |           |                                            | among them: +0.087 ns (run SO5).           |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
-| m2   | The insertion budget lines summed to 3.5 | minor     | The raw budget is 3.3 ns, which is 3.465   | Insertion and skew script on the           |
-|      | ns, so the 5% late derate took a tree    |           | ns with derate.                            | signed-off database: not yet written,      |
-|      | that met every line to 3.675 ns.         |           |                                            | planned.                                   |
+| m2   | The insertion budget lines summed to 3.5 | minor     | The raw budget is 3.3 ns, which is 3.465   | Clock check (flow/clock_check.tcl) on the  |
+|      | ns, so the 5% late derate took a tree    |           | ns with derate.                            | routed, extracted database at the slow     |
+|      | that met every line to 3.675 ns.         |           |                                            | corner with derates: CORE_CLK insertion    |
+|      |                                          |           |                                            | 2.772 ns against 3.5 ns (run R4). It fails |
+|      |                                          |           |                                            | on a damaged skew limit (make own-demo,    |
+|      |                                          |           |                                            | run R4).                                   |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m3   | Adding or removing the lowest-numbered   | minor     | Membership changes only while the group is | A bench run that changes membership while  |
 |      | member of a running group moves its      |           | stopped. Loss of the reference while       | the group is stopped: planned.             |
@@ -101,43 +118,47 @@ results come from one run of each. What has not run is marked planned.
 | m4   | A 28-bit sum of four 28-bit operands     | minor     | The sum is two bits wider than the         | Model test                                 |
 |      | loses its carry, so a full integrator    |           | integrator.                                | test_sum_fits_two_bits_above_width, W = 24 |
 |      | plus a full-scale input wraps before the |           |                                            | to 32: passed. Overload with instability   |
-|      | clip sees it.                            |           |                                            | resets in faults: passed (run B2).         |
+|      | clip sees it.                            |           |                                            | resets in faults: passed (runs B2, SO5).   |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m5   | Loading 1,024 words over SPI at 10 MHz   | minor     | Runs load only the words that they use,    | Bench run table, which loads only the      |
-|      | takes about 6.5 ms (0.9 M core cycles)   |           | after the clear. One run loads and reads   | words it needs: passed (run B2). The nine  |
-|      | in every run.                            |           | back table words.                          | bench runs take 15.6 s of Verilator time.  |
+|      | takes about 6.5 ms (0.9 M core cycles)   |           | after the clear. One run loads and reads   | words it needs: passed (runs B2, SO5). The |
+|      | in every run.                            |           | back table words.                          | nine bench runs take 15.6 s of Verilator   |
+|      |                                          |           |                                            | time (run B2).                             |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m6   | At 24 bits the input must lose LSBs to   | minor     | The specification derives the formats for  | Formats for W = 24 to 32 in the            |
 |      | keep loop headroom, which the plan did   |           | every width from 24 to 32.                 | specification. Model tests at W = 24, 28   |
-|      | not say for other widths.                |           |                                            | and 32: passed.                            |
+|      | not say for other widths.                |           |                                            | and 32: passed. Bench and gate-level runs  |
+|      |                                          |           |                                            | at W = 24: passed (run SO5).               |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m7   | Counting the 16-bit FIFO word as the     | minor     | The tracker's output event is the output   | Input unit bench tracker and tracker_low:  |
 |      | tracker's output event puts the step off |           | frame at fs_out.                           | passed. Bench run tracker at 64x and 256x: |
-|      | by a factor of 64 or 256.                |           |                                            | passed (run B2).                           |
+|      | by a factor of 64 or 256.                |           |                                            | passed (runs B2, SO5).                     |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | S1   | Losing or resetting the reference port   | serious   | A port with no frame for 8,192 core cycles | Input unit bench lost (reference lost and  |
 |      | stopped every port of its group.         |           | is marked LOST. The reference passes to    | returned, alignment kept): passed. Bench   |
-|      |                                          |           | the lowest-numbered live member with the   | run review: passed (run B2).               |
+|      |                                          |           | the lowest-numbered live member with the   | run review: passed (runs B2, SO5).         |
 |      |                                          |           | alignment kept, and a returning port is    |                                            |
 |      |                                          |           | admitted against it.                       |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | S2   | The resampling step was open loop. A     | serious   | The reference fill is fed back on the      | Input unit bench trim (TRIM 8,192 lowered  |
 |      | count error of one core cycle in 11,417  |           | step, clipped to 2^-10, which holds the    | the mean fill by 32.6 words, 32 expected): |
 |      | at 192 kHz drifts the fill by about 17   |           | fill within the bound given in the         | passed. TRIM in bench run review: passed   |
-|      | frames per second, so a buffer overflows |           | specification. TRIM forces a known step    | (run B2).                                  |
+|      | frames per second, so a buffer overflows |           | specification. TRIM forces a known step    | (runs B2, SO5).                            |
 |      | or runs empty within seconds.            |           | error.                                     |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | S3   | While the datapath was stopped the ports | serious   | Both ends of every elastic buffer are held | Bench run review (restart after RUN = 0):  |
-|      | kept writing, so their buffers           |           | in reset while the datapath or output side | passed (run B2).                           |
+|      | kept writing, so their buffers           |           | in reset while the datapath or output side | passed (runs B2, SO5).                     |
 |      | overflowed, and after the restart the    |           | is stopped or in reset, or DSD_CLK is      |                                            |
 |      | members were no longer aligned.          |           | lost. Groups are admitted and deskewed     |                                            |
 |      |                                          |           | again on restart.                          |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | S4   | Scan capture was not timed, so a         | serious   | The shift mode leaves scan_en free, so     | Shift mode timed with scan_en free, setup  |
 |      | functional crossing clocked by SCAN_CLK  |           | shift and capture are both timed on        | +11.51 ns at placement (run P3, estimate). |
-|      | in capture could fail hold.              |           | SCAN_CLK with no functional crossing       | Hold repair after the clock tree and       |
-|      |                                          |           | exceptions, and hold is repaired.          | sign-off in shift at both corners:         |
-|      |                                          |           |                                            | planned.                                   |
+|      | in capture could fail hold.              |           | SCAN_CLK with no functional crossing       | Shift hold -0.018 ns after the clock tree  |
+|      |                                          |           | exceptions, and hold is repaired.          | (run T2), repaired by the ECO's shift      |
+|      |                                          |           |                                            | round. Sign-off in shift, worst of three   |
+|      |                                          |           |                                            | corners: setup +9.765 ns and hold +0.087   |
+|      |                                          |           |                                            | ns (run SO5).                              |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 
 2 Open points
@@ -151,10 +172,9 @@ The following points of cover are still open:
   output uses before its next read. Two control-logic mutants survive
   (18 of 20, bar 14) in realignment and boundary terms that only a skew or a
   GROUP write outside the specification would show.
-* The scan shift simulation of R8 ran on the placed netlist of run P5 only,
-  without cell delays (run S2). It passes and fails on a broken chain.
-* The insertion and skew script of m2 has not been written.
+* The scan shift simulation of R8 runs without cell delays (runs S2 and R4),
+  because the kit's cell models give none. It shows that no soft-reset bit
+  clears a register during the shift, but not a hold race in the shift, and
+  it does not simulate capture. Shift and capture timing rests on the shift
+  mode of run SO5.
 * No run changes group membership (m3).
-* The netlist runs of R3 and the signed-off figures of R9, m1 and S4 wait for
-  the clock tree, routing and extraction. Hold is repaired after the clock
-  tree.
