@@ -27,11 +27,13 @@ all: gds
 # Content stamps
 # ======================================================================
 # A stage reruns when the hash of its inputs changes. The .sum file is
-# rewritten only then, so its date moves only with the content.
+# rewritten only then, so its date moves only with the content. The
+# scratch file has the shell's number, since the views and the own checks
+# walk the same stamps side by side.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@scratch=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$scratch; \
+	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
 endef
 
 # Wall time and peak memory of each step go to stage_times.txt.

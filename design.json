@@ -80,7 +80,9 @@
       "+test=tracker",
       "+test=table",
       "+test=faults",
-      "+test=review"
+      "+test=review",
+      "+test=deskew",
+      "+test=regroup"
     ]
   },
   "spec": "doc/specification.rst",

@@ -624,9 +624,8 @@ measurement and phase.
 
 Group membership (GROUP), OVERRIDE and the override step and phase must be
 changed only while the affected group is stopped, by CONTROL.RUN = 0, by DP_RST
-or OUT_RST, or with every member port in reset. A change of GROUP while the
-group runs takes effect at once, and it can move the reference and step the
-phase of the running members by up to half a frame.
+or OUT_RST, or with every member port in reset. What a GROUP write does while
+ports run is given in section 9.5.
 
 The member ports of a group must lie within half a frame less one BCLK period
 (63 BCLK periods) of the lowest-numbered member, leading or lagging. A skew of
@@ -719,6 +718,91 @@ then a fixed function of the input samples, the table, the step and the phase,
 and they can be compared bit for bit with the reference model. In tracker mode
 the start phase is 0, and the streams depend on the timing of the clocks.
 
+9.5 GROUP write while ports run
+-------------------------------
+
+The device does not refuse a GROUP write while ports run, and the write resets
+no port. GROUP takes effect in the core cycle after the write. The resampler
+and the running flags of the channels use it at once, and the scheduler one
+core cycle later. Every port keeps its LIVE state, its frame offset and its
+read pointer, and a moved port is not paired again by the write itself.
+
+The effect on each part of the device is given below.
+
+=================  ==========================================================================
+Part               Effect of the write
+=================  ==========================================================================
+Channels           The channels of a moved port follow the running state of the new group
+                   from the next channel issued, so a word in progress can carry both. A
+                   channel whose new group does not run carries the core silence pattern.
+Resampler          Each pair not yet served in the current round is served with the
+                   position, step and pull of its new group. A moved pair keeps the samples
+                   that its old group pulled.
+Reference          The lowest-numbered live member of each group, one core cycle after the
+                   scheduler takes the write. A group whose reference changes drops its
+                   tracker window in progress.
+Emptied group      A group left with no live member stops at the next round start.
+Staying members    A member that is not paired again keeps reading the same frames, so its
+                   DSD streams continue unchanged.
+=================  ==========================================================================
+
+A frame offset is fixed against the frame count of the group in which the port
+is admitted, and the port is read at the frame count of its present group plus
+that offset, modulo 128 frames. The outcome for a moved port depends on the
+group that it joins, as given below.
+
+=================  ==========================================================================
+Port joins         Outcome
+=================  ==========================================================================
+Empty group        The port becomes the reference. The group starts as in section 9.3, with
+                   the port's oldest unread frame as its frame 0, and the port's channels
+                   carry the pattern and then the model stream from a value of 0.
+Own group          A port that returns, as a higher member, to the group in which it was
+                   admitted is read at that group's present frame. Frames that it took in
+                   the other group give zeros without an event.
+Other group        A port admitted in another group (its first admission, or after a reset
+                   or a loss there) is read at an offset that is unrelated to this group.
+                   Frames not yet received give zeros and set UNDERFLOW at every pull, and
+                   the port is not read, so its buffer fills. Frames already passed give
+                   zeros without an event, and frames held are read at a lag of whole
+                   frames. A reset of the port pairs it against the reference.
+Lowest member      The port becomes the reference, and every other live member is paired
+                   again against it. With the port's own offset and every member within
+                   the skew range, the offsets do not change. With an offset from another
+                   group, every other member moves by the same whole number of frames.
+=================  ==========================================================================
+
+The overflow of such a port does not pair it again while its buffer stays
+full, because pairing waits for a frame that reaches the buffer. The port then
+drops every frame and keeps OVERFLOW set.
+
+A moved port whose channels pass between two running groups keeps the
+interpolator and loop state of its channels, and its pairs keep their history,
+so its DSD streams follow no model stream afterwards. Its channels follow the
+model again only after a fresh start in an empty group.
+
+Bench run regroup makes the GROUP writes listed below while every port runs,
+in override mode at 192 kHz into 256x on the 48 kHz family, and checks the
+outcomes of this section.
+
+======  ==============================  ================================================================
+GROUP   Move                            Checked
+======  ==============================  ================================================================
+0x04    Port 1 to group 1 (tracker)     Port 1 reset there and admitted as reference of group 1
+0x00    Port 1 joins group 0            UNDERFLOW of port 1 in two 25 us windows, FILL of port 1 rising
+0x00    None, port 1 reset              Port 1 paired in group 0, no flag on any port
+0xC0    Port 3 to empty group 3         Group 3 runs with reference 3, DC slots of port 3 on the model
+0x00    Port 3 returns                  Group 3 stopped, no flag on any port
+0x02    Port 0 to empty group 2         Reference of group 0 passes to port 1, group 2 runs with
+                                        reference 0, DC slots of port 0 on the model
+0x00    Port 0 returns as lowest        Reference back to port 0, no flag on any port
+======  ==============================  ================================================================
+
+Port 2, which stays in group 0 throughout, carries the model streams bit for
+bit from the group start to the end of the run, and so does every other port
+until it first leaves. The outcomes of this section that the run does not list
+are taken from the RTL and are not checked by a run.
+
 10 Requests that meet
 =====================
 
@@ -746,5 +830,5 @@ TABLE_ADDR write while a fetch runs                    The new fetch replaces th
 Two groups reaching their start in one segment         Both start at the same segment boundary
 Resampler round against a clear                        No round starts while a clear runs
 DSD_MODE write while the output side runs              Taken at the next output reset
-GROUP write while a group runs                         Taken at once, see section 9.1
+GROUP write while a group runs                         Taken at once, see section 9.5
 =====================================================  ================================================================

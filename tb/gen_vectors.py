@@ -196,6 +196,44 @@ def make_runs():
     run["compare"] = 0xF0FF
     runs.append(run)
 
+    # Members at the edge of the deskew range, 63 BCLK periods lagging
+    # (port 1) and leading (port 2), with the same input on every port. At 64
+    # periods both reference frames would be equally near, and the pairing
+    # would follow the synchronizer timing.
+    run = base_run("deskew", 256, 44100, (176400,) * 4)
+    run["group"] = 0x00
+    run["offsets"] = [0.0, 63.0, -63.0, 31.5]
+    run["override"] = 0x1
+    run["steps"][0] = step_for(176400, 44100)
+    run["phases"][0] = 0x3D17
+    run["used_centre"] = True
+    run["bits"] = 4096
+    run["frames"] = 512
+    rng = np.random.default_rng(9)
+    slots = [sine(512, 19.3 + 4.1 * slot, 0.3 + 0.02 * slot, 0.7 * slot, 2500, rng) for slot in range(4)]
+    run["samples"] = [slots[channel % 4] for channel in range(16)]
+    run["compare"] = 0xFFFF
+    runs.append(run)
+
+    # GROUP writes while the ports run. Slots 2 and 3 of ports 0 and 3 carry
+    # DC, so that their streams after a restart do not depend on the frame
+    # at which their new group starts.
+    run = base_run("regroup")
+    run["group"] = 0x00
+    run["offsets"] = [0.0, 21.0, -37.5, 45.25]
+    run["override"] = 0xD
+    run["steps"] = [0x80000000, 0, 0x80000000, 0x80000000]
+    run["phases"] = [0x5A3C, 0, 0x5A3C, 0x5A3C]
+    run["used_centre"] = True
+    run["bits"] = 12288
+    run["frames"] = 1024
+    samples = channel_set(1024, 8)
+    for channel, level in ((2, 0.21), (3, -0.17), (14, 0.13), (15, -0.26)):
+        samples[channel] = [int(round(level * FULL_SCALE))] * 1024
+    run["samples"] = samples
+    run["compare"] = 0xFFFF
+    runs.append(run)
+
     return runs
 
 

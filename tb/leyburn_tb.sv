@@ -1475,6 +1475,209 @@ module leyburn_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Run: deskew
+    // ------------------------------------------------------------------------
+
+    // Output 4p + s is compared with output s of the reference port from the
+    // period in which the model stream of output 0 starts.
+    task automatic compare_slots(input int first, input int last, input string what);
+        int start;
+        int compared [16];
+        int mismatches;
+
+        check_stream(0, first, last, 1024, what, start);
+        mismatches = 0;
+        for (int channel = 0; channel < 16; channel++) begin
+            compared[channel] = 0;
+            for (int index = (start < 0) ? last : start; index < last; index++) begin
+                if (captured[index][channel] !== captured[index][channel % 4]) begin
+                    if (mismatches == 0)
+                        fail($sformatf("%s: output %0d differs from output %0d in period %0d (%04h)",
+                                       what, channel, channel % 4, index, captured[index]));
+                    mismatches++;
+                end
+                compared[channel]++;
+            end
+        end
+        for (int channel = 0; channel < 16; channel++) begin
+            note($sformatf("%s: output %0d, %0d DSD bits compared from period %0d", what, channel,
+                           compared[channel], start));
+            if (compared[channel] == 0)
+                fail($sformatf("%s: no DSD bits compared on output %0d", what, channel));
+        end
+        if (mismatches > 0)
+            fail($sformatf("%s: %0d mismatching bits", what, mismatches));
+    endtask
+
+    task automatic run_deskew();
+        logic [15:0] status;
+        int first;
+
+        configure(1'b1);
+        reg_write(SOFT_RESET, 16'((1 << DP_RST_BIT) | (1 << OUT_RST_BIT)));
+        reg_write(SOFT_RESET, 16'h0000);
+        wait_us(1.0);
+        resume_ports(4'hF);
+        first = captured_count;
+        wait_running(4'h1, 600.0, "deskew start");
+        reg_read(GROUP_STATUS, status);
+        if (status[5:4] !== 2'd0)
+            fail($sformatf("deskew: reference of group 0 is port %0d", status[5:4]));
+        check_ports_clean(4'hF, "deskew start");
+        wait_us(390.0);
+        check_ports_clean(4'hF, "deskew end");
+
+        compare_slots(first, captured_count, "deskew");
+        check_channels(16'hFFFF, first, captured_count, 2048, "deskew", 1'b1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: regroup
+    // ------------------------------------------------------------------------
+
+    task automatic expect_group_status(input logic [3:0] mask, input logic [3:0] running,
+                                       input int group, input int port, input string what);
+        logic [15:0] status;
+
+        reg_read(GROUP_STATUS, status);
+        if ((status[3:0] & mask) !== (running & mask) || status[4 + 2 * group +: 2] !== 2'(port))
+            fail($sformatf("%s: GROUP_STATUS %04h, groups %b of %b running and port %0d as reference of group %0d expected",
+                           what, status, running, mask, port, group));
+    endtask
+
+    task automatic wait_port_status(input int bit_index, input real limit_us, input string what);
+        logic [15:0] value;
+        real deadline;
+
+        deadline = $realtime + limit_us * 1000.0;
+        forever begin
+            reg_read(PORT_STATUS, value);
+            if (value[bit_index])
+                return;
+            if ($realtime > deadline) begin
+                fail($sformatf("%s: PORT_STATUS bit %0d not set after %0.0f us (%04h)",
+                               what, bit_index, limit_us, value));
+                return;
+            end
+            wait_us(5.0);
+        end
+    endtask
+
+    task automatic run_regroup();
+        int first;
+        int port1_out;
+        int port3_out;
+        int port3_back;
+        int port0_out;
+        int port0_back;
+        int lag;
+        logic [15:0] value;
+        logic [15:0] fill_before;
+        logic [15:0] fill_after;
+
+        configure(1'b1);
+        reg_write(SOFT_RESET, 16'((1 << DP_RST_BIT) | (1 << OUT_RST_BIT)));
+        reg_write(SOFT_RESET, 16'h0000);
+        wait_us(1.0);
+        resume_ports(4'hF);
+        first = captured_count;
+        wait_running(4'h1, 400.0, "regroup start");
+        expect_group_status(4'hF, 4'b0001, 0, 0, "regroup start");
+        check_ports_clean(4'hF, "regroup start");
+
+        // Port 1 leaves for group 1, which is in tracker mode and cannot start
+        // before its first window, and is reset and admitted there
+        wait (frames_sent[0] >= 28);
+        port1_out = captured_count;
+        reg_write(GROUP, 16'h0004);
+        reg_write(SOFT_RESET, 16'h0002);
+        wait (frames_sent[0] >= 39);
+        reg_write(SOFT_RESET, 16'h0000);
+        wait_port_status(1, 60.0, "port 1 admitted in group 1");
+        expect_group_status(4'hF, 4'b0001, 1, 1, "port 1 in group 1");
+
+        // Group 1 counts its frames from 0, so port 1's offset lies about as
+        // many frames ahead of group 0 as group 0 had taken at the admission
+        lag = frames_sent[0] - 2;
+        note($sformatf("regroup: port 1 admitted in group 1, about %0d frames from group 0", lag));
+        if (lag < 24 || lag > 56)
+            fail($sformatf("regroup: port 1 admitted %0d frames from group 0, 24..56 needed", lag));
+        wait_us(10.0);
+
+        // Port 1 joins group 0 on its old offset and is not paired again, so
+        // its frames stay missing and its buffer is not read
+        reg_write(PORT_STATUS, 16'hFFF0);
+        reg_write(GROUP, 16'h0000);
+        wait_us(25.0);
+        reg_read(PORT_STATUS, value);
+        reg_read(FILL + 7'd1, fill_before);
+        if (!value[9])
+            fail($sformatf("regroup: PORT_STATUS %04h after port 1 joined group 0 (underflow of port 1 expected)",
+                           value));
+        reg_write(PORT_STATUS, 16'hFFF0);
+        wait_us(25.0);
+        reg_read(PORT_STATUS, value);
+        reg_read(FILL + 7'd1, fill_after);
+        note($sformatf("regroup: port 1 in group 0, PORT_STATUS %04h, FILL %0d -> %0d", value, fill_before, fill_after));
+        if (!value[9] || value[5] || !value[1])
+            fail($sformatf("regroup: PORT_STATUS %04h 25 us later (live and underflow of port 1 expected)", value));
+        if (fill_after < fill_before + 16'd12)
+            fail($sformatf("regroup: port 1 FILL %0d -> %0d, not growing while its frames are missing",
+                           fill_before, fill_after));
+
+        // A port reset pairs port 1 against the reference of group 0
+        reg_write(SOFT_RESET, 16'h0002);
+        wait_us(8.0);
+        reg_write(SOFT_RESET, 16'h0000);
+        wait_port_status(1, 60.0, "port 1 admitted in group 0");
+        reg_write(PORT_STATUS, 16'hFFF0);
+        wait_us(20.0);
+        check_ports_clean(4'hF, "port 1 paired in group 0");
+
+        // Port 3 leaves for group 3, which starts afresh
+        port3_out = captured_count;
+        reg_write(GROUP, 16'h00C0);
+        wait_running(4'b1001, 200.0, "port 3 in group 3");
+        expect_group_status(4'hF, 4'b1001, 3, 3, "port 3 in group 3");
+        expect_group_status(4'hF, 4'b1001, 0, 0, "port 3 in group 3");
+        wait_us(100.0);
+
+        // Port 3 returns to group 0 on its own offset
+        port3_back = captured_count;
+        reg_write(GROUP, 16'h0000);
+        wait_us(20.0);
+        expect_group_status(4'hF, 4'b0001, 0, 0, "port 3 back in group 0");
+        check_ports_clean(4'hF, "port 3 back in group 0");
+
+        // The reference leaves for group 2 and port 1 takes over group 0
+        port0_out = captured_count;
+        reg_write(GROUP, 16'h0002);
+        wait_us(5.0);
+        expect_group_status(4'b0001, 4'b0001, 0, 1, "port 0 in group 2");
+        wait_running(4'b0101, 200.0, "port 0 in group 2");
+        expect_group_status(4'hF, 4'b0101, 2, 0, "port 0 in group 2");
+        wait_us(100.0);
+
+        // Port 0 returns as the lowest member and the others are paired
+        // again against it
+        port0_back = captured_count;
+        reg_write(GROUP, 16'h0000);
+        wait_us(20.0);
+        expect_group_status(4'hF, 4'b0001, 0, 0, "port 0 back in group 0");
+        wait_us(20.0);
+        check_ports_clean(4'hF, "regroup end");
+
+        check_channels(16'h0F00, first, captured_count, 6144, "port 2 through every GROUP write", 1'b1);
+        check_channels(16'h000F, first, port0_out, 4096, "port 0 until it leaves", 1'b1);
+        check_channels(16'hF000, first, port3_out, 2048, "port 3 until it leaves", 1'b1);
+        check_channels(16'h00F0, first, port1_out, 512, "port 1 until it leaves", 1'b1);
+        check_channels(16'hC000, port3_out, port3_back, 512, "port 3 in group 3", 1'b1);
+        check_channels(16'h000C, port0_out, port0_back, 512, "port 0 in group 2", 1'b1);
+        for (int channel = 0; channel < 16; channel++)
+            check_not_silent(channel, port0_back, captured_count, "regroup end");
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------------
 
@@ -1515,6 +1718,8 @@ module leyburn_tb;
             "table":     run_table();
             "faults":    run_faults();
             "review":    run_review();
+            "deskew":    run_deskew();
+            "regroup":   run_regroup();
             default:     fail($sformatf("unknown run %s", test_name));
         endcase
 
