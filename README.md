@@ -57,6 +57,7 @@ it.
 | Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | R4 |
 | No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R4 |
 | Utilization at floorplan | 52% | 52.01%, 58.24% final without fill | R4 |
+| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square) | SO5 |
 | Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | R4 |
 | Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2 |
 | Load | <= 75% | 72.82% | M2 |
@@ -101,21 +102,29 @@ global placement with its constraint and floorplan checks, and `signoff run
 route`, `make eco`, `make final` and `make gds` run the flow stages into
 `build/flow/`. Each stage reruns only when the content of its inputs changes,
 and each saves its database, so a change reruns the flow from the stage that
-it touches. `make views` writes the hand-off views from the routed database:
-GDS, LEF, Liberty for the slow and fast corners (one OpenROAD session each),
-the netlist, SPEF and the SDC of each mode.
+it touches and a stopped run resumes at the stage that it stopped in. The
+three ECO rounds are stages of their own, each with the extraction that it
+starts from. Stages run on 8 threads, and routing and the ECO rounds on 12;
+the counts are fixed in the Makefile, so that a rerun repeats exactly. Every
+step appends its wall time and peak memory to
+`build/flow/reports/stage_times.txt`. `make views` writes the hand-off views
+from the routed database: GDS, LEF, Liberty for the slow, typical and fast
+corners (one OpenROAD session each), the netlist, SPEF for each corner and
+the SDC of each mode.
 
 `make own-checks` runs the project's own scripts on the routed, extracted
 chip: insertion delay and skew of every clock (`flow/clock_check.tcl`), spread
-and delay of the ten Gray buses (`flow/gray_check.tcl`), no signal wire
-above Metal5 (`flow/top_layer_check.py`), die outline and utilization
+and delay of the ten Gray buses (`flow/gray_check.tcl`), the slew of every pin
+but the board-facing pad nodes in both modes at every corner
+(`flow/slew_check.tcl`), no signal wire above Metal5
+(`flow/top_layer_check.py`), die outline and utilization
 (`flow/utilization_check.tcl`), scan shift through the three chains and the
 four-state reset check in Icarus (`tests/scan/`). `make own-demo` shows each
-of the first four failing on a damaged input. `make
-signoff` rebuilds the chip from the committed files, runs the whole `signoff
-run signoff/leyburn.toml` in both modes and then the own checks. `make
-check-demo` shows every floorplan and constraint check failing once on a
-damaged input.
+of the first five failing on a damaged input. `make signoff` rebuilds the
+chip from the committed files to GDS, then writes the views and runs the
+whole `signoff run signoff/leyburn.toml` in both modes and the own checks
+side by side; it fails if any of the three did. `make check-demo` shows every
+floorplan and constraint check failing once on a damaged input.
 
 ## RTL freeze
 
