@@ -110,10 +110,13 @@ Notes, section 8).
 |      |                                          |           |                                            | on a damaged skew limit (make own-demo,    |
 |      |                                          |           |                                            | run R4).                                   |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
-| m3   | Adding or removing the lowest-numbered   | minor     | Membership changes only while the group is | A bench run that changes membership while  |
-|      | member of a running group moves its      |           | stopped. Loss of the reference while       | the group is stopped: planned.             |
-|      | reference and steps the phase of the     |           | running is handled by S1.                  |                                            |
-|      | other members by up to half a frame.     |           |                                            |                                            |
+| m3   | Adding or removing the lowest-numbered   | minor     | A GROUP write is taken at once while ports | Bench run regroup, seven GROUP writes      |
+|      | member of a running group moves its      |           | run, resets no port and keeps each port's  | while every port runs: passed on the RTL   |
+|      | reference. The plan said the other       |           | offset (Interface, section 9.5). A host    | and on the synthesized and final netlists  |
+|      | members step by up to half a frame; the  |           | changes membership only while the group is | (run SO7). The lowest-member case with an  |
+|      | RTL moves them by whole frames when the  |           | stopped, or resets a moved port so that it | offset from another group is read from the |
+|      | joining port's offset was fixed in       |           | is paired again.                           | RTL and not run.                           |
+|      | another group.                           |           |                                            |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m4   | A 28-bit sum of four 28-bit operands     | minor     | The sum is two bits wider than the         | Model test                                 |
 |      | loses its carry, so a full integrator    |           | integrator.                                | test_sum_fits_two_bits_above_width, W = 24 |
@@ -177,4 +180,15 @@ The following points of cover are still open:
   clears a register during the shift, but not a hold race in the shift, and
   it does not simulate capture. Shift and capture timing rests on the shift
   mode of run SO5.
-* No run changes group membership (m3).
+* Bench run regroup changes group membership while every port runs (m3) and
+  passed on the RTL in run SO7. The lowest-member case with an offset from
+  another group is read from the RTL and not run. The control mutant of the
+  interpolator's held running flags (its boundary term) still survives the
+  mutants check of ``make ci`` on commit 5ab319a, which caught the realignment
+  term's mutant with this case: it
+  needs two GROUP writes within one output segment, and SPI writes lie at
+  least 347 core cycles apart against segments of 357 and 388 cycles, so no
+  test through the pins shows it.
+* The coverage check of run SO7 gives no figure: its coverage model of the
+  bench does not assemble since the cases deskew and regroup were added
+  (run R6 record).

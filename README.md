@@ -9,18 +9,21 @@ sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
 table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
 two modes, `func` and `shift`.
 
-![Routed chip, run R4](runs/r4_routed.png)
+![Routed chip, run R6](runs/r6_routed.png)
 
-The design is **not signed off**. The chip is routed to a filled GDS with a
-seal ring (run R4), and the whole `signoff run signoff/leyburn.toml` ran on
-it as one command in both modes (run SO5): its verdict is SIGNOFF OPEN. Every
-check passes but two, whose items stand in `signoff/pending` with their
-figures: the slew check (`electrical`), on two pins of one internal net and
-on the bond-pad pins of the output pads, and the routing check's
-`top_layer` item, a fault of the command (see Open items). The ECO stage
-has since gained a step that clears that internal net; it has run as a
-trial round (E4) and not yet as a stage. The figures below come from the
-runs named beside them, recorded in `runs/`.
+![Placed core shaded by unit, run R6](runs/r6_place_units.png)
+
+The design is **not signed off**. `make signoff` ran from a clean checkout
+of commit 5ab319a (run R6): it rebuilt the chip to a filled GDS with a seal
+ring in 2 h 32 min, wrote the views and passed every own check, and ran the
+whole `signoff run signoff/leyburn.toml` beside them (run SO7). In SO7 the
+timing checks pass in both modes at all three corners, and no internal pin is
+over its slew limit; the slew items fail only on the bond-pad pins, on their
+`tool:` row. The coverage check fails: its coverage model of the bench does
+not assemble since the cases deskew and regroup were added (see Open items),
+so the verdict is SIGNOFF FAIL until the bench is fixed and sign-off runs
+again. The figures below come from the runs named beside them, recorded in
+`runs/` (`runs/r6_clean_run.rst` for R6 and SO7).
 
 ## Targets and results
 
@@ -34,6 +37,10 @@ it.
 |---|---|---|---|
 | Sign-off verdict, whole run, both modes | SIGNOFF PASS | SIGNOFF OPEN on the layout of R4: electrical and routing fail, on their pending rows; 27 checks pass and five have nothing to judge | SO5 |
 | Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.087 ns worst (func, slow) | SO5 |
+| Setup and hold on the clean run, own profile with the sign-off Liberty and extraction | >= 0 ns | setup func slow +0.185 ns, shift slow +9.617 ns; hold func fast +0.093 ns, shift fast +0.091 ns; slack check of SO7 passes 42 of 42 items | R6, SO7 |
+| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; worst 1.335 ns (product[0][20] D net) | R6 |
+| Coverage, clean run | >= 90% | no figure: the coverage model does not assemble (Open items) | SO7 |
+| Turnaround of `make signoff` from a clean checkout | 6 h | 2 h 32 min to GDS; sign-off about 3 h beside views and own checks | R6, SO7 |
 | Hold, func and shift, all corners | >= 0 ns | +0.087 ns worst (shift, fast) | SO5 |
 | Port budgets against the pin edge | as specified | pass | SO5 |
 | Clock-pin slew, typical corner | <= 150 ps | 140 ps | SO5 |
@@ -48,15 +55,15 @@ it.
 | Coverage, lines and branches | >= 90% | 99.2% and 98.0% | SO5 |
 | Mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% | SO5 |
 | DRC (kit deck, density) | 0 | 0 (markers where a bond pad meets its I/O cell, inside the kit's cells, are not counted by the command) | SO5 |
-| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.772 ns, 0.363 ns | R4 |
-| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.643 ns (BCLK0), 0.249 ns (BCLK3) worst | R4 |
-| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.679 ns, 0.101 ns | R4 |
-| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 2.785 ns, 0.377 ns | R4 |
-| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.488 ns worst (slow) | R4 |
-| Gray bus delay, ten buses, slow and fast | 5.0 ns | 0.589 ns worst (slow) | R4 |
+| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.741 ns, 0.308 ns | R6 |
+| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.639 ns, 0.235 ns worst (BCLK0) | R6 |
+| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.529 ns, 0.042 ns | R6 |
+| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 2.753 ns, 0.320 ns | R6 |
+| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.585 ns worst (output write pointer, slow) | R6 |
+| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.121 ns worst (output write pointer, slow) | R6 |
 | Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | R4 |
 | No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R4 |
-| Utilization at floorplan | 52% | 52.01%, 58.24% final without fill | R4 |
+| Utilization at floorplan | 52% | 52.01%, 57.79% final without fill | R6 |
 | Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square) | SO5 |
 | Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | R4 |
 | Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2 |
@@ -66,13 +73,14 @@ it.
 ## Hand-off views
 
 `make views` writes the following into `build/flow/views/` from the routed
-database. The views of run R4 were written by `make views` on its database.
+database. The views of run R6 were written by `make views` on its final
+database (`build/flow/logs/views*.log`).
 
 | View | File |
 |---|---|
 | Layout | `final.gds` (seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill) |
 | Abstract | `leyburn_chip.lef` |
-| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_fast.lib`, one OpenROAD session each |
+| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib`, one OpenROAD session each |
 | Netlist | `final.v` |
 | Parasitics | `final.spef` (nominal), `final_slow.spef` and `final_fast.spef` (capacitance scaled by 1.12 and 0.88, as sign-off extracts) |
 | Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` |
@@ -165,19 +173,21 @@ from west to east.
 ## Open items
 
 Items that do not pass yet are listed in `signoff/pending`, one row each with
-its figure and the run that gave it. In short, run SO5 fails two checks.
+its figure and the run that gave it, or below.
 
-The slew check fails on two pins of one internal net at the slow corner:
-XNOR `_215183_` into `u_core.u_resampler.product[0][9]` (1.527 ns against
-1.5 ns). The XNOR has no larger size in the library, the router took the
-wire 0.12 pF long, and the resizer, which judges a net that it would
-rebuffer on its Steiner estimate, changed nothing in either ECO round. The
-ECO's func rounds now put a drive-4 buffer beside the driver of each net
-still over the limit after both design repairs. A trial round of that
-script on R4's database (run E4) left no internal pin over a limit, with
-setup and hold at +0.087 ns; it has not run as a stage. Run R4 was built by
-the stages of commit 88caa06. The ECO script has changed since, so `make`
-reruns the ECO rounds from the routed database.
+The coverage check of run SO7 (and of `make ci` on commit 5ab319a) fails
+before it measures: the Verilator coverage model of the bench compiles, but
+the C++ compiler emits the first lambda of the bench's main initial
+coroutine twice and the assembler stops (`symbol ... is already defined`).
+The bench without coverage builds and passes. The fault appeared when the
+cases deskew and regroup were added to the bench's initial block; the fix
+lies in the bench (function calls out of expressions, or the cases split
+into smaller initial blocks), followed by the function checks and a new
+whole sign-off run. Until then CI fails on this check.
+
+The internal slew miss of R4 is gone: global placement is timing driven
+(run P6), and in R6 no internal pin is over its limit (worst 1.335 ns on a
+product register's D net).
 
 One row, and part of another, are faults of the sign-off command rather than
 of the design. Its `top_layer` item counts each port pin, which is its bond
