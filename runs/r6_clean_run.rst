@@ -223,3 +223,34 @@ this run, and the verdict of SO7 cannot be better than SIGNOFF FAIL. The fix
 lies in the bench (calls out of expressions, or the cases split into smaller
 initial blocks) and needs a rerun of the function checks and then a new whole
 sign-off run.
+
+Gray buses
+==========
+
+``flow/gray_check.tcl`` (``make check-gray``) on R6's final database with the SPEF of each corner (``final_slow.spef``, ``final_fast.spef``), as sign-off extracts: each bit from its launch register's clock pin to the D pin of its first synchronizer flop, limits 1.0 ns spread and 5 ns delay. Its report, as written by the check:
+
+.. code-block:: text
+
+    Gray bus check: stage final, SPEF build/flow/final_slow.spef and _fast.spef, limits spread 1.0 ns, delay 5.0 ns
+    bus                                  bits corner spread_ns  delay_ns    launch  verdict
+    u_core.u_eb0.u_write_sync               9 slow      0.323     0.375     BCLK0  pass
+    u_core.u_eb0.u_write_sync               9 fast      0.124     0.154     BCLK0  pass
+    u_core.u_eb1.u_write_sync               9 slow      0.374     0.480     BCLK1  pass
+    u_core.u_eb1.u_write_sync               9 fast      0.149     0.190     BCLK1  pass
+    u_core.u_eb2.u_write_sync               9 slow      0.337     0.441     BCLK2  pass
+    u_core.u_eb2.u_write_sync               9 fast      0.129     0.178     BCLK2  pass
+    u_core.u_eb3.u_write_sync               9 slow      0.351     0.439     BCLK3  pass
+    u_core.u_eb3.u_write_sync               9 fast      0.143     0.176     BCLK3  pass
+    u_core.u_eb0.u_read_sync                9 slow      0.444     0.387  CORE_CLK  pass
+    u_core.u_eb0.u_read_sync                9 fast      0.192     0.158  CORE_CLK  pass
+    u_core.u_eb1.u_read_sync                9 slow      0.420     0.386  CORE_CLK  pass
+    u_core.u_eb1.u_read_sync                9 fast      0.188     0.158  CORE_CLK  pass
+    u_core.u_eb2.u_read_sync                9 slow      0.488     0.453  CORE_CLK  pass
+    u_core.u_eb2.u_read_sync                9 fast      0.218     0.182  CORE_CLK  pass
+    u_core.u_eb3.u_read_sync                9 slow      0.437     0.410  CORE_CLK  pass
+    u_core.u_eb3.u_read_sync                9 fast      0.191     0.166  CORE_CLK  pass
+    u_core.u_output.u_write_gray_sync       5 slow      0.585     1.121  CORE_CLK  pass
+    u_core.u_output.u_write_gray_sync       5 fast      0.247     0.465  CORE_CLK  pass
+    u_core.u_output.u_read_gray_sync        5 slow      0.359     0.483   DSD_CLK  pass
+    u_core.u_output.u_read_gray_sync        5 fast      0.149     0.199   DSD_CLK  pass
+    RESULT PASS
