@@ -182,8 +182,8 @@ Sign-off, run SO7
 
 ``make signoff`` started the whole ``signoff run signoff/leyburn.toml -j 8``
 on R6's final database and GDS at about 14:15, beside the views and own
-checks. Its closing lines, as far as it had run when this record was
-written, are below (notes left out).
+checks. It ended at about 17:20 (11,438 s). Its closing lines are below (notes
+left out).
 
 .. code-block:: text
 
@@ -203,6 +203,56 @@ written, are below (notes left out).
     PASS  slack        42 of 42 items passed, 4869 s
     PASS  corners      12 of 12 items passed, 4869 s
     PASS  grid         15 of 15 items passed, 9614 s
+    PASS  exceptions   3 of 3 items passed, 9733 s
+    PASS  sdc          27 of 27 items passed, 9733 s
+    PASS  bench        19 of 19 items passed, 10006 s
+    OPEN  routing      5 of 6 items passed, 10619 s
+    PASS  rtl          6 of 6 items passed, 10621 s
+    PASS  macros       11 of 11 items passed, 10698 s
+    PASS  gatesim      22 of 22 items passed, 10771 s
+    PASS  power        8 of 8 items passed, 10814 s
+    PASS  ir           2 of 2 items passed, 11144 s
+    PASS  mutants      2 of 2 items passed, 11144 s
+    PASS  lvs          25 of 25 items passed, 11346 s
+    PASS  drc          3 of 3 items passed, 11438 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       17 of 19 items passed, 0 s
+            fail excepted_endpoints: 328, recorded as 326 (within 0.02)
+            fail wire_length_um: 3.8172e+06, recorded as 4.1113e+06 (within 8.22e+04)
+    SIGNOFF FAIL leyburn (not signed off): 26 passed; failed: coverage, record;
+    open: routing, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Its figures: setup +0.185 ns and hold +0.047 ns (worst over modes and
+corners), power 90.432 mW, cell area 1,228,200 um2, wire length
+3,817,200 um, 62,514 timed endpoints, 328 excepted, gate-level bench 22 of 22
+(the eleven cases, deskew and regroup among them, on the synthesized and the
+final netlist), LVS 25 of 25, DRC 3 of 3 items.
+
+Before and after against SO5 (run R4):
+
+===========================  ==============  ==============
+Figure                       SO5             SO7
+===========================  ==============  ==============
+Verdict                      SIGNOFF OPEN    SIGNOFF FAIL
+Setup, worst                 +0.087 ns       +0.185 ns
+Hold, worst                  +0.087 ns       +0.047 ns
+Internal slew pins over      2               0
+Power, func workload         90.693 mW       90.432 mW
+Cell area                    1,243,450 um2   1,228,200 um2
+Wire length                  4,111,340 um    3,817,200 um
+Excepted endpoints           326             328
+Gate-level bench             18 of 18        22 of 22
+===========================  ==============  ==============
+
+The record check fails on two figures. The wire length fell by 7.2%, because
+global placement became timing driven (run P6) and keeps drivers and loads
+closer. The excepted endpoints rose from 326 to 328; which two endpoints the
+ECO rounds added under an exception was not read this session. Neither
+figure was renewed with ``--record``. The worst hold of sign-off, +0.047 ns,
+lies below the +0.091 ns that the own profile reads at the fast corner in
+each mode; where that path runs was not read this session.
 
 The electrical check fails only on the 20 bond-pad pins of the output pads,
 on its pending row (5.418 ns slow, 3.513 ns typical, 2.46 ns fast); the
@@ -219,7 +269,7 @@ holds about 890,000 lines of generated C++. The same error stops the coverage
 check of ``make ci`` on commit 5ab319a. A trial that kept the case tasks out
 of line (Verilator's ``no_inline_task``) is refused by Verilator, because the
 tasks use module variables. The coverage check therefore gives no figure in
-this run, and the verdict of SO7 cannot be better than SIGNOFF FAIL. The fix
+this run. The fix
 lies in the bench (calls out of expressions, or the cases split into smaller
 initial blocks) and needs a rerun of the function checks and then a new whole
 sign-off run.

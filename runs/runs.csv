@@ -27,4 +27,4 @@ SO5,88caa06,final,+0.087,0.000,+0.087,,0,1982768,"whole signoff run, both modes,
 P6,6657662,place,+0.114,0.000,,,,1830066,"trial: timing-driven global placement on R4 power grid, 8 threads; 16 setup endpoints repaired (2644 in R4); product register D-net 90th percentile 255 -> 120 um, largest 394 -> 485 um; ideal clocks"
 SO6,1d9d79d,final,,,,,,,"retry of the tool rows on R4 (signoff 1.6d, --only parasitics,electrical,routing -j 3): top_layer fails again on the 43 bond-pad port pins on TopMetal2; the narrowed electrical:slew/* row holds the 20 bond-pad pins and the two internal pins of R4 (SIGNOFF PARTIAL)"
 R6,5ab319a,final,+0.185,0.000,+0.091,0,0,,"clean make signoff in a fresh clone, 8/12 threads: GDS in 2 h 32 min, views and own checks beside sign-off; own checks all pass (no internal slew miss, CORE_CLK skew 0.308, Gray spread 0.585 slow); setup and hold by flow/slack_profile.tcl on the platform Liberty, func slow +0.185, shift slow +9.617, func fast hold +0.093, shift fast hold +0.091; repeats the interrupted R5 exactly"
-SO7,5ab319a,final,,,,,,,"whole signoff run on R6 (-j 8), started by make signoff beside the views and own checks: coverage ERROR (the Verilator coverage model of the bench does not assemble: duplicate lambda symbol in the bench's initial coroutine, after cases deskew and regroup were added); electrical fails only on the 20 bond-pad pins (pending tool: row); slack 42/42, corners, parasitics, crossings, equiv, antenna, grid pass; verdict in runs/r6_clean_run.rst"
+SO7,5ab319a,final,+0.185,0.000,+0.047,,0,1228200,"whole signoff run on R6 (-j 8, 11,438 s) beside the views and own checks: SIGNOFF FAIL, 26 pass; coverage ERROR (the coverage model of the bench does not assemble: duplicate lambda symbol in the bench's initial coroutine, after cases deskew and regroup); record fails on wire length (3.817e6 against 4.111e6, timing-driven placement) and excepted endpoints (328 against 326); electrical and routing fail only on their tool: pending rows; gatesim 22/22, LVS 25/25, DRC pass, power 90.4 mW, mutants pass"

@@ -21,8 +21,10 @@ timing checks pass in both modes at all three corners, and no internal pin is
 over its slew limit; the slew items fail only on the bond-pad pins, on their
 `tool:` row. The coverage check fails: its coverage model of the bench does
 not assemble since the cases deskew and regroup were added (see Open items),
-so the verdict is SIGNOFF FAIL until the bench is fixed and sign-off runs
-again. The figures below come from the runs named beside them, recorded in
+and the record check fails on the wire length, 7.2% shorter since placement
+became timing driven, and on two more excepted endpoints (328), not yet
+renewed with `--record`. The verdict of SO7 is SIGNOFF FAIL (26 checks
+pass, gate-level bench 22 of 22, LVS 25 of 25, DRC pass). The figures below come from the runs named beside them, recorded in
 `runs/` (`runs/r6_clean_run.rst` for R6 and SO7).
 
 ## Targets and results
@@ -40,7 +42,9 @@ it.
 | Setup and hold on the clean run, own profile with the sign-off Liberty and extraction | >= 0 ns | setup func slow +0.185 ns, shift slow +9.617 ns; hold func fast +0.093 ns, shift fast +0.091 ns; slack check of SO7 passes 42 of 42 items | R6, SO7 |
 | Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; worst 1.335 ns (product[0][20] D net) | R6 |
 | Coverage, clean run | >= 90% | no figure: the coverage model does not assemble (Open items) | SO7 |
-| Turnaround of `make signoff` from a clean checkout | 6 h | 2 h 32 min to GDS; sign-off about 3 h beside views and own checks | R6, SO7 |
+| Turnaround of `make signoff` from a clean checkout | 6 h | 2 h 32 min to GDS, then sign-off 3 h 11 min (11,438 s) beside views and own checks: about 5 h 45 min | R6, SO7 |
+| Sign-off verdict of the clean run | SIGNOFF PASS | SIGNOFF FAIL: coverage (model does not assemble) and record (wire length, excepted endpoints); electrical and routing only on their `tool:` rows | SO7 |
+| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass on the RTL and on the synthesized and final netlists | SO7 |
 | Hold, func and shift, all corners | >= 0 ns | +0.087 ns worst (shift, fast) | SO5 |
 | Port budgets against the pin edge | as specified | pass | SO5 |
 | Clock-pin slew, typical corner | <= 150 ps | 140 ps | SO5 |
