@@ -6,7 +6,7 @@ leyburn,bench_underruns,0
 leyburn,cell_area_um2,1.24345e+06
 leyburn,core_area_um2,3.40447e+06
 leyburn,die_area_um2,6.53314e+06
-leyburn,excepted_endpoints,326
+leyburn,excepted_endpoints,328
 leyburn,exceptions,16
 leyburn,hold_slack_ns,0.087153
 leyburn,max_delays_ns,5
@@ -15,4 +15,4 @@ leyburn,power_mw,90.693
 leyburn,setup_slack_ns,0.086692
 leyburn,synth_cells,119153
 leyburn,timed_endpoints,62513
-leyburn,wire_length_um,4.11134e+06
+leyburn,wire_length_um,3.81719e+06

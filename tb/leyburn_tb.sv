@@ -509,7 +509,12 @@ module leyburn_tb;
         best = -1;
         best_length = -1;
         for (int position = first; position + minimum <= last && start < 0; position++) begin
-            compared = (last - position < model_bits) ? last - position : model_bits;
+            // if rather than ?: here and below: the loops unroll into every
+            // call site, and a covered ?: becomes a C++ lambda in Verilator's
+            // coverage model, too many for one coroutine
+            compared = model_bits;
+            if (last - position < model_bits)
+                compared = last - position;
             length = 0;
             while (length < compared && captured[position + length][channel] === expected_bit(channel, length))
                 length++;
@@ -524,7 +529,9 @@ module leyburn_tb;
             fail($sformatf("%s: channel %0d does not carry the model stream in periods %0d..%0d for %0d bits (longest match %0d bits at %0d)",
                            what, channel, first, last - 1, minimum, best_length, best));
             for (int index = 0; index < 64; index++) begin
-                captured_bits[63 - index] = (best + index < last) ? captured[best + index][channel] : 1'b0;
+                captured_bits[63 - index] = 1'b0;
+                if (best + index < last)
+                    captured_bits[63 - index] = captured[best + index][channel];
                 model_prefix[63 - index] = expected_bit(channel, index);
             end
             note($sformatf("  captured %016h, model %016h", captured_bits, model_prefix));
