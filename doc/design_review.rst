@@ -20,18 +20,19 @@ given in the Leyburn-DSD Interface.
 The findings are listed in the table below. The last column names the bench
 run, unit bench, model test, flow run or sign-off run that covers each fault,
 with its result and the run that gave it. The nine chip-level bench runs
-passed on the RTL in run B2 (``signoff --only lock,design,bench``). They
-passed again in the whole sign-off run SO5, which also ran them on the
-synthesized netlist and on the final netlist of run R4 (gatesim, 18 of 18
-items). Timing figures from run P3 come from placement with ideal clocks and
-are estimates. Those of run SO5 come from sign-off's own extraction of the
-layout of run R4. Unit bench and model test results come from one run of
-each, which the run table does not name. What has not run is marked planned.
+passed on the RTL in run B2 (``signoff --only lock,design,bench``), and all
+eleven (deskew and regroup added) passed again in the whole sign-off run SO8,
+which also ran them on the synthesized netlist and on the final netlist of
+run R7 (gatesim, 22 of 22 items). Timing figures from run P3 come from placement with ideal clocks and are
+estimates. Those of run SO8 come from sign-off's own extraction of the
+layout of run R7, a clean ``make signoff``. Unit bench and model test results
+come from one run of each, which the run table does not name. What has not
+run is marked planned.
 
-Run SO5 did not sign the design off. Its two open checks, the slew limit on
-one internal net and on the bond-pad pins of the output pads, and a fault of
-the command's layer check, concern no finding below (Leyburn-DSD Integration
-Notes, section 8).
+Run SO8 did not sign the design off. Its verdict is SIGNOFF OPEN: its two
+failing checks fail only on faults of the command (the slew at the bond-pad
+pins of the output pads, and the layer check), which concern no finding
+below (Leyburn-DSD Integration Notes, section 8).
 
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | Id   | Failing case                             | Severity  | Fix                                        | Covered by                                 |
@@ -39,52 +40,52 @@ Notes, section 8).
 | R1   | Mirroring word (k, t) to (63-k, 31-t)    | serious   | Words n = 0 to 1,023 hold p[n] and p[n+1]. | Model test test_fold over every n: passed. |
 |      | interpolated phase 40.5 of tap 20        |           | An index n of 1,024 or more reads word     | Resampler unit bench, phase 63 with full   |
 |      | between phases 39 and 40, and the        |           | 2046-n with its halves swapped, and n =    | history: passed. Bench run exact_256 with  |
-|      | interval from phase 63 to phase 0 of the |           | 2,047 reads the low half of word 0 with 0  | phase 63: passed (runs B2, SO5).           |
+|      | interval from phase 63 to phase 0 of the |           | 2,047 reads the low half of word 0 with 0  | phase 63: passed (runs B2, SO8).           |
 |      | next tap had no word at all.             |           | beside it.                                 |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R2   | With only a value and a slope per        | serious   | A next-sample register per channel is      | Bench runs workload (no underrun, load     |
 |      | channel, a 256x segment of 356.8 core    |           | filled during the round, and all channels  | 72.82%) and identity: passed (runs B2,     |
-|      | cycles either waits for all sixteen      |           | move it into value and slope together at   | SO5).                                      |
+|      | cycles either waits for all sixteen      |           | move it into value and slope together at   | SO8).                                      |
 |      | results (529 cycles) or lets pair 0      |           | the segment boundary.                      |                                            |
 |      | change slope about 224 cycles before     |           |                                            |                                            |
 |      | pair 7, so identical channels differ.    |           |                                            |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R3   | A 48 kHz frame is 2,854.17 core cycles,  | serious   | A ratio override holds a group's step and  | Bench runs exact_256 and exact_64 on the   |
-|      | so a tracker count is 2,854 or 2,855     |           | phase at programmed values for bit-exact   | RTL: passed (runs B2, SO5). The same runs  |
+|      | so a tracker count is 2,854 or 2,855     |           | phase at programmed values for bit-exact   | RTL: passed (runs B2, SO8). The same runs  |
 |      | depending on the capturing edge, which   |           | runs. Runs with the trackers active are    | on the synthesized and final netlists      |
-|      | differs between RTL and netlist. One     |           | checked against tolerances.                | (sign-off gatesim): passed (run SO5).      |
+|      | differs between RTL and netlist. One     |           | checked against tolerances.                | (sign-off gatesim): passed (run SO8).      |
 |      | count changes an LSB and the loop then   |           |                                            |                                            |
 |      | diverges, so bit-exact netlist runs      |           |                                            |                                            |
 |      | fail.                                    |           |                                            |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R4   | Members skewed by exactly half a frame   | serious   | Members must lie within half a frame less  | Input unit bench deskew and deskew2 (-63   |
 |      | early and late present the same FSYNC    |           | one BCLK period of the reference. The      | and +63 BCLK): passed. Bench run identity: |
-|      | phase, and near that skew the pairing    |           | offset is fixed once when a port is        | passed (runs B2, SO5).                     |
+|      | phase, and near that skew the pairing    |           | offset is fixed once when a port is        | passed (runs B2, SO8).                     |
 |      | flips with synchronizer timing.          |           | admitted.                                  |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R5   | A port reset cleared only the write end  | serious   | Each domain reset covers both ends of its  | Input unit bench lost (ports 0 and 2 reset |
 |      | of its buffer. With the read pointer at  |           | buffer, pointers and synchronizers,        | in traffic): passed. Port resets in        |
 |      | 300 the reader saw 212 words and read    |           | through a reset synchronizer in each       | exact_256 with the read pointer below and  |
-|      | stale ones, and at 100 it saw 412, more  |           | clock. A port is admitted again only after | above 256 words: passed (runs B2, SO5).    |
+|      | stale ones, and at 100 it saw 412, more  |           | clock. A port is admitted again only after | above 256 words: passed (runs B2, SO8).    |
 |      | than exist. The output reset had the     |           | its new write pointer has arrived, and is  |                                            |
 |      | same fault.                              |           | deskewed again.                            |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R6   | A datapath reset cleared the coefficient | serious   | Only rst_n clears the coefficient banks,   | Resampler unit bench (history clear 257    |
 |      | banks again, and table writes made       |           | and a datapath reset clears the history    | cycles after release, refusals): passed.   |
 |      | during it were accepted and then erased, |           | only. Commits and fetches are refused and  | Datapath reset in exact_256 and refused    |
-|      | which left all sixteen outputs silent.   |           | flagged while the datapath is in reset or  | writes in table: passed (runs B2, SO5).    |
+|      | which left all sixteen outputs silent.   |           | flagged while the datapath is in reset or  | writes in table: passed (runs B2, SO8).    |
 |      |                                          |           | a clear runs.                              |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R7   | The DSD pins were driven low during the  | serious   | During output reset and underrun every pin | Control unit bench (pattern in reset and   |
 |      | output reset, which is a negative        |           | carries 0x69 from a DSD_CLK counter that   | underrun): passed. Output reset in         |
 |      | full-scale step at every DAC channel.    |           | only rst_n resets.                         | exact_64 and the faults run: passed (runs  |
-|      |                                          |           |                                            | B2, SO5).                                  |
+|      |                                          |           |                                            | B2, SO8).                                  |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | R8   | In scan shift, a soft-reset bit shifted  | serious   | In test_mode every reset net, the soft     | Scan shift simulation through all three    |
 |      | to its active value reset the trackers,  |           | resets included, comes directly from       | chains, all six soft-reset bits at 1 for   |
 |      | the resampler and 2,240 engine state     |           | rst_n.                                     | 72 edges: chains intact, no clear during   |
 |      | bits in the middle of the shift.         |           |                                            | shift, on the placed netlist (run S2) and  |
-|      |                                          |           |                                            | the final netlist (run R4). A reset pin    |
+|      |                                          |           |                                            | the final netlist (run R7). A reset pin    |
 |      |                                          |           |                                            | driven by a soft-reset bit fails it (run   |
 |      |                                          |           |                                            | S2).                                       |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
@@ -93,7 +94,7 @@ Notes, section 8).
 |      | ns with derate against 7.079 ns.         |           | two 3:2 levels. Feedback is a constant     | (run P3, ideal clocks, estimate), and      |
 |      |                                          |           | plus a quantizer-gated term, the sum is    | -0.145 ns as the worst path of run SO1.    |
 |      |                                          |           | two bits wider than the integrator, and    | Sign-off setup at the slow corner, worst   |
-|      |                                          |           | the clip is applied by forcing gates.      | of every func path: +0.087 ns (run SO5).   |
+|      |                                          |           | the clip is applied by forcing gates.      | of every func path: +0.185 ns (run SO8).   |
 |      |                                          |           | Selects are one-hot and replicated. The    |                                            |
 |      |                                          |           | budget is 6.36 ns with derate.             |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
@@ -101,19 +102,19 @@ Notes, section 8).
 |      | 2 ns after the DSD_CLK edge at the pin,  |           | corner, sit between each DSD output        | (run P1), hence six. Sign-off hold at the  |
 |      | against a 3 ns hold at the DAC.          |           | register and its pad.                      | fast corner, worst of every func endpoint, |
 |      |                                          |           |                                            | the DSD outputs held to 3 ns at the pin    |
-|      |                                          |           |                                            | among them: +0.087 ns (run SO5).           |
+|      |                                          |           |                                            | among them: +0.093 ns (run SO8).           |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m2   | The insertion budget lines summed to 3.5 | minor     | The raw budget is 3.3 ns, which is 3.465   | Clock check (flow/clock_check.tcl) on the  |
 |      | ns, so the 5% late derate took a tree    |           | ns with derate.                            | routed, extracted database at the slow     |
 |      | that met every line to 3.675 ns.         |           |                                            | corner with derates: CORE_CLK insertion    |
-|      |                                          |           |                                            | 2.772 ns against 3.5 ns (run R4). It fails |
+|      |                                          |           |                                            | 2.741 ns against 3.5 ns (run R7). It fails |
 |      |                                          |           |                                            | on a damaged skew limit (make own-demo,    |
-|      |                                          |           |                                            | run R4).                                   |
+|      |                                          |           |                                            | run R7).                                   |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m3   | Adding or removing the lowest-numbered   | minor     | A GROUP write is taken at once while ports | Bench run regroup, seven GROUP writes      |
 |      | member of a running group moves its      |           | run, resets no port and keeps each port's  | while every port runs: passed on the RTL   |
 |      | reference. The plan said the other       |           | offset (Interface, section 9.5). A host    | and on the synthesized and final netlists  |
-|      | members step by up to half a frame; the  |           | changes membership only while the group is | (run SO7). The lowest-member case with an  |
+|      | members step by up to half a frame; the  |           | changes membership only while the group is | (run SO8). The lowest-member case with an  |
 |      | RTL moves them by whole frames when the  |           | stopped, or resets a moved port so that it | offset from another group is read from the |
 |      | joining port's offset was fixed in       |           | is paired again.                           | RTL and not run.                           |
 |      | another group.                           |           |                                            |                                            |
@@ -121,36 +122,36 @@ Notes, section 8).
 | m4   | A 28-bit sum of four 28-bit operands     | minor     | The sum is two bits wider than the         | Model test                                 |
 |      | loses its carry, so a full integrator    |           | integrator.                                | test_sum_fits_two_bits_above_width, W = 24 |
 |      | plus a full-scale input wraps before the |           |                                            | to 32: passed. Overload with instability   |
-|      | clip sees it.                            |           |                                            | resets in faults: passed (runs B2, SO5).   |
+|      | clip sees it.                            |           |                                            | resets in faults: passed (runs B2, SO8).   |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m5   | Loading 1,024 words over SPI at 10 MHz   | minor     | Runs load only the words that they use,    | Bench run table, which loads only the      |
-|      | takes about 6.5 ms (0.9 M core cycles)   |           | after the clear. One run loads and reads   | words it needs: passed (runs B2, SO5). The |
+|      | takes about 6.5 ms (0.9 M core cycles)   |           | after the clear. One run loads and reads   | words it needs: passed (runs B2, SO8). The |
 |      | in every run.                            |           | back table words.                          | nine bench runs take 15.6 s of Verilator   |
 |      |                                          |           |                                            | time (run B2).                             |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m6   | At 24 bits the input must lose LSBs to   | minor     | The specification derives the formats for  | Formats for W = 24 to 32 in the            |
 |      | keep loop headroom, which the plan did   |           | every width from 24 to 32.                 | specification. Model tests at W = 24, 28   |
 |      | not say for other widths.                |           |                                            | and 32: passed. Bench and gate-level runs  |
-|      |                                          |           |                                            | at W = 24: passed (run SO5).               |
+|      |                                          |           |                                            | at W = 24: passed (run SO8).               |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m7   | Counting the 16-bit FIFO word as the     | minor     | The tracker's output event is the output   | Input unit bench tracker and tracker_low:  |
 |      | tracker's output event puts the step off |           | frame at fs_out.                           | passed. Bench run tracker at 64x and 256x: |
-|      | by a factor of 64 or 256.                |           |                                            | passed (runs B2, SO5).                     |
+|      | by a factor of 64 or 256.                |           |                                            | passed (runs B2, SO8).                     |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | S1   | Losing or resetting the reference port   | serious   | A port with no frame for 8,192 core cycles | Input unit bench lost (reference lost and  |
 |      | stopped every port of its group.         |           | is marked LOST. The reference passes to    | returned, alignment kept): passed. Bench   |
-|      |                                          |           | the lowest-numbered live member with the   | run review: passed (runs B2, SO5).         |
+|      |                                          |           | the lowest-numbered live member with the   | run review: passed (runs B2, SO8).         |
 |      |                                          |           | alignment kept, and a returning port is    |                                            |
 |      |                                          |           | admitted against it.                       |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | S2   | The resampling step was open loop. A     | serious   | The reference fill is fed back on the      | Input unit bench trim (TRIM 8,192 lowered  |
 |      | count error of one core cycle in 11,417  |           | step, clipped to 2^-10, which holds the    | the mean fill by 32.6 words, 32 expected): |
 |      | at 192 kHz drifts the fill by about 17   |           | fill within the bound given in the         | passed. TRIM in bench run review: passed   |
-|      | frames per second, so a buffer overflows |           | specification. TRIM forces a known step    | (runs B2, SO5).                            |
+|      | frames per second, so a buffer overflows |           | specification. TRIM forces a known step    | (runs B2, SO8).                            |
 |      | or runs empty within seconds.            |           | error.                                     |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | S3   | While the datapath was stopped the ports | serious   | Both ends of every elastic buffer are held | Bench run review (restart after RUN = 0):  |
-|      | kept writing, so their buffers           |           | in reset while the datapath or output side | passed (runs B2, SO5).                     |
+|      | kept writing, so their buffers           |           | in reset while the datapath or output side | passed (runs B2, SO8).                     |
 |      | overflowed, and after the restart the    |           | is stopped or in reset, or DSD_CLK is      |                                            |
 |      | members were no longer aligned.          |           | lost. Groups are admitted and deskewed     |                                            |
 |      |                                          |           | again on restart.                          |                                            |
@@ -160,8 +161,8 @@ Notes, section 8).
 |      | in capture could fail hold.              |           | SCAN_CLK with no functional crossing       | Shift hold -0.018 ns after the clock tree  |
 |      |                                          |           | exceptions, and hold is repaired.          | (run T2), repaired by the ECO's shift      |
 |      |                                          |           |                                            | round. Sign-off in shift, worst of three   |
-|      |                                          |           |                                            | corners: setup +9.765 ns and hold +0.087   |
-|      |                                          |           |                                            | ns (run SO5).                              |
+|      |                                          |           |                                            | corners: setup +9.617 ns and hold +0.047   |
+|      |                                          |           |                                            | ns (run SO8).                              |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 
 2 Open points
@@ -169,26 +170,24 @@ Notes, section 8).
 
 The following points of cover are still open:
 
-* Two mutants over all modules survive in run M2 (28 of 30 caught, bar 26):
-  the lost reset of one engine bank, which the held-channel zeroing always
-  masks, and a coefficient-bank write that only changes a read register no
-  output uses before its next read. Two control-logic mutants survive
-  (18 of 20, bar 14) in realignment and boundary terms that only a skew or a
-  GROUP write outside the specification would show.
-* The scan shift simulation of R8 runs without cell delays (runs S2 and R4),
+* Two mutants over all modules survive the mutants check of ``make ci`` on
+  commit b7c6177 (28 of 30 caught, bar 26), as in run M2: the lost reset of
+  one engine bank, which the held-channel zeroing always masks, and a
+  coefficient-bank write that only changes a read register no output uses
+  before its next read. One control-logic mutant survives (19 of 20, bar
+  14), the interpolator's boundary term below.
+* The scan shift simulation of R8 runs without cell delays (runs S2 and R7),
   because the kit's cell models give none. It shows that no soft-reset bit
   clears a register during the shift, but not a hold race in the shift, and
   it does not simulate capture. Shift and capture timing rests on the shift
-  mode of run SO5.
+  mode of run SO8.
 * Bench run regroup changes group membership while every port runs (m3) and
-  passed on the RTL in run SO7. The lowest-member case with an offset from
-  another group is read from the RTL and not run. The control mutant of the
-  interpolator's held running flags (its boundary term) still survives the
-  mutants check of ``make ci`` on commit 5ab319a, which caught the realignment
-  term's mutant with this case: it
-  needs two GROUP writes within one output segment, and SPI writes lie at
-  least 347 core cycles apart against segments of 357 and 388 cycles, so no
-  test through the pins shows it.
-* The coverage check of run SO7 gives no figure: its coverage model of the
-  bench does not assemble since the cases deskew and regroup were added
-  (run R6 record).
+  passed on the RTL and on the synthesized and final netlists in run SO8. The
+  lowest-member case with an offset from another group is read from the RTL
+  and not run. The control mutant of the interpolator's held running flags
+  (its boundary term) still survives the mutants check of ``make ci`` on
+  commit b7c6177 (19 of 20 control mutants caught), which caught the
+  realignment term's mutant with this case: it needs two GROUP writes within
+  one output segment, and SPI writes lie at least 347 core cycles apart
+  against segments of 357 and 388 cycles, so no test through the pins shows
+  it.

@@ -19,8 +19,9 @@ device up and loads its filter table over SPI.
 
 The pins, formats and registers are given in the Leyburn-DSD Interface and the
 architecture in the Leyburn-DSD Specification. The figures below come from the
-layout of run R4 and from the sign-off run SO5 on that layout. The design is
-not signed off, for the reasons given in section 8.
+layout of run R7, a clean ``make signoff`` of release 1.0, and from the
+sign-off run SO8 on that layout. The design is not signed off, for the
+reasons given in section 8.
 
 2 Pad ring
 ==========
@@ -28,7 +29,7 @@ not signed off, for the reasons given in section 8.
 2.1 Outline
 -----------
 
-The outline of run R4 is given below. It has been fixed since RTL freeze.
+The outline of run R7 is given below. It has been fixed since RTL freeze.
 
 ================  ===============================================================
 Item              Value
@@ -77,7 +78,7 @@ The bond pads lie at an even pitch along each side. The order of the pads is
 given in the Leyburn-DSD Specification, section 8, where pad 1 of the west and
 east sides is the southmost and pad 1 of the north and south sides the
 westmost. Pad n then has its centre at the first centre plus n - 1 pitches.
-The centres below are read from the DEF of run R4, in die coordinates with the
+The centres below are read from the DEF of run R7, in die coordinates with the
 origin at the south-west corner.
 
 =======  =====  =======  ======================  ======================
@@ -106,7 +107,7 @@ typ_1p20V_25C        1.20 V    3.3 V     25 C          Clock-pin slew, power, IR
 fast_1p32V_m40C      1.32 V    3.6 V     -40 C         Hold
 ===================  ========  ========  ============  ============================
 
-Run SO5 gives the supply figures below for the functional workload at 137 MHz.
+Run SO8 gives the supply figures below for the functional workload at 137 MHz.
 Both rest on the typical corner alone, on activity from a simulation without
 cell delays (so glitch power is left out), and on a static analysis that
 leaves out the pads' own current, so they are estimates.
@@ -114,9 +115,9 @@ leaves out the pads' own current, so they are estimates.
 =============================  ==================================  ======
 Figure                         Value                               Run
 =============================  ==================================  ======
-Power                          90.7 mW, of which the clock          SO5
+Power                          90.4 mW, of which the clock          SO8
                                38.7 mW and the pads 8.8 mW
-Static IR drop, VDD and VSS    1.62 mV (0.135%), limit 2.5%         SO5
+Static IR drop, VDD and VSS    1.34 mV (0.111%), limit 2.5%         SO8
 =============================  ==================================  ======
 
 3 Board drivers and loads
@@ -143,14 +144,14 @@ times at the bond pads below show. They were not analysed for other loads.
 ===========================  ===========  =============  ==============
 Pad into board load          Corner       Transition     Run
 ===========================  ===========  =============  ==============
-Out16mA into 10 pF           slow         2.81 ns        R4 (flow)
-Out4mA into 5 pF             slow         5.418 ns       SO5
-Out4mA into 5 pF             typical      3.513 ns       SO5
-Out4mA into 5 pF             fast         2.46 ns        SO5
+Out16mA into 10 pF           slow         2.81 ns        R7 (flow)
+Out4mA into 5 pF             slow         5.418 ns       SO8
+Out4mA into 5 pF             typical      3.513 ns       SO8
+Out4mA into 5 pF             fast         2.46 ns        SO8
 ===========================  ===========  =============  ==============
 
 The Out16mA figure comes from the flow's own timing report of the final
-database of run R4, because sign-off names only the worst pins.
+database of run R7, because sign-off names only the worst pins.
 
 4 Clocks
 ========
@@ -175,7 +176,7 @@ SCAN_CLK   ``core_clk``    25 MHz at most                 40.0 ns         Tester
 BCLK is 128 times the frame rate of its port, which lies between 32 kHz and
 192 kHz. The core clock has a single frequency. Timing is closed at
 137 MHz, and the load of the busiest case (72.82% against a limit of 75%, runs
-M2 and SO5) was measured there. A slower core clock raises the load in
+M2 and SO8) was measured there. A slower core clock raises the load in
 proportion, and no other core frequency was simulated.
 
 No jitter figure is specified apart from the setup uncertainty of each clock
@@ -190,16 +191,16 @@ Interface, sections 3.3 and 4.3.
 
 Insertion delay counts from the clock pad's pin to every register and SRAM
 clock pin of the domain. The clock check measured it on the routed, extracted
-database of run R4 at the slow corner with the sign-off derates, in func for
+database of run R7 at the slow corner with the sign-off derates, in func for
 the functional clocks and in shift for SCAN_CLK. The figures are given below.
 
 =========  ==========================  ==========================  ==============
 Clock      Insertion                   Skew                        Limits
 =========  ==========================  ==========================  ==============
-CORE_CLK   2.772 ns (R4)               0.363 ns (R4)               3.5 ns, 0.6 ns
-BCLK0..3   1.643 ns worst, BCLK0 (R4)  0.249 ns worst, BCLK3 (R4)  3.5 ns, 0.5 ns
-DSD_CLK    1.679 ns (R4)               0.101 ns (R4)               3.5 ns, 0.5 ns
-SCAN_CLK   2.785 ns (R4)               0.377 ns (R4)               3.5 ns, 0.6 ns
+CORE_CLK   2.741 ns (R7)               0.308 ns (R7)               3.5 ns, 0.6 ns
+BCLK0..3   1.639 ns worst, BCLK0 (R7)  0.235 ns worst, BCLK0 (R7)  3.5 ns, 0.5 ns
+DSD_CLK    1.529 ns (R7)               0.042 ns (R7)               3.5 ns, 0.5 ns
+SCAN_CLK   2.753 ns (R7)               0.320 ns (R7)               3.5 ns, 0.6 ns
 =========  ==========================  ==========================  ==============
 
 The port budgets of section 6 count from the clock edge at the pin, so these
@@ -234,8 +235,8 @@ core cycles after the release.
 ---------------------
 
 Every chip-level bench run sets the device up with the sequence below. The
-runs passed on the RTL in runs B2 and SO5, and on the synthesized and final
-netlists in run SO5. Each step is one SPI transaction. The command byte is the
+runs passed on the RTL in runs B2 and SO8, and on the synthesized and final
+netlists in run SO8. Each step is one SPI transaction. The command byte is the
 register address for a write and 0x80 plus the address for a read, and the
 data follow in 16-bit frames, MSB first.
 
@@ -313,11 +314,13 @@ Pins                                        Reference          Board requirement
 The ``spi_miso`` constraint on CORE_CLK holds the pin for 3 ns after each
 ``core_clk`` edge and lets it settle within one core period and 3 ns, which
 gives that MISO valid time. Sign-off judged every budget against the pin
-edge, and all passed in run SO5, with setup at +0.087 ns and hold at
-+0.087 ns worst over every path, mode and corner. In the flow's own report of
-the final database of run R4, the latest DSD pin settles 12.147 ns after the
-DSD_CLK edge at its pin at the slow corner (``dsd_data[10]``, slack
-+30.791 ns).
+edge, and all passed in run SO8, with setup at +0.185 ns and hold at
++0.047 ns worst over every path, mode and corner; the worst hold is the
+input ``tdm1_data`` in shift at the slow corner, and in func the worst hold
+is +0.093 ns (fast corner). In the flow's own report of
+the final database of run R7, the latest DSD pin settles 11.989 ns after the
+DSD_CLK edge at its pin at the slow corner (``dsd_data[1]``, slack
++30.949 ns).
 
 6.2 Shift mode
 --------------
@@ -342,9 +345,10 @@ Every input but ``core_clk`` and ``scan_en``     Change no earlier than 2.0 ns a
                                                  most 10 pF
 ===============================================  ===================================  ======================
 
-Run SO5 gives shift setup +9.765 ns at the slow corner and shift hold
-+0.087 ns at the fast corner. The three chains hold 3,036, 3,036 and 3,035
-scan flops (run R4).
+Run SO8 gives shift setup +9.617 ns at the slow corner and shift hold
++0.047 ns at the slow corner (``tdm1_data`` into its sample flop) and
++0.091 ns at the fast corner. The three chains hold 3,036, 3,036 and 3,035
+scan flops (run R7).
 
 7 Hand-off views
 ================
@@ -380,11 +384,11 @@ of the kit's fast corner at -55 C beside the cells and pads at -40 C. No
 Liberty view is written for shift. The final stage also writes
 ``final_pg.v`` with the supply pins, which ``make views`` does not copy.
 
-The views of run R4 were written by ``make views`` on its database before the
-typical corner was added, so they hold the slow and fast Liberty views only.
-No typical view has been written from a routed database yet.
+The views of run R7 were written by ``make views`` within ``make signoff``
+on its final database, the three Liberty views among them. Their sizes and
+SHA-256 prefixes are listed in the record of run R7.
 
-In the LEF and netlist of run R4 the supply bond pads sit on nets named after
+In the LEF and netlist of run R7 the supply bond pads sit on nets named after
 the ring pins of the north-west corner cell. The seven VDD bond pads form the
 pin ``IO_CORNER_NORTH_WEST_INST.vdd_RING`` and the seven VSS bond pads the
 pin ``IO_CORNER_NORTH_WEST_INST.vss_RING``, and the ``iovdd_RING`` and
@@ -396,42 +400,41 @@ by these names.
 8 Open items
 ============
 
-The whole sign-off command ran on the layout of run R4 in both modes as run
-SO5. Its verdict is SIGNOFF OPEN. Of the checks with anything to judge, 27
+The whole sign-off command ran on the layout of run R7 in both modes as run
+SO8. Its verdict is SIGNOFF OPEN. Of the checks with anything to judge, 28
 pass, and the electrical and routing checks fail, each only on the items of
-its pending row. These items are listed below.
+its pending row, whose reason starts with ``tool:`` because the fault lies in
+the command. These items are listed below.
 
 =====================  ==========================================  ======  ==============================================
 Item                   Figure                                      Run     State
 =====================  ==========================================  ======  ==============================================
-Slew, internal         1.527 ns against 1.5 ns at the slow corner  SO5     A drive-4 buffer beside the driver of such a
-                       on 2 pins of one net, XNOR ``_215183_``             net left no internal pin over a limit in trial
-                       into ``u_core.u_resampler.product[0][9]``           round E4, with setup and hold at +0.087 ns. It
-                                                                           has not run as a stage.
-Slew, bond-pad pins    20 bond-pad pins of the output pads, up     SO5     Judged by sign-off, which refuses these pins
-                       to 5.418 ns into the board load                     under ``[[timing.macro_pin]]`` because the
-                                                                           LEF gives the bond pad the class COVER. No
-                                                                           own check stands in.
-Signal layers          43 nets above Metal5, each a port whose     SO1 to  A fault of the command. The own check
-                       pin is its bond pad on TopMetal2            SO5     ``flow/top_layer_check.py`` finds no wire or
-                                                                           via of a signal net above Metal5 (run R4).
+Slew, bond-pad pins    20 bond-pad pins of the output pads, up     SO8     Judged by sign-off against 1.5 ns, which
+                       to 5.418 ns into the board load                     refuses these pins under
+                                                                           ``[[timing.macro_pin]]`` because the LEF gives
+                                                                           the bond pad the class COVER. Each is the
+                                                                           node of its pad cell's listed pin.
+                                                                           ``flow/slew_check.tcl`` judges every other
+                                                                           pin in both modes at every corner: none over,
+                                                                           worst 1.335 ns (run R7).
+Signal layers          43 nets above Metal5, each a port whose     SO8     A fault of the command. The own check
+                       pin is its bond pad on TopMetal2                    ``flow/top_layer_check.py`` finds no wire or
+                                                                           via of a signal net above Metal5 (run R7).
 =====================  ==========================================  ======  ==============================================
 
-The XNOR has no larger size in the library and its routed wire carries
-0.12 pF. Its setup slack is +2.4 ns (run R4). The hand-off views of run R4
-come from the database that still holds this net. ``make`` now reruns the ECO
-rounds with the new step, which will change the final database and its
-views, and that rebuild has not run.
+No internal pin is over a slew limit in run R7. The internal net that run R4
+left over the limit is gone since global placement became timing driven.
 
 The following were not checked, or only in part:
 
 * Antenna rules at the inputs of bondpad_70x70, sg13g2_IOPadOut16mA and
-  sg13g2_IOPadOut4mA, for want of ANTENNAGATEAREA in their LEF (run SO5).
+  sg13g2_IOPadOut4mA, for want of ANTENNAGATEAREA in their LEF (run SO8).
 * The 843 DRC markers where a bond pad meets its I/O cell (Pad.fR on Metal2
   to TopMetal2) lie inside the kit's cells and are not counted by the
-  sign-off command (run SO5). The kit's deck reports them on the GDS.
-* The scan shift simulation of the final netlist runs without cell delays and
-  does not simulate capture (run R4). Shift and capture timing rests on the
-  shift mode of run SO5.
+  sign-off command (run SO5). The kit's deck reports them on the GDS; they
+  were not counted again on the GDS of run R7.
+* The scan shift simulation of the final netlist runs without cell delays
+  and does not simulate capture (run R7). Shift and capture timing rests on
+  the shift mode of run SO8.
 * The power and IR drop figures of section 2.4 are estimates, for the reasons
   given there.

@@ -1120,73 +1120,73 @@ P3, whose timing is an estimate with ideal clocks (section 9.6). Sections 6,
 7.3, 9.6, 11 and 13 were written before layout and say that routing, the Gray
 bus figures, the power and the scan shift simulation had not run. The chip has
 since been taken through the clock trees (run T2), routing, the ECO stage and
-a filled GDS with a seal ring (runs R1 to R4), and the whole sign-off command
-has run on the layout of run R4 in both modes (run SO5). The figures of those
-runs stand in their records and supersede the estimates here. The engine
-trial synthesis of section 9.1, the unit trial syntheses of sections 7.1 and
-9.3, and the model sweeps of section 2.6 were run outside the repository. The
-model figures of section 2.6 that name a test come from one run of
+a filled GDS with a seal ring (runs R1 to R7). Release 1.0 rests on run R7, a
+``make signoff`` from a clean checkout (layout of commit 92a5f11's flow,
+sign-off at commit b7c6177), and on the whole sign-off command's run SO8 on
+its layout in both modes. The figures of those runs stand in their records
+and supersede the estimates here. The engine trial synthesis of section 9.1,
+the unit trial syntheses of sections 7.1 and 9.3, and the model sweeps of
+section 2.6 were run outside the repository. The model figures of section
+2.6 that name a test come from one run of
 ``pytest -s model/tests/test_engine.py``, in which all 34 tests passed.
 
-The design is not signed off. The verdict of run SO5 is SIGNOFF OPEN. Of the
-checks with anything to judge, 27 pass, and the electrical and routing checks
-fail, each only on the items of its pending row. The limits that the layout
-meets are given below with the runs that measured them.
+The design is not signed off. The verdict of run SO8 is SIGNOFF OPEN. Of the
+checks with anything to judge, 28 pass, and the electrical and routing checks
+fail, each only on the items of its pending row, whose reason starts with
+``tool:``: both are faults of the sign-off command, and an own check stands
+in for each. The limits that the layout meets are given below with the runs
+that measured them.
 
 ==============================================  ==========================================  ======
 Limit                                           Result                                      Run
 ==============================================  ==========================================  ======
-Setup, func and shift, every corner             +0.087 ns worst (func, slow)                SO5
-Hold, func and shift, every corner              +0.087 ns worst (shift, fast)               SO5
-Port budgets against the pin edge               pass                                        SO5
-Clock-pin slew at the typical corner, 150 ps    140 ps                                      SO5
-LVS, antenna, DRC with density                  clean (25 of 25 items), pass, 0 markers     SO5
-Gate-level bench, synthesized and final         18 of 18 items                              SO5
-Coverage of lines and branches, 90%             99.2% and 98.0%                             SO5
-Static IR drop, 2.5%                            0.135% (1.62 mV), estimate                  SO5
-Insertion delay, 3.5 ns                         2.785 ns worst (SCAN_CLK)                   R4
-Skew, 0.6 ns on CORE_CLK and SCAN_CLK           0.363 ns and 0.377 ns                       R4
-Skew, 0.5 ns on each BCLK and DSD_CLK           0.249 ns worst (BCLK3), 0.101 ns            R4
-Gray bus spread and delay, 1.0 ns and 5 ns      0.488 ns and 0.589 ns worst (slow)          R4
-Scan shift through the three chains             3,036, 3,036 and 3,035 flops intact         R4
-Control outputs known after reset               69 of 69 bits                               R4
-Load at 256x, 75%, and underruns, 0             72.82% and 0                                SO5
+Setup, func and shift, every corner             +0.185 ns worst (func, slow)                SO8
+Hold, func and shift, every corner              +0.047 ns worst (shift, slow)               SO8
+Port budgets against the pin edge               pass                                        SO8
+Clock-pin slew at the typical corner, 150 ps    105 ps                                      SO8
+Slew, every pin but the bond pads, 1.5 ns       1.335 ns worst                              R7
+LVS, antenna, DRC with density                  clean (25 of 25 items), pass, 0 markers     SO8
+Gate-level bench, synthesized and final         22 of 22 items                              SO8
+Coverage of lines and branches, 90%             99.15% and 98.01%                           SO8
+Mutants, 85% of 30 and 70% of 20                28 of 30 and 19 of 20                       SO8
+Static IR drop, 2.5%                            0.111% (1.34 mV), estimate                  SO8
+Insertion delay, 3.5 ns                         2.753 ns worst (SCAN_CLK)                   R7
+Skew, 0.6 ns on CORE_CLK and SCAN_CLK           0.308 ns and 0.320 ns                       R7
+Skew, 0.5 ns on each BCLK and DSD_CLK           0.235 ns worst (BCLK0), 0.042 ns            R7
+Gray bus spread and delay, 1.0 ns and 5 ns      0.585 ns and 1.121 ns worst (slow)          R7
+Scan shift through the three chains             3,036, 3,036 and 3,035 flops intact         R7
+Control outputs known after reset               69 of 69 bits                               R7
+Load at 256x, 75%, and underruns, 0             72.82% and 0                                SO8
 ==============================================  ==========================================  ======
 
-Run SO5 also gives 90.7 mW for the functional workload at 137 MHz, of which
+Run SO8 also gives 90.4 mW for the functional workload at 137 MHz, of which
 the clock takes 38.7 mW and the pads 8.8 mW. It rests on the typical corner
 alone and on activity from a simulation without cell delays, so it is an
 estimate, and the IR drop that rests on it is one too.
 
-The chip-level bench passes all nine runs on the RTL: smoke, workload,
-identity, exact_256, exact_64, tracker, table, faults and review. The same
-runs pass on the synthesized netlist and on the final netlist of run R4, from
-three random starts and from all ones (run SO5).
+The chip-level bench passes all eleven runs on the RTL: smoke, workload,
+identity, exact_256, exact_64, tracker, table, faults, review, deskew and
+regroup. The same runs pass on the synthesized netlist and on the final
+netlist of run R7, from three random starts and from all ones (run SO8).
 
 The following points are open:
 
-* Slew exceeds 1.5 ns at the slow corner on two pins of one internal net, the
-  XNOR ``_215183_`` into ``u_core.u_resampler.product[0][9]`` (1.527 ns, run
-  SO5). The XNOR has no larger size, and its routed wire carries 0.12 pF. The
-  ECO stage now places a drive-4 buffer beside the driver of each net still
-  over the limit after both design repairs. In trial round E4, on which only
-  the timing checks of the sign-off command ran, that step left no internal
-  pin over a limit. It has not run as a stage.
 * Sign-off judges the slew at the 20 bond-pad pins of the output pads (up to
-  5.418 ns into the board load, run SO5) and refuses those pins under
+  5.418 ns into the board load, run SO8) and refuses those pins under
   ``[[timing.macro_pin]]``, because the LEF gives the bond pad the class
-  COVER. No own check stands in for this part.
+  COVER. ``flow/slew_check.tcl`` judges every other pin in its place (run
+  R7: none over).
 * The routing check's ``top_layer`` item counts the 43 ports, whose pins are
-  their bond pads on TopMetal2, as signal nets above Metal5 (runs SO1 to SO5).
-  This is a fault of the command. ``flow/top_layer_check.py`` finds no wire or
-  via of a signal net above Metal5 (run R4).
-* Two mutants over all modules and two in control logic survive runs M2 and
-  SO5 (28 of 30 and 18 of 20 caught, against bars of 26 and 14). Each changes
-  nothing that the specification lets a test observe, for the reasons given
-  in the run record.
+  their bond pads on TopMetal2, as signal nets above Metal5 (runs SO1 to SO5,
+  SO7 and SO8). This is a fault of the command. ``flow/top_layer_check.py``
+  finds no wire or via of a signal net above Metal5 (run R7).
+* Two mutants over all modules and one in control logic survive run SO8 (28
+  of 30 and 19 of 20 caught, against bars of 26 and 14). Each changes
+  nothing that the specification lets a test observe through the pins, for
+  the reasons given in the Leyburn-DSD Design Review, section 2.
 * The scan shift simulation runs without cell delays and does not simulate
-  capture (runs S2 and R4). Shift and capture timing rests on the shift mode
-  of run SO5.
+  capture (runs S2 and R7). Shift and capture timing rests on the shift mode
+  of run SO8.
 * A port readmitted while the lowest-numbered member of its group is not live
   is aligned only if it lies within the skew range of the temporary reference.
 * Frames around a dropped frame of a live member are not guaranteed to be

@@ -28,3 +28,7 @@ P6,6657662,place,+0.114,0.000,,,,1830066,"trial: timing-driven global placement 
 SO6,1d9d79d,final,,,,,,,"retry of the tool rows on R4 (signoff 1.6d, --only parasitics,electrical,routing -j 3): top_layer fails again on the 43 bond-pad port pins on TopMetal2; the narrowed electrical:slew/* row holds the 20 bond-pad pins and the two internal pins of R4 (SIGNOFF PARTIAL)"
 R6,5ab319a,final,+0.185,0.000,+0.091,0,0,,"clean make signoff in a fresh clone, 8/12 threads: GDS in 2 h 32 min, views and own checks beside sign-off; own checks all pass (no internal slew miss, CORE_CLK skew 0.308, Gray spread 0.585 slow); setup and hold by flow/slack_profile.tcl on the platform Liberty, func slow +0.185, shift slow +9.617, func fast hold +0.093, shift fast hold +0.091; repeats the interrupted R5 exactly"
 SO7,5ab319a,final,+0.185,0.000,+0.047,,0,1228200,"whole signoff run on R6 (-j 8, 11,438 s) beside the views and own checks: SIGNOFF FAIL, 26 pass; coverage ERROR (the coverage model of the bench does not assemble: duplicate lambda symbol in the bench's initial coroutine, after cases deskew and regroup); record fails on wire length (3.817e6 against 4.111e6, timing-driven placement) and excepted endpoints (328 against 326); electrical and routing fail only on their tool: pending rows; gatesim 22/22, LVS 25/25, DRC pass, power 90.4 mW, mutants pass"
+R7,92a5f11,final,+0.185,0.000,+0.091,0,0,,"clean make gds in a fresh clone with empty build (8/12 threads): 72 min (4,328 s), then pulled to b7c6177 (bench and record only) and make signoff resumed with no stage rebuilt; repeats R6 exactly (pictures byte-identical, same worst paths); own checks all pass (CORE_CLK 2.741/0.308, Gray 0.585/1.121 slow, no internal slew miss, worst 1.335 ns); setup and hold by flow/slack_profile.tcl (func slow +0.185, shift slow +9.617, func fast hold +0.093, shift fast hold +0.091)"
+RC7,b7c6177,final,,,,,,,"signoff --only routing,exceptions --record -j 4 on R7: renewed wire_length_um 3.81719e6 and excepted_endpoints 328 in runs/signoff.csv; excepted endpoints 316 on R7's place and cts databases and 328 on route (signoff --early): antenna diode inputs added by the route stage"
+SO8,b7c6177,final,+0.185,0.000,+0.047,,0,1228151,"whole signoff run on R7 (-j 8, 8,257 s) beside views and own checks: SIGNOFF OPEN, 28 pass, electrical and routing only on their tool: rows; coverage 99.15%/98.01%, mutants 28/30 and 19/20, gatesim 22/22, LVS 25/25, DRC pass, record 19/19, power 90.432 mW, IR 0.111%; worst hold is tdm1_data in shift at the slow corner"
+CI8,b7c6177,,,,,,,,".ci/run with empty HOME in a fresh clone: make ci 9 passed, 0 failed (84 min); coverage model of the bench compiles again"
