@@ -32,3 +32,4 @@ R7,92a5f11,final,+0.185,0.000,+0.091,0,0,,"clean make gds in a fresh clone with 
 RC7,b7c6177,final,,,,,,,"signoff --only routing,exceptions --record -j 4 on R7: renewed wire_length_um 3.81719e6 and excepted_endpoints 328 in runs/signoff.csv; excepted endpoints 316 on R7's place and cts databases and 328 on route (signoff --early): antenna diode inputs added by the route stage"
 SO8,b7c6177,final,+0.185,0.000,+0.047,,0,1228151,"whole signoff run on R7 (-j 8, 8,257 s) beside views and own checks: SIGNOFF OPEN, 28 pass, electrical and routing only on their tool: rows; coverage 99.15%/98.01%, mutants 28/30 and 19/20, gatesim 22/22, LVS 25/25, DRC pass, record 19/19, power 90.432 mW, IR 0.111%; worst hold is tdm1_data in shift at the slow corner"
 CI8,b7c6177,,,,,,,,".ci/run with empty HOME in a fresh clone: make ci 9 passed, 0 failed (84 min); coverage model of the bench compiles again"
+CI9,75a5da9,,,,,,,,".ci/run with empty HOME in a fresh clone of the commit tagged v1.0: make ci 9 passed, 0 failed (about 87 min)"
