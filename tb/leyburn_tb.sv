@@ -126,6 +126,13 @@ module leyburn_tb;
     int          model_bits;
     int          expected_stride;
 
+    // Loop bounds held in variables that never change. Verilator unrolls a
+    // loop whose bound is a literal and inlines each task at every call, so
+    // literal bounds made the main process about 59 MB of C++, whose compile
+    // took about 35 minutes; with these it is about 4.5 MB.
+    int          count_3 = 3, count_4 = 4, count_6 = 6, count_8 = 8, count_10 = 10, count_12 = 12, count_16 = 16, count_64 = 64;
+    int          top_7 = 7, top_15 = 15;
+
     task automatic fail(input string message);
         errors++;
         $display("[%0t] ERROR %s", $time, message);
@@ -222,7 +229,7 @@ module leyburn_tb;
     endfunction
 
     function automatic int lowest_port(input logic [3:0] mask);
-        for (int port = 0; port < 4; port++)
+        for (int port = 0; port < count_4; port++)
             if (mask[port])
                 return port;
         return 0;
@@ -233,7 +240,7 @@ module leyburn_tb;
         int frame;
 
         frame = current_frame(lowest_port(mask)) + 2;
-        for (int port = 0; port < 4; port++)
+        for (int port = 0; port < count_4; port++)
             if (mask[port]) begin
                 start_frame[port] = frame;
                 stop_frame[port] = IDLE;
@@ -242,7 +249,7 @@ module leyburn_tb;
     endtask
 
     task automatic halt_ports(input logic [3:0] mask);
-        for (int port = 0; port < 4; port++)
+        for (int port = 0; port < count_4; port++)
             if (mask[port])
                 stop_frame[port] = current_frame(port) + 1;
     endtask
@@ -257,14 +264,14 @@ module leyburn_tb;
         int     frame;
 
         earliest = lowest_port(mask);
-        for (int port = 0; port < 4; port++)
+        for (int port = 0; port < count_4; port++)
             if (mask[port] && bclk_origin[port] < bclk_origin[earliest])
                 earliest = port;
         first_edge = longint'($ceil((stamp - bclk_origin[earliest]) / bclk_period[earliest]));
         launch = first_edge + edge_count - 2;
         shift = launch % 128;
         frame = int'((launch - shift) / 128);
-        for (int port = 0; port < 4; port++)
+        for (int port = 0; port < count_4; port++)
             if (mask[port]) begin
                 bclk_origin[port] += real'(shift) * bclk_period[port];
                 start_frame[port] = frame;
@@ -278,13 +285,13 @@ module leyburn_tb;
         logic [7:0] assignment;
 
         assignment = params[PARAM_GROUP][7:0];
-        for (int port = 0; port < 4; port++)
+        for (int port = 0; port < count_4; port++)
             mask[port] = (assignment[2 * port +: 2] == 2'(group));
         return mask;
     endfunction
 
     task automatic resume_groups(input logic [3:0] ports);
-        for (int group = 0; group < 4; group++)
+        for (int group = 0; group < count_4; group++)
             if ((group_members(group) & ports) != 4'b0)
                 resume_ports(group_members(group) & ports);
     endtask
@@ -343,11 +350,11 @@ module leyburn_tb;
 
         spi_cs_n = 1'b0;
         #(spi_half);
-        for (int index = 7; index >= 0; index--)
+        for (int index = top_7; index >= 0; index--)
             spi_shift(command[index], sampled);
         spi_command_end_time = $realtime - spi_half;
         for (int frame = 0; frame < count; frame++) begin
-            for (int index = 15; index >= 0; index--) begin
+            for (int index = top_15; index >= 0; index--) begin
                 spi_shift(spi_buffer[frame][index], sampled);
                 word[index] = sampled;
                 if (index == 0) begin
@@ -528,7 +535,7 @@ module leyburn_tb;
         if (start < 0) begin
             fail($sformatf("%s: channel %0d does not carry the model stream in periods %0d..%0d for %0d bits (longest match %0d bits at %0d)",
                            what, channel, first, last - 1, minimum, best_length, best));
-            for (int index = 0; index < 64; index++) begin
+            for (int index = 0; index < count_64; index++) begin
                 captured_bits[63 - index] = 1'b0;
                 if (best + index < last)
                     captured_bits[63 - index] = captured[best + index][channel];
@@ -547,11 +554,11 @@ module leyburn_tb;
         logic [7:0] lead;
 
         reported = -1;
-        for (int channel = 0; channel < 16; channel++)
+        for (int channel = 0; channel < count_16; channel++)
             if (channels[channel]) begin
                 check_stream(channel, first, last, minimum, what, start);
                 if (lead_in && start >= first + 8) begin
-                    for (int index = 0; index < 8; index++)
+                    for (int index = 0; index < count_8; index++)
                         lead[7 - index] = captured[start - 8 + index][channel];
                     if (lead !== SILENCE)
                         fail($sformatf("%s: channel %0d carries %02h before its stream, expected the core pattern %02h",
@@ -627,7 +634,7 @@ module leyburn_tb;
         reg_write(SOFT_RESET, 16'h0000);
 
         reg_write(GROUP, params[PARAM_GROUP][15:0]);
-        for (int group = 0; group < 4; group++) begin
+        for (int group = 0; group < count_4; group++) begin
             spi_buffer[2 * group] = params[PARAM_STEP + group][31:16];
             spi_buffer[2 * group + 1] = params[PARAM_STEP + group][15:0];
             spi_buffer[8 + group] = params[PARAM_PHASE + group][15:0];
@@ -667,7 +674,7 @@ module leyburn_tb;
             note($sformatf("%s: model streams for INTEGRATOR_WIDTH %0d", test_name, params[PARAM_WIDTH]));
         end
         dsd_period = real'(params[PARAM_DSD_PS]) / 1000.0;
-        for (int port = 0; port < 4; port++) begin
+        for (int port = 0; port < count_4; port++) begin
             bclk_period[port] = real'(params[PARAM_BCLK_PS + port]) / 1000.0;
             bclk_origin[port] = real'($signed(params[PARAM_OFFSET_PS + port])) / 1000.0
                                 - 512.0 * bclk_period[port];
@@ -681,7 +688,7 @@ module leyburn_tb;
         logic [15:0] value;
 
         reg_read(PORT_STATUS, value);
-        for (int port = 0; port < 4; port++)
+        for (int port = 0; port < count_4; port++)
             if (ports[port] && (value[4 + port] || value[8 + port] || value[12 + port] || !value[port]))
                 fail($sformatf("%s: port %0d PORT_STATUS %04h (live, no overflow, underflow or loss expected)",
                                what, port, value));
@@ -728,11 +735,11 @@ module leyburn_tb;
         expect_register(ID, 16'hFFFF, CHIP_ID, "write to ID ignored");
 
         // Burst write and read over STEP and PHASE
-        for (int index = 0; index < 12; index++)
+        for (int index = 0; index < count_12; index++)
             spi_buffer[index] = 16'(32'h9E37 * (index + 1));
         spi_transfer({1'b0, STEP_HI}, 12);
         burst_read(STEP_HI, 12);
-        for (int index = 0; index < 12; index++)
+        for (int index = 0; index < count_12; index++)
             if (spi_buffer[index] !== 16'(32'h9E37 * (index + 1)))
                 fail($sformatf("burst: register 0x%02h reads %04h", STEP_HI + index, spi_buffer[index]));
         reg_write(TRIM, 16'h8001);
@@ -747,9 +754,9 @@ module leyburn_tb;
         // Partial frame is dropped
         spi_cs_n = 1'b0;
         #(spi_half);
-        for (int index = 7; index >= 0; index--)
+        for (int index = top_7; index >= 0; index--)
             spi_shift(index == 0, sampled);
-        for (int index = 0; index < 10; index++)
+        for (int index = 0; index < count_10; index++)
             spi_shift(1'b1, sampled);
         #(spi_half);
         spi_cs_n = 1'b1;
@@ -839,7 +846,7 @@ module leyburn_tb;
         if (load > 75.0)
             fail($sformatf("workload: load %0.2f%% above 75%%", load));
         check_ports_clean(4'hF, "workload end");
-        for (int channel = 0; channel < 16; channel++)
+        for (int channel = 0; channel < count_16; channel++)
             check_not_silent(channel, first, captured_count, "workload");
         reg_write(COUNTER_CTRL, 16'h0000);
     endtask
@@ -1071,7 +1078,7 @@ module leyburn_tb;
         periods = '{81.380, 354.308, 88.577, 325.521};
         modes = '{256, 64, 256, 64};
         tolerance = 1.0 / 1024.0 + 1.0 / 4096.0;
-        for (int setting = 0; setting < 4; setting++) begin
+        for (int setting = 0; setting < count_4; setting++) begin
             halt_ports(4'hF);
             reg_write(SOFT_RESET, 16'(1 << OUT_RST_BIT));
             params[PARAM_MODE] = modes[setting];
@@ -1089,10 +1096,10 @@ module leyburn_tb;
             wait_us(45.0);
 
             burst_read(FILL, 4);
-            for (int port = 0; port < 4; port++)
+            for (int port = 0; port < count_4; port++)
                 fills[port] = spi_buffer[port];
             burst_read(STEP_USED_HI, 8);
-            for (int group = 0; group < 4; group++) begin
+            for (int group = 0; group < count_4; group++) begin
                 truth = real'(modes[setting]) * dsd_period / (1024.0 * bclk_period[group]);
                 used = real'({spi_buffer[2 * group], spi_buffer[2 * group + 1]}) / 4294967296.0;
                 note($sformatf("tracker %0dx %0.3f ns group %0d: STEP_USED %0.7f, ratio %0.7f, error %0.2e, FILL %0d",
@@ -1116,12 +1123,12 @@ module leyburn_tb;
         reg_write(CONTROL, control_value(1'b0));
         wait_us(5.0);
         burst_read(STEP_USED_HI, 8);
-        for (int group = 0; group < 4; group++)
+        for (int group = 0; group < count_4; group++)
             base[group] = {spi_buffer[2 * group], spi_buffer[2 * group + 1]};
         foreach (trims[index]) begin
             reg_write(TRIM, trims[index]);
             burst_read(STEP_USED_HI, 8);
-            for (int group = 0; group < 4; group++) begin
+            for (int group = 0; group < count_4; group++) begin
                 want = 32'(longint'(base[group]) + 256 * longint'($signed(trims[index])));
                 if ({spi_buffer[2 * group], spi_buffer[2 * group + 1]} !== want)
                     fail($sformatf("tracker group %0d: STEP_USED %04h%04h with TRIM %04h, expected %08h",
@@ -1140,7 +1147,7 @@ module leyburn_tb;
         logic [47:0] inverted;
         int count;
 
-        for (int port = 0; port < 4; port++)
+        for (int port = 0; port < count_4; port++)
             bclk_enable[port] = 1'b0;
         count = params[PARAM_WORDS];
         expect_register(STATUS, 16'h0007, 16'h0000, "STATUS before the load");
@@ -1150,7 +1157,7 @@ module leyburn_tb;
 
         // Streaming read across word boundaries
         read_words(28, 4, values);
-        for (int word = 0; word < 4; word++)
+        for (int word = 0; word < count_4; word++)
             if (values[word] !== table_words[28 + word])
                 fail($sformatf("streaming read: table word %0d reads %012h, expected %012h",
                                28 + word, values[word], table_words[28 + word]));
@@ -1339,7 +1346,7 @@ module leyburn_tb;
     task automatic read_trim_state(output real fill, output real step);
         fill = 0.0;
         step = 0.0;
-        for (int sample = 0; sample < 6; sample++) begin
+        for (int sample = 0; sample < count_6; sample++) begin
             burst_read(FILL + 7'd2, 1);
             fill += real'(spi_buffer[0]) / 6.0;
             burst_read(STEP_USED_HI + 7'd4, 2);
@@ -1469,7 +1476,7 @@ module leyburn_tb;
             fail($sformatf("review: PORT_STATUS %04h after the BCLK of port 3 stopped", value));
 
         // A port that is not live holds its frames below 32 frames
-        for (int sample = 0; sample < 3; sample++) begin
+        for (int sample = 0; sample < count_3; sample++) begin
             reg_read(FILL + 7'd3, held[sample]);
             wait_us(3.0 + 4.0 * sample);
         end
@@ -1494,7 +1501,7 @@ module leyburn_tb;
 
         check_stream(0, first, last, 1024, what, start);
         mismatches = 0;
-        for (int channel = 0; channel < 16; channel++) begin
+        for (int channel = 0; channel < count_16; channel++) begin
             compared[channel] = 0;
             for (int index = (start < 0) ? last : start; index < last; index++) begin
                 if (captured[index][channel] !== captured[index][channel % 4]) begin
@@ -1506,7 +1513,7 @@ module leyburn_tb;
                 compared[channel]++;
             end
         end
-        for (int channel = 0; channel < 16; channel++) begin
+        for (int channel = 0; channel < count_16; channel++) begin
             note($sformatf("%s: output %0d, %0d DSD bits compared from period %0d", what, channel,
                            compared[channel], start));
             if (compared[channel] == 0)
@@ -1680,7 +1687,7 @@ module leyburn_tb;
         check_channels(16'h00F0, first, port1_out, 512, "port 1 until it leaves", 1'b1);
         check_channels(16'hC000, port3_out, port3_back, 512, "port 3 in group 3", 1'b1);
         check_channels(16'h000C, port0_out, port0_back, 512, "port 0 in group 2", 1'b1);
-        for (int channel = 0; channel < 16; channel++)
+        for (int channel = 0; channel < count_16; channel++)
             check_not_silent(channel, port0_back, captured_count, "regroup end");
     endtask
 
@@ -1703,7 +1710,7 @@ module leyburn_tb;
         if (!$value$plusargs("period_ns=%f", core_period))
             core_period = 7.299;
         spi_half = (7.0 * core_period > 50.0) ? 7.0 * core_period : 50.0;
-        for (int port = 0; port < 4; port++) begin
+        for (int port = 0; port < count_4; port++) begin
             bclk_enable[port] = 1'b0;
             start_frame[port] = IDLE;
             stop_frame[port] = IDLE;
