@@ -611,50 +611,55 @@ because no routed database exists yet.
 7.1 Core and die
 ----------------
 
-The die is square. The core side S is set for 52% utilization at the
+The die is square. The outline was fixed at RTL freeze and is written into
+the flow as fixed values, so later runs keep the die, the pad ring and every
+macro where they are. The core side S was set for 52% utilization at the
 floorplan, counted as the standard cell area after scan replacement A_cells
 plus the macro area A_macro, over the core area S^2 inside the core ring::
 
-    S = sqrt((A_cells + A_macro) / 0.52)
+    S = ceil(sqrt((A_cells + A_macro) / 0.52))
 
 A_macro is 739,316 um2 from the kit LEF (section 3.1). A_cells comes from the
-flow's synthesis of the final RTL with scan replacement (run P3). That
-synthesis, with SYNTH_ARGS = -noabc (section 9.1), gives 57,146 logic cells,
-among them 9,107 flops and 16 clock gates, and 61,923 synthesis buffers and
-ties, which are removed at the floorplan. Two area changes preceded it. The
-interpolator's shared boundary update (section 2.3) cut that unit from 13,085
-to 6,348 logic cells, and Baugh-Wooley multiplier trees reduced by column cut
-the resampler from 17,613 to 16,325 logic cells, both in unit synthesis. The
-floorplan of run P3 is given below.
+flow's synthesis of the frozen RTL with scan replacement (run P4, the RTL of
+every later run). That synthesis, with SYNTH_ARGS = -noabc (section 9.1),
+gives 57,038 logic cells, among them 9,107 flops and 16 clock gates. The
+synthesis buffers and ties are removed at the floorplan. Two area changes
+preceded it. The interpolator's shared boundary update (section 2.3) cut that
+unit from 13,085 to 6,348 logic cells, and Baugh-Wooley multiplier trees
+reduced by column cut the resampler from 17,613 to 16,325 logic cells, both in
+unit synthesis. The frozen outline is given below.
 
 =============================================  ==========================================
 Quantity                                       Value
 =============================================  ==========================================
-A_cells, after scan replacement                1,037,503 um2
+A_cells, after scan replacement                1,031,352 um2
 A_macro                                        739,316 um2
 Target utilization                             52%
-Core side S                                    1,849 um
-Core box                                       (355.2, 355.32) to (2203.68, 2203.74) um
-Die side D = S + 710 um                        2,559 um
-Utilization after placement and repair         54%
+Core side S                                    1,846 um
+Core box as given                              (355, 355) to (2201, 2201) um
+Core box on the row grid (frozen)              (355.20, 355.32) to (2200.80, 2199.96) um
+Die side D = S + 710 um (frozen)               2,556 um
+Utilization at the floorplan                   52.01%
 Change of S per 100,000 um2 of cells           about 52 um
 =============================================  ==========================================
 
+The rows snap the core box to the 0.48 um site width and the 3.78 um row
+height, so the core is 1,845.60 um wide and 1,844.64 um high. The floorplan
+check holds every run to the frozen die and core box and fails on any other
+outline. A later RTL change therefore moves the utilization, not the outline.
 The core is larger than the planned side of 1,550 to 1,650 um, because the
-logic is about 1.8 times the planned 31,000 cells. The rows make the core up
-to one row shorter than it is wide.
+logic is about 1.8 times the planned 31,000 cells.
 
 The die adds to the core, on each side, the seal ring allowance (70 um) and the
 bond pad (70 um) of the flow's pad ring settings, the pad height (180 um, the
 sg13g2_IOPadIn and sg13g2_Corner LEF), and a core margin of 35 um for the core
 ring and the supply connections from the pads, so D = S + 2 x 355 um. The core
 ring needs 4.5 um of offset, two conductors of up to 10 um and 2 um of spacing,
-26.5 um in all, which leaves 8.5 um inside the margin. The outline is fixed at
-RTL freeze from the synthesized A_cells.
+26.5 um in all, which leaves 8.5 um inside the margin.
 
-A side between its two corner cells is D - 640 um long, 1,919 um at the die
-of run P3. The longest sides (west and south) have 18 pads of 80 um, 1,440
-um, which leaves 479 um for pad fillers. The pad ring fits any core side of
+A side between its two corner cells is D - 640 um long, 1,916 um at the
+frozen die. The longest sides (west and south) have 18 pads of 80 um, 1,440
+um, which leaves 476 um for pad fillers. The pad ring fits any core side of
 1,370 um or more.
 
 7.2 Macro placement
@@ -666,7 +671,7 @@ edges face a shared channel, and the logic occupies a central band that runs
 west to east with the data. The elastic buffers form the west column and the
 resampler memories the east column. The placement is given below in core
 coordinates (origin at the southwest corner of the core). The north tiers
-move with S, which is 1,849 um in run P3.
+are placed from the core height, 1,844.64 um in the frozen outline.
 
 ============  ===========  ===========  ================  ==============================
 Macro         Orientation  Pins facing  Lower left (um)   Placed
@@ -685,7 +690,7 @@ Macro         Orientation  Pins facing  Lower left (um)   Placed
 The east column starts at x = 863 um, which is the 80 um west corridor, the
 702.83 um width of an elastic buffer and an 80 um corridor between the
 columns. The east column ends at x = 1,459.5 um, which leaves a band of about
-390 um along the east edge at S = 1,849 um.
+386 um along the east edge at S = 1,846 um.
 
 7.3 Channels, corridors and regions
 -----------------------------------

@@ -57,6 +57,12 @@ EOF
 # ======================================================================
 # Floorplan and scan targets
 # ======================================================================
+damage moved_outline '
+set rect [odb::Rect]
+$rect init 0 0 2600000 2600000
+$block setDieArea $rect'
+expect_failure moved_outline "FAIL  outline" env ODB=$work/moved_outline.odb $openroad flow/check_floorplan.tcl
+
 damage moved_pad '
 set a [$block findInst u_pad_tdm0_data]
 set b [$block findInst u_pad_tdm1_bclk]

@@ -32,13 +32,20 @@ set core_y [microns [$core yMin]]
 # ======================================================================
 # Outline and utilization
 # ======================================================================
-# Utilization is judged on the scan netlist before placement, where the
-# core was sized, because repair buffers come later.
-set die_square [expr {[$die dx] == [$die dy]}]
-set ring_width [expr {[microns [$die dx]] - [microns [$core dx]]}]
-result outline [expr {$die_square && abs($ring_width - 710.0) < 20.0}] \
-    [format "die %.2f x %.2f um, core %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] \
-        [microns [$core dx]] [microns [$core dy]]]
+# The outline is frozen, so any move of the die or the core box fails.
+# Utilization is judged on the scan netlist before placement, because
+# repair buffers come later.
+set frozen [list 0 0 [expr {round($die_side * $dbu)}] [expr {round($die_side * $dbu)}]]
+foreach value $core_box {
+    lappend frozen [expr {round($value * $dbu)}]
+}
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] \
+    [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+result outline [expr {$outline eq $frozen}] \
+    [format "die %.2f x %.2f um, core (%.2f, %.2f) to (%.2f, %.2f) um, frozen die %.0f um, core (%s) to (%s) um" \
+        [microns [$die dx]] [microns [$die dy]] [microns [$core xMin]] [microns [$core yMin]] \
+        [microns [$core xMax]] [microns [$core yMax]] $die_side \
+        [join [lrange $core_box 0 1] ", "] [join [lrange $core_box 2 3] ", "]]
 
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $start
@@ -53,7 +60,7 @@ foreach inst [$start_block getInsts] {
 set start_core [$start_block getCoreArea]
 set utilization [expr {100.0 * $used / ([$start_core dx] * double([$start_core dy]))}]
 result utilization [expr {abs($utilization - 100.0 * $target_utilization) <= 1.0}] \
-    [format "%.2f%% at the floorplan, target %.0f%%" $utilization [expr {100.0 * $target_utilization}]]
+    [format "%.2f%% of the frozen core at the floorplan, target %.0f%%" $utilization [expr {100.0 * $target_utilization}]]
 
 # ======================================================================
 # Pad ring

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 }
 
 # ======================================================================
-# Core size
+# Core area
 # ======================================================================
 # Flops are counted at the size of the scan flop that replaces them.
 proc master_area {master} {
@@ -61,15 +61,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [master_area $master]}]
     }
 }
-set core_side [expr {ceil(sqrt(($cell_area + $macro_area) / $target_utilization))}]
-set die_side  [expr {$core_side + 2 * $die_margin}]
-utl::info FLW 10 [format "cell area %.0f um2, macro area %.0f um2, core side %.0f um, die side %.0f um" \
-    $cell_area $macro_area $core_side $die_side]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+utl::info FLW 10 [format "cell area %.0f um2, macro area %.0f um2, %.2f%% of the frozen core" \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan \
     -site CoreSite \
     -die_area  [list 0 0 $die_side $die_side] \
-    -core_area [list $die_margin $die_margin [expr {$die_margin + $core_side}] [expr {$die_margin + $core_side}]]
+    -core_area $core_box
 
 # ======================================================================
 # Tracks

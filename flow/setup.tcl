@@ -8,10 +8,17 @@ set srams    {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set build    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 
 # ======================================================================
+# Outline
+# ======================================================================
+# Frozen at RTL freeze. The core box is the snapped one, on the rows'
+# 0.48 by 3.78 um grid.
+set die_side 2556.0
+set core_box {355.20 355.32 2200.80 2199.96}
+
+# ======================================================================
 # Flow settings
 # ======================================================================
 set target_utilization 0.52
-set die_margin         355.0
 set signal_layers      {Metal2 Metal5}
 set scan_chains        3
 set lockup_latch       sg13g2_dllrq_1
