@@ -183,7 +183,10 @@ fill_count = sum(parent.inst().size() for parent in fill_cell.each_parent_inst()
 if fill_count == 0:
     fail("no fill cell fits, nothing written")
 
-layout.write(output_path)
+# Zero time stamps, so that a rebuild repeats the file byte for byte
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output_path, options)
 if not os.path.isfile(output_path) or os.path.getsize(output_path) == 0:
     fail(f"{output_path} was not written")
 

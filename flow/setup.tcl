@@ -89,6 +89,9 @@ proc write_parasitics {name} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
     write_spef $name.spef
+
+    # A fixed date, so that a rebuild repeats the file byte for byte
+    exec sed -i {1,10s/^\*DATE .*/*DATE "00:00:00 Thursday January 01, 1970"/} $name.spef
     dict for {corner scale} $corner_scale {
         exec sed "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $name.spef > ${name}_$corner.spef
         if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" ${name}_$corner.spef}]} {
