@@ -106,11 +106,13 @@ The test command is:
 
     make ci
 
-It runs the model tests, the unit benches, `signoff lock`, `signoff run
-signoff/leyburn.toml --only lock,design,bench,coverage,mutants` (coverage
-from RTL freeze on), the flow through
-global placement with its constraint and floorplan checks, and `signoff run
---early` on the placed database. `.ci/run` installs what it uses and calls it.
+It runs two lanes side by side. The function lane runs `signoff lock` and
+`signoff run signoff/leyburn.toml --only lock,design,bench,coverage,mutants`
+at six jobs. The flow lane runs the model tests and the unit benches, then the
+flow through global placement at eight threads with its constraint and
+floorplan checks, and `signoff run --early` on the placed database. The
+script prints each step's log and a table of step times at the end, and fails
+if any step failed. `.ci/run` installs what it uses and calls it.
 
 ## Build
 
