@@ -266,6 +266,12 @@ signoff: $(BUILD)/final.gds
 	grep -qx 0 $(BUILD)/reports/views.status && grep -qx 0 $(BUILD)/reports/own_checks.status && \
 	    grep -qx 0 $(BUILD)/reports/signoff.status
 
+# Pad.fR markers of the kit's deck in the sign-off DRC report. The rule
+# is a recommended one, and the command does not count it.
+.PHONY: pad-exit-report
+pad-exit-report:
+	$(PYTHON) flow/pad_exit_report.py build/signoff/leyburn/drc/back.lyrdb | tee $(BUILD)/reports/pad_exit.txt
+
 # ======================================================================
 # CI
 # ======================================================================
