@@ -258,13 +258,15 @@ signoff: $(BUILD)/final.gds
 	$(call timed,signoff) signoff run signoff/leyburn.toml -j $(SIGNOFF_JOBS) > $(BUILD)/reports/signoff.log 2>&1; \
 	echo $$? > $(BUILD)/reports/signoff.status; \
 	wait; \
+	$(MAKE) --no-print-directory pad-exit-report > $(BUILD)/logs/pad_exit.log 2>&1; \
+	echo $$? > $(BUILD)/reports/pad_exit.status; \
 	tail -n 3 $(BUILD)/logs/own_checks.log; \
 	grep -E '^SIGNOFF' $(BUILD)/reports/signoff.log; \
-	for part in views own_checks signoff; do \
+	for part in views own_checks signoff pad_exit; do \
 	    echo "$$part exit $$(cat $(BUILD)/reports/$$part.status)"; \
 	done; \
 	grep -qx 0 $(BUILD)/reports/views.status && grep -qx 0 $(BUILD)/reports/own_checks.status && \
-	    grep -qx 0 $(BUILD)/reports/signoff.status
+	    grep -qx 0 $(BUILD)/reports/signoff.status && grep -qx 0 $(BUILD)/reports/pad_exit.status
 
 # Pad.fR markers of the kit's deck in the sign-off DRC report. The rule
 # is a recommended one, and the command does not count it.
