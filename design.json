@@ -82,6 +82,7 @@
       "+test=faults",
       "+test=review",
       "+test=deskew",
+      "+test=deskew_same",
       "+test=regroup"
     ]
   },

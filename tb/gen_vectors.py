@@ -215,6 +215,23 @@ def make_runs():
     run["compare"] = 0xFFFF
     runs.append(run)
 
+    # Same skews with one tone on every slot of every port, so that all 16
+    # outputs must match bit for bit. The tone carries noise, so that a member
+    # paired one frame off shows in every slot.
+    run = base_run("deskew_same", 256, 44100, (176400,) * 4)
+    run["group"] = 0x00
+    run["offsets"] = [0.0, 63.0, -63.0, 31.5]
+    run["override"] = 0x1
+    run["steps"][0] = step_for(176400, 44100)
+    run["phases"][0] = 0x3D17
+    run["used_centre"] = True
+    run["bits"] = 4096
+    run["frames"] = 512
+    tone = sine(512, 23.9, 0.33, 0.0, 2500, np.random.default_rng(10))
+    run["samples"] = [tone] * 16
+    run["compare"] = 0x0001
+    runs.append(run)
+
     # GROUP writes while the ports run. Slots 2 and 3 of ports 0 and 3 carry
     # DC, so that their streams after a restart do not depend on the frame
     # at which their new group starts.

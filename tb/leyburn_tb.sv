@@ -130,7 +130,7 @@ module leyburn_tb;
     // loop whose bound is a literal and inlines each task at every call, so
     // literal bounds made the main process about 59 MB of C++, whose compile
     // took about 35 minutes; with these it is about 4.5 MB.
-    int          count_3 = 3, count_4 = 4, count_6 = 6, count_8 = 8, count_10 = 10, count_12 = 12, count_16 = 16, count_64 = 64;
+    int          count_1 = 1, count_3 = 3, count_4 = 4, count_6 = 6, count_8 = 8, count_10 = 10, count_12 = 12, count_16 = 16, count_64 = 64;
     int          top_7 = 7, top_15 = 15;
 
     task automatic fail(input string message);
@@ -1492,9 +1492,10 @@ module leyburn_tb;
     // Run: deskew
     // ------------------------------------------------------------------------
 
-    // Output 4p + s is compared with output s of the reference port from the
-    // period in which the model stream of output 0 starts.
-    task automatic compare_slots(input int first, input int last, input string what);
+    // Output c is compared with output c % slots from the period in which
+    // the model stream of output 0 starts: output s of the reference port
+    // with four slots, output 0 with one.
+    task automatic compare_slots(input int first, input int last, input int slots, input string what);
         int start;
         int compared [16];
         int mismatches;
@@ -1504,10 +1505,10 @@ module leyburn_tb;
         for (int channel = 0; channel < count_16; channel++) begin
             compared[channel] = 0;
             for (int index = (start < 0) ? last : start; index < last; index++) begin
-                if (captured[index][channel] !== captured[index][channel % 4]) begin
+                if (captured[index][channel] !== captured[index][channel % slots]) begin
                     if (mismatches == 0)
                         fail($sformatf("%s: output %0d differs from output %0d in period %0d (%04h)",
-                                       what, channel, channel % 4, index, captured[index]));
+                                       what, channel, channel % slots, index, captured[index]));
                     mismatches++;
                 end
                 compared[channel]++;
@@ -1541,8 +1542,34 @@ module leyburn_tb;
         wait_us(390.0);
         check_ports_clean(4'hF, "deskew end");
 
-        compare_slots(first, captured_count, "deskew");
+        compare_slots(first, captured_count, count_4, "deskew");
         check_channels(16'hFFFF, first, captured_count, 2048, "deskew", 1'b1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run: deskew_same
+    // ------------------------------------------------------------------------
+
+    task automatic run_deskew_same();
+        logic [15:0] status;
+        int first;
+
+        configure(1'b1);
+        reg_write(SOFT_RESET, 16'((1 << DP_RST_BIT) | (1 << OUT_RST_BIT)));
+        reg_write(SOFT_RESET, 16'h0000);
+        wait_us(1.0);
+        resume_ports(4'hF);
+        first = captured_count;
+        wait_running(4'h1, 600.0, "deskew_same start");
+        reg_read(GROUP_STATUS, status);
+        if (status[5:4] !== 2'd0)
+            fail($sformatf("deskew_same: reference of group 0 is port %0d", status[5:4]));
+        check_ports_clean(4'hF, "deskew_same start");
+        wait_us(390.0);
+        check_ports_clean(4'hF, "deskew_same end");
+
+        compare_slots(first, captured_count, count_1, "deskew_same");
+        check_channels(16'h0001, first, captured_count, 2048, "deskew_same", 1'b1);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1723,18 +1750,19 @@ module leyburn_tb;
         apply_reset();
 
         case (test_name)
-            "smoke":     run_smoke();
-            "workload":  run_workload();
-            "identity":  run_identity();
-            "exact_256": run_exact_256();
-            "exact_64":  run_exact_64();
-            "tracker":   run_tracker();
-            "table":     run_table();
-            "faults":    run_faults();
-            "review":    run_review();
-            "deskew":    run_deskew();
-            "regroup":   run_regroup();
-            default:     fail($sformatf("unknown run %s", test_name));
+            "smoke":       run_smoke();
+            "workload":    run_workload();
+            "identity":    run_identity();
+            "exact_256":   run_exact_256();
+            "exact_64":    run_exact_64();
+            "tracker":     run_tracker();
+            "table":       run_table();
+            "faults":      run_faults();
+            "review":      run_review();
+            "deskew":      run_deskew();
+            "deskew_same": run_deskew_same();
+            "regroup":     run_regroup();
+            default:       fail($sformatf("unknown run %s", test_name));
         endcase
 
         note($sformatf("%s: %0d DSD periods captured", test_name, captured_count));
