@@ -191,7 +191,13 @@ views: $(BUILD)/final.gds
 	    VIEW=sdc MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_sdc_$$mode.log || exit 1; \
 	done
 	VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_lef.log
-	ls -l $(VIEWS)
+	$(PYTHON) flow/view_digest.py $(VIEWS) | tee $(BUILD)/reports/view_digests.txt
+
+# Compares the views with an earlier set (OLD=folder), ignoring the GDS
+# time stamps and the SPEF *DATE line.
+.PHONY: compare-views
+compare-views:
+	$(PYTHON) flow/view_digest.py $(OLD) $(VIEWS)
 
 # ======================================================================
 # Own checks on the routed chip
