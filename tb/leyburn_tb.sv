@@ -130,7 +130,8 @@ module leyburn_tb;
     // loop whose bound is a literal and inlines each task at every call, so
     // literal bounds made the main process about 59 MB of C++, whose compile
     // took about 35 minutes; with these it is about 4.5 MB.
-    int          count_3 = 3, count_4 = 4, count_6 = 6, count_8 = 8, count_10 = 10, count_12 = 12, count_16 = 16, count_64 = 64;
+    int          count_3 = 3, count_4 = 4, count_6 = 6, count_8 = 8, count_10 = 10, count_12 = 12, count_13 = 13, count_16 = 16,
+                 count_32 = 32, count_64 = 64, count_96 = 96;
     int          top_7 = 7, top_15 = 15;
 
     task automatic fail(input string message);
@@ -165,6 +166,7 @@ module leyburn_tb;
     int  stop_frame [4];
     int  frames_sent [4];
     bit  sources_on;
+    bit  slot_mirror;
 
     localparam real LAUNCH_NS = 5.0;
     localparam int  IDLE      = 32'h7FFF_FFFF;
@@ -183,6 +185,10 @@ module leyburn_tb;
         if (frame < start_frame[port] || frame >= stop_frame[port])
             return 1'($urandom);
         index = frame - start_frame[port];
+        if (slot_mirror) begin
+            slot = slot & 2;
+            index = index % frames;
+        end
         sample = (index < frames) ? samples[((port * frames) + index) * 4 + slot] : 24'h0;
         fsync = (position == 0);
         if (position % 32 >= 24)
@@ -1523,6 +1529,110 @@ module leyburn_tb;
             fail($sformatf("%s: %0d mismatching bits", what, mismatches));
     endtask
 
+    // Ports 1 to 3 leave group 0, each for its own group, which cannot start
+    // in tracker mode, and return before the segment ends. Each goes alone,
+    // because ports 1 and 2 lie 126 BCLK periods apart. DSD_CLK is stopped
+    // after the leave, so that the segment waits and no word is in progress
+    // at the return. A return inside a running word would give the two
+    // channels of a pair different loop states.
+    task automatic sweep_leave_return();
+        int resumed [448];
+        int steps;
+        int edges;
+        int compared;
+        int mismatches;
+        int window_end;
+        logic [15:0] odd_even;
+        logic [15:0] value;
+
+        // Restart with both slots of a pair on one input. The ports send no
+        // frame across the restart, because a part frame would become frame 0
+        // with different data in the two slots. A step of three segments
+        // lasts two input frames, so group 0 takes 2/3 of a frame a segment,
+        // and every centre word is loaded for the phases that this gives.
+        halt_ports(4'hF);
+        reg_write(CONTROL, control_value(1'b0));
+        spi_buffer[0] = 16'hAAAA;
+        spi_buffer[1] = 16'hAAAB;
+        spi_transfer({1'b0, STEP_HI}, 2);
+        for (int word = 0; word < count_64; word++)
+            word_list[word] = 12'(960 + word);
+        load_words(count_64);
+        reg_read(STATUS, value);
+        if (value[TABLE_REFUSED_BIT])
+            fail("sweep: table load refused while RUN = 0");
+        slot_mirror = 1'b1;
+        reg_write(CONTROL, control_value(1'b1));
+        wait_us(1.0);
+        resume_ports(4'hF);
+        wait_running(4'h1, 400.0, "sweep start");
+        expect_group_status(4'hF, 4'b0001, 0, 0, "sweep start");
+
+        // The leave steps by one core cycle over thirteen cycles, and one
+        // extra DSD_CLK edge then moves the segments by one word, so 32 blocks
+        // place the leave on every cycle of a 388.3-cycle segment. It takes
+        // effect about 50 cycles before DSD_CLK stops, so the segment after a
+        // leave in the walk is still open at the return. Each step holds three
+        // segments: the round after a leave serves the moved pairs as idle,
+        // and the value at the next leave comes from the round after that.
+        steps = 0;
+        for (int block = 0; block < count_32; block++)
+            for (int delay = 0; delay < count_13; delay++) begin
+                edges = count_96;
+                if (delay == count_12)
+                    edges++;
+                @(posedge core_clk);
+                #(core_period / 4.0);
+                resumed[steps] = captured_count;
+                steps++;
+                dsd_enable = 1'b1;
+                fork
+                    begin
+                        #(5614.0 + real'(delay) * core_period);
+                        reg_write(GROUP, 16'h00E4);
+                    end
+                    begin
+                        repeat (edges) @(posedge dsd_clk);
+                        dsd_enable = 1'b0;
+                    end
+                join
+                wait_us(0.17);
+                reg_write(GROUP, 16'h0000);
+            end
+        @(posedge core_clk);
+        resumed[steps] = captured_count;
+        dsd_enable = 1'b1;
+        wait_us(20.0);
+        expect_group_status(4'hF, 4'b0001, 0, 0, "sweep end");
+        check_ports_clean(4'hF, "sweep end");
+
+        // The first 20 periods after each restart carry words from before the
+        // stop, among them the word in progress at the leave
+        compared = 0;
+        mismatches = 0;
+        for (int step = 0; step <= steps; step++) begin
+            window_end = captured_count;
+            if (step < steps)
+                window_end = resumed[step + 1];
+            for (int index = resumed[step] + 20; index < window_end; index++) begin
+                odd_even = (captured[index] ^ (captured[index] >> 1)) & 16'h5555;
+                if (odd_even != 16'h0000) begin
+                    if (mismatches == 0)
+                        fail($sformatf("sweep: the two channels of a pair differ in period %0d (%04h), step %0d",
+                                       index, captured[index], step));
+                    mismatches++;
+                end
+                compared++;
+            end
+        end
+        note($sformatf("sweep: %0d steps, %0d periods compared on every pair, %0d mismatching", steps,
+                       compared, mismatches));
+        if (compared < 40 * steps)
+            fail($sformatf("sweep: only %0d periods compared", compared));
+        for (int channel = 0; channel < count_16; channel++)
+            check_not_silent(channel, resumed[steps] + 20, captured_count, "sweep end");
+    endtask
+
     task automatic run_deskew();
         logic [15:0] status;
         int first;
@@ -1543,6 +1653,8 @@ module leyburn_tb;
 
         compare_slots(first, captured_count, "deskew");
         check_channels(16'hFFFF, first, captured_count, 2048, "deskew", 1'b1);
+
+        sweep_leave_return();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1705,6 +1817,7 @@ module leyburn_tb;
         capture_on = 1'b0;
         dsd_enable = 1'b0;
         sources_on = 1'b0;
+        slot_mirror = 1'b0;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "smoke";
         if (!$value$plusargs("period_ns=%f", core_period))
