@@ -170,12 +170,19 @@ below (Leyburn-DSD Integration Notes, section 8).
 
 The following points of cover are still open:
 
-* Two mutants over all modules survive the mutants check of ``make ci`` on
-  commit b7c6177 (28 of 30 caught, bar 26), as in run M2: the lost reset of
-  one engine bank, which the held-channel zeroing always masks, and a
-  coefficient-bank write that only changes a read register no output uses
-  before its next read. One control-logic mutant survives (19 of 20, bar
-  14), the interpolator's boundary term below.
+* Two mutants over all modules survive the mutants check of run M3 on
+  commit 1d5f6d4 (28 of 30 caught, bar 26), as in run M2. Neither can be
+  shown at the pins. The lost reset of the integrators of engine 1, channel
+  7 (output 15) is masked because a channel whose group does not run is
+  written with zero state on every issue, and after any datapath reset no
+  group runs before a round start, which needs a full segment of M words,
+  each of which issues that channel. The coefficient-bank write that also
+  asserts the read enable of bank 2 only puts the written word on that
+  bank's data output. The bank's read register is used only in the cycle
+  after it has caught the word of a read of bank 2, and a write cannot take
+  the place of that read, so no use sees the written word. Every control-logic mutant
+  is caught in run M3 (20 of 20, bar 14), the interpolator's boundary term
+  among them.
 * The scan shift simulation of R8 runs without cell delays (runs S2 and R7),
   because the kit's cell models give none. It shows that no soft-reset bit
   clears a register during the shift, but not a hold race in the shift, and
@@ -184,10 +191,7 @@ The following points of cover are still open:
 * Bench run regroup changes group membership while every port runs (m3) and
   passed on the RTL and on the synthesized and final netlists in run SO8. The
   lowest-member case with an offset from another group is read from the RTL
-  and not run. The control mutant of the interpolator's held running flags
-  (its boundary term) still survives the mutants check of ``make ci`` on
-  commit b7c6177 (19 of 20 control mutants caught), which caught the
-  realignment term's mutant with this case: it needs two GROUP writes within
-  one output segment, and SPI writes lie at least 347 core cycles apart
-  against segments of 357 and 388 cycles, so no test through the pins shows
-  it.
+  and not run. Bench run deskew moves ports 1 to 3 out of group 0 and back on
+  every core cycle of a 44.1 kHz segment (run M3), which catches the
+  interpolator's boundary-term mutant. Run M3 did not cover gate-level
+  simulation of the longer deskew run.
