@@ -85,9 +85,12 @@ and ``mutants/mutants.csv`` gives for mutant 105::
     105,control,caught,test=deskew,"rtl/linear_interpolator.sv:117: u_core.u_interpolator.boundary inverted as the condition of 'running_held <= channel_running;', ..."
 
 On the design the sweep reads ``416 steps, 31914 periods compared on every
-pair, 0 mismatching``. With the mutant written into a scratch copy of
-``rtl/linear_interpolator.sv`` (not committed), the same run found 230
-mismatching periods, the first in step 46.
+pair, 0 mismatching``. The run of mutant 105 (``mutants/runs/105.log``)
+ends as follows::
+
+    ERROR sweep: the two channels of a pair differ in period 15969 (0013), step 46
+    sweep: 416 steps, 31914 periods compared on every pair, 230 mismatching
+    BENCH FAIL 1 errors
 
 The caught mutants of runs M2 and M3 are given below.
 
