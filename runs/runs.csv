@@ -33,3 +33,8 @@ RC7,b7c6177,final,,,,,,,"signoff --only routing,exceptions --record -j 4 on R7: 
 SO8,b7c6177,final,+0.185,0.000,+0.047,,0,1228151,"whole signoff run on R7 (-j 8, 8,257 s) beside views and own checks: SIGNOFF OPEN, 28 pass, electrical and routing only on their tool: rows; coverage 99.15%/98.01%, mutants 28/30 and 19/20, gatesim 22/22, LVS 25/25, DRC pass, record 19/19, power 90.432 mW, IR 0.111%; worst hold is tdm1_data in shift at the slow corner"
 CI8,b7c6177,,,,,,,,".ci/run with empty HOME in a fresh clone: make ci 9 passed, 0 failed (84 min); coverage model of the bench compiles again"
 CI9,75a5da9,,,,,,,,".ci/run with empty HOME in a fresh clone of the commit tagged v1.0: make ci 9 passed, 0 failed (about 87 min)"
+FN1,8187eb8,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 8 after the loop-bound change of the bench: 326 s (bench 84 s, coverage 92 s), against 4,458 s in CI9; same coverage, mutants and bench figures"
+RT1,b7c6177,final,,,,,,,"signoff 1.6d --only electrical,routing -j 4 on R7's layout, the two tool: rows tried again: both fail as in SO8 (20 bond-pad pins at 5.418/3.513/2.46 ns, 43 port pins on TopMetal2); 636 s"
+CI10,17a4ce9,,,,,,,,".ci/run with empty HOME in a fresh clone: make ci 9 passed, 0 failed in 531 s (8 min 56 s with the installs), function and flow lanes side by side beside other work; early sign-off 316 excepted endpoints as before"
+M3,1d5f6d4,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 4 with the leave-and-return sweep in bench run deskew: mutants 28/30 and 20/20 (105 caught), coverage 99.15%/98.01%"
+FN2,1827ba0,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim -j 12 on the merged bench (12 runs), gatesim on the synthesized and final netlists of R7: bench 20/20, gatesim 24/24, mutants 28/30 and 20/20 (survivors 6 and 14), 362 s"
