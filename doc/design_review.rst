@@ -23,7 +23,9 @@ with its result and the run that gave it. The nine chip-level bench runs
 passed on the RTL in run B2 (``signoff --only lock,design,bench``), and all
 eleven (deskew and regroup added) passed again in the whole sign-off run SO8,
 which also ran them on the synthesized netlist and on the final netlist of
-run R7 (gatesim, 22 of 22 items). Timing figures from run P3 come from placement with ideal clocks and are
+run R7 (gatesim, 22 of 22 items). All twelve (deskew_same added) passed in
+run SO9 of release 1.0.1 on the RTL and on the netlists of run R8, whose
+layout is byte-identical to R7's (gatesim, 24 of 24 items). Timing figures from run P3 come from placement with ideal clocks and are
 estimates. Those of run SO8 come from sign-off's own extraction of the
 layout of run R7, a clean ``make signoff``. Unit bench and model test results
 come from one run of each, which the run table does not name. What has not
@@ -183,15 +185,17 @@ The following points of cover are still open:
   the place of that read, so no use sees the written word. Every control-logic mutant
   is caught in run M3 (20 of 20, bar 14), the interpolator's boundary term
   among them.
-* The scan shift simulation of R8 runs without cell delays (runs S2 and R7),
+* The scan shift simulation of finding R8 runs without cell delays (runs S2,
+  R7 and R8),
   because the kit's cell models give none. It shows that no soft-reset bit
   clears a register during the shift, but not a hold race in the shift, and
   it does not simulate capture. Shift and capture timing rests on the shift
-  mode of run SO8.
+  mode of runs SO8 and SO9.
 * Bench run regroup changes group membership while every port runs (m3) and
   passed on the RTL and on the synthesized and final netlists in run SO8. The
   lowest-member case with an offset from another group is read from the RTL
   and not run. Bench run deskew moves ports 1 to 3 out of group 0 and back on
   every core cycle of a 44.1 kHz segment (run M3), which catches the
-  interpolator's boundary-term mutant. Run M3 did not cover gate-level
-  simulation of the longer deskew run.
+  interpolator's boundary-term mutant. The longer deskew run passed on the
+  synthesized and final netlists in run SO9 (eight runs), and the mutant is
+  caught there too (control 20 of 20).

@@ -20,8 +20,11 @@ device up and loads its filter table over SPI.
 The pins, formats and registers are given in the Leyburn-DSD Interface and the
 architecture in the Leyburn-DSD Specification. The figures below come from the
 layout of run R7, a clean ``make signoff`` of release 1.0, and from the
-sign-off run SO8 on that layout. The design is not signed off, for the
-reasons given in section 8.
+sign-off run SO8 on that layout. Release 1.0.1 rests on run R8, one clean
+``make signoff`` with sign-off run SO9 inside it. Its layout is
+byte-identical to R7's and SO9 gives every figure of SO8 again, so each
+figure named after R7 or SO8 holds for release 1.0.1 as well. The design is
+not signed off, for the reasons given in section 8.
 
 2 Pad ring
 ==========
@@ -384,9 +387,14 @@ of the kit's fast corner at -55 C beside the cells and pads at -40 C. No
 Liberty view is written for shift. The final stage also writes
 ``final_pg.v`` with the supply pins, which ``make views`` does not copy.
 
-The views of run R7 were written by ``make views`` within ``make signoff``
+The views of run R8 were written by ``make views`` within ``make signoff``
 on its final database, the three Liberty views among them. Their sizes and
-SHA-256 prefixes are listed in the record of run R7.
+SHA-256 prefixes, with and without write time, are listed in the record of
+run R8. The GDS is written with zero time stamps and each SPEF with a fixed
+``*DATE`` line, so a rebuild repeats every view byte for byte. The LEF, the
+Liberty views, the netlist and the SDC files of R8 equal those of R7 byte for
+byte, and the GDS and SPEF files equal them once the write time is left out
+(``make compare-views``).
 
 In the LEF and netlist of run R7 the supply bond pads sit on nets named after
 the ring pins of the north-west corner cell. The seven VDD bond pads form the
@@ -401,7 +409,8 @@ by these names.
 ============
 
 The whole sign-off command ran on the layout of run R7 in both modes as run
-SO8. Its verdict is SIGNOFF OPEN. Of the checks with anything to judge, 28
+SO8, and on that of run R8 as run SO9, with equal figures. Its verdict is
+SIGNOFF OPEN. Of the checks with anything to judge, 28
 pass, and the electrical and routing checks fail, each only on the items of
 its pending row, whose reason starts with ``tool:`` because the fault lies in
 the command. These items are listed below.
@@ -429,10 +438,12 @@ The following were not checked, or only in part:
 
 * Antenna rules at the inputs of bondpad_70x70, sg13g2_IOPadOut16mA and
   sg13g2_IOPadOut4mA, for want of ANTENNAGATEAREA in their LEF (run SO8).
-* The 843 DRC markers where a bond pad meets its I/O cell (Pad.fR on Metal2
-  to TopMetal2) lie inside the kit's cells and are not counted by the
-  sign-off command (run SO5). The kit's deck reports them on the GDS; they
-  were not counted again on the GDS of run R7.
+* The kit deck's recommended rule Pad.fR asks for 7 um of metal exit from a
+  pad. It marks 843 places on Metal2 to TopMetal2, at all 65 bond pads and
+  143 um from the die edge (runs SO8 and SO9, ``make pad-exit-report``), and
+  the sign-off command does not count it. Each I/O cell draws a 3 um pad stub
+  and then a 4 um gap to its body on Metal3 to TopMetal2 (5.5 um on
+  TopMetal2), so a bond pad placed against its cell cannot meet the rule.
 * The scan shift simulation of the final netlist runs without cell delays
   and does not simulate capture (run R7). Shift and capture timing rests on
   the shift mode of run SO8.

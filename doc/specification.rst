@@ -1120,22 +1120,22 @@ set every soft-reset bit, is part of the verification and has not run.
 14 Status and open points
 =========================
 
-The synthesis, floorplan and placement figures of this document come from run
-P3, whose timing is an estimate with ideal clocks (section 9.6). Sections 6,
+The synthesis and placement figures of this document come from run P3, and
+the frozen outline of section 7.1 from run P4, whose timing is an estimate with ideal clocks (section 9.6). Sections 6,
 7.3, 9.6, 11 and 13 were written before layout and say that routing, the Gray
 bus figures, the power and the scan shift simulation had not run. The chip has
 since been taken through the clock trees (run T2), routing, the ECO stage and
-a filled GDS with a seal ring (runs R1 to R7). Release 1.0 rests on run R7, a
-``make signoff`` from a clean checkout (layout of commit 92a5f11's flow,
-sign-off at commit b7c6177), and on the whole sign-off command's run SO8 on
-its layout in both modes. The figures of those runs stand in their records
+a filled GDS with a seal ring (runs R1 to R8). Release 1.0.1 rests on run R8,
+one ``make signoff`` from a clean checkout of commit 161249b, and on the
+whole sign-off command's run SO9 inside it, in both modes. Its layout is
+byte-identical to that of run R7, on which release 1.0 rested. The figures of those runs stand in their records
 and supersede the estimates here. The engine trial synthesis of section 9.1,
 the unit trial syntheses of sections 7.1 and 9.3, and the model sweeps of
 section 2.6 were run outside the repository. The model figures of section
 2.6 that name a test come from one run of
 ``pytest -s model/tests/test_engine.py``, in which all 34 tests passed.
 
-The design is not signed off. The verdict of run SO8 is SIGNOFF OPEN. Of the
+The design is not signed off. The verdict of run SO9 is SIGNOFF OPEN. Of the
 checks with anything to judge, 28 pass, and the electrical and routing checks
 fail, each only on the items of its pending row, whose reason starts with
 ``tool:``: both are faults of the sign-off command, and an own check stands
@@ -1145,53 +1145,62 @@ that measured them.
 ==============================================  ==========================================  ======
 Limit                                           Result                                      Run
 ==============================================  ==========================================  ======
-Setup, func and shift, every corner             +0.185 ns worst (func, slow)                SO8
-Hold, func and shift, every corner              +0.047 ns worst (shift, slow)               SO8
-Port budgets against the pin edge               pass                                        SO8
-Clock-pin slew at the typical corner, 150 ps    105 ps                                      SO8
-Slew, every pin but the bond pads, 1.5 ns       1.335 ns worst                              R7
-LVS, antenna, DRC with density                  clean (25 of 25 items), pass, 0 markers     SO8
-Gate-level bench, synthesized and final         22 of 22 items                              SO8
-Coverage of lines and branches, 90%             99.15% and 98.01%                           SO8
-Mutants, 85% of 30 and 70% of 20                28 of 30 and 19 of 20                       SO8
-Static IR drop, 2.5%                            0.111% (1.34 mV), estimate                  SO8
-Insertion delay, 3.5 ns                         2.753 ns worst (SCAN_CLK)                   R7
-Skew, 0.6 ns on CORE_CLK and SCAN_CLK           0.308 ns and 0.320 ns                       R7
-Skew, 0.5 ns on each BCLK and DSD_CLK           0.235 ns worst (BCLK0), 0.042 ns            R7
-Gray bus spread and delay, 1.0 ns and 5 ns      0.585 ns and 1.121 ns worst (slow)          R7
-Scan shift through the three chains             3,036, 3,036 and 3,035 flops intact         R7
-Control outputs known after reset               69 of 69 bits                               R7
-Load at 256x, 75%, and underruns, 0             72.82% and 0                                SO8
+Setup, func and shift, every corner             +0.185 ns worst (func, slow)                SO9
+Hold, func and shift, every corner              +0.047 ns worst (shift, slow)               SO9
+Port budgets against the pin edge               pass                                        SO9
+Clock-pin slew at the typical corner, 150 ps    105 ps                                      SO9
+Slew, every pin but the bond pads, 1.5 ns       1.335 ns worst                              R8
+LVS, antenna, DRC with density                  clean (25 of 25 items), pass, 0 markers     SO9
+Gate-level bench, synthesized and final         24 of 24 items                              SO9
+Coverage of lines and branches, 90%             99.15% and 98.01%                           SO9
+Mutants, 85% of 30 and 70% of 20                28 of 30 and 20 of 20                       SO9
+Static IR drop, 2.5%                            0.111% (1.34 mV), estimate                  SO9
+Insertion delay, 3.5 ns                         2.753 ns worst (SCAN_CLK)                   R8
+Skew, 0.6 ns on CORE_CLK and SCAN_CLK           0.308 ns and 0.320 ns                       R8
+Skew, 0.5 ns on each BCLK and DSD_CLK           0.235 ns worst (BCLK0), 0.042 ns            R8
+Gray bus spread and delay, 1.0 ns and 5 ns      0.585 ns and 1.121 ns worst (slow)          R8
+Scan shift through the three chains             3,036, 3,036 and 3,035 flops intact         R8
+Control outputs known after reset               69 of 69 bits                               R8
+Load at 256x, 75%, and underruns, 0             72.82% and 0                                SO9
 ==============================================  ==========================================  ======
 
-Run SO8 also gives 90.4 mW for the functional workload at 137 MHz, of which
+Run SO9 also gives 90.4 mW for the functional workload at 137 MHz, of which
 the clock takes 38.7 mW and the pads 8.8 mW. It rests on the typical corner
 alone and on activity from a simulation without cell delays, so it is an
 estimate, and the IR drop that rests on it is one too.
 
-The chip-level bench passes all eleven runs on the RTL: smoke, workload,
-identity, exact_256, exact_64, tracker, table, faults, review, deskew and
-regroup. The same runs pass on the synthesized netlist and on the final
-netlist of run R7, from three random starts and from all ones (run SO8).
+The chip-level bench passes all twelve runs on the RTL: smoke, workload,
+identity, exact_256, exact_64, tracker, table, faults, review, deskew,
+deskew_same and regroup. The same runs pass on the synthesized netlist and on
+the final netlist of run R8, from three random starts and from all ones (run
+SO9). Run deskew_same feeds one signal to every channel of every port, with
+ports 1, 2 and 3 at +63, -63 and +31.5 BCLK periods from port 0, and shows
+all 16 outputs bit-identical over 4,557 DSD bits each.
 
 The following points are open:
 
 * Sign-off judges the slew at the 20 bond-pad pins of the output pads (up to
-  5.418 ns into the board load, run SO8) and refuses those pins under
+  5.418 ns into the board load, runs SO8 and SO9) and refuses those pins under
   ``[[timing.macro_pin]]``, because the LEF gives the bond pad the class
   COVER. ``flow/slew_check.tcl`` judges every other pin in its place (run
-  R7: none over).
+  R8: none over).
 * The routing check's ``top_layer`` item counts the 43 ports, whose pins are
   their bond pads on TopMetal2, as signal nets above Metal5 (runs SO1 to SO5,
-  SO7 and SO8). This is a fault of the command. ``flow/top_layer_check.py``
-  finds no wire or via of a signal net above Metal5 (run R7).
-* Two mutants over all modules and one in control logic survive run SO8 (28
-  of 30 and 19 of 20 caught, against bars of 26 and 14). Each changes
-  nothing that the specification lets a test observe through the pins, for
-  the reasons given in the Leyburn-DSD Design Review, section 2.
+  SO7 to SO9, and RT1). This is a fault of the command. ``flow/top_layer_check.py``
+  finds no wire or via of a signal net above Metal5 (run R8).
+* Two mutants over all modules survive run SO9 (28 of 30 caught, against a
+  bar of 26), and every control-logic mutant is caught (20 of 20, bar 14).
+  Each survivor changes nothing that the specification lets a test observe
+  through the pins, for the reasons given in the Leyburn-DSD Design Review,
+  section 2.
 * The scan shift simulation runs without cell delays and does not simulate
-  capture (runs S2 and R7). Shift and capture timing rests on the shift mode
-  of run SO8.
+  capture (runs S2 and R8). Shift and capture timing rests on the shift mode
+  of run SO9.
+* The kit deck's recommended rule Pad.fR (7 um of metal exit from a pad),
+  which the sign-off command does not count, marks 843 places at the 65 bond
+  pads on Metal2 to TopMetal2 (run SO9). Each lies where the I/O cell's own
+  3 um pad stub meets a 4 um gap to its body, so no bond pad placed against
+  its cell can meet the rule.
 * A port readmitted while the lowest-numbered member of its group is not live
   is aligned only if it lies within the skew range of the temporary reference.
 * Frames around a dropped frame of a live member are not guaranteed to be

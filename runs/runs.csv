@@ -38,3 +38,6 @@ RT1,b7c6177,final,,,,,,,"signoff 1.6d --only electrical,routing -j 4 on R7's lay
 CI10,17a4ce9,,,,,,,,".ci/run with empty HOME in a fresh clone: make ci 9 passed, 0 failed in 531 s (8 min 56 s with the installs), function and flow lanes side by side beside other work; early sign-off 316 excepted endpoints as before"
 M3,1d5f6d4,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 4 with the leave-and-return sweep in bench run deskew: mutants 28/30 and 20/20 (105 caught), coverage 99.15%/98.01%"
 FN2,1827ba0,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim -j 12 on the merged bench (12 runs), gatesim on the synthesized and final netlists of R7: bench 20/20, gatesim 24/24, mutants 28/30 and 20/20 (survivors 6 and 14), 362 s"
+R8,161249b,final,+0.185,0.000,+0.091,0,0,,"release 1.0.1: one make signoff in a fresh clone with empty build (8/12 threads, sign-off -j 8), 06:48 to 08:49 (7,289 s): 68 min to GDS, sign-off 54 min beside views and own checks; every stage database, final.def and both pictures byte-identical to R7; views equal R7's, GDS and SPEF without their write time; own checks all pass with reports identical to R7's"
+SO9,161249b,final,+0.185,0.000,+0.047,,0,1228151,"whole signoff run inside R8 (-j 8, 3,222 s): SIGNOFF OPEN, 28 pass, electrical and routing only on their tool: rows; coverage 99.15%/98.01%, mutants 28/30 and 20/20, bench 20/20 (twelve runs), gatesim 24/24, record 19/19 (no figure moved, csv not renewed); 843 Pad.fR markers (recommended rule, not counted)"
+CI11,161249b,,,,,,,,".ci/run with empty HOME in a fresh clone of the release figures commit on an idle machine: make ci 9 passed, 0 failed in 401 s (function lane 276 s, flow lane 400 s), 6 min 44 s with the installs; early sign-off 316 excepted endpoints; mutants 28/30 and 20/20"

@@ -9,89 +9,97 @@ sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
 table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
 two modes, `func` and `shift`.
 
-![Routed chip, runs R6 and R7](runs/r6_routed.png)
+![Routed chip, runs R6 to R8](runs/r6_routed.png)
 
-![Placed core shaded by unit, runs R6 and R7](runs/r6_place_units.png)
+![Placed core shaded by unit, runs R6 to R8](runs/r6_place_units.png)
 
-The design is **not signed off**: only SIGNOFF PASS signs it off. `make
-signoff` from a clean checkout (run R7: the flow of commit 92a5f11, then
-sign-off at commit b7c6177, which changes only the bench and the recorded
-figures) rebuilt the chip to a filled GDS with a seal ring in 72 min, wrote
-the views, passed every own check, and ran the whole `signoff run
-signoff/leyburn.toml` beside them in 2 h 18 min (run SO8). The verdict of SO8
-is **SIGNOFF OPEN**: 28 checks pass, and the electrical and routing checks
-fail only on the items of their two `tool:` rows in `signoff/pending`, each
-a fault of the command with an own check standing in (see Release 1.0). CI
-(`.ci/run`, empty `HOME`) passes on b7c6177. The figures below come from
-the runs named beside them, recorded in `runs/` (`runs/r7_clean_run.rst` for
-R7 and SO8). R7 repeats R6 exactly, so the pictures of R6 are R7's
-(byte-identical files).
+The design is **not signed off**: only SIGNOFF PASS signs it off. Release
+1.0.1 rests on run R8, one `make signoff` in a fresh clone of commit 161249b
+with `build/` empty. It rebuilt the chip to a filled GDS with a seal ring in
+68 min, wrote the views, passed every own check, and ran the whole `signoff
+run signoff/leyburn.toml` beside them in 54 min (run SO9), 2 h 1 min in all.
+The verdict of SO9 is **SIGNOFF OPEN**: 28 checks pass, and the electrical
+and routing checks fail only on the items of their two `tool:` rows in
+`signoff/pending`, each a fault of the command with an own check standing in
+(see Release 1.0.1). CI (`.ci/run`, empty `HOME`) passes on 161249b in
+6 min 44 s (run CI11). The layout of R8 is that of release 1.0: every stage
+database, the DEF and both pictures are byte-identical to R7's. The figures
+below come from the runs named beside them, recorded in `runs/`
+(`runs/r8_release_1_0_1.rst` for R8 and SO9).
 
 ## Targets and results
 
-Each target of the specification is listed with the measured figure. SO8 is
-the sign-off command's reading of the layout of run R7; R7 is the project's
+Each target of the specification is listed with the measured figure. SO9 is
+the sign-off command's reading of the layout of run R8; R8 is the project's
 own scripts' reading of that layout (`make own-checks`,
-`flow/slack_profile.tcl`); `make ci` is the CI run on commit b7c6177. The
-layout figures come from commit b7c6177 (flow inputs as in 92a5f11). M2 is
-the load measurement of the bench, P4 the logic-cell count after synthesis.
+`flow/slack_profile.tcl`); both come from one `make signoff` at commit
+161249b. CI11 is the CI run on the release commit. M2 is the load
+measurement of the bench, P4 the logic-cell count after synthesis.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; electrical and routing fail only on their `tool:` rows | SO8 |
-| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.185 ns worst (func, slow); shift +9.617 ns (slow) | SO8 |
-| Hold, func and shift, all corners | >= 0 ns | +0.047 ns worst (shift, slow: `tdm1_data` into its sample flop); func +0.093 ns (fast) | SO8 |
-| Func endpoints within 0.1 / 0.2 / 0.5 ns of zero setup slack, slow corner | | 0 / 1 / 11 of 26,731 | R7 |
-| Port budgets against the pin edge | as specified | pass | SO8 |
-| Clock-pin slew, typical corner | <= 150 ps | 105 ps | SO8 |
-| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; worst 1.335 ns (product[0][20] D net) | R7 |
-| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO8 |
-| Capacitance, fanout, port buffers | within limits | pass, SRAM pins included | SO8 |
-| Antenna | pass | pass | SO8 |
-| LVS | clean | clean, 25 of 25 items | SO8 |
-| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO8 |
-| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`) | R7 |
-| DRC (kit deck, density) | 0 | 0 (markers where a bond pad meets its I/O cell, inside the kit's cells, are not counted by the command) | SO8 |
-| Gate-level bench, synthesised and final netlists | all pass | 22 of 22 (eleven cases, each from three random starts and all ones) | SO8 |
-| Equivalence, RTL match, crossings, structure | pass | pass | SO8 |
-| Coverage, lines and branches | >= 90% | 99.15% and 98.01% | SO8, `make ci` |
-| Mutants | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 95.0% (19 of 20) | SO8, `make ci` |
-| Static IR drop, VDD and VSS | <= 2.5% | 0.111% (1.34 mV), estimate | SO8 |
-| Power, func workload at 137 MHz, typical corner | | 90.4 mW (clock 38.7 mW, pads 8.8 mW), estimate | SO8 |
-| Record of the main figures | within 2% | pass, 19 of 19 | SO8 |
-| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass on the RTL and on the synthesized and final netlists, 4,557 DSD bits on each output | SO8 |
-| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.741 ns, 0.308 ns | R7 |
-| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.639 ns, 0.235 ns worst (BCLK0) | R7 |
-| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.529 ns, 0.042 ns | R7 |
-| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 2.753 ns, 0.320 ns | R7 |
-| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.585 ns worst (output write pointer, slow) | R7 |
-| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.121 ns worst (output write pointer, slow) | R7 |
-| Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | R7 |
-| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R7 |
-| Utilization at floorplan | 52% | 52.01%, 57.79% final without fill | R7 |
-| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square) | SO8 |
-| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO8 |
-| Turnaround of `make signoff` from a clean checkout | 6 h | 72 min to GDS, then sign-off 2 h 18 min beside views and own checks: 3 h 30 min of runs | R7, SO8 |
-| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO8 |
-| Load | <= 75% | 72.82% | M2, SO8 |
-| Logic cells | planned 31,000 | 57,038 at INTEGRATOR_WIDTH 24 (56,926 read by sign-off) | P4, SO8 |
+| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; electrical and routing fail only on their `tool:` rows | SO9 |
+| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.185 ns worst (func, slow); shift +9.617 ns (slow) | SO9 |
+| Hold, func and shift, all corners | >= 0 ns | +0.047 ns worst (shift, slow: `tdm1_data` into its sample flop); func +0.093 ns (fast) | SO9 |
+| Func endpoints within 0.1 / 0.2 / 0.5 ns of zero setup slack, slow corner | | 0 / 1 / 11 of 26,731 (R8's layout is byte-identical) | R7 |
+| Port budgets against the pin edge | as specified | pass | SO9 |
+| Clock-pin slew, typical corner | <= 150 ps | 105 ps | SO9 |
+| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; worst 1.335 ns (product[0][20] D net) | R8 |
+| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO9 |
+| Capacitance, fanout, port buffers | within limits | pass, SRAM pins included | SO9 |
+| Antenna | pass | pass | SO9 |
+| LVS | clean | clean, 25 of 25 items | SO9 |
+| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO9 |
+| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`) | R8 |
+| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | SO9 |
+| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | SO9 |
+| Equivalence, RTL match, crossings, structure | pass | pass | SO9 |
+| Coverage, lines and branches | >= 90% | 99.15% and 98.01% | SO9, CI11 |
+| Mutants | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 100% (20 of 20) | SO9, CI11 |
+| Static IR drop, VDD and VSS | <= 2.5% | 0.111% (1.34 mV), estimate | SO9 |
+| Power, func workload at 137 MHz, typical corner | | 90.4 mW (clock 38.7 mW, pads 8.8 mW), estimate | SO9 |
+| Record of the main figures | within 2% | pass, 19 of 19 | SO9 |
+| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass: with one signal on every channel, all 16 outputs bit-identical over 4,557 DSD bits each, output 0 equal to the model over 4,096 bits (run deskew_same), on the RTL and on the synthesized and final netlists | SO9 |
+| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.741 ns, 0.308 ns | R8 |
+| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.639 ns, 0.235 ns worst (BCLK0) | R8 |
+| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.529 ns, 0.042 ns | R8 |
+| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 2.753 ns, 0.320 ns | R8 |
+| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.585 ns worst (output write pointer, slow) | R8 |
+| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.121 ns worst (output write pointer, slow) | R8 |
+| Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | R8 |
+| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R8 |
+| Utilization at floorplan | 52% | 52.01%, 57.79% final without fill | R8 |
+| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | SO9, R8 |
+| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO9 |
+| Turnaround of `make signoff` from a clean checkout | 6 h | 68 min to GDS, then sign-off 54 min beside views and own checks: 2 h 1 min in one call | R8, SO9 |
+| CI, `.ci/run` with its installs | aim 20 min | 6 min 44 s, function and flow lanes side by side | CI11 |
+| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO9 |
+| Load | <= 75% | 72.82% | M2, SO9 |
+| Logic cells | planned 31,000 | 57,038 at INTEGRATOR_WIDTH 24 (56,926 read by sign-off) | P4, SO9 |
 
 ## Hand-off views
 
 `make views` writes the following into `build/flow/views/` from the routed
 database. They are build outputs and are not committed. The views below were
-written by `make views` on the final database of run R7 (within `make
-signoff`, logs `build/flow/logs/views*.log`); their sizes and SHA-256
-prefixes are listed in `runs/r7_clean_run.rst`.
+written by `make views` on the final database of run R8 (within `make
+signoff`, logs `build/flow/logs/views*.log`). `flow/view_digest.py` lists each
+view's size, SHA-256 and a digest without write time in
+`build/flow/reports/view_digests.txt`; the figures of R8 are in
+`runs/r8_release_1_0_1.rst`. The GDS is written with zero time stamps and each
+SPEF with a fixed `*DATE` line, so a rebuild repeats every view byte for byte.
+`make compare-views OLD=folder` compares the views with an earlier set and
+fails on any view that differs beyond its write time. Against the views of
+R7 (release 1.0) all eleven are the same, the GDS and the SPEF files without
+their write time and the rest byte for byte.
 
 | View | File | Made by | Corner or mode | Run |
 |---|---|---|---|---|
-| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R7 |
-| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R7 |
-| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R7 |
-| Netlist | `final.v` | final stage, no supply pins | | R7 |
-| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R7 |
-| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R7 |
+| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R8 |
+| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R8 |
+| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R8 |
+| Netlist | `final.v` | final stage, no supply pins | | R8 |
+| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R8 |
+| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R8 |
 
 ## Tools
 
@@ -141,7 +149,8 @@ four-state reset check in Icarus (`tests/scan/`). `make own-demo` shows each
 of the first five failing on a damaged input. `make signoff` rebuilds the
 chip from the committed files to GDS, then writes the views and runs the
 whole `signoff run signoff/leyburn.toml` in both modes and the own checks
-side by side; it fails if any of the three did. `make check-demo` shows every
+side by side, and ends with the Pad.fR count of `make pad-exit-report`; it
+fails if any of the four did. `make check-demo` shows every
 floorplan and constraint check failing once on a damaged input.
 
 ## RTL freeze
@@ -179,6 +188,66 @@ from west to east.
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and records |
+
+## Release 1.0.1
+
+Release 1.0.1 gives the figures of commit 161249b: run R8, one `make
+signoff` in a fresh clone with `build/` empty, and the sign-off run SO9
+inside it. The commits after 161249b up to the tag `v1.0.1` change only the
+documents and run records. The layout is that of release 1.0: every stage
+database from the floorplan to the final one, the DEF, both pictures and
+every view but for its write time are the same as R7's. Release 1.0 stays
+buildable from its tag `v1.0`.
+
+Changes since release 1.0:
+
+- **Bench compile time:** the bench holds its loop bounds in variables, so
+  that Verilator no longer unrolls the loops inside the tasks that it
+  inlines. The main process of the bench model fell from 59 MB to 4.5 MB of
+  C++, and the function checks from 4,458 s (CI9) to 326 s (FN1).
+- **Deskew on all 16 outputs:** bench run deskew_same (below).
+- **Interpolator survivor:** bench run deskew ends with a sweep that moves
+  ports 1 to 3 out of group 0 and back on every core cycle of a 44.1 kHz
+  segment, which catches the boundary-term mutant (run M3). Its old reason
+  was wrong; see `runs/m3_survivors.rst`.
+- **Frozen outline:** the die and core box are fixed values of the flow, and
+  the floorplan check fails on any other outline.
+- **Views:** `final.gds` has zero GDS time stamps and every SPEF a fixed
+  `*DATE` line, and `make views` writes `build/flow/reports/view_digests.txt`
+  with each view's SHA-256 and a digest without write time.
+- **Pad.fR count:** `make signoff` ends with `make pad-exit-report`.
+- **CI:** the function checks run beside the flow; `.ci/run` took 6 min 44 s
+  (run CI11) against 84 and 87 min (CI8, CI9).
+- **Pending rows:** their reasons name the runs of this release and the retry
+  RT1, in which both `tool:` rows fail as before with sign-off 1.6d.
+
+Figures of the release:
+
+- **Verdict of the clean run:** SIGNOFF OPEN (SO9), 28 checks pass, none
+  fails but on a `tool:` row. The design is not signed off, because only
+  SIGNOFF PASS signs it off.
+- **Pending rows:** the two rows of release 1.0, with their reasons renewed.
+  In SO9 they cover exactly the failing items, and their own checks pass in
+  R8 (`flow/slew_check.tcl`: no pin over, worst 1.335 ns;
+  `flow/top_layer_check.py`: no signal wire or via above Metal5).
+- **Deskew** (bench run deskew_same, SO9): the four ports in one group with
+  one signal on every channel of every port; port 1 lags port 0 by 63 BCLK
+  periods, port 2 leads by 63 and port 3 lags by 31.5, where 63 is half a
+  frame less one BCLK; 176.4 kHz input, 256x output on the 44.1 kHz family.
+  All 16 outputs are bit-identical to output 0 over 4,557 DSD bits each, and
+  output 0 equals its model stream over 4,096 bits, on the RTL and on the
+  synthesized and final netlists (three random starts and all ones each).
+  Run deskew, with four slot tones, stays beside it for the slot and port
+  mapping.
+- **Mutants:** 28 of 30 and 20 of 20 (SO9). Survivors 6 (the lost reset of
+  one engine bank) and 14 (a coefficient-bank write that only changes a read
+  register) remain, with the reasons in `runs/m3_survivors.rst`.
+- **Pad.fR:** 843 markers of the kit deck's recommended pad-exit rule, at
+  all 65 bond pads, on Metal2 to TopMetal2, 143 um from the die edge (SO9).
+  They lie where each I/O cell's own 3 um pad stub meets a 4 um gap to its
+  body; see `runs/r8_release_1_0_1.rst`, section 7.
+- **Rebuild:** `make signoff` in a clean checkout took 68 min to GDS and
+  54 min of sign-off, 2 h 1 min in one call (R8), against 3 h 30 min for R7.
 
 ## Release 1.0
 
@@ -234,21 +303,28 @@ records.
 ## Open items
 
 Items that do not pass are listed in `signoff/pending`, one row each with
-its figure and the runs that gave it, and under Release 1.0 above. Apart
+its figure and the runs that gave it, and under Release 1.0.1 above. Apart
 from those rows:
 
-- Three mutants survive (run SO8 and `make ci`): the lost reset of one
-  engine bank, masked by the held-channel zeroing; a coefficient-bank write
-  that changes only a read register that no output uses before its next
-  read; and the interpolator's boundary term, which needs two GROUP writes
-  within one output segment, closer than SPI allows. Each is listed with its
-  reason in the Leyburn-DSD Design Review, section 2.
+- Two mutants survive (runs M3 and SO9): the lost reset of one engine bank,
+  masked by the held-channel zeroing, and a coefficient-bank write that
+  changes only a read register that no output uses before its next read.
+  Each is listed with its reason in the Leyburn-DSD Design Review, section
+  2, and in `runs/m3_survivors.rst`.
+- The leave-and-return sweep that catches the interpolator's boundary-term
+  mutant stops DSD_CLK between its two GROUP writes, compares the channels
+  of each pair with one another and not with the model, and runs on the
+  44.1 kHz family only.
 - The scan shift simulation of the final netlist runs without cell delays
   and does not simulate capture; shift and capture timing rests on the
-  shift mode of SO8.
+  shift mode of SO9.
 - The logic-cell count (57,038) is above the planned 31,000.
 - Antenna rules at the inputs of the bond pads and output pads are not
-  checked, for want of ANTENNAGATEAREA in their LEF (SO8 note).
-- The DRC markers where a bond pad meets its I/O cell (Pad.fR, Metal2 to
-  TopMetal2) lie inside the kit's cells and are not counted by the sign-off
-  command; the kit's deck reports them on the GDS.
+  checked, for want of ANTENNAGATEAREA in their LEF (SO9 note).
+- The 843 Pad.fR markers of the kit deck's recommended pad-exit rule, which
+  the sign-off command does not count, stay in the layout (SO9,
+  `make pad-exit-report`). Meeting the rule would need metal across each I/O
+  cell's gap between its pad stub and its body, or the bond pads placed
+  about 8.5 um into the cells; neither was tried.
+- The lowest-member regroup case with an offset from another group is read
+  from the RTL and not run.
