@@ -116,9 +116,9 @@ below (Leyburn-DSD Integration Notes, section 8).
 | m3   | Adding or removing the lowest-numbered   | minor     | A GROUP write is taken at once while ports | Bench run regroup, seven GROUP writes      |
 |      | member of a running group moves its      |           | run, resets no port and keeps each port's  | while every port runs: passed on the RTL   |
 |      | reference. The plan said the other       |           | offset (Interface, section 9.5). A host    | and on the synthesized and final netlists  |
-|      | members step by up to half a frame; the  |           | changes membership only while the group is | (run SO8). The lowest-member case with an  |
-|      | RTL moves them by whole frames when the  |           | stopped, or resets a moved port so that it | offset from another group is read from the |
-|      | joining port's offset was fixed in       |           | is paired again.                           | RTL and not run.                           |
+|      | members step by up to half a frame; the  |           | changes membership only while the group is | (runs SO8, SO9). The lowest-member case    |
+|      | RTL moves them by whole frames when the  |           | stopped, or resets a moved port so that it | with an offset from another group is read  |
+|      | joining port's offset was fixed in       |           | is paired again.                           | from the RTL and not run.                  |
 |      | another group.                           |           |                                            |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | m4   | A 28-bit sum of four 28-bit operands     | minor     | The sum is two bits wider than the         | Model test                                 |

@@ -800,8 +800,16 @@ GROUP   Move                            Checked
 
 Port 2, which stays in group 0 throughout, carries the model streams bit for
 bit from the group start to the end of the run, and so does every other port
-until it first leaves. The outcomes of this section that the run does not list
-are taken from the RTL and are not checked by a run.
+until it first leaves.
+
+Bench run deskew ends with a sweep of 416 leave-and-return steps on the 44.1
+kHz family (176.4 kHz into 256x). In each step GROUP = 0xE4 sends ports 1 to 3
+each to its own group in tracker mode, DSD_CLK stops, and GROUP = 0x00 brings
+them back at once. The leave moves by one core cycle a step, so that it lands
+on every cycle of a segment. Both slots of each pair carry one input, and the
+two channels of every pair must stay bit-identical in every period but the 20
+after each restart of DSD_CLK. The outcomes of this section that neither run
+lists are taken from the RTL and are not checked by a run.
 
 10 Requests that meet
 =====================
