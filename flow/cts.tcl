@@ -36,11 +36,21 @@ proc output_net {inst_pattern pin} {
 }
 
 set pad_net   [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
-set gate_nets [output_net {u_core.u_engine*.u_gate.u_cell} GCLK]
-set mux_nets  [output_net {u_core.u_*_mux.u_mux} X]
-if {[llength $gate_nets] != 16 || [llength $mux_nets] != 5} {
-    utl::error FLW 50 "expected 16 clock gates and 5 clock muxes, found [llength $gate_nets] and [llength $mux_nets]"
+# Every clock gate is found by its cell, so the gated register groups can
+# change without this script. The engine banks alone have 16.
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        lappend gate_nets [[$inst findITerm GCLK] getNet]
+    }
 }
+set engine_gates [llength [output_net {u_core.u_engine*.u_gate.u_cell} GCLK]]
+set mux_nets [output_net {u_core.u_*_mux.u_mux} X]
+if {$engine_gates != 16 || [llength $mux_nets] != 5} {
+    utl::error FLW 50 "expected 16 engine clock gates and 5 clock muxes, found $engine_gates and [llength $mux_nets]"
+}
+utl::info FLW 57 "[llength $gate_nets] clock gates"
+
 
 # ======================================================================
 # CORE_CLK trunk

@@ -183,8 +183,13 @@ proc hang_late_sinks {late_sinks} {
         if {[string match sg13g2_slgcp* $master]} {
             set below [hang_tree_nets [[$inst findITerm GCLK] getNet]]
             set delay [expr {[hang_mean [hang_registers $below] $clock] - $here}]
-            regexp {u_engine([0-9])} [$inst getName] -> n
-            set key gates$n
+            # The gates of one engine share a driver, every other gate hangs
+            # on its own.
+            if {[regexp {u_engine([0-9]+)} [$inst getName] -> n]} {
+                set key gates$n
+            } else {
+                set key [hang_pin_name $iterm]
+            }
         } elseif {[string match sg13g2_mux2* $master]} {
             set delay [hang_mux_delay $inst]
             set key [hang_pin_name $iterm]

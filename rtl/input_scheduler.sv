@@ -5,6 +5,7 @@
 module input_scheduler (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [3:0]  port_rst_n,
     input  logic [7:0]  group_of_port,
 
@@ -330,6 +331,19 @@ module input_scheduler (
         end
     end
 
+    // Slot s of every port loads only in step 5 + s, so each slot has a
+    // clock gate of its own.
+    logic [3:0] stage_clk;
+
+    for (genvar s = 0; s < 4; s++) begin : g_stage_gate
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (step == 4'(5 + s) || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clk[s])
+        );
+    end
+
     for (genvar p = 0; p < 4; p++) begin : g_pull
         logic [6:0] wanted;
         logic [6:0] ahead;
@@ -384,10 +398,10 @@ module input_scheduler (
         assign read_address[p] = {port_frame[p][5:0], step[1:0] - 2'd3};
 
         for (genvar s = 0; s < 4; s++) begin : g_slot
-            always_ff @(posedge clk or negedge rst_n) begin
+            always_ff @(posedge stage_clk[s] or negedge rst_n) begin
                 if (!rst_n) begin
                     staged_sample[4*p+s] <= '0;
-                end else if (pulled_groups[group_of[p]] && step == 4'(5 + s)) begin
+                end else if (pulled_groups[group_of[p]]) begin
                     staged_sample[4*p+s] <= port_take[p] ? read_sample[p] : 24'd0;
                 end
             end

@@ -386,6 +386,7 @@ module leyburn_core #(
     input_scheduler u_scheduler (
         .clk                   (core_clk),
         .rst_n                 (datapath_rst_n),
+        .scan_en               (scan_en),
         .port_rst_n            (port_rst_n),
         .group_of_port         (group_of_port),
         .write_pointer         (write_pointer),
@@ -413,6 +414,7 @@ module leyburn_core #(
     ratio_tracker u_tracker0 (
         .clk                (core_clk),
         .rst_n              (datapath_rst_n),
+        .scan_en            (scan_en),
         .input_frame_event  (reference_frame_event[0]),
         .reference_changed  (reference_changed[0]),
         .output_frame_event (output_frame_event),
@@ -428,6 +430,7 @@ module leyburn_core #(
     ratio_tracker u_tracker1 (
         .clk                (core_clk),
         .rst_n              (datapath_rst_n),
+        .scan_en            (scan_en),
         .input_frame_event  (reference_frame_event[1]),
         .reference_changed  (reference_changed[1]),
         .output_frame_event (output_frame_event),
@@ -443,6 +446,7 @@ module leyburn_core #(
     ratio_tracker u_tracker2 (
         .clk                (core_clk),
         .rst_n              (datapath_rst_n),
+        .scan_en            (scan_en),
         .input_frame_event  (reference_frame_event[2]),
         .reference_changed  (reference_changed[2]),
         .output_frame_event (output_frame_event),
@@ -458,6 +462,7 @@ module leyburn_core #(
     ratio_tracker u_tracker3 (
         .clk                (core_clk),
         .rst_n              (datapath_rst_n),
+        .scan_en            (scan_en),
         .input_frame_event  (reference_frame_event[3]),
         .reference_changed  (reference_changed[3]),
         .output_frame_event (output_frame_event),
@@ -494,6 +499,7 @@ module leyburn_core #(
         .clk              (core_clk),
         .rst_n            (datapath_rst_n),
         .por_n            (por_n),
+        .scan_en          (scan_en),
         .round_start      (round_start),
         .round_done       (round_done),
         .group_ready      (group_ready),
@@ -542,6 +548,7 @@ module leyburn_core #(
         .clk             (core_clk),
         .rst_n           (datapath_rst_n),
         .out_rst_n       (output_rst_n),
+        .scan_en         (scan_en),
         .dsd_mode        (dsd_mode_held),
         .next_write      (next_write),
         .next_pair       (next_pair),
@@ -610,6 +617,7 @@ module leyburn_core #(
     output_buffer u_output (
         .core_clk           (core_clk),
         .core_rst_n         (output_rst_n),
+        .scan_en            (scan_en),
         .bit_valid          (bit_valid),
         .bit_channel        (bit_channel[0]),
         .bit_value          (bit_value),
@@ -653,6 +661,7 @@ module leyburn_core #(
     register_file u_registers (
         .clk               (core_clk),
         .rst_n             (por_n),
+        .scan_en           (scan_en),
         .reg_write         (reg_write),
         .reg_read          (reg_read),
         .reg_read_done     (reg_read_done),

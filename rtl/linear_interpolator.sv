@@ -6,6 +6,7 @@ module linear_interpolator (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               out_rst_n,
+    input  logic               scan_en,
     input  logic               dsd_mode,
 
     input  logic               next_write,
@@ -74,37 +75,68 @@ module linear_interpolator (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // ------------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------------
+
+    // The rings load only when they turn, and each pair of N registers only
+    // on its own write or on the walk. The write is tested first, as in the
+    // enables below, so a write that met the walk would still hold the other
+    // pairs.
+    logic       ring_clk;
+    logic [7:0] next_clk;
+    logic [7:0] next_enable;
+
+    clock_gate u_ring_gate (
+        .clk         (clk),
+        .enable      (turn | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (ring_clk)
+    );
+
+    for (genvar p = 0; p < 8; p++) begin : g_next_gate
+        assign next_enable[p] = (next_write ? (next_pair == 3'(p)) : walking) | ~rst_n;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (next_enable[p]),
+            .test_enable (scan_en),
+            .gated_clk   (next_clk[p])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Rings and next samples
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge ring_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int ch = 0; ch < 16; ch++) begin
                 value[ch] <= 24'sd0;
                 slope[ch] <= 25'sd0;
-                next[ch]  <= 24'sd0;
             end
         end else begin
-            if (turn) begin
-                for (int ch = 0; ch < 15; ch++) begin
-                    value[ch] <= value[ch + 1];
-                    slope[ch] <= slope[ch + 1];
-                end
-                value[7]  <= walking ? value[8] : value[0];
-                slope[7]  <= walking ? slope[8] : slope[0];
-                value[15] <= walking ? value_tail : value[8];
-                slope[15] <= walking ? slope_tail : slope[8];
+            for (int ch = 0; ch < 15; ch++) begin
+                value[ch] <= value[ch + 1];
+                slope[ch] <= slope[ch + 1];
             end
+            value[7]  <= walking ? value[8] : value[0];
+            slope[7]  <= walking ? slope[8] : slope[0];
+            value[15] <= walking ? value_tail : value[8];
+            slope[15] <= walking ? slope_tail : slope[8];
+        end
+    end
 
-            // The resampler writes nothing between round_done and the next
-            // round_start, so a write never meets the walk. Testing the write
-            // first keeps the walk flop off the N enables, which synthesis
-            // does not buffer.
-            if (next_write) begin
-                next[{next_pair, 1'b0}] <= next_data[23:0];
-                next[{next_pair, 1'b1}] <= next_data[47:24];
-            end else if (walking) begin
-                for (int ch = 0; ch < 15; ch++) begin
-                    next[ch] <= next[ch + 1];
-                end
-                next[15] <= next[0];
+    // The resampler writes nothing between round_done and the next
+    // round_start, so a write never meets the walk.
+    for (genvar ch = 0; ch < 16; ch++) begin : g_next
+        always_ff @(posedge next_clk[ch / 2] or negedge rst_n) begin
+            if (!rst_n) begin
+                next[ch] <= 24'sd0;
+            end else if (next_write) begin
+                next[ch] <= (ch % 2 == 1) ? next_data[47:24] : next_data[23:0];
+            end else begin
+                next[ch] <= next[(ch + 1) % 16];
             end
         end
     end

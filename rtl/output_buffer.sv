@@ -5,6 +5,7 @@
 module output_buffer (
     input  logic        core_clk,
     input  logic        core_rst_n,
+    input  logic        scan_en,
     input  logic [1:0]  bit_valid,
     input  logic [2:0]  bit_channel,
     input  logic [1:0]  bit_value,
@@ -80,9 +81,25 @@ module output_buffer (
     assign stored = write_pointer - gray_to_binary(read_gray_core);
     assign accept = push && stored != 5'd16;
 
-    always_ff @(posedge core_clk) begin
-        if (accept) begin
-            storage[write_pointer[3:0]] <= {bit_value[1], assembly_high, bit_value[0], assembly_low};
+    // One clock gate a word, opened by a push to that word. A push into a
+    // full buffer is refused by accept inside the gate.
+    logic [15:0] storage_clk;
+    logic [15:0] storage_enable;
+
+    for (genvar w = 0; w < 16; w++) begin : g_word
+        assign storage_enable[w] = push && write_pointer[3:0] == 4'(w);
+
+        clock_gate u_gate (
+            .clk         (core_clk),
+            .enable      (storage_enable[w]),
+            .test_enable (scan_en),
+            .gated_clk   (storage_clk[w])
+        );
+
+        always_ff @(posedge storage_clk[w]) begin
+            if (accept) begin
+                storage[w] <= {bit_value[1], assembly_high, bit_value[0], assembly_low};
+            end
         end
     end
 

@@ -5,6 +5,7 @@
 module ratio_tracker (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic               input_frame_event,
     input  logic               reference_changed,
     input  logic               output_frame_event,
@@ -24,47 +25,82 @@ module ratio_tracker (
     localparam int          CORRECTION_LIMIT = 64;
 
     // ------------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------------
+
+    // The window state loads only on a frame event or a reference change, and
+    // the divider only while it runs or as it starts.
+    logic window_clk;
+    logic window_enable;
+    logic divider_clk;
+    logic divider_enable;
+    logic dividing;
+    logic input_new;
+    logic output_known;
+
+    assign window_enable  = input_frame_event | output_frame_event | reference_changed | ~rst_n;
+    assign divider_enable = dividing | (input_new & output_known) | ~rst_n;
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_enable),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    clock_gate u_divider_gate (
+        .clk         (clk),
+        .enable      (divider_enable),
+        .test_enable (scan_en),
+        .gated_clk   (divider_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Period windows
     // ------------------------------------------------------------------------
 
     // Windows run back to back from one event to the next, so no core cycle
     // is lost between measurements and the quantization error does not add up.
+    // A new reference port has its own frame phase, so the window in progress
+    // is dropped.
     logic                   input_started;
     logic [3:0]             input_frames;
     logic [COUNT_WIDTH-1:0] input_cycles;
     logic [COUNT_WIDTH-1:0] input_period;
-    logic                   input_new;
+    logic                   input_end;
+
+    assign input_end = !reference_changed && input_frame_event && (!input_started || input_frames == INPUT_FRAMES);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            input_cycles <= '0;
+            input_new    <= 1'b0;
+        end else begin
+            input_new <= input_end && input_started && !(&input_cycles);
+            if (input_end) begin
+                input_cycles <= COUNT_WIDTH'(1);
+            end else if (!reference_changed && !(&input_cycles)) begin
+                input_cycles <= input_cycles + COUNT_WIDTH'(1);
+            end
+        end
+    end
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
             input_started <= 1'b0;
             input_frames  <= '0;
-            input_cycles  <= '0;
             input_period  <= '0;
-            input_new     <= 1'b0;
-        end else begin
-            input_new <= 1'b0;
-            // A new reference port has its own frame phase, so the window in
-            // progress is dropped.
-            if (reference_changed) begin
-                input_started <= 1'b0;
-                input_frames  <= '0;
-            end else if (input_frame_event && (!input_started || input_frames == INPUT_FRAMES)) begin
-                input_started <= 1'b1;
-                input_cycles  <= COUNT_WIDTH'(1);
-                input_frames  <= '0;
-                if (input_started) begin
-                    input_period <= input_cycles;
-                    input_new    <= !(&input_cycles);
-                end
-            end else begin
-                if (input_frame_event) begin
-                    input_frames <= input_frames + 4'd1;
-                end
-                if (!(&input_cycles)) begin
-                    input_cycles <= input_cycles + COUNT_WIDTH'(1);
-                end
+        end else if (reference_changed) begin
+            input_started <= 1'b0;
+            input_frames  <= '0;
+        end else if (input_end) begin
+            input_started <= 1'b1;
+            input_frames  <= '0;
+            if (input_started) begin
+                input_period <= input_cycles;
             end
+        end else if (input_frame_event) begin
+            input_frames <= input_frames + 4'd1;
         end
     end
 
@@ -72,32 +108,35 @@ module ratio_tracker (
     logic                   output_frames;
     logic [COUNT_WIDTH-1:0] output_cycles;
     logic [COUNT_WIDTH-1:0] output_period;
-    logic                   output_known;
+    logic                   output_end;
+
+    assign output_end = output_frame_event && (!output_started || output_frames == OUTPUT_FRAMES);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            output_cycles <= '0;
+        end else if (output_end) begin
+            output_cycles <= COUNT_WIDTH'(1);
+        end else if (!(&output_cycles)) begin
+            output_cycles <= output_cycles + COUNT_WIDTH'(1);
+        end
+    end
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
             output_started <= 1'b0;
             output_frames  <= 1'b0;
-            output_cycles  <= '0;
             output_period  <= '0;
             output_known   <= 1'b0;
-        end else begin
-            if (output_frame_event && (!output_started || output_frames == OUTPUT_FRAMES)) begin
-                output_started <= 1'b1;
-                output_cycles  <= COUNT_WIDTH'(1);
-                output_frames  <= 1'b0;
-                if (output_started && !(&output_cycles)) begin
-                    output_period <= output_cycles;
-                    output_known  <= 1'b1;
-                end
-            end else begin
-                if (output_frame_event) begin
-                    output_frames <= !output_frames;
-                end
-                if (!(&output_cycles)) begin
-                    output_cycles <= output_cycles + COUNT_WIDTH'(1);
-                end
+        end else if (output_end) begin
+            output_started <= 1'b1;
+            output_frames  <= 1'b0;
+            if (output_started && !(&output_cycles)) begin
+                output_period <= output_cycles;
+                output_known  <= 1'b1;
             end
+        end else if (output_frame_event) begin
+            output_frames <= !output_frames;
         end
     end
 
@@ -106,7 +145,6 @@ module ratio_tracker (
     // ------------------------------------------------------------------------
 
     // One quotient bit per cycle, started by each new input window.
-    logic                   dividing;
     logic [4:0]             bit_count;
     logic [COUNT_WIDTH-1:0] divisor;
     logic [COUNT_WIDTH:0]   remainder;
@@ -119,7 +157,7 @@ module ratio_tracker (
     assign shifted = {remainder[COUNT_WIDTH-1:0], 1'b0};
     assign fits    = (shifted >= {1'b0, divisor});
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge divider_clk or negedge rst_n) begin
         if (!rst_n) begin
             dividing      <= 1'b0;
             bit_count     <= '0;
@@ -129,12 +167,10 @@ module ratio_tracker (
             step_measured <= '0;
             measured      <= 1'b0;
         end else if (!dividing) begin
-            if (input_new && output_known) begin
-                dividing  <= 1'b1;
-                bit_count <= 5'd31;
-                divisor   <= input_period;
-                remainder <= {1'b0, output_period};
-            end
+            dividing  <= 1'b1;
+            bit_count <= 5'd31;
+            divisor   <= input_period;
+            remainder <= {1'b0, output_period};
         end else begin
             remainder <= fits ? shifted - {1'b0, divisor} : shifted;
             quotient  <= {quotient[30:0], fits};

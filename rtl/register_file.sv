@@ -5,6 +5,7 @@
 module register_file (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
 
     input  logic               reg_write,
     input  logic               reg_read,
@@ -89,13 +90,38 @@ module register_file (
     end
 
     // ------------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------------
+
+    // Configuration, table access and the read snapshot load only on a
+    // register access or while a table word is on its way. The pending flags
+    // stay in the enable, because a fetch counts its age and a datapath reset
+    // ends it without any access. Like every clock gate here, it is also open
+    // in reset, so that a register whose reset net starts low and never falls
+    // still takes its reset value in simulation.
+    logic access_clk;
+    logic access_enable;
+    logic next_pending;
+    logic fetch_pending;
+    logic commit_advance;
+
+    assign access_enable = reg_write | reg_read | reg_read_done | commit_advance | next_pending | fetch_pending | ~rst_n;
+
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (access_enable),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Configuration registers
     // ------------------------------------------------------------------------
 
     logic [15:0] step_high [4];
     logic [15:0] step_low  [4];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge access_clk or negedge rst_n) begin
         if (!rst_n) begin
             dsd_mode       <= 1'b0;
             run            <= 1'b0;
@@ -161,19 +187,16 @@ module register_file (
     logic [9:0]  address_value;
     logic        fetch_next;
     logic [47:0] next_word;
-    logic        next_pending;
     logic [1:0]  next_age;
     logic        take_last;
     logic [31:0] table_stage;
     logic [1:0]  write_part;
     logic [1:0]  read_part;
     logic [47:0] table_word;
-    logic        fetch_pending;
     logic [1:0]  fetch_age;
     logic        refused_local;
     logic        start_fetch;
     logic        commit;
-    logic        commit_advance;
     logic        read_complete;
 
     assign table_allowed = !run && !datapath_reset && datapath_rst_n && !clear_busy;
@@ -183,10 +206,49 @@ module register_file (
     assign start_fetch   = write_strobe[TABLE_ADDR];
     assign table_address = fetch_next ? address_value + 10'd1 : address_value;
 
+    // Strobes and the refusal flag
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            table_write    <= 1'b0;
+            table_fetch    <= 1'b0;
+            fetch_next     <= 1'b0;
+            refused_local  <= 1'b0;
+            commit_advance <= 1'b0;
+        end else begin
+            table_write    <= 1'b0;
+            table_fetch    <= 1'b0;
+            fetch_next     <= 1'b0;
+            refused_local  <= 1'b0;
+            commit_advance <= commit;
+
+            if (commit) begin
+                table_write   <= table_allowed;
+                refused_local <= !table_allowed;
+            end
+
+            if (take_last) begin
+                table_fetch <= table_allowed;
+                fetch_next  <= 1'b1;
+                if (!table_allowed) begin
+                    refused_local <= 1'b1;
+                end
+            end else if (next_pending && !datapath_rst_n) begin
+                refused_local <= 1'b1;
+            end
+
+            if (start_fetch) begin
+                table_fetch   <= table_allowed;
+                refused_local <= !table_allowed;
+            end else if (!read_complete && fetch_pending && !datapath_rst_n) begin
+                refused_local <= 1'b1;
+            end
+        end
+    end
+
+    // Address, words and fetch state
+    always_ff @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
             address_value    <= '0;
-            fetch_next       <= 1'b0;
             next_word        <= '0;
             next_pending     <= 1'b0;
             next_age         <= '0;
@@ -194,20 +256,10 @@ module register_file (
             write_part       <= '0;
             read_part        <= '0;
             table_word       <= '0;
-            table_write      <= 1'b0;
             table_write_data <= '0;
-            table_fetch      <= 1'b0;
-            commit_advance   <= 1'b0;
             fetch_pending    <= 1'b0;
             fetch_age        <= '0;
-            refused_local    <= 1'b0;
         end else begin
-            table_write   <= 1'b0;
-            table_fetch   <= 1'b0;
-            fetch_next    <= 1'b0;
-            refused_local <= 1'b0;
-
-            // Address register
             if (write_strobe[TABLE_ADDR]) begin
                 address_value <= reg_write_data[9:0];
                 write_part    <= '0;
@@ -226,11 +278,6 @@ module register_file (
 
             // The address moves on one cycle after the commit, so that
             // table_write carries the address of the word it writes.
-            commit_advance <= commit;
-            if (commit) begin
-                table_write   <= table_allowed;
-                refused_local <= !table_allowed;
-            end
             if (commit_advance) begin
                 address_value <= address_value + 10'd1;
             end
@@ -246,17 +293,11 @@ module register_file (
 
             // Prefetch of the next word
             if (take_last) begin
-                table_fetch  <= table_allowed;
-                fetch_next   <= 1'b1;
                 next_pending <= table_allowed;
                 next_age     <= '0;
                 next_word    <= '0;
-                if (!table_allowed) begin
-                    refused_local <= 1'b1;
-                end
             end else if (next_pending && !datapath_rst_n) begin
                 next_pending <= 1'b0;
-                refused_local <= 1'b1;
             end else if (next_pending && !read_complete) begin
                 if (next_age != 2'd2) begin
                     next_age <= next_age + 2'd1;
@@ -269,11 +310,9 @@ module register_file (
             // Fetch. A fetch that the datapath reset interrupts ends as a
             // refused one.
             if (start_fetch) begin
-                table_fetch   <= table_allowed;
                 fetch_pending <= table_allowed;
                 fetch_age     <= '0;
                 table_word    <= '0;
-                refused_local <= !table_allowed;
             end else if (read_complete) begin
                 table_word    <= next_word;
                 fetch_pending <= next_pending;
@@ -281,7 +320,6 @@ module register_file (
                 next_pending  <= 1'b0;
             end else if (fetch_pending && !datapath_rst_n) begin
                 fetch_pending <= 1'b0;
-                refused_local <= 1'b1;
             end else if (fetch_pending) begin
                 if (fetch_age != 2'd2) begin
                     fetch_age <= fetch_age + 2'd1;
@@ -423,7 +461,7 @@ module register_file (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge access_clk or negedge rst_n) begin
         if (!rst_n) begin
             low_snapshot     <= '0;
             snapshot_address <= '0;

@@ -6,6 +6,7 @@ module resampler (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        por_n,
+    input  logic        scan_en,
 
     input  logic        round_start,
     output logic        round_done,
@@ -233,6 +234,39 @@ module resampler (
     logic [9:0]   round_word;
     logic         last_pair_written;
 
+    // The phases move only as a round starts.
+    logic        frac_clk;
+    logic [32:0] frac_sum [4];
+
+    clock_gate u_frac_gate (
+        .clk         (clk),
+        .enable      ((round_start && state == ROUND_IDLE) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (frac_clk)
+    );
+
+    always_comb begin
+        for (int g = 0; g < 4; g++) begin
+            frac_sum[g] = {1'b0, frac[g]} + {1'b0, step[g]};
+        end
+    end
+
+    always_ff @(posedge frac_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int g = 0; g < 4; g++) begin
+                frac[g] <= 32'd0;
+            end
+        end else begin
+            for (int g = 0; g < 4; g++) begin
+                if (group_active[g] & group_ready[g]) begin
+                    frac[g] <= frac_sum[g][31:0];
+                end else if (!group_active[g] & group_ready[g]) begin
+                    frac[g] <= override[g] ? {phase[g], 16'd0} : 32'd0;
+                end
+            end
+        end
+    end
+
     assign pair_group  = group_of_port[{pair[2:1], 1'b0} +: 2];
     assign pair_active = group_active[pair_group];
     assign pair_pull   = group_pulled[pair_group];
@@ -262,9 +296,6 @@ module resampler (
             hist_written   <= 1'b0;
             pull_sent      <= 1'b0;
             done           <= 1'b1;
-            for (int g = 0; g < 4; g++) begin
-                frac[g] <= 32'd0;
-            end
             for (int q = 0; q < 8; q++) begin
                 head[q]  <= 5'd0;
                 depth[q] <= 6'd0;
@@ -288,7 +319,7 @@ module resampler (
                                 group_running[g] <= 1'b0;
                                 group_pulled[g]  <= 1'b0;
                             end else if (group_active[g]) begin
-                                {group_pulled[g], frac[g]} <= {1'b0, frac[g]} + {1'b0, step[g]};
+                                group_pulled[g]  <= frac_sum[g][32];
                                 group_running[g] <= group_running[g] | group_pending[g];
                                 group_pending[g] <= 1'b0;
                             end else if (group_ready[g]) begin
@@ -296,7 +327,6 @@ module resampler (
                                 group_pending[g]  <= 1'b1;
                                 group_pulled[g]   <= 1'b1;
                                 group_starting[g] <= 1'b1;
-                                frac[g] <= override[g] ? {phase[g], 16'd0} : 32'd0;
                             end else begin
                                 group_pulled[g] <= 1'b0;
                             end
@@ -735,11 +765,18 @@ module resampler (
 
     // The accumulator starts at 2^21, the rounding constant, so the output
     // stage needs no adder. Its 53 bits hold 32 products of at most 2^46 each.
-    always_ff @(posedge clk) begin
+    logic accumulator_clk;
+
+    clock_gate u_accumulator_gate (
+        .clk         (clk),
+        .enable      (token_tap[8]),
+        .test_enable (scan_en),
+        .gated_clk   (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk) begin
         for (int e = 0; e < 2; e++) begin
-            if (token_tap[8]) begin
-                accumulator[e] <= (token_first[8] ? 53'sd2097152 : accumulator[e]) + 53'(product[e]);
-            end
+            accumulator[e] <= (token_first[8] ? 53'sd2097152 : accumulator[e]) + 53'(product[e]);
         end
     end
 
@@ -754,17 +791,30 @@ module resampler (
         end
     end
 
+    logic result_clk;
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (token_last[9] | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_write <= 1'b0;
-            next_pair  <= 3'd0;
-            next_data  <= 48'd0;
         end else begin
             next_write <= token_last[9];
-            if (token_last[9]) begin
-                next_pair <= token_pair[9];
-                next_data <= token_skip[9] ? 48'd0 : {result[1], result[0]};
-            end
+        end
+    end
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_pair <= 3'd0;
+            next_data <= 48'd0;
+        end else begin
+            next_pair <= token_pair[9];
+            next_data <= token_skip[9] ? 48'd0 : {result[1], result[0]};
         end
     end
 

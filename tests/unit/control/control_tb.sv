@@ -147,6 +147,7 @@ module control_tb;
     register_file u_registers (
         .clk               (core_clk),
         .rst_n             (por_n),
+        .scan_en           (1'b0),
         .reg_write         (reg_write),
         .reg_read          (reg_read),
         .reg_read_done     (reg_read_done),
@@ -197,6 +198,7 @@ module control_tb;
     output_buffer u_output (
         .core_clk           (core_clk),
         .core_rst_n         (output_rst_n),
+        .scan_en            (1'b0),
         .bit_valid          (bit_valid),
         .bit_channel        (bit_channel),
         .bit_value          (bit_value),
@@ -228,6 +230,7 @@ module control_tb;
     register_file u_direct (
         .clk               (core_clk),
         .rst_n             (por_n),
+        .scan_en           (1'b0),
         .reg_write         (direct_write),
         .reg_read          (1'b0),
         .reg_read_done     (1'b0),
@@ -275,8 +278,11 @@ module control_tb;
         end
     end
 
+    // The strobes change 1 ns after the edge, as a flop output would. Changed
+    // at the edge from a task, they raced the register file's clock gate.
     task automatic direct_access(input logic [6:0] address, input logic [15:0] data, input logic release_reset);
         @(posedge core_clk);
+        #1;
         direct_write   <= 1'b1;
         direct_address <= address;
         direct_data    <= data;
@@ -284,6 +290,7 @@ module control_tb;
             direct_datapath_rst_n <= 1'b1;
         end
         @(posedge core_clk);
+        #1;
         direct_write <= 1'b0;
         wait_core(3);
     endtask

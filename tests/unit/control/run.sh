@@ -15,6 +15,7 @@ cd "$build"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module control_tb -Mdir "$build/obj" -o control_tb \
     -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
+    "$root/rtl/clock_gate.sv" \
     "$root/rtl/sync_cell.sv" \
     "$root/rtl/reset_sync.sv" \
     "$root/rtl/output_delay.sv" \

@@ -207,6 +207,7 @@ module input_unit_tb;
     input_scheduler u_scheduler (
         .clk                   (core_clk),
         .rst_n                 (datapath_rst_n),
+        .scan_en               (1'b0),
         .port_rst_n            (port_rst_n),
         .group_of_port         (8'h00),
         .write_pointer         (write_pointer),
@@ -238,6 +239,7 @@ module input_unit_tb;
     ratio_tracker u_tracker (
         .clk                (core_clk),
         .rst_n              (datapath_rst_n),
+        .scan_en            (1'b0),
         .input_frame_event  (reference_frame_event[0]),
         .reference_changed  (reference_changed[0]),
         .output_frame_event (output_frame_event),

@@ -15,6 +15,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+    "$root/rtl/clock_gate.sv" \
     "$root/rtl/sync_cell.sv" \
     "$root/rtl/reset_sync.sv" \
     "$root/rtl/clock_mux.sv" \

@@ -22,6 +22,8 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --top-module resampler_tb -Mdir "$build/obj" -o resampler_tb \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
+    "$root/tests/unit/engine/clock_gate_cell.sv" \
+    "$root/rtl/clock_gate.sv" \
     "$root/rtl/sram_1p_256x48.sv" \
     "$root/rtl/resampler.sv" \
     "$root/rtl/linear_interpolator.sv" \
