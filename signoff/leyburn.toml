@@ -143,3 +143,15 @@ reason = "DSD mode is passed to the DSD domain only while the output side is in 
 scheme = "qualified"
 from   = ["u_core.u_output.storage"]
 reason = "output buffer words are read in the DSD domain only once the synchronized write pointer shows them"
+
+# ---------------------------------------------------------------------------
+# Power goals of release 1.1, on the locked workload at the typical corner
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max    = 81.3
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 31.0
