@@ -39,8 +39,10 @@ module output_buffer (
     endfunction
 
     // The words live in core-clock flops. The DSD side reads a word only
-    // after the synchronized write pointer shows it.
-    logic [15:0] storage [16];
+    // after the synchronized write pointer shows it. The array is packed
+    // because synthesis would take an unpacked one for a memory, which it
+    // cannot map with a clock for each word.
+    logic [15:0][15:0] storage;
 
     // ------------------------------------------------------------------------
     // Core side
