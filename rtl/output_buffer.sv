@@ -41,8 +41,9 @@ module output_buffer (
     // The words live in core-clock flops. The DSD side reads a word only
     // after the synchronized write pointer shows it. The array is packed
     // because synthesis would take an unpacked one for a memory, which it
-    // cannot map with a clock for each word.
-    logic [15:0][15:0] storage;
+    // cannot map with a clock for each word. Word 0 sits at the top, as in
+    // an unpacked array, so the register bits keep their order.
+    logic [0:15][15:0] storage;
 
     // ------------------------------------------------------------------------
     // Core side
