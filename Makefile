@@ -317,3 +317,21 @@ check-scan: $(BUILD)/place.odb
 
 check-xcheck: $(BUILD)/place.odb
 	tests/scan/run_xcheck.sh $(BUILD)/place.v
+
+# ======================================================================
+# Bit-exactness with release 1.0.1
+# ======================================================================
+# bitexact-reference rewrites the committed archive of rtl/ at 161249b.
+BITEXACT := build/bitexact
+
+.PHONY: bitexact bitexact-plants bitexact-reference
+bitexact:
+	@mkdir -p $(BITEXACT)
+	BITEXACT_BUILD=$(CURDIR)/$(BITEXACT) tests/bitexact/prove.sh 2>&1 | tee $(BITEXACT)/prove.log
+
+bitexact-plants:
+	@mkdir -p $(BITEXACT)
+	BITEXACT_BUILD=$(CURDIR)/$(BITEXACT) tests/bitexact/plants.sh 2>&1 | tee $(BITEXACT)/plants.log
+
+bitexact-reference:
+	git archive 161249b rtl | gzip -n > tests/bitexact/reference_1_0_1.tar.gz

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# plants.sh  Bit-exactness proof on planted faults
+# ----------------------------------------------------------------------
+set -uo pipefail
+
+here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
+root=$(cd "$here/../.." && pwd)
+work=${BITEXACT_BUILD:-$root/build/bitexact}
+start=$SECONDS
+
+# Expected verdicts. gated_tracker gates two register groups of the
+# tracker correctly and must pass, and every other plant must fail.
+declare -A expected=(
+    [gated_tracker]=PASS
+    [step_enable_high]=FAIL
+    [clear_missed]=FAIL
+    [hold_removed]=FAIL
+    [scan_tied_high]=FAIL
+    [engine_enable_high]=FAIL
+    [renamed_register]=FAIL
+    [reset_value]=FAIL
+)
+order="gated_tracker step_enable_high clear_missed hold_removed scan_tied_high engine_enable_high renamed_register reset_value"
+
+mkdir -p "$work" || { echo "cannot create $work"; echo "PLANTS FAIL"; exit 1; }
+for plant in $order; do
+    [ -f "$here/plants/$plant.patch" ] || { echo "missing plant $plant"; echo "PLANTS FAIL"; exit 1; }
+done
+
+# ======================================================================
+# Runs, side by side
+# ======================================================================
+for plant in $order; do
+    BITEXACT_BUILD=$work "$here/prove.sh" --plant "$plant" > "$work/plant-$plant.log" 2>&1 &
+done
+wait
+
+# ======================================================================
+# Verdicts
+# ======================================================================
+# A planted fault counts as caught only if the proof itself found it: an
+# unproven register or a register mismatch. A patch that no longer
+# applies, a crash or a time-out is a failure of this script.
+missed=""
+for plant in $order; do
+    log=$work/plant-$plant.log
+    verdict=$(tail -n 1 "$log" | sed -n 's/^BITEXACT //p')
+    evidence=$(grep -E '^ +Unproven \$equiv|^register mismatch:' "$log" | head -n 3)
+    echo "==== $plant: $verdict, expected ${expected[$plant]}"
+    if [ "${expected[$plant]}" = PASS ]; then
+        grep -E '^registers|^equivalence points' "$log"
+        [ "$verdict" = PASS ] || missed="$missed $plant"
+    else
+        echo "$evidence"
+        [ "$verdict" = FAIL ] && [ -n "$evidence" ] || missed="$missed $plant"
+    fi
+    grep -E '^bitexact:' "$log"
+done
+
+echo "time $((SECONDS - start)) s"
+if [ -n "$missed" ]; then
+    echo "not as expected:$missed"
+    echo "PLANTS FAIL"
+    exit 1
+fi
+echo "PLANTS PASS"

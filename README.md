@@ -153,6 +153,11 @@ side by side, and ends with the Pad.fR count of `make pad-exit-report`; it
 fails if any of the four did. `make check-demo` shows every
 floorplan and constraint check failing once on a damaged input.
 
+`make bitexact` proves the current `leyburn_core` bit-exact with the RTL of
+release 1.0.1 in functional mode, with registers matched by name
+(`tests/bitexact/`). `make bitexact-plants` shows the proof failing on planted
+faults. Neither target is part of `make ci` or `make signoff`.
+
 ## RTL freeze
 
 The RTL is frozen at the commit that carries this section. From here on an
@@ -181,7 +186,7 @@ from west to east.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | chip testbench and its vector generator |
-| `tests/` | generated test cases, unit benches, CI script |
+| `tests/` | generated test cases, unit benches, scan and bit-exactness checks, CI script |
 | `model/` | bit-exact Python reference model and its tests |
 | `constraints/` | SDC per mode |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |

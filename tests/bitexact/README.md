@@ -1,0 +1,145 @@
+<!-- ====================================================================
+     README.md  Bit-exactness proof against release 1.0.1
+     ==================================================================== -->
+
+# Bit-Exactness Proof Against Release 1.0.1
+
+## 1 Design
+
+The proof shows that the current `leyburn_core` is bit-exact with the
+`leyburn_core` of release 1.0.1 (commit 161249b) in functional mode. Every
+register of one core must have a register of the same name, width, clock and
+reset in the other, and Yosys must prove every such pair and every core output
+equal in every cycle after reset. The sign-off equivalence check compares each
+RTL with its own netlists only, so this is the one check that ties a new
+release to the function of the old one.
+
+The 1.0.1 RTL is taken from `reference_1_0_1.tar.gz`, the `rtl/` folder of
+161249b. When the commit is in the clone, the script first compares the
+archive with `git archive 161249b rtl` and fails on any difference. A clone
+without that history uses the archive as committed.
+
+## 2 Commands
+
+Each command prints a summary and ends with one verdict line. The commands are
+listed below.
+
+| Command                                   | Runs                                          | Verdict line      |
+|-------------------------------------------|-----------------------------------------------|-------------------|
+| `make bitexact`                           | `prove.sh` on `rtl/`, log in `build/bitexact/prove.log` | `BITEXACT PASS` or `BITEXACT FAIL` |
+| `make bitexact-plants`                    | `plants.sh`, every planted fault side by side | `PLANTS PASS` or `PLANTS FAIL` |
+| `tests/bitexact/prove.sh --plant NAME`    | the proof on a copy of `rtl/` with one plant  | `BITEXACT FAIL` expected |
+| `make bitexact-reference`                 | rewrites the archive from git                 | none              |
+
+Work folders go to `build/bitexact/` (set `BITEXACT_BUILD` to move them). Each
+Yosys step that runs past `BITEXACT_TIMEOUT` seconds (1200 by default) fails
+the proof.
+
+## 3 Proof model
+
+### 3.1 Elaboration
+
+Both cores are read with `read_slang --top leyburn_core` from the files of
+`design.json` (the archive's `rtl/*.sv` for 1.0.1), without `leyburn_chip.sv`.
+`read.ys` then runs `proc`, `flatten`, `chformal -remove`, `memory` (inferred
+memories become flops) and `opt_clean`, and writes JSON. The kit cells are
+modelled by `cells.sv` as follows.
+
+| Cell                               | Model in the proof                               |
+|------------------------------------|--------------------------------------------------|
+| `sg13g2_mux2_2`                    | `X = S ? A1 : A0`                                |
+| `sg13g2_dlygate4sd3_1`             | `X = A`                                          |
+| `sg13g2_slgcp_1`                   | box, turned into flop enables (3.2)              |
+| `RM_IHPSG13_1P_256x48_c2_bm_bist`  | cut point (3.3)                                  |
+| `RM_IHPSG13_2P_256x32_c2_bm_bist`  | cut point (3.3)                                  |
+
+### 3.2 Clock gates and functional mode
+
+`proof_model.py` ties `scan_en` to 0 at every cell input. For each
+`sg13g2_slgcp_1` it takes the flops clocked by GCLK, moves them to the gate's
+CLK and gives them GATE or SCE as clock enable, ANDed with any enable they
+already have. This is the cell's function for rising-edge flops, because the
+latch holds GATE or SCE from the low phase of CLK. The same step runs on both
+cores, so the 16 engine bank gates of 1.0.1 are modelled alike. `test_mode` is
+left free.
+
+The model fails, and the proof with it, if a GCLK reaches anything but the
+clock pin of a rising-edge flop (a falling-edge flop, a second gate, a macro
+or a port).
+
+### 3.3 SRAM cut points
+
+Every SRAM macro is removed. Its output pins become core inputs named
+`<instance>.<pin>`, shared by both cores, and its input pins become core
+outputs of the same form, compared like any output. The proof therefore shows
+every SRAM pin driven identically, and says nothing about the macro contents.
+The two cores must hold the same macro instances.
+
+### 3.4 Register match
+
+A register is named after the variable its flop drives (for example
+`u_tracker0.step_measured` or `u_engine0.g_bank[3].state_register[2]`), and
+each of its bits is compared with the bit of the same name in the other core.
+Clock and reset nets correspond when they share a net name. The items below
+must agree, and a register on one side only is listed and fails the proof.
+
+| Item                        | Compared                                         |
+|-----------------------------|--------------------------------------------------|
+| Name and width              | set of bit indices under each register name      |
+| Clock                       | net (after 3.2) and edge                         |
+| Asynchronous reset or load  | net, polarity and value of every bit             |
+
+### 3.5 Equivalence
+
+`prove.ys` runs `async2sync`, `dffunmap`, then `equiv_make` with 1.0.1 as
+gold and the current core as gate. Only register outputs, their clock and reset
+nets and the ports are matched by name, because other wires can change name or
+meaning between releases. `equiv_simple` and `equiv_induct` prove the
+`$equiv` cells, and `equiv_status -assert` closes the run. The script passes
+only if every condition below holds.
+
+| Condition                                                                   |
+|-----------------------------------------------------------------------------|
+| The archive equals `rtl/` of 161249b, or the commit is not in the clone     |
+| Both cores elaborate and the proof model builds                             |
+| Every register corresponds by name, width, clock and reset (3.4)            |
+| `equiv_status` reports every `$equiv` cell proven, and at least one exists  |
+| Yosys exits 0 within the time limit                                         |
+
+## 4 Planted faults
+
+Each plant is a patch in `plants/` against the current `rtl/`. It is applied
+without fuzz, and a plant that no longer applies fails with a request to
+rewrite it. `plants.sh` counts a fault as caught only when the log holds an
+unproven register or a register mismatch. The plants are listed below.
+
+| Plant                | Change                                                                 | Expected |
+|----------------------|------------------------------------------------------------------------|----------|
+| `gated_tracker`      | `step_measured` and the input window flags (`input_started`, `input_frames`) behind `clock_gate` instances, hold multiplexers removed | PASS |
+| `step_enable_high`   | as `gated_tracker`, with the `step_measured` gate enable tied high     | FAIL     |
+| `clear_missed`       | as `gated_tracker`, with the window gate enable missing `reference_changed` | FAIL |
+| `hold_removed`       | `step_measured` loaded every cycle, no gate                            | FAIL     |
+| `scan_tied_high`     | as `gated_tracker`, with the `step_measured` gate's test enable tied high | FAIL  |
+| `engine_enable_high` | engine bank gate enable tied high                                      | FAIL     |
+| `renamed_register`   | `step_corrected` renamed `step_final`                                  | FAIL     |
+| `reset_value`        | `step_measured` reset to 32'h8000_0000                                 | FAIL     |
+
+The patches are written against the 1.0.1 text of `rtl/ratio_tracker.sv`,
+`rtl/leyburn_core.sv` and `rtl/modulator_engine.sv`. Once the gated RTL of
+release 1.1 lands they no longer apply, and `make bitexact-plants` fails until
+they are rewritten against it.
+
+## 5 Limits
+
+The proof does not cover the items below.
+
+| Item                     | Reason                                                           |
+|--------------------------|------------------------------------------------------------------|
+| Scan mode                | `scan_en` is tied to 0, and the chains are stitched by the flow  |
+| Chip level               | `leyburn_chip` (pad ring) is not read                            |
+| SRAM contents            | the macros are cut points (3.3)                                  |
+| RTL assertions           | removed by `chformal -remove`                                    |
+| Clock gate timing        | GATE is taken as stable around the rising edge of CLK (the cell's setup and hold) |
+| State before reset       | registers are compared from equal reset values                   |
+| Registers without reader | removed by `opt_clean` on both sides before the match           |
+| Elaboration              | both cores pass through the same read_slang, so a fault of the frontend common to both would not show |
