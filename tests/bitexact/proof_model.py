@@ -341,13 +341,13 @@ def compare(gold, gate):
         if set(left) != set(right):
             problems.append(f"width: {name} {len(left)} bits in 1.0.1, {len(right)} in current")
             continue
-        faults = []
+        faults = {}
         for index in sorted(left):
             for fault in same_entry(left[index], right[index]):
-                if fault not in faults:
-                    faults.append(fault)
+                faults.setdefault(fault, index)
         if faults:
-            problems.append(f"differs: {name}: " + ", ".join(faults))
+            problems.append(f"differs: {name}: " + ", ".join(f"{fault} (bit {index})"
+                                                             for fault, index in faults.items()))
         else:
             matched += 1
     return matched, problems, len(gold_groups), len(gate_groups)
