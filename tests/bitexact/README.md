@@ -33,7 +33,9 @@ listed below.
 
 Work folders go to `build/bitexact/` (set `BITEXACT_BUILD` to move them). Each
 Yosys step that runs past `BITEXACT_TIMEOUT` seconds (1200 by default) fails
-the proof.
+the proof. On run B1 `make bitexact` took 71 s and `make bitexact-plants`
+216 s, and each failing plant in it 120 to 216 s, against 78 s for the
+passing one.
 
 ## 3 Proof model
 
