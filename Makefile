@@ -204,8 +204,8 @@ compare-views:
 # ======================================================================
 # Insertion delay and skew in each mode, Gray bus spread and delay,
 # internal slew, utilization, scan shift and the four-state reset check
-# on the final netlist, and each of the first four shown failing on a
-# bad input.
+# on the final netlist, each of the first four shown failing on a bad
+# input, and the bit-exactness proof with its planted faults.
 .PHONY: check-clocks check-gray check-slew check-top-layer check-utilization check-scan-final check-xcheck-final own-demo own-checks
 check-clocks: $(BUILD)/final.odb
 	for mode in func shift; do \
@@ -240,7 +240,7 @@ own-demo: $(BUILD)/final.odb
 # if any did.
 own-checks:
 	@failed=""; \
-	for target in check-clocks check-gray check-slew check-top-layer check-utilization check-scan-final check-xcheck-final own-demo; do \
+	for target in check-clocks check-gray check-slew check-top-layer check-utilization check-scan-final check-xcheck-final own-demo bitexact bitexact-plants; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \

@@ -42,6 +42,7 @@ signoff_step() {
 # ======================================================================
 function_lane() {
     step signoff-lock     signoff lock
+    step bitexact         make -s bitexact
     step signoff-function signoff_step "$ci/function.signoff" run signoff/leyburn.toml \
         --only lock,design,bench,coverage,mutants -j "$FUNCTION_JOBS" --out build/signoff/ci-function
 }
@@ -70,7 +71,7 @@ wait
 # ======================================================================
 # Logs and step table
 # ======================================================================
-steps="model unit-engine unit-input unit-control unit-resampler flow signoff-early signoff-lock signoff-function"
+steps="model unit-engine unit-input unit-control unit-resampler flow signoff-early signoff-lock bitexact signoff-function"
 for name in $steps; do
     echo
     echo "==== $name log"

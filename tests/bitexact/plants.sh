@@ -9,19 +9,20 @@ root=$(cd "$here/../.." && pwd)
 work=${BITEXACT_BUILD:-$root/build/bitexact}
 start=$SECONDS
 
-# Expected verdicts. gated_tracker gates two register groups of the
-# tracker correctly and must pass, and every other plant must fail.
+# Expected verdicts. gate_renamed renames a clock gate and touches no
+# register, so it must pass; every other plant must fail.
 declare -A expected=(
-    [gated_tracker]=PASS
+    [gate_renamed]=PASS
     [step_enable_high]=FAIL
     [clear_missed]=FAIL
     [hold_removed]=FAIL
     [scan_tied_high]=FAIL
     [engine_enable_high]=FAIL
+    [word_enable_shifted]=FAIL
     [renamed_register]=FAIL
     [reset_value]=FAIL
 )
-order="gated_tracker step_enable_high clear_missed hold_removed scan_tied_high engine_enable_high renamed_register reset_value"
+order="gate_renamed step_enable_high clear_missed hold_removed scan_tied_high engine_enable_high word_enable_shifted renamed_register reset_value"
 
 mkdir -p "$work" || { echo "cannot create $work"; echo "PLANTS FAIL"; exit 1; }
 for plant in $order; do

@@ -2,7 +2,7 @@
 # read.ys  Elaborate one core for the bit-exactness proof
 # ============================================================================
 
-read_slang --top leyburn_core -f files.f
+read_slang --no-implicit-memories --top leyburn_core -f files.f
 hierarchy -top leyburn_core
 proc
 flatten

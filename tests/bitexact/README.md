@@ -33,9 +33,10 @@ listed below.
 
 Work folders go to `build/bitexact/` (set `BITEXACT_BUILD` to move them). Each
 Yosys step that runs past `BITEXACT_TIMEOUT` seconds (1200 by default) fails
-the proof. On run B1 `make bitexact` took 71 s and `make bitexact-plants`
-216 s, and each failing plant in it 120 to 216 s, against 78 s for the
-passing one.
+the proof. On run B2, the gated RTL of release 1.1, `make bitexact` took
+105 s (884 registers, 19,500 points) and `make bitexact-plants` 433 s with
+the nine plants side by side. `make ci` runs the proof, and `make signoff`
+runs the proof and the plants.
 
 ## 3 Proof model
 
@@ -43,8 +44,11 @@ passing one.
 
 Both cores are read with `read_slang --top leyburn_core` from the files of
 `design.json` (the archive's `rtl/*.sv` for 1.0.1), without `leyburn_chip.sv`.
-`read.ys` then runs `proc`, `flatten`, `chformal -remove`, `memory` (inferred
-memories become flops) and `opt_clean`, and writes JSON. The kit cells are
+Both are read with `--no-implicit-memories`, so an unpacked array stays a
+vector of flops named after its variable, as a packed one is (the output
+buffer words are unpacked in 1.0.1 and packed in 1.1). `read.ys` then runs
+`proc`, `flatten`, `chformal -remove`, `memory` and `opt_clean`, and writes
+JSON. The kit cells are
 modelled by `cells.sv` as follows.
 
 | Cell                               | Model in the proof                               |
@@ -115,21 +119,20 @@ without fuzz, and a plant that no longer applies fails with a request to
 rewrite it. `plants.sh` counts a fault as caught only when the log holds an
 unproven register or a register mismatch. The plants are listed below.
 
-| Plant                | Change                                                                 | Expected |
-|----------------------|------------------------------------------------------------------------|----------|
-| `gated_tracker`      | `step_measured` and the input window flags (`input_started`, `input_frames`) behind `clock_gate` instances, hold multiplexers removed | PASS |
-| `step_enable_high`   | as `gated_tracker`, with the `step_measured` gate enable tied high     | FAIL     |
-| `clear_missed`       | as `gated_tracker`, with the window gate enable missing `reference_changed` | FAIL |
-| `hold_removed`       | `step_measured` loaded every cycle, no gate                            | FAIL     |
-| `scan_tied_high`     | as `gated_tracker`, with the `step_measured` gate's test enable tied high | FAIL  |
-| `engine_enable_high` | engine bank gate enable tied high                                      | FAIL     |
-| `renamed_register`   | `step_corrected` renamed `step_final`                                  | FAIL     |
-| `reset_value`        | `step_measured` reset to 32'h8000_0000                                 | FAIL     |
+| Plant                 | Change                                                                 | Expected |
+|-----------------------|------------------------------------------------------------------------|----------|
+| `gate_renamed`        | `u_frac_gate` of the resampler renamed, no register touched            | PASS     |
+| `step_enable_high`    | tracker divider gate enable tied high (`step_measured` and the divider) | FAIL    |
+| `clear_missed`        | tracker window gate enable without `reference_changed`                 | FAIL     |
+| `hold_removed`        | `trim` loaded on every opening of the register-file gate               | FAIL     |
+| `scan_tied_high`      | test enable of the resampler phase gate tied high                      | FAIL     |
+| `engine_enable_high`  | engine bank gate enable tied high                                      | FAIL     |
+| `word_enable_shifted` | each output buffer word gated by the next word's enable                | FAIL     |
+| `renamed_register`    | `step_corrected` renamed `step_final`                                  | FAIL     |
+| `reset_value`         | `step_measured` reset to 32'h8000_0000                                 | FAIL     |
 
-The patches are written against the 1.0.1 text of `rtl/ratio_tracker.sv`,
-`rtl/leyburn_core.sv` and `rtl/modulator_engine.sv`. Once the gated RTL of
-release 1.1 lands they no longer apply, and `make bitexact-plants` fails until
-they are rewritten against it.
+The patches are written against the gated RTL of release 1.1. A change to
+those lines makes a plant fail to apply, and it must then be rewritten.
 
 ## 5 Limits
 
