@@ -302,6 +302,34 @@ clean:
 FORCE:
 
 # ======================================================================
+# Register groups, enable duty and power split
+# ======================================================================
+# Reads a finished build (POWER_FROM, holding flow/ and signoff/leyburn/)
+# and writes under build/power. The enable duty comes from the workload
+# run on the flattened core, so the RTL of this tree must be the one that
+# the build was made from.
+POWER_FROM    ?= build
+POWER_SIGNOFF := $(POWER_FROM)/signoff/leyburn
+POWER_OUT     := build/power
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(POWER_OUT)
+	$(PYTHON) flow/flop_units.py --synth $(POWER_FROM)/flow/synth.v --final $(POWER_FROM)/flow/final.v \
+	    --report $(POWER_SIGNOFF)/report.json --out $(POWER_OUT)
+	$(PYTHON) flow/enable_groups.py --out $(POWER_OUT)/groups --jobs $(THREADS)
+	$(PYTHON) flow/power_groups.py --signoff $(POWER_SIGNOFF) --groups $(POWER_OUT)/groups --out $(POWER_OUT)
+	SIGNOFF=$(POWER_SIGNOFF) ODB=$(POWER_FROM)/flow/final.odb SPEF=$(POWER_FROM)/flow/final.spef OUT=$(POWER_OUT) \
+	    $(OPENROAD) flow/clock_split.tcl 2>&1 | tee $(POWER_OUT)/clock_split.log
+	grep -q '^CLOCK SPLIT FINISHED' $(POWER_OUT)/clock_split.log
+	$(PYTHON) flow/clock_split.py --split $(POWER_OUT) --signoff $(POWER_SIGNOFF)
+
+# Each of the scripts above run once on a bad input, where it must fail.
+.PHONY: power-demo
+power-demo:
+	PYTHON=$(PYTHON) flow/power_demo.sh $(POWER_FROM)
+
+# ======================================================================
 # Tests run on every landing
 # ======================================================================
 .PHONY: ci
