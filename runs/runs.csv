@@ -41,3 +41,4 @@ FN2,1827ba0,,,,,,,,"signoff --only lock,design,bench,coverage,mutants,gatesim -j
 R8,161249b,final,+0.185,0.000,+0.091,0,0,,"release 1.0.1: one make signoff in a fresh clone with empty build (8/12 threads, sign-off -j 8), 06:48 to 08:49 (7,289 s): 68 min to GDS, sign-off 54 min beside views and own checks; every stage database, final.def and both pictures byte-identical to R7; views equal R7's, GDS and SPEF without their write time; own checks all pass with reports identical to R7's"
 SO9,161249b,final,+0.185,0.000,+0.047,,0,1228151,"whole signoff run inside R8 (-j 8, 3,222 s): SIGNOFF OPEN, 28 pass, electrical and routing only on their tool: rows; coverage 99.15%/98.01%, mutants 28/30 and 20/20, bench 20/20 (twelve runs), gatesim 24/24, record 19/19 (no figure moved, csv not renewed); 843 Pad.fR markers (recommended rule, not counted)"
 CI11,161249b,,,,,,,,".ci/run with empty HOME in a fresh clone of the release figures commit on an idle machine: make ci 9 passed, 0 failed in 401 s (function lane 276 s, flow lane 400 s), 6 min 44 s with the installs; early sign-off 316 excepted endpoints; mutants 28/30 and 20/20"
+PM1,161249b,,,,,,,,"power measurement on R8 and SO9 (make power-groups, 198 s): 9107 flops by unit and clock, 277 register groups by load enable with workload duty from the flattened core (bench passed, lines equal to RTL), power groups equal report.json, clock group split 25.19 mW tree cell internal, 5.11 mW wire, 3.76 mW flop clock pins (typical corner only)"

@@ -153,6 +153,16 @@ side by side, and ends with the Pad.fR count of `make pad-exit-report`; it
 fails if any of the four did. `make check-demo` shows every
 floorplan and constraint check failing once on a damaged input.
 
+`make power-groups POWER_FROM=folder` reads a finished build (`flow/` and
+`signoff/leyburn/` of that folder) and writes into `build/power/` the flops of
+each unit and clock, the register groups that share one load enable with
+the duty of each enable on the workload run, the sign-off power by group,
+unit and register group, and the clock group split into tree cells, wires
+and sink pins. The duty comes from the locked bench run on the flattened
+core of this tree's RTL, so the RTL must be the one the build was made from.
+`make power-demo` shows each of these scripts failing on a bad input. Run
+PM1 gives the figures of release 1.0.1.
+
 ## RTL freeze
 
 The RTL is frozen at the commit that carries this section. From here on an
