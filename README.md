@@ -156,7 +156,17 @@ floorplan and constraint check failing once on a damaged input.
 `make bitexact` proves the current `leyburn_core` bit-exact with the RTL of
 release 1.0.1 in functional mode, with registers matched by name
 (`tests/bitexact/`). `make bitexact-plants` shows the proof failing on planted
-faults. Neither target is part of `make ci` or `make signoff`.
+faults. `make ci` runs the proof, and `make signoff` runs both.
+
+`make power-groups POWER_FROM=folder` reads a finished build (`flow/` and
+`signoff/leyburn/` of that folder) and writes into `build/power/` the flops of
+each unit and clock, the register groups that share one load enable with
+the duty of each enable on the workload run, the sign-off power by group,
+unit and register group, and the clock group split into tree cells, wires
+and sink pins. The duty comes from the locked bench run on the flattened
+core of this tree's RTL, so the RTL must be the one the build was made from.
+`make power-demo` shows each of these scripts failing on a bad input. Run
+PM1 gives the figures of release 1.0.1.
 
 ## RTL freeze
 
