@@ -156,20 +156,24 @@ foreach net $trunk_nets {
 # ======================================================================
 # Late sinks
 # ======================================================================
-# Clock gates, the test inputs of the clock muxes, lockup latches and the
-# SRAM clock pins are left out of the trees: the tree builder would hang them on a leaf
-# like a register, and every register behind a gate or a mux would then
-# be late by the gate and its own tree, while an SRAM would get a
-# shallow tree of its own. They are hung on the tree after it is built,
-# each at the point whose arrival makes its registers meet the rest. The
-# lockup latches on the roots go the same way: the builder leaves a latch
-# on its root net, ahead of the registers by the whole tree.
+# The test inputs of the clock muxes, lockup latches and the SRAM clock
+# pins are left out of the trees: the tree builder would hang them on a
+# leaf like a register, and every register behind a mux would then be
+# late by the mux and its own tree, while an SRAM would get a shallow
+# tree of its own. They are hung on the tree after it is built, each at
+# the point whose arrival makes its registers meet the rest. The lockup
+# latches on the roots go the same way: the builder leaves a latch on its
+# root net, ahead of the registers by the whole tree.
+#
+# The clock gates stay in the tree, which balances the levels below them
+# against the free-running branches. Hung by hand as in release 1.0.1,
+# the 57 gates of run G1 spread the CORE_CLK arrivals over 1.0 ns.
 set late_sinks {}
 foreach root [concat [list $tap_net] $mux_nets] {
     foreach iterm [$root getITerms] {
         if {[$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [string match sg13g2_slgcp* [$master getName]] ||
+        if {[$master isBlock] ||
             [string match sg13g2_mux2* [$master getName]] || [string match sg13g2_dllrq* [$master getName]]} {
             lappend late_sinks [list $iterm [$root getName]]
             $iterm disconnect
@@ -205,7 +209,54 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 80 \
     -distance_between_buffers 250 \
     -apply_ndr none \
+    -balance_levels \
     -repair_clock_nets
+
+# ======================================================================
+# Fanout over the limit
+# ======================================================================
+# In run G1 the tree builder gave the root buffer of each tracker
+# divider's tree 16 loads, twice the Liberty limit. Such a net is split
+# in two halves by position, each behind a copy of its driver.
+set splits 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^sg13g2_buf_} [$master getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 1 $loads]
+    set half [expr {[llength $loads] / 2}]
+    foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set sx 0
+        set sy 0
+        foreach load $part {
+            set sx [expr {$sx + [lindex $load 1]}]
+            set sy [expr {$sy + [lindex $load 2]}]
+        }
+        set buffer [odb::dbInst_create $block $master clk_split_$splits]
+        $buffer setLocation [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]
+        $buffer setPlacementStatus PLACED
+        set out [odb::dbNet_create $block clk_split_${splits}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm X] connect $out
+        foreach load $part {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $out
+        }
+        [$buffer findITerm A] connect $net
+        incr splits
+    }
+    utl::info FLW 58 "[$net getName]: [llength $loads] loads split behind two buffers"
+}
+utl::info FLW 59 "$splits split buffers"
 
 # ======================================================================
 # Stray sinks
@@ -249,16 +300,41 @@ foreach net [$block getNets] {
 }
 utl::info FLW 56 "$strays stray sinks given a leaf buffer"
 
-# The clock gates go on their tree's root for a first measurement of
-# their own trees. The rest stay off until they are hung: an SRAM or a
-# lockup latch far out on a mux's root net slowed that tree by over a
-# nanosecond, and the mux test inputs were then hung for the wrong delay.
-foreach entry $late_sinks {
-    lassign $entry iterm root
-    if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
-        $iterm connect [$block findNet $root]
+# ======================================================================
+# Long leaves
+# ======================================================================
+# In run G1 a DSD_CLK leaf buffer reached registers up to 450 um away,
+# and their clock pins had 202 ps of slew at the typical corner (limit
+# 150 ps). A register more than leaf_reach from its leaf driver gets a
+# leaf buffer of its own beside it, as a stray sink does.
+set leaf_reach 200.0
+set far 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clk_trunk_* [$net getName]]} continue
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] ok dx dy
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $leaf_reach} continue
+        lassign [$inst getLocation] lx ly
+        set buffer [odb::dbInst_create $block $stray_cell clk_far_$far]
+        $buffer setLocation $lx [expr {$ly + 3780}]
+        $buffer setPlacementStatus PLACED
+        set out [odb::dbNet_create $block clk_far_${far}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm X] connect $out
+        $iterm disconnect
+        $iterm connect $out
+        [$buffer findITerm A] connect $net
+        incr far
     }
 }
+utl::info FLW 54 "$far far registers given a leaf buffer"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

@@ -1,8 +1,7 @@
 # ----------------------------------------------------------------------
-# hang.tcl  Hang clock gates, mux test inputs and SRAMs on the trees
+# hang.tcl  Hang mux test inputs, SRAMs and latches on the trees
 # ----------------------------------------------------------------------
-# A late sink has its own delay below it: a clock gate its gate and tree,
-# a clock mux's test input the mux and the tree of the BCLK or DSD_CLK
+# A late sink has its own delay below it: a clock mux's test input the mux and the tree of the BCLK or DSD_CLK
 # registers, an SRAM none. Each is moved to the tree net whose arrival
 # plus that delay comes nearest the mean arrival of the registers of its
 # tree, among nets with room for one more load (fanout limit 8). Arrivals
@@ -169,91 +168,22 @@ proc hang_late_sinks {late_sinks} {
         utl::info FLW 67 "[$inst getName] beside [$register getName]"
     }
 
-    # Downstream delay of each late sink, measured where it hangs now.
-    # The clock gates of one engine share a driver of their own, placed
-    # at their centroid, since no tree net of the right arrival lies near
-    # them all.
-    set groups {}
-    foreach entry $late_sinks {
-        lassign $entry iterm root
-        set clock [dict get $clock_of $root]
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set here [hang_arrival $iterm $clock]
-        if {[string match sg13g2_slgcp* $master]} {
-            set below [hang_tree_nets [[$inst findITerm GCLK] getNet]]
-            set delay [expr {[hang_mean [hang_registers $below] $clock] - $here}]
-            # The gates of one engine share a driver, every other gate hangs
-            # on its own.
-            if {[regexp {u_engine([0-9]+)} [$inst getName] -> n]} {
-                set key gates$n
-            } else {
-                set key [hang_pin_name $iterm]
-            }
-        } elseif {[string match sg13g2_mux2* $master]} {
-            set delay [hang_mux_delay $inst]
-            set key [hang_pin_name $iterm]
-        } else {
-            set delay 0.0
-            set key [hang_pin_name $iterm]
-        }
-        dict lappend groups $key [list $iterm $root $delay]
-    }
-    # A gate whose tree is much slower than its engine's others hangs on
-    # its own.
-    foreach key [dict keys $groups] {
-        if {![string match gates* $key]} continue
-        set members [dict get $groups $key]
-        set median [lindex [lsort -real [lmap m $members {lindex $m 2}]] [expr {[llength $members] / 2}]]
-        set kept {}
-        foreach m $members {
-            if {[lindex $m 2] > $median + 0.25} {
-                dict set groups [hang_pin_name [lindex $m 0]] [list $m]
-            } else {
-                lappend kept $m
-            }
-        }
-        dict set groups $key $kept
-    }
-
+    # Downstream delay of each late sink, measured where it hangs now
     set load_count {}
     set refine {}
     set hang_reach 250.0
-    set driver_cell [[ord::get_db] findMaster sg13g2_buf_16]
-    set buffer_delay 0.15
-    dict for {key members} $groups {
-        set root [lindex $members 0 1]
-        set delays [lmap m $members {lindex $m 2}]
-        set delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-        set sx 0.0
-        set sy 0.0
-        foreach m $members {
-            lassign [hang_xy [lindex $m 0]] x y
-            set sx [expr {$sx + $x / [llength $members]}]
-            set sy [expr {$sy + $y / [llength $members]}]
-        }
-        if {[llength $members] > 1} {
-            # A driver of its own at the group's centroid
-            set buffer [odb::dbInst_create $block $driver_cell clk_hang_$key]
-            $buffer setLocation [expr {round($sx * 1000)}] [expr {round($sy * 1000)}]
-            $buffer setPlacementStatus PLACED
-            set out [odb::dbNet_create $block clk_hang_${key}_net]
-            $out setSigType CLOCK
-            [$buffer findITerm X] connect $out
-            foreach m $members {
-                [lindex $m 0] disconnect
-                [lindex $m 0] connect $out
-            }
-            set sink [$buffer findITerm A]
-            set delay [expr {$delay + $buffer_delay}]
-            set name "[llength $members] sinks of $key by [$buffer getName]"
-            lappend refine [list $sink $root [lmap m $members {[lindex $m 0] getInst}] $sx $sy $name]
+    foreach entry $late_sinks {
+        lassign $entry sink root
+        set inst [$sink getInst]
+        if {[string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+            set delay [hang_mux_delay $inst]
         } else {
-            set sink [lindex $members 0 0]
-            set name [hang_pin_name $sink]
-            if {[regexp {^sg13g2_(slgcp|mux2)} [[[$sink getInst] getMaster] getName]]} {
-                lappend refine [list $sink $root [list [$sink getInst]] $sx $sy $name]
-            }
+            set delay 0.0
+        }
+        lassign [hang_xy $sink] sx sy
+        set name [hang_pin_name $sink]
+        if {[string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+            lappend refine [list $sink $root $inst $sx $sy $name]
         }
         set target [expr {[dict get $means $root] - $delay}]
         lassign [hang_choose [dict get $candidates $root] $sx $sy $target $load_count $name $sink] best best_t best_d
@@ -275,23 +205,14 @@ proc hang_late_sinks {late_sinks} {
             $name $delay $target [$best getName] $best_t $best_d]
     }
 
-    # The gate drivers and the muxes again, with the tree means and the
-    # delay below each measured where everything now hangs.
+    # The muxes again, with the tree means and the delay below each
+    # measured where everything now hangs.
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     lassign [hang_collect $clock_of] candidates means
     foreach entry $refine {
-        lassign $entry sink root gates sx sy name
-        set clock [dict get $clock_of $root]
-        if {[string match sg13g2_mux2* [[[lindex $gates 0] getMaster] getName]]} {
-            set delay [hang_mux_delay [lindex $gates 0]]
-        } else {
-            set below {}
-            foreach gate $gates {
-                lappend below {*}[hang_tree_nets [[$gate findITerm GCLK] getNet]]
-            }
-            set delay [expr {[hang_mean [hang_registers $below] $clock] - [hang_arrival $sink $clock]}]
-        }
+        lassign $entry sink root inst sx sy name
+        set delay [hang_mux_delay $inst]
         set target [expr {[dict get $means $root] - $delay}]
         set current [$sink getNet]
         if {[dict exists $load_count [$current getName]]} {
