@@ -16,10 +16,15 @@ SOURCES := $(PACKAGE) \
 
 .PHONY: run vectors clean
 
+# The simulation ends with $finish either way, so the verdict is read from
+# its last BENCH line.
 run: $(BUILD)/Vengine_tb
-	$(BUILD)/Vengine_tb +vectors=$(VECTORS)
+	$(BUILD)/Vengine_tb +vectors=$(VECTORS) > $(BUILD)/run.log 2>&1; status=$$?; \
+	    cat $(BUILD)/run.log; \
+	    [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(BUILD)/run.log | tail -n 1)" = "BENCH PASS" ]
 
 $(BUILD)/Vengine_tb: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module engine_tb \
 	    -Mdir $(BUILD) -o Vengine_tb $(SOURCES)
 

@@ -39,12 +39,29 @@ module engine_tb;
 
     always #(PERIOD_NS / 2.0) clk = ~clk;
 
+    // Bank registers, read through the hierarchy for the reset check
+    localparam int STAGES = leyburn_pkg::STAGES;
+
+    logic [leyburn_pkg::INTEGRATOR_WIDTH-1:0] bank_state [8][STAGES];
+    logic [leyburn_pkg::RUN_BITS-1:0]         bank_run [8];
+    logic                                     bank_last [8];
+
+    for (genvar c = 0; c < 8; c++) begin : g_peek
+        for (genvar i = 0; i < STAGES; i++) begin : g_stage
+            assign bank_state[c][i] = dut.g_bank[c].state_register[i];
+        end
+        assign bank_run[c]  = dut.g_bank[c].run_register;
+        assign bank_last[c] = dut.g_bank[c].last_register;
+    end
+
     logic [47:0] vectors [VECTOR_LIMIT];
     string       vector_file;
     int          cycles;
     int          errors;
     int          events;
     int          bits;
+    int          loaded;
+    int          cleared;
 
     initial begin
         for (int n = 0; n < VECTOR_LIMIT; n++) begin
@@ -99,6 +116,57 @@ module engine_tb;
         end
 
         $display("checked %0d cycles, %0d channel-bits, %0d instability resets", cycles, bits, events);
+
+        // Reset after activity
+        // A bank loads only on its own issue, so a register that missed the
+        // reset would keep its old state until then. Every channel is driven
+        // away from zero first, the reset comes with no issue pending, and
+        // every bank register must then read zero.
+        for (int n = 0; n < 8 * 40; n++) begin
+            issue_valid   = 1'b1;
+            issue_channel = 3'(n % 8);
+            issue_input   = 24'sh5A0000 - 24'(n * 4099);
+            issue_active  = 1'b1;
+            issue_silence = 1'b0;
+            @(posedge clk);
+            #1;
+        end
+        issue_valid = 1'b0;
+        repeat (2) @(posedge clk);
+        #1;
+        loaded = 0;
+        for (int c = 0; c < 8; c++) begin
+            for (int i = 0; i < STAGES; i++) begin
+                loaded += int'(bank_state[c][i] != '0);
+            end
+        end
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        #1 rst_n = 1'b1;
+        @(posedge clk);
+        #1;
+        cleared = 0;
+        for (int c = 0; c < 8; c++) begin
+            for (int i = 0; i < STAGES; i++) begin
+                if (bank_state[c][i] !== '0) begin
+                    errors++;
+                    $display("ERROR bank %0d stage %0d reads %06h after a reset", c, i, bank_state[c][i]);
+                end else begin
+                    cleared++;
+                end
+            end
+            if (bank_run[c] !== '0 || bank_last[c] !== 1'b0) begin
+                errors++;
+                $display("ERROR bank %0d run count %0d, last bit %b after a reset", c, bank_run[c], bank_last[c]);
+            end
+        end
+        $display("reset after activity: %0d of %0d integrators held data, %0d read zero after it",
+                 loaded, 8 * STAGES, cleared);
+        if (loaded < 8 * STAGES) begin
+            errors++;
+            $display("ERROR only %0d integrators held data before the reset", loaded);
+        end
+
         if (errors == 0 && events > 0) begin
             $display("BENCH PASS");
         end else begin

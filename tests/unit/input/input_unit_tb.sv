@@ -42,7 +42,7 @@ module input_unit_tb;
                 lead_bits     = '{0, 10, -10, 5};
                 start_allowed = 1'b0;
             end
-            "tracker": begin
+            "tracker", "restart": begin
                 bclk_period = bclk_period * (1.0 + 50.0e-6);
                 segment_ns  = 1.0e9 / (8.0 * 48000.0);
             end
@@ -314,7 +314,7 @@ module input_unit_tb;
     task automatic report_error(string message);
         errors = errors + 1;
         if (errors <= 20) begin
-            $display("ERROR %0t ns: %s", $realtime, message);
+            $display("ERROR %0.1f ns: %s", $realtime, message);
         end
     endtask
 
@@ -609,6 +609,67 @@ module input_unit_tb;
         $display("FIGURE step_error_max %.3e", worst);
     endtask
 
+    // Valid may rise only when a window has been measured since the reset.
+    // These checks sample at the falling edge, because the divider runs on a
+    // gated clock and its rising edge comes a delta after core_clk's.
+    logic watch_valid = 1'b0;
+    int   early_valid = 0;
+
+    always @(negedge core_clk) begin
+        if (watch_valid && tracker_valid[0]) begin
+            if (early_valid == 0) begin
+                report_error($sformatf("tracker valid %0s the reset, with no window measured since",
+                                       datapath_rst_n ? "after" : "during"));
+            end
+            early_valid = early_valid + 1;
+        end
+        if (u_tracker.dividing && u_tracker.bit_count == 5'd0) begin
+            watch_valid = 1'b0;
+        end
+    end
+
+    task automatic next_step(output real measured);
+        do begin
+            @(negedge core_clk);
+        end while (!(u_tracker.dividing && u_tracker.bit_count == 5'd0));
+        @(negedge core_clk);
+        measured = real'(u_tracker.step_measured) / 4294967296.0;
+    endtask
+
+    task automatic run_restart();
+        real fs_in;
+        real fs_out;
+        real step_true;
+        real tolerance;
+        real measured;
+        fs_in     = 1.0e9 / (bclk_period * 128.0);
+        fs_out    = 1.0e9 / (8.0 * segment_ns);
+        step_true = fs_in / (8.0 * fs_out);
+        tolerance = step_true * (2.0 * fs_in * CORE_PERIOD / 16.0e9 + 2.0 * fs_out * CORE_PERIOD / 2.0e9)
+                    + 1.0 / 4294967296.0;
+
+        // Two windows, then a reset with the tracker valid
+        next_step(measured);
+        next_step(measured);
+        if (!tracker_valid[0]) begin
+            report_error("tracker not valid after two windows");
+        end
+        rst_n = 1'b0;
+        #1;
+        early_valid = 0;
+        watch_valid = 1'b1;
+        #199;
+        rst_n = 1'b1;
+
+        // The first window after the reset starts at the first frame
+        next_step(measured);
+        if ((measured - step_true > tolerance) || (step_true - measured > tolerance)) begin
+            report_error($sformatf("first step after the reset %.9f, true %.9f", measured, step_true));
+        end
+        $display("INFO first step after the reset %.9f, true %.9f, tolerance %.3e", measured, step_true, tolerance);
+        $display("INFO tracker valid in %0d cycles before that window", early_valid);
+    endtask
+
     task automatic average_error(int segments, output real average, output int low, output int high);
         real sum;
         int  value;
@@ -666,6 +727,7 @@ module input_unit_tb;
             "lost":              run_lost();
             "overflow":          run_overflow();
             "tracker", "tracker_low": run_tracker();
+            "restart":           run_restart();
             "trim":              run_trim();
             default:             report_error({"unknown test ", test});
         endcase

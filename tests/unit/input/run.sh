@@ -27,7 +27,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     "$root/tests/unit/input/input_unit_tb.sv" > "$build.log" 2>&1 || { tail -30 "$build.log"; exit 1; }
 
 failed=0
-for test in ${TESTS:-deskew deskew2 lost overflow tracker tracker_low trim}; do
+for test in ${TESTS:-deskew deskew2 lost overflow tracker tracker_low restart trim}; do
     "$build/Vinput_unit_tb" +test=$test > "$build.$test.log" 2>&1 || true
     result=$(grep "^BENCH" "$build.$test.log" | tail -1)
     echo "$test: $result"

@@ -374,6 +374,8 @@ module resampler_tb;
     endtask
 
     logic [47:0] word;
+    logic [47:0] held;
+    int          ring_loaded;
     int          clear_cycles;
     int          refusals_before;
     int          cycle = 0;
@@ -443,6 +445,22 @@ module resampler_tb;
             end
         end
 
+        // Coefficient banks across a table write
+        // A bank's data output must keep the word last read when the bank is
+        // written, because the macro drives the written word there if its read
+        // enable is also high. No output shows it, so the check reads the
+        // macro outputs directly, with no round reading the table.
+        for (int bank = 0; bank < 4; bank++) begin
+            table_read(256 * bank + 17, held);
+            table_commit(256 * bank + 18, ~table_words[256 * bank + 18]);
+            repeat (2) @(negedge clk);
+            if (u_resampler.coef_dout[bank] !== held) begin
+                fail($sformatf("coefficient bank %0d data output %012h after a write, %012h read before",
+                               bank, u_resampler.coef_dout[bank], held));
+            end
+            table_commit(256 * bank + 18, table_words[256 * bank + 18]);
+        end
+
         // Refusal while running
         run = 1'b1;
         refusals_before = refusals;
@@ -473,6 +491,33 @@ module resampler_tb;
                 fail($sformatf("channel %0d checked only %0d words", ch, checked[ch]));
             end
         end
+
+        // Ring reset between two clock edges
+        // In the chip the datapath reset is held over clock edges, and the
+        // rings turn while it is held. A pulse with no edge shows a ring
+        // register that does not clear by itself. This comes last because
+        // the issue checker would see every channel stop.
+        @(negedge clk);
+        ring_loaded = 0;
+        for (int ch = 0; ch < 16; ch++) begin
+            ring_loaded += int'(u_interpolator.value[ch] != '0) + int'(u_interpolator.slope[ch] != '0)
+                           + int'(u_interpolator.next[ch] != '0);
+        end
+        #1 rst_n = 1'b0;
+        #1 rst_n = 1'b1;
+        #0.5;
+        for (int ch = 0; ch < 16; ch++) begin
+            if (u_interpolator.value[ch] !== '0 || u_interpolator.slope[ch] !== '0
+                || u_interpolator.next[ch] !== '0) begin
+                fail($sformatf("channel %0d after a reset pulse: A %06h, D %07h, N %06h", ch,
+                               u_interpolator.value[ch], u_interpolator.slope[ch], u_interpolator.next[ch]));
+            end
+        end
+        $display("ring reset: %0d of 48 ring registers held data before the pulse", ring_loaded);
+        if (ring_loaded < 40) begin
+            fail("rings nearly empty before the reset pulse");
+        end
+
         $display("FIGURE checked_words %0d", checked_words);
         $display("FIGURE rounds %0d", rounds);
         $display("FIGURE longest_round_cycles %0d", longest_round);
