@@ -305,12 +305,14 @@ utl::info FLW 56 "$strays stray sinks given a leaf buffer"
 # ======================================================================
 # In run G1 a DSD_CLK leaf buffer reached registers up to 450 um away,
 # and their clock pins had 202 ps of slew at the typical corner (limit
-# 150 ps). A register more than leaf_reach from its leaf driver gets a
-# leaf buffer of its own beside it, as a stray sink does.
+# 150 ps). In the BCLK and DSD_CLK trees a register more than leaf_reach
+# from its leaf driver gets a leaf buffer of its own beside it, as a
+# stray sink does. The CORE_CLK tree is left alone: there the same rule
+# moved 85 registers and spread the arrivals by another 0.3 ns.
 set leaf_reach 200.0
 set far 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string match clk_trunk_* [$net getName]]} continue
+    if {[$net getSigType] ne "CLOCK" || ![regexp {dsd_clk_root|bclk} [$net getName]]} continue
     set driver [driver_iterm $net]
     if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
     lassign [$driver getAvgXY] ok dx dy
