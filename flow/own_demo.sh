@@ -50,8 +50,8 @@ expect_failure slew_limit "func *slow .* 1\.0000 *-" \
 expect_failure slew_no_database "final.missing.odb does not exist" \
     STAGE=final.missing REPORT=$work/slew_missing.txt \
     $openroad flow/slew_check.tcl
-expect_failure utilization_target "starting utilization.*is not within" \
-    FINAL_STAGE=$stage REPORT=$work/util.txt TARGET=60 \
+expect_failure utilization_target "starting utilization.*is more than 0.5 above" \
+    FINAL_STAGE=$stage REPORT=$work/util.txt TARGET=40 \
     $openroad flow/utilization_check.tcl
 expect_failure utilization_no_database "missing\|No such file\|does not exist" \
     FINAL_STAGE=final.missing REPORT=$work/util_missing.txt \
