@@ -43,3 +43,8 @@ SO9,161249b,final,+0.185,0.000,+0.047,,0,1228151,"whole signoff run inside R8 (-
 CI11,161249b,,,,,,,,".ci/run with empty HOME in a fresh clone of the release figures commit on an idle machine: make ci 9 passed, 0 failed in 401 s (function lane 276 s, flow lane 400 s), 6 min 44 s with the installs; early sign-off 316 excepted endpoints; mutants 28/30 and 20/20"
 B1,5f8ac81,,,,,,,,"make bitexact with rtl/ still at 161249b: 850 of 850 registers matched by name, clock and reset, 19,649 of 19,649 equivalence points proven, 71 s; make bitexact-plants: gated_tracker passes, 7 of 7 planted faults caught, 216 s with the eight runs side by side"
 PM1,161249b,,,,,,,,"power measurement on R8 and SO9 (make power-groups, 198 s): 9107 flops by unit and clock, 277 register groups by load enable with workload duty from the flattened core (bench passed, lines equal to RTL), power groups equal report.json, clock group split 25.19 mW tree cell internal, 5.11 mW wire, 3.76 mW flop clock pins (typical corner only)"
+GB1,8459b54,,,,,,,,"signoff --only bench -j 12 on the gated RTL: bench 20/20 (twelve runs) after the gates were opened in reset; before that, smoke and tracker failed on GROUP reading 0x0000 after reset, since a gated register whose reset net starts low sees no edge in simulation"
+M4,9fbdef9,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 5, first landing of the gated RTL (new draw): mutants 26/30 (bar 26) and 19/20 (one proved equivalent), survivors 6, 15, 27, 29 and 90, each now caught by a unit-bench check (runs/m4_survivors.rst); 390 s"
+B2,c8efb85,,,,,,,,"make bitexact on the gated RTL: 884 of 884 registers matched, 19,500 of 19,500 points proven, 105 s; make bitexact-plants: gate_renamed passes, 8 of 8 faults fail (unproven points: step_enable_high 244, clear_missed 20, hold_removed 96, scan_tied_high 152, engine_enable_high 4186, word_enable_shifted 256; renamed_register and reset_value fail the register match), 433 s"
+G1,9fbdef9,final,+0.703,0.000,+0.075,0,0,1229563,"first layout of the gated RTL, make signoff in a fresh clone, 10:35 to 12:33, exit 2: power_mw 67.663, clock_power_mw 29.523 (goals met); CORE_CLK skew 1.004 ns (limit 0.6), three tree buffers at fanout 16, DSD_CLK pin slew 202 ps, output write Gray spread 1.131 ns, starting utilization 51.46%; runs/g1_gated_layout.rst"
+X4,a8627f3,cts,,,,,,,"CTS trials X1 to X6 on G1's placement, read at the tree stage with placement parasitics (estimates): CORE_CLK skew G1 0.920, X1 1.180, X3 0.954, X4 0.526, X5 0.802, X6 0.863 ns; X4 (every gate in the tree, -balance_levels) taken into the flow"
