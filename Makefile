@@ -236,6 +236,11 @@ check-xcheck-final: $(BUILD)/final.odb
 own-demo: $(BUILD)/final.odb
 	flow/own_demo.sh final
 
+# Setup and hold slack of every clock gate enable, with the worst paths
+.PHONY: report-gate-paths
+report-gate-paths: $(BUILD)/final.odb
+	REPORT=$(BUILD)/reports/gate_paths.txt $(OPENROAD) flow/gate_paths.tcl 2>&1 | tee $(BUILD)/logs/gate_paths.log
+
 # Every own check runs even when an earlier one fails; the target fails
 # if any did.
 own-checks:
