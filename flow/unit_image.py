@@ -280,6 +280,7 @@ layers = {key: layout.layer(index + 1, 0) for index, (key, _, _) in enumerate(GR
 macro_layers = {key: layout.layer(index + 1, 1) for index, (key, _, _) in enumerate(GROUPS)}
 text_layer = layout.layer(100, 0)
 die_layer = layout.layer(101, 0)
+gate_layer = layout.layer(102, 0)
 
 for cell, unit in label.items():
     master, x, y, orient = components[cell]
@@ -288,6 +289,16 @@ for cell, unit in label.items():
         width, height = height, width
     target = macro_layers[unit] if cell in macros else layers[unit]
     top.shapes(target).insert(db.Box(x, y, x + width, y + height))
+
+# Clock gates as black squares of 24 um, far larger than the cell, so
+# that each shows at this scale
+gates = 0
+for cell, (master, x, y, orient) in components.items():
+    if master.startswith("sg13g2_slgcp"):
+        half = 12 * scale
+        top.shapes(gate_layer).insert(db.Box(x - half, y - half, x + half, y + half))
+        gates += 1
+print(f"{gates} clock gates marked")
 
 die_box = db.Box(*die)
 top.shapes(die_layer).insert(db.Path([db.Point(die_box.left, die_box.bottom),
@@ -329,7 +340,12 @@ for index, (key, title, _) in enumerate(GROUPS):
     top.shapes(layers[key]).insert(db.Box(round(left * scale), round(bottom * scale),
                                           round((left + 60) * scale), round((bottom + 60) * scale)))
     write(title, round((left + 80) * scale), round((bottom + 12) * scale), 34)
-caption_bottom = legend_top - 5 * row
+left = die_box.left / scale
+bottom = legend_top - 5 * row
+top.shapes(gate_layer).insert(db.Box(round((left + 18) * scale), round((bottom + 18) * scale),
+                                     round((left + 42) * scale), round((bottom + 42) * scale)))
+write("CLOCK GATES", round((left + 80) * scale), round((bottom + 12) * scale), 34)
+caption_bottom = legend_top - 6 * row
 write(os.path.basename(def_file), round(die_box.left), round(caption_bottom * scale), 40)
 
 # ----------------------------------------------------------------------
@@ -367,6 +383,7 @@ for key, _, colour in GROUPS:
     show(layers[key], colour, colour)
 for key, _, colour in GROUPS:
     show(macro_layers[key], tint(colour), 0x000000, 2)
+show(gate_layer, 0x000000, 0x000000)
 show(text_layer, 0x000000, 0x000000)
 
 canvas = db.DBox(die_box.left / scale - 20, caption_bottom - 20,
