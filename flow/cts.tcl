@@ -348,6 +348,49 @@ read_constraints func
 estimate_parasitics -placement
 source flow/hang.tcl
 hang_late_sinks $late_sinks
+
+# ======================================================================
+# Early gated groups
+# ======================================================================
+# The tree balances levels, not delays, so a gate with a small group
+# (the 16-register output buffer words) arrives early. A gate whose
+# registers' mean arrival lies more than gate_margin before that of all
+# CORE_CLK registers gets a chain of delay buffers in front of its clock
+# pin, one for every gate_step of the difference, three at most.
+set gate_margin 0.10
+set gate_step   0.10
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set all_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend all_nets $net }
+}
+set core_mean [hang_mean [hang_registers $all_nets] CORE_CLK]
+set delay_cell [[ord::get_db] findMaster sg13g2_buf_1]
+set delayed 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    set mean [hang_mean [hang_registers [hang_tree_nets [[$inst findITerm GCLK] getNet]]] CORE_CLK]
+    if {$mean eq "" || $core_mean - $mean <= $gate_margin} continue
+    set count [expr {min(3, int(ceil(($core_mean - $mean - $gate_margin) / $gate_step)))}]
+    set pin [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+        set buffer [odb::dbInst_create $block $delay_cell clk_delay_${delayed}_$k]
+        $buffer setLocation $x [expr {$y + 3780 * ($k + 1)}]
+        $buffer setPlacementStatus PLACED
+        set out [odb::dbNet_create $block clk_delay_${delayed}_${k}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect [$pin getNet]
+        [$buffer findITerm X] connect $out
+        $pin disconnect
+        $pin connect $out
+    }
+    utl::info FLW 72 [format "%-50s registers %.3f ns against %.3f ns: %d delay buffers" \
+        [$inst getName] $mean $core_mean $count]
+    incr delayed
+}
+utl::info FLW 73 "$delayed clock gates delayed"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
