@@ -48,3 +48,5 @@ M4,9fbdef9,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 5, first
 B2,c8efb85,,,,,,,,"make bitexact on the gated RTL: 884 of 884 registers matched, 19,500 of 19,500 points proven, 105 s; make bitexact-plants: gate_renamed passes, 8 of 8 faults fail (unproven points: step_enable_high 244, clear_missed 20, hold_removed 96, scan_tied_high 152, engine_enable_high 4186, word_enable_shifted 256; renamed_register and reset_value fail the register match), 433 s"
 G1,9fbdef9,final,+0.703,0.000,+0.075,0,0,1229563,"first layout of the gated RTL, make signoff in a fresh clone, 10:35 to 12:33, exit 2: power_mw 67.663, clock_power_mw 29.523 (goals met); CORE_CLK skew 1.004 ns (limit 0.6), three tree buffers at fanout 16, DSD_CLK pin slew 202 ps, output write Gray spread 1.131 ns, starting utilization 51.46%; runs/g1_gated_layout.rst"
 X4,a8627f3,cts,,,,,,,"CTS trials X1 to X6 on G1's placement, read at the tree stage with placement parasitics (estimates): CORE_CLK skew G1 0.920, X1 1.180, X3 0.954, X4 0.526, X5 0.802, X6 0.863 ns; X4 (every gate in the tree, -balance_levels) taken into the flow"
+X7,5e5ca93,cts,,,,,,,"CTS trial on the first R9 placement (a8627f3): delay buffers in front of the 26 clock gates whose registers arrived over 0.1 ns early; CORE_CLK skew at the tree stage, placement parasitics (estimate), 0.575 ns without and 0.517 ns with; R9 restarted with it"
+CI12,6172c27,,,,,,,,".ci/run with empty HOME in a fresh clone beside the release run: make ci 10 passed, 0 failed in 455 s (bitexact 109 s, function checks 345 s, flow 265 s), 7 min 39 s with the installs"
