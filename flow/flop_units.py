@@ -63,13 +63,17 @@ def unit(name):
 
 
 def domain(net):
-    if net in ("core_clk_core", "core_clk") or net.startswith("u_core.u_engine"):
-        return "CORE_CLK"
     match = re.match(r"u_core\.u_bclk(\d)_mux\.clk_out$", net)
     if match:
         return f"BCLK{match.group(1)}"
     if net == "u_core.dsd_clk_root":
         return "DSD_CLK"
+    # Every clock gate sits on CORE_CLK, and its output keeps the name of
+    # the gated clock in the RTL (gated_clk, bank_clk, ring_clk, ...).
+    if net in ("core_clk_core", "core_clk") or net.startswith("u_core.u_engine"):
+        return "CORE_CLK"
+    if re.match(r"u_core\.\S*(gated_clk|_clk(\[\d+\])?)$", net):
+        return "CORE_CLK"
     fail(f"clock net {net} belongs to no known clock")
 
 
