@@ -167,35 +167,112 @@ below (Leyburn-DSD Integration Notes, section 8).
 |      |                                          |           |                                            | ns (run SO8).                              |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 
-2 Open points
+2 Release 1.1
+=============
+
+The power plan of release 1.1 was read against the requirements, the
+released specification and the plan of release 1.0, before the RTL changed.
+Three serious faults were shown with a concrete case each, and the plan was
+changed to carry the fixes, which are part of the Leyburn-DSD Specification,
+section 2.9. The findings are listed in the table below. Proof run B2 is the
+run of ``make bitexact`` on the gated RTL, not the bench run B2 of section 1.
+
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| Id   | Failing case                             | Severity  | Fix                                        | Covered by                                 |
++======+==========================================+===========+============================================+============================================+
+| P1   | The plan counted about 6,900 core flops  | serious   | The flop count is corrected. The value and | Run PM1 measured the flops, groups, duties |
+|      | on every clock cycle, where the 9,107    |           | slope rings (784 flops, duty about 0.7)    | and clock split of release 1.0.1 before    |
+|      | flops less about 600 in the BCLK and DSD |           | and the resampler's read side are added as | the RTL changed (ring duty 0.757, tree     |
+|      | domains and the 2,032 engine bank flops  |           | candidates, and a group of 16 or more      | cells' own power 25.19 of 38.668 mW).      |
+|      | leave about 6,475. Its candidate groups, |           | flops is gated at a duty of at most 0.8.   | Sign-off's goals on the gated layout:      |
+|      | at the specification's duties, removed   |           | The clock target is derived from the sink  | clock 29.523 mW and total 67.663 mW, both  |
+|      | about 1,850 leaf loads (28.6%). A cut of |           | count as at most 31.0 mW, and the total    | met (run G1, typical corner, estimates).   |
+|      | the clock group from 38.668 to 29.0 mW   |           | stays at most 81.3 mW.                     | Run SO10: pending.                         |
+|      | would then have needed the ungated       |           |                                            |                                            |
+|      | leaves to hold 87% of the group, which   |           |                                            |                                            |
+|      | leaves about 4.8 mW for the trunk, the   |           |                                            |                                            |
+|      | distribution, the engine gates, the SRAM |           |                                            |                                            |
+|      | clock pins, the BCLK and DSD trees and   |           |                                            |                                            |
+|      | every new gate.                          |           |                                            |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| P2   | The equivalence check compares each RTL  | serious   | make bitexact proves the RTL bit-exact     | Proof run B2 on the gated RTL: 884 of 884  |
+|      | with its own netlists, and the bit-exact |           | with that of 1.0.1 in functional mode,     | registers matched, 19,500 of 19,500 points |
+|      | bench runs hold the step in override. A  |           | with every register matched by name,       | proven, 105 s. make bitexact-plants: a     |
+|      | corrected-step enable that misses a fill |           | width, clock and reset and each gated flop | correct gating passes and eight planted    |
+|      | change leaves step_used 2^-16 off for    |           | modelled with its gate's enable. An        | faults fail (tracker divider enable tied   |
+|      | 11,417 cycles (32 segments), so frac     |           | undecided proof fails. The resampler's     | high, window clear missed, hold removed,   |
+|      | drifts by up to 4.9e-4 of a frame and    |           | load conditions include the clear and the  | scan test enable tied high, engine enable  |
+|      | every DSD stream departs from 1.0.1,     |           | table accesses, and the trackers' step     | tied high, shifted word enable, renamed    |
+|      | while the tracker run stays inside its   |           | registers are gated only with the proof    | register, changed reset value), 433 s. The |
+|      | tolerances. History data-in pin flops    |           | covering them.                             | proof runs in CI's function lane, and the  |
+|      | gated on an active round keep the last   |           |                                            | proof and plants in make signoff (run R9:  |
+|      | pair through a datapath reset, and the   |           |                                            | pending).                                  |
+|      | clear then writes that pair into all 256 |           |                                            |                                            |
+|      | words, which no pin shows.               |           |                                            |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| P3   | Sign-off caught 28 of 30 mutants against | serious   | The mutants are drawn from the first       | Run M4 on commit 9fbdef9: 26 of 30 (bar    |
+|      | a bar of 26, and the chip testbench is   |           | landing of the gated RTL. Each survivor    | 26) and 19 of 20 (bar 14), one more proved |
+|      | locked for the release. An enable tied   |           | gets a check in the unit bench of its      | equivalent. Survivors 6, 15, 27, 29 and 90 |
+|      | high on a gated group without a hold     |           | block and stays listed with its reason.    | each fail a unit-bench check that passes   |
+|      | multiplexer, such as the trackers'       |           | The design is not changed to remove a      | on the design (record of run M4). Run G1   |
+|      | corrected step, moves the step by a few  |           | survivor, and a count below the bar would  | gives the same figures. Run SO10: pending. |
+|      | 2^-16 and passes the tolerance checks.   |           | stay open with that reason.                |                                            |
+|      | Three such survivors would fail the      |           |                                            |                                            |
+|      | check, and a unit-bench test does not    |           |                                            |                                            |
+|      | raise the count of the chip bench.       |           |                                            |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+
+The same reading found no fault in the setup of the clock-gate enables
+(about 5.8 ns left after the uncertainty, the leaf advance with OCV and the
+gate's setup, against about 1.1 ns for two gates from a flop), their hold at
+the fast corner, the asynchronous and soft resets, scan shift and capture,
+and the enables of the N registers, the output words and the register file.
+Sign-off times every enable as a check at the gate's GATE pin, with a worst
+setup of +1.563 ns and a worst hold of +0.306 ns in func (run G1).
+
+3 Open points
 =============
 
 The following points of cover are still open:
 
-* Two mutants over all modules survive the mutants check of run M3 on
-  commit 1d5f6d4 (28 of 30 caught, bar 26), as in run M2. Neither can be
-  shown at the pins. The lost reset of the integrators of engine 1, channel
-  7 (output 15) is masked because a channel whose group does not run is
-  written with zero state on every issue, and after any datapath reset no
-  group runs before a round start, which needs a full segment of M words,
-  each of which issues that channel. The coefficient-bank write that also
-  asserts the read enable of bank 2 only puts the written word on that
-  bank's data output. The bank's read register is used only in the cycle
-  after it has caught the word of a read of bank 2, and a write cannot take
-  the place of that read, so no use sees the written word. Every control-logic mutant
-  is caught in run M3 (20 of 20, bar 14), the interpolator's boundary term
-  among them.
-* The scan shift simulation of finding R8 runs without cell delays (runs S2,
-  R7 and R8),
-  because the kit's cell models give none. It shows that no soft-reset bit
-  clears a register during the shift, but not a hold race in the shift, and
-  it does not simulate capture. Shift and capture timing rests on the shift
-  mode of runs SO8 and SO9.
-* Bench run regroup changes group membership while every port runs (m3) and
-  passed on the RTL and on the synthesized and final netlists in run SO8. The
+* The mutants of the gated RTL (run M4, the draw of its first landing) are
+  caught 26 of 30 over all modules, exactly at the bar of 26, and 19 of 20 in
+  control logic with one more proved equivalent. The chip bench is locked, so
+  the five survivors stay survivors of the mutants check, and each is caught
+  by a check in the unit bench of its block. The survivors and their checks
+  are listed below.
+
+======  ==================================  ==========================================  ============================================
+Number  Mutation                            Why the chip bench misses it                Unit-bench check that fails on it
+======  ==================================  ==========================================  ============================================
+6       Bank 7 of engine 1 never reset      The first issue after a datapath reset is   Engine, reset after activity: an integrator
+                                            inactive and writes zero state              reads 01f2aa after the reset
+15      Read enable of coefficient bank 2   The written word reaches ``coef_read`` in   Resampler, bank output across a write: the
+        held in its write cycles            cycles whose value no tap or fetch uses,    output changes from the word read before
+                                            so it is equivalent at the pins
+27      Interpolator ``slope[6]`` never     The reset is held over two clock edges, so  Resampler, 1 ns reset pulse between edges:
+        reset                               the ring loads 0, equivalent in functional  D of channel 6 keeps its value
+                                            mode
+29      Tracker 3 ``input_started`` stuck   The wrong first step after a readmission    Input, test restart: first step 0.4467
+        at 1                                is replaced 121 us later, before the bench  against 0.49998
+                                            reads it
+90      Tracker 0 ``measured`` never reset  The bench resets the datapath after         Input, test restart: valid during the reset
+                                            traffic only with every group overridden    with no window measured
+======  ==================================  ==========================================  ============================================
+
+* The equivalence of mutants 15 and 27 at the pins rests on reading the RTL
+  and the kit's SRAM model, together with the runs of the record of run M4.
+  No formal proof was run for either.
+* The scan shift simulation of finding R8 runs without cell delays, because
+  the kit's cell models give none. It shows that no soft-reset bit clears a
+  register during the shift, but not a hold race in the shift, and it does
+  not simulate capture. Shift and capture timing rest on the shift mode of
+  sign-off (run G1 for the gated layout).
+* Bench run regroup changes group membership while every port runs (m3). The
   lowest-member case with an offset from another group is read from the RTL
-  and not run. Bench run deskew moves ports 1 to 3 out of group 0 and back on
-  every core cycle of a 44.1 kHz segment (run M3), which catches the
-  interpolator's boundary-term mutant. The longer deskew run passed on the
-  synthesized and final netlists in run SO9 (eight runs), and the mutant is
-  caught there too (control 20 of 20).
+  and not run. The leave-and-return sweep of bench run deskew stops DSD_CLK
+  between its two GROUP writes, compares the channels of each pair with one
+  another and not with the model, and runs on the 44.1 kHz family only.
+* The bit-exactness proof of P2 covers functional mode only. Scan mode, the
+  pad ring, the SRAM contents and the timing of the clock gates are outside
+  it, and registers are compared from equal reset values.

@@ -23,8 +23,12 @@ layout of run R7, a clean ``make signoff`` of release 1.0, and from the
 sign-off run SO8 on that layout. Release 1.0.1 rests on run R8, one clean
 ``make signoff`` with sign-off run SO9 inside it. Its layout is
 byte-identical to R7's and SO9 gives every figure of SO8 again, so each
-figure named after R7 or SO8 holds for release 1.0.1 as well. The design is
-not signed off, for the reasons given in section 8.
+figure named after R7 or SO8 holds for release 1.0.1 as well. Release 1.1
+gates the clock of the register groups that load seldom, with the same
+pins, outline and function. Its layout differs, so the power, clock and
+timing figures of sections 2.4, 4.2 and 6 do not hold for it. They are
+replaced by those of its clean run R9 once that run has finished. The
+design is not signed off, for the reasons given in section 8.
 
 2 Pad ring
 ==========

@@ -319,8 +319,10 @@ Rate                       Updates                W = 24      W = 28      W = 32
 
 The W = 28 figures at both rates and the W = 24 figure at 64x come from the
 model tests ``test_sqnr_64x``, ``test_sqnr_256x`` and ``test_sqnr_24_bit_64x``
-(pytest with ``-s``, which prints them). The other three are from exploration
-runs of the same model, which are not part of the repository. At the chosen
+(pytest with ``-s``, which prints them), from one run of
+``pytest -s model/tests/test_engine.py`` in which all 34 tests passed. The
+other three are from exploration runs of the same model, which are not part
+of the repository. At the chosen
 width of 24 the figures are 106.5 dB at 64x and 109.2 dB at 256x, so at 256x
 the width and not the loop limits the noise.
 
@@ -397,6 +399,43 @@ reset resets. The core declares the output stopped when no event arrives for
 a core flop (``dsd_mode_held``) that follows CONTROL.DSD_MODE only while the
 output side is in reset, which makes it a static crossing. A change of
 DSD_MODE therefore takes effect at the next output reset.
+
+2.9 Clock gating
+----------------
+
+Register groups that load seldom sit behind clock gates on CORE_CLK. Each
+gate is a ``clock_gate`` (sg13g2_slgcp_1) with its test enable on
+``scan_en``. Its enable is the OR of every condition that loads a flop of
+the group, and a gate whose flops have an asynchronous reset is also open
+while that reset is asserted. Where the gate holds the value, the hold
+multiplexer is removed. The 57 gates are listed below with the enable duty
+on the workload run of release 1.0.1 (run PM1, after reset). Where a gate
+merges several groups of PM1, the range of their duties is given.
+
+==================================  =====  ======  ===============================================  ==============
+Group                               Gates  Flops   Enable                                           Duty (PM1)
+==================================  =====  ======  ===============================================  ==============
+Engine channel banks                16     2,032   Registered select of the bank                    0.089
+Interpolator value and slope rings  1      784     ``turn``, an issue or a walk step                0.757
+Interpolator N of each pair         8      384     Resampler write of the pair, or the walk         0.068
+Output buffer words                 16     256     Push into that word                              0.006
+Register-file access group          1      447     Register write or read, table commit or fetch    0 to 0.001
+Tracker windows                     4      176     Frame event of either side, reference change     0 to 0.001
+Tracker dividers                    4      424     Division running or starting                     0 to 0.001
+Scheduler staging slots             4      384     Pull step of the slot                            0.001
+Resampler phases                    1      128     Round start                                      0.001
+Resampler accumulators              1      106     Tap token at the accumulate stage                0.239
+Resampler results                   1      51      Last token of a pair                             0.023
+==================================  =====  ======  ===============================================  ==============
+
+The gates hold 5,172 of the 9,107 flops. The 16 engine bank gates date from
+release 1.0 and the other 41 from release 1.1. Each tracker has one window
+gate (44 flops) and one divider gate (106 flops), and each staging slot
+holds one sample of every port (96 flops). The function is that of release
+1.0.1 bit for bit in functional mode, which ``make bitexact`` proves on the
+RTL (run B2: 884 of 884 registers matched by name, clock and reset, and
+19,500 of 19,500 points proven). The proof covers neither scan mode nor the
+timing of the gates, which section 9.6 gives.
 
 3 Memories
 ==========
@@ -483,7 +522,8 @@ All functional clocks are mutually asynchronous. DSD_CLK is constrained at
 12.288 MHz, which covers every lower rate and 64x. A ``clock_mux`` at the root
 of each BCLK and of DSD_CLK selects ``core_clk`` when ``test_mode`` is 1, so in
 test every register is on the one test clock. Every clock gate is the kit's
-gate with a test enable (sg13g2_slgcp_1, SCE driven by ``scan_en``).
+gate with a test enable (sg13g2_slgcp_1, SCE driven by ``scan_en``), and all
+57 of them (section 2.9) are on CORE_CLK.
 
 4.2 Modes
 ---------
@@ -601,9 +641,30 @@ buses (bit-to-bit arrival at the first synchronizer stage, launch clock
 included) must be at most 1.0 ns and its delay at most 5 ns, on the signed-off
 database at the slow and the fast corner.
 
-The sign-off crossings check passes on the synthesized netlist with 9 of 9
-items (run X2). The Gray spread and the crossing delays have not been measured,
-because no routed database exists yet.
+The spread and delay of the ten Gray buses were measured by the own Gray
+check (``flow/gray_check.tcl``) on the final database of run G1 with the
+sign-off extraction, each bit from its launch register's clock pin to the D
+pin of its first synchronizer flop. The figures are given below.
+
+===========================  ====  ===========  ==========  ===========  ==========
+Bus                          Bits  Slow spread  Slow delay  Fast spread  Fast delay
+===========================  ====  ===========  ==========  ===========  ==========
+``u_eb0`` write pointer      9     0.434 ns     0.523 ns    0.208 ns     0.204 ns
+``u_eb1`` write pointer      9     0.549 ns     0.685 ns    0.205 ns     0.258 ns
+``u_eb2`` write pointer      9     0.334 ns     0.441 ns    0.138 ns     0.178 ns
+``u_eb3`` write pointer      9     0.291 ns     0.386 ns    0.123 ns     0.158 ns
+``u_eb0`` read pointer       9     0.472 ns     0.379 ns    0.215 ns     0.156 ns
+``u_eb1`` read pointer       9     0.412 ns     0.377 ns    0.189 ns     0.155 ns
+``u_eb2`` read pointer       9     0.430 ns     0.387 ns    0.197 ns     0.158 ns
+``u_eb3`` read pointer       9     0.427 ns     0.371 ns    0.192 ns     0.153 ns
+Output buffer write pointer  5     1.131 ns     1.216 ns    0.476 ns     0.491 ns
+Output buffer read pointer   5     0.874 ns     0.890 ns    0.363 ns     0.338 ns
+===========================  ====  ===========  ==========  ===========  ==========
+
+The output buffer write pointer is over the spread limit at the slow corner
+in run G1. Its bits are launched on CORE_CLK, whose arrivals spread over
+1.004 ns in that run (section 7.4). Every other bus and every delay meets
+its limit. The sign-off crossings check passes with 9 of 9 items (run G1).
 
 7 Floorplan
 ===========
@@ -649,6 +710,13 @@ check holds every run to the frozen die and core box and fails on any other
 outline. A later RTL change therefore moves the utilization, not the outline.
 The core is larger than the planned side of 1,550 to 1,650 um, because the
 logic is about 1.8 times the planned 31,000 cells.
+
+Release 1.1 keeps the outline. Its RTL synthesizes to 54,744 logic cells
+(sign-off's count, run G1, against 56,926 in run SO9), with the same 9,107
+flops and 57 clock gates. The removed hold multiplexers lower the
+utilization at the floorplan to 51.46% (run G1). The utilization check
+therefore fails only on a figure more than half a point above the 52% that
+sized the core.
 
 The die adds to the core, on each side, the seal ring allowance (70 um) and the
 bond pad (70 um) of the flow's pad ring settings, the pad height (180 um, the
@@ -714,10 +782,28 @@ coefficient interpolation sit on the north pin edge of ``u_hist``. The engines
 and the interpolator occupy the centre of the band, the scheduler and the
 trackers its west part, and the output buffer the east band beside the DSD
 pads. The SPI target and the register file sit at the south edge near their
-pads. The channel widths are first values. Placement has run (run P3), but
-global routing has not, so the congestion of the channels is not known yet.
-The global placement density target of 0.60 lies well above the average
+pads. The global placement density target of 0.60 lies well above the average
 utilization, so that the logic stays clustered near its macros.
+
+The channels carry the routing without overflow. In run G1 global routing
+ended with no overflow on any layer, using 18.11% of the routing resource,
+and detailed routing left no violation. The routed wire of run G1 is given
+below by layer.
+
+=========  ==============
+Layer      Wire length
+=========  ==============
+Metal1     0 m
+Metal2     1.068 m
+Metal3     1.416 m
+Metal4     0.881 m
+Metal5     0.396 m
+Total      3.761 m
+=========  ==============
+
+The route has 477,324 vias, and no signal wire lies above Metal5. The macros,
+channels and regions are those of release 1.0, whose routed layout is shown
+in the README.
 
 7.4 Clock distribution
 ----------------------
@@ -728,6 +814,33 @@ west corridor to the centroid of the core registers and SRAM clock pins, and
 the tree is built from there. Each BCLK tree starts at its pad and its
 ``clock_mux`` and serves one port in channel A or B. The DSD_CLK tree serves the
 DSD side of the output buffer in the east band.
+
+The 57 clock gates stay in the CORE_CLK tree, which is built with balanced
+levels, so the leaves below a gate meet the free-running branches. The SRAM
+clock pins, the lockup latches and the test inputs of the clock muxes are
+left out of the trees and hung afterwards at the point whose arrival matches
+their registers. A tree net with more than 8 loads is split in two behind a
+copy of its driver. In the BCLK and DSD_CLK trees a register more than
+200 um from its leaf driver gets a leaf buffer beside it, and the CORE_CLK
+tree is left without that rule. The settings were chosen by six trials of
+the clock tree stage (runs X1 to X6) on the placement of run G1, which were
+not routed. The CORE_CLK skew of the first gated layout and of the two
+deciding trials is given below.
+
+===========================================================  ===========================  ======
+Tree                                                         CORE_CLK skew                Run
+===========================================================  ===========================  ======
+57 gates hung by hand, as the 16 gates of 1.0.1              0.92 ns at the tree stage,   G1
+                                                             1.004 ns routed
+Gates in the tree, balanced levels, nets over 8 loads split  0.53 ns at the tree stage    X4
+Same, with the far-register rule on CORE_CLK as well         0.86 ns at the tree stage    X6
+===========================================================  ===========================  ======
+
+On CORE_CLK the far-register rule moved 85 registers onto leaf buffers of
+their own, which spread the arrivals, so it is kept to the BCLK and DSD_CLK
+trees. There it answers the clock-pin slew of up to 202 ps that run G1 gave
+12 DSD_CLK registers against the limit of 150 ps. The measured insertion,
+skew and clock-pin slew are given in section 9.2.
 
 8 Pinout
 ========
@@ -803,7 +916,7 @@ xor2 exists only at drive 1, so each 3:2 level costs about 0.66 ns at the slow
 corner. The budget below uses the kit's slow-corner delays against the period
 less the setup uncertainty, 7.079 ns. It rests on the kit's cell delays and an
 allowance for wire, and it was drawn up at W = 28, whose add is wider than that
-of the chosen W = 24. The placed figure is given in section 9.6.
+of the chosen W = 24. The signed-off figure is given in section 9.6.
 
 ==================================================  =========
 Step                                                ns
@@ -850,7 +963,7 @@ keeps ABC_AREA = 1 for the mapping. Run P1, placed with the generic pass still
 on and without setup repair, missed worst on the resampler's MAC accumulator.
 Run P2, with -noabc and setup repair, met every core register path and missed
 only on ``spi_miso`` and ``scan_out``, whose budgets have since changed
-(sections 9.4 and 9.6).
+(section 9.4).
 
 9.2 Clock insertion and skew
 ----------------------------
@@ -877,13 +990,32 @@ utilization and Gray spread are measured by the project's own scripts on the
 routed database with extracted parasitics, in func at the slow corner with the
 sign-off derates, and the Gray spread also at the fast corner.
 
+The clock gates of section 2.9 sit in the line for clock gates and leaves,
+each inside the tree with its own leaves below it (section 7.4). The clock
+check of run G1 gave the figures below.
+
+=========  =====  ==========  ==========  ==============  =======
+Clock      Sinks  Insertion   Skew        Limits          Verdict
+=========  =====  ==========  ==========  ==============  =======
+CORE_CLK   8,086  3.181 ns    1.004 ns    3.5 ns, 0.6 ns  fail
+BCLK0      247    1.510 ns    0.138 ns    3.5 ns, 0.5 ns  pass
+BCLK1      247    1.357 ns    0.186 ns    3.5 ns, 0.5 ns  pass
+BCLK2      247    1.369 ns    0.134 ns    3.5 ns, 0.5 ns  pass
+BCLK3      247    1.621 ns    0.227 ns    3.5 ns, 0.5 ns  pass
+DSD_CLK    54     1.672 ns    0.113 ns    3.5 ns, 0.5 ns  pass
+=========  =====  ==========  ==========  ==============  =======
+
+SCAN_CLK was not measured in run G1, because the check stops after a failing
+mode. Sign-off's clock-pin slew at the typical corner was 201.66 ps on 12 of
+9,115 pins in run G1, against the limit of 150 ps.
+
 9.3 SRAM read path
 ------------------
 
 The slow-corner clock-to-output of both macros is 5.15 ns to 5.57 ns over the
 Liberty tables, and 5.3 ns to 5.5 ns at the load of a flop at the pin.
 Every read is therefore caught in a flop at the pin edge with no logic between.
-The budget is given below, and the placed slack of each macro in section 9.6.
+The budget is given below, and the routed slack of each macro in section 9.6.
 
 ======================================================  =========
 Step                                                    ns
@@ -904,9 +1036,9 @@ slack, an estimate that has no wire, derate on the clock or skew.
 
 The SRAM address, data and control inputs need up to 1.1 ns of hold at the slow
 corner (Liberty), so hold buffers are expected on them. They are driven from
-flops next to the pins, so the hold repair adds no logic depth. The worst hold
-of run P3 is at the data inputs of ``u_hist`` (section 9.6), and hold is
-repaired after the clock tree is built.
+flops next to the pins, so the hold repair adds no logic depth. Before the
+clock tree the worst hold was at the data inputs of ``u_hist`` (run P3), and
+hold is repaired after the clock tree is built.
 
 9.4 Port budgets
 ----------------
@@ -962,61 +1094,64 @@ synchronizer flop, without clock latency. The ten Gray buses in addition have a
 spread of at most 1.0 ns with the launch clock included. The 5 ns bound also
 holds the SPI pins and ``rst_n`` to their first flop.
 
-9.6 Placed timing
------------------
+9.6 Signed-off timing
+---------------------
 
-Run P3 took the final RTL through synthesis, floorplan, scan replacement,
-power grid, global placement with the chains stitched, repair_design, setup
-repair at the slow corner and detailed placement. Its timing uses ideal
-clocks, placement parasitics, the 5% derates and the locked uncertainties,
-with the scan flops and clock gates in place. Every figure of this section is
-therefore an estimate. No clock tree, routing, extraction or sign-off timing
-has run. The figures of run P3 are given below.
+Sign-off times the final database with its own extraction in both modes at
+the three corners, with propagated clocks, the locked uncertainties and the
+5% derates. The worst setup and hold slack of each mode and corner in run G1
+is given below.
 
-====================================================  ===============  ========================
-Figure                                                Slack (ns)       Corner
-====================================================  ===============  ========================
-Setup WNS, func                                       -0.196           slow
-Setup TNS, func                                       -6.78            slow
-Setup WNS, shift                                      +11.51           slow
-Engine update path                                    +0.378           slow
-SRAM read, ``u_hist``                                 +0.787           slow
-SRAM read, ``u_coef0`` .. ``u_coef3``                 +0.525, +0.598,  slow
-                                                      +0.578, +0.445
-SRAM read, ``u_eb0`` .. ``u_eb3``                     +1.178, +1.079,  slow
-                                                      +0.838, +0.684
-Hold WNS, fast corner                                 -0.299           fast
-Hold WNS                                              -0.721           worst of slow and fast
-Hold TNS                                              -48.6            worst of slow and fast
-====================================================  ===============  ========================
+=====  =======  ==========  =========
+Mode   Corner   Setup       Hold
+=====  =======  ==========  =========
+func   slow     +0.703 ns   +0.192 ns
+func   typical  +2.875 ns   +0.181 ns
+func   fast     +3.082 ns   +0.075 ns
+shift  slow     +9.638 ns   +0.144 ns
+shift  typical  +14.622 ns  +0.177 ns
+shift  fast     +17.250 ns  +0.075 ns
+=====  =======  ==========  =========
 
-The func setup WNS is within the placement target of -0.365 ns, which is 5%
-of the period, so the target is met. The fast-corner hold misses are SRAM
-data-input hold, the worst at ``u_hist`` and about -0.21 ns at the write ports
-of the elastic buffers on BCLK. Hold is repaired after the clock tree, which
-has not been built.
+The worst func setup path at the slow corner is the engine update of section
+9.1, from ``u_engine1.select_copy[21]`` to a bank integrator of engine 1. The
+worst hold in both modes is at the fast corner, from a TDM3 frame sample
+register to a data input of ``u_eb3``. In shift the worst setup is the output
+``dsd_data[8]``. Every port budget of section 9.4 passes against the pin
+edge (run G1).
 
-The func setup WNS of the four placements is given below.
+The flow's own timing report of the final database, with the flow's
+extraction at the slow corner, gives the paths of sections 9.1 and 9.3 as
+follows (run G1).
 
-=====  ===========================================================  ==========  ==========================
-Run    Change                                                       WNS (ns)    Worst path
-=====  ===========================================================  ==========  ==========================
-P1     First placement, generic abc on, no setup repair             -6.680      MAC accumulator
-P2     SYNTH_ARGS = -noabc, setup repair, six DSD delay cells       -0.831      ``spi_miso``
-P3     Output budgets of ``spi_miso`` and ``scan_out`` at 0 ns      -0.196      Configuration register
-P4     TDM slot write through constant part-selects                 -0.209      MAC accumulator
-=====  ===========================================================  ==========  ==========================
+=====================================  =================================
+Path                                   Slack
+=====================================  =================================
+Engine update                          +1.014 ns
+SRAM read, ``u_hist``                  +0.971 ns
+SRAM read, ``u_coef0`` .. ``u_coef3``  +1.148, +0.969, +0.903, +0.855 ns
+SRAM read, ``u_eb0`` .. ``u_eb3``      +1.003, +0.997, +0.940, +1.087 ns
+=====================================  =================================
 
-Run P4 repeats P3 on the RTL after the last change of the trial netlist (the
-TDM port's slot write). It gives 57,038 logic cells, a core of 1,846 um and a
-die of 2,556 um, a func setup TNS of -0.243 ns, a shift setup WNS of
-+11.21 ns, an engine update slack of +0.677 ns, SRAM read slacks of +0.442 ns
-(``u_coef3``) and better, and a fast-corner hold WNS of -0.302 ns at the
-data inputs of ``u_hist``.
+The enable of each clock gate is timed by sign-off as a setup and hold check
+at the gate's GATE pin against its clock pin. The worst of the 57 gates in
+func are given below (run G1). In shift every enable has at least
++17.901 ns of setup, and the worst hold is the same path as in func.
 
-The early sign-off checks (``signoff --early``) on the global-placement
-database pass in run E3: lock, sdc (27 of 27), constrained (19 of 19) and
-exceptions (3 of 3).
+=======  ===========================================  ===========================================
+Corner   Setup                                        Hold
+=======  ===========================================  ===========================================
+slow     +1.563 ns, output word 15, from              +0.976 ns, output word 2, from
+         ``u_engine0.bit_valid``                      ``u_output.write_pointer[0]``
+typical  +3.803 ns, output word 15                    +0.537 ns, output word 2
+fast     +5.030 ns, resampler phases, from the        +0.306 ns, output word 2
+         datapath reset synchronizer
+=======  ===========================================  ===========================================
+
+The output word enables are the tightest, because each decodes the write
+pointer and the push from the engines ahead of its gate. Placement runs P1
+to P4 before layout set the synthesis and repair settings of section 9.1,
+and their estimates are kept in their run records.
 
 10 Throughput and load
 ======================
@@ -1072,9 +1207,47 @@ is 30 mV at the nominal 1.2 V. The chip is one level, so the whole 2.5% belongs
 to it. The SRAM abstracts model no internal grid, so the drop inside a macro
 is not part of the figure.
 
-The power is taken from the final netlist with its parasitics on the activity
-of the workload run, and the drop from that power. Neither has run, so this
-document gives no power figure yet.
+Sign-off takes the power from the final netlist with its parasitics at the
+typical corner (1.20 V, 25 C), on the activity of the workload run (137 MHz,
+four ports at 192 kHz into 256x), and the static drop from that power. The
+activity comes from a gate-level simulation without cell delays, so glitch
+power is left out, and no slow or fast corner is computed. Every figure of
+this section is therefore an estimate.
+
+Release 1.1 has two power goals, which sign-off reads: at most 81.3 mW in
+all and at most 31.0 mW in the clock group, about 10% and 20% below release
+1.0.1. The clock group holds every cell that drives a clock net, with the
+switching of those nets. The power by sign-off group is given below for
+release 1.0.1 (run SO9) and for the gated layout (run G1).
+
+==============  =============  =============  ==========
+Group           1.0.1 (SO9)    1.1 (G1)       Goal
+==============  =============  =============  ==========
+Clock           38.668 mW      29.523 mW      31.0 mW
+Sequential      37.479 mW      24.098 mW
+Combinational   2.674 mW       2.422 mW
+Macro           2.774 mW       2.774 mW
+Pad             8.838 mW       8.846 mW
+Total           90.432 mW      67.663 mW      81.3 mW
+==============  =============  =============  ==========
+
+Both goals are met in run G1. The sequential group falls by more than the
+clock group (13.38 against 9.15 mW), because the internal power that a flop
+draws at each clock edge is counted there, and a gated flop sees its clock
+only at its duty.
+
+Run PM1 split the clock group of release 1.0.1 into the tree cells' own
+internal power (25.19 mW, nearly all in sg13g2_buf_16 buffers), the wire
+switching (5.11 mW), the flop clock pins (3.76 mW) and the input pins of
+the tree cells (4.58 mW). It also gave the flop power of each unit, in which
+the resampler (8.04 mW), the interpolator (7.40 mW), the ratio trackers
+(5.90 mW), the scheduler (4.75 mW) and the register file (3.42 mW) led. The
+same split and the power by group of release 1.1 (run PM2) have not run.
+
+The static IR drop of run G1 is 1.154 mV (0.096%) on VDD and 0.771 mV
+(0.064%) on VSS, against 1.34 mV (0.111%) in run SO9 and a limit of 2.5%.
+It rests on the power above and leaves out the pads' own current, so it is
+an estimate too.
 
 12 Routing layers
 =================
@@ -1110,99 +1283,104 @@ one clock tree to another, because the BCLK, DSD and core trees have their own
 insertion delays even on the one test clock. Every reset net comes from
 ``rst_n`` in ``test_mode``.
 
-The chains are balanced, so each holds a third of the scan flops. The
-synthesis of run P3 has 9,107 flops, so each chain holds about 3,036 of them
-and takes about 121 us to load at 25 MHz (40 ns a flop). The shift mode is
-timed with ``scan_en`` free, and its placed setup slack is given in section
-9.6. A scan shift simulation through every chain, with patterns that
-set every soft-reset bit, is part of the verification and has not run.
+The chains are balanced, so each holds a third of the 9,107 scan flops, and
+a chain takes about 121 us to load at 25 MHz (40 ns a flop). In shift every
+clock gate of section 2.9 is open, so a gated flop shifts like any other and
+follows its functional enable again in capture. The shift mode is timed with
+``scan_en`` free, and its signed-off slack is given in section 9.6.
+
+The own checks simulate the shift on the final netlist (``make
+check-scan-final``). The simulation traces the three chains through their
+lockup latches and buffers, shifts 6,080 cycles of patterns with ``test_mode``
+and ``scan_en`` at 1, and compares every bit that leaves each chain. It also
+sets all six soft-reset bits to 1 during the shift and checks that no
+register is cleared and no reset goes unknown. A second simulation checks
+that the control outputs are known in and after reset. The results of run
+G1 are given below.
+
+=====================================  =====================================
+Check                                  Result (run G1)
+=====================================  =====================================
+Chains traced                          3,036, 3,036 and 3,035 flops, with 3,
+                                       3 and 2 lockup latches
+Bits compared after the shift          3,044, 3,044 and 3,045, no miss
+Soft-reset bits at 1 during the shift  all 1 after 69 edges, no clear, no
+                                       unknown reset
+Control outputs known after reset      69 of 69
+=====================================  =====================================
+
+The simulations run without cell delays, because the kit's cell models give
+none, so they show the chain order and the reset behaviour in test mode but
+not a hold race in the shift. Capture is not simulated. Shift and capture
+timing rest on the shift mode of sign-off (section 9.6), and no test
+patterns or fault coverage are generated.
 
 14 Status and open points
 =========================
 
-The synthesis and placement figures of this document come from run P3, and
-the frozen outline of section 7.1 from run P4, whose timing is an estimate with ideal clocks (section 9.6). Sections 6,
-7.3, 9.6, 11 and 13 were written before layout and say that routing, the Gray
-bus figures, the power and the scan shift simulation had not run. The chip has
-since been taken through the clock trees (run T2), routing, the ECO stage and
-a filled GDS with a seal ring (runs R1 to R8). Release 1.0.1 rests on run R8,
-one ``make signoff`` from a clean checkout of commit 161249b, and on the
-whole sign-off command's run SO9 inside it, in both modes. Its layout is
-byte-identical to that of run R7, on which release 1.0 rested. The figures of those runs stand in their records
-and supersede the estimates here. The engine trial synthesis of section 9.1,
-the unit trial syntheses of sections 7.1 and 9.3, and the model sweeps of
-section 2.6 were run outside the repository. The model figures of section
-2.6 that name a test come from one run of
-``pytest -s model/tests/test_engine.py``, in which all 34 tests passed.
+Release 1.1 is to rest on run R9, one ``make signoff`` in a fresh clone of
+commit a8627f3 with ``build/`` empty, and on the sign-off run SO10 inside it.
+Run R9 has not finished, so the layout figures of this document come from
+run G1, the first gated layout (commit 9fbdef9), whose clock tree stage has
+since changed (section 7.4). The design is not signed off. The verdict of
+run G1 is SIGNOFF FAIL, with 26 checks passing and the failures below.
 
-The design is not signed off. The verdict of run SO9 is SIGNOFF OPEN. Of the
-checks with anything to judge, 28 pass, and the electrical and routing checks
-fail, each only on the items of its pending row, whose reason starts with
-``tool:``: both are faults of the sign-off command, and an own check stands
-in for each. The limits that the layout meets are given below with the runs
-that measured them.
+=============  ===================================================  ===============================
+Check          Failing items                                        State
+=============  ===================================================  ===============================
+clocks         Clock-pin slew at the typical corner, 201.66 ps on   Long-leaf buffers in the BCLK
+               12 of 9,115 pins, against 150 ps                     and DSD_CLK trees since G1
+electrical     Fanout 16 at three tree buffers of the tracker       Tree nets over 8 loads split
+               dividers, against 8                                  since G1
+electrical     Slew at the 20 bond-pad pins of the output pads      Pending row, fault of the
+                                                                    command
+routing        43 port pins on TopMetal2 counted as signal wire     Pending row, fault of the
+               above Metal5                                         command
+record         power_mw, setup_slack_ns, synth_cells and            The recorded figures are those
+               excepted_endpoints moved from the recorded figures   of release 1.0
+=============  ===================================================  ===============================
 
-==============================================  ==========================================  ======
-Limit                                           Result                                      Run
-==============================================  ==========================================  ======
-Setup, func and shift, every corner             +0.185 ns worst (func, slow)                SO9
-Hold, func and shift, every corner              +0.047 ns worst (shift, slow)               SO9
-Port budgets against the pin edge               pass                                        SO9
-Clock-pin slew at the typical corner, 150 ps    105 ps                                      SO9
-Slew, every pin but the bond pads, 1.5 ns       1.335 ns worst                              R8
-LVS, antenna, DRC with density                  clean (25 of 25 items), pass, 0 markers     SO9
-Gate-level bench, synthesized and final         24 of 24 items                              SO9
-Coverage of lines and branches, 90%             99.15% and 98.01%                           SO9
-Mutants, 85% of 30 and 70% of 20                28 of 30 and 20 of 20                       SO9
-Static IR drop, 2.5%                            0.111% (1.34 mV), estimate                  SO9
-Insertion delay, 3.5 ns                         2.753 ns worst (SCAN_CLK)                   R8
-Skew, 0.6 ns on CORE_CLK and SCAN_CLK           0.308 ns and 0.320 ns                       R8
-Skew, 0.5 ns on each BCLK and DSD_CLK           0.235 ns worst (BCLK0), 0.042 ns            R8
-Gray bus spread and delay, 1.0 ns and 5 ns      0.585 ns and 1.121 ns worst (slow)          R8
-Scan shift through the three chains             3,036, 3,036 and 3,035 flops intact         R8
-Control outputs known after reset               69 of 69 bits                               R8
-Load at 256x, 75%, and underruns, 0             72.82% and 0                                SO9
-==============================================  ==========================================  ======
-
-Run SO9 also gives 90.4 mW for the functional workload at 137 MHz, of which
-the clock takes 38.7 mW and the pads 8.8 mW. It rests on the typical corner
-alone and on activity from a simulation without cell delays, so it is an
-estimate, and the IR drop that rests on it is one too.
-
-The chip-level bench passes all twelve runs on the RTL: smoke, workload,
-identity, exact_256, exact_64, tracker, table, faults, review, deskew,
-deskew_same and regroup. The same runs pass on the synthesized netlist and on
-the final netlist of run R8, from three random starts and from all ones (run
-SO9). Run deskew_same feeds one signal to every channel of every port, with
-ports 1, 2 and 3 at +63, -63 and +31.5 BCLK periods from port 0, and shows
-all 16 outputs bit-identical over 4,557 DSD bits each.
+The own checks of run G1 failed on the CORE_CLK skew (1.004 ns against
+0.6 ns), the spread of the output buffer write pointer (1.131 ns against
+1.0 ns) and the utilization check of the time, which failed on any starting
+utilization more than half a point from 52% in either direction.
 
 The following points are open:
 
 * Sign-off judges the slew at the 20 bond-pad pins of the output pads (up to
-  5.418 ns into the board load, runs SO8 and SO9) and refuses those pins under
-  ``[[timing.macro_pin]]``, because the LEF gives the bond pad the class
-  COVER. ``flow/slew_check.tcl`` judges every other pin in its place (run
-  R8: none over).
+  5.418 ns into the board load) against the design-wide 1.5 ns and refuses
+  those pins under ``[[timing.macro_pin]]``, because the LEF gives the bond
+  pad the class COVER. ``flow/slew_check.tcl`` judges every other pin in its
+  place.
 * The routing check's ``top_layer`` item counts the 43 ports, whose pins are
-  their bond pads on TopMetal2, as signal nets above Metal5 (runs SO1 to SO5,
-  SO7 to SO9, and RT1). This is a fault of the command. ``flow/top_layer_check.py``
-  finds no wire or via of a signal net above Metal5 (run R8).
-* Two mutants over all modules survive run SO9 (28 of 30 caught, against a
-  bar of 26), and every control-logic mutant is caught (20 of 20, bar 14).
-  Each survivor changes nothing that the specification lets a test observe
-  through the pins, for the reasons given in the Leyburn-DSD Design Review,
-  section 2.
+  their bond pads on TopMetal2, as signal nets above Metal5. This is a fault
+  of the command, and ``flow/top_layer_check.py`` finds no signal wire or via
+  above Metal5 in its place.
+* The mutants of the gated RTL are caught 26 of 30 over all modules, exactly
+  at the bar of 26, and 19 of 20 in control logic, with one more proved
+  equivalent (runs M4 and G1). The five survivors (6, 15, 27, 29 and 90) are
+  each caught by a check in the unit bench of their block, which the
+  mutants check does not count. Mutants 15 and 27 change nothing at the
+  pins in functional mode, which rests on reading the RTL and the kit model.
+* The bit-exactness proof covers functional mode only. It leaves out scan
+  mode, the pad ring, the SRAM contents and the gates' timing, and it
+  compares registers from equal reset values.
 * The scan shift simulation runs without cell delays and does not simulate
-  capture (runs S2 and R8). Shift and capture timing rests on the shift mode
-  of run SO9.
+  capture. Shift and capture timing rest on the shift mode of sign-off.
+* Every power and IR drop figure is an estimate at the typical corner, on
+  activity without cell delays.
+* Antenna rules at the inputs of the bond pads and output pads are not
+  checked, for want of ANTENNAGATEAREA in their LEF.
 * The kit deck's recommended rule Pad.fR (7 um of metal exit from a pad),
   which the sign-off command does not count, marks 843 places at the 65 bond
-  pads on Metal2 to TopMetal2 (run SO9). Each lies where the I/O cell's own
-  3 um pad stub meets a 4 um gap to its body, so no bond pad placed against
-  its cell can meet the rule.
+  pads on Metal2 to TopMetal2 (run G1, as in SO9). Each lies where the I/O
+  cell's own 3 um pad stub meets a 4 um gap to its body, so no bond pad
+  placed against its cell can meet the rule.
+* The logic-cell count (54,744 in run G1) is above the planned 31,000.
 * A port readmitted while the lowest-numbered member of its group is not live
   is aligned only if it lies within the skew range of the temporary reference.
+  The regroup case of the lowest member with an offset from another group is
+  read from the RTL and not run.
 * Frames around a dropped frame of a live member are not guaranteed to be
   aligned, and the tracker's step moves at every new input window by up to its
   stated error.

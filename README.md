@@ -14,68 +14,70 @@ two modes, `func` and `shift`.
 ![Placed core shaded by unit, runs R6 to R8](runs/r6_place_units.png)
 
 The design is **not signed off**: only SIGNOFF PASS signs it off. Release
-1.0.1 rests on run R8, one `make signoff` in a fresh clone of commit 161249b
-with `build/` empty. It rebuilt the chip to a filled GDS with a seal ring in
-68 min, wrote the views, passed every own check, and ran the whole `signoff
-run signoff/leyburn.toml` beside them in 54 min (run SO9), 2 h 1 min in all.
-The verdict of SO9 is **SIGNOFF OPEN**: 28 checks pass, and the electrical
-and routing checks fail only on the items of their two `tool:` rows in
-`signoff/pending`, each a fault of the command with an own check standing in
-(see Release 1.0.1). CI (`.ci/run`, empty `HOME`) passes on 161249b in
-6 min 44 s (run CI11). The layout of R8 is that of release 1.0: every stage
-database, the DEF and both pictures are byte-identical to R7's. The figures
-below come from the runs named beside them, recorded in `runs/`
-(`runs/r8_release_1_0_1.rst` for R8 and SO9).
+1.1 keeps the function of release 1.0.1 bit for bit and gates the clock of
+the register groups that load seldom, 57 clock gates in all, on the frozen
+die and core box. It is to rest on run R9, one `make signoff` in a fresh
+clone of commit a8627f3 with `build/` empty, and on the sign-off run SO10
+inside it. R9 has not finished, so the layout figures below are those of run
+G1, the first gated layout (commit 9fbdef9), whose clock tree stage has
+since changed (see Release 1.1). The verdict of G1 is **SIGNOFF FAIL**: 26
+checks pass, and clocks, electrical and record fail, with routing open on
+its `tool:` row. Both power goals of the release are met in G1 (67.663 mW
+against 81.3 mW, clock 29.523 mW against 31.0 mW, estimates). CI (`.ci/run`,
+empty `HOME`) last passed on 161249b in 6 min 44 s (run CI11). The figures
+below come from the runs named beside them, recorded in `runs/`.
 
 ## Targets and results
 
-Each target of the specification is listed with the measured figure. SO9 is
-the sign-off command's reading of the layout of run R8; R8 is the project's
-own scripts' reading of that layout (`make own-checks`,
-`flow/slack_profile.tcl`); both come from one `make signoff` at commit
-161249b. CI11 is the CI run on the release commit. M2 is the load
-measurement of the bench, P4 the logic-cell count after synthesis.
+Each target of the specification is listed with the measured figure. G1 is
+the first gated layout, one `make signoff` at commit 9fbdef9, read by the
+sign-off command and by the project's own scripts (`make own-checks`). B2
+is the bit-exactness proof on the gated RTL, M4 the mutants check of its
+first landing and M2 the load measurement of the bench. CI11 is the CI run
+of release 1.0.1.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; electrical and routing fail only on their `tool:` rows | SO9 |
-| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.185 ns worst (func, slow); shift +9.617 ns (slow) | SO9 |
-| Hold, func and shift, all corners | >= 0 ns | +0.047 ns worst (shift, slow: `tdm1_data` into its sample flop); func +0.093 ns (fast) | SO9 |
-| Func endpoints within 0.1 / 0.2 / 0.5 ns of zero setup slack, slow corner | | 0 / 1 / 11 of 26,731 (R8's layout is byte-identical) | R7 |
-| Port budgets against the pin edge | as specified | pass | SO9 |
-| Clock-pin slew, typical corner | <= 150 ps | 105 ps | SO9 |
-| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; worst 1.335 ns (product[0][20] D net) | R8 |
-| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO9 |
-| Capacitance, fanout, port buffers | within limits | pass, SRAM pins included | SO9 |
-| Antenna | pass | pass | SO9 |
-| LVS | clean | clean, 25 of 25 items | SO9 |
-| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO9 |
-| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`) | R8 |
-| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | SO9 |
-| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | SO9 |
-| Equivalence, RTL match, crossings, structure | pass | pass | SO9 |
-| Coverage, lines and branches | >= 90% | 99.15% and 98.01% | SO9, CI11 |
-| Mutants | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 100% (20 of 20) | SO9, CI11 |
-| Static IR drop, VDD and VSS | <= 2.5% | 0.111% (1.34 mV), estimate | SO9 |
-| Power, func workload at 137 MHz, typical corner | | 90.4 mW (clock 38.7 mW, pads 8.8 mW), estimate | SO9 |
-| Record of the main figures | within 2% | pass, 19 of 19 | SO9 |
-| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass: with one signal on every channel, all 16 outputs bit-identical over 4,557 DSD bits each, output 0 equal to the model over 4,096 bits (run deskew_same), on the RTL and on the synthesized and final netlists | SO9 |
-| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.741 ns, 0.308 ns | R8 |
-| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.639 ns, 0.235 ns worst (BCLK0) | R8 |
-| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.529 ns, 0.042 ns | R8 |
-| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 2.753 ns, 0.320 ns | R8 |
-| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.585 ns worst (output write pointer, slow) | R8 |
-| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.121 ns worst (output write pointer, slow) | R8 |
-| Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | R8 |
-| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R8 |
-| Utilization at floorplan | 52% | 52.01%, 57.79% final without fill | R8 |
-| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | SO9, R8 |
-| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO9 |
-| Turnaround of `make signoff` from a clean checkout | 6 h | 68 min to GDS, then sign-off 54 min beside views and own checks: 2 h 1 min in one call | R8, SO9 |
+| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; clocks, electrical and record fail, routing open on its `tool:` row | G1 |
+| Power, func workload at 137 MHz, typical corner | goal <= 81.3 mW | 67.663 mW (pads 8.8 mW), estimate | G1 |
+| Clock power, same workload | goal <= 31.0 mW | 29.523 mW, estimate | G1 |
+| Bit-exact with release 1.0.1, functional mode | proven | 884 of 884 registers matched, 19,500 of 19,500 points proven; eight planted faults fail | B2 |
+| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.703 ns worst (func, slow); shift +9.638 ns (slow) | G1 |
+| Hold, func and shift, all corners | >= 0 ns | +0.075 ns worst (func and shift, fast: a `u_tdm3` frame sample into `u_eb3`) | G1 |
+| Clock-gate enables, setup and hold, func | >= 0 ns | +1.563 ns setup (slow), +0.306 ns hold (fast), both at output buffer words | G1 |
+| Port budgets against the pin edge | as specified | pass | G1 |
+| Clock-pin slew, typical corner | <= 150 ps | **201.66 ps, 12 of 9,115 pins over** (DSD_CLK registers) | G1 |
+| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; worst 1.424 ns, least slack 0.067 ns (an SRAM address pin) | G1 |
+| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | G1 |
+| Capacitance, fanout, port buffers | within limits | **fanout 16 at three tree buffers of the tracker dividers (limit 8)**; capacitance and port buffers pass | G1 |
+| Antenna | pass | pass | G1 |
+| LVS | clean | clean, 25 of 25 items | G1 |
+| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | G1 |
+| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`) | G1 |
+| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | G1 |
+| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | G1 |
+| Equivalence, RTL match, crossings, structure | pass | pass | G1 |
+| Coverage, lines and branches | >= 90% | 99.0% and 97.47% | G1 |
+| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30) and 95.0% (19 of 20, one more proved equivalent) | M4, G1 |
+| Static IR drop, VDD and VSS | <= 2.5% | 0.096% (1.154 mV), estimate | G1 |
+| Record of the main figures | within 2% | **fail, 15 of 19**: power_mw, setup_slack_ns, synth_cells and excepted_endpoints moved from the figures recorded for release 1.0 | G1 |
+| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass (bench run deskew_same), on the RTL and on the synthesized and final netlists | G1 |
+| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 3.181 ns, **1.004 ns** | G1 |
+| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.621 ns, 0.227 ns worst (BCLK3) | G1 |
+| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.672 ns, 0.113 ns | G1 |
+| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | not measured: the check stops after the failing func mode | G1 |
+| Gray bus spread, ten buses, slow and fast | 1.0 ns | **1.131 ns** (output write pointer, slow); every other bus 0.874 ns or less | G1 |
+| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.216 ns worst (output write pointer, slow) | G1 |
+| Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | G1 |
+| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | G1 |
+| Utilization at floorplan | 52% | 51.46%, 57.83% final without fill | G1 |
+| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | G1 |
+| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | G1 |
+| Turnaround of `make signoff` from a clean checkout | 6 h | 1 h 58 min in one call | G1 |
 | CI, `.ci/run` with its installs | aim 20 min | 6 min 44 s, function and flow lanes side by side | CI11 |
-| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO9 |
-| Load | <= 75% | 72.82% | M2, SO9 |
-| Logic cells | planned 31,000 | 57,038 at INTEGRATOR_WIDTH 24 (56,926 read by sign-off) | P4, SO9 |
+| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, G1 |
+| Load | <= 75% | 72.82% | M2, G1 |
+| Logic cells | planned 31,000 | 54,744 read by sign-off (56,926 in release 1.0.1) | G1 |
 
 ## Hand-off views
 
@@ -114,9 +116,9 @@ The test command is:
 
     make ci
 
-It runs two lanes side by side. The function lane runs `signoff lock` and
-`signoff run signoff/leyburn.toml --only lock,design,bench,coverage,mutants`
-at six jobs. The flow lane runs the model tests and the unit benches, then the
+It runs two lanes side by side. The function lane runs `signoff lock`, the
+bit-exactness proof (`make bitexact`) and `signoff run signoff/leyburn.toml
+--only lock,design,bench,coverage,mutants` at six jobs. The flow lane runs the model tests and the unit benches, then the
 flow through global placement at eight threads with its constraint and
 floorplan checks, and `signoff run --early` on the placed database. The
 script prints each step's log and a table of step times at the end, and fails
@@ -145,7 +147,8 @@ but the board-facing pad nodes in both modes at every corner
 (`flow/slew_check.tcl`), no signal wire above Metal5
 (`flow/top_layer_check.py`), die outline and utilization
 (`flow/utilization_check.tcl`), scan shift through the three chains and the
-four-state reset check in Icarus (`tests/scan/`). `make own-demo` shows each
+four-state reset check in Icarus (`tests/scan/`), and the bit-exactness proof
+with its planted faults. `make own-demo` shows each
 of the first five failing on a damaged input. `make signoff` rebuilds the
 chip from the committed files to GDS, then writes the views and runs the
 whole `signoff run signoff/leyburn.toml` in both modes and the own checks
@@ -204,6 +207,115 @@ from west to east.
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and records |
 
+## Releases
+
+Each release gives the figures of one commit. A tag does not travel with a
+clean clone, so each release is named by that commit as well. The commits
+after it up to the tag change only the documents and run records.
+
+| Release | Figures of commit | Tag | Clean run and sign-off run |
+|---|---|---|---|
+| 1.1 | a8627f3 | `v1.1` | R9, SO10 |
+| 1.0.1 | 161249b | `v1.0.1` on ad83e1a | R8, SO9 |
+| 1.0 | b7c6177 | `v1.0` on 75a5da9 | R7, SO8 |
+
+A release is rebuilt in a fresh clone, in which `git checkout` of the commit
+of its figures is followed by one `make signoff` with `build/` empty. The
+call rebuilds the chip from the committed files, writes the views, and runs
+the own checks and the whole sign-off side by side.
+
+## Release 1.1
+
+Release 1.1 recovers clock power by gating the register groups that load
+seldom. The die, the core box, the pads and the macros are those of release
+1.0.1, the chip testbench and its cases are locked at its content, and the
+function is the same bit for bit. Its figures are to come from run R9, one
+`make signoff` in a fresh clone of commit a8627f3 with `build/` empty, and
+the sign-off run SO10 inside it. R9 has not finished, and the figures below
+marked G1 are those of the first gated layout at commit 9fbdef9.
+
+The goals of the release are two rows of `[[goal]]` in
+`signoff/leyburn.toml`, read by the sign-off power check on the workload run
+at the typical corner. Their figures before and after are given below. All
+of them are estimates, because sign-off's power rests on the typical corner
+and on activity from a simulation without cell delays.
+
+| Figure | Goal | 1.0.1 (SO9) | 1.1 (G1) |
+|---|---|---|---|
+| `power_mw` | <= 81.3 | 90.432 | 67.663 |
+| `clock_power_mw` | <= 31.0 | 38.668 | 29.523 |
+| Sequential group, mW | | 37.479 | 24.098 |
+| Pads, mW | | 8.838 | 8.846 |
+
+Changes since release 1.0.1:
+
+- **Clock gates:** 41 gates beside the 16 engine bank gates, 57 in all. Each
+  is the `clock_gate` wrapper of the kit cell sg13g2_slgcp_1 with its test
+  enable on `scan_en`, open while the reset of its flops is asserted, and the
+  hold multiplexers are removed where the gate holds the value. Logic cells
+  fell from 56,926 (SO9) to 54,744 (G1), and the flops stay at 9,107.
+- **Measurement first:** run PM1 measured, on release 1.0.1, the flops of each
+  unit, 277 register groups with the duty of their load enable on the
+  workload, the power of each group and the split of the clock group, and
+  ranked the groups by flops x (1 - duty).
+- **Bit-exactness proof:** `make bitexact` (`tests/bitexact/`) proves the RTL
+  bit-exact with that of 1.0.1 in functional mode, with registers matched by
+  name. It runs in CI's function lane and, with its planted faults, in
+  `make signoff`.
+- **Survivor checks:** each of the five survivors of the mutants check of the
+  first gated landing (run M4) has a check in the unit bench of its block.
+- **Clock trees:** the gates stay in the CORE_CLK tree, which is built with
+  balanced levels, tree nets over 8 loads are split, and a BCLK or DSD_CLK
+  register more than 200 um from its leaf driver gets a leaf buffer (CTS
+  trials X1 to X6 on the placement of G1). In G1 the gates were hung by hand
+  as in 1.0.1, and CORE_CLK skew was 1.004 ns against 0.6 ns.
+- **Utilization check:** it fails only on a starting utilization more than
+  half a point above the 52% that sized the core, because the frozen core now
+  holds a smaller netlist (51.46% in G1).
+
+The gated groups are listed below with their flops and the duty of their
+enable on the workload run of release 1.0.1 (run PM1, after reset). Where a
+gate merges several groups of PM1, the range of their duties is given.
+
+| Group | Gates | Flops | Duty (PM1) |
+|---|---|---|---|
+| Engine channel banks (since 1.0) | 16 | 2,032 | 0.089 |
+| Interpolator value and slope rings | 1 | 784 | 0.757 |
+| Interpolator N of each pair | 8 | 384 | 0.068 |
+| Output buffer words | 16 | 256 | 0.006 |
+| Register-file access group (configuration, table access, read snapshot) | 1 | 447 | 0 to 0.001 |
+| Tracker windows | 4 | 176 | 0 to 0.001 |
+| Tracker dividers | 4 | 424 | 0 to 0.001 |
+| Scheduler staging slots | 4 | 384 | 0.001 |
+| Resampler phases | 1 | 128 | 0.001 |
+| Resampler accumulators | 1 | 106 | 0.239 |
+| Resampler results | 1 | 51 | 0.023 |
+
+The clock group of release 1.0.1 splits as follows (run PM1): the tree
+cells' own internal power 25.19 mW, nearly all in sg13g2_buf_16 buffers, the
+input pins of the tree cells 4.58 mW, the clock wires 5.11 mW and the flop
+clock pins 3.76 mW, of 38.668 mW. The same split of release 1.1 (run PM2)
+has not run.
+
+Figures of the release:
+
+- **Bit-exactness** (proof run B2 of `make bitexact`): 884 of 884 registers
+  matched by name, clock and reset, 19,500 of 19,500 points proven, 105 s.
+  `make bitexact-plants`: the correct gating passes and the eight planted
+  faults fail (tracker divider enable tied high, window clear missed, hold
+  removed, scan test enable tied high, engine enable tied high, shifted word
+  enable, renamed register, changed reset value), 433 s.
+- **Mutants** (run M4, the draw of the first gated landing at 9fbdef9): 26 of
+  30 against a bar of 26 and 19 of 20 with one more proved equivalent.
+  Survivors 6, 15, 27, 29 and 90 each fail a unit-bench check that passes on
+  the design; the record of run M4 gives the cause of each and why the chip
+  bench misses it.
+- **Verdict:** SIGNOFF FAIL in G1. The clock-pin slew, the fanout of three
+  tree buffers and the CORE_CLK skew and Gray spread of the own checks are
+  what the clock tree change after G1 addresses. The record check fails
+  because `runs/signoff.csv` holds the figures of release 1.0, from which
+  the power and the setup slack have moved.
+
 ## Release 1.0.1
 
 Release 1.0.1 gives the figures of commit 161249b: run R8, one `make
@@ -212,7 +324,7 @@ inside it. The commits after 161249b up to the tag `v1.0.1` change only the
 documents and run records. The layout is that of release 1.0: every stage
 database from the floorplan to the final one, the DEF, both pictures and
 every view but for its write time are the same as R7's. Release 1.0 stays
-buildable from its tag `v1.0`.
+buildable from commit b7c6177 (see Releases).
 
 Changes since release 1.0:
 
@@ -318,28 +430,50 @@ records.
 ## Open items
 
 Items that do not pass are listed in `signoff/pending`, one row each with
-its figure and the runs that gave it, and under Release 1.0.1 above. Apart
-from those rows:
+its figure and the runs that gave it. Apart from those rows:
 
-- Two mutants survive (runs M3 and SO9): the lost reset of one engine bank,
-  masked by the held-channel zeroing, and a coefficient-bank write that
-  changes only a read register that no output uses before its next read.
-  Each is listed with its reason in the Leyburn-DSD Design Review, section
-  2, and in `runs/m3_survivors.rst`.
+- The figures of release 1.1 wait for run R9; the layout figures above are
+  those of G1, whose clock tree stage has since changed.
+- Five mutants of the gated RTL survive the mutants check (run M4), which
+  catches 26 of 30 against a bar of 26, so the margin is none. Survivors 6,
+  15, 27, 29 and 90 are each caught by a named unit-bench check (engine reset
+  after activity, coefficient bank output across a write, interpolator ring
+  reset pulse, and input test restart for 29 and 90), which the mutants check
+  does not count. The equivalence of 15 and 27 at the pins rests on reading
+  the RTL and the kit model, not on a proof.
+- The Verilator "Missed a time slot" abort when clock periods change in the
+  middle of a run was not traced.
+- The regroup case of the lowest member with an offset from another group is
+  read from the RTL and not run.
 - The leave-and-return sweep that catches the interpolator's boundary-term
   mutant stops DSD_CLK between its two GROUP writes, compares the channels
   of each pair with one another and not with the model, and runs on the
   44.1 kHz family only.
+- Antenna rules at the inputs of the bond pads and of the output pads
+  (bondpad_70x70, sg13g2_IOPadOut16mA, sg13g2_IOPadOut4mA) are not checked
+  by the sign-off command, for want of ANTENNAGATEAREA in their LEF, as its
+  note says. No other check covers them.
 - The scan shift simulation of the final netlist runs without cell delays
-  and does not simulate capture; shift and capture timing rests on the
-  shift mode of SO9.
-- The logic-cell count (57,038) is above the planned 31,000.
-- Antenna rules at the inputs of the bond pads and output pads are not
-  checked, for want of ANTENNAGATEAREA in their LEF (SO9 note).
+  and does not simulate capture. Shift and capture timing rest on the shift
+  mode of sign-off.
+- The bit-exactness proof covers functional mode only. Scan mode, the pad
+  ring, the SRAM contents and the timing of the clock gates are outside it.
+- Every power and IR drop figure is an estimate at the typical corner. The
+  power by group of release 1.1 (run PM2) has not run.
+- The logic-cell count (54,744 in G1) is above the planned 31,000.
 - The 843 Pad.fR markers of the kit deck's recommended pad-exit rule, which
-  the sign-off command does not count, stay in the layout (SO9,
-  `make pad-exit-report`). Meeting the rule would need metal across each I/O
+  the sign-off command does not count, stay in the layout (`make
+  pad-exit-report`). Meeting the rule would need metal across each I/O
   cell's gap between its pad stub and its body, or the bond pads placed
   about 8.5 um into the cells; neither was tried.
-- The lowest-member regroup case with an offset from another group is read
-  from the RTL and not run.
+- Run M2 is given 18 caught control mutants in the record "Runs B2, M1, X2
+  and E3: sign-off checks on the RTL" and 19 in the record of run M3. The
+  first is right. It lists four survivors, two over all modules (28 of 30)
+  and two in control logic (the realignment and boundary terms), which makes
+  18 of 20. The realignment term's mutant was caught later by bench run
+  regroup, so 19 of 20 is the figure of the CI runs on 5ab319a and b7c6177
+  and of SO8, and the M2 column of the run M3 record carries that later
+  figure.
+- The run name B2 stands for two runs, the bench run before layout in the
+  record "Runs B2, M1, X2 and E3" and the bit-exactness proof on the gated
+  RTL. The documents call the second "proof run B2".
