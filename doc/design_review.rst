@@ -195,19 +195,19 @@ run of ``make bitexact`` on the gated RTL, not the bench run B2 of section 1.
 |      | clock pins, the BCLK and DSD trees and   |           |                                            |                                            |
 |      | every new gate.                          |           |                                            |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
-| P2   | The equivalence check compares each RTL  | serious   | make bitexact proves the RTL bit-exact     | Proof run B2 on the gated RTL: 884 of 884  |
-|      | with its own netlists, and the bit-exact |           | with that of 1.0.1 in functional mode,     | registers matched, 19,500 of 19,500 points |
-|      | bench runs hold the step in override. A  |           | with every register matched by name,       | proven, 105 s. make bitexact-plants: a     |
-|      | corrected-step enable that misses a fill |           | width, clock and reset and each gated flop | correct gating passes and eight planted    |
-|      | change leaves step_used 2^-16 off for    |           | modelled with its gate's enable. An        | faults fail (tracker divider enable tied   |
-|      | 11,417 cycles (32 segments), so frac     |           | undecided proof fails. The resampler's     | high, window clear missed, hold removed,   |
-|      | drifts by up to 4.9e-4 of a frame and    |           | load conditions include the clear and the  | scan test enable tied high, engine enable  |
-|      | every DSD stream departs from 1.0.1,     |           | table accesses, and the trackers' step     | tied high, shifted word enable, renamed    |
-|      | while the tracker run stays inside its   |           | registers are gated only with the proof    | register, changed reset value), 433 s. The |
-|      | tolerances. History data-in pin flops    |           | covering them.                             | proof runs in CI's function lane, and the  |
-|      | gated on an active round keep the last   |           |                                            | proof and plants in make signoff (run R9:  |
-|      | pair through a datapath reset, and the   |           |                                            | pending).                                  |
-|      | clear then writes that pair into all 256 |           |                                            |                                            |
+| P2   | The equivalence check compares each RTL  | serious   | make bitexact proves the RTL bit-exact     | Proof run B2 on the gated RTL (c8efb85):   |
+|      | with its own netlists, and the bit-exact |           | with that of 1.0.1 in functional mode,     | 884 of 884 registers matched, 19,500 of    |
+|      | bench runs hold the step in override. A  |           | with every register matched by name,       | 19,500 points proven, 105 s. make          |
+|      | corrected-step enable that misses a fill |           | width, clock and reset and each gated flop | bitexact-plants: a correct gating passes   |
+|      | change leaves step_used 2^-16 off for    |           | modelled with its gate's enable. An        | and eight planted faults fail (tracker     |
+|      | 11,417 cycles (32 segments), so frac     |           | undecided proof fails. The resampler's     | divider enable tied high, window clear     |
+|      | drifts by up to 4.9e-4 of a frame and    |           | load conditions include the clear and the  | missed, hold removed, scan test enable     |
+|      | every DSD stream departs from 1.0.1,     |           | table accesses, and the trackers' step     | tied high, engine enable tied high,        |
+|      | while the tracker run stays inside its   |           | registers are gated only with the proof    | shifted word enable, renamed register,     |
+|      | tolerances. History data-in pin flops    |           | covering them.                             | changed reset value), 433 s. The proof     |
+|      | gated on an active round keep the last   |           |                                            | runs in CI's function lane (run CI12), and |
+|      | pair through a datapath reset, and the   |           |                                            | the proof and plants in make signoff (run  |
+|      | clear then writes that pair into all 256 |           |                                            | R9: pending).                              |
 |      | words, which no pin shows.               |           |                                            |                                            |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | P3   | Sign-off caught 28 of 30 mutants against | serious   | The mutants are drawn from the first       | Run M4 on commit 9fbdef9: 26 of 30 (bar    |

@@ -406,9 +406,10 @@ DSD_MODE therefore takes effect at the next output reset.
 Register groups that load seldom sit behind clock gates on CORE_CLK. Each
 gate is a ``clock_gate`` (sg13g2_slgcp_1) with its test enable on
 ``scan_en``. Its enable is the OR of every condition that loads a flop of
-the group, and a gate whose flops have an asynchronous reset is also open
-while that reset is asserted. Where the gate holds the value, the hold
-multiplexer is removed. The 57 gates are listed below with the enable duty
+the group. Each gate of release 1.1 is also open while the reset of its
+flops is asserted, apart from those of the output words and the
+accumulators, whose flops have no reset. Where the gate holds the value, the
+hold multiplexer is removed. The 57 gates are listed below with the enable duty
 on the workload run of release 1.0.1 (run PM1, after reset). Where a gate
 merges several groups of PM1, the range of their duties is given.
 
@@ -816,31 +817,46 @@ the tree is built from there. Each BCLK tree starts at its pad and its
 DSD side of the output buffer in the east band.
 
 The 57 clock gates stay in the CORE_CLK tree, which is built with balanced
-levels, so the leaves below a gate meet the free-running branches. The SRAM
-clock pins, the lockup latches and the test inputs of the clock muxes are
-left out of the trees and hung afterwards at the point whose arrival matches
-their registers. A tree net with more than 8 loads is split in two behind a
-copy of its driver. In the BCLK and DSD_CLK trees a register more than
-200 um from its leaf driver gets a leaf buffer beside it, and the CORE_CLK
-tree is left without that rule. The settings were chosen by six trials of
-the clock tree stage (runs X1 to X6) on the placement of run G1, which were
-not routed. The CORE_CLK skew of the first gated layout and of the two
-deciding trials is given below.
+levels, so the leaves below a gate meet the free-running branches. The tree
+balances levels and not delays, so a gate with a small group (an output
+buffer word of 16 flops) arrives early. A gate whose registers arrive on
+average more than 0.1 ns before the mean of all CORE_CLK registers gets a
+chain of one to three sg13g2_buf_1 delay buffers in front of its clock pin,
+one for every 0.1 ns of the difference. The SRAM clock pins, the lockup
+latches and the test inputs of the clock muxes are left out of the trees and
+hung afterwards at the point whose arrival matches their registers. A tree
+net with more than 8 loads is split in two behind a copy of its driver. In
+the BCLK and DSD_CLK trees a register more than 200 um from its leaf driver
+gets a leaf buffer beside it.
 
-===========================================================  ===========================  ======
-Tree                                                         CORE_CLK skew                Run
-===========================================================  ===========================  ======
-57 gates hung by hand, as the 16 gates of 1.0.1              0.92 ns at the tree stage,   G1
-                                                             1.004 ns routed
-Gates in the tree, balanced levels, nets over 8 loads split  0.53 ns at the tree stage    X4
-Same, with the far-register rule on CORE_CLK as well         0.86 ns at the tree stage    X6
-===========================================================  ===========================  ======
+These settings were chosen by trials of the clock tree stage alone, read at
+the tree stage with placement parasitics, so their figures are estimates.
+Trials X1 to X6 ran on the placement of run G1, the first gated layout, and
+trial X7 on the first placement of run R9. The CORE_CLK skew of each is
+given below.
 
-On CORE_CLK the far-register rule moved 85 registers onto leaf buffers of
-their own, which spread the arrivals, so it is kept to the BCLK and DSD_CLK
-trees. There it answers the clock-pin slew of up to 202 ps that run G1 gave
-12 DSD_CLK registers against the limit of 150 ps. The measured insertion,
-skew and clock-pin slew are given in section 9.2.
+======  ============================================================  =============
+Run     Tree                                                          CORE_CLK skew
+======  ============================================================  =============
+G1      Every gate hung by hand, as the 16 gates of release 1.0.1     0.920 ns
+X1      G1 with three rounds that move each gate by its measured      1.180 ns
+        offset
+X3      Gates other than the engine banks' in the tree, balanced      0.954 ns
+        levels
+X4      Every gate in the tree, balanced levels                       0.526 ns
+X5      X3 with the rounds of X1                                      0.802 ns
+X6      X4 with a leaf buffer for every far register, in every tree   0.863 ns
+X7      X4 without and with delay buffers before 26 early gates       0.575 ns,
+                                                                      0.517 ns
+======  ============================================================  =============
+
+Trial X2, a tree of smaller buffers, was stopped before it was read.
+Routed, run G1 gave 1.004 ns against the 0.920 ns of its tree stage, so the
+estimate ranks the trials but reads low. In X6 the far-register rule
+delayed 85 CORE_CLK registers by a buffer each, which is why it is kept to
+the BCLK and DSD_CLK trees, where it answers the clock-pin slew of up to
+202 ps that run G1 gave 12 DSD_CLK registers against the limit of 150 ps.
+The measured insertion, skew and clock-pin slew are given in section 9.2.
 
 8 Pinout
 ========
@@ -1149,7 +1165,9 @@ fast     +5.030 ns, resampler phases, from the        +0.306 ns, output word 2
 =======  ===========================================  ===========================================
 
 The output word enables are the tightest, because each decodes the write
-pointer and the push from the engines ahead of its gate. Placement runs P1
+pointer and the push from the engines ahead of its gate. The flow's own
+report of the enables (``make report-gate-paths``, with the flow's
+extraction) read +1.493 ns of setup at output word 15 on the same layout. Placement runs P1
 to P4 before layout set the synthesis and repair settings of section 9.1,
 and their estimates are kept in their run records.
 
@@ -1319,7 +1337,7 @@ patterns or fault coverage are generated.
 =========================
 
 Release 1.1 is to rest on run R9, one ``make signoff`` in a fresh clone of
-commit a8627f3 with ``build/`` empty, and on the sign-off run SO10 inside it.
+commit 5e5ca93 with ``build/`` empty, and on the sign-off run SO10 inside it.
 Run R9 has not finished, so the layout figures of this document come from
 run G1, the first gated layout (commit 9fbdef9), whose clock tree stage has
 since changed (section 7.4). The design is not signed off. The verdict of

@@ -17,15 +17,16 @@ The design is **not signed off**: only SIGNOFF PASS signs it off. Release
 1.1 keeps the function of release 1.0.1 bit for bit and gates the clock of
 the register groups that load seldom, 57 clock gates in all, on the frozen
 die and core box. It is to rest on run R9, one `make signoff` in a fresh
-clone of commit a8627f3 with `build/` empty, and on the sign-off run SO10
+clone of commit 5e5ca93 with `build/` empty, and on the sign-off run SO10
 inside it. R9 has not finished, so the layout figures below are those of run
 G1, the first gated layout (commit 9fbdef9), whose clock tree stage has
 since changed (see Release 1.1). The verdict of G1 is **SIGNOFF FAIL**: 26
 checks pass, and clocks, electrical and record fail, with routing open on
 its `tool:` row. Both power goals of the release are met in G1 (67.663 mW
 against 81.3 mW, clock 29.523 mW against 31.0 mW, estimates). CI (`.ci/run`,
-empty `HOME`) last passed on 161249b in 6 min 44 s (run CI11). The figures
-below come from the runs named beside them, recorded in `runs/`.
+empty `HOME`) passes on 6172c27, the gated flow before its last tree change,
+in 7 min 39 s (run CI12). The figures below come from the runs named beside
+them, recorded in `runs/`.
 
 ## Targets and results
 
@@ -33,8 +34,8 @@ Each target of the specification is listed with the measured figure. G1 is
 the first gated layout, one `make signoff` at commit 9fbdef9, read by the
 sign-off command and by the project's own scripts (`make own-checks`). B2
 is the bit-exactness proof on the gated RTL, M4 the mutants check of its
-first landing and M2 the load measurement of the bench. CI11 is the CI run
-of release 1.0.1.
+first landing and M2 the load measurement of the bench. CI12 is the CI run
+on 6172c27.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,7 +75,7 @@ of release 1.0.1.
 | Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | G1 |
 | Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | G1 |
 | Turnaround of `make signoff` from a clean checkout | 6 h | 1 h 58 min in one call | G1 |
-| CI, `.ci/run` with its installs | aim 20 min | 6 min 44 s, function and flow lanes side by side | CI11 |
+| CI, `.ci/run` with its installs | aim 20 min | 7 min 39 s, 10 steps passed, the bit-exactness proof among them (`make ci` 455 s) | CI12 |
 | Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, G1 |
 | Load | <= 75% | 72.82% | M2, G1 |
 | Logic cells | planned 31,000 | 54,744 read by sign-off (56,926 in release 1.0.1) | G1 |
@@ -215,7 +216,7 @@ after it up to the tag change only the documents and run records.
 
 | Release | Figures of commit | Tag | Clean run and sign-off run |
 |---|---|---|---|
-| 1.1 | a8627f3 | `v1.1` | R9, SO10 |
+| 1.1 | 5e5ca93 | `v1.1` | R9, SO10 |
 | 1.0.1 | 161249b | `v1.0.1` on ad83e1a | R8, SO9 |
 | 1.0 | b7c6177 | `v1.0` on 75a5da9 | R7, SO8 |
 
@@ -230,7 +231,7 @@ Release 1.1 recovers clock power by gating the register groups that load
 seldom. The die, the core box, the pads and the macros are those of release
 1.0.1, the chip testbench and its cases are locked at its content, and the
 function is the same bit for bit. Its figures are to come from run R9, one
-`make signoff` in a fresh clone of commit a8627f3 with `build/` empty, and
+`make signoff` in a fresh clone of commit 5e5ca93 with `build/` empty, and
 the sign-off run SO10 inside it. R9 has not finished, and the figures below
 marked G1 are those of the first gated layout at commit 9fbdef9.
 
@@ -251,8 +252,9 @@ Changes since release 1.0.1:
 
 - **Clock gates:** 41 gates beside the 16 engine bank gates, 57 in all. Each
   is the `clock_gate` wrapper of the kit cell sg13g2_slgcp_1 with its test
-  enable on `scan_en`, open while the reset of its flops is asserted, and the
-  hold multiplexers are removed where the gate holds the value. Logic cells
+  enable on `scan_en`, and each is also open while the reset of its flops is
+  asserted (the output words and the accumulators have none). The hold
+  multiplexers are removed where the gate holds the value. Logic cells
   fell from 56,926 (SO9) to 54,744 (G1), and the flops stay at 9,107.
 - **Measurement first:** run PM1 measured, on release 1.0.1, the flops of each
   unit, 277 register groups with the duty of their load enable on the
@@ -265,10 +267,14 @@ Changes since release 1.0.1:
 - **Survivor checks:** each of the five survivors of the mutants check of the
   first gated landing (run M4) has a check in the unit bench of its block.
 - **Clock trees:** the gates stay in the CORE_CLK tree, which is built with
-  balanced levels, tree nets over 8 loads are split, and a BCLK or DSD_CLK
-  register more than 200 um from its leaf driver gets a leaf buffer (CTS
-  trials X1 to X6 on the placement of G1). In G1 the gates were hung by hand
-  as in 1.0.1, and CORE_CLK skew was 1.004 ns against 0.6 ns.
+  balanced levels (CTS trial X4: 0.526 ns of skew at the tree stage against
+  0.920 ns for G1's tree), a gate whose registers arrive early gets one to
+  three delay buffers in front of it (trial X7: 0.575 to 0.517 ns), tree
+  nets over 8 loads are split, and a BCLK or DSD_CLK register more than
+  200 um from its leaf driver gets a leaf buffer. In G1 the gates were hung
+  by hand as in 1.0.1, and the routed CORE_CLK skew was 1.004 ns against
+  0.6 ns. `make report-gate-paths` lists the setup and hold slack of every
+  gate enable on the final database.
 - **Utilization check:** it fails only on a starting utilization more than
   half a point above the 52% that sized the core, because the frozen core now
   holds a smaller netlist (51.46% in G1).
@@ -299,7 +305,7 @@ has not run.
 
 Figures of the release:
 
-- **Bit-exactness** (proof run B2 of `make bitexact`): 884 of 884 registers
+- **Bit-exactness** (proof run B2 of `make bitexact` at c8efb85): 884 of 884 registers
   matched by name, clock and reset, 19,500 of 19,500 points proven, 105 s.
   `make bitexact-plants`: the correct gating passes and the eight planted
   faults fail (tracker divider enable tied high, window clear missed, hold
