@@ -184,10 +184,10 @@ run of ``make bitexact`` on the gated RTL, not the bench run B2 of section 1.
 |      | on every clock cycle, where the 9,107    |           | slope rings (784 flops, duty about 0.7)    | and clock split of release 1.0.1 before    |
 |      | flops less about 600 in the BCLK and DSD |           | and the resampler's read side are added as | the RTL changed (ring duty 0.757, tree     |
 |      | domains and the 2,032 engine bank flops  |           | candidates, and a group of 16 or more      | cells' own power 25.19 of 38.668 mW).      |
-|      | leave about 6,475. Its candidate groups, |           | flops is gated at a duty of at most 0.8.   | Sign-off's goals on the gated layout:      |
-|      | at the specification's duties, removed   |           | The clock target is derived from the sink  | clock 29.523 mW and total 67.663 mW, both  |
-|      | about 1,850 leaf loads (28.6%). A cut of |           | count as at most 31.0 mW, and the total    | met (run G1, typical corner, estimates).   |
-|      | the clock group from 38.668 to 29.0 mW   |           | stays at most 81.3 mW.                     | Run SO10: pending.                         |
+|      | leave about 6,475. Its candidate groups, |           | flops is gated at a duty of at most 0.8.   | Sign-off's goals on the release layout:    |
+|      | at the specification's duties, removed   |           | The clock target is derived from the sink  | clock 30.736 mW and total 68.764 mW, both  |
+|      | about 1,850 leaf loads (28.6%). A cut of |           | count as at most 31.0 mW, and the total    | met (run SO10, typical corner, estimates), |
+|      | the clock group from 38.668 to 29.0 mW   |           | stays at most 81.3 mW.                     | against 38.668 and 90.432 mW in run SO9.   |
 |      | would then have needed the ungated       |           |                                            |                                            |
 |      | leaves to hold 87% of the group, which   |           |                                            |                                            |
 |      | leaves about 4.8 mW for the trunk, the   |           |                                            |                                            |
@@ -207,16 +207,16 @@ run of ``make bitexact`` on the gated RTL, not the bench run B2 of section 1.
 |      | tolerances. History data-in pin flops    |           | covering them.                             | changed reset value), 433 s. The proof     |
 |      | gated on an active round keep the last   |           |                                            | runs in CI's function lane (run CI12), and |
 |      | pair through a datapath reset, and the   |           |                                            | the proof and plants in make signoff (run  |
-|      | clear then writes that pair into all 256 |           |                                            | R9: pending).                              |
-|      | words, which no pin shows.               |           |                                            |                                            |
+|      | clear then writes that pair into all 256 |           |                                            | R9: 884 of 884, 19,500 of 19,500 in 108 s, |
+|      | words, which no pin shows.               |           |                                            | PLANTS PASS in 391 s).                     |
 +------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
 | P3   | Sign-off caught 28 of 30 mutants against | serious   | The mutants are drawn from the first       | Run M4 on commit 9fbdef9: 26 of 30 (bar    |
 |      | a bar of 26, and the chip testbench is   |           | landing of the gated RTL. Each survivor    | 26) and 19 of 20 (bar 14), one more proved |
 |      | locked for the release. An enable tied   |           | gets a check in the unit bench of its      | equivalent. Survivors 6, 15, 27, 29 and 90 |
 |      | high on a gated group without a hold     |           | block and stays listed with its reason.    | each fail a unit-bench check that passes   |
-|      | multiplexer, such as the trackers'       |           | The design is not changed to remove a      | on the design (record of run M4). Run G1   |
-|      | corrected step, moves the step by a few  |           | survivor, and a count below the bar would  | gives the same figures. Run SO10: pending. |
-|      | 2^-16 and passes the tolerance checks.   |           | stay open with that reason.                |                                            |
+|      | multiplexer, such as the trackers'       |           | The design is not changed to remove a      | on the design (record of run M4). Run SO10 |
+|      | corrected step, moves the step by a few  |           | survivor, and a count below the bar would  | gives the same figures, and the mutants    |
+|      | 2^-16 and passes the tolerance checks.   |           | stay open with that reason.                | check passes.                              |
 |      | Three such survivors would fail the      |           |                                            |                                            |
 |      | check, and a unit-bench test does not    |           |                                            |                                            |
 |      | raise the count of the chip bench.       |           |                                            |                                            |
@@ -228,7 +228,7 @@ gate's setup, against about 1.1 ns for two gates from a flop), their hold at
 the fast corner, the asynchronous and soft resets, scan shift and capture,
 and the enables of the N registers, the output words and the register file.
 Sign-off times every enable as a check at the gate's GATE pin, with a worst
-setup of +1.563 ns and a worst hold of +0.306 ns in func (run G1).
+setup of +0.796 ns and a worst hold of +0.417 ns in func (run SO10).
 
 3 Open points
 =============
@@ -267,7 +267,7 @@ Number  Mutation                            Why the chip bench misses it        
   the kit's cell models give none. It shows that no soft-reset bit clears a
   register during the shift, but not a hold race in the shift, and it does
   not simulate capture. Shift and capture timing rest on the shift mode of
-  sign-off (run G1 for the gated layout).
+  sign-off (run SO10 for release 1.1).
 * Bench run regroup changes group membership while every port runs (m3). The
   lowest-member case with an offset from another group is read from the RTL
   and not run. The leave-and-return sweep of bench run deskew stops DSD_CLK

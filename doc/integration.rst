@@ -25,10 +25,10 @@ sign-off run SO8 on that layout. Release 1.0.1 rests on run R8, one clean
 byte-identical to R7's and SO9 gives every figure of SO8 again, so each
 figure named after R7 or SO8 holds for release 1.0.1 as well. Release 1.1
 gates the clock of the register groups that load seldom, with the same
-pins, outline and function. Its layout differs, so the power, clock and
-timing figures of sections 2.4, 4.2 and 6 do not hold for it. They are
-replaced by those of its clean run R9 once that run has finished. The
-design is not signed off, for the reasons given in section 8.
+pins, outline and function. Its layout differs, so its power, clock and
+timing figures come from run R9, one clean ``make signoff`` of commit
+5e5ca93, and from the sign-off run SO10 inside it. The design is not signed
+off, for the reasons given in section 8.
 
 2 Pad ring
 ==========
@@ -114,17 +114,18 @@ typ_1p20V_25C        1.20 V    3.3 V     25 C          Clock-pin slew, power, IR
 fast_1p32V_m40C      1.32 V    3.6 V     -40 C         Hold
 ===================  ========  ========  ============  ============================
 
-Run SO8 gives the supply figures below for the functional workload at 137 MHz.
-Both rest on the typical corner alone, on activity from a simulation without
-cell delays (so glitch power is left out), and on a static analysis that
-leaves out the pads' own current, so they are estimates.
+Run SO10 (release 1.1) gives the supply figures below for the functional
+workload at 137 MHz. Both rest on the typical corner alone, on activity from
+a simulation without cell delays (so glitch power is left out), and on a
+static analysis that leaves out the pads' own current, so they are
+estimates.
 
 =============================  ==================================  ======
 Figure                         Value                               Run
 =============================  ==================================  ======
-Power                          90.4 mW, of which the clock          SO8
-                               38.7 mW and the pads 8.8 mW
-Static IR drop, VDD and VSS    1.34 mV (0.111%), limit 2.5%         SO8
+Power                          68.8 mW, of which the clock          SO10
+                               30.7 mW and the pads 8.8 mW
+Static IR drop, VDD and VSS    1.46 mV (0.121%), limit 2.5%         SO10
 =============================  ==================================  ======
 
 3 Board drivers and loads
@@ -152,9 +153,9 @@ times at the bond pads below show. They were not analysed for other loads.
 Pad into board load          Corner       Transition     Run
 ===========================  ===========  =============  ==============
 Out16mA into 10 pF           slow         2.81 ns        R7 (flow)
-Out4mA into 5 pF             slow         5.418 ns       SO8
-Out4mA into 5 pF             typical      3.513 ns       SO8
-Out4mA into 5 pF             fast         2.46 ns        SO8
+Out4mA into 5 pF             slow         5.418 ns       SO8, SO10
+Out4mA into 5 pF             typical      3.513 ns       SO8, SO10
+Out4mA into 5 pF             fast         2.46 ns        SO8, SO10
 ===========================  ===========  =============  ==============
 
 The Out16mA figure comes from the flow's own timing report of the final
@@ -198,16 +199,17 @@ Interface, sections 3.3 and 4.3.
 
 Insertion delay counts from the clock pad's pin to every register and SRAM
 clock pin of the domain. The clock check measured it on the routed, extracted
-database of run R7 at the slow corner with the sign-off derates, in func for
-the functional clocks and in shift for SCAN_CLK. The figures are given below.
+database of run R9 (release 1.1) at the slow corner with the sign-off
+derates, in func for the functional clocks and in shift for SCAN_CLK. The
+figures are given below.
 
 =========  ==========================  ==========================  ==============
 Clock      Insertion                   Skew                        Limits
 =========  ==========================  ==========================  ==============
-CORE_CLK   2.741 ns (R7)               0.308 ns (R7)               3.5 ns, 0.6 ns
-BCLK0..3   1.639 ns worst, BCLK0 (R7)  0.235 ns worst, BCLK0 (R7)  3.5 ns, 0.5 ns
-DSD_CLK    1.529 ns (R7)               0.042 ns (R7)               3.5 ns, 0.5 ns
-SCAN_CLK   2.753 ns (R7)               0.320 ns (R7)               3.5 ns, 0.6 ns
+CORE_CLK   2.941 ns (R9)               0.478 ns (R9)               3.5 ns, 0.6 ns
+BCLK0..3   1.631 ns worst, BCLK0 (R9)  0.186 ns worst, BCLK2 (R9)  3.5 ns, 0.5 ns
+DSD_CLK    1.735 ns (R9)               0.230 ns (R9)               3.5 ns, 0.5 ns
+SCAN_CLK   2.941 ns (R9)               0.478 ns (R9)               3.5 ns, 0.6 ns
 =========  ==========================  ==========================  ==============
 
 The port budgets of section 6 count from the clock edge at the pin, so these
@@ -321,13 +323,12 @@ Pins                                        Reference          Board requirement
 The ``spi_miso`` constraint on CORE_CLK holds the pin for 3 ns after each
 ``core_clk`` edge and lets it settle within one core period and 3 ns, which
 gives that MISO valid time. Sign-off judged every budget against the pin
-edge, and all passed in run SO8, with setup at +0.185 ns and hold at
-+0.047 ns worst over every path, mode and corner; the worst hold is the
-input ``tdm1_data`` in shift at the slow corner, and in func the worst hold
-is +0.093 ns (fast corner). In the flow's own report of
-the final database of run R7, the latest DSD pin settles 11.989 ns after the
-DSD_CLK edge at its pin at the slow corner (``dsd_data[1]``, slack
-+30.949 ns).
+edge, and all passed in run SO10 (release 1.1), with setup at +0.674 ns
+(``spi_miso``, func, slow corner) and hold at +0.081 ns worst over every
+path, mode and corner. The worst hold lies inside the chip, at an address
+pin of ``u_eb3`` at the fast corner. In the flow's own report of the final
+database of run R9, the latest DSD pin settles 12.382 ns after the DSD_CLK
+edge at its pin at the slow corner (``dsd_data[9]``, slack +30.556 ns).
 
 6.2 Shift mode
 --------------
@@ -352,10 +353,10 @@ Every input but ``core_clk`` and ``scan_en``     Change no earlier than 2.0 ns a
                                                  most 10 pF
 ===============================================  ===================================  ======================
 
-Run SO8 gives shift setup +9.617 ns at the slow corner and shift hold
-+0.047 ns at the slow corner (``tdm1_data`` into its sample flop) and
-+0.091 ns at the fast corner. The three chains hold 3,036, 3,036 and 3,035
-scan flops (run R7).
+Run SO10 gives shift setup +9.429 ns at the slow corner (``dsd_data[9]``)
+and shift hold +0.224 ns at the slow corner (``spi_sclk`` into its first
+synchronizer flop) and +0.081 ns at the fast corner. The three chains hold
+3,036, 3,041 and 3,030 scan flops (run R9).
 
 7 Hand-off views
 ================
@@ -391,14 +392,12 @@ of the kit's fast corner at -55 C beside the cells and pads at -40 C. No
 Liberty view is written for shift. The final stage also writes
 ``final_pg.v`` with the supply pins, which ``make views`` does not copy.
 
-The views of run R8 were written by ``make views`` within ``make signoff``
-on its final database, the three Liberty views among them. Their sizes and
-SHA-256 prefixes, with and without write time, are listed in the record of
-run R8. The GDS is written with zero time stamps and each SPEF with a fixed
-``*DATE`` line, so a rebuild repeats every view byte for byte. The LEF, the
-Liberty views, the netlist and the SDC files of R8 equal those of R7 byte for
-byte, and the GDS and SPEF files equal them once the write time is left out
-(``make compare-views``).
+The views of release 1.1 were written by ``make views`` within ``make
+signoff`` on the final database of run R9, the three Liberty views among
+them. The GDS is written with zero time stamps and each SPEF with a fixed
+``*DATE`` line, so a rebuild repeats every view byte for byte. The views of
+release 1.0.1 (run R8) equal those of release 1.0 (run R7), and those of
+release 1.1 differ from both, because the layout changed.
 
 In the LEF and netlist of run R7 the supply bond pads sit on nets named after
 the ring pins of the north-west corner cell. The seven VDD bond pads form the
@@ -413,43 +412,45 @@ by these names.
 ============
 
 The whole sign-off command ran on the layout of run R7 in both modes as run
-SO8, and on that of run R8 as run SO9, with equal figures. Its verdict is
-SIGNOFF OPEN. Of the checks with anything to judge, 28
-pass, and the electrical and routing checks fail, each only on the items of
-its pending row, whose reason starts with ``tool:`` because the fault lies in
-the command. These items are listed below.
+SO8, on that of run R8 as run SO9, and on that of run R9 (release 1.1) as
+run SO10. The verdict of SO10 is SIGNOFF FAIL. Of the checks with anything
+to judge, 27 pass. The record check fails, because the recorded figures are
+those of release 1.0 and were not renewed for this release. The electrical
+and routing checks fail, each only on the items of its pending row, whose
+reason starts with ``tool:`` because the fault lies in the command. These
+items are listed below.
 
 =====================  ==========================================  ======  ==============================================
 Item                   Figure                                      Run     State
 =====================  ==========================================  ======  ==============================================
-Slew, bond-pad pins    20 bond-pad pins of the output pads, up     SO8     Judged by sign-off against 1.5 ns, which
+Slew, bond-pad pins    20 bond-pad pins of the output pads, up     SO10    Judged by sign-off against 1.5 ns, which
                        to 5.418 ns into the board load                     refuses these pins under
                                                                            ``[[timing.macro_pin]]`` because the LEF gives
                                                                            the bond pad the class COVER. Each is the
                                                                            node of its pad cell's listed pin.
                                                                            ``flow/slew_check.tcl`` judges every other
                                                                            pin in both modes at every corner: none over,
-                                                                           worst 1.335 ns (run R7).
-Signal layers          43 nets above Metal5, each a port whose     SO8     A fault of the command. The own check
+                                                                           worst 1.429 ns (run R9).
+Signal layers          43 nets above Metal5, each a port whose     SO10    A fault of the command. The own check
                        pin is its bond pad on TopMetal2                    ``flow/top_layer_check.py`` finds no wire or
-                                                                           via of a signal net above Metal5 (run R7).
+                                                                           via of a signal net above Metal5 (run R9).
 =====================  ==========================================  ======  ==============================================
 
-No internal pin is over a slew limit in run R7. The internal net that run R4
+No internal pin is over a slew limit in run R9. The internal net that run R4
 left over the limit is gone since global placement became timing driven.
 
 The following were not checked, or only in part:
 
 * Antenna rules at the inputs of bondpad_70x70, sg13g2_IOPadOut16mA and
-  sg13g2_IOPadOut4mA, for want of ANTENNAGATEAREA in their LEF (run SO8).
+  sg13g2_IOPadOut4mA, for want of ANTENNAGATEAREA in their LEF (run SO10).
 * The kit deck's recommended rule Pad.fR asks for 7 um of metal exit from a
   pad. It marks 843 places on Metal2 to TopMetal2, at all 65 bond pads and
-  143 um from the die edge (runs SO8 and SO9, ``make pad-exit-report``), and
+  143 um from the die edge (runs SO8 to SO10, ``make pad-exit-report``), and
   the sign-off command does not count it. Each I/O cell draws a 3 um pad stub
   and then a 4 um gap to its body on Metal3 to TopMetal2 (5.5 um on
   TopMetal2), so a bond pad placed against its cell cannot meet the rule.
 * The scan shift simulation of the final netlist runs without cell delays
-  and does not simulate capture (run R7). Shift and capture timing rests on
-  the shift mode of run SO8.
+  and does not simulate capture (run R9). Shift and capture timing rests on
+  the shift mode of run SO10.
 * The power and IR drop figures of section 2.4 are estimates, for the reasons
   given there.

@@ -643,29 +643,32 @@ included) must be at most 1.0 ns and its delay at most 5 ns, on the signed-off
 database at the slow and the fast corner.
 
 The spread and delay of the ten Gray buses were measured by the own Gray
-check (``flow/gray_check.tcl``) on the final database of run G1 with the
+check (``flow/gray_check.tcl``) on the final database of run R9 with the
 sign-off extraction, each bit from its launch register's clock pin to the D
 pin of its first synchronizer flop. The figures are given below.
 
 ===========================  ====  ===========  ==========  ===========  ==========
 Bus                          Bits  Slow spread  Slow delay  Fast spread  Fast delay
 ===========================  ====  ===========  ==========  ===========  ==========
-``u_eb0`` write pointer      9     0.434 ns     0.523 ns    0.208 ns     0.204 ns
-``u_eb1`` write pointer      9     0.549 ns     0.685 ns    0.205 ns     0.258 ns
-``u_eb2`` write pointer      9     0.334 ns     0.441 ns    0.138 ns     0.178 ns
-``u_eb3`` write pointer      9     0.291 ns     0.386 ns    0.123 ns     0.158 ns
-``u_eb0`` read pointer       9     0.472 ns     0.379 ns    0.215 ns     0.156 ns
-``u_eb1`` read pointer       9     0.412 ns     0.377 ns    0.189 ns     0.155 ns
-``u_eb2`` read pointer       9     0.430 ns     0.387 ns    0.197 ns     0.158 ns
-``u_eb3`` read pointer       9     0.427 ns     0.371 ns    0.192 ns     0.153 ns
-Output buffer write pointer  5     1.131 ns     1.216 ns    0.476 ns     0.491 ns
-Output buffer read pointer   5     0.874 ns     0.890 ns    0.363 ns     0.338 ns
+``u_eb0`` write pointer      9     0.426 ns     0.462 ns    0.148 ns     0.184 ns
+``u_eb1`` write pointer      9     0.399 ns     0.420 ns    0.157 ns     0.169 ns
+``u_eb2`` write pointer      9     0.545 ns     0.652 ns    0.201 ns     0.244 ns
+``u_eb3`` write pointer      9     0.829 ns     0.914 ns    0.264 ns     0.319 ns
+``u_eb0`` read pointer       9     0.474 ns     0.427 ns    0.206 ns     0.172 ns
+``u_eb1`` read pointer       9     0.413 ns     0.388 ns    0.184 ns     0.159 ns
+``u_eb2`` read pointer       9     0.436 ns     0.391 ns    0.200 ns     0.160 ns
+``u_eb3`` read pointer       9     0.425 ns     0.385 ns    0.187 ns     0.157 ns
+Output buffer write pointer  5     0.515 ns     0.507 ns    0.236 ns     0.213 ns
+Output buffer read pointer   5     0.875 ns     1.064 ns    0.367 ns     0.441 ns
 ===========================  ====  ===========  ==========  ===========  ==========
 
-The output buffer write pointer is over the spread limit at the slow corner
-in run G1. Its bits are launched on CORE_CLK, whose arrivals spread over
-1.004 ns in that run (section 7.4). Every other bus and every delay meets
-its limit. The sign-off crossings check passes with 9 of 9 items (run G1).
+Every bus meets both limits in run R9. The widest spread is 0.875 ns, on
+the output buffer read pointer at the slow corner, and the longest delay
+1.064 ns on the same bus. The sign-off crossings check passes with 9 of 9
+items (run SO10). In run G1, the first gated layout, the output
+buffer write pointer spread 1.131 ns at the slow corner, because its launch
+clock CORE_CLK had 1.004 ns of skew there (section 7.4). It spreads 0.515 ns
+in run R9.
 
 7 Floorplan
 ===========
@@ -712,10 +715,11 @@ outline. A later RTL change therefore moves the utilization, not the outline.
 The core is larger than the planned side of 1,550 to 1,650 um, because the
 logic is about 1.8 times the planned 31,000 cells.
 
-Release 1.1 keeps the outline. Its RTL synthesizes to 54,744 logic cells
-(sign-off's count, run G1, against 56,926 in run SO9), with the same 9,107
+Release 1.1 keeps the outline. Its RTL synthesizes to 55,222 logic cells
+(sign-off's count, run SO10, against 56,926 in run SO9), with the same 9,107
 flops and 57 clock gates. The removed hold multiplexers lower the
-utilization at the floorplan to 51.46% (run G1). The utilization check
+utilization at the floorplan to 51.10% (run R9, 57.83% at the end without
+fill). The utilization check
 therefore fails only on a figure more than half a point above the 52% that
 sized the core.
 
@@ -786,25 +790,27 @@ pads. The SPI target and the register file sit at the south edge near their
 pads. The global placement density target of 0.60 lies well above the average
 utilization, so that the logic stays clustered near its macros.
 
-The channels carry the routing without overflow. In run G1 global routing
-ended with no overflow on any layer, using 18.11% of the routing resource,
-and detailed routing left no violation. The routed wire of run G1 is given
-below by layer.
+The channels carry the routing without overflow. In run R9 global routing
+ended with no overflow on any layer, using 18.23% of the routing resource,
+and detailed routing converged to no violation. The routed wire is given
+below by layer (run SO10).
 
 =========  ==============
 Layer      Wire length
 =========  ==============
 Metal1     0 m
-Metal2     1.068 m
-Metal3     1.416 m
-Metal4     0.881 m
-Metal5     0.396 m
-Total      3.761 m
+Metal2     1.072 m
+Metal3     1.442 m
+Metal4     0.847 m
+Metal5     0.421 m
+Total      3.782 m
 =========  ==============
 
-The route has 477,324 vias, and no signal wire lies above Metal5. The macros,
-channels and regions are those of release 1.0, whose routed layout is shown
-in the README.
+The route has 484,338 vias (run SO10), and no signal wire lies above Metal5
+(own check of run R9).
+
+The macros, channels and regions are those of release 1.0, whose routed
+layout is shown in the README.
 
 7.4 Clock distribution
 ----------------------
@@ -1008,22 +1014,25 @@ sign-off derates, and the Gray spread also at the fast corner.
 
 The clock gates of section 2.9 sit in the line for clock gates and leaves,
 each inside the tree with its own leaves below it (section 7.4). The clock
-check of run G1 gave the figures below.
+check of run R9 gave the figures below, SCAN_CLK in shift and the others in
+func.
 
 =========  =====  ==========  ==========  ==============  =======
 Clock      Sinks  Insertion   Skew        Limits          Verdict
 =========  =====  ==========  ==========  ==============  =======
-CORE_CLK   8,086  3.181 ns    1.004 ns    3.5 ns, 0.6 ns  fail
-BCLK0      247    1.510 ns    0.138 ns    3.5 ns, 0.5 ns  pass
-BCLK1      247    1.357 ns    0.186 ns    3.5 ns, 0.5 ns  pass
-BCLK2      247    1.369 ns    0.134 ns    3.5 ns, 0.5 ns  pass
-BCLK3      247    1.621 ns    0.227 ns    3.5 ns, 0.5 ns  pass
-DSD_CLK    54     1.672 ns    0.113 ns    3.5 ns, 0.5 ns  pass
+CORE_CLK   8,086  2.941 ns    0.478 ns    3.5 ns, 0.6 ns  pass
+BCLK0      247    1.631 ns    0.159 ns    3.5 ns, 0.5 ns  pass
+BCLK1      247    1.498 ns    0.173 ns    3.5 ns, 0.5 ns  pass
+BCLK2      247    1.360 ns    0.186 ns    3.5 ns, 0.5 ns  pass
+BCLK3      247    1.534 ns    0.172 ns    3.5 ns, 0.5 ns  pass
+DSD_CLK    54     1.735 ns    0.230 ns    3.5 ns, 0.5 ns  pass
+SCAN_CLK   9,128  2.941 ns    0.478 ns    3.5 ns, 0.6 ns  pass
 =========  =====  ==========  ==========  ==============  =======
 
-SCAN_CLK was not measured in run G1, because the check stops after a failing
-mode. Sign-off's clock-pin slew at the typical corner was 201.66 ps on 12 of
-9,115 pins in run G1, against the limit of 150 ps.
+The CORE_CLK skew of run G1, with the gates hung by hand, was 1.004 ns.
+Sign-off's clock-pin slew at the typical corner is 118.08 ps at worst, with
+no pin over the limit of 150 ps (run SO10), against 201.66 ps on 12 DSD_CLK
+pins in run G1.
 
 9.3 SRAM read path
 ------------------
@@ -1115,61 +1124,63 @@ holds the SPI pins and ``rst_n`` to their first flop.
 
 Sign-off times the final database with its own extraction in both modes at
 the three corners, with propagated clocks, the locked uncertainties and the
-5% derates. The worst setup and hold slack of each mode and corner in run G1
-is given below.
+5% derates. The worst setup and hold slack of each mode and corner in run
+SO10 is given below.
 
 =====  =======  ==========  =========
 Mode   Corner   Setup       Hold
 =====  =======  ==========  =========
-func   slow     +0.703 ns   +0.192 ns
-func   typical  +2.875 ns   +0.181 ns
-func   fast     +3.082 ns   +0.075 ns
-shift  slow     +9.638 ns   +0.144 ns
-shift  typical  +14.622 ns  +0.177 ns
-shift  fast     +17.250 ns  +0.075 ns
+func   slow     +0.674 ns   +0.243 ns
+func   typical  +2.966 ns   +0.147 ns
+func   fast     +3.138 ns   +0.081 ns
+shift  slow     +9.429 ns   +0.224 ns
+shift  typical  +14.562 ns  +0.147 ns
+shift  fast     +17.272 ns  +0.081 ns
 =====  =======  ==========  =========
 
-The worst func setup path at the slow corner is the engine update of section
-9.1, from ``u_engine1.select_copy[21]`` to a bank integrator of engine 1. The
-worst hold in both modes is at the fast corner, from a TDM3 frame sample
-register to a data input of ``u_eb3``. In shift the worst setup is the output
-``dsd_data[8]``. Every port budget of section 9.4 passes against the pin
-edge (run G1).
+The worst func setup at the slow corner is the output ``spi_miso`` against
+its budget of section 9.4 (+0.674 ns). The worst register path there is the
+engine update of section 9.1, from ``u_engine0.select_copy[33]`` to a bank
+integrator of engine 0 (+0.767 ns). The worst hold in both modes is at the
+fast corner, from the write counter of ``u_eb3`` to an address pin of its
+SRAM (+0.081 ns). In shift the worst setup is the output ``dsd_data[9]``.
+Every port budget of section 9.4 passes against the pin edge (run SO10).
 
 The flow's own timing report of the final database, with the flow's
 extraction at the slow corner, gives the paths of sections 9.1 and 9.3 as
-follows (run G1).
+follows (run R9).
 
 =====================================  =================================
 Path                                   Slack
 =====================================  =================================
-Engine update                          +1.014 ns
-SRAM read, ``u_hist``                  +0.971 ns
-SRAM read, ``u_coef0`` .. ``u_coef3``  +1.148, +0.969, +0.903, +0.855 ns
-SRAM read, ``u_eb0`` .. ``u_eb3``      +1.003, +0.997, +0.940, +1.087 ns
+Engine update                          +1.021 ns
+SRAM read, ``u_hist``                  +0.962 ns
+SRAM read, ``u_coef0`` .. ``u_coef3``  +1.029, +1.080, +0.924, +1.033 ns
+SRAM read, ``u_eb0`` .. ``u_eb3``      +1.044, +0.997, +0.996, +0.995 ns
 =====================================  =================================
 
 The enable of each clock gate is timed by sign-off as a setup and hold check
-at the gate's GATE pin against its clock pin. The worst of the 57 gates in
-func are given below (run G1). In shift every enable has at least
-+17.901 ns of setup, and the worst hold is the same path as in func.
+at the gate's GATE pin against its clock pin, and the endpoint table of each
+corner lists all 57. The worst in func are given below (run SO10). In shift
+every enable has at least +16.012 ns of setup, and the worst hold is the
+same path as in func.
 
 =======  ===========================================  ===========================================
 Corner   Setup                                        Hold
 =======  ===========================================  ===========================================
-slow     +1.563 ns, output word 15, from              +0.976 ns, output word 2, from
-         ``u_engine0.bit_valid``                      ``u_output.write_pointer[0]``
-typical  +3.803 ns, output word 15                    +0.537 ns, output word 2
-fast     +5.030 ns, resampler phases, from the        +0.306 ns, output word 2
-         datapath reset synchronizer
+slow     +0.796 ns, scheduler slot 0, from the        +1.107 ns, engine 1 bank 2, from
+         datapath reset synchronizer                  ``u_engine1.gate_enable[5]``
+typical  +3.313 ns, scheduler slot 0                  +0.656 ns, engine 1 bank 2
+fast     +4.715 ns, scheduler slot 0                  +0.417 ns, engine 1 bank 4
 =======  ===========================================  ===========================================
 
-The output word enables are the tightest, because each decodes the write
-pointer and the push from the engines ahead of its gate. The flow's own
-report of the enables (``make report-gate-paths``, with the flow's
-extraction) read +1.493 ns of setup at output word 15 on the same layout. Placement runs P1
-to P4 before layout set the synthesis and repair settings of section 9.1,
-and their estimates are kept in their run records.
+The tightest enable setup is a reset path, because the slot gates open
+while the datapath reset is asserted, and the synchronizer output fans out
+to every gate and register of the datapath. On the layout of run G1 the
+tightest were the output word enables (+1.563 ns in sign-off, +1.493 ns in
+the flow's own ``make report-gate-paths``). Placement runs P1 to P4 before
+layout set the synthesis and repair settings of section 9.1, and their
+estimates are kept in their run records.
 
 10 Throughput and load
 ======================
@@ -1236,23 +1247,27 @@ Release 1.1 has two power goals, which sign-off reads: at most 81.3 mW in
 all and at most 31.0 mW in the clock group, about 10% and 20% below release
 1.0.1. The clock group holds every cell that drives a clock net, with the
 switching of those nets. The power by sign-off group is given below for
-release 1.0.1 (run SO9) and for the gated layout (run G1).
+release 1.0.1 (run SO9), for the first gated layout (run G1) and for the
+release (run SO10).
 
-==============  =============  =============  ==========
-Group           1.0.1 (SO9)    1.1 (G1)       Goal
-==============  =============  =============  ==========
-Clock           38.668 mW      29.523 mW      31.0 mW
-Sequential      37.479 mW      24.098 mW
-Combinational   2.674 mW       2.422 mW
-Macro           2.774 mW       2.774 mW
-Pad             8.838 mW       8.846 mW
-Total           90.432 mW      67.663 mW      81.3 mW
-==============  =============  =============  ==========
+==============  =============  =============  =============  ==========
+Group           1.0.1 (SO9)    G1             1.1 (SO10)     Goal
+==============  =============  =============  =============  ==========
+Clock           38.668 mW      29.523 mW      30.736 mW      31.0 mW
+Sequential      37.479 mW      24.098 mW      24.054 mW
+Combinational   2.674 mW       2.422 mW       2.359 mW
+Macro           2.774 mW       2.774 mW       2.776 mW
+Pad             8.838 mW       8.846 mW       8.839 mW
+Total           90.432 mW      67.663 mW      68.764 mW      81.3 mW
+==============  =============  =============  =============  ==========
 
-Both goals are met in run G1. The sequential group falls by more than the
-clock group (13.38 against 9.15 mW), because the internal power that a flop
-draws at each clock edge is counted there, and a gated flop sees its clock
-only at its duty.
+Both goals are met in run SO10, the clock group with 0.264 mW to spare. It
+is 1.213 mW above that of run G1, whose tree lacked the balanced levels,
+split nets and added buffers of section 7.4. How that difference divides
+among them was not measured. The sequential group falls by more than the clock
+group (13.43 against 7.93 mW), because the internal power that a flop draws
+at each clock edge is counted there, and a gated flop sees its clock only
+at its duty.
 
 Run PM1 split the clock group of release 1.0.1 into the tree cells' own
 internal power (25.19 mW, nearly all in sg13g2_buf_16 buffers), the wire
@@ -1262,8 +1277,8 @@ the resampler (8.04 mW), the interpolator (7.40 mW), the ratio trackers
 (5.90 mW), the scheduler (4.75 mW) and the register file (3.42 mW) led. The
 same split and the power by group of release 1.1 (run PM2) have not run.
 
-The static IR drop of run G1 is 1.154 mV (0.096%) on VDD and 0.771 mV
-(0.064%) on VSS, against 1.34 mV (0.111%) in run SO9 and a limit of 2.5%.
+The static IR drop of run SO10 is 1.46 mV (0.121%) on VDD and 0.751 mV
+(0.063%) on VSS, against 1.34 mV (0.111%) in run SO9 and a limit of 2.5%.
 It rests on the power above and leaves out the pads' own current, so it is
 an estimate too.
 
@@ -1301,28 +1316,28 @@ one clock tree to another, because the BCLK, DSD and core trees have their own
 insertion delays even on the one test clock. Every reset net comes from
 ``rst_n`` in ``test_mode``.
 
-The chains are balanced, so each holds a third of the 9,107 scan flops, and
-a chain takes about 121 us to load at 25 MHz (40 ns a flop). In shift every
-clock gate of section 2.9 is open, so a gated flop shifts like any other and
+The chains are balanced, so each holds about a third of the 9,107 scan
+flops, and the longest (3,041 flops in run R9) takes about 122 us to load at
+25 MHz (40 ns a flop). In shift every clock gate of section 2.9 is open, so a gated flop shifts like any other and
 follows its functional enable again in capture. The shift mode is timed with
 ``scan_en`` free, and its signed-off slack is given in section 9.6.
 
 The own checks simulate the shift on the final netlist (``make
 check-scan-final``). The simulation traces the three chains through their
-lockup latches and buffers, shifts 6,080 cycles of patterns with ``test_mode``
+lockup latches and buffers, shifts 6,090 cycles of patterns with ``test_mode``
 and ``scan_en`` at 1, and compares every bit that leaves each chain. It also
 sets all six soft-reset bits to 1 during the shift and checks that no
 register is cleared and no reset goes unknown. A second simulation checks
 that the control outputs are known in and after reset. The results of run
-G1 are given below.
+R9 are given below.
 
 =====================================  =====================================
-Check                                  Result (run G1)
+Check                                  Result (run R9)
 =====================================  =====================================
-Chains traced                          3,036, 3,036 and 3,035 flops, with 3,
+Chains traced                          3,036, 3,041 and 3,030 flops, with 3,
                                        3 and 2 lockup latches
-Bits compared after the shift          3,044, 3,044 and 3,045, no miss
-Soft-reset bits at 1 during the shift  all 1 after 69 edges, no clear, no
+Bits compared after the shift          3,054, 3,049 and 3,060, no miss
+Soft-reset bits at 1 during the shift  all 1 after 57 edges, no clear, no
                                        unknown reset
 Control outputs known after reset      69 of 69
 =====================================  =====================================
@@ -1336,32 +1351,29 @@ patterns or fault coverage are generated.
 14 Status and open points
 =========================
 
-Release 1.1 is to rest on run R9, one ``make signoff`` in a fresh clone of
-commit 5e5ca93 with ``build/`` empty, and on the sign-off run SO10 inside it.
-Run R9 has not finished, so the layout figures of this document come from
-run G1, the first gated layout (commit 9fbdef9), whose clock tree stage has
-since changed (section 7.4). The design is not signed off. The verdict of
-run G1 is SIGNOFF FAIL, with 26 checks passing and the failures below.
+Release 1.1 rests on run R9, one ``make signoff`` in a fresh clone of commit
+5e5ca93 with ``build/`` empty, which took 1 h 55 min, and on the sign-off run
+SO10 inside it. The design is not signed off. The verdict of run SO10 is
+SIGNOFF FAIL, with 27 checks passing. The failing and open items are listed
+below.
 
 =============  ===================================================  ===============================
-Check          Failing items                                        State
+Check          Items                                                State
 =============  ===================================================  ===============================
-clocks         Clock-pin slew at the typical corner, 201.66 ps on   Long-leaf buffers in the BCLK
-               12 of 9,115 pins, against 150 ps                     and DSD_CLK trees since G1
-electrical     Fanout 16 at three tree buffers of the tracker       Tree nets over 8 loads split
-               dividers, against 8                                  since G1
-electrical     Slew at the 20 bond-pad pins of the output pads      Pending row, fault of the
-                                                                    command
-routing        43 port pins on TopMetal2 counted as signal wire     Pending row, fault of the
-               above Metal5                                         command
-record         power_mw, setup_slack_ns, synth_cells and            The recorded figures are those
-               excepted_endpoints moved from the recorded figures   of release 1.0
+record         power_mw (68.764 against 90.693), setup_slack_ns     Fails. ``runs/signoff.csv``
+               (0.674 against 0.087), synth_cells (113,833          holds the figures of release
+               against 119,153) and excepted_endpoints (324         1.0 and was not renewed for
+               against 328)                                         this release
+electrical     Slew at the 20 bond-pad pins of the output pads      Open, pending row, fault of
+                                                                    the command
+routing        43 port pins on TopMetal2 counted as signal wire     Open, pending row, fault of
+               above Metal5                                         the command
 =============  ===================================================  ===============================
 
-The own checks of run G1 failed on the CORE_CLK skew (1.004 ns against
-0.6 ns), the spread of the output buffer write pointer (1.131 ns against
-1.0 ns) and the utilization check of the time, which failed on any starting
-utilization more than half a point from 52% in either direction.
+Every own check of run R9 passes: clocks, Gray buses, slew, layer,
+utilization, scan shift, the four-state reset check, the bit-exactness proof
+and its planted faults. The misses of run G1 (CORE_CLK skew, clock-pin slew,
+tree fanout and the spread of the output write pointer) are gone.
 
 The following points are open:
 
@@ -1376,7 +1388,7 @@ The following points are open:
   above Metal5 in its place.
 * The mutants of the gated RTL are caught 26 of 30 over all modules, exactly
   at the bar of 26, and 19 of 20 in control logic, with one more proved
-  equivalent (runs M4 and G1). The five survivors (6, 15, 27, 29 and 90) are
+  equivalent (runs M4 and SO10). The five survivors (6, 15, 27, 29 and 90) are
   each caught by a check in the unit bench of their block, which the
   mutants check does not count. Mutants 15 and 27 change nothing at the
   pins in functional mode, which rests on reading the RTL and the kit model.
@@ -1391,10 +1403,10 @@ The following points are open:
   checked, for want of ANTENNAGATEAREA in their LEF.
 * The kit deck's recommended rule Pad.fR (7 um of metal exit from a pad),
   which the sign-off command does not count, marks 843 places at the 65 bond
-  pads on Metal2 to TopMetal2 (run G1, as in SO9). Each lies where the I/O
+  pads on Metal2 to TopMetal2 (run SO10, as in SO9). Each lies where the I/O
   cell's own 3 um pad stub meets a 4 um gap to its body, so no bond pad
   placed against its cell can meet the rule.
-* The logic-cell count (54,744 in run G1) is above the planned 31,000.
+* The logic-cell count (55,222 in run SO10) is above the planned 31,000.
 * A port readmitted while the lowest-numbered member of its group is not live
   is aligned only if it lies within the skew range of the temporary reference.
   The regroup case of the lowest member with an offset from another group is

@@ -16,93 +16,94 @@ two modes, `func` and `shift`.
 The design is **not signed off**: only SIGNOFF PASS signs it off. Release
 1.1 keeps the function of release 1.0.1 bit for bit and gates the clock of
 the register groups that load seldom, 57 clock gates in all, on the frozen
-die and core box. It is to rest on run R9, one `make signoff` in a fresh
-clone of commit 5e5ca93 with `build/` empty, and on the sign-off run SO10
-inside it. R9 has not finished, so the layout figures below are those of run
-G1, the first gated layout (commit 9fbdef9), whose clock tree stage has
-since changed (see Release 1.1). The verdict of G1 is **SIGNOFF FAIL**: 26
-checks pass, and clocks, electrical and record fail, with routing open on
-its `tool:` row. Both power goals of the release are met in G1 (67.663 mW
-against 81.3 mW, clock 29.523 mW against 31.0 mW, estimates). CI (`.ci/run`,
-empty `HOME`) passes on 6172c27, the gated flow before its last tree change,
-in 7 min 39 s (run CI12). The figures below come from the runs named beside
-them, recorded in `runs/`.
+die and core box. It rests on run R9, one `make signoff` in a fresh clone of
+commit 5e5ca93 with `build/` empty, which rebuilt the chip to a filled GDS
+with a seal ring in 58 min and ran the own checks and the whole sign-off
+(run SO10) beside the views, 1 h 55 min in all. Every own check passes. The
+verdict of SO10 is **SIGNOFF FAIL**: 27 checks pass, the electrical and
+routing checks fail only on their two `tool:` rows, and the record check
+fails because `runs/signoff.csv` still holds the figures of release 1.0
+(power 90.693 mW recorded against 68.764 mW measured). Both power goals are
+met (68.764 mW against 81.3 mW, clock 30.736 mW against 31.0 mW,
+estimates). CI (`.ci/run`, empty `HOME`) passes on 6172c27 in 7 min 39 s
+(run CI12). The figures below come from the runs named beside them,
+recorded in `runs/`.
 
 ## Targets and results
 
-Each target of the specification is listed with the measured figure. G1 is
-the first gated layout, one `make signoff` at commit 9fbdef9, read by the
-sign-off command and by the project's own scripts (`make own-checks`). B2
-is the bit-exactness proof on the gated RTL, M4 the mutants check of its
-first landing and M2 the load measurement of the bench. CI12 is the CI run
-on 6172c27.
+Each target of the specification is listed with the measured figure. SO10
+is the sign-off command's reading of the layout of run R9, and R9 the
+project's own scripts' reading of it (`make own-checks`); both come from one
+`make signoff` at commit 5e5ca93. B2 is the bit-exactness proof on the gated
+RTL, M4 the mutants check of its first landing, M2 the load measurement of
+the bench and CI12 the CI run on 6172c27.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; clocks, electrical and record fail, routing open on its `tool:` row | G1 |
-| Power, func workload at 137 MHz, typical corner | goal <= 81.3 mW | 67.663 mW (pads 8.8 mW), estimate | G1 |
-| Clock power, same workload | goal <= 31.0 mW | 29.523 mW, estimate | G1 |
-| Bit-exact with release 1.0.1, functional mode | proven | 884 of 884 registers matched, 19,500 of 19,500 points proven; eight planted faults fail | B2 |
-| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.703 ns worst (func, slow); shift +9.638 ns (slow) | G1 |
-| Hold, func and shift, all corners | >= 0 ns | +0.075 ns worst (func and shift, fast: a `u_tdm3` frame sample into `u_eb3`) | G1 |
-| Clock-gate enables, setup and hold, func | >= 0 ns | +1.563 ns setup (slow), +0.306 ns hold (fast), both at output buffer words | G1 |
-| Port budgets against the pin edge | as specified | pass | G1 |
-| Clock-pin slew, typical corner | <= 150 ps | **201.66 ps, 12 of 9,115 pins over** (DSD_CLK registers) | G1 |
-| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; worst 1.424 ns, least slack 0.067 ns (an SRAM address pin) | G1 |
-| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | G1 |
-| Capacitance, fanout, port buffers | within limits | **fanout 16 at three tree buffers of the tracker dividers (limit 8)**; capacitance and port buffers pass | G1 |
-| Antenna | pass | pass | G1 |
-| LVS | clean | clean, 25 of 25 items | G1 |
-| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | G1 |
-| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`) | G1 |
-| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | G1 |
-| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | G1 |
-| Equivalence, RTL match, crossings, structure | pass | pass | G1 |
-| Coverage, lines and branches | >= 90% | 99.0% and 97.47% | G1 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30) and 95.0% (19 of 20, one more proved equivalent) | M4, G1 |
-| Static IR drop, VDD and VSS | <= 2.5% | 0.096% (1.154 mV), estimate | G1 |
-| Record of the main figures | within 2% | **fail, 15 of 19**: power_mw, setup_slack_ns, synth_cells and excepted_endpoints moved from the figures recorded for release 1.0 | G1 |
-| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass (bench run deskew_same), on the RTL and on the synthesized and final netlists | G1 |
-| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 3.181 ns, **1.004 ns** | G1 |
-| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.621 ns, 0.227 ns worst (BCLK3) | G1 |
-| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.672 ns, 0.113 ns | G1 |
-| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | not measured: the check stops after the failing func mode | G1 |
-| Gray bus spread, ten buses, slow and fast | 1.0 ns | **1.131 ns** (output write pointer, slow); every other bus 0.874 ns or less | G1 |
-| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.216 ns worst (output write pointer, slow) | G1 |
-| Scan shift through three chains, final netlist | intact | 3,036/3,036/3,035 flops shift intact | G1 |
-| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | G1 |
-| Utilization at floorplan | 52% | 51.46%, 57.83% final without fill | G1 |
-| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | G1 |
-| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | G1 |
-| Turnaround of `make signoff` from a clean checkout | 6 h | 1 h 58 min in one call | G1 |
+| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass; record fails (figures of release 1.0 recorded); electrical and routing fail only on their `tool:` rows | SO10 |
+| Power, func workload at 137 MHz, typical corner | goal <= 81.3 mW | 68.764 mW (pads 8.8 mW), estimate | SO10 |
+| Clock power, same workload | goal <= 31.0 mW | 30.736 mW, estimate | SO10 |
+| Bit-exact with release 1.0.1, functional mode | proven | 884 of 884 registers matched, 19,500 of 19,500 points proven; eight planted faults fail | B2, R9 |
+| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.674 ns worst (func, slow, `spi_miso`); engine update +0.767 ns; shift +9.429 ns (slow) | SO10 |
+| Hold, func and shift, all corners | >= 0 ns | +0.081 ns worst (func and shift, fast: `u_eb3` write counter into its SRAM address) | SO10 |
+| Clock-gate enables, setup and hold, func | >= 0 ns | +0.796 ns setup (slow, scheduler slot gate), +0.417 ns hold (fast, engine bank gate) | SO10 |
+| Port budgets against the pin edge | as specified | pass | SO10 |
+| Clock-pin slew, typical corner | <= 150 ps | 118 ps | SO10 |
+| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; worst 1.429 ns, least slack 0.065 ns (a `u_hist` data pin) | R9 |
+| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO10 |
+| Capacitance, fanout, port buffers | within limits | pass | SO10 |
+| Antenna | pass | pass | SO10 |
+| LVS | clean | clean, 25 of 25 items | SO10 |
+| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO10 |
+| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`) | R9 |
+| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | SO10 |
+| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | SO10 |
+| Equivalence, RTL match, crossings, structure | pass | pass | SO10 |
+| Coverage, lines and branches | >= 90% | 99.0% and 97.47% | SO10 |
+| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30) and 95.0% (19 of 20, one more proved equivalent) | M4, SO10 |
+| Static IR drop, VDD and VSS | <= 2.5% | 0.121% (1.46 mV), estimate | SO10 |
+| Record of the main figures | within 2% | **fail, 15 of 19**: power_mw, setup_slack_ns, synth_cells and excepted_endpoints moved from the figures recorded for release 1.0 | SO10 |
+| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass (bench run deskew_same), on the RTL and on the synthesized and final netlists | SO10 |
+| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.941 ns, 0.478 ns | R9 |
+| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.631 ns (BCLK0), 0.186 ns (BCLK2) worst | R9 |
+| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.735 ns, 0.230 ns | R9 |
+| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 2.941 ns, 0.478 ns | R9 |
+| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.875 ns worst (output read pointer, slow) | R9 |
+| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.064 ns worst (output read pointer, slow) | R9 |
+| Scan shift through three chains, final netlist | intact | 3,036/3,041/3,030 flops shift intact | R9 |
+| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R9 |
+| Utilization at floorplan | at most 52.5% | 51.10%, 57.83% final without fill | R9 |
+| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | SO10, R9 |
+| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO10 |
+| Turnaround of `make signoff` from a clean checkout | 6 h | 58 min to GDS, then sign-off 56 min beside views and own checks: 1 h 55 min in one call | R9, SO10 |
 | CI, `.ci/run` with its installs | aim 20 min | 7 min 39 s, 10 steps passed, the bit-exactness proof among them (`make ci` 455 s) | CI12 |
-| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, G1 |
-| Load | <= 75% | 72.82% | M2, G1 |
-| Logic cells | planned 31,000 | 54,744 read by sign-off (56,926 in release 1.0.1) | G1 |
+| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO10 |
+| Load | <= 75% | 72.82% | M2, SO10 |
+| Logic cells | planned 31,000 | 55,222 read by sign-off (56,926 in release 1.0.1) | SO10 |
 
 ## Hand-off views
 
 `make views` writes the following into `build/flow/views/` from the routed
-database. They are build outputs and are not committed. The views below were
-written by `make views` on the final database of run R8 (within `make
-signoff`, logs `build/flow/logs/views*.log`). `flow/view_digest.py` lists each
-view's size, SHA-256 and a digest without write time in
-`build/flow/reports/view_digests.txt`; the figures of R8 are in
-`runs/r8_release_1_0_1.rst`. The GDS is written with zero time stamps and each
-SPEF with a fixed `*DATE` line, so a rebuild repeats every view byte for byte.
-`make compare-views OLD=folder` compares the views with an earlier set and
-fails on any view that differs beyond its write time. Against the views of
-R7 (release 1.0) all eleven are the same, the GDS and the SPEF files without
-their write time and the rest byte for byte.
+database. They are build outputs and are not committed. The views of release
+1.1 were written by `make views` on the final database of run R9 (within
+`make signoff`, logs `build/flow/logs/views*.log`). `flow/view_digest.py`
+lists each view's size, SHA-256 and a digest without write time in
+`build/flow/reports/view_digests.txt`. The GDS is written with zero time
+stamps and each SPEF with a fixed `*DATE` line, so a rebuild repeats every
+view byte for byte. `make compare-views OLD=folder` compares the views with
+an earlier set and fails on any view that differs beyond its write time. The
+views of release 1.0.1 (run R8) equal those of release 1.0 (run R7). Those of
+release 1.1 differ from both, because the layout changed, and they were not
+compared.
 
 | View | File | Made by | Corner or mode | Run |
 |---|---|---|---|---|
-| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R8 |
-| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R8 |
-| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R8 |
-| Netlist | `final.v` | final stage, no supply pins | | R8 |
-| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R8 |
-| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R8 |
+| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R9 |
+| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R9 |
+| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R9 |
+| Netlist | `final.v` | final stage, no supply pins | | R9 |
+| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R9 |
+| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R9 |
 
 ## Tools
 
@@ -230,10 +231,10 @@ the own checks and the whole sign-off side by side.
 Release 1.1 recovers clock power by gating the register groups that load
 seldom. The die, the core box, the pads and the macros are those of release
 1.0.1, the chip testbench and its cases are locked at its content, and the
-function is the same bit for bit. Its figures are to come from run R9, one
-`make signoff` in a fresh clone of commit 5e5ca93 with `build/` empty, and
-the sign-off run SO10 inside it. R9 has not finished, and the figures below
-marked G1 are those of the first gated layout at commit 9fbdef9.
+function is the same bit for bit. Its figures come from run R9, one `make
+signoff` in a fresh clone of commit 5e5ca93 with `build/` empty, and the
+sign-off run SO10 inside it. Run G1, one `make signoff` of the first gated
+landing (commit 9fbdef9), is given beside them where it explains a change.
 
 The goals of the release are two rows of `[[goal]]` in
 `signoff/leyburn.toml`, read by the sign-off power check on the workload run
@@ -241,12 +242,13 @@ at the typical corner. Their figures before and after are given below. All
 of them are estimates, because sign-off's power rests on the typical corner
 and on activity from a simulation without cell delays.
 
-| Figure | Goal | 1.0.1 (SO9) | 1.1 (G1) |
-|---|---|---|---|
-| `power_mw` | <= 81.3 | 90.432 | 67.663 |
-| `clock_power_mw` | <= 31.0 | 38.668 | 29.523 |
-| Sequential group, mW | | 37.479 | 24.098 |
-| Pads, mW | | 8.838 | 8.846 |
+| Figure | Goal | 1.0.1 (SO9) | G1 | 1.1 (SO10) |
+|---|---|---|---|---|
+| `power_mw` | <= 81.3 | 90.432 | 67.663 | 68.764 |
+| `clock_power_mw` | <= 31.0 | 38.668 | 29.523 | 30.736 |
+| Sequential group, mW | | 37.479 | 24.098 | 24.054 |
+| Combinational group, mW | | 2.674 | 2.422 | 2.359 |
+| Pads, mW | | 8.838 | 8.846 | 8.839 |
 
 Changes since release 1.0.1:
 
@@ -255,7 +257,7 @@ Changes since release 1.0.1:
   enable on `scan_en`, and each is also open while the reset of its flops is
   asserted (the output words and the accumulators have none). The hold
   multiplexers are removed where the gate holds the value. Logic cells
-  fell from 56,926 (SO9) to 54,744 (G1), and the flops stay at 9,107.
+  fell from 56,926 (SO9) to 55,222 (SO10), and the flops stay at 9,107.
 - **Measurement first:** run PM1 measured, on release 1.0.1, the flops of each
   unit, 277 register groups with the duty of their load enable on the
   workload, the power of each group and the split of the clock group, and
@@ -277,7 +279,7 @@ Changes since release 1.0.1:
   gate enable on the final database.
 - **Utilization check:** it fails only on a starting utilization more than
   half a point above the 52% that sized the core, because the frozen core now
-  holds a smaller netlist (51.46% in G1).
+  holds a smaller netlist (51.46% in G1, 51.10% in R9).
 
 The gated groups are listed below with their flops and the duty of their
 enable on the workload run of release 1.0.1 (run PM1, after reset). Where a
@@ -316,11 +318,19 @@ Figures of the release:
   Survivors 6, 15, 27, 29 and 90 each fail a unit-bench check that passes on
   the design; the record of run M4 gives the cause of each and why the chip
   bench misses it.
-- **Verdict:** SIGNOFF FAIL in G1. The clock-pin slew, the fanout of three
-  tree buffers and the CORE_CLK skew and Gray spread of the own checks are
-  what the clock tree change after G1 addresses. The record check fails
-  because `runs/signoff.csv` holds the figures of release 1.0, from which
-  the power and the setup slack have moved.
+- **Bit-exactness in the release run:** R9's own checks ran the proof (884
+  of 884 registers, 19,500 of 19,500 points, 108 s) and the plants (PLANTS
+  PASS, 391 s).
+- **Clocks** (R9): CORE_CLK insertion 2.941 ns and skew 0.478 ns, against
+  3.181 and 1.004 ns in G1; clock-pin slew 118 ps (SO10) against 202 ps; no
+  tree buffer over a fanout of 8.
+- **Verdict:** SIGNOFF FAIL (SO10), 27 checks pass. Record fails because
+  `runs/signoff.csv` holds the figures of release 1.0, from which the power,
+  the setup slack, the synthesized cell count and the excepted endpoints
+  have moved; renewing it with `--record` was not part of this run.
+  Electrical and routing fail only on their `tool:` rows, as in SO8 and SO9.
+- **Rebuild:** 58 min to GDS and 56 min of sign-off beside the views and own
+  checks, 1 h 55 min in one call (R9), against 2 h 1 min for R8.
 
 ## Release 1.0.1
 
@@ -438,8 +448,8 @@ records.
 Items that do not pass are listed in `signoff/pending`, one row each with
 its figure and the runs that gave it. Apart from those rows:
 
-- The figures of release 1.1 wait for run R9; the layout figures above are
-  those of G1, whose clock tree stage has since changed.
+- The record check of SO10 fails until `runs/signoff.csv` is renewed for
+  release 1.1 (power_mw, setup_slack_ns, synth_cells, excepted_endpoints).
 - Five mutants of the gated RTL survive the mutants check (run M4), which
   catches 26 of 30 against a bar of 26, so the margin is none. Survivors 6,
   15, 27, 29 and 90 are each caught by a named unit-bench check (engine reset
@@ -466,7 +476,7 @@ its figure and the runs that gave it. Apart from those rows:
   ring, the SRAM contents and the timing of the clock gates are outside it.
 - Every power and IR drop figure is an estimate at the typical corner. The
   power by group of release 1.1 (run PM2) has not run.
-- The logic-cell count (54,744 in G1) is above the planned 31,000.
+- The logic-cell count (55,222 in SO10) is above the planned 31,000.
 - The 843 Pad.fR markers of the kit deck's recommended pad-exit rule, which
   the sign-off command does not count, stay in the layout (`make
   pad-exit-report`). Meeting the rule would need metal across each I/O
