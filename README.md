@@ -307,8 +307,9 @@ has not run.
 
 Figures of the release:
 
-- **Bit-exactness** (proof run B2 of `make bitexact` at c8efb85): 884 of 884 registers
-  matched by name, clock and reset, 19,500 of 19,500 points proven, 105 s.
+- **Bit-exactness** (proof run B2 of `make bitexact` at c8efb85): 884 of 884
+  registers matched by name, clock and reset, 19,500 of 19,500 points
+  proven, 105 s.
   `make bitexact-plants`: the correct gating passes and the eight planted
   faults fail (tracker divider enable tied high, window clear missed, hold
   removed, scan test enable tied high, engine enable tied high, shifted word
