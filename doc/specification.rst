@@ -1269,13 +1269,45 @@ group (13.43 against 7.93 mW), because the internal power that a flop draws
 at each clock edge is counted there, and a gated flop sees its clock only
 at its duty.
 
-Run PM1 split the clock group of release 1.0.1 into the tree cells' own
-internal power (25.19 mW, nearly all in sg13g2_buf_16 buffers), the wire
-switching (5.11 mW), the flop clock pins (3.76 mW) and the input pins of
-the tree cells (4.58 mW). It also gave the flop power of each unit, in which
-the resampler (8.04 mW), the interpolator (7.40 mW), the ratio trackers
-(5.90 mW), the scheduler (4.75 mW) and the register file (3.42 mW) led. The
-same split and the power by group of release 1.1 (run PM2) have not run.
+Run PM1 (release 1.0.1) and run PM2 (release 1.1, ``make power-groups`` on
+the build of run R9) split the clock group into the tree cells' own internal
+power, the switching of the clock nets' wires, and the switching of the sink
+pins, which are the flop clock pins and the input pins of the next tree
+cells. The split is given below.
+
+====================================  =============  =============
+Part of the clock group               1.0.1 (PM1)    1.1 (PM2)
+====================================  =============  =============
+Tree cells' internal power            25.189 mW      20.340 mW
+Wire switching                        5.107 mW       4.309 mW
+Flop clock pins                       3.762 mW       2.295 mW
+Tree cell input pins                  4.578 mW       3.720 mW
+Gate, SRAM and latch clock pins       0.025 mW       0.066 mW
+CORE_CLK above the gates              35.728 mW      24.491 mW
+CORE_CLK below the gates              1.716 mW       5.033 mW
+Tree cells, of them buffers           2,318, 1,937   2,750, 2,297
+====================================  =============  =============
+
+The tree cells' own internal power is still two thirds of the group. Of the
+2,297 buffers, nearly all are ``sg13g2_buf_16``, and 391 dummy loads of the
+tree builder draw 1.44 mW. A tree of smaller buffers was tried once on run
+G1's placement (trial X2) and not read to the end, so the tree has not been
+designed for power.
+
+The flop power of the units that the gates changed most is given below
+(sequential group, runs PM1 and PM2). The other units are within 0.01 mW.
+
+================  =======  =============  =============
+Unit              Flops    1.0.1 (PM1)    1.1 (PM2)
+================  =======  =============  =============
+Resampler         1,403    8.035 mW       6.619 mW
+Interpolator      1,249    7.401 mW       4.418 mW
+Ratio trackers    1,044    5.895 mW       2.562 mW
+Scheduler         885      4.749 mW       2.790 mW
+Register file     596      3.419 mW       0.879 mW
+Output buffer     364      1.687 mW       0.488 mW
+Engines           2,197    3.296 mW       3.300 mW
+================  =======  =============  =============
 
 The static IR drop of run SO10 is 1.46 mV (0.121%) on VDD and 0.751 mV
 (0.063%) on VSS, against 1.34 mV (0.111%) in run SO9 and a limit of 2.5%.

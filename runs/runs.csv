@@ -50,3 +50,7 @@ G1,9fbdef9,final,+0.703,0.000,+0.075,0,0,1229563,"first layout of the gated RTL,
 X4,a8627f3,cts,,,,,,,"CTS trials X1 to X6 on G1's placement, read at the tree stage with placement parasitics (estimates): CORE_CLK skew G1 0.920, X1 1.180, X3 0.954, X4 0.526, X5 0.802, X6 0.863 ns; X4 (every gate in the tree, -balance_levels) taken into the flow"
 X7,5e5ca93,cts,,,,,,,"CTS trial on the first R9 placement (a8627f3): delay buffers in front of the 26 clock gates whose registers arrived over 0.1 ns early; CORE_CLK skew at the tree stage, placement parasitics (estimate), 0.575 ns without and 0.517 ns with; R9 restarted with it"
 CI12,6172c27,,,,,,,,".ci/run with empty HOME in a fresh clone beside the release run: make ci 10 passed, 0 failed in 455 s (bitexact 109 s, function checks 345 s, flow 265 s), 7 min 39 s with the installs"
+R9,5e5ca93,final,+0.674,0.000,+0.081,0,0,1229619,"release 1.1: one make signoff in a fresh clone with empty build (8/12 threads, sign-off -j 8), 13:41 to 15:36 (1 h 55 min), exit 2 on the record check only: every own check passes (CORE_CLK 2.941 ns insertion, 0.478 ns skew; Gray 0.875 ns worst spread; bit-exactness and plants pass; scan 3,036/3,041/3,030 intact); runs/r9_release_1_1.rst"
+SO10,5e5ca93,final,+0.674,0.000,+0.081,,0,1229619,"whole signoff run inside R9 (-j 8): SIGNOFF FAIL, 27 pass, electrical and routing only on their tool: rows, record fails on the moved figures (power_mw 68.764 against 90.693 recorded); power_mw 68.764, clock_power_mw 30.736 (goals 81.3 and 31.0 met); mutants 26/30 and 19/20, coverage 99.0%/97.47%, gatesim 24/24"
+SO11,5e5ca93,final,+0.674,0.000,+0.081,,,1229619,"signoff --only design,bench,size,placement,parasitics,corners,slack,power,constrained,exceptions,sdc,routing,record --record -j 3 on R9's build (988 s): runs/signoff.csv renewed with 17 figures of release 1.1"
+PM2,5e5ca93,,,,,,,,"make power-groups on R9's build: clock group split 20.34 mW tree cells, 4.31 wires, 2.30 flop pins, 3.72 tree inputs (30.736 mW); CORE_CLK above the gates 24.49 mW, below 5.03 mW; 2,297 tree buffers and 391 dummy loads; flop power by unit, resampler 6.62, interpolator 4.42, trackers 2.56, scheduler 2.79, register file 0.88 mW"

@@ -302,8 +302,10 @@ gate merges several groups of PM1, the range of their duties is given.
 The clock group of release 1.0.1 splits as follows (run PM1): the tree
 cells' own internal power 25.19 mW, nearly all in sg13g2_buf_16 buffers, the
 input pins of the tree cells 4.58 mW, the clock wires 5.11 mW and the flop
-clock pins 3.76 mW, of 38.668 mW. The same split of release 1.1 (run PM2)
-has not run.
+clock pins 3.76 mW, of 38.668 mW. In release 1.1 (run PM2, `make
+power-groups` on R9's build) the same parts read 20.34, 3.72, 4.31 and
+2.30 mW of 30.736 mW. The tree, still nearly all sg13g2_buf_16, has not been
+designed for power (specification, section 11).
 
 Figures of the release:
 
@@ -475,8 +477,7 @@ its figure and the runs that gave it. Apart from those rows:
   mode of sign-off.
 - The bit-exactness proof covers functional mode only. Scan mode, the pad
   ring, the SRAM contents and the timing of the clock gates are outside it.
-- Every power and IR drop figure is an estimate at the typical corner. The
-  power by group of release 1.1 (run PM2) has not run.
+- Every power and IR drop figure is an estimate at the typical corner.
 - The logic-cell count (55,222 in SO10) is above the planned 31,000.
 - The 843 Pad.fR markers of the kit deck's recommended pad-exit rule, which
   the sign-off command does not count, stay in the layout (`make
