@@ -1392,10 +1392,11 @@ below.
 =============  ===================================================  ===============================
 Check          Items                                                State
 =============  ===================================================  ===============================
-record         power_mw (68.764 against 90.693), setup_slack_ns     Fails. ``runs/signoff.csv``
-               (0.674 against 0.087), synth_cells (113,833          holds the figures of release
-               against 119,153) and excepted_endpoints (324         1.0 and was not renewed for
-               against 328)                                         this release
+record         power_mw (68.764 against 90.693), setup_slack_ns     Failed in SO10, because
+               (0.674 against 0.087), synth_cells (113,833          ``runs/signoff.csv`` held the
+               against 119,153) and excepted_endpoints (324         figures of release 1.0. Run
+               against 328)                                         SO11 renewed it, and run
+                                                                    SO12 passes it (19 of 19)
 electrical     Slew at the 20 bond-pad pins of the output pads      Open, pending row, fault of
                                                                     the command
 routing        43 port pins on TopMetal2 counted as signal wire     Open, pending row, fault of

@@ -240,3 +240,13 @@ Turnaround of make signoff                    2 h 1 min           1 h 55 min
 
 The die, the core box, the macros and the pins are those of release 1.0.1.
 ``flow/slack_profile.tcl`` was not rerun on this layout.
+
+9 Sign-off with the renewed record
+==================================
+
+Run SO12 is the whole ``signoff run signoff/leyburn.toml -j 8`` of R9's
+build from a clone of commit 33730fc, which holds the record of SO11 (72 min,
+beside CI run CI13). Its verdict is **SIGNOFF OPEN**: 28 checks pass, record
+19 of 19 and goals 5 of 5 among them, and only the electrical and routing
+items of the two ``tool:`` rows are open. The design is not signed off,
+because only SIGNOFF PASS signs it off.

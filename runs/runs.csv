@@ -54,3 +54,5 @@ R9,5e5ca93,final,+0.674,0.000,+0.081,0,0,1229619,"release 1.1: one make signoff 
 SO10,5e5ca93,final,+0.674,0.000,+0.081,,0,1229619,"whole signoff run inside R9 (-j 8): SIGNOFF FAIL, 27 pass, electrical and routing only on their tool: rows, record fails on the moved figures (power_mw 68.764 against 90.693 recorded); power_mw 68.764, clock_power_mw 30.736 (goals 81.3 and 31.0 met); mutants 26/30 and 19/20, coverage 99.0%/97.47%, gatesim 24/24"
 SO11,5e5ca93,final,+0.674,0.000,+0.081,,,1229619,"signoff --only design,bench,size,placement,parasitics,corners,slack,power,constrained,exceptions,sdc,routing,record --record -j 3 on R9's build (988 s): runs/signoff.csv renewed with 17 figures of release 1.1"
 PM2,5e5ca93,,,,,,,,"make power-groups on R9's build: clock group split 20.34 mW tree cells, 4.31 wires, 2.30 flop pins, 3.72 tree inputs (30.736 mW); CORE_CLK above the gates 24.49 mW, below 5.03 mW; 2,297 tree buffers and 391 dummy loads; flop power by unit, resampler 6.62, interpolator 4.42, trackers 2.56, scheduler 2.79, register file 0.88 mW"
+CI13,16b3773,,,,,,,,".ci/run with empty HOME in a fresh clone of the release records commit, beside sign-off run SO12: make ci 10 passed, 0 failed in 630 s (bitexact 131 s, function checks 498 s, flow 432 s), 10 min 33 s with the installs"
+SO12,33730fc,final,+0.674,0.000,+0.081,,0,1229619,"whole signoff run -j 8 of R9's layout from a clone of the records commit with runs/signoff.csv renewed by SO11 (72 min, beside CI13): SIGNOFF OPEN, 28 pass, record 19/19, goals 5/5, only the two tool: rows open"

@@ -9,9 +9,9 @@ sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
 table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
 two modes, `func` and `shift`.
 
-![Routed chip, runs R6 to R8](runs/r6_routed.png)
+![Routed chip, run R9](runs/r9_routed.png)
 
-![Placed core shaded by unit, runs R6 to R8](runs/r6_place_units.png)
+![Placed core shaded by unit, clock gates in black, run R9](runs/r9_place_units.png)
 
 The design is **not signed off**: only SIGNOFF PASS signs it off. Release
 1.1 keeps the function of release 1.0.1 bit for bit and gates the clock of
@@ -22,11 +22,15 @@ with a seal ring in 58 min and ran the own checks and the whole sign-off
 (run SO10) beside the views, 1 h 55 min in all. Every own check passes. The
 verdict of SO10 is **SIGNOFF FAIL**: 27 checks pass, the electrical and
 routing checks fail only on their two `tool:` rows, and the record check
-fails because `runs/signoff.csv` still holds the figures of release 1.0
-(power 90.693 mW recorded against 68.764 mW measured). Both power goals are
+fails because `runs/signoff.csv` still held the figures of release 1.0
+(power 90.693 mW recorded against 68.764 mW measured). Run SO11 renewed the
+record from R9's layout with `--record`, and run SO12, the whole sign-off of
+R9's layout from the documents' commit 33730fc with the renewed record, reads
+**SIGNOFF OPEN**: 28 checks pass, record 19 of 19, and only the two `tool:`
+rows are open. Both power goals are
 met (68.764 mW against 81.3 mW, clock 30.736 mW against 31.0 mW,
 estimates). CI (`.ci/run`, empty `HOME`) passes on 6172c27 in 7 min 39 s
-(run CI12). The figures below come from the runs named beside them,
+(run CI12) and on 16b3773 in 10 min 33 s beside a sign-off run (run CI13). The figures below come from the runs named beside them,
 recorded in `runs/`.
 
 ## Targets and results
@@ -40,7 +44,7 @@ the bench and CI12 the CI run on 6172c27.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass; record fails (figures of release 1.0 recorded); electrical and routing fail only on their `tool:` rows | SO10 |
+| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass; record fails (figures of release 1.0 recorded); electrical and routing fail only on their `tool:` rows. With the record renewed (SO11), the whole sign-off of the same layout reads **SIGNOFF OPEN**: 28 pass, only the two `tool:` rows open | SO10, SO12 |
 | Power, func workload at 137 MHz, typical corner | goal <= 81.3 mW | 68.764 mW (pads 8.8 mW), estimate | SO10 |
 | Clock power, same workload | goal <= 31.0 mW | 30.736 mW, estimate | SO10 |
 | Bit-exact with release 1.0.1, functional mode | proven | 884 of 884 registers matched, 19,500 of 19,500 points proven; eight planted faults fail | B2, R9 |
