@@ -2,9 +2,9 @@
 .. g1_gated_layout.rst  First layout of the gated RTL and the tree trials
 .. ===========================================================================
 
-==========================================================
+============================================================
 Run G1: first layout of the gated RTL, and CTS trials X1-X6
-==========================================================
+============================================================
 
 Run G1 is ``make signoff`` in a fresh clone of commit 9fbdef9, the first
 landing of the gated RTL, with ``build/`` empty. It ran from 10:35 to 12:33

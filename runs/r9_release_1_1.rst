@@ -79,16 +79,16 @@ slew at the typical corner included.
 
 The worst paths of SO10, sign-off extraction, are given below.
 
-=========================  ===========  ==================================================
-Check                      Slack        Path
-=========================  ===========  ==================================================
-Setup, func, slow          +0.674 ns    ``u_spi.miso`` to ``spi_miso`` (port budget)
+=========================  ==================  ==================================================
+Check                      Slack               Path
+=========================  ==================  ==================================================
+Setup, func, slow          +0.674 ns           ``u_spi.miso`` to ``spi_miso`` (port budget)
 Setup, func, typ / fast    +2.966 / +3.138 ns
-Setup, shift, slow         +9.429 ns    ``u_output.dsd_word[9]`` to ``dsd_data[9]``
-Hold, func, fast           +0.081 ns    ``u_eb3.write_count[3]`` to the ``u_eb3`` SRAM
-Hold, shift, fast          +0.081 ns    the same path
+Setup, shift, slow         +9.429 ns           ``u_output.dsd_word[9]`` to ``dsd_data[9]``
+Hold, func, fast           +0.081 ns           ``u_eb3.write_count[3]`` to the ``u_eb3`` SRAM
+Hold, shift, fast          +0.081 ns           the same path
 Hold, func, slow / typ     +0.243 / +0.147 ns
-=========================  ===========  ==================================================
+=========================  ==================  ==================================================
 
 ``make report-gate-paths`` reads every clock gate enable on the final
 database (func, setup at the slow corner, hold at the fast one). The worst
@@ -116,17 +116,17 @@ the typical corner, from activity of a gate-level run without cell delays.
 It is an estimate. The figures below are from SO10's power check (equal in
 SO11).
 
-=============================  ==========  ==========  ========
-Figure                         SO9         SO10        Change
-=============================  ==========  ==========  ========
-``power_mw`` (goal 81.3)       90.432      68.764      -24.0%
-``clock_power_mw`` (goal 31.0) 38.668      30.736      -20.5%
-Sequential                     37.479      24.054      -35.8%
-Combinational                  2.674       2.359
-SRAMs                          2.774       2.776
-Pads                           8.838       8.839
-Leakage                        0.084       0.085
-=============================  ==========  ==========  ========
+================================  ==========  ==========  ========
+Figure                            SO9         SO10        Change
+================================  ==========  ==========  ========
+``power_mw`` (goal 81.3)          90.432      68.764      -24.0%
+``clock_power_mw`` (goal 31.0)    38.668      30.736      -20.5%
+Sequential                        37.479      24.054      -35.8%
+Combinational                     2.674       2.359
+SRAMs                             2.774       2.776
+Pads                              8.838       8.839
+Leakage                           0.084       0.085
+================================  ==========  ==========  ========
 
 Both goals are met. The clock goal is met with 0.26 mW to spare: the tree
 built with ``-balance_levels`` and the delay buffers cost about 1.2 mW of
@@ -218,7 +218,7 @@ The figures of the README's target table, release 1.0.1 against release
 ============================================  ==================  ==================
 Figure                                        R8 / SO9            R9 / SO10
 ============================================  ==================  ==================
-Verdict of the whole run                      SIGNOFF OPEN        SIGNOFF FAIL (record only)
+Verdict of the whole run                      SIGNOFF OPEN        FAIL, record only
 Setup, worst of modes and corners             +0.185 ns           +0.674 ns
 Hold, worst of modes and corners              +0.047 ns           +0.081 ns
 Clock-pin slew, typical corner                105 ps              118 ps
