@@ -113,7 +113,7 @@ place: $(BUILD)/place.odb
 # ======================================================================
 ROUTE_THREADS := 12
 
-$(BUILD)/cts.sum: $(BUILD)/place.odb flow/cts.tcl flow/hang.tcl $(SETUP) $(CONSTRAINTS) FORCE
+$(BUILD)/cts.sum: $(BUILD)/place.odb flow/cts.tcl flow/hang.tcl flow/tree_size.tcl $(SETUP) $(CONSTRAINTS) FORCE
 	$(stamp)
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call run_stage,cts)
@@ -333,6 +333,28 @@ power-groups:
 .PHONY: power-demo
 power-demo:
 	PYTHON=$(PYTHON) flow/power_demo.sh $(POWER_FROM)
+
+# ======================================================================
+# Clock trees by level
+# ======================================================================
+# Reads a build (TREE_FROM, holding flow/ and, for power, signoff/leyburn/
+# with its activity) at stage TREE_STAGE: the final database with its
+# extraction, or a tree-stage database with placement estimates. Writes
+# the tables, their summary and the CORE_CLK picture under TREE_OUT.
+TREE_FROM  ?= build
+TREE_STAGE ?= final
+TREE_OUT   ?= build/tree
+TREE_SPEF   = $(if $(filter final,$(TREE_STAGE)),$(TREE_FROM)/flow/final)
+TREE_ACTIVITY = $(wildcard $(TREE_FROM)/signoff/leyburn/activity/activity.tcl)
+
+.PHONY: tree-report
+tree-report:
+	@mkdir -p $(TREE_OUT)
+	FLOW_BUILD=$(TREE_FROM)/flow STAGE=$(TREE_STAGE) SPEF=$(TREE_SPEF) OUT=$(TREE_OUT) ACTIVITY=$(TREE_ACTIVITY) \
+	    $(OPENROAD) flow/tree_report.tcl 2>&1 | tee $(TREE_OUT)/tree_report.log
+	grep -q '^TREE REPORT FINISHED' $(TREE_OUT)/tree_report.log
+	$(PYTHON) flow/tree_summary.py $(TREE_OUT) --levels | tee $(TREE_OUT)/tree_summary.txt
+	$(PYTHON) flow/tree_image.py $(TREE_OUT)/tree_cells.tsv CORE_CLK $(TREE_OUT)/core_clk_tree.png "$(TREE_STAGE)"
 
 # ======================================================================
 # Tests run on every landing

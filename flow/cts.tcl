@@ -198,12 +198,32 @@ utl::info FLW 53 "[llength $late_sinks] late sinks held out of the trees"
 # Trees
 # ======================================================================
 # Liberty's fanout limit of 8 binds the tree: leaves of 8 sinks at most.
+# The builder gives every level buf_16 and every leaf buf_4, and no dummy
+# loads (release 1.1 had 391, 1.44 mW): the cells are sized afterwards,
+# by load, in tree_size.tcl, and the skew is balanced there.
+#
+# Clock-pin slew that a leaf's cell must hold at the slow corner, about
+# 125 ps at the typical one against the sign-off limit of 150 ps.
+set leaf_max_slew 0.190
+# Output slew that a branch buffer's cell must hold at the slow corner.
+# Every branch buffer starts at the smallest cell (branch_from_smallest).
+set branch_max_slew 0.120
+set branch_from_smallest 1
+# A branch whose registers arrive more than late_margin after the mean
+# of all CORE_CLK registers gets its leaves a size up.
+set late_margin 0.15
+# An early branch is delayed by one buffer for every branch_step that its
+# registers' mean arrival lies over branch_margin before the mean of all.
+set branch_margin 0.10
+set branch_step   0.10
 set tree_nets [concat [list $tap_net_name] \
     [lmap net $gate_nets {$net getName}] [lmap net $mux_nets {$net getName}]]
 clock_tree_synthesis \
     -clk_nets [join $tree_nets " "] \
     -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -buf_list {sg13g2_buf_16} \
+    -sink_clustering_buffer sg13g2_buf_4 \
+    -dont_use_dummy_load \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 80 \
@@ -337,6 +357,9 @@ foreach net [$block getNets] {
 }
 utl::info FLW 54 "$far far registers given a leaf buffer"
 
+source flow/tree_size.tcl
+size_lift_gates
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -348,6 +371,24 @@ read_constraints func
 estimate_parasitics -placement
 source flow/hang.tcl
 hang_late_sinks $late_sinks
+
+# ======================================================================
+# Leaf cells and early branches
+# ======================================================================
+# The late sinks hang first, so that each leaf is sized with every load
+# it will drive.
+size_leaves {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $leaf_max_slew
+size_branches {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $branch_max_slew $branch_from_smallest
+size_raise_late {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $late_margin
+size_delay_branches $branch_margin $branch_step 3
+
+# The clock muxes' test inputs hang again on the sized tree: each
+# follows the mean of the registers behind its mux. The SRAMs and the
+# latches stay where the leaves were sized for them.
+estimate_parasitics -placement
+hang_late_sinks [lmap entry $late_sinks {
+    expr {[string match sg13g2_mux2* [[[[lindex $entry 0] getInst] getMaster] getName]] ? $entry : [continue]}
+}]
 
 # ======================================================================
 # Early gated groups
@@ -395,6 +436,8 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 write_stage cts_tree
+# A tree-stage trial ends here, before repair.
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} { exit 0 }
 
 # ======================================================================
 # Repair
