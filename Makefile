@@ -344,6 +344,7 @@ power-demo:
 TREE_FROM  ?= build
 TREE_STAGE ?= final
 TREE_OUT   ?= build/tree
+TREE_CAPTION ?= $(TREE_STAGE)
 TREE_SPEF   = $(if $(filter final,$(TREE_STAGE)),$(TREE_FROM)/flow/final)
 TREE_ACTIVITY = $(wildcard $(TREE_FROM)/signoff/leyburn/activity/activity.tcl)
 
@@ -354,7 +355,7 @@ tree-report:
 	    $(OPENROAD) flow/tree_report.tcl 2>&1 | tee $(TREE_OUT)/tree_report.log
 	grep -q '^TREE REPORT FINISHED' $(TREE_OUT)/tree_report.log
 	$(PYTHON) flow/tree_summary.py $(TREE_OUT) --levels | tee $(TREE_OUT)/tree_summary.txt
-	$(PYTHON) flow/tree_image.py $(TREE_OUT)/tree_cells.tsv CORE_CLK $(TREE_OUT)/core_clk_tree.png "$(TREE_STAGE)"
+	$(PYTHON) flow/tree_image.py $(TREE_OUT)/tree_cells.tsv CORE_CLK $(TREE_OUT)/core_clk_tree.png "$(TREE_CAPTION)"
 
 # ======================================================================
 # Tests run on every landing

@@ -201,8 +201,8 @@ foreach {port clock} $roots {
             if {[$iterm getIoType] eq "OUTPUT"} continue
             set inst [$iterm getInst]
             set cell [[$inst getMaster] getName]
-            # Bond pads have no timing view
-            if {[string match bondpad* $cell]} continue
+            # Bond pads have no timing view, and antenna diodes are no sinks
+            if {[string match bondpad* $cell] || [string match sg13g2_antenna* $cell]} continue
             set pin_name [[$iterm getMTerm] getName]
             set output ""
             set next_side $side
@@ -239,8 +239,9 @@ foreach {port clock} $roots {
                 set sink_times {}
                 foreach load [$out_net getITerms] {
                     if {[$load isOutputSignal]} continue
-                    incr loads
                     set load_cell [[[$load getInst] getMaster] getName]
+                    if {[string match sg13g2_antenna* $load_cell]} continue
+                    incr loads
                     set load_pin [[$load getMTerm] getName]
                     set through [expr {[regexp {^sg13g2_(buf|inv)_} $load_cell] ||
                                        ([string match sg13g2_slgcp* $load_cell] && $load_pin eq "CLK") ||
@@ -256,7 +257,7 @@ foreach {port clock} $roots {
                 set found [arrival_slew $out_pin $clock]
                 if {[llength $found]} { lassign $found arrival slew }
                 set load_ff [expr {[[$out_pin net] capacitance $::slow max] * 1e15}]
-                if {$sinks > 0 && [llength $sink_times]} {
+                if {$sinks > 0 && [llength $sink_times] && $role ne "pad"} {
                     lassign [$inst getLocation] lx ly
                     set mean [expr {[tcl::mathop::+ {*}$sink_times] / [llength $sink_times] - [dict get $port_time $clock]}]
                     lappend leaves [list $clock $side [$inst getName] $cell $role \

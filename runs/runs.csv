@@ -56,3 +56,13 @@ SO11,5e5ca93,final,+0.674,0.000,+0.081,,,1229619,"signoff --only design,bench,si
 PM2,5e5ca93,,,,,,,,"make power-groups on R9's build: clock group split 20.34 mW tree cells, 4.31 wires, 2.30 flop pins, 3.72 tree inputs (30.736 mW); CORE_CLK above the gates 24.49 mW, below 5.03 mW; 2,297 tree buffers and 391 dummy loads; flop power by unit, resampler 6.62, interpolator 4.42, trackers 2.56, scheduler 2.79, register file 0.88 mW"
 CI13,16b3773,,,,,,,,".ci/run with empty HOME in a fresh clone of the release records commit, beside sign-off run SO12: make ci 10 passed, 0 failed in 630 s (bitexact 131 s, function checks 498 s, flow 432 s), 10 min 33 s with the installs"
 SO12,33730fc,final,+0.674,0.000,+0.081,,0,1229619,"whole signoff run -j 8 of R9's layout from a clone of the records commit with runs/signoff.csv renewed by SO11 (72 min, beside CI13): SIGNOFF OPEN, 28 pass, record 19/19, goals 5/5, only the two tool: rows open"
+TM1,5e5ca93,final,,,,,,,"make tree-report on R9's final database and extraction with SO10's activity: 2,041 buf_16, 82 buf_8, 42 buf_1 delay buffers, 391 dummy loads (1.44 mW); every register leaf a buf_16; clock group 31.22 mW against sign-off's 30.736 (estimate 1.6% high); runs/tm1_r9_tree.txt, runs/ct_tree_trials.rst"
+CT1,,cts,,,,,,,"tree-stage trial on R9's placement (placement parasitics, estimate): buf_8 levels, buf_4 leaves, no dummy loads: CORE_CLK skew 0.709 ns, insertion 3.562 ns, clock group 17.32 mW; runs/ct_tree_trials.rst"
+CT2,,cts,,,,,,,"tree-stage trial: CT1 with dummy loads: skew 0.705 ns, 18.46 mW (estimates)"
+CT3,,cts,,,,,,,"tree-stage trial: the builder's own sizing (cap derate 1.0, buf_2 to buf_8): skew 0.881 ns, insertion 3.733 ns, 15.84 mW (estimates)"
+CT4,,cts,,,,,,,"tree-stage trial: buf_16 levels, buf_4 leaves, no dummy loads: skew 0.708 ns, insertion 3.489 ns, 18.69 mW (estimates)"
+CT5,,cts,,,,,,,"tree-stage trial: release 1.1's tree without dummy loads: skew 0.521 ns (R9's tree 0.517), 29.13 mW (R9's 31.17; estimates)"
+CT6,,cts,,,,,,,"tree-stage trial: CT4 with buf_8 leaves: skew 0.580 ns, 22.26 mW (estimates)"
+CT7,,cts,,,,,,,"tree-stage trial: CT4 with 21 gates lifted off their leaves, one leaf cell a branch net, early branches delayed: skew 0.587 ns, SCAN_CLK 0.630 ns, 17.45 mW (estimates)"
+CT8,,cts,,,,,,,"tree-stage trial: CT7 with branch buffers over 0.12 ns raised, late branches' leaves raised, mux test inputs hung again: skew 0.404 ns, insertion 3.245 ns, 17.96 mW (estimates)"
+CT9,bb483ac,cts,,,,,,,"tree-stage trial: CT8 with every branch buffer sized from buf_4 by its load: skew 0.391 ns, insertion 3.415 ns, SCAN_CLK 0.443 ns, DSD_CLK 0.388 ns, 15.77 mW (estimates); committed as bb483ac"

@@ -145,13 +145,16 @@ from   = ["u_core.u_output.storage"]
 reason = "output buffer words are read in the DSD domain only once the synchronized write pointer shows them"
 
 # ---------------------------------------------------------------------------
-# Power goals of release 1.1, on the locked workload at the typical corner
+# Power goals of release 1.2, on the locked workload at the typical corner:
+# the clock group at most 20.0 mW, and the whole chip at most 58.5 mW (the
+# clock target, the rest of the chip as in release 1.1, and 0.5 mW for the
+# hold buffers that repair on the new tree adds)
 # ---------------------------------------------------------------------------
 
 [[goal]]
 figure = "power_mw"
-max    = 81.3
+max    = 58.5
 
 [[goal]]
 figure = "clock_power_mw"
-max    = 31.0
+max    = 20.0
