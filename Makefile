@@ -357,6 +357,11 @@ tree-report:
 	$(PYTHON) flow/tree_summary.py $(TREE_OUT) --levels | tee $(TREE_OUT)/tree_summary.txt
 	$(PYTHON) flow/tree_image.py $(TREE_OUT)/tree_cells.tsv CORE_CLK $(TREE_OUT)/core_clk_tree.png "$(TREE_CAPTION)"
 
+# Each of the scripts above run once on a bad input, where it must fail.
+.PHONY: tree-demo
+tree-demo:
+	PYTHON=$(PYTHON) flow/tree_demo.sh $(TREE_OUT)
+
 # ======================================================================
 # Tests run on every landing
 # ======================================================================
