@@ -206,7 +206,7 @@ compare-views:
 # internal slew, utilization, scan shift and the four-state reset check
 # on the final netlist, each of the first four shown failing on a bad
 # input, and the bit-exactness proof with its planted faults.
-.PHONY: check-clocks check-gray check-slew check-top-layer check-utilization check-scan-final check-xcheck-final own-demo own-checks
+.PHONY: check-clocks check-gray check-slew check-top-layer check-antenna-strict check-utilization check-scan-final check-xcheck-final own-demo own-checks
 check-clocks: $(BUILD)/final.odb
 	for mode in func shift; do \
 	    STAGE=final MODE=$$mode SPEF=$(BUILD)/final REPORT=$(BUILD)/reports/clocks_$$mode.txt \
@@ -223,6 +223,12 @@ check-slew: $(BUILD)/final.odb
 
 check-top-layer: $(BUILD)/final.odb
 	$(PYTHON) flow/top_layer_check.py $(BUILD)/final.def
+
+# The kit's antenna deck without credit for diodes that only a higher
+# metal joins, on the merged GDS (about 20 minutes)
+check-antenna-strict: $(BUILD)/final.gds
+	flow/antenna_strict.sh $(BUILD)
+	$(PYTHON) flow/antenna_judge.py $(BUILD)/antenna_strict/report.lyrdb | tee $(BUILD)/reports/antenna_strict.txt
 
 check-utilization: $(BUILD)/final.odb
 	REPORT=$(BUILD)/reports/utilization.txt $(OPENROAD) flow/utilization_check.tcl 2>&1 | tee $(BUILD)/logs/utilization.log
@@ -245,7 +251,7 @@ report-gate-paths: $(BUILD)/final.odb
 # if any did.
 own-checks:
 	@failed=""; \
-	for target in check-clocks check-gray check-slew check-top-layer check-utilization check-scan-final check-xcheck-final own-demo bitexact bitexact-plants; do \
+	for target in check-clocks check-gray check-slew check-top-layer check-antenna-strict check-utilization check-scan-final check-xcheck-final own-demo bitexact bitexact-plants; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \

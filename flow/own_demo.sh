@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------
 # Each check of the clock trees, the Gray buses, the internal slew and
 # the utilization runs once with a limit it cannot meet and once on a
-# database that does not exist, and the top-layer check once on a DEF
-# with a wire on TopMetal1, and each must fail with its own message.
+# database that does not exist, the top-layer check once on a DEF with a
+# wire on TopMetal1, and the strict antenna judgement on written reports,
+# and each must fail with its own message.
 set -u -o pipefail
 
 build=${FLOW_BUILD:-build/flow}
@@ -69,6 +70,34 @@ expect_failure top_layer_wire "FAIL 1 signal nets with wires above Metal5" \
     python3 flow/top_layer_check.py "$work/top_layer.def"
 expect_failure top_layer_no_def "No such file" \
     python3 flow/top_layer_check.py "$work/missing.def"
+
+# The strict antenna judgement on written reports: one with a marker of
+# ratio 250 at a pad input, one without the rule Ant.h, and none at all
+"$PYTHON_EXE" - "$work" <<'PYTHON'
+import sys
+import klayout.db as db
+import klayout.rdb as rdb
+rules = ["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"] + \
+    [f"Ant.{r}_{m}" for r in "be" for m in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")]
+for name, drop in (("antenna_over", None), ("antenna_rule", "Ant.h")):
+    database = rdb.ReportDatabase("demo")
+    cell = database.create_cell("leyburn_chip")
+    for rule in rules:
+        if rule == drop:
+            continue
+        category = database.create_category(rule)
+        if rule == "Ant.b_Metal2" and drop is None:
+            item = database.create_item(cell.rdb_id(), category.rdb_id())
+            item.add_value(db.DBox(200.0, 1000.0, 200.13, 1001.0))
+            item.add_value(250.0)
+    database.save(f"{sys.argv[1]}/{name}.lyrdb")
+PYTHON
+expect_failure antenna_ratio "ANTENNA STRICT FAIL" \
+    "$PYTHON_EXE" flow/antenna_judge.py "$work/antenna_over.lyrdb"
+expect_failure antenna_rule_missing "report lacks the rules Ant.h" \
+    "$PYTHON_EXE" flow/antenna_judge.py "$work/antenna_rule.lyrdb"
+expect_failure antenna_no_report "no report" \
+    "$PYTHON_EXE" flow/antenna_judge.py "$work/missing.lyrdb"
 
 if [ $failed_to_fail -ne 0 ]; then
     echo "own_demo: a check passed a bad input"
