@@ -9,6 +9,20 @@ read_constraints func
 read_rc
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use
+
+# Clock wires of the tree stage. The platform's clock wire value, 2.49
+# ohm/um, is about five times the routed layers' (0.103 ohm/sq at the
+# 0.2 um minimum width of Metal2 to Metal5). With buf_4 and buf_8 driving
+# long branch nets it made far gated trees look 0.2 to 0.5 ns later than
+# they routed: on run D1's routed layout, the estimate with it spread the
+# CORE_CLK registers' arrivals by 0.389 ns against the extraction's 0.530
+# (per-register difference 0.072 ns standard deviation). 0.5 ohm/um and
+# 0.17 fF/um, the routed layers' own values, read 0.505 ns (0.039 ns).
+set tree_clock_rc {0.5E-03 1.7E-04}
+dict for {corner scale} $corner_scale {
+    set_wire_rc -corner $corner -clock -resistance [lindex $tree_clock_rc 0] \
+        -capacitance [expr {[lindex $tree_clock_rc 1] * $scale}]
+}
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set dbu   $::dbu

@@ -151,12 +151,38 @@ proc size_leaves {cells max_slew} {
     utl::info FLW 84 "[dict size $groups] branch nets, one leaf cell each"
 }
 
+
+# Mean register arrival of each clock over all clock nets, and the clock
+# and mean of a set of leaf nets (empty when they reach no register).
+set ::size_clocks {CORE_CLK BCLK0 BCLK1 BCLK2 BCLK3 DSD_CLK}
+proc size_clock_means {} {
+    set all_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} { lappend all_nets $net }
+    }
+    set registers [hang_registers $all_nets]
+    set means {}
+    foreach clock $::size_clocks {
+        set mean [hang_mean $registers $clock]
+        if {$mean ne ""} { dict set means $clock $mean }
+    }
+    return $means
+}
+proc size_group_mean {leaf_nets means} {
+    set registers [hang_registers $leaf_nets]
+    foreach clock [dict keys $means] {
+        set mean [hang_mean $registers $clock]
+        if {$mean ne ""} { return [list $clock $mean] }
+    }
+    return {}
+}
+
 # ======================================================================
 # Early branches
 # ======================================================================
 # The tree builder balances levels, not delays. A branch net whose leaf
 # registers arrive on average more than margin before the mean of all
-# CORE_CLK registers gets delay buffers in front of its driver, one for
+# registers of their clock gets delay buffers in front of its driver, one for
 # every step of the difference, max_count at most. Clock gates are
 # handled the same way afterwards, in cts.tcl.
 proc size_delay_branches {margin step max_count} {
@@ -164,18 +190,17 @@ proc size_delay_branches {margin step max_count} {
     set db [ord::get_db]
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set all_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK"} { lappend all_nets $net }
-    }
-    set core_mean [hang_mean [hang_registers $all_nets] CORE_CLK]
+    set means [size_clock_means]
     set delay_cell [$db findMaster sg13g2_buf_1]
     set delayed 0
     set added 0
     dict for {branch insts} [size_leaf_groups] {
         set leaf_nets [lmap inst $insts {[$inst findITerm X] getNet}]
-        set mean [hang_mean [hang_registers $leaf_nets] CORE_CLK]
-        if {$mean eq "" || $core_mean - $mean <= $margin} continue
+        set found [size_group_mean $leaf_nets $means]
+        if {![llength $found]} continue
+        lassign $found clock mean
+        set core_mean [dict get $means $clock]
+        if {$core_mean - $mean <= $margin} continue
         set driver [size_driver $branch]
         if {$driver eq "NULL"} continue
         set driver_inst [$driver getInst]
@@ -196,8 +221,8 @@ proc size_delay_branches {margin step max_count} {
             $pin connect $out
             incr added
         }
-        utl::info FLW 85 [format "%-50s leaves %.3f ns against %.3f ns: %d delay buffers" \
-            [$driver_inst getName] $mean $core_mean $count]
+        utl::info FLW 85 [format "%-50s %-8s leaves %.3f ns against %.3f ns: %d delay buffers" \
+            [$driver_inst getName] $clock $mean $core_mean $count]
         incr delayed
     }
     utl::info FLW 86 "$delayed early branch nets delayed by $added buffers"
@@ -270,28 +295,26 @@ proc size_branches {cells max_slew from_smallest} {
 # Late branches
 # ======================================================================
 # A branch net whose leaf registers arrive on average more than margin
-# after the mean of all CORE_CLK registers gets its leaves one size up,
+# after the mean of all registers of their clock gets its leaves one size up,
 # all of them, so that the leaves under it stay equal.
 proc size_raise_late {cells margin} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set all_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK"} { lappend all_nets $net }
-    }
-    set core_mean [hang_mean [hang_registers $all_nets] CORE_CLK]
+    set means [size_clock_means]
     set raised 0
     dict for {branch insts} [size_leaf_groups] {
         set leaf_nets [lmap inst $insts {[$inst findITerm X] getNet}]
-        set mean [hang_mean [hang_registers $leaf_nets] CORE_CLK]
-        if {$mean eq "" || $mean - $core_mean <= $margin} continue
+        set found [size_group_mean $leaf_nets $means]
+        if {![llength $found]} continue
+        lassign $found clock mean
+        if {$mean - [dict get $means $clock] <= $margin} continue
         set index [lsearch -exact $cells [[[lindex $insts 0] getMaster] getName]]
         if {$index < 0 || $index == [llength $cells] - 1} continue
         foreach inst $insts { $inst swapMaster [$db findMaster [lindex $cells [expr {$index + 1}]]] }
         incr raised
     }
-    utl::info FLW 89 [format "%d late branch nets (over %.3f ns after the mean %.3f ns) raised a leaf size" \
-        $raised $margin $core_mean]
+    utl::info FLW 89 [format "%d late branch nets (over %.3f ns after their clock's mean) raised a leaf size" \
+        $raised $margin]
 }
