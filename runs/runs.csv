@@ -66,3 +66,6 @@ CT6,,cts,,,,,,,"tree-stage trial: CT4 with buf_8 leaves: skew 0.580 ns, 22.26 mW
 CT7,,cts,,,,,,,"tree-stage trial: CT4 with 21 gates lifted off their leaves, one leaf cell a branch net, early branches delayed: skew 0.587 ns, SCAN_CLK 0.630 ns, 17.45 mW (estimates)"
 CT8,,cts,,,,,,,"tree-stage trial: CT7 with branch buffers over 0.12 ns raised, late branches' leaves raised, mux test inputs hung again: skew 0.404 ns, insertion 3.245 ns, 17.96 mW (estimates)"
 CT9,bb483ac,cts,,,,,,,"tree-stage trial: CT8 with every branch buffer sized from buf_4 by its load: skew 0.391 ns, insertion 3.415 ns, SCAN_CLK 0.443 ns, DSD_CLK 0.388 ns, 15.77 mW (estimates); committed as bb483ac"
+D1,bb483ac,final,+0.467,0.000,+0.048,0,0,,"routed run of tree CT9 from R9's placement (make gds, 8/12 threads, 75 min), flow's own timing: clock check FAIL: CORE_CLK 3.134 ns, skew 0.530 ns (0.391 at the tree stage), DSD_CLK skew 0.523 ns (limit 0.5), SCAN_CLK 0.654 ns (limit 0.6); 2,374 hold buffers; not signed off; runs/ct_tree_trials.rst"
+CT10,5485eab,cts,,,,,,,"tree-stage trial on R9's placement with the clock wire values fitted on D1 (0.5 ohm/um, 0.17 fF/um) and every clock balanced against its own mean; read with the fitted values: CORE_CLK skew 0.399 ns, insertion 3.323 ns, SCAN_CLK 0.454 ns, DSD_CLK 0.315 ns, BCLK worst 0.247 ns (BCLK2), 16.07 mW (estimates); committed as 5485eab"
+CT11,,cts,,,,,,,"tree-stage trial: CT10 with the BCLK and DSD_CLK branch buffers kept at buf_16: DSD_CLK skew 0.387 ns, BCLK worst 0.208 ns, CORE_CLK 0.399 ns (estimates); not taken"
