@@ -118,6 +118,18 @@ proc buffer_slew_drivers {prefix} {
     return $count
 }
 
+# The incremental route starts before any edit, so that it takes every
+# net that changes.
+global_route -start_incremental
+
+# In the shift round the clock muxes' test inputs hang again on the
+# extraction (flow/eco_hang.tcl), before the hold misses are counted.
+set rehung 0
+if {$mode eq "shift"} {
+    source flow/eco_hang.tcl
+    set rehung [eco_rehang_muxes SCAN_CLK]
+}
+
 set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
 set electrical [internal_electrical_misses]
@@ -128,7 +140,7 @@ if {$mode eq "shift"} {
     set electrical 0
 }
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $rehung == 0} {
     utl::info FLW 81 "no repair needed: the database passes through unchanged"
     file copy -force $build/$source.odb $build/$target.odb
     exit
@@ -137,7 +149,6 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 # ======================================================================
 # Repair
 # ======================================================================
-global_route -start_incremental
 # The nets of the held DSD delay chains stay held here: the resizer
 # stops with an error where it would buffer ahead of a held cell.
 set held {}

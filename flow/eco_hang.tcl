@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------
+# eco_hang.tcl  Clock muxes' test inputs hung again on the extraction
+# ----------------------------------------------------------------------
+# Sourced by eco.tcl in the shift round, inside the incremental route,
+# with the routed extraction loaded and the shift constraints read. In
+# shift, SCAN_CLK reaches the registers of each port and of the DSD side
+# through the test input of its clock mux, which the tree stage hung at
+# an estimated arrival. In run D2 the routed SCAN_CLK arrivals of two
+# ports' registers came 0.17 and 0.19 ns after the mean of the others and
+# one port's 0.10 ns before it, 0.642 ns of skew against 0.6. Each test
+# input moves to the tree net whose extracted arrival, plus the delay from
+# the test input to the mean of its own registers, comes nearest the mean
+# of every register outside the muxes' trees. The wires of the nets that
+# change are removed, so that the incremental route takes them.
+
+source flow/hang.tcl
+
+proc eco_pin_arrival {pin clock} {
+    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    if {![dict exists $times [list $clock slow rise]]} { return "" }
+    expr {[dict get $times [list $clock slow rise]] * 1e9}
+}
+
+proc eco_rehang_muxes {clock} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    # Registers behind each mux, and the mean of all the others
+    set behind [dict create]
+    set muxes {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_mux2* [[$inst getMaster] getName]]} continue
+        if {![string match u_core.u_*_mux.u_mux [$inst getName]]} continue
+        set registers [hang_registers [hang_tree_nets [[$inst findITerm X] getNet]]]
+        foreach iterm $registers { dict set behind [hang_pin_name $iterm] 1 }
+        lappend muxes [list $inst $registers]
+    }
+    if {[llength $muxes] != 5} { utl::error FLW 140 "expected 5 clock muxes, found [llength $muxes]" }
+    set times {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set name [sta::get_full_name $pin]
+        if {[dict exists $behind $name]} continue
+        set t [eco_pin_arrival $pin $clock]
+        if {$t ne ""} { lappend times $t }
+    }
+    if {![llength $times]} { utl::error FLW 141 "no $clock arrival at the registers" }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lassign [hang_collect [dict create core_clk_tap $clock]] candidates means
+    set candidates [dict get $candidates core_clk_tap]
+    set moved 0
+    foreach entry $muxes {
+        lassign $entry inst registers
+        set a1 [$inst findITerm A1]
+        set pin_name [hang_pin_name $a1]
+        set own [hang_mean $registers $clock]
+        set at [hang_arrival $a1 $clock]
+        if {$own eq "" || $at eq ""} { utl::error FLW 142 "no $clock arrival behind $pin_name" }
+        set target [expr {$at - ($own - $mean)}]
+        lassign [hang_xy $a1] sx sy
+        set old [$a1 getNet]
+        lassign [hang_choose $candidates $sx $sy $target {} $pin_name $a1] best best_t best_d
+        utl::info FLW 143 [format "%-36s registers %.3f ns against %.3f ns; pin %.3f, target %.3f -> %s (driver %.3f ns, %.0f um)" \
+            $pin_name $own $mean $at $target [$best getName] $best_t $best_d]
+        if {$best eq $old} continue
+        $a1 disconnect
+        $a1 connect $best
+        foreach net [list $old $best] {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        incr moved
+    }
+    utl::info FLW 144 "$moved clock mux test inputs hung again"
+    return $moved
+}
