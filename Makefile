@@ -131,10 +131,15 @@ route-stage:
 # run resumes at the round it stopped in.
 ECO_INPUTS := flow/eco.tcl flow/eco_hang.tcl flow/hang.tcl flow/extract.tcl flow/macro_pins.tcl $(SETUP) $(CONSTRAINTS)
 
-$(BUILD)/eco_shift.sum: $(BUILD)/route.odb $(ECO_INPUTS) FORCE
+$(BUILD)/eco_hang.sum: $(BUILD)/route.odb $(ECO_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/eco_hang.odb: $(BUILD)/eco_hang.sum
+	$(MAKE) --no-print-directory SOURCE_STAGE=route MODE=hang TARGET_STAGE=eco_hang eco-round
+
+$(BUILD)/eco_shift.sum: $(BUILD)/eco_hang.odb $(ECO_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.sum
-	$(MAKE) --no-print-directory SOURCE_STAGE=route MODE=shift TARGET_STAGE=eco_shift eco-round
+	$(MAKE) --no-print-directory SOURCE_STAGE=eco_hang MODE=shift TARGET_STAGE=eco_shift eco-round
 
 $(BUILD)/eco_func.sum: $(BUILD)/eco_shift.odb $(ECO_INPUTS) FORCE
 	$(stamp)

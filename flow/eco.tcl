@@ -1,7 +1,9 @@
 # ----------------------------------------------------------------------
 # eco.tcl  Last timing repairs on the routed database
 # ----------------------------------------------------------------------
-# One round a mode. The shift round (MODE=shift) repairs hold only, on
+# One round a mode. The hang round (MODE=hang) first hangs the clock
+# muxes' test inputs again on the extraction, and repairs nothing. The
+# shift round (MODE=shift) repairs hold only, on
 # the paths between clock trees that scan capture times and func does
 # not. A func round repairs slew and capacitance, hold at the fast corner
 # and setup at the slow one. Two func rounds run, the second on the
@@ -16,7 +18,9 @@ set target $::env(TARGET_STAGE)
 read_libraries
 read_db $build/$source.odb
 set ::clock_tree_built 1
-read_constraints $mode
+# The hang round (MODE=hang) reads the shift constraints, where SCAN_CLK
+# runs through the clock muxes' test inputs.
+read_constraints [expr {$mode eq "hang" ? "shift" : $mode}]
 read_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use
@@ -122,17 +126,22 @@ proc buffer_slew_drivers {prefix} {
 # net that changes.
 global_route -start_incremental
 
-# In the shift round the clock muxes' test inputs hang again on the
-# extraction (flow/eco_hang.tcl), before the hold misses are counted.
+# The hang round moves the clock muxes' test inputs on the extraction
+# (flow/eco_hang.tcl) and repairs nothing: the shift round after it reads
+# its extraction. Edits on nets with extracted parasitics stop a repair in
+# the same session (EST-0104).
 set rehung 0
-if {$mode eq "shift"} {
+if {$mode eq "hang"} {
     source flow/eco_hang.tcl
     set rehung [eco_rehang_muxes SCAN_CLK]
+    set setup 0.0
+    set hold  0.0
+    set electrical 0
+} else {
+    set setup [sta::worst_slack_cmd max]
+    set hold  [sta::worst_slack_cmd min]
+    set electrical [internal_electrical_misses]
 }
-
-set setup [sta::worst_slack_cmd max]
-set hold  [sta::worst_slack_cmd min]
-set electrical [internal_electrical_misses]
 utl::info FLW 80 [format "%s on %s: setup WNS %.3f ns, hold WNS %.3f ns, %d internal slew and capacitance misses" \
     $mode $source [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
 if {$mode eq "shift"} {

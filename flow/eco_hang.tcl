@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # eco_hang.tcl  Clock muxes' test inputs hung again on the extraction
 # ----------------------------------------------------------------------
-# Sourced by eco.tcl in the shift round, inside the incremental route,
+# Sourced by eco.tcl in the hang round, inside the incremental route,
 # with the routed extraction loaded and the shift constraints read. In
 # shift, SCAN_CLK reaches the registers of each port and of the DSD side
 # through the test input of its clock mux, which the tree stage hung at
@@ -10,8 +10,44 @@
 # one port's 0.10 ns before it, 0.642 ns of skew against 0.6. Each test
 # input moves to the tree net whose extracted arrival, plus the delay from
 # the test input to the mean of its own registers, comes nearest the mean
-# of every register outside the muxes' trees. The wires of the nets that
-# change are removed, so that the incremental route takes them.
+# of every register outside the muxes' trees. Only nets driven by a
+# buf_8 or buf_16 with room under the fanout limit take a test input, so
+# that its wire loads no small leaf (finding T2 of the design review); a
+# wire adds 0.15 ps an um (the routed layers' 0.5 ohm/um and 0.17 fF/um
+# behind such a driver) and the nearer of two equal nets wins. The wires
+# of the nets that change are removed, so that the incremental route
+# takes them.
+
+set eco_hang_per_um  0.00015
+set eco_hang_reach   600.0
+
+proc eco_choose {candidates a1 target} {
+    lassign [hang_xy $a1] sx sy
+    set best ""
+    set best_cost 1e9
+    foreach candidate $candidates {
+        lassign $candidate net t
+        set driver ""
+        set loads 0
+        set distance 1e9
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst]; continue }
+            if {$other eq $a1} continue
+            incr loads
+            lassign [hang_xy $other] ox oy
+            set distance [expr {min($distance, abs($ox - $sx) + abs($oy - $sy))}]
+        }
+        if {$driver eq "" || $loads >= 8 || $distance > $::eco_hang_reach} continue
+        if {![regexp {^sg13g2_buf_(8|16)$} [[$driver getMaster] getName]]} continue
+        set cost [expr {abs($t + $::eco_hang_per_um * $distance - $target) + 0.00002 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net $t $distance]
+        }
+    }
+    if {$best eq ""} { utl::error FLW 145 "no tree net can take [hang_pin_name $a1]" }
+    return $best
+}
 
 source flow/hang.tcl
 
@@ -55,9 +91,8 @@ proc eco_rehang_muxes {clock} {
         set at [hang_arrival $a1 $clock]
         if {$own eq "" || $at eq ""} { utl::error FLW 142 "no $clock arrival behind $pin_name" }
         set target [expr {$at - ($own - $mean)}]
-        lassign [hang_xy $a1] sx sy
         set old [$a1 getNet]
-        lassign [hang_choose $candidates $sx $sy $target {} $pin_name $a1] best best_t best_d
+        lassign [eco_choose $candidates $a1 $target] best best_t best_d
         utl::info FLW 143 [format "%-36s registers %.3f ns against %.3f ns; pin %.3f, target %.3f -> %s (driver %.3f ns, %.0f um)" \
             $pin_name $own $mean $at $target [$best getName] $best_t $best_d]
         if {$best eq $old} continue
