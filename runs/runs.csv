@@ -69,3 +69,4 @@ CT9,bb483ac,cts,,,,,,,"tree-stage trial: CT8 with every branch buffer sized from
 D1,bb483ac,final,+0.467,0.000,+0.048,0,0,,"routed run of tree CT9 from R9's placement (make gds, 8/12 threads, 75 min), flow's own timing: clock check FAIL: CORE_CLK 3.134 ns, skew 0.530 ns (0.391 at the tree stage), DSD_CLK skew 0.523 ns (limit 0.5), SCAN_CLK 0.654 ns (limit 0.6); 2,374 hold buffers; not signed off; runs/ct_tree_trials.rst"
 CT10,5485eab,cts,,,,,,,"tree-stage trial on R9's placement with the clock wire values fitted on D1 (0.5 ohm/um, 0.17 fF/um) and every clock balanced against its own mean; read with the fitted values: CORE_CLK skew 0.399 ns, insertion 3.323 ns, SCAN_CLK 0.454 ns, DSD_CLK 0.315 ns, BCLK worst 0.247 ns (BCLK2), 16.07 mW (estimates); committed as 5485eab"
 CT11,,cts,,,,,,,"tree-stage trial: CT10 with the BCLK and DSD_CLK branch buffers kept at buf_16: DSD_CLK skew 0.387 ns, BCLK worst 0.208 ns, CORE_CLK 0.399 ns (estimates); not taken"
+D2,5485eab,route,,,,,,,"routed run of tree CT10 from R9's placement, stopped in the shift ECO round: clock check on the route stage's extraction: CORE_CLK 3.233 ns, skew 0.517 ns; DSD_CLK 0.419; BCLK worst 0.265 (BCLK0); SCAN_CLK 0.642 ns FAIL (limit 0.6): ports 0 and 1 0.17 and 0.19 ns late in shift, port 2 0.10 ns early; 1,880 hold buffers at the tree stage"
