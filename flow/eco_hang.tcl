@@ -50,6 +50,7 @@ proc eco_choose {candidates a1 target} {
 }
 
 source flow/hang.tcl
+source flow/tree_size.tcl
 
 proc eco_pin_arrival {pin clock} {
     set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
@@ -105,4 +106,45 @@ proc eco_rehang_muxes {clock} {
     }
     utl::info FLW 144 "$moved clock mux test inputs hung again"
     return $moved
+}
+
+# ======================================================================
+# Leaves over the clock-pin slew on the extraction
+# ======================================================================
+# The tree stage sizes the leaves on estimated wires. In run D3 two
+# DSD_CLK leaves (buf_4, 260 and 326 um of pin span, 160 fF) gave four
+# registers 0.27 ns of clock-pin slew at the slow corner on the
+# extraction and 184 ps at the typical one, over sign-off's 150 ps. Here
+# every leaf under a branch net with a clock pin over max_slew at the slow
+# corner goes one size up, all of that branch's leaves alike, and the
+# wires of their nets are removed for the incremental route. A resized
+# leaf is unlocked, so that legalization moves it alone.
+proc eco_raise_leaves {cells max_slew} {
+    set db [ord::get_db]
+    set scene [sta::find_scene slow]
+    sta::worst_slack_cmd max
+    set raised 0
+    dict for {branch insts} [size_leaf_groups] {
+        set worst 0.0
+        foreach inst $insts { set worst [expr {max($worst, [size_leaf_slew $inst $scene])}] }
+        if {$worst <= $max_slew} continue
+        set index [lsearch -exact $cells [[[lindex $insts 0] getMaster] getName]]
+        if {$index < 0 || $index == [llength $cells] - 1} {
+            utl::warn FLW 146 [format "leaves under %s reach %.3f ns of slew and have no larger cell" [$branch getName] $worst]
+            continue
+        }
+        set cell [lindex $cells [expr {$index + 1}]]
+        foreach inst $insts {
+            $inst swapMaster [$db findMaster $cell]
+            $inst setPlacementStatus PLACED
+            foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+        }
+        utl::info FLW 147 [format "leaves under %s: %.3f ns of clock-pin slew, %d raised to %s" \
+            [$branch getName] $worst [llength $insts] $cell]
+        incr raised
+    }
+    utl::info FLW 148 "$raised branch nets' leaves raised for clock-pin slew"
+    return $raised
 }
