@@ -133,10 +133,11 @@ global_route -start_incremental
 set rehung 0
 if {$mode eq "hang"} {
     source flow/eco_hang.tcl
-    set rehung [eco_rehang_muxes SCAN_CLK]
-    # About 125 ps at the typical corner against sign-off's 150 ps (run
-    # D3: 0.270 ns slow for 184 ps typical)
-    incr rehung [eco_raise_leaves {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.185]
+    # Leaves first, about 125 ps at the typical corner against sign-off's
+    # 150 ps (run D3: 0.270 ns slow for 184 ps typical), then the muxes'
+    # test inputs on the timing with the new leaves.
+    set rehung [eco_raise_leaves {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.185]
+    incr rehung [eco_rehang_muxes SCAN_CLK]
     set setup 0.0
     set hold  0.0
     set electrical 0

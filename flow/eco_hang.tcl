@@ -115,8 +115,8 @@ proc eco_rehang_muxes {clock} {
 # DSD_CLK leaves (buf_4, 260 and 326 um of pin span, 160 fF) gave four
 # registers 0.27 ns of clock-pin slew at the slow corner on the
 # extraction and 184 ps at the typical one, over sign-off's 150 ps. Here
-# every leaf under a branch net with a clock pin over max_slew at the slow
-# corner goes one size up, all of that branch's leaves alike, and the
+# every leaf under a branch net with a register clock pin over max_slew at
+# the slow corner goes one size up, all of that branch's leaves alike, and the
 # wires of their nets are removed for the incremental route. A resized
 # leaf is unlocked, so that legalization moves it alone.
 proc eco_raise_leaves {cells max_slew} {
@@ -125,8 +125,18 @@ proc eco_raise_leaves {cells max_slew} {
     sta::worst_slack_cmd max
     set raised 0
     dict for {branch insts} [size_leaf_groups] {
+        # Register and latch clock pins only: an SRAM's clock pin is held
+        # to its own Liberty limit by the slew check, and a stronger leaf
+        # before an SRAM moves it early in shift (run D4's first round:
+        # SCAN_CLK 0.593 to 0.638 ns).
         set worst 0.0
-        foreach inst $insts { set worst [expr {max($worst, [size_leaf_slew $inst $scene])}] }
+        foreach inst $insts {
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+                if {[size_is_through $iterm]} continue
+                set worst [expr {max($worst, [size_pin_slew $iterm $scene])}]
+            }
+        }
         if {$worst <= $max_slew} continue
         set index [lsearch -exact $cells [[[lindex $insts 0] getMaster] getName]]
         if {$index < 0 || $index == [llength $cells] - 1} {
