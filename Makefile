@@ -360,6 +360,14 @@ TREE_SPEF   = $(if $(filter final,$(TREE_STAGE)),$(TREE_FROM)/flow/final)
 TREE_ACTIVITY = $(wildcard $(TREE_FROM)/signoff/leyburn/activity/activity.tcl)
 
 .PHONY: tree-report
+# Worst paths and endpoint margins of a finished build's final database:
+# make slack-profile PROFILE_FROM=folder PROFILE_OUT=file PROFILE_LABEL="..."
+PROFILE_FROM  ?= $(BUILD)
+PROFILE_OUT   ?= $(BUILD)/flow/reports/slack_profile.txt
+PROFILE_LABEL ?= flow/slack_profile.tcl on the final database in $(PROFILE_FROM), one corner a session with that corner's extraction; generated, not edited.
+slack-profile:
+	THREADS=$(THREADS) flow/slack_profile.sh $(PROFILE_FROM)/flow $(PROFILE_OUT) "$(PROFILE_LABEL)"
+
 tree-report:
 	@mkdir -p $(TREE_OUT)
 	FLOW_BUILD=$(TREE_FROM)/flow STAGE=$(TREE_STAGE) SPEF=$(TREE_SPEF) OUT=$(TREE_OUT) ACTIVITY=$(TREE_ACTIVITY) \

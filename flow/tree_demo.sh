@@ -56,6 +56,20 @@ expect_failure bad-number "bad slew_slow_ns" "$python" flow/tree_summary.py "$wo
 
 expect_failure no-clock "has no cell of" "$python" flow/tree_image.py "$tree/tree_cells.tsv" NO_CLK "$work/no.png"
 
+# The comparison of two summaries (tree_summary.txt of make tree-report)
+if [ -f "$tree/tree_summary.txt" ]; then
+    sed '/^Tree cells by clock, side of the clock gates, role/,/^$/d' "$tree/tree_summary.txt" > "$work/no_cells.txt"
+    expect_failure compare-no-section "no section" \
+        "$python" flow/tree_compare.py "$tree/tree_summary.txt" "$work/no_cells.txt" before after
+    awk '/^Tree cells by clock, side of the clock gates, role/{s=1} s && $1 ~ /_CLK$|^BCLK/ && !done {$5="many"; done=1} {print}' \
+        "$tree/tree_summary.txt" > "$work/bad_count.txt"
+    expect_failure compare-bad-count "bad count" \
+        "$python" flow/tree_compare.py "$tree/tree_summary.txt" "$work/bad_count.txt" before after
+else
+    echo "missing $tree/tree_summary.txt: run make tree-report first"
+    failed_to_fail=1
+fi
+
 expect_failure no-stage "no database" env FLOW_BUILD="$work" STAGE=none OUT="$work/none" \
     openroad -no_init -exit flow/tree_report.tcl
 

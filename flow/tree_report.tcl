@@ -146,6 +146,7 @@ proc role_of {inst} {
         clkload*     dummy
         delaybuf*    delay
         clk_delay_*  gate_delay
+        clk_bdelay_* branch_delay
         clk_split_*  split
         clk_stray_*  stray
         clk_far_*    far

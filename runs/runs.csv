@@ -70,3 +70,11 @@ D1,bb483ac,final,+0.467,0.000,+0.048,0,0,,"routed run of tree CT9 from R9's plac
 CT10,5485eab,cts,,,,,,,"tree-stage trial on R9's placement with the clock wire values fitted on D1 (0.5 ohm/um, 0.17 fF/um) and every clock balanced against its own mean; read with the fitted values: CORE_CLK skew 0.399 ns, insertion 3.323 ns, SCAN_CLK 0.454 ns, DSD_CLK 0.315 ns, BCLK worst 0.247 ns (BCLK2), 16.07 mW (estimates); committed as 5485eab"
 CT11,,cts,,,,,,,"tree-stage trial: CT10 with the BCLK and DSD_CLK branch buffers kept at buf_16: DSD_CLK skew 0.387 ns, BCLK worst 0.208 ns, CORE_CLK 0.399 ns (estimates); not taken"
 D2,5485eab,route,,,,,,,"routed run of tree CT10 from R9's placement, stopped in the shift ECO round: clock check on the route stage's extraction: CORE_CLK 3.233 ns, skew 0.517 ns; DSD_CLK 0.419; BCLK worst 0.265 (BCLK0); SCAN_CLK 0.642 ns FAIL (limit 0.6): ports 0 and 1 0.17 and 0.19 ns late in shift, port 2 0.10 ns early; 1,880 hold buffers at the tree stage"
+D3,44b7c75,final,+0.411,0.000,+0.068,0,0,,"D2's route stage with the ECO hang round: SCAN_CLK 0.642 to 0.593 ns; final CORE_CLK 2.973 ns mean, 3.234 ns insertion, skew 0.516 ns; DSD_CLK 0.419; BCLK worst 0.266 (BCLK0); DSD_CLK register clock-pin slew 184 ps typical behind two buf_4 leaves (4 pins over 150 ps); runs/ct_tree_trials.rst"
+SO13,44b7c75,final,+0.433,0.000,+0.005,,,,"signoff --only design,bench,size,placement,parasitics,corners,slack,power,constrained,exceptions,sdc,routing,record --record -j 8 on D3 (658 s): PARTIAL, slack pass, power pass, power_mw 53.776, clock group about 15.894 mW (from its instance table); not kept as the record, since D3's DSD_CLK slew failed"
+D4,960b2b8,route,,,,,,,"D3's route stage with the leaf raise ahead of the mux re-hang: first hang round raised a buf_16 leaf before port 2's SRAM, which moved it early: SCAN_CLK 0.638 ns FAIL; stopped, fixed in 0418fc4"
+D5,0418fc4,final,+0.411,0.000,+0.068,0,0,,"D3's route stage with the raise for register and latch pins only (1 DSD_CLK branch, 2 leaves to buf_8), 2 muxes moved; CORE_CLK 3.234 ns, skew 0.516; SCAN_CLK 3.305/0.592; DSD_CLK 1.957/0.268; BCLK0-3 skew 0.266/0.213/0.218/0.193; slack profile: func slow setup +0.433, func fast hold +0.095, shift fast hold +0.069, shift slow hold +0.005 (tdm1_data); runs/d5_slack_profile.txt"
+SO14,0418fc4,final,,,,,,,"signoff --only ... --record -j 8 on D5: interrupted by a machine restart before it ended; no figures kept, the build was lost"
+CI14,0418fc4,,,,,,,,".ci/run in a fresh clone with an empty HOME: 10 of 10 steps pass, 678 s (make ci 672 s)"
+D6,0418fc4,final,+0.433,0.000,+0.005,0,0,1159410,"make gds in a fresh clone with build/ empty (8/12 threads), 98 min: place.odb SHA-256 0c5dc931...ef13a3 as R9; own clock check: CORE_CLK 3.234 ns, skew 0.516 ns; SCAN_CLK 3.305/0.592; DSD_CLK 1.957/0.268, as D5; final.odb SHA-256 e46218e2...25495b"
+SO15,0418fc4,final,+0.433,0.000,+0.005,,,1159410,"signoff --only design,bench,size,placement,parasitics,corners,slack,clocks,power,goals,constrained,exceptions,sdc,routing,record --record -j 8 on D6 (about 11 min): PARTIAL, every check run passes but routing's tool: row; clocks 25/25, goals 5/5; power_mw 53.778, clock_power_mw 15.856 (estimates); runs/signoff.csv renewed with the figures of release 1.2"
