@@ -15,6 +15,10 @@
 # BUILD/antenna_strict/{strict.drc,report.lyrdb,klayout.log})
 set -euo pipefail
 build=${1:?usage: antenna_strict.sh BUILD}
+# KLayout opens a relative report path from the input's folder, so both
+# paths are made absolute (a relative BUILD left no report in run R10).
+[ -d "$build" ] || { echo "antenna_strict: no folder $build" >&2; exit 1; }
+build=$(cd "$build" && pwd)
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 kit_deck=$deck_dir/antenna.drc
 out=$build/antenna_strict
