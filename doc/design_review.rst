@@ -230,7 +230,55 @@ and the enables of the N registers, the output words and the register file.
 Sign-off times every enable as a check at the gate's GATE pin, with a worst
 setup of +0.796 ns and a worst hold of +0.417 ns in func (run SO10).
 
-3 Open points
+3 Release 1.2
+=============
+
+The clock tree plan of release 1.2 was read by one reader with no part in
+it, against the requirements, the released specification, the tree script
+and the kit's Liberty, and its budgets were recomputed. Two serious faults
+and one minor fault were shown, and the plan carries the fixes, which are
+part of the Leyburn-DSD Specification, sections 7.4 and 11. The findings are
+listed below. The tree-stage trials (CT1 to CT11) and the routed runs D1 to
+D5 are recorded in ``runs/ct_tree_trials.rst``; the trials' figures use
+placement parasitics and are estimates.
+
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| Id   | Failing case                             | Severity  | Fix                                        | Covered by                                 |
++======+==========================================+===========+============================================+============================================+
+| T1   | Mixed leaf cells without dummy loads     | serious   | The tree builder gives every leaf buf_4    | Trials: the builder's own mixed sizing     |
+|      | spend the skew margin. A buf_2 leaf on   |           | and no dummy loads; ``tree_size.tcl``      | spread CORE_CLK to 0.881 ns (CT3), one     |
+|      | one register (0.146 ns at the slow       |           | then gives the leaves under each branch    | cell a branch net read 0.587 ns (CT7), and |
+|      | corner) and a buf_4 leaf at 80 fF        |           | net one cell, the smallest of buf_4, buf_8 | with branch sizing and balancing 0.391 ns  |
+|      | (0.257 ns) spread by 0.111 ns under one  |           | and buf_16 that holds 0.19 ns of clock-pin | (CT9). D1, routed from CT9, read 0.530 ns: |
+|      | branch, against 0.021 ns for buf_16.     |           | slew at the slow corner on its most loaded | the tree stage's clock wire values were    |
+|      | With the 5% derate the CORE_CLK skew     |           | leaf, and balances at the branch levels    | fitted to its extraction, and CT10 read    |
+|      | rises from 0.478 to about 0.573 ns, and  |           | (late branches' leaves a size up, early    | 0.399 ns with them. Clock script on the    |
+|      | G1 read 0.084 ns worse routed than at    |           | branches delayed). A tree goes to routing  | release database: CORE_CLK 3.234 ns of     |
+|      | the tree stage.                          |           | only at a tree-stage skew of at most       | insertion and 0.516 ns of skew, against    |
+|      |                                          |           | 0.5 ns.                                    | 0.478 ns in release 1.1 (own clock check   |
+|      |                                          |           |                                            | of run R10, slow corner with derates).     |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| T2   | Late sinks hung after sizing load small  | serious   | The SRAM clock pins and the lockup latches | Hang list of the release run with each     |
+|      | leaves: the hang cost weighs only the    |           | hang before the leaves are sized, so each  | pin's net (``runs/r10_release_1_2.rst``).  |
+|      | hung pin's arrival, so an SRAM clock pin |           | leaf is sized with every load it drives.   | Clock-pin slew and skew of the release     |
+|      | (52 fF) on a buf_2 leaf of four          |           | The clock muxes' test inputs (a few fF)    | run: sign-off's register clock-pin slew at |
+|      | registers 300 um away delays them by     |           | hang again after sizing, at the mean of    | the typical corner 122.54 ps at worst,     |
+|      | 0.12 ns and gives 0.23 ns of slew at the |           | the registers behind their mux. On the     | none over 150 ps (SO16); SCAN_CLK skew     |
+|      | slow corner.                             |           | routed extraction, the first ECO round     | 0.592 ns (R10). The write clock pin of     |
+|      |                                          |           | raises the leaves of any branch net with a | u_eb2's SRAM, hung on a BCLK2 branch net   |
+|      |                                          |           | register clock pin over 0.185 ns of slew   | 289 um away, reads 166 ps (tree report     |
+|      |                                          |           | at the slow corner and hangs the muxes'    | TM2); sign-off does not judge SRAM clock   |
+|      |                                          |           | test inputs once more; slew and skew are   | pins.                                      |
+|      |                                          |           | read on the routed database.               |                                            |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+| T3   | The targets conflicted: the rest of the  | minor     | The total target is 58.5 mW, the clock     | Power of the release run against both      |
+|      | chip reads 38.028 mW, so 20.0 mW of      |           | target plus 0.5 mW for the hold buffers.   | goals: clock group 15.856 mW against 20.0  |
+|      | clock gives 58.028 mW against 58.0,      |           |                                            | mW, total 53.778 mW against 58.5 mW (SO16, |
+|      | before any new hold buffers.             |           |                                            | estimates).                                |
++------+------------------------------------------+-----------+--------------------------------------------+--------------------------------------------+
+
+
+4 Open points
 =============
 
 The following points of cover are still open:

@@ -816,53 +816,149 @@ layout is shown in the README.
 ----------------------
 
 CORE_CLK enters at the westmost south pad, next to the southwest corner. A
-buffered trunk with double-width, double-spacing wires runs from the pad up the
-west corridor to the centroid of the core registers and SRAM clock pins, and
-the tree is built from there. Each BCLK tree starts at its pad and its
-``clock_mux`` and serves one port in channel A or B. The DSD_CLK tree serves the
-DSD side of the output buffer in the east band.
+buffered trunk of four sg13g2_buf_16 with double-width, double-spacing wires
+runs from the pad up the west corridor to the centroid of the core
+registers and SRAM clock pins, and the tree is built from there. Each BCLK
+tree starts at its pad and its ``clock_mux`` and serves one port in channel
+A or B. The DSD_CLK tree serves the DSD side of the output buffer in the
+east band.
 
-The 57 clock gates stay in the CORE_CLK tree, which is built with balanced
-levels, so the leaves below a gate meet the free-running branches. The tree
-balances levels and not delays, so a gate with a small group (an output
-buffer word of 16 flops) arrives early. A gate whose registers arrive on
-average more than 0.1 ns before the mean of all CORE_CLK registers gets a
-chain of one to three sg13g2_buf_1 delay buffers in front of its clock pin,
-one for every 0.1 ns of the difference. The SRAM clock pins, the lockup
-latches and the test inputs of the clock muxes are left out of the trees and
-hung afterwards at the point whose arrival matches their registers. A tree
-net with more than 8 loads is split in two behind a copy of its driver. In
-the BCLK and DSD_CLK trees a register more than 200 um from its leaf driver
-gets a leaf buffer beside it.
+Release 1.2 designs the trees for power (``flow/cts.tcl`` and
+``flow/tree_size.tcl``), on the placement of release 1.1:
 
-These settings were chosen by trials of the clock tree stage alone, read at
-the tree stage with placement parasitics, so their figures are estimates.
-Trials X1 to X6 ran on the placement of run G1, the first gated layout, and
-trial X7 on the first placement of run R9. The CORE_CLK skew of each is
-given below.
+1. The tree builder builds every tree with buf_16 levels, buf_4 leaves of at
+   most 8 sinks within 80 um, balanced levels through the 57 clock gates, and
+   no dummy loads. The SRAM clock pins, the lockup latches and the clock
+   muxes' test inputs are held out and hung on the built tree at the point
+   whose arrival matches their registers, before any cell is sized
+   (finding T2 of the design review).
+2. A clock gate that the builder put on a leaf moves to the net above it
+   where that net has room under the fanout limit of 8 (21 of 57), so that
+   a gated group does not pay a leaf stage more than the free registers.
+3. The leaves under each branch net get one cell, the smallest of buf_4,
+   buf_8 and buf_16 that holds 0.19 ns of clock-pin slew at the slow corner
+   on the branch's most loaded leaf (finding T1).
+4. Every branch buffer starts at buf_4 and is raised until its output slew
+   at the slow corner is at most 0.12 ns.
+5. Balancing works on the branch nets, for every clock against the mean of
+   its own registers: a branch whose registers arrive more than 0.15 ns late
+   gets its leaves a size up, one more than 0.1 ns early gets a delay
+   buffer (sg13g2_buf_1) in front of its driver for every 0.1 ns, three at
+   most, and a clock gate whose registers arrive early gets the same in
+   front of its clock pin.
+6. The clock muxes' test inputs hang again on the sized tree.
+7. The tree stage estimates clock wires with the routed layers' values,
+   0.5 ohm/um and 0.17 fF/um, fitted on the extraction of run D1; the
+   platform's 2.49 ohm/um made far gated trees read up to 0.5 ns late.
+8. After routing, the first ECO round (``flow/eco_hang.tcl``) works on the
+   extraction: the leaves of a branch net with a register clock pin over
+   0.185 ns of slew at the slow corner go a size up (about 125 ps at the
+   typical corner against sign-off's 150 ps), and each clock mux's test
+   input hangs again on a buf_8 or buf_16 tap-tree net with room within
+   600 um, since the estimate reads the CORE_CLK tree about 0.12 ns later,
+   relative to the BCLK trees, than it routes.
 
-======  ============================================================  =============
-Run     Tree                                                          CORE_CLK skew
-======  ============================================================  =============
-G1      Every gate hung by hand, as the 16 gates of release 1.0.1     0.920 ns
-X1      G1 with three rounds that move each gate by its measured      1.180 ns
-        offset
-X3      Gates other than the engine banks' in the tree, balanced      0.954 ns
-        levels
-X4      Every gate in the tree, balanced levels                       0.526 ns
-X5      X3 with the rounds of X1                                      0.802 ns
-X6      X4 with a leaf buffer for every far register, in every tree   0.863 ns
-X7      X4 without and with delay buffers before 26 early gates       0.575 ns,
-                                                                      0.517 ns
-======  ============================================================  =============
+The trees of the release, measured by ``make tree-report`` on the final
+database of run R10 (tree report TM2), are given below, with those of release 1.1 (run
+TM1, on R9's final database).
 
-Trial X2, a tree of smaller buffers, was stopped before it was read.
-Routed, run G1 gave 1.004 ns against the 0.920 ns of its tree stage, so the
-estimate ranks the trials but reads low. In X6 the far-register rule
-delayed 85 CORE_CLK registers by a buffer each, which is why it is kept to
-the BCLK and DSD_CLK trees, where it answers the clock-pin slew of up to
-202 ps that run G1 gave 12 DSD_CLK registers against the limit of 150 ps.
-The measured insertion, skew and clock-pin slew are given in section 9.2.
+The first table gives the cells of each tree by part, with the power of
+each part at the typical corner on the workload (the tree report's own
+estimate, which reads the clock group within 2% of sign-off). The second
+gives the CORE_CLK cells by level, counted in cells from the pad, above and
+below the clock gates. Both tables are written by ``flow/tree_compare.py``
+from the two tree reports.
+
+====================  ====================  ====================================================================  =================================================
+Clock                 Part                  Release 1.1 (TM1)                                                     Release 1.2 (TM2)
+====================  ====================  ====================================================================  =================================================
+CORE_CLK above gates  pad                   1 IOPadIn; 0.021 mW                                                   1 IOPadIn; 0.022 mW
+                      trunk                 4 buf_16; 0.139 mW                                                    4 buf_16; 0.139 mW
+                      tree buffers          722 buf_16; 22.858 mW                                                 426 buf_8, 280 buf_4, 12 buf_16; 12.174 mW
+                      stray-sink leaves     31 buf_8; 0.335 mW                                                    20 buf_8, 11 buf_4; 0.281 mW
+                      clock gates           57 slgcp_1; 0.151 mW                                                  57 slgcp_1; 0.147 mW
+                      gate delay buffers    42 buf_1; 0.135 mW                                                    41 buf_1; 0.126 mW
+                      dummy loads           71 inv_4, 48 inv_2, 47 inv_1, 38 buf_8, 36 buf_16, 4 inv_8; 1.242 mW  none
+CORE_CLK below gates  tree buffers          1267 buf_16; 4.938 mW                                                 1029 buf_4, 184 buf_8, 54 buf_16; 2.606 mW
+                      split buffers         4 buf_16; 0.000 mW                                                    4 buf_8; 0.000 mW
+                      stray-sink leaves     3 buf_8; 0.024 mW                                                     3 buf_8; 0.024 mW
+                      branch delay buffers  none                                                                  183 buf_1; 0.034 mW
+                      dummy loads           77 inv_1, 10 buf_8, 8 buf_16, 6 inv_4, 4 inv_2, 1 inv_8; 0.134 mW     none
+BCLK0                 pad                   1 IOPadIn; 0.005 mW                                                   1 IOPadIn; 0.006 mW
+                      clock mux             1 mux2_2; 0.001 mW                                                    1 mux2_2; 0.001 mW
+                      tree buffers          47 buf_16; 0.283 mW                                                   39 buf_4, 7 buf_8, 1 buf_16; 0.142 mW
+                      dummy loads           4 inv_4, 3 buf_16, 1 buf_8; 0.014 mW                                  none
+BCLK1                 pad                   1 IOPadIn; 0.004 mW                                                   1 IOPadIn; 0.004 mW
+                      clock mux             1 mux2_2; 0.001 mW                                                    1 mux2_2; 0.001 mW
+                      tree buffers          47 buf_16; 0.273 mW                                                   42 buf_4, 5 buf_8; 0.126 mW
+                      dummy loads           4 inv_4, 3 buf_16, 1 inv_1; 0.012 mW                                  none
+BCLK2                 pad                   1 IOPadIn; 0.003 mW                                                   1 IOPadIn; 0.004 mW
+                      clock mux             1 mux2_2; 0.001 mW                                                    1 mux2_2; 0.001 mW
+                      tree buffers          42 buf_16; 0.243 mW                                                   38 buf_4, 3 buf_8, 1 buf_16; 0.110 mW
+                      dummy loads           8 buf_16, 2 buf_8, 2 inv_1, 1 inv_4; 0.032 mW                         none
+BCLK3                 pad                   1 IOPadIn; 0.003 mW                                                   1 IOPadIn; 0.003 mW
+                      clock mux             1 mux2_2; 0.001 mW                                                    1 mux2_2; 0.001 mW
+                      tree buffers          46 buf_16; 0.279 mW                                                   38 buf_4, 7 buf_8, 1 buf_16; 0.140 mW
+                      stray-sink leaves     2 buf_8; 0.004 mW                                                     2 buf_4; 0.002 mW
+                      dummy loads           2 buf_16, 2 inv_2, 2 inv_4, 2 inv_8, 1 inv_1; 0.008 mW                none
+DSD_CLK               pad                   1 IOPadIn; 0.002 mW                                                   1 IOPadIn; 0.002 mW
+                      clock mux             1 mux2_2; 0.001 mW                                                    1 mux2_2; 0.000 mW
+                      root buffer           1 buf_16; 0.003 mW                                                    1 buf_16; 0.004 mW
+                      tree buffers          13 buf_16; 0.047 mW                                                   7 buf_8, 6 buf_4; 0.029 mW
+                      far-register leaves   26 buf_8; 0.025 mW                                                    16 buf_4, 10 buf_8; 0.019 mW
+                      branch delay buffers  none                                                                  2 buf_1; 0.001 mW
+                      dummy loads           3 inv_1; 0.000 mW                                                     none
+All clocks            total                 2297 buffers (42 delay), 391 dummy loads; 31.22 mW                    2477 buffers (226 delay), 0 dummy loads; 16.15 mW
+====================  ====================  ====================================================================  =================================================
+
+=====  =====  ======================================================  ===================================================
+Side   Level  Release 1.1 (TM1)                                       Release 1.2 (TM2)
+=====  =====  ======================================================  ===================================================
+above  1      1: IOPadIn 1                                            1: IOPadIn 1
+above  2      1: buf_16 1                                             1: buf_16 1
+above  3      1: buf_16 1                                             1: buf_16 1
+above  4      1: buf_16 1                                             1: buf_16 1
+above  5      1: buf_16 1                                             1: buf_16 1
+above  6      2: buf_16 2                                             2: buf_4 1, buf_8 1
+above  7      3: buf_16 3                                             3: buf_8 3
+above  8      6: buf_16 6                                             6: buf_16 4, buf_8 2
+above  9      20: buf_16 20                                           36: buf_1 15, buf_16 1, buf_4 6, buf_8 8, slgcp_1 6
+above  10     63: buf_1 26, buf_16 4, buf_8 1, inv_2 1, slgcp_1 31    55: buf_1 24, buf_8 4, slgcp_1 27
+above  11     34: buf_1 16, buf_16 8, slgcp_1 10                      32: buf_1 2, buf_4 8, slgcp_1 22
+above  12     32: buf_16 16, slgcp_1 16                               18: buf_16 1, buf_8 15, slgcp_1 2
+above  13     64: buf_16 64                                           64: buf_4 60, buf_8 4
+above  14     128: buf_16 128                                         128: buf_16 6, buf_4 85, buf_8 37
+above  15     525: buf_16 478, buf_8 31, inv_1 2, inv_4 10, inv_8 4   503: buf_4 131, buf_8 372
+above  16     219: buf_16 29, buf_8 37, inv_1 45, inv_2 47, inv_4 61
+below  10                                                             6: buf_16 2, buf_4 2, buf_8 2
+below  11     31: buf_16 31                                           55: buf_1 26, buf_16 3, buf_4 15, buf_8 11
+below  12     162: buf_16 162                                         156: buf_1 79, buf_16 12, buf_4 49, buf_8 16
+below  13     793: buf_16 784, inv_1 9                                293: buf_1 63, buf_16 16, buf_4 192, buf_8 22
+below  14     362: buf_16 298, buf_8 3, inv_1 60, inv_8 1             548: buf_1 15, buf_16 17, buf_4 381, buf_8 135
+below  15     32: buf_16 4, buf_8 10, inv_1 8, inv_2 4, inv_4 6       323: buf_16 4, buf_4 314, buf_8 5
+below  16                                                             76: buf_4 76
+=====  =====  ======================================================  ===================================================
+
+In the CORE_CLK tree of release 1.2, 1,320 cells are buf_4, 637 buf_8 and
+70 buf_16, the four trunk buffers among them, against 1,997 buf_16 and
+34 buf_8 buffers and 350 dummy loads in release 1.1. No dummy load is left. The delay buffers are 41 in
+front of the clock gates and 185 in front of early branch nets (183 on
+CORE_CLK, 2 on DSD_CLK). Below the gates the tree now spans levels 10 to 16
+(11 to 15 in release 1.1), the branch delay buffers counting as levels.
+
+The trials that chose these rules, at the tree stage with placement
+parasitics, and the routed runs D1 to D5 are recorded in
+``runs/ct_tree_trials.rst``. The measured insertion, skew and clock-pin slew
+are given in section 9.2, the power in section 11.
+
+Release 1.1 built the trees with the tree builder's default sizing: every
+level and leaf a buf_16 and 391 dummy loads. Its settings came from trials
+X1 to X7 at the tree stage (run G1's placement and the first placement of
+run R9): the gates stay in the tree with balanced levels (X4, 0.526 ns of
+CORE_CLK skew against 0.920 ns with the gates hung by hand), delay buffers
+go before early gates (X7, 0.575 to 0.517 ns), tree nets over 8 loads are
+split, and a BCLK or DSD_CLK register more than 200 um from its leaf driver
+gets a leaf buffer of its own. Release 1.2 keeps all four.
 
 8 Pinout
 ========
@@ -1014,25 +1110,34 @@ sign-off derates, and the Gray spread also at the fast corner.
 
 The clock gates of section 2.9 sit in the line for clock gates and leaves,
 each inside the tree with its own leaves below it (section 7.4). The clock
-check of run R9 gave the figures below, SCAN_CLK in shift and the others in
-func.
+check of run R10, the clean run of release 1.2, gave the figures below,
+SCAN_CLK in shift and the others in func, with those of release 1.1 (run
+R9).
 
-=========  =====  ==========  ==========  ==============  =======
-Clock      Sinks  Insertion   Skew        Limits          Verdict
-=========  =====  ==========  ==========  ==============  =======
-CORE_CLK   8,086  2.941 ns    0.478 ns    3.5 ns, 0.6 ns  pass
-BCLK0      247    1.631 ns    0.159 ns    3.5 ns, 0.5 ns  pass
-BCLK1      247    1.498 ns    0.173 ns    3.5 ns, 0.5 ns  pass
-BCLK2      247    1.360 ns    0.186 ns    3.5 ns, 0.5 ns  pass
-BCLK3      247    1.534 ns    0.172 ns    3.5 ns, 0.5 ns  pass
-DSD_CLK    54     1.735 ns    0.230 ns    3.5 ns, 0.5 ns  pass
-SCAN_CLK   9,128  2.941 ns    0.478 ns    3.5 ns, 0.6 ns  pass
-=========  =====  ==========  ==========  ==============  =======
+=========  =====  ==========  ==========  ==============  ==============  =======
+Clock      Sinks  Insertion   Skew        R9 (1.1)        Limits          Verdict
+=========  =====  ==========  ==========  ==============  ==============  =======
+CORE_CLK   8,086  3.234 ns    0.516 ns    2.941, 0.478    3.5 ns, 0.6 ns  pass
+BCLK0      247    1.864 ns    0.266 ns    1.631, 0.159    3.5 ns, 0.5 ns  pass
+BCLK1      247    1.802 ns    0.213 ns    1.498, 0.173    3.5 ns, 0.5 ns  pass
+BCLK2      247    1.442 ns    0.218 ns    1.360, 0.186    3.5 ns, 0.5 ns  pass
+BCLK3      247    1.656 ns    0.193 ns    1.534, 0.172    3.5 ns, 0.5 ns  pass
+DSD_CLK    54     1.957 ns    0.268 ns    1.735, 0.230    3.5 ns, 0.5 ns  pass
+SCAN_CLK   9,128  3.305 ns    0.592 ns    2.941, 0.478    3.5 ns, 0.6 ns  pass
+=========  =====  ==========  ==========  ==============  ==============  =======
 
-The CORE_CLK skew of run G1, with the gates hung by hand, was 1.004 ns.
-Sign-off's clock-pin slew at the typical corner is 118.08 ps at worst, with
-no pin over the limit of 150 ps (run SO10), against 201.66 ps on 12 DSD_CLK
-pins in run G1.
+The smaller leaf and branch cells of release 1.2 add about 0.3 ns of
+insertion and 0.04 ns of CORE_CLK skew. SCAN_CLK is 8 ps inside its limit:
+in shift the registers of ports 0 and 1 are the latest (3.305 ns), because
+their clock muxes' test inputs hang on the nearest tap-tree net in the west
+corridor, which arrives later than their target (``runs/ct_tree_trials.rst``,
+section 5). The CORE_CLK skew of run G1, with the gates hung by hand, was
+1.004 ns. Sign-off's clock-pin slew at the typical corner is 122.54 ps at
+worst, on a DSD_CLK synchronizer, with no register pin over the limit of
+150 ps (run SO16), against 118.08 ps in release 1.1 (SO10) and 201.66 ps on
+12 DSD_CLK pins in run G1. Sign-off does not judge SRAM clock pins; the
+write clock pin of ``u_eb2``'s SRAM reads 166 ps at the typical corner
+(tree report TM2), on a BCLK2 branch net 289 um away.
 
 9.3 SRAM read path
 ------------------
@@ -1125,30 +1230,38 @@ holds the SPI pins and ``rst_n`` to their first flop.
 Sign-off times the final database with its own extraction in both modes at
 the three corners, with propagated clocks, the locked uncertainties and the
 5% derates. The worst setup and hold slack of each mode and corner in run
-SO10 is given below.
+SO16, the sign-off run of release 1.2, is given below with that of release
+1.1 (run SO10).
 
-=====  =======  ==========  =========
-Mode   Corner   Setup       Hold
-=====  =======  ==========  =========
-func   slow     +0.674 ns   +0.243 ns
-func   typical  +2.966 ns   +0.147 ns
-func   fast     +3.138 ns   +0.081 ns
-shift  slow     +9.429 ns   +0.224 ns
-shift  typical  +14.562 ns  +0.147 ns
-shift  fast     +17.272 ns  +0.081 ns
-=====  =======  ==========  =========
+=====  =======  ==========  =========  ====================
+Mode   Corner   Setup       Hold       SO10 setup, hold
+=====  =======  ==========  =========  ====================
+func   slow     +0.433 ns   +0.232 ns  +0.674, +0.243 ns
+func   typical  +2.784 ns   +0.148 ns  +2.966, +0.147 ns
+func   fast     +3.008 ns   +0.095 ns  +3.138, +0.081 ns
+shift  slow     +9.232 ns   +0.005 ns  +9.429, +0.224 ns
+shift  typical  +14.465 ns  +0.118 ns  +14.562, +0.147 ns
+shift  fast     +17.227 ns  +0.069 ns  +17.272, +0.081 ns
+=====  =======  ==========  =========  ====================
 
 The worst func setup at the slow corner is the output ``spi_miso`` against
-its budget of section 9.4 (+0.674 ns). The worst register path there is the
-engine update of section 9.1, from ``u_engine0.select_copy[33]`` to a bank
-integrator of engine 0 (+0.767 ns). The worst hold in both modes is at the
-fast corner, from the write counter of ``u_eb3`` to an address pin of its
-SRAM (+0.081 ns). In shift the worst setup is the output ``dsd_data[9]``.
-Every port budget of section 9.4 passes against the pin edge (run SO10).
+its budget of section 9.4 (+0.433 ns, against +0.674 ns in release 1.1: the
+CORE_CLK insertion rose by 0.29 ns, and the budget counts from the clock
+edge at the pin). The worst register path there is the engine update of
+section 9.1, from ``u_engine0.select_copy[15]`` to a bank integrator of
+engine 0 (+0.678 ns). The worst hold in func is at the fast corner, from a
+tracker remainder into the scan input of an engine 0 state register
+(+0.095 ns). The worst hold in shift is at the slow corner, from the input
+``tdm1_data`` to its first register (+0.005 ns): in shift the registers of
+ports 0 and 1 are the latest on SCAN_CLK (section 9.2), and the input's
+hold budget of section 9.4 counts against that late edge. In shift the
+worst setup is the output ``dsd_data[9]``. Every port budget of section 9.4
+passes against the pin edge (run SO16).
 
 The flow's own timing report of the final database, with the flow's
-extraction at the slow corner, gives the paths of sections 9.1 and 9.3 as
-follows (run R9).
+extraction at the slow corner, gave the paths of sections 9.1 and 9.3 as
+follows in release 1.1 (run R9). It was not read again for release 1.2,
+whose sign-off figure for the engine update is given above.
 
 =====================================  =================================
 Path                                   Slack
@@ -1160,19 +1273,14 @@ SRAM read, ``u_eb0`` .. ``u_eb3``      +1.044, +0.997, +0.996, +0.995 ns
 =====================================  =================================
 
 The enable of each clock gate is timed by sign-off as a setup and hold check
-at the gate's GATE pin against its clock pin, and the endpoint table of each
-corner lists all 57. The worst in func are given below (run SO10). In shift
-every enable has at least +16.012 ns of setup, and the worst hold is the
-same path as in func.
-
-=======  ===========================================  ===========================================
-Corner   Setup                                        Hold
-=======  ===========================================  ===========================================
-slow     +0.796 ns, scheduler slot 0, from the        +1.107 ns, engine 1 bank 2, from
-         datapath reset synchronizer                  ``u_engine1.gate_enable[5]``
-typical  +3.313 ns, scheduler slot 0                  +0.656 ns, engine 1 bank 2
-fast     +4.715 ns, scheduler slot 0                  +0.417 ns, engine 1 bank 4
-=======  ===========================================  ===========================================
+at the gate's GATE pin against its clock pin, and passes in every mode and
+corner of run SO16. The flow's ``make report-gate-paths`` lists every one of
+the 57 on the final database in func, setup at the slow corner and hold at
+the fast one. On the layout of release 1.2 (the final database of run D6,
+which equals R10's) the worst setup is +0.864 ns, at the scheduler's slot 3
+gate, and the worst hold +0.471 ns, at engine 1's bank 3 gate; in release
+1.1 sign-off read +0.796 ns (scheduler slot 0) and +0.417 ns (engine 1
+bank 4) at the same corners (run SO10).
 
 The tightest enable setup is a reset path, because the slot gates open
 while the datapath reset is asserted, and the synchronizer output fans out
@@ -1243,56 +1351,64 @@ activity comes from a gate-level simulation without cell delays, so glitch
 power is left out, and no slow or fast corner is computed. Every figure of
 this section is therefore an estimate.
 
-Release 1.1 has two power goals, which sign-off reads: at most 81.3 mW in
-all and at most 31.0 mW in the clock group, about 10% and 20% below release
-1.0.1. The clock group holds every cell that drives a clock net, with the
-switching of those nets. The power by sign-off group is given below for
-release 1.0.1 (run SO9), for the first gated layout (run G1) and for the
-release (run SO10).
+Each release has two power goals, which sign-off reads. Release 1.1 held
+at most 81.3 mW in all and at most 31.0 mW in the clock group, about 10% and
+20% below release 1.0.1. Release 1.2 holds at most 58.5 mW in all and at
+most 20.0 mW in the clock group: the clock target, plus the 38.028 mW of the
+rest of the chip in release 1.1, plus 0.5 mW for the hold buffers of a new
+repair (finding T3 of the design review). The clock group holds every cell
+that drives a clock net, with the switching of those nets. The power by
+sign-off group is given below for release 1.0.1 (run SO9), for release 1.1
+(run SO10) and for release 1.2 (run SO16).
 
 ==============  =============  =============  =============  ==========
-Group           1.0.1 (SO9)    G1             1.1 (SO10)     Goal
+Group           1.0.1 (SO9)    1.1 (SO10)     1.2 (SO16)     Goal 1.2
 ==============  =============  =============  =============  ==========
-Clock           38.668 mW      29.523 mW      30.736 mW      31.0 mW
-Sequential      37.479 mW      24.098 mW      24.054 mW
-Combinational   2.674 mW       2.422 mW       2.359 mW
-Macro           2.774 mW       2.774 mW       2.776 mW
-Pad             8.838 mW       8.846 mW       8.839 mW
-Total           90.432 mW      67.663 mW      68.764 mW      81.3 mW
+Clock           38.668 mW      30.736 mW      15.856 mW      20.0 mW
+Sequential      37.479 mW      24.054 mW      23.959 mW
+Combinational   2.674 mW       2.359 mW       2.347 mW
+Macro           2.774 mW       2.776 mW       2.775 mW
+Pad             8.838 mW       8.839 mW       8.841 mW
+Total           90.432 mW      68.764 mW      53.778 mW      58.5 mW
 ==============  =============  =============  =============  ==========
 
-Both goals are met in run SO10, the clock group with 0.264 mW to spare. It
-is 1.213 mW above that of run G1, whose tree lacked the balanced levels,
-split nets and added buffers of section 7.4. How that difference divides
-among them was not measured. The sequential group falls by more than the clock
-group (13.43 against 7.93 mW), because the internal power that a flop draws
-at each clock edge is counted there, and a gated flop sees its clock only
-at its duty.
+Both goals of release 1.2 are met in run SO16, the clock group with
+4.144 mW and the total with 4.722 mW to spare. The clock group falls by
+14.880 mW (48.4%) against release 1.1, and the other groups move by less
+than 0.1 mW together: the placement, the netlist and the workload are
+those of release 1.1, and the new tree adds no load to the data paths.
 
-Run PM1 (release 1.0.1) and run PM2 (release 1.1, ``make power-groups`` on
-the build of run R9) split the clock group into the tree cells' own internal
-power, the switching of the clock nets' wires, and the switching of the sink
-pins, which are the flop clock pins and the input pins of the next tree
-cells. The split is given below.
+Runs PM1 (release 1.0.1), PM2 (release 1.1) and PM3 (release 1.2), each
+``make power-groups`` on the build of its release, split the clock group
+into the tree cells' own internal power, the switching of the clock nets'
+wires, and the switching of the sink pins, which are the flop clock pins
+and the input pins of the next tree cells. The split is given below.
 
-====================================  =============  =============
-Part of the clock group               1.0.1 (PM1)    1.1 (PM2)
-====================================  =============  =============
-Tree cells' internal power            25.189 mW      20.340 mW
-Wire switching                        5.107 mW       4.309 mW
-Flop clock pins                       3.762 mW       2.295 mW
-Tree cell input pins                  4.578 mW       3.720 mW
-Gate, SRAM and latch clock pins       0.025 mW       0.066 mW
-CORE_CLK above the gates              35.728 mW      24.491 mW
-CORE_CLK below the gates              1.716 mW       5.033 mW
-Tree cells, of them buffers           2,318, 1,937   2,750, 2,297
-====================================  =============  =============
+====================================  =============  =============  =============
+Part of the clock group               1.0.1 (PM1)    1.1 (PM2)      1.2 (PM3)
+====================================  =============  =============  =============
+Tree cells' internal power            25.189 mW      20.340 mW      7.982 mW
+Wire switching                        5.107 mW       4.309 mW       4.204 mW
+Flop clock pins                       3.762 mW       2.295 mW       2.295 mW
+Tree cell input pins                  4.578 mW       3.720 mW       1.304 mW
+Gate, SRAM and latch clock pins       0.025 mW       0.066 mW       0.066 mW
+CORE_CLK above the gates              35.728 mW      24.491 mW      12.663 mW
+CORE_CLK below the gates              1.716 mW       5.033 mW       2.626 mW
+Tree cells, of them buffers           2,318, 1,937   2,750, 2,297   2,539, 2,477
+====================================  =============  =============  =============
 
-The tree cells' own internal power is still two thirds of the group. Of the
-2,297 buffers, nearly all are ``sg13g2_buf_16``, and 391 dummy loads of the
-tree builder draw 1.44 mW. A tree of smaller buffers was tried once on run
-G1's placement (trial X2) and not read to the end, so the tree has not been
-designed for power.
+The new tree saves its power in the tree cells themselves: their internal
+power falls from 20.340 to 7.982 mW and the input pins they present from
+3.720 to 1.304 mW, because 1,501 of the 2,477 buffers are now
+``sg13g2_buf_4`` and 676 ``sg13g2_buf_8``, against nearly all
+``sg13g2_buf_16`` in release 1.1, and the 391 dummy loads are gone. The
+wires (4.204 mW) and the flop clock pins (2.295 mW) barely move, since the
+placement and the sinks are unchanged. The 226 ``sg13g2_buf_1`` delay
+buffers that balance early gates and branches draw 0.154 mW. There are
+180 more buffers than in release 1.1: 184 more delay buffers (226 against
+42) and 4 fewer others (section 7.4).
+Of the clock group, sg13g2_buf_8 draw 9.459 mW, sg13g2_buf_4 5.022 mW and
+sg13g2_buf_16 1.069 mW (run PM3).
 
 The flop power of the units that the gates changed most is given below
 (sequential group, runs PM1 and PM2). The other units are within 0.01 mW.
@@ -1309,8 +1425,8 @@ Output buffer     364      1.687 mW       0.488 mW
 Engines           2,197    3.296 mW       3.300 mW
 ================  =======  =============  =============
 
-The static IR drop of run SO10 is 1.46 mV (0.121%) on VDD and 0.751 mV
-(0.063%) on VSS, against 1.34 mV (0.111%) in run SO9 and a limit of 2.5%.
+The static IR drop of run SO16 is 0.949 mV (0.079%) on VDD and 0.618 mV (0.052%) on VSS, against 1.46 mV (0.121%) on VDD
+in run SO10 and 1.34 mV (0.111%) in run SO9, and a limit of 2.5%.
 It rests on the power above and leaves out the pads' own current, so it is
 an estimate too.
 
@@ -1383,30 +1499,27 @@ patterns or fault coverage are generated.
 14 Status and open points
 =========================
 
-Release 1.1 rests on run R9, one ``make signoff`` in a fresh clone of commit
-5e5ca93 with ``build/`` empty, which took 1 h 55 min, and on the sign-off run
-SO10 inside it. The design is not signed off. The verdict of run SO10 is
-SIGNOFF FAIL, with 27 checks passing. The failing and open items are listed
-below.
+Release 1.2 rests on run R10, one ``make signoff`` in a fresh clone of
+commit 41a73f1 with ``build/`` empty, which took 2 h 7 min, and on the
+sign-off run SO16 inside it. The design is not signed off. The verdict of
+run SO16 is SIGNOFF OPEN, with 27 checks passing, the record (19 of 19) and
+the goals (5 of 5) among them. The open items are listed below.
 
 =============  ===================================================  ===============================
 Check          Items                                                State
 =============  ===================================================  ===============================
-record         power_mw (68.764 against 90.693), setup_slack_ns     Failed in SO10, because
-               (0.674 against 0.087), synth_cells (113,833          ``runs/signoff.csv`` held the
-               against 119,153) and excepted_endpoints (324         figures of release 1.0. Run
-               against 328)                                         SO11 renewed it, and run
-                                                                    SO12 passes it (19 of 19)
 electrical     Slew at the 20 bond-pad pins of the output pads      Open, pending row, fault of
                                                                     the command
 routing        43 port pins on TopMetal2 counted as signal wire     Open, pending row, fault of
                above Metal5                                         the command
 =============  ===================================================  ===============================
 
-Every own check of run R9 passes: clocks, Gray buses, slew, layer,
-utilization, scan shift, the four-state reset check, the bit-exactness proof
-and its planted faults. The misses of run G1 (CORE_CLK skew, clock-pin slew,
-tree fanout and the spread of the output write pointer) are gone.
+Every own check of run R10 passes but the strict antenna check, which could
+not run: its script handed KLayout a relative report path, and the deck
+stopped when it saved the report. The script was fixed (commit 2aa6d0f) and
+run on R10's GDS as run AS1. Clocks, Gray buses, slew, layer, utilization,
+scan shift, the four-state reset check, the bit-exactness proof and its
+planted faults pass.
 
 The following points are open:
 
@@ -1421,7 +1534,7 @@ The following points are open:
   above Metal5 in its place.
 * The mutants of the gated RTL are caught 26 of 30 over all modules, exactly
   at the bar of 26, and 19 of 20 in control logic, with one more proved
-  equivalent (runs M4 and SO10). The five survivors (6, 15, 27, 29 and 90) are
+  equivalent (runs M4, SO10 and SO16). The five survivors (6, 15, 27, 29 and 90) are
   each caught by a check in the unit bench of their block, which the
   mutants check does not count. Mutants 15 and 27 change nothing at the
   pins in functional mode, which rests on reading the RTL and the kit model.
@@ -1433,13 +1546,24 @@ The following points are open:
 * Every power and IR drop figure is an estimate at the typical corner, on
   activity without cell delays.
 * Antenna rules at the inputs of the bond pads and output pads are not
-  checked, for want of ANTENNAGATEAREA in their LEF.
+  checked by the sign-off command, for want of ANTENNAGATEAREA in their
+  LEF. The own strict antenna check runs the kit's deck on the merged GDS,
+  pad ring included, without credit for diodes that only a higher metal
+  joins (run AS1 on R10's GDS).
+* SCAN_CLK skew is 0.592 ns against 0.6 ns, and the ``u_eb3`` write
+  pointer's Gray spread 0.981 ns against 1.0 ns (run R10). The input
+  ``tdm1_data`` has +0.005 ns of hold in shift at the slow corner (SO16).
+  The registers of ports 0 and 1 are the latest on SCAN_CLK, because no
+  tap-tree net near their clock muxes arrives early enough.
+* The write clock pin of ``u_eb2``'s SRAM reads 166 ps of slew at the
+  typical corner (tree report TM2); sign-off judges register clock pins
+  only.
 * The kit deck's recommended rule Pad.fR (7 um of metal exit from a pad),
   which the sign-off command does not count, marks 843 places at the 65 bond
-  pads on Metal2 to TopMetal2 (run SO10, as in SO9). Each lies where the I/O
+  pads on Metal2 to TopMetal2 (run SO16, as in SO9 and SO10). Each lies where the I/O
   cell's own 3 um pad stub meets a 4 um gap to its body, so no bond pad
   placed against its cell can meet the rule.
-* The logic-cell count (55,222 in run SO10) is above the planned 31,000.
+* The logic-cell count (55,222 in run SO16) is above the planned 31,000.
 * A port readmitted while the lowest-numbered member of its group is not live
   is aligned only if it lies within the skew range of the temporary reference.
   The regroup case of the lowest member with an offset from another group is

@@ -78,3 +78,8 @@ SO14,0418fc4,final,,,,,,,"signoff --only ... --record -j 8 on D5: interrupted by
 CI14,0418fc4,,,,,,,,".ci/run in a fresh clone with an empty HOME: 10 of 10 steps pass, 678 s (make ci 672 s)"
 D6,0418fc4,final,+0.433,0.000,+0.005,0,0,1159410,"make gds in a fresh clone with build/ empty (8/12 threads), 98 min: place.odb SHA-256 0c5dc931...ef13a3 as R9; own clock check: CORE_CLK 3.234 ns, skew 0.516 ns; SCAN_CLK 3.305/0.592; DSD_CLK 1.957/0.268, as D5; final.odb SHA-256 e46218e2...25495b"
 SO15,0418fc4,final,+0.433,0.000,+0.005,,,1159410,"signoff --only design,bench,size,placement,parasitics,corners,slack,clocks,power,goals,constrained,exceptions,sdc,routing,record --record -j 8 on D6 (about 11 min): PARTIAL, every check run passes but routing's tool: row; clocks 25/25, goals 5/5; power_mw 53.778, clock_power_mw 15.856 (estimates); runs/signoff.csv renewed with the figures of release 1.2"
+R10,41a73f1,final,+0.433,0.000,+0.005,0,0,1159410,"release 1.2: one make signoff in a fresh clone with empty build (8/12 threads, sign-off -j 8), 01:51 to 03:58 (2 h 7 min), exit 2 on the strict antenna check alone, which could not run (relative report path in its script, fixed in 2aa6d0f); every other own check passes; every stage database from place.odb to final.odb and the GDS equal D6's; CORE_CLK 3.234 ns, 0.516 ns; SCAN_CLK 3.305, 0.592; DSD_CLK 1.957, 0.268; Gray 0.981 ns worst; runs/r10_release_1_2.rst"
+SO16,41a73f1,final,+0.433,0.000,+0.005,,0,1159410,"whole signoff run inside R10 (-j 8, 3,192 s): SIGNOFF OPEN, 27 pass, record 19/19, goals 5/5, only the two tool: rows open; power_mw 53.778, clock_power_mw 15.856 (goals 58.5 and 20.0); clock-pin slew 122.54 ps; IR 0.079%; mutants 26/30 and 19/20, coverage 99.0%/97.47%, gatesim 24/24"
+TM2,41a73f1,final,,,,,,,"make tree-report on R10's final database and extraction with SO16's activity: 2,477 tree buffers (1,501 buf_4, 676 buf_8, 74 buf_16, 226 buf_1 delay), no dummy loads; clock group 16.15 mW against sign-off's 15.856 (estimate); runs/tm2_r10_tree.txt, runs/r10_core_clk_tree.png"
+PM3,41a73f1,,,,,,,,"make power-groups on R10's build: clock group split 7.982 mW tree cells, 4.204 wires, 2.295 flop pins, 1.304 tree inputs (15.856 mW); CORE_CLK above the gates 12.663 mW, below 2.626 mW"
+AS1,2aa6d0f,final,,,,,,,"make check-antenna-strict with the fixed script on R10's GDS (1,179 s): ANTENNA STRICT PASS, 10 markers over ratio 200 at two points in the core (200.12), none at the pad ring, none over 220; runs/as1_antenna_strict.txt"

@@ -9,87 +9,84 @@ sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
 table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
 two modes, `func` and `shift`.
 
-![Routed chip, run R9](runs/r9_routed.png)
+![Routed chip, run R10](runs/r10_routed.png)
 
-![Placed core shaded by unit, clock gates in black, run R9](runs/r9_place_units.png)
+![CORE_CLK tree of release 1.2 on the placement, buffers shaded by cell size, run TM2](runs/r10_core_clk_tree.png)
+
+![Placed core shaded by unit, clock gates in black, run R9; the placement of release 1.2 is the same](runs/r9_place_units.png)
 
 The design is **not signed off**: only SIGNOFF PASS signs it off. Release
-1.1 keeps the function of release 1.0.1 bit for bit and gates the clock of
-the register groups that load seldom, 57 clock gates in all, on the frozen
-die and core box. It rests on run R9, one `make signoff` in a fresh clone of
-commit 5e5ca93 with `build/` empty, which rebuilt the chip to a filled GDS
-with a seal ring in 58 min and ran the own checks and the whole sign-off
-(run SO10) beside the views, 1 h 55 min in all. Every own check passes. The
-verdict of SO10 is **SIGNOFF FAIL**: 27 checks pass, the electrical and
-routing checks fail only on their two `tool:` rows, and the record check
-fails because `runs/signoff.csv` still held the figures of release 1.0
-(power 90.693 mW recorded against 68.764 mW measured). Run SO11 renewed the
-record from R9's layout with `--record`, and run SO12, the whole sign-off of
-R9's layout from the documents' commit 33730fc with the renewed record, reads
-**SIGNOFF OPEN**: 28 checks pass, record 19 of 19, and only the two `tool:`
-rows are open. Both power goals are
-met (68.764 mW against 81.3 mW, clock 30.736 mW against 31.0 mW,
-estimates). CI (`.ci/run`, empty `HOME`) passes on 6172c27 in 7 min 39 s
-(run CI12) and on 16b3773 in 10 min 33 s beside a sign-off run (run CI13). The figures below come from the runs named beside them,
-recorded in `runs/`.
+1.2 designs the clock trees for power on the placement of release 1.1, with
+the RTL, the chip testbench, the die, the floorplan, the power grid and the
+placed database unchanged. It rests on run R10, one `make signoff` in a
+fresh clone of commit 41a73f1 with `build/` empty, which rebuilt the chip to
+a filled GDS with a seal ring in 73 min and ran the own checks and the
+whole sign-off (run SO16) beside the views, 2 h 7 min in all. Every own check passes but one: the strict antenna check could not run, because its script handed KLayout a relative report path (fixed in commit 2aa6d0f), so `make signoff` exited with an error; the fixed script on R10's GDS (run AS1) passes: 10 markers over the kit's ratio of 200, all at two points in the core 1.7 um apart (ratio 200.12), none at the pad ring and none over the check's 220.
+The verdict of SO16 is **SIGNOFF OPEN**: 27 checks pass, record 19 of 19 and goals 5 of 5 among them, and only the electrical and routing items of the two `tool:` rows are open. Both power goals of
+the release are met: 53.778 mW against 58.5 mW, clock 15.856 mW against
+20.0 mW (estimates), against 68.764 and 30.736 mW in release 1.1. CI
+(`.ci/run`, empty `HOME`) passes on 0418fc4, the flow of the release, in
+11 min 18 s (run CI14). The figures below come from the runs named
+beside them, recorded in `runs/`.
 
 ## Targets and results
 
-Each target of the specification is listed with the measured figure. SO10
-is the sign-off command's reading of the layout of run R9, and R9 the
+Each target of the specification is listed with the measured figure. SO16
+is the sign-off command's reading of the layout of run R10, and R10 the
 project's own scripts' reading of it (`make own-checks`); both come from one
-`make signoff` at commit 5e5ca93. B2 is the bit-exactness proof on the gated
-RTL, M4 the mutants check of its first landing, M2 the load measurement of
-the bench and CI12 the CI run on 6172c27.
+`make signoff` at commit 41a73f1. B2 is the bit-exactness proof on the gated
+RTL, M4 the mutants check of its first landing and M2 the load measurement
+of the bench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass; record fails (figures of release 1.0 recorded); electrical and routing fail only on their `tool:` rows. With the record renewed (SO11), the whole sign-off of the same layout reads **SIGNOFF OPEN**: 28 pass, only the two `tool:` rows open | SO10, SO12 |
-| Power, func workload at 137 MHz, typical corner | goal <= 81.3 mW | 68.764 mW (pads 8.8 mW), estimate | SO10 |
-| Clock power, same workload | goal <= 31.0 mW | 30.736 mW, estimate | SO10 |
-| Bit-exact with release 1.0.1, functional mode | proven | 884 of 884 registers matched, 19,500 of 19,500 points proven; eight planted faults fail | B2, R9 |
-| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.674 ns worst (func, slow, `spi_miso`); engine update +0.767 ns; shift +9.429 ns (slow) | SO10 |
-| Hold, func and shift, all corners | >= 0 ns | +0.081 ns worst (func and shift, fast: `u_eb3` write counter into its SRAM address) | SO10 |
-| Clock-gate enables, setup and hold, func | >= 0 ns | +0.796 ns setup (slow, scheduler slot gate), +0.417 ns hold (fast, engine bank gate) | SO10 |
-| Port budgets against the pin edge | as specified | pass | SO10 |
-| Clock-pin slew, typical corner | <= 150 ps | 118 ps | SO10 |
-| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; worst 1.429 ns, least slack 0.065 ns (a `u_hist` data pin) | R9 |
-| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO10 |
-| Capacitance, fanout, port buffers | within limits | pass | SO10 |
-| Antenna | pass | pass | SO10 |
-| LVS | clean | clean, 25 of 25 items | SO10 |
-| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO10 |
-| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`) | R9 |
-| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | SO10 |
-| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | SO10 |
-| Equivalence, RTL match, crossings, structure | pass | pass | SO10 |
-| Coverage, lines and branches | >= 90% | 99.0% and 97.47% | SO10 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30) and 95.0% (19 of 20, one more proved equivalent) | M4, SO10 |
-| Static IR drop, VDD and VSS | <= 2.5% | 0.121% (1.46 mV), estimate | SO10 |
-| Record of the main figures | within 2% | **fail, 15 of 19**: power_mw, setup_slack_ns, synth_cells and excepted_endpoints moved from the figures recorded for release 1.0 | SO10 |
-| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass (bench run deskew_same), on the RTL and on the synthesized and final netlists | SO10 |
-| CORE_CLK insertion and skew, slow corner with derates | 3.5 ns, 0.6 ns | 2.941 ns, 0.478 ns | R9 |
-| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.631 ns (BCLK0), 0.186 ns (BCLK2) worst | R9 |
-| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.735 ns, 0.230 ns | R9 |
-| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 2.941 ns, 0.478 ns | R9 |
-| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.875 ns worst (output read pointer, slow) | R9 |
-| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.064 ns worst (output read pointer, slow) | R9 |
-| Scan shift through three chains, final netlist | intact | 3,036/3,041/3,030 flops shift intact | R9 |
-| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R9 |
-| Utilization at floorplan | at most 52.5% | 51.10%, 57.83% final without fill | R9 |
-| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | SO10, R9 |
-| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO10 |
-| Turnaround of `make signoff` from a clean checkout | 6 h | 58 min to GDS, then sign-off 56 min beside views and own checks: 1 h 55 min in one call | R9, SO10 |
-| CI, `.ci/run` with its installs | aim 20 min | 7 min 39 s, 10 steps passed, the bit-exactness proof among them (`make ci` 455 s) | CI12 |
-| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO10 |
-| Load | <= 75% | 72.82% | M2, SO10 |
-| Logic cells | planned 31,000 | 55,222 read by sign-off (56,926 in release 1.0.1) | SO10 |
+| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass, record 19 of 19, goals 5 of 5; electrical and routing open only on their `tool:` rows | SO16 |
+| Power, func workload at 137 MHz, typical corner | goal <= 58.5 mW | 53.778 mW (pads 8.841 mW), estimate; 68.764 mW in release 1.1 | SO16 |
+| Clock power, same workload | goal <= 20.0 mW | 15.856 mW, estimate; 30.736 mW in release 1.1 | SO16 |
+| Bit-exact with release 1.0.1, functional mode | proven | 884 of 884 registers matched, 19,500 of 19,500 points proven; eight planted faults fail (own checks of R10) | R10 |
+| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.433 ns worst (func, slow, `spi_miso`); engine update +0.678 ns; shift +9.232 ns (slow) | SO16 |
+| Hold, func and shift, all corners | >= 0 ns | +0.005 ns worst (shift, slow: input `tdm1_data`); func +0.095 ns (fast) | SO16 |
+| Clock-gate enables, setup and hold | >= 0 ns | pass in both modes at every corner; +0.864 ns setup (slow, scheduler slot gate), +0.471 ns hold (fast, engine bank gate) by `make report-gate-paths` | SO16, D6 |
+| Port budgets against the pin edge | as specified | pass | SO16 |
+| Clock-pin slew of the registers, typical corner | <= 150 ps | 122.54 ps; an SRAM clock pin, which the command does not judge, 166 ps (TM2) | SO16 |
+| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; least slack 0.075 ns (slow corner) | R10 |
+| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO16 |
+| Capacitance, fanout, port buffers | within limits | pass | SO16 |
+| Antenna | pass | pass (command); the strict own check on the merged GDS passes: 10 markers over the kit's ratio of 200, all at two points in the core 1.7 um apart (ratio 200.12), none at the pad ring and none over the check's 220 (AS1) | SO16, R10 |
+| LVS | clean | clean, 25 of 25 items | SO16 |
+| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO16 |
+| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`) | R10 |
+| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | SO16 |
+| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | SO16 |
+| Equivalence, RTL match, crossings, structure | pass | pass | SO16 |
+| Coverage, lines and branches | >= 90% | 99.0% and 97.47% | SO16 |
+| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30) and 95.0% (19 of 20, one more proved equivalent) | SO16 |
+| Static IR drop, VDD and VSS | <= 2.5% | 0.079% (0.949 mV) and 0.052% (0.618 mV), estimate | SO16 |
+| Record of the main figures | within 2% | pass, 19 of 19 (record written by SO15 from run D6, the same layout) | SO16 |
+| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass (bench run deskew_same), on the RTL and on the synthesized and final netlists | SO16 |
+| CORE_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.234 ns, 0.516 ns (2.941, 0.478 ns in release 1.1) | R10 |
+| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.864 ns (BCLK0), 0.266 ns (BCLK0) worst | R10 |
+| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.957 ns, 0.268 ns | R10 |
+| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.305 ns, 0.592 ns | R10 |
+| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.981 ns worst (`u_eb3` write pointer, slow), 19 ps inside the limit | R10 |
+| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.109 ns worst (output read pointer, slow) | R10 |
+| Scan shift through three chains, final netlist | intact | 3,036/3,041/3,030 flops shift intact | R10 |
+| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R10 |
+| Utilization at floorplan | at most 52.5% | 51.10%, 55.77% final without fill | R10 |
+| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | SO16, R10 |
+| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO16 |
+| Placed database equal to release 1.1's | equal | SHA-256 `0c5dc931...ef13a3` in R9 and R10 | R10 |
+| Turnaround of `make signoff` from a clean checkout | 6 h | 73 min to GDS, then sign-off 53 min beside views and own checks: 2 h 7 min in one call | R10, SO16 |
+| CI, `.ci/run` with its installs | aim 20 min | 11 min 18 s, 10 steps passed (`make ci` 672 s)  | CI14 |
+| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO16 |
+| Load | <= 75% | 72.82% | M2, SO16 |
+| Logic cells | planned 31,000 | 55,222 read by sign-off (the netlist of release 1.1) | SO16 |
 
 ## Hand-off views
 
 `make views` writes the following into `build/flow/views/` from the routed
 database. They are build outputs and are not committed. The views of release
-1.1 were written by `make views` on the final database of run R9 (within
+1.2 were written by `make views` on the final database of run R10 (within
 `make signoff`, logs `build/flow/logs/views*.log`). `flow/view_digest.py`
 lists each view's size, SHA-256 and a digest without write time in
 `build/flow/reports/view_digests.txt`. The GDS is written with zero time
@@ -97,17 +94,17 @@ stamps and each SPEF with a fixed `*DATE` line, so a rebuild repeats every
 view byte for byte. `make compare-views OLD=folder` compares the views with
 an earlier set and fails on any view that differs beyond its write time. The
 views of release 1.0.1 (run R8) equal those of release 1.0 (run R7). Those of
-release 1.1 differ from both, because the layout changed, and they were not
-compared.
+releases 1.1 and 1.2 differ from the earlier ones, because the layout
+changed, and they were not compared.
 
 | View | File | Made by | Corner or mode | Run |
 |---|---|---|---|---|
-| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R9 |
-| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R9 |
-| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R9 |
-| Netlist | `final.v` | final stage, no supply pins | | R9 |
-| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R9 |
-| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R9 |
+| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R10 |
+| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R10 |
+| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R10 |
+| Netlist | `final.v` | final stage, no supply pins | | R10 |
+| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R10 |
+| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R10 |
 
 ## Tools
 
@@ -151,11 +148,15 @@ chip: insertion delay and skew of every clock (`flow/clock_check.tcl`), spread
 and delay of the ten Gray buses (`flow/gray_check.tcl`), the slew of every pin
 but the board-facing pad nodes in both modes at every corner
 (`flow/slew_check.tcl`), no signal wire above Metal5
-(`flow/top_layer_check.py`), die outline and utilization
+(`flow/top_layer_check.py`), the kit's antenna deck on the merged GDS
+without credit for diodes that only a higher metal joins, pad ring included,
+judged at a ratio of 220 (`flow/antenna_strict.sh`, `flow/antenna_judge.py`,
+about 20 minutes), die outline and utilization
 (`flow/utilization_check.tcl`), scan shift through the three chains and the
 four-state reset check in Icarus (`tests/scan/`), and the bit-exactness proof
 with its planted faults. `make own-demo` shows each
-of the first five failing on a damaged input. `make signoff` rebuilds the
+of the first six failing on a damaged input (the antenna judgement three
+ways). `make signoff` rebuilds the
 chip from the committed files to GDS, then writes the views and runs the
 whole `signoff run signoff/leyburn.toml` in both modes and the own checks
 side by side, and ends with the Pad.fR count of `make pad-exit-report`; it
@@ -221,6 +222,7 @@ after it up to the tag change only the documents and run records.
 
 | Release | Figures of commit | Tag | Clean run and sign-off run |
 |---|---|---|---|
+| 1.2 | 41a73f1 | `v1.2` | R10, SO16 |
 | 1.1 | 5e5ca93 | `v1.1` | R9, SO10 |
 | 1.0.1 | 161249b | `v1.0.1` on ad83e1a | R8, SO9 |
 | 1.0 | b7c6177 | `v1.0` on 75a5da9 | R7, SO8 |
@@ -229,6 +231,133 @@ A release is rebuilt in a fresh clone, in which `git checkout` of the commit
 of its figures is followed by one `make signoff` with `build/` empty. The
 call rebuilds the chip from the committed files, writes the views, and runs
 the own checks and the whole sign-off side by side.
+
+## Release 1.2
+
+Release 1.2 designs the clock trees for power and changes nothing else: the
+RTL is that of release 1.1 (`git diff 5e5ca93 -- rtl/` is empty), the chip
+testbench and its cases stay locked, and the flow up to placement is
+unchanged, so the placed database of the release equals R9's (`place.odb`,
+SHA-256 `0c5dc9312db771aee85077f3ac522892554e2b3b38805d35219709c92eef13a3`
+in both). Its figures come from run R10, one `make signoff` in a fresh clone
+of commit 41a73f1 with `build/` empty, and the sign-off run SO16 inside it.
+
+The goals of the release replace those of release 1.1 in
+`signoff/leyburn.toml`, read by the sign-off power check on the workload run
+at the typical corner. All power figures are estimates, because sign-off's
+power rests on the typical corner and on activity from a simulation without
+cell delays.
+
+| Figure | Goal | 1.1 (SO10) | 1.2 (SO16) |
+|---|---|---|---|
+| `power_mw` | <= 58.5 | 68.764 | 53.778 |
+| `clock_power_mw` | <= 20.0 | 30.736 | 15.856 |
+| Sequential group, mW | | 24.054 | 23.959 |
+| Combinational group, mW | | 2.359 | 2.347 |
+| Macro group, mW | | 2.776 | 2.775 |
+| Pads, mW | | 8.839 | 8.841 |
+
+The clock group splits as follows (`make power-groups`, run PM2 on R9's
+build and run PM3 on R10's).
+
+| Part of the clock group, mW | 1.1 (PM2) | 1.2 (PM3) |
+|---|---|---|
+| Tree cells' own internal power | 20.340 | 7.982 |
+| Wire switching | 4.309 | 4.204 |
+| Flop clock pins | 2.295 | 2.295 |
+| Tree cell input pins | 3.720 | 1.304 |
+| Gate, SRAM and latch clock pins | 0.066 | 0.066 |
+| CORE_CLK above the gates | 24.491 | 12.663 |
+| CORE_CLK below the gates | 5.033 | 2.626 |
+| Clock group | 30.736 | 15.856 |
+
+The trees by part, measured by `make tree-report` on the final database
+with the sign-off extraction and activity (run TM1 on R9, run TM2 on R10;
+estimates), are given below; the specification, section 7.4, gives them by
+level.
+
+| Tree | 1.1 (TM1) | 1.2 (TM2) |
+|---|---|---|
+| Tree buffers, all clocks | 2,297: 2,193 buf_16, 62 buf_8, 42 buf_1 | 2,477: 1,501 buf_4, 676 buf_8, 74 buf_16, 226 buf_1 |
+| CORE_CLK above the gates, tree buffers | 722 buf_16, 22.86 mW | 426 buf_8, 280 buf_4, 12 buf_16, 12.17 mW |
+| CORE_CLK below the gates, tree buffers | 1,267 buf_16, 4.94 mW | 1,029 buf_4, 184 buf_8, 54 buf_16, 2.61 mW |
+| Trunk | 4 buf_16 | 4 buf_16 |
+| Delay buffers (buf_1) | 42, before clock gates | 41 before clock gates, 185 before early branch nets |
+| Dummy loads | 391, 1.44 mW | none |
+| BCLK0-3 tree buffers, each | 42 to 47 buf_16 | 38 to 42 buf_4 and 3 to 7 buf_8, at most one buf_16 |
+| DSD_CLK tree buffers | 14 buf_16, 26 buf_8 leaves | 1 buf_16, 17 buf_8, 22 buf_4, 2 buf_1 |
+| Clock group by the tree report (estimate) | 31.22 mW | 16.15 mW |
+
+Changes since release 1.1:
+
+- **Tree builder** (`flow/cts.tcl`): buf_16 levels, buf_4 leaves with no
+  dummy loads (`-sink_clustering_buffer`, `-dont_use_dummy_load`), the
+  late sinks (SRAM clock pins, lockup latches, clock muxes' test inputs)
+  hung on the built tree before any cell is sized (finding T2).
+- **Tree sizing** (`flow/tree_size.tcl`): clock gates lifted off their
+  leaves, one leaf cell under each branch net sized for its most loaded
+  leaf (finding T1), branch buffers sized by load from buf_4, late branches'
+  leaves raised and early branches delayed against each clock's own mean.
+- **Clock wire values:** the tree stage estimates clock wires at 0.5 ohm/um
+  and 0.17 fF/um, fitted on the extraction of run D1, in place of the
+  platform's 2.49 ohm/um.
+- **ECO hang round** (`flow/eco_hang.tcl`, stage `eco_hang` before the
+  shift round): on the routed extraction, the leaves of a branch net with a
+  register clock pin over 0.185 ns of slew at the slow corner go a size up,
+  and each clock mux's test input hangs again where its registers meet the
+  SCAN_CLK mean.
+- **Tree report** (`make tree-report`, `make tree-demo`): the tree's cells by
+  clock, side of the gates, role and level, leaf arrivals, clock-pin slews,
+  the power of each part, and a picture of the CORE_CLK tree shaded by cell
+  size; `flow/tree_compare.py` sets two reports side by side.
+- **Strict antenna check** (`make check-antenna-strict`, among the own
+  checks): the kit's antenna deck without credit for diodes that only a
+  higher metal joins, on the merged GDS, the pad ring included.
+- **Slack profile** (`make slack-profile`): `flow/slack_profile.tcl` in each
+  binding mode, corner and check, one corner a session.
+
+The CORE_CLK tree of release 1.2 is shown at the top, beside the routed
+chip; that of release 1.1 (run TM1, the same shading: larger cells darker)
+is shown below.
+
+![CORE_CLK tree of release 1.1, run TM1](runs/r9_core_clk_tree.png)
+
+Figures of the release:
+
+- **Verdict:** SIGNOFF OPEN (SO16), 27 checks pass, record 19 of 19 and
+  goals 5 of 5 among them; electrical and routing are open only on their
+  `tool:` rows, as in every earlier release. The design is not signed off,
+  because only SIGNOFF PASS signs it off.
+- **Record:** run SO15 wrote `runs/signoff.csv` from run D6, a `make gds`
+  of the same flow (0418fc4) in a fresh clone, before R10 started. D6 and
+  R10 give the same SHA-256 for every stage database from the placement to
+  the final one and for the GDS, so the record check of the clean run passes
+  in the same call.
+- **Clocks** (own clock check of R10, slow corner with derates): CORE_CLK
+  3.234 ns insertion and 0.516 ns skew (2.941 and 0.478 ns in R9); SCAN_CLK
+  3.305 and 0.592 ns; BCLK0-3 at most 1.864 ns and 0.266 ns; DSD_CLK 1.957
+  and 0.268 ns. Register clock-pin slew 122.54 ps at the typical corner
+  (SO16, 118.08 ps in SO10).
+- **Timing** (SO16): setup +0.433 ns in func (`spi_miso`, +0.674 ns in
+  release 1.1, since the insertion rose by 0.29 ns), +9.232 ns in shift;
+  hold +0.095 ns in func and +0.005 ns in shift (slow corner, input
+  `tdm1_data` against the late SCAN_CLK edge of ports 0 and 1).
+- **Tree stage and routing:** the tree stage took 382 s (500 s in R9); the
+  ECO hang round 374 s; it raised the leaves of one DSD_CLK branch net for
+  clock-pin slew and moved the test inputs of two clock muxes. The hang list
+  with each pin's net is in `runs/r10_release_1_2.rst`.
+- **Trials:** CT1 to CT11 at the tree stage on R9's saved placement
+  (estimates) and the routed runs D1 to D6 chose the rules above
+  (`runs/ct_tree_trials.rst`, rows in `runs/runs.csv`).
+- **Own checks** (R10): clocks, Gray buses (worst spread 0.981 ns on the
+  `u_eb3` write pointer at the slow corner, limit 1.0 ns), slew, top layer,
+  utilization, scan shift, reset check, bit-exactness and its plants and
+  the own demo pass. The strict antenna check failed to run (see the top of
+  this README); run AS1, the fixed script on R10's GDS: `ANTENNA STRICT PASS`: 10 markers in 31 rules over the kit's ratio of 200, all at two points 1.7 um apart in the core near (1,661, 1,249) um with a ratio of 200.12 on Metal3 to TopMetal2, none at the pad ring, none over the check's limit of 220 (1,179 s, `runs/as1_antenna_strict.txt`)..
+- **Slack profile:** `make slack-profile` on R10's final database
+  (`runs/r10_slack_profile.txt`).
+- **Rebuild:** 73 min to GDS and 53 min of sign-off beside the views and own
+  checks, 2 h 7 min in one call (R10), against 1 h 55 min for R9.
 
 ## Release 1.1
 
@@ -455,8 +584,29 @@ records.
 Items that do not pass are listed in `signoff/pending`, one row each with
 its figure and the runs that gave it. Apart from those rows:
 
-- The record check of SO10 fails until `runs/signoff.csv` is renewed for
-  release 1.1 (power_mw, setup_slack_ns, synth_cells, excepted_endpoints).
+- SCAN_CLK skew is 0.592 ns against 0.6 ns (R10), 8 ps of margin. In shift
+  the registers of ports 0 and 1 are the latest, because the test inputs of
+  their clock muxes hang on the nearest tap-tree net in the west corridor,
+  which arrives later than their target; a buffer chain of their own from
+  the tap net was not tried (`runs/ct_tree_trials.rst`, section 5). The
+  same late edge leaves the input `tdm1_data` +0.005 ns of hold in shift at
+  the slow corner (SO16).
+- The Gray spread of the `u_eb3` write pointer is 0.981 ns at the slow
+  corner against 1.0 ns (R10), against 0.875 ns worst in release 1.1: the
+  smaller BCLK3 tree spreads the launch registers' clock. The margin is
+  19 ps, and no change was tried for it.
+- In run R10 the strict antenna check could not run (a relative report path
+  in its script), so that call of `make signoff` exited with an error; the
+  script was fixed in 2aa6d0f and run on R10's GDS by hand (AS1). A clean
+  `make signoff` at 2aa6d0f (run R11) was started after R10; its result is in the run record of R10, section 11.
+- The write clock pin of `u_eb2`'s SRAM, hung on a BCLK2 branch net 289 um
+  from its driver, reads 166 ps of slew at the typical corner (tree report
+  TM2). Sign-off holds register clock pins to 150 ps and does not judge
+  SRAM clock pins; the own slew check holds every pin to its Liberty limit
+  and 1.5 ns.
+- The flow's own timing report of the engine update and SRAM read paths
+  (specification, section 9.6) was not read again for release 1.2; sign-off
+  gives the engine update +0.678 ns (SO16).
 - Five mutants of the gated RTL survive the mutants check (run M4), which
   catches 26 of 30 against a bar of 26, so the margin is none. Survivors 6,
   15, 27, 29 and 90 are each caught by a named unit-bench check (engine reset
@@ -475,7 +625,10 @@ its figure and the runs that gave it. Apart from those rows:
 - Antenna rules at the inputs of the bond pads and of the output pads
   (bondpad_70x70, sg13g2_IOPadOut16mA, sg13g2_IOPadOut4mA) are not checked
   by the sign-off command, for want of ANTENNAGATEAREA in their LEF, as its
-  note says. No other check covers them.
+  note says. The own check `make check-antenna-strict` runs the kit's
+  antenna deck on the merged GDS without credit for diodes that only a
+  higher metal joins, the pad ring included: in run AS1 on R10's GDS it passes, with 10 markers over the kit's ratio of 200 at two points in the core (200.12) and none at the pad ring. It judges the deck's
+  geometry only, and it was not compared with another antenna tool.
 - The scan shift simulation of the final netlist runs without cell delays
   and does not simulate capture. Shift and capture timing rest on the shift
   mode of sign-off.
