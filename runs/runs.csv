@@ -83,3 +83,4 @@ SO16,41a73f1,final,+0.433,0.000,+0.005,,0,1159410,"whole signoff run inside R10 
 TM2,41a73f1,final,,,,,,,"make tree-report on R10's final database and extraction with SO16's activity: 2,477 tree buffers (1,501 buf_4, 676 buf_8, 74 buf_16, 226 buf_1 delay), no dummy loads; clock group 16.15 mW against sign-off's 15.856 (estimate); runs/tm2_r10_tree.txt, runs/r10_core_clk_tree.png"
 PM3,41a73f1,,,,,,,,"make power-groups on R10's build: clock group split 7.982 mW tree cells, 4.204 wires, 2.295 flop pins, 1.304 tree inputs (15.856 mW); CORE_CLK above the gates 12.663 mW, below 2.626 mW"
 AS1,2aa6d0f,final,,,,,,,"make check-antenna-strict with the fixed script on R10's GDS (1,179 s): ANTENNA STRICT PASS, 10 markers over ratio 200 at two points in the core (200.12), none at the pad ring, none over 220; runs/as1_antenna_strict.txt"
+CI15,bce850f,,,,,,,,".ci/run in a fresh clone with an empty HOME, beside run R11: 10 of 10 steps pass, 674 s (make ci 671 s)"

@@ -26,7 +26,8 @@ The verdict of SO16 is **SIGNOFF OPEN**: 27 checks pass, record 19 of 19 and goa
 the release are met: 53.778 mW against 58.5 mW, clock 15.856 mW against
 20.0 mW (estimates), against 68.764 and 30.736 mW in release 1.1. CI
 (`.ci/run`, empty `HOME`) passes on 0418fc4, the flow of the release, in
-11 min 18 s (run CI14). The figures below come from the runs named
+11 min 18 s (run CI14), and on bce850f, the records of the release, in
+11 min 14 s beside run R11 (run CI15). The figures below come from the runs named
 beside them, recorded in `runs/`.
 
 ## Targets and results
@@ -77,7 +78,7 @@ of the bench.
 | Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO16 |
 | Placed database equal to release 1.1's | equal | SHA-256 `0c5dc931...ef13a3` in R9 and R10 | R10 |
 | Turnaround of `make signoff` from a clean checkout | 6 h | 73 min to GDS, then sign-off 53 min beside views and own checks: 2 h 7 min in one call | R10, SO16 |
-| CI, `.ci/run` with its installs | aim 20 min | 11 min 18 s, 10 steps passed (`make ci` 672 s)  | CI14 |
+| CI, `.ci/run` with its installs | aim 20 min | 11 min 18 s, 10 steps passed (`make ci` 672 s); 11 min 14 s on bce850f (`make ci` 671 s) | CI14, CI15 |
 | Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO16 |
 | Load | <= 75% | 72.82% | M2, SO16 |
 | Logic cells | planned 31,000 | 55,222 read by sign-off (the netlist of release 1.1) | SO16 |
