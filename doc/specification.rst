@@ -1517,7 +1517,9 @@ routing        43 port pins on TopMetal2 counted as signal wire     Open, pendin
 Every own check of run R10 passes but the strict antenna check, which could
 not run: its script handed KLayout a relative report path, and the deck
 stopped when it saved the report. The script was fixed (commit 2aa6d0f) and
-run on R10's GDS as run AS1. Clocks, Gray buses, slew, layer, utilization,
+run on R10's GDS as run AS1, and run R11, one ``make signoff`` at 2aa6d0f,
+repeated R10's layout byte for byte with every own check passing and
+sign-off (SO17) reading SIGNOFF OPEN. Clocks, Gray buses, slew, layer, utilization,
 scan shift, the four-state reset check, the bit-exactness proof and its
 planted faults pass.
 

@@ -357,4 +357,12 @@ those of release 1.1.
 
 Run R11 is ``make signoff`` at commit 2aa6d0f, which fixes the strict antenna
 check's script, in a fresh clone with ``build/`` empty, started at 03:58 to
-repeat R10 in one call with every own check able to run.
+repeat R10 in one call with every own check able to run. It ended at 06:22
+(2 h 24 min, slower than R10 beside run AS1 and CI run CI15; GDS at
+83 min) with exit status 0: views, own checks, sign-off and the Pad.fR
+count all passed. Its final database and GDS have R10's SHA-256
+(``e46218e2...25495b``, ``7254aad7...a936a``). The strict antenna check
+read as in AS1 (10 markers, worst ratio 200.12, ``ANTENNA STRICT PASS``),
+and the sign-off run inside it, SO17, reads SIGNOFF OPEN with 27 checks
+passing, record 19 of 19 and goals 5 of 5, ``power_mw`` 53.778, setup
++0.433 ns and hold +0.005 ns, as SO16.

@@ -84,3 +84,5 @@ TM2,41a73f1,final,,,,,,,"make tree-report on R10's final database and extraction
 PM3,41a73f1,,,,,,,,"make power-groups on R10's build: clock group split 7.982 mW tree cells, 4.204 wires, 2.295 flop pins, 1.304 tree inputs (15.856 mW); CORE_CLK above the gates 12.663 mW, below 2.626 mW"
 AS1,2aa6d0f,final,,,,,,,"make check-antenna-strict with the fixed script on R10's GDS (1,179 s): ANTENNA STRICT PASS, 10 markers over ratio 200 at two points in the core (200.12), none at the pad ring, none over 220; runs/as1_antenna_strict.txt"
 CI15,bce850f,,,,,,,,".ci/run in a fresh clone with an empty HOME, beside run R11: 10 of 10 steps pass, 674 s (make ci 671 s)"
+R11,2aa6d0f,final,+0.433,0.000,+0.005,0,0,1159410,"make signoff in a fresh clone with empty build at the fixed antenna script, 03:58 to 06:22 (2 h 24 min, beside AS1 and CI15), exit 0: final.odb and final.gds equal R10's; every own check passes, strict antenna PASS (10 markers, 200.12); runs/r10_release_1_2.rst section 11"
+SO17,2aa6d0f,final,+0.433,0.000,+0.005,,0,1159410,"whole signoff run inside R11 (-j 8): SIGNOFF OPEN, 27 pass, record 19/19, goals 5/5, power_mw 53.778, only the two tool: rows open"

@@ -21,7 +21,7 @@ the RTL, the chip testbench, the die, the floorplan, the power grid and the
 placed database unchanged. It rests on run R10, one `make signoff` in a
 fresh clone of commit 41a73f1 with `build/` empty, which rebuilt the chip to
 a filled GDS with a seal ring in 73 min and ran the own checks and the
-whole sign-off (run SO16) beside the views, 2 h 7 min in all. Every own check passes but one: the strict antenna check could not run, because its script handed KLayout a relative report path (fixed in commit 2aa6d0f), so `make signoff` exited with an error; the fixed script on R10's GDS (run AS1) passes: 10 markers over the kit's ratio of 200, all at two points in the core 1.7 um apart (ratio 200.12), none at the pad ring and none over the check's 220.
+whole sign-off (run SO16) beside the views, 2 h 7 min in all. Every own check passes but one: the strict antenna check could not run, because its script handed KLayout a relative report path (fixed in commit 2aa6d0f), so `make signoff` exited with an error. Run R11, a clean `make signoff` at 2aa6d0f with the fixed script, repeats R10's layout byte for byte and passes in one call with every own check (sign-off SO17: SIGNOFF OPEN, 27 pass). The fixed script on R10's GDS (run AS1) passes: 10 markers over the kit's ratio of 200, all at two points in the core 1.7 um apart (ratio 200.12), none at the pad ring and none over the check's 220.
 The verdict of SO16 is **SIGNOFF OPEN**: 27 checks pass, record 19 of 19 and goals 5 of 5 among them, and only the electrical and routing items of the two `tool:` rows are open. Both power goals of
 the release are met: 53.778 mW against 58.5 mW, clock 15.856 mW against
 20.0 mW (estimates), against 68.764 and 30.736 mW in release 1.1. CI
@@ -223,7 +223,7 @@ after it up to the tag change only the documents and run records.
 
 | Release | Figures of commit | Tag | Clean run and sign-off run |
 |---|---|---|---|
-| 1.2 | 41a73f1 | `v1.2` | R10, SO16 |
+| 1.2 | 41a73f1 | `v1.2` | R10, SO16; R11, SO17 at 2aa6d0f (antenna check script fixed, same layout) |
 | 1.1 | 5e5ca93 | `v1.1` | R9, SO10 |
 | 1.0.1 | 161249b | `v1.0.1` on ad83e1a | R8, SO9 |
 | 1.0 | b7c6177 | `v1.0` on 75a5da9 | R7, SO8 |
@@ -355,6 +355,10 @@ Figures of the release:
   utilization, scan shift, reset check, bit-exactness and its plants and
   the own demo pass. The strict antenna check failed to run (see the top of
   this README); run AS1, the fixed script on R10's GDS: `ANTENNA STRICT PASS`: 10 markers in 31 rules over the kit's ratio of 200, all at two points 1.7 um apart in the core near (1,661, 1,249) um with a ratio of 200.12 on Metal3 to TopMetal2, none at the pad ring, none over the check's limit of 220 (1,179 s, `runs/as1_antenna_strict.txt`)..
+- **Repeat with the fixed script:** run R11, `make signoff` at 2aa6d0f in
+  a fresh clone, gives R10's final database and GDS byte for byte, exits 0
+  with every own check passing, and its sign-off SO17 reads SIGNOFF OPEN
+  (27 pass, record 19/19, goals 5/5), 2 h 24 min in one call.
 - **Slack profile:** `make slack-profile` on R10's final database
   (`runs/r10_slack_profile.txt`).
 - **Rebuild:** 73 min to GDS and 53 min of sign-off beside the views and own
@@ -599,7 +603,7 @@ its figure and the runs that gave it. Apart from those rows:
 - In run R10 the strict antenna check could not run (a relative report path
   in its script), so that call of `make signoff` exited with an error; the
   script was fixed in 2aa6d0f and run on R10's GDS by hand (AS1). A clean
-  `make signoff` at 2aa6d0f (run R11) was started after R10; its result is in the run record of R10, section 11.
+  `make signoff` at 2aa6d0f, run R11 (03:58 to 06:22, 2 h 24 min, beside run AS1 and CI run CI15) repeated R10 in one call with exit status 0: the same SHA-256 for the final database and the GDS, every own check passing (the strict antenna check as in AS1), and SO17 inside it reading SIGNOFF OPEN with 27 checks passing, record 19 of 19 and goals 5 of 5.
 - The write clock pin of `u_eb2`'s SRAM, hung on a BCLK2 branch net 289 um
   from its driver, reads 166 ps of slew at the typical corner (tree report
   TM2). Sign-off holds register clock pins to 150 ps and does not judge
