@@ -101,7 +101,8 @@ module input_scheduler (
     logic [6:0]  write_frames_seen [4];
     logic [6:0]  read_frames [4];
     logic [3:0]  write_event;
-    logic [13:0] since_write [4];
+    logic [3:0]  completion;
+    logic [13:0] since_completion [4];
     logic [13:0] since_frame [4];
 
     for (genvar p = 0; p < 4; p++) begin : g_events
@@ -109,24 +110,59 @@ module input_scheduler (
         assign read_frames[p]  = read_pointer[p][8:2];
         assign write_event[p]  = (write_frames[p] != write_frames_seen[p]);
 
-        // since_write times the frames that reached the buffer and drives the
-        // deskew decision. since_frame also counts dropped frames, because a
-        // port that overflows is still delivering frames and is not lost.
+        // A dropped frame's overflow toggle reaches the core five BCLK periods
+        // before a written frame's pointer would, so the drop is delayed by
+        // 5/128 of the measured frame period. Written and dropped frames then
+        // both count as completions on one time base, and the deskew compares
+        // gaps between completions. since_frame drives the loss time-out from
+        // the undelayed events.
         logic [6:0]  seen;
-        logic [13:0] write_age;
+        logic [13:0] completion_age;
         logic [13:0] frame_age;
+        logic [12:0] period;
+        logic        dropped_last;
+        logic        drop_pending;
+        logic [8:0]  drop_delay;
+        logic [15:0] period_x5;
+        logic        drop_completion;
+
+        assign period_x5       = {1'b0, period, 2'b00} + {3'b000, period};
+        assign drop_completion = drop_pending && (drop_delay == 9'd0);
 
         always_ff @(posedge clk or negedge port_rst_n[p]) begin
             if (!port_rst_n[p]) begin
-                seen      <= '0;
-                write_age <= '0;
-                frame_age <= '0;
+                seen           <= '0;
+                completion_age <= '0;
+                frame_age      <= '0;
+                period         <= '0;
+                dropped_last   <= 1'b0;
+                drop_pending   <= 1'b0;
+                drop_delay     <= '0;
             end else begin
                 seen <= write_frames[p];
+
+                if (overflow_event[p]) begin
+                    drop_pending <= 1'b1;
+                    drop_delay   <= period_x5[15:7];
+                end else if (drop_pending) begin
+                    drop_pending <= (drop_delay != 9'd0);
+                    drop_delay   <= drop_delay - 9'd1;
+                end
+
+                // Frame period from two written frames in a row
+                if (write_event[p] && !dropped_last && !completion_age[13]) begin
+                    period <= completion_age[12:0];
+                end
                 if (write_event[p]) begin
-                    write_age <= '0;
-                end else if (!write_age[13]) begin
-                    write_age <= write_age + 14'd1;
+                    dropped_last <= 1'b0;
+                end else if (drop_completion) begin
+                    dropped_last <= 1'b1;
+                end
+
+                if (completion[p]) begin
+                    completion_age <= '0;
+                end else if (!completion_age[13]) begin
+                    completion_age <= completion_age + 14'd1;
                 end
                 if (write_event[p] || overflow_event[p]) begin
                     frame_age <= '0;
@@ -136,9 +172,10 @@ module input_scheduler (
             end
         end
 
+        assign completion[p]       = write_event[p] || drop_completion;
         assign write_frames_seen[p] = seen;
-        assign since_write[p]       = write_age;
-        assign since_frame[p]       = frame_age;
+        assign since_completion[p] = completion_age;
+        assign since_frame[p]      = frame_age;
     end
 
     // ------------------------------------------------------------------------
@@ -154,6 +191,8 @@ module input_scheduler (
     logic [13:0] pair_lead [4];
     logic [3:0]  realign;
     logic [3:0]  admitted;
+    logic [3:0]  offset_moved;
+    logic [3:0]  pulled_groups;
 
     for (genvar g = 0; g < 4; g++) begin : g_reference_track
         always_ff @(posedge clk or negedge rst_n) begin
@@ -170,61 +209,64 @@ module input_scheduler (
         logic [1:0]  group;
         logic [1:0]  ref_port;
         logic        ref_live;
-        logic        ref_event;
+        logic        ref_completion;
         logic        needs_pair;
-        logic        lower_first;
         logic        timely;
         logic        first_admit;
+        logic        pair_now;
         logic        pair_begin;
         logic        pair_decide;
         logic [6:0]  paired_frame;
         logic        lost_now;
         logic        takeover;
         logic        realign_set;
+        logic [1:0]  wait_port;
 
-        assign group    = group_of[p];
-        assign ref_port = reference_port[group];
-        assign ref_live = reference_live[group] && live[ref_port] && (ref_port != p[1:0]) && !reference_moved[group];
-        assign ref_event = write_event[ref_port];
+        // Pairing follows the lowest live member as it stands, so a port whose
+        // first frame comes a cycle after another's can pair with it at once.
+        assign group          = group_of[p];
+        assign ref_port       = lowest_live[group];
+        assign ref_live       = has_live[group] && (ref_port != p[1:0]);
+        assign ref_completion = completion[ref_port];
 
         assign needs_pair = (!live[p] || realign[p]) && ref_live;
 
-        // Two ports of an empty group can complete a frame in the same cycle.
-        // Only the lower one is admitted first, so the group never holds two
-        // unrelated frame offsets.
-        always_comb begin
-            lower_first = 1'b0;
-            for (int q = 0; q < p; q++) begin
-                if (group_of[q] == group && write_event[q] && !live[q]) begin
-                    lower_first = 1'b1;
-                end
-            end
-        end
-
         // A frame that completes after a long gap may be the rest of a write
         // cut short when the clock stopped, so its timing admits nothing.
-        assign timely      = write_event[p] && !since_write[p][13];
-        assign first_admit = timely && !live[p] && !has_live[group] && !lower_first && !pull_busy;
-        assign pair_begin  = timely && needs_pair;
-        assign pair_decide = pair_waiting[p] && ref_event && !write_event[p] && needs_pair;
+        // Ports of an empty group whose frames complete in one cycle are
+        // admitted together, since their frames pair at a gap of zero. Only a
+        // pull of the port's own group moves the frame count under it.
+        assign timely      = completion[p] && !since_completion[p][13];
+        assign first_admit = timely && write_event[p] && !live[p] && !has_live[group]
+                          && !(pull_busy && pulled_groups[group]);
+        assign pair_now    = timely && needs_pair && ref_completion;
+        assign pair_begin  = timely && needs_pair && !ref_completion;
+        assign pair_decide = pair_waiting[p] && ref_completion && !completion[p] && needs_pair
+                          && (wait_port == ref_port);
 
-        // Pair with the reference frame whose completion is nearest: the one
-        // before the member's frame when that gap is no longer than the gap to
-        // the reference's next frame, else the next one.
-        assign paired_frame = (pair_lead[p] <= since_write[p]) ? write_frames[ref_port] - 7'd1
-                                                               : write_frames[ref_port];
+        // Pair with the reference completion that is nearest: the one before
+        // the member's completion when that gap is no longer than the gap to
+        // the reference's next one, else the next one. A dropped reference
+        // frame adds no frame, so pairing either side of it gives the same
+        // count.
+        assign paired_frame = (pair_decide && write_event[ref_port] && (pair_lead[p] <= since_completion[p]))
+                            ? write_frames[ref_port] - 7'd1
+                            : write_frames[ref_port];
 
         assign lost_now    = live[p] && (since_frame[p] == LOST_CYCLES);
-        assign admitted[p] = !live[p] && (first_admit || pair_decide);
+        assign admitted[p]     = !live[p] && (first_admit || pair_now || pair_decide);
+        assign offset_moved[p] = first_admit || pair_now || pair_decide;
         // A lower port taking over the reference re-pairs every other member
         // against it, because only the lowest member bounds the skew.
-        assign takeover    = reference_moved[group] && (ref_port < reference_seen[group]) && (ref_port != p[1:0]);
+        assign takeover    = reference_moved[group] && (reference_port[group] < reference_seen[group])
+                          && (reference_port[group] != p[1:0]);
         assign realign_set = live[p] && (overflow_event[p] || (overflow_event[ref_port] && ref_live) || takeover);
 
         logic        is_live;
         logic [6:0]  offset;
         logic        waiting;
         logic [13:0] lead;
+        logic [1:0]  lead_port;
         logic        stale;
         logic        lost_pulse;
 
@@ -234,6 +276,7 @@ module input_scheduler (
                 offset     <= '0;
                 waiting    <= 1'b0;
                 lead       <= '0;
+                lead_port  <= '0;
                 stale      <= 1'b0;
                 lost_pulse <= 1'b0;
             end else begin
@@ -245,18 +288,20 @@ module input_scheduler (
                     stale   <= 1'b0;
                 end else if (first_admit) begin
                     is_live <= 1'b1;
+                    waiting <= 1'b0;
                     offset  <= write_frames[p] - LEAD_FRAMES - group_frame[group];
-                end else if (pair_begin) begin
-                    waiting <= 1'b1;
-                    lead    <= ref_event ? 14'd0 : since_write[ref_port];
-                    stale   <= stale || realign_set;
-                end else if (pair_decide) begin
+                end else if (pair_now || pair_decide) begin
                     is_live <= 1'b1;
                     waiting <= 1'b0;
-                    stale   <= 1'b0;
+                    stale   <= realign_set;
                     offset  <= write_frames[p] - paired_frame + frame_offset[ref_port];
+                end else if (pair_begin) begin
+                    waiting   <= 1'b1;
+                    lead      <= since_completion[ref_port];
+                    lead_port <= ref_port;
+                    stale     <= stale || realign_set;
                 end else begin
-                    if (!needs_pair) begin
+                    if (!needs_pair || completion[p] || (lead_port != ref_port)) begin
                         waiting <= 1'b0;
                     end
                     if (realign_set) begin
@@ -270,6 +315,7 @@ module input_scheduler (
         assign frame_offset[p] = offset;
         assign pair_waiting[p] = waiting;
         assign pair_lead[p]    = lead;
+        assign wait_port       = lead_port;
         assign realign[p]      = stale;
         assign lost_event[p]   = lost_pulse;
     end
@@ -281,7 +327,6 @@ module input_scheduler (
     // Steps: 0 takes the request, 1 places each group, 2 classifies each
     // port, 3..6 read words 0..3 (data lands at 5..8), 10 updates pointers.
     logic [3:0] step;
-    logic [3:0] pulled_groups;
     logic [3:0] started_groups;
     logic [6:0] frame_to_pull [4];
     logic [6:0] port_frame [4];
@@ -311,18 +356,40 @@ module input_scheduler (
         end
     end
 
-    // A start places frame 0 on the oldest frame held by the reference, which
-    // has not been read since the port was reset.
+    // A start places frame 0 on the oldest frame that every live member
+    // holds. Each member's oldest frame is taken relative to the reference's,
+    // and a member that leads the reference can push frame 0 one frame on.
+    logic [6:0] oldest_frame [4];
+
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            oldest_frame[p] = read_frames[p] - frame_offset[p];
+        end
+    end
+
     for (genvar g = 0; g < 4; g++) begin : g_group_frame
+        logic [6:0] start_frame;
+        logic [6:0] beyond;
+        logic [6:0] latest;
+
+        always_comb begin
+            latest = '0;
+            for (int p = 0; p < 4; p++) begin
+                beyond = oldest_frame[p] - oldest_frame[reference_port[g]];
+                if (live_members[g][p] && !beyond[6] && (beyond > latest)) begin
+                    latest = beyond;
+                end
+            end
+            start_frame = oldest_frame[reference_port[g]] + latest;
+        end
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 group_frame[g]   <= '0;
                 frame_to_pull[g] <= '0;
             end else begin
                 if (step == 4'd1) begin
-                    frame_to_pull[g] <= (started_groups[g] && reference_live[g])
-                                      ? read_frames[reference_port[g]] - frame_offset[reference_port[g]]
-                                      : group_frame[g];
+                    frame_to_pull[g] <= (started_groups[g] && reference_live[g]) ? start_frame : group_frame[g];
                 end
                 if (step == 4'd10 && pulled_groups[g]) begin
                     group_frame[g] <= frame_to_pull[g] + 7'd1;
@@ -344,14 +411,25 @@ module input_scheduler (
         );
     end
 
+    // A GROUP write moves the frame count that a port is read against.
+    logic regroup;
+
+    assign regroup = (group_of_port != group_held);
+
     for (genvar p = 0; p < 4; p++) begin : g_pull
         logic [6:0] wanted;
         logic [6:0] ahead;
         logic [6:0] held;
+        logic       pulled_live;
+        logic       held_take;
+        logic       held_missing;
 
-        assign wanted = frame_to_pull[group_of[p]] + frame_offset[p];
-        assign ahead  = wanted - read_frames[p];
-        assign held   = write_frames[p] - read_frames[p];
+        assign wanted       = frame_to_pull[group_of[p]] + frame_offset[p];
+        assign ahead        = wanted - read_frames[p];
+        assign held         = write_frames[p] - read_frames[p];
+        assign pulled_live  = pulled_groups[group_of[p]] && live[p];
+        assign held_take    = !ahead[6] && (ahead < held);
+        assign held_missing = !ahead[6] && (ahead >= held);
 
         // A port that is not live drops its oldest frame beyond DISCARD_FRAMES,
         // so a full buffer can never stop the frame events that admit it.
@@ -363,6 +441,20 @@ module input_scheduler (
         logic       underflow;
         logic [6:0] next_read;
 
+        // Once a frame is missing the port is starved, and the gap counts how
+        // far the frame due runs ahead of the newest frame written. Frame
+        // numbers wrap at 128, so only this count tells a frame still to come
+        // from one already passed once the group is 64 frames ahead. The gap
+        // saturates, since a port 255 frames short can fill its buffer before
+        // it catches up and then never gets a frame written again.
+        logic       starved;
+        logic [7:0] gap;
+        logic       gap_up;
+        logic       gap_down;
+
+        assign gap_up   = starved && (step == 4'd10) && pulled_groups[group_of[p]];
+        assign gap_down = starved && write_event[p];
+
         always_ff @(posedge clk or negedge port_rst_n[p]) begin
             if (!port_rst_n[p]) begin
                 frame     <= '0;
@@ -370,13 +462,28 @@ module input_scheduler (
                 missing   <= 1'b0;
                 underflow <= 1'b0;
                 next_read <= '0;
+                starved   <= 1'b0;
+                gap       <= '0;
             end else begin
                 underflow <= (step == 4'd3) && missing;
                 if (step == 4'd2) begin
                     frame   <= wanted;
-                    take    <= pulled_groups[group_of[p]] && live[p] && !ahead[6] && (ahead < held);
-                    missing <= pulled_groups[group_of[p]] && live[p] && !ahead[6] && (ahead >= held);
+                    take    <= pulled_live && !starved && held_take;
+                    missing <= pulled_live && (starved || held_missing);
                 end
+
+                if (!live[p] || offset_moved[p] || regroup || (step == 4'd1 && started_groups[group_of[p]])) begin
+                    starved <= 1'b0;
+                end else if (step == 4'd2 && pulled_live && !starved && held_missing) begin
+                    starved <= 1'b1;
+                    gap     <= {1'b0, ahead - held};
+                end else if (gap_down && !gap_up) begin
+                    starved <= (gap != 8'd0);
+                    gap     <= gap - 8'd1;
+                end else if (gap_up && !gap_down && (gap != 8'hFF)) begin
+                    gap <= gap + 8'd1;
+                end
+
                 // Frames held from before an admission have no known timing, so
                 // reading restarts at the frame that admitted the port.
                 if (step == 4'd10 && take) begin

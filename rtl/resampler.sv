@@ -213,6 +213,7 @@ module resampler (
     logic [3:0]   group_pending;
     logic [3:0]   group_pulled;
     logic [3:0]   group_starting;
+    logic [3:0]   group_stopped;
     logic [2:0]   pair;
     logic [4:0]   tap;
     logic         hist_written;
@@ -289,6 +290,7 @@ module resampler (
             group_pulled   <= 4'd0;
             group_starting <= 4'd0;
             group_running  <= 4'd0;
+            group_stopped  <= 4'd0;
             pull_request   <= 4'd0;
             pull_start     <= 4'd0;
             pair           <= 3'd0;
@@ -313,7 +315,8 @@ module resampler (
                         hist_written <= 1'b0;
                         for (int g = 0; g < 4; g++) begin
                             group_starting[g] <= 1'b0;
-                            if (group_active[g] & ~group_ready[g]) begin
+                            group_stopped[g]  <= 1'b0;
+                            if (group_active[g] & (~group_ready[g] | group_stopped[g])) begin
                                 group_active[g]  <= 1'b0;
                                 group_pending[g] <= 1'b0;
                                 group_running[g] <= 1'b0;
@@ -387,6 +390,15 @@ module resampler (
                     state <= ROUND_IDLE;
                 end
             endcase
+
+            // Rounds stop with the output side, so a group whose ready falls
+            // leaves RUNNING at once and is retired at the next round start.
+            for (int g = 0; g < 4; g++) begin
+                if (group_active[g] & ~group_ready[g]) begin
+                    group_running[g] <= 1'b0;
+                    group_stopped[g] <= 1'b1;
+                end
+            end
         end
     end
 
