@@ -228,8 +228,8 @@ in reset until that clock arrives. While ``rst_n`` is low, ``spi_miso`` is 0
 and the DSD pins are 0, which is the first bit of the silence pattern.
 
 After the release the clear sequencer writes 0 to the history memory and the
-four coefficient banks in 256 core cycles, and STATUS reads 0x0002
-(CLEAR_BUSY) until it ends. Every register then holds its reset value, which
+four coefficient banks in 256 core cycles, and STATUS shows CLEAR_BUSY
+until it ends. Every register then holds its reset value, which
 selects 64x, leaves RUN at 0, puts port p in group p and every group in
 tracker mode. The output side starts while the clear still holds back the
 first round, and the output buffer underruns about 11 times before data

@@ -146,7 +146,10 @@ rate.
 --------------------
 
 A frame is complete when the 24th bit of slot 3 (period 119) has been
-captured, and only complete frames are written to the port's elastic buffer. A
+captured, and only complete frames are written to the port's elastic buffer.
+The frame reaches the buffer, and is seen in the core, after the BCLK rising
+edge that ends period 126; a frame whose BCLK stops before then is written when
+BCLK returns. A
 frame start before period 119 restarts the frame, and the partial frame is
 dropped. A frame start in the padding of slot 3 (periods 120 to 127) keeps the
 completed frame and begins the next one. Bits after the 128th are ignored until
@@ -169,7 +172,8 @@ so a frame is never read while it is being written.
 
 A port is LIVE once, after its reset, its frame offset against its group has
 been fixed, as described in section 9.1. Only a frame that completes within
-8,192 core cycles of the previous one admits or pairs a port. A port stops
+8,192 core cycles of the previous one, written or dropped, or of the port's
+release for its first frame, admits or pairs a port. A port stops
 being LIVE when it is reset, or when neither a frame nor a dropped frame has
 completed for 8,192 core cycles (59.8 us). In that case LOST of the port is set,
 and the port leaves LIVE 8,194 core cycles after the last completion seen in
@@ -342,7 +346,7 @@ Address      Name                  Access    Reset     Content
 Here p is a port (0 to 3) and g a group (0 to 3). Every register is reset by
 ``rst_n`` only, and the soft resets of section 8 leave the register file as it
 is. STATUS reads 0x0002 (CLEAR_BUSY) during the 256-cycle clear that follows
-``rst_n``.
+``rst_n``, and 0x000A once the output buffer has underrun (section 4.2).
 
 6.2 Configuration
 -----------------
@@ -442,8 +446,10 @@ one cycle. CYCLES wraps after 2^32 cycles (31.3 s).
 
 A read of CYCLES_HI, ENGINE_BUSY_HI, RESAMPLER_BUSY_HI or STEP_USED_HI g also
 captures the low half of the same value in one shared capture register. The
-next read of the matching _LO address returns the captured half, until another
-such _HI read or a CLEAR replaces or clears it. The _HI register must be read
+matching _LO address returns the captured half until another _HI register is
+sampled or a CLEAR ends the capture, and every other _LO read returns the live
+half. Each complete read frame samples the next address (section 5.1), so a
+read of the address below a _HI register captures as well. The _HI register must be read
 first, in one burst with the _LO register, to obtain one consistent 32-bit
 value. The load figure of a run is
 100 x max(ENGINE_BUSY, RESAMPLER_BUSY) / CYCLES, read with FREEZE set.
@@ -484,7 +490,8 @@ before the third frame does. TABLE_DATA reads 0 while TABLE_BUSY is 1. The 100
 ns gap between transactions is longer than any fetch, so the first frame after
 a TABLE_ADDR write never meets one. TABLE_ADDR moves only when a third frame
 completes, and a read frame cut short by ``spi_cs_n`` does not count as one of
-the three.
+the three. Reads and writes of TABLE_DATA count their parts separately, and
+each third part moves TABLE_ADDR.
 
 A commit or a fetch is accepted only while all of the following hold:
 
@@ -551,7 +558,8 @@ below.
 *Port p.* The TDM receiver of port p ignores its pins and writes nothing, and
 both pointers of its elastic buffer are held at 0 with their synchronizers. The
 port is not LIVE, and its four channels are fed zeros (without UNDERFLOW) while
-its group runs. If port p was the reference of a running group, the reference
+its group runs. A reset that meets a pull can start the zeros on the port's
+channels one group frame apart. If port p was the reference of a running group, the reference
 passes to the lowest-numbered live member, and the group keeps its alignment.
 If no member stays live, the group stops and its channels carry the silence
 pattern. After release the port is admitted again once its first complete frame
@@ -560,8 +568,10 @@ reference.
 
 *Output side.* Every DSD pin carries the silence pattern from the DSD-side
 counter. The interpolator starts no new word, no word is written to or read
-from the output buffer, and no underrun is counted. Because every port is in reset with the output side, every group
-stops. After release the DSD side waits for 8 words, and the groups start again
+from the output buffer, and no underrun is counted. Because every port is in
+reset with the output side, every group stops, and RUNNING falls and the
+group's channels carry the core silence pattern until the group starts again.
+After release the DSD side waits for 8 words, and the groups start again
 as their reference buffers fill.
 
 *Datapath.* The trackers, scheduler, resampler, interpolator and engines stop
@@ -602,7 +612,9 @@ Reset that ends   Access in its first cycle
 ================  ==============================================================================
 Port p            An FSYNC pulse sampled in the first BCLK period after the port's reset
                   synchronizer releases starts a frame, and the frame is written to the buffer.
-                  It is the first frame of the port, and frame 0 if its group then starts.
+                  It is the first frame of the port. When it is timely (section 3.3), it is
+                  the oldest frame that the port holds, and its group's frame 0 under the
+                  rule of section 9.3.
 Output side       The first word that the engines write is stored, and the DSD side sends the
                   silence pattern until 8 words have arrived. No underrun is counted before then.
 Datapath          A register write takes effect. A table commit or fetch is refused and flagged,
@@ -634,17 +646,24 @@ and one half a frame late present the same FSYNC phase. Admission works as
 follows:
 
 * The first port of a group with no live member is admitted at its first
-  timely frame, with its next read 16 frames behind its newest frame.
-* Any other port is paired at the next frame completion of the reference. Its
-  frame is paired with the reference frame whose completion is nearer, and its
-  offset in frames is fixed once. Admission takes at most one frame period
-  after the port's first timely frame, and one frame more when the first frame
-  after a reset or a loss is not timely.
+  timely frame, with its next read 16 frames behind its newest frame. Ports of
+  such a group whose first timely frames complete in the same core cycle are
+  admitted together.
+* Any other port is paired against the lowest-numbered live member as it
+  stands, at that member's next frame completion, or at once when both
+  complete in the same core cycle. Its frame is paired with the completion
+  that is nearer, and its offset in frames is fixed once. Written and dropped
+  frames both count as completions, a dropped one at the time its write would
+  have been seen in the core. Admission takes at most one frame period after
+  the port's first timely frame, and one frame more when the first frame after
+  a reset or a loss is not timely.
 * When a lower-numbered port becomes the reference, every other live member is
   paired again against it, and it stays LIVE on its old offset until then.
 * An overflow of a live member pairs it again, and an overflow of the
-  reference pairs every member again. Frames around a dropped frame are not
-  guaranteed to be aligned.
+  reference pairs every member again. After an overflow the frames held from
+  before the drop, up to 64, can be read as many frames apart as the members'
+  drops differ, and one of them as zeros without UNDERFLOW, until the group
+  reaches the frames written after the drop.
 
 Frames of all members with the same group frame number are read together, so
 identical input on every member gives identical DSD streams. Offsets do not
@@ -695,19 +714,25 @@ A group starts at a segment boundary once all of the following hold:
 * Its reference is LIVE and its buffer holds at least 16 frames (64 words).
 * In tracker mode, the tracker has its first measurement.
 
-In its first round the group takes frame 0, the oldest frame in the reference
-buffer at the start. After a port reset this is the first frame written after
-the reset. Taps older than frame 0 read as 0. The group's channels carry the
+In its first round the group takes frame 0, the oldest frame that every LIVE
+member holds at the start. After a port reset a member holds frames from the
+first timely frame written after the reset, so frame 0 is the latest of these
+first frames among the members as they are paired (section 9.1). Taps older
+than frame 0 read as 0. The group's channels carry the
 core silence pattern until the first segment boundary after that round, and
 from that segment on each channel's DSD stream follows the model exactly,
 starting from a value of 0.
 
 A running group stops only when none of its members is LIVE, or when RUN is 0
-or the datapath or output side is reset, which holds every port in reset. The
-64-word fill condition gates the start only. A member that is LIVE but whose
-frame is missing when the group pulls gives zeros for that frame and sets
-UNDERFLOW. A member whose frame has already been read past gives zeros without
-an event.
+or the datapath or output side is reset, which holds every port in reset.
+RUNNING falls within three core cycles of the last member leaving LIVE, and
+the group's channels carry the core silence pattern from the next channel
+issued. The 64-word fill condition gates the start only. A member that is LIVE
+but whose frame is missing when the group pulls gives zeros for that frame and
+sets UNDERFLOW, and so on at every pull until the frame due has been written,
+however far the group runs ahead. Its buffer is not read meanwhile, so it can
+fill and set OVERFLOW. A member whose frame has already been read past gives
+zeros without an event.
 
 9.4 Ratio override
 ------------------
@@ -741,7 +766,7 @@ Resampler          Each pair not yet served in the current round is served with 
 Reference          The lowest-numbered live member of each group, one core cycle after the
                    scheduler takes the write. A group whose reference changes drops its
                    tracker window in progress.
-Emptied group      A group left with no live member stops at the next round start.
+Emptied group      A group left with no live member stops as in section 9.3.
 Staying members    A member that is not paired again keeps reading the same frames, so its
                    DSD streams continue unchanged.
 =================  ==========================================================================

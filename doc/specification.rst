@@ -81,7 +81,9 @@ that does not run takes one cycle and produces 0. A round is therefore at most
 
 The round runs as follows. The round start comes 17 cycles after the segment
 boundary, once the interpolator has finished its walk. In the cycle of the
-round start every group's position is updated and a group may start or stop.
+round start every group's position is updated and a group may start or be
+retired. A group whose ``group_ready`` falls leaves RUNNING at once, because
+rounds stop with the output side, and is retired at the next round start.
 The pull request leaves one cycle later, and the scheduler answers 11 cycles
 after the request, once the pulled frames are staged. The pairs start in the
 cycle after the answer, or at once when no group pulls. The last result leaves
@@ -349,7 +351,18 @@ The pull runs in eleven cycles. For each port of a pulling group the scheduler
 compares the wanted frame with the frames held. A held frame is read in four
 cycles (one word per cycle, the sample two cycles after the read enable), a
 missing frame of a live port gives zeros and an underflow, and a port that is
-not live gives zeros without an event. The staged samples then stay unchanged
+not live gives zeros without an event. Frame numbers are 7 bits wide, so once
+a frame is missing the port counts, in 8 saturating bits, how far the frame
+due runs ahead of its newest frame, and stays missing until that count shows
+the frame written. At a start, frame 0 is placed on the latest of the members'
+oldest frames, each taken relative to the reference's.
+
+Pairing times the gaps between completions of the member and of the lowest
+live member. A dropped frame's overflow toggle reaches the core five BCLK
+periods before a written frame's pointer would, so each port measures its
+frame period between two written frames and counts a drop as a completion
+5/128 of that period after its event. The loss time-out still runs from the
+undelayed events. The staged samples then stay unchanged
 until the next pull, because the resampler reads them during the whole round.
 
 The tracker of group g counts core cycles over 16 input frames of the
@@ -1570,8 +1583,10 @@ The following points are open:
   is aligned only if it lies within the skew range of the temporary reference.
   The regroup case of the lowest member with an offset from another group is
   read from the RTL and not run.
-* Frames around a dropped frame of a live member are not guaranteed to be
-  aligned, and the tracker's step moves at every new input window by up to its
+* After an overflow the frames held from before the drop, up to 64, can be
+  read as many frames apart as the members' drops differ, and one of them as
+  zeros without UNDERFLOW, until the group reaches the frames written after
+  the drop. The tracker's step moves at every new input window by up to its
   stated error.
 * Should INTEGRATOR_WIDTH be raised to 32, one clip force flag drives 31 loads
   and must be replicated.
