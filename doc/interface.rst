@@ -660,10 +660,13 @@ follows:
 * When a lower-numbered port becomes the reference, every other live member is
   paired again against it, and it stays LIVE on its old offset until then.
 * An overflow of a live member pairs it again, and an overflow of the
-  reference pairs every member again. After an overflow the frames held from
-  before the drop, up to 64, can be read as many frames apart as the members'
-  drops differ, and one of them as zeros without UNDERFLOW, until the group
-  reaches the frames written after the drop.
+  reference pairs every member again. The member reads the frames that it
+  held before the new pairing on its old offset, and takes the new offset
+  when the group reaches its first frame written after the pairing. There it
+  gives zeros without UNDERFLOW for each frame that it dropped beyond the
+  reference, or skips each frame that the reference dropped beyond it. Frames
+  written between two such pairings before the group reaches the first can be
+  read as many frames apart as the later drops differ.
 
 Frames of all members with the same group frame number are read together, so
 identical input on every member gives identical DSD streams. Offsets do not

@@ -362,7 +362,12 @@ live member. A dropped frame's overflow toggle reaches the core five BCLK
 periods before a written frame's pointer would, so each port measures its
 frame period between two written frames and counts a drop as a completion
 5/128 of that period after its event. The loss time-out still runs from the
-undelayed events. The staged samples then stay unchanged
+undelayed events. A live member paired again after a drop keeps a second
+offset for the frames that it already holds, and moves to the new one when the
+group reaches the first frame written after the pairing. The member is then
+read at every pull until that frame, so a member that has dropped more than the
+reference holds less and drops less at its next checks. A pairing after a
+takeover corrects every held frame and moves at once. The staged samples then stay unchanged
 until the next pull, because the resampler reads them during the whole round.
 
 The tracker of group g counts core cycles over 16 input frames of the
@@ -1583,10 +1588,9 @@ The following points are open:
   is aligned only if it lies within the skew range of the temporary reference.
   The regroup case of the lowest member with an offset from another group is
   read from the RTL and not run.
-* After an overflow the frames held from before the drop, up to 64, can be
-  read as many frames apart as the members' drops differ, and one of them as
-  zeros without UNDERFLOW, until the group reaches the frames written after
-  the drop. The tracker's step moves at every new input window by up to its
-  stated error.
+* After an overflow, frames written between two pairings of a member before
+  the group reaches the first can be read as many frames apart as the later
+  drops differ (Interface, section 9.1). The tracker's step moves at every
+  new input window by up to its stated error.
 * Should INTEGRATOR_WIDTH be raised to 32, one clip force flag drives 31 loads
   and must be replicated.

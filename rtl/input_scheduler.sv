@@ -187,12 +187,17 @@ module input_scheduler (
     logic [1:0]  reference_seen [4];
     logic [3:0]  reference_moved;
     logic [6:0]  frame_offset [4];
+    logic [6:0]  read_offset [4];
+    logic [3:0]  offset_switch;
     logic [3:0]  pair_waiting;
     logic [13:0] pair_lead [4];
     logic [3:0]  realign;
     logic [3:0]  admitted;
     logic [3:0]  offset_moved;
+    logic [3:0]  admit_back;
     logic [3:0]  pulled_groups;
+    logic [3:0]  step;
+    logic [6:0]  frame_to_pull [4];
 
     for (genvar g = 0; g < 4; g++) begin : g_reference_track
         always_ff @(posedge clk or negedge rst_n) begin
@@ -220,6 +225,7 @@ module input_scheduler (
         logic        lost_now;
         logic        takeover;
         logic        realign_set;
+        logic        drop_set;
         logic [1:0]  wait_port;
 
         // Pairing follows the lowest live member as it stands, so a port whose
@@ -246,24 +252,37 @@ module input_scheduler (
 
         // Pair with the reference completion that is nearest: the one before
         // the member's completion when that gap is no longer than the gap to
-        // the reference's next one, else the next one. A dropped reference
-        // frame adds no frame, so pairing either side of it gives the same
-        // count.
-        assign paired_frame = (pair_decide && write_event[ref_port] && (pair_lead[p] <= since_completion[p]))
+        // the reference's next one, else the next one. The count is taken so
+        // that the frames written after the pairing line up, so a dropped
+        // reference frame at the decision moves the member's offset.
+        assign paired_frame = (pair_decide && (pair_lead[p] <= since_completion[p]))
                             ? write_frames[ref_port] - 7'd1
                             : write_frames[ref_port];
 
         assign lost_now    = live[p] && (since_frame[p] == LOST_CYCLES);
         assign admitted[p]     = !live[p] && (first_admit || pair_now || pair_decide);
-        assign offset_moved[p] = first_admit || pair_now || pair_decide;
+        assign admit_back[p]   = pair_now && pair_waiting[p];
+        assign offset_moved[p] = !live[p] && (first_admit || pair_now || pair_decide);
         // A lower port taking over the reference re-pairs every other member
         // against it, because only the lowest member bounds the skew.
         assign takeover    = reference_moved[group] && (reference_port[group] < reference_seen[group])
                           && (reference_port[group] != p[1:0]);
-        assign realign_set = live[p] && (overflow_event[p] || (overflow_event[ref_port] && ref_live) || takeover);
+        assign drop_set    = live[p] && (overflow_event[p] || (overflow_event[ref_port] && ref_live));
+        assign realign_set = drop_set || (live[p] && takeover);
 
+        // A live member paired again after a drop keeps reading the frames it
+        // already holds on its old offset, and takes the new one when the
+        // group reaches the first frame written after the pairing. Moving at
+        // once would read one held frame early and skip a read, which keeps a
+        // member that drops more than the reference dropping more. A pairing
+        // after a takeover corrects every held frame, so it moves at once.
         logic        is_live;
         logic [6:0]  offset;
+        logic [6:0]  held_offset;
+        logic [6:0]  switch_frame;
+        logic        switching;
+        logic        dropped;
+        logic [6:0]  reach;
         logic        waiting;
         logic [13:0] lead;
         logic [1:0]  lead_port;
@@ -272,34 +291,56 @@ module input_scheduler (
 
         always_ff @(posedge clk or negedge port_rst_n[p]) begin
             if (!port_rst_n[p]) begin
-                is_live    <= 1'b0;
-                offset     <= '0;
-                waiting    <= 1'b0;
-                lead       <= '0;
-                lead_port  <= '0;
-                stale      <= 1'b0;
-                lost_pulse <= 1'b0;
+                is_live      <= 1'b0;
+                offset       <= '0;
+                held_offset  <= '0;
+                switch_frame <= '0;
+                switching    <= 1'b0;
+                dropped      <= 1'b0;
+                waiting      <= 1'b0;
+                lead         <= '0;
+                lead_port    <= '0;
+                stale        <= 1'b0;
+                lost_pulse   <= 1'b0;
             end else begin
                 lost_pulse <= lost_now;
 
+                if (offset_switch[p]) begin
+                    held_offset <= offset;
+                    switching   <= 1'b0;
+                end
+
                 if (lost_now) begin
-                    is_live <= 1'b0;
-                    waiting <= 1'b0;
-                    stale   <= 1'b0;
+                    is_live   <= 1'b0;
+                    waiting   <= 1'b0;
+                    stale     <= 1'b0;
+                    dropped   <= 1'b0;
+                    switching <= 1'b0;
                 end else if (first_admit) begin
-                    is_live <= 1'b1;
-                    waiting <= 1'b0;
-                    offset  <= write_frames[p] - LEAD_FRAMES - group_frame[group];
+                    is_live     <= 1'b1;
+                    waiting     <= 1'b0;
+                    offset      <= write_frames[p] - LEAD_FRAMES - group_frame[group];
+                    held_offset <= write_frames[p] - LEAD_FRAMES - group_frame[group];
+                    switching   <= 1'b0;
                 end else if (pair_now || pair_decide) begin
                     is_live <= 1'b1;
                     waiting <= 1'b0;
                     stale   <= realign_set;
+                    dropped <= drop_set;
                     offset  <= write_frames[p] - paired_frame + frame_offset[ref_port];
+                    if (!live[p] || !dropped) begin
+                        held_offset <= write_frames[p] - paired_frame + frame_offset[ref_port];
+                        switching   <= 1'b0;
+                    end else if (!switching || offset_switch[p]) begin
+                        switch_frame <= write_frames[p];
+                        switching    <= 1'b1;
+                    end
                 end else if (pair_begin) begin
                     waiting   <= 1'b1;
                     lead      <= since_completion[ref_port];
                     lead_port <= ref_port;
                     stale     <= stale || realign_set;
+                    dropped   <= dropped || drop_set;
                 end else begin
                     if (!needs_pair || completion[p] || (lead_port != ref_port)) begin
                         waiting <= 1'b0;
@@ -307,12 +348,19 @@ module input_scheduler (
                     if (realign_set) begin
                         stale <= 1'b1;
                     end
+                    if (drop_set) begin
+                        dropped <= 1'b1;
+                    end
                 end
             end
         end
 
+        assign reach            = frame_to_pull[group] + held_offset - switch_frame;
+        assign offset_switch[p] = switching && (step == 4'd2) && pulled_groups[group] && !reach[6];
+
         assign live[p]         = is_live;
         assign frame_offset[p] = offset;
+        assign read_offset[p]  = offset_switch[p] ? offset : held_offset;
         assign pair_waiting[p] = waiting;
         assign pair_lead[p]    = lead;
         assign wait_port       = lead_port;
@@ -326,9 +374,7 @@ module input_scheduler (
 
     // Steps: 0 takes the request, 1 places each group, 2 classifies each
     // port, 3..6 read words 0..3 (data lands at 5..8), 10 updates pointers.
-    logic [3:0] step;
     logic [3:0] started_groups;
-    logic [6:0] frame_to_pull [4];
     logic [6:0] port_frame [4];
     logic [3:0] port_take;
 
@@ -363,7 +409,7 @@ module input_scheduler (
 
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            oldest_frame[p] = read_frames[p] - frame_offset[p];
+            oldest_frame[p] = read_frames[p] - read_offset[p];
         end
     end
 
@@ -424,7 +470,7 @@ module input_scheduler (
         logic       held_take;
         logic       held_missing;
 
-        assign wanted       = frame_to_pull[group_of[p]] + frame_offset[p];
+        assign wanted       = frame_to_pull[group_of[p]] + read_offset[p];
         assign ahead        = wanted - read_frames[p];
         assign held         = write_frames[p] - read_frames[p];
         assign pulled_live  = pulled_groups[group_of[p]] && live[p];
@@ -472,7 +518,8 @@ module input_scheduler (
                     missing <= pulled_live && (starved || held_missing);
                 end
 
-                if (!live[p] || offset_moved[p] || regroup || (step == 4'd1 && started_groups[group_of[p]])) begin
+                if (!live[p] || offset_moved[p] || offset_switch[p] || regroup
+                    || (step == 4'd1 && started_groups[group_of[p]])) begin
                     starved <= 1'b0;
                 end else if (step == 4'd2 && pulled_live && !starved && held_missing) begin
                     starved <= 1'b1;
@@ -485,11 +532,14 @@ module input_scheduler (
                 end
 
                 // Frames held from before an admission have no known timing, so
-                // reading restarts at the frame that admitted the port.
+                // reading restarts at the frame that admitted the port. A port
+                // that was waiting when its frame met the reference's in one
+                // cycle keeps the frame it was waiting with, which pairs at
+                // the same offset.
                 if (step == 4'd10 && take) begin
                     next_read <= frame + 7'd1;
                 end else if (admitted[p]) begin
-                    next_read <= write_frames[p] - 7'd1;
+                    next_read <= write_frames[p] - (admit_back[p] ? 7'd2 : 7'd1);
                 end else if (step == 4'd0 && !live[p] && held >= DISCARD_FRAMES) begin
                     next_read <= next_read + 7'd1;
                 end

@@ -20,6 +20,9 @@ module input_unit_tb;
     int          errors;
     int          trim_value;
     logic        start_allowed;
+    logic [3:0]  port_enable = 4'hF;
+    logic        override_mode;
+    logic [31:0] fixed_step;
 
     initial begin
         if (!$value$plusargs("test=%s", test)) begin
@@ -30,6 +33,8 @@ module input_unit_tb;
         bclk_phase    = '{3.1, 11.7, 23.9, 35.3};
         lead_bits     = '{0, 63, -63, 20};
         start_allowed = 1'b1;
+        override_mode = 1'b0;
+        fixed_step    = 32'h8000_0000;
         trim_value    = 0;
         errors        = 0;
         case (test)
@@ -50,6 +55,58 @@ module input_unit_tb;
                 bclk_period = 1.0e9 / (48000.0 * 128.0) * (1.0 - 80.0e-6);
                 segment_ns  = 1.0e9 / (8.0 * 44100.0);
             end
+            "start_lead": begin
+                override_mode = 1'b1;
+                segment_ns    = 1.0e9 / (8.0 * 48000.0);
+                lead_bits     = '{0, 40, 0, 0};
+                bclk_phase    = '{3.1, 11.7, 3.1, 3.1};
+                port_enable   = 4'h0;
+            end
+            "pair_same", "pair_four": begin
+                override_mode = 1'b1;
+                segment_ns    = 1.0e9 / (8.0 * 48000.0);
+                lead_bits     = '{0, 0, 0, 0};
+                bclk_phase    = '{3.1, 3.1, 3.1, 3.1};
+                port_enable   = 4'h0;
+            end
+            "pair_lag": begin
+                override_mode = 1'b1;
+                segment_ns    = 1.0e9 / (8.0 * 48000.0);
+                lead_bits     = '{0, 0, 0, 0};
+                bclk_phase    = '{3.1, 4.6, 3.1, 3.1};
+                port_enable   = 4'h0;
+            end
+            "pair_lead": begin
+                override_mode = 1'b1;
+                bclk_period   = 1.0e9 / (176400.0 * 128.0);
+                segment_ns    = 1.0e9 / (8.0 * 44100.0);
+                lead_bits     = '{0, 0, 0, 0};
+                bclk_phase    = '{7.1, 3.1, 3.1, 3.1};
+                port_enable   = 4'h0;
+            end
+            "underflow_far": begin
+                override_mode = 1'b1;
+                fixed_step    = 32'hA000_0000;
+                segment_ns    = 1.0e9 / (8.0 * 48000.0);
+                lead_bits     = '{0, 0, 0, 0};
+                port_enable   = 4'h1;
+            end
+            "drop_stall": begin
+                override_mode = 1'b1;
+                fixed_step    = 32'h8666_6666;
+                segment_ns    = 1.0e9 / (8.0 * 48000.0);
+                lead_bits     = '{0, -23, 0, 0};
+                port_enable   = 4'h0;
+            end
+            // The output clock runs 1% slow, so that the pulls sweep every
+            // phase of the frames, and the step is 0.75 of the true ratio.
+            "drop_slow": begin
+                override_mode = 1'b1;
+                segment_ns    = 1.01e9 / (8.0 * 48000.0);
+                fixed_step    = 32'(longint'(0.75 * segment_ns / (128.0 * bclk_period) * 4294967296.0));
+                lead_bits     = '{0, 42, 0, 0};
+                port_enable   = 4'h0;
+            end
             default: ;
         endcase
     end
@@ -62,7 +119,6 @@ module input_unit_tb;
     always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
 
     logic       rst_n = 1'b0;
-    logic [3:0] port_enable = 4'hF;
     logic [3:0] bclk_run = 4'hF;
     logic [3:0] bclk_raw;
     logic [3:0] bclk_gated;
@@ -75,18 +131,32 @@ module input_unit_tb;
         return {1'b1, port[1:0], slot[1:0], frame[18:0]};
     endfunction
 
-    for (genvar p = 0; p < 4; p++) begin : g_source
-        int position;
+    // A port's lead and phase can be moved while it is held in reset.
+    int  source_position [4];
+    real phase_shift [4];
 
+    task automatic set_lead(int port, int bits);
+        source_position[port] = source_position[port] + bits - lead_bits[port];
+        lead_bits[port]       = bits;
+    endtask
+
+    task automatic set_phase(int port, real phase);
+        phase_shift[port] = phase - bclk_phase[port];
+        bclk_phase[port]  = phase;
+    endtask
+
+    for (genvar p = 0; p < 4; p++) begin : g_source
         initial begin
-            bclk_raw[p] = 1'b0;
-            fsync[p]    = 1'b0;
-            data[p]     = 1'b0;
-            position    = 8 * 128 + lead_bits[p] - 1;
+            bclk_raw[p]        = 1'b0;
+            fsync[p]           = 1'b0;
+            data[p]            = 1'b0;
+            phase_shift[p]     = 0.0;
+            source_position[p] = 8 * 128 + lead_bits[p] - 1;
             #(bclk_phase[p] + 0.01);
             forever begin
-                #(bclk_period / 2.0);
-                bclk_raw[p] = ~bclk_raw[p];
+                #(bclk_period / 2.0 + phase_shift[p]);
+                phase_shift[p] = 0.0;
+                bclk_raw[p]    = ~bclk_raw[p];
             end
         end
 
@@ -96,11 +166,11 @@ module input_unit_tb;
             int slot;
             int bit_in_slot;
             logic [23:0] word;
-            position     = position + 1;
-            bit_in_frame = position % 128;
+            source_position[p] = source_position[p] + 1;
+            bit_in_frame = source_position[p] % 128;
             slot         = bit_in_frame / 32;
             bit_in_slot  = bit_in_frame % 32;
-            word         = sample_of(p, slot, position / 128);
+            word         = sample_of(p, slot, source_position[p] / 128);
             #1;
             fsync[p] = (bit_in_frame == 0);
             data[p]  = (bit_in_slot < 24) ? word[23 - bit_in_slot] : 1'b0;
@@ -245,8 +315,8 @@ module input_unit_tb;
         .output_frame_event (output_frame_event),
         .reference_fill     (reference_fill[0]),
         .frac_top           (frac[31:30]),
-        .override           (1'b0),
-        .step_override      (32'd0),
+        .override           (override_mode),
+        .step_override      (fixed_step),
         .trim               (16'(trim_value)),
         .valid              (tracker_valid[0]),
         .step_used          (step_used)
@@ -258,10 +328,13 @@ module input_unit_tb;
     // Resampler stand-in
     // ------------------------------------------------------------------------
 
+    // A stall stands for a DSD_CLK stop, in which no round starts. Each
+    // sequence that ends a stall sets the first segment boundary after it.
     real  next_segment;
     int   segment_count;
     logic running;
     logic pull_pending;
+    logic stalled = 1'b0;
     logic [32:0] advanced;
 
     initial next_segment = 1000.0;
@@ -281,7 +354,7 @@ module input_unit_tb;
             if (pull_done) begin
                 pull_pending <= 1'b0;
             end
-            if ($realtime >= next_segment) begin
+            if (!stalled && $realtime >= next_segment) begin
                 next_segment  = next_segment + segment_ns;
                 segment_count <= segment_count + 1;
                 if (segment_count % 8 == 7) begin
@@ -318,9 +391,12 @@ module input_unit_tb;
         end
     endtask
 
-    // First frame written after each port reset
+    // First frame written after each port reset, and frames dropped
     int   first_frame [4];
     logic first_seen [4];
+    int   newest_frame [4];
+    int   last_drop_frame [4];
+    int   drops [4];
     int   overflows [4];
     int   underflows [4];
     int   losts [4];
@@ -334,10 +410,15 @@ module input_unit_tb;
             if (!write_rst_n[p]) begin
                 first_seen[p] <= 1'b0;
             end else if (frame_valid[p]) begin
-                frames_sent[p] <= frames_sent[p] + 1;
+                frames_sent[p]  <= frames_sent[p] + 1;
+                newest_frame[p] <= int'(frame_samples[p][18:0]);
                 if (!first_seen[p]) begin
                     first_seen[p]  <= 1'b1;
                     first_frame[p] <= int'(frame_samples[p][18:0]);
+                end
+                if (g_port[p].u_eb.used_words > 9'd252) begin
+                    drops[p]           <= drops[p] + 1;
+                    last_drop_frame[p] <= int'(frame_samples[p][18:0]);
                 end
             end
         end
@@ -349,41 +430,102 @@ module input_unit_tb;
         end
     end
 
-    initial begin
+    task automatic clear_counts();
         for (int p = 0; p < 4; p++) begin
-            frames_sent[p] = 0;
-            overflows[p]   = 0;
-            underflows[p]  = 0;
-            losts[p]       = 0;
+            frames_sent[p]     = 0;
+            overflows[p]       = 0;
+            underflows[p]      = 0;
+            losts[p]           = 0;
+            drops[p]           = 0;
+            last_drop_frame[p] = -1000;
+            newest_frame[p]    = -1;
+        end
+    endtask
+
+    initial clear_counts();
+
+    // Core cycles of each port's first frame and of its admission
+    longint core_cycle = 0;
+    longint first_event_cycle [4];
+    longint live_cycle [4];
+
+    always @(posedge core_clk) begin
+        core_cycle <= core_cycle + 1;
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_admission
+        always @(posedge core_clk) begin
+            if (!port_rst_n[p]) begin
+                first_event_cycle[p] <= -1;
+                live_cycle[p]        <= -1;
+            end else begin
+                if (first_event_cycle[p] < 0 && write_pointer[p][8:2] != 7'd0) begin
+                    first_event_cycle[p] <= core_cycle;
+                end
+                if (live_cycle[p] < 0 && live[p]) begin
+                    live_cycle[p] <= core_cycle;
+                end
+            end
         end
     end
 
     // Pulled frames: whole, in order and aligned across the group
     int   pulls;
     int   expected_frame;
+    int   start_frame;
+    int   start_pull;
     logic check_alignment;
     int   last_port_frame [4];
     int   delivered [4];
     logic [3:0] live_at_request;
     logic [3:0] underflow_in_pull;
+    logic       start_in_pull;
     logic [3:0] allow_missing;
+    logic [3:0] missing_flagged;
+
+    // Members compared with port 0 in every pull where both deliver data.
+    // Frames written three or more frames after the newest drop of either
+    // port must match, and drift_limit bounds every other difference.
+    logic [3:0] compared;
+    int         drift_limit;
+    int         paired_checks;
+    int         silent_unflagged;
+    int         wrong_frames;
+    int         member_silent;
 
     initial begin
-        pulls           = 0;
-        check_alignment = 1'b1;
-        allow_missing   = 4'b0000;
+        pulls            = 0;
+        start_pull       = -1;
+        start_frame      = -1;
+        check_alignment  = 1'b1;
+        allow_missing    = 4'b0000;
+        missing_flagged  = 4'b0000;
+        compared         = 4'b0000;
+        drift_limit      = -1;
+        paired_checks    = 0;
+        silent_unflagged = 0;
+        wrong_frames     = 0;
+        member_silent    = 0;
         for (int p = 0; p < 4; p++) begin
             last_port_frame[p] = -1;
             delivered[p]       = 0;
         end
     end
 
+    // Frame 0 is the oldest frame that every live member holds at the start.
     always @(posedge core_clk) begin
         if (pull_request[0]) begin
             live_at_request   <= live;
             underflow_in_pull <= 4'b0000;
+            start_in_pull     <= pull_start[0];
             if (pull_start[0]) begin
-                expected_frame = first_frame[reference[0]];
+                expected_frame = -1;
+                for (int p = 0; p < 4; p++) begin
+                    if (live[p] && first_frame[p] > expected_frame) begin
+                        expected_frame = first_frame[p];
+                    end
+                end
+                start_frame = expected_frame;
             end
         end
         if (|underflow_event) begin
@@ -397,6 +539,9 @@ module input_unit_tb;
     task automatic check_pull();
         int frame_of_port [4];
         pulls = pulls + 1;
+        if (start_in_pull) begin
+            start_pull = pulls;
+        end
         for (int p = 0; p < 4; p++) begin
             logic [23:0] word;
             frame_of_port[p] = -1;
@@ -426,19 +571,59 @@ module input_unit_tb;
                     report_error($sformatf("port %0d frame %0d after %0d", p, frame_of_port[p], last_port_frame[p]));
                 end
                 if (check_alignment && frame_of_port[p] != expected_frame) begin
+                    wrong_frames = wrong_frames + 1;
                     report_error($sformatf("pull %0d port %0d frame %0d, group frame %0d",
                                            pulls, p, frame_of_port[p], expected_frame));
                 end
+                if (missing_flagged[p] && underflow_in_pull[p]) begin
+                    report_error($sformatf("pull %0d port %0d underflow with frame %0d delivered",
+                                           pulls, p, frame_of_port[p]));
+                end
                 last_port_frame[p] = frame_of_port[p];
                 delivered[p]       = delivered[p] + 1;
-            end else if (live_at_request[p] && delivered[p] > 0 && !allow_missing[p]) begin
+            end else if (live_at_request[p] && start_in_pull && !allow_missing[p]) begin
+                report_error($sformatf("pull %0d port %0d live but silent at the start, frame 0 is %0d",
+                                       pulls, p, expected_frame));
+            end else if (live_at_request[p] && missing_flagged[p] && !underflow_in_pull[p]) begin
+                silent_unflagged = silent_unflagged + 1;
+                report_error($sformatf("pull %0d port %0d live and silent without underflow, group frame %0d, newest frame received %0d",
+                                       pulls, p, expected_frame, newest_frame[p]));
+            end else if (live_at_request[p] && delivered[p] > 0 && !allow_missing[p] && !missing_flagged[p]) begin
                 report_error($sformatf("pull %0d port %0d live but silent", pulls, p));
             end
-            if (underflow_in_pull[p] && !allow_missing[p]) begin
+            if (underflow_in_pull[p] && !allow_missing[p] && !missing_flagged[p]) begin
                 report_error($sformatf("pull %0d port %0d underflow", pulls, p));
             end
         end
+        for (int p = 1; p < 4; p++) begin
+            if (compared[p] && frame_of_port[0] != -1) begin
+                if (frame_of_port[p] == -1) begin
+                    member_silent = member_silent + 1;
+                end else begin
+                    check_pair(p, frame_of_port[0], frame_of_port[p]);
+                end
+            end
+        end
         expected_frame = expected_frame + 1;
+    endtask
+
+    task automatic check_pair(int p, int reference_frame, int member_frame);
+        int newest_drop;
+        int oldest_read;
+        newest_drop = (last_drop_frame[0] > last_drop_frame[p]) ? last_drop_frame[0] : last_drop_frame[p];
+        oldest_read = (reference_frame < member_frame) ? reference_frame : member_frame;
+        if (oldest_read > newest_drop + 2) begin
+            paired_checks = paired_checks + 1;
+            if (member_frame != reference_frame) begin
+                report_error($sformatf("pull %0d port 0 frame %0d, port %0d frame %0d, newest drops %0d and %0d",
+                                       pulls, reference_frame, p, member_frame, last_drop_frame[0], last_drop_frame[p]));
+            end
+        end
+        if (drift_limit >= 0 && (member_frame - reference_frame > drift_limit
+                                 || reference_frame - member_frame > drift_limit)) begin
+            report_error($sformatf("pull %0d port 0 frame %0d, port %0d frame %0d, more than %0d apart",
+                                   pulls, reference_frame, p, member_frame, drift_limit));
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -475,12 +660,10 @@ module input_unit_tb;
     endtask
 
     // Core cycle of the last frame completion on port 0
-    longint     core_cycle = 0;
     longint     last_frame_cycle = 0;
     logic [6:0] frames_seen_0 = '0;
 
     always @(posedge core_clk) begin
-        core_cycle <= core_cycle + 1;
         frames_seen_0 <= write_pointer[0][8:2];
         if (write_pointer[0][8:2] != frames_seen_0) begin
             last_frame_cycle <= core_cycle;
@@ -717,6 +900,354 @@ module input_unit_tb;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Releases, starts and pairing
+    // ------------------------------------------------------------------------
+
+    task automatic reset_all();
+        rst_n       = 1'b0;
+        port_enable = 4'h0;
+        stalled     = 1'b0;
+        #200;
+        clear_counts();
+        start_pull  = -1;
+        start_frame = -1;
+        for (int p = 0; p < 4; p++) begin
+            last_port_frame[p] = -1;
+            delivered[p]       = 0;
+        end
+        rst_n        = 1'b1;
+        next_segment = $realtime + segment_ns;
+    endtask
+
+    task automatic wait_frames(int count);
+        repeat (count) @(posedge fsync[0]);
+    endtask
+
+    task automatic wait_start(string where);
+        int waited;
+        waited = 0;
+        while (start_pull < 0 && waited < 40) begin
+            wait_frames(1);
+            waited = waited + 1;
+        end
+        if (start_pull < 0) begin
+            report_error($sformatf("%s: group did not start within 40 frames", where));
+        end
+    endtask
+
+    // Pulls are counted only while the group runs, so the wait is bounded
+    // in frames of port 0.
+    task automatic wait_running_pulls(int count, string where);
+        int target;
+        int waited;
+        target = pulls + count;
+        waited = 0;
+        while (pulls < target && waited < 4 * count + 40) begin
+            wait_frames(1);
+            waited = waited + 1;
+        end
+        if (pulls < target) begin
+            report_error($sformatf("%s: %0d of %0d pulls", where, count - (target - pulls), count));
+        end
+    endtask
+
+    // Ports with a skew of a few nanoseconds are released together a little
+    // before port 0's frame start, so that all take the same first frame.
+    task automatic release_ports(logic [3:0] mask, int frames);
+        wait_frames(frames);
+        repeat (100) @(posedge bclk_raw[0]);
+        port_enable = mask;
+    endtask
+
+    task automatic check_admission(logic [3:0] mask, string where);
+        int limit;
+        limit = int'($ceil(128.0 * bclk_period / CORE_PERIOD)) + 2;
+        for (int p = 0; p < 4; p++) begin
+            if (!mask[p]) continue;
+            if (first_event_cycle[p] < 0 || live_cycle[p] < 0) begin
+                report_error($sformatf("%s: port %0d first frame at cycle %0d, live at cycle %0d",
+                                       where, p, first_event_cycle[p], live_cycle[p]));
+            end else if (live_cycle[p] - first_event_cycle[p] > limit) begin
+                report_error($sformatf("%s: port %0d live %0d cycles after its first frame, limit %0d",
+                                       where, p, live_cycle[p] - first_event_cycle[p], limit));
+            end
+            for (int q = p + 1; q < 4; q++) begin
+                if (mask[q] && first_event_cycle[q] == first_event_cycle[p] && live_cycle[q] != live_cycle[p]) begin
+                    report_error($sformatf("%s: ports %0d and %0d have their first frames in cycle %0d, live in cycles %0d and %0d",
+                                           where, p, q, first_event_cycle[p], live_cycle[p], live_cycle[q]));
+                end
+            end
+        end
+    endtask
+
+    // Every port in mask delivered data in every pull since the start
+    task automatic check_delivery(logic [3:0] mask, string where);
+        for (int p = 0; p < 4; p++) begin
+            if (mask[p] && start_pull > 0 && delivered[p] != pulls - start_pull + 1) begin
+                report_error($sformatf("%s: port %0d delivered %0d of %0d pulls",
+                                       where, p, delivered[p], pulls - start_pull + 1));
+            end
+        end
+    endtask
+
+    // Frame 0 is the first frame after the release on every port in mask
+    task automatic check_first_frames(logic [3:0] mask, string where);
+        for (int p = 0; p < 4; p++) begin
+            if (mask[p] && first_frame[p] != start_frame) begin
+                report_error($sformatf("%s: frame 0 is %0d, first frame of port %0d is %0d",
+                                       where, start_frame, p, first_frame[p]));
+            end
+        end
+    endtask
+
+    function automatic longint admission_delay(int port);
+        if (first_event_cycle[port] < 0 || live_cycle[port] < 0) begin
+            return -1;
+        end
+        return live_cycle[port] - first_event_cycle[port];
+    endfunction
+
+    task automatic pair_episode(logic [3:0] mask, int frames, string where);
+        int errors_before;
+        errors_before = errors;
+        reset_all();
+        release_ports(mask, frames);
+        wait_start(where);
+        if (start_pull > 0) begin
+            wait_running_pulls(8, where);
+        end
+        check_admission(mask, where);
+        check_first_frames(mask, where);
+        check_delivery(mask, where);
+        $display("INFO %s: first frames at cycles %0d %0d %0d %0d, live after %0d %0d %0d %0d, frame 0 %0d, %0d errors",
+                 where, first_event_cycle[0], first_event_cycle[1], first_event_cycle[2], first_event_cycle[3],
+                 admission_delay(0), admission_delay(1), admission_delay(2), admission_delay(3), start_frame,
+                 errors - errors_before);
+    endtask
+
+    // Port 1 leads port 0 and is released after its own frame start, so its
+    // first frame is one later than port 0's.
+    task automatic run_start_lead();
+        int leads [3];
+        int waits [3];
+        int frame;
+        int errors_before;
+        string where;
+        leads = '{40, 63, 8};
+        waits = '{20, 30, 4};
+        for (int e = 0; e < 3; e++) begin
+            where = $sformatf("lead %0d, release %0d after port 1's frame start", leads[e], waits[e]);
+            errors_before = errors;
+            reset_all();
+            set_lead(1, leads[e]);
+            wait_frames(2 + e);
+            @(posedge fsync[1]);
+            frame = source_position[1] / 128;
+            repeat (waits[e]) @(posedge bclk_raw[1]);
+            port_enable = 4'b0011;
+            wait_start(where);
+            if (start_pull > 0) begin
+                wait_running_pulls(8, where);
+            end
+            if (first_frame[0] != frame || first_frame[1] != frame + 1) begin
+                report_error($sformatf("%s: first frames %0d and %0d, not %0d and %0d",
+                                       where, first_frame[0], first_frame[1], frame, frame + 1));
+            end
+            if (start_frame != frame + 1) begin
+                report_error($sformatf("%s: frame 0 is %0d, not %0d", where, start_frame, frame + 1));
+            end
+            check_delivery(4'b0011, where);
+            $display("INFO %s: first frames %0d %0d, frame 0 %0d, %0d errors",
+                     where, first_frame[0], first_frame[1], start_frame, errors - errors_before);
+        end
+    endtask
+
+    task automatic run_pair_same();
+        for (int e = 0; e < 4; e++) begin
+            pair_episode(4'b0011, 1 + e, $sformatf("192 kHz, episode %0d", e));
+        end
+
+        // 48 kHz into 256x
+        rst_n       = 1'b0;
+        bclk_period = 1.0e9 / (48000.0 * 128.0);
+        fixed_step  = 32'h2000_0000;
+        for (int e = 0; e < 2; e++) begin
+            pair_episode(4'b0011, 1 + e, $sformatf("48 kHz, episode %0d", e));
+        end
+    endtask
+
+    task automatic run_pair_four();
+        for (int e = 0; e < 4; e++) begin
+            pair_episode(4'b1111, 1 + e, $sformatf("four ports, episode %0d", e));
+        end
+    endtask
+
+    task automatic run_pair_lag();
+        real lags [6];
+        lags = '{1.5, 3.0, 4.5, 6.0, 7.5, 9.0};
+        for (int e = 0; e < 6; e++) begin
+            // Port 1's clock moves while both ports are in reset
+            rst_n       = 1'b0;
+            port_enable = 4'h0;
+            set_phase(1, bclk_phase[0] + lags[e]);
+            pair_episode(4'b0011, 1 + e, $sformatf("port 1 lagging %.1f ns", lags[e]));
+        end
+    endtask
+
+    task automatic run_pair_lead();
+        for (int e = 0; e < 5; e++) begin
+            pair_episode(4'b0011, 1 + e, $sformatf("176.4 kHz, port 1 leading 4 ns, episode %0d", e));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Missing frames and drops
+    // ------------------------------------------------------------------------
+
+    task automatic run_underflow_far();
+        int ahead;
+        int lost_at;
+        missing_flagged = 4'b0001;
+        wait_start("port 0 alone");
+        lost_at = -1;
+        for (int f = 0; f < 800 && start_pull > 0; f++) begin
+            wait_frames(1);
+            if (!live[0] && lost_at < 0) begin
+                lost_at = pulls;
+                report_error($sformatf("port 0 not live at pull %0d", pulls));
+            end
+        end
+        ahead = expected_frame - newest_frame[0];
+        $display("INFO group frame %0d, newest frame %0d, %0d frames ahead, fill %0d words",
+                 expected_frame, newest_frame[0], ahead, fill[0]);
+        $display("INFO %0d pulls, %0d underflows, %0d drops, %0d silent without underflow, %0d wrong frames",
+                 pulls, underflows[0], drops[0], silent_unflagged, wrong_frames);
+        if (ahead < 130) begin
+            report_error($sformatf("run ended %0d frames ahead, short of the aliasing distance", ahead));
+        end
+        if (overflows[0] == 0) begin
+            report_error("buffer never overflowed while its frames were missing");
+        end
+    endtask
+
+    // The stall ends so that the first pull after it frees room between
+    // port 0's free-space check and port 1's, a lag of lag_bits later. Room
+    // reaches the write side about 250 ns after the segment boundary.
+    task automatic resume_between_checks(int lag_bits);
+        real target;
+        do begin
+            @(posedge port_clk[0]);
+        end while (!frame_valid[0]);
+        target = $realtime + bclk_period * (128.0 + lag_bits / 2.0) - 250.0;
+        next_segment = advanced[32] ? target : target - segment_ns;
+        stalled      = 1'b0;
+    endtask
+
+    task automatic stall_frames(int frames);
+        stalled = 1'b1;
+        wait_frames(frames);
+        next_segment = $realtime + segment_ns;
+        stalled      = 1'b0;
+    endtask
+
+    // In the first six episodes DSD_CLK stops for 36 frame periods before
+    // the group can start, and for 28 just after the start. Both buffers then
+    // drop a few frames, so the frames before the drops were written in
+    // time. In the last one the group starts at 16 frames and the stalls
+    // come after it, so both ports drop about 16 frames in a row.
+    task automatic run_drop_stall();
+        int    lags [7];
+        int    differed;
+        int    errors_before;
+        string where;
+        lags            = '{23, 34, 45, 55, 60, 62, 62};
+        differed        = 0;
+        check_alignment = 1'b0;
+        allow_missing   = 4'b0011;
+        compared        = 4'b0010;
+        for (int e = 0; e < 7; e++) begin
+            where = $sformatf("port 1 lagging %0d, %0s drops", lags[e], (e < 6) ? "short" : "long");
+            errors_before = errors;
+            reset_all();
+            set_lead(1, -lags[e]);
+            release_ports(4'b0011, 1 + e);
+            // Stalls
+            if (e < 6) begin
+                wait_frames(3 + e);
+                stall_frames(36);
+                wait_start(where);
+                if (start_pull < 0) continue;
+                wait_frames(1);
+            end else begin
+                wait_start(where);
+                if (start_pull < 0) continue;
+                wait_frames(4);
+                stall_frames(36);
+                wait_frames(4);
+            end
+            stalled = 1'b1;
+            wait_frames(26);
+            resume_between_checks(lags[e]);
+            paired_checks = 0;
+
+            // Frames written after the drops
+            for (int f = 0; f < 100 && paired_checks < 12; f++) begin
+                wait_frames(1);
+            end
+            $display("INFO %s: drops %0d and %0d, newest dropped frames %0d and %0d, %0d pulls compared after them, %0d errors",
+                     where, drops[0], drops[1], last_drop_frame[0], last_drop_frame[1], paired_checks,
+                     errors - errors_before);
+            if (drops[0] == 0 || drops[1] == 0) begin
+                report_error($sformatf("%s: stalls did not fill both buffers", where));
+            end
+            if (last_drop_frame[0] != last_drop_frame[1]) begin
+                differed = differed + 1;
+            end
+            if (paired_checks < 12) begin
+                report_error($sformatf("%s: %0d pulls compared after the drops", where, paired_checks));
+            end
+        end
+        $display("INFO %0d of 7 episodes dropped different frames on the two ports", differed);
+        if (differed == 0) begin
+            report_error("no episode dropped different frames on the two ports");
+        end
+    endtask
+
+    // Frames are dropped every four frames on both ports. The pairing is
+    // exact for frames written after each drop, so a frame written before it
+    // is read at most one buffer frame off, which is two input frames at most.
+    task automatic run_drop_slow();
+        int pulls_dropping;
+        check_alignment = 1'b0;
+        allow_missing   = 4'b0011;
+        compared        = 4'b0010;
+        drift_limit     = 2;
+        reset_all();
+        release_ports(4'b0011, 1);
+        wait_start("member leading 42");
+        if (start_pull < 0) return;
+        for (int f = 0; f < 300 && drops[0] == 0; f++) begin
+            wait_frames(1);
+        end
+
+        // Steady drops
+        pulls_dropping = pulls;
+        member_silent  = 0;
+        while (pulls - start_pull < 260 && start_pull > 0) begin
+            wait_running_pulls(1, "member leading 42");
+        end
+        pulls_dropping = pulls - pulls_dropping;
+        $display("INFO drops %0d and %0d, port 1 silent in %0d of %0d pulls since the first drop, last frames %0d and %0d",
+                 drops[0], drops[1], member_silent, pulls_dropping, last_port_frame[0], last_port_frame[1]);
+        if (drops[0] < 10 || drops[1] < 10) begin
+            report_error("buffers did not overflow steadily");
+        end
+        if (2 * member_silent > pulls_dropping) begin
+            report_error($sformatf("port 1 silent in %0d of %0d pulls since the first drop", member_silent, pulls_dropping));
+        end
+    endtask
+
     initial begin
         #1;
         rst_n = 1'b0;
@@ -729,6 +1260,14 @@ module input_unit_tb;
             "tracker", "tracker_low": run_tracker();
             "restart":           run_restart();
             "trim":              run_trim();
+            "start_lead":        run_start_lead();
+            "pair_same":         run_pair_same();
+            "pair_four":         run_pair_four();
+            "pair_lag":          run_pair_lag();
+            "pair_lead":         run_pair_lead();
+            "underflow_far":     run_underflow_far();
+            "drop_stall":        run_drop_stall();
+            "drop_slow":         run_drop_slow();
             default:             report_error({"unknown test ", test});
         endcase
         $display("INFO %0d pulls, overflows %0d %0d %0d %0d, underflows %0d %0d %0d %0d", pulls,

@@ -218,6 +218,51 @@ module resampler_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Running flags
+    // ------------------------------------------------------------------------
+
+    // Running must fall within RUNNING_SETTLE cycles of group_ready falling,
+    // with or without a round start, and never while group_ready stays high.
+    localparam int RUNNING_SETTLE = 4;
+
+    logic [3:0] ready_withheld = 4'd0;
+    logic [3:0] ready_before = 4'd0;
+    logic [3:0] running_before = 4'd0;
+    logic [3:0] stale_reported = 4'd0;
+    int         round_starts = 0;
+    int         ready_low [4] = '{default: 0};
+    int         starts_at_fall [4] = '{default: 0};
+    int         stop_latency [4] = '{default: -1};
+
+    always @(posedge clk) begin
+        round_starts += int'(round_start);
+        for (int g = 0; g < 4; g++) begin
+            if (group_ready[g]) begin
+                ready_low[g] = 0;
+                stale_reported[g] = 1'b0;
+            end else begin
+                if (ready_before[g]) begin
+                    starts_at_fall[g] = round_starts;
+                end
+                ready_low[g]++;
+            end
+            if (running_before[g] && !group_running[g] && !group_ready[g]) begin
+                stop_latency[g] = ready_low[g];
+            end
+            if (group_running[g] && ready_low[g] > RUNNING_SETTLE && !stale_reported[g]) begin
+                stale_reported[g] = 1'b1;
+                fail($sformatf("group %0d still running %0d cycles after group_ready fell, %0d round starts since",
+                               g, ready_low[g], round_starts - starts_at_fall[g]));
+            end
+            if (running_before[g] && !group_running[g] && group_ready[g] && ready_before[g]) begin
+                fail($sformatf("group %0d stopped with group_ready high", g));
+            end
+        end
+        ready_before = group_ready;
+        running_before = group_running;
+    end
+
+    // ------------------------------------------------------------------------
     // Issue checker
     // ------------------------------------------------------------------------
 
@@ -230,6 +275,9 @@ module resampler_tb;
     logic silence_expected;
 
     always @(posedge clk) begin
+        if (!out_rst_n) begin
+            word_count = 0;
+        end
         if (round_start) begin
             if (segment_words >= 0 && segment_words != (dsd_mode ? 32 : 8)) begin
                 fail($sformatf("segment held %0d words", segment_words));
@@ -253,6 +301,9 @@ module resampler_tb;
             for (int e = 0; e < 2; e++) begin
                 int ch;
                 ch = 8 * e + issue_channel;
+                if (issue_active[e] && ready_withheld[group_of_port[2 * (ch / 4) +: 2]]) begin
+                    fail($sformatf("channel %0d carries data while its group_ready is low", ch));
+                end
                 if (issue_active[e]) begin
                     if (checked[ch] == 0 && segment_word != 0) begin
                         fail($sformatf("channel %0d started at word %0d of a segment", ch, segment_word));
@@ -277,6 +328,7 @@ module resampler_tb;
     // ------------------------------------------------------------------------
 
     logic [3:0] active_groups = 4'd0;
+    int         start_round [4] = '{default: -1};
     int         round_cycles = 0;
     int         round_busy = 0;
     int         round_busy_expected = 0;
@@ -294,6 +346,7 @@ module resampler_tb;
                 fail("round start during a round");
             end
             in_round = 1'b1;
+            active_groups = active_groups & group_ready;
             round_cycles = 0;
             round_busy = 0;
             round_writes = 0;
@@ -303,6 +356,17 @@ module resampler_tb;
             round_busy += busy;
             round_writes += next_write;
             if (pull_request != 4'd0) begin
+                if ((pull_request & ~active_groups & ~pull_start) != 4'd0) begin
+                    fail($sformatf("pull by stopped groups %04b", pull_request & ~active_groups & ~pull_start));
+                end
+                if ((pull_start & active_groups) != 4'd0) begin
+                    fail($sformatf("start of running groups %04b", pull_start & active_groups));
+                end
+                for (int g = 0; g < 4; g++) begin
+                    if (pull_start[g]) begin
+                        start_round[g] = round_starts;
+                    end
+                end
                 active_groups = active_groups | pull_start;
                 for (int q = 0; q < 8; q++) begin
                     if (pull_request[group_of_port[2 * (q / 2) +: 2]]) begin
@@ -403,11 +467,94 @@ module resampler_tb;
 
     always @(posedge clk) begin
         for (int g = 0; g < 4; g++) begin
-            if (loaded && cycle - start_cycle >= ready_delay[g]) begin
+            if (ready_withheld[g]) begin
+                group_ready[g] <= 1'b0;
+            end else if (loaded && cycle - start_cycle >= ready_delay[g]) begin
                 group_ready[g] <= 1'b1;
             end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Output reset
+    // ------------------------------------------------------------------------
+
+    // Groups 0 and 1 lose group_ready while the output side is in reset, as
+    // when their ports are reset with it, and groups 2 and 3 keep it.
+    localparam logic [3:0] WITHHELD = 4'b0011;
+
+    logic output_reset_run;
+
+    initial begin
+        output_reset_run = $test$plusargs("output_reset");
+    end
+
+    task automatic output_reset();
+        int starts_before;
+        int return_start;
+
+        wait (checked[0] >= 240 && checked[4] >= 240 && checked[8] >= 240 && checked[12] >= 240);
+
+        // The reset is applied between two words of a segment, because it
+        // restarts the pattern count and the segment must stay open.
+        @(negedge clk);
+        while (u_interpolator.word_active || u_interpolator.select_valid || issue_valid
+               || u_interpolator.segment_complete || u_interpolator.word == 5'd0) begin
+            @(negedge clk);
+        end
+        out_rst_n = 1'b0;
+        $display("output reset after word %0d of a segment", u_interpolator.word);
+
+        // The round in progress ends
+        repeat (600) @(negedge clk);
+        starts_before = round_starts;
+        ready_withheld = WITHHELD;
+        for (int ch = 0; ch < 16; ch++) begin
+            if (WITHHELD[group_of_port[2 * (ch / 4) +: 2]]) begin
+                checked[ch] = 0;
+            end
+        end
+        repeat (2000) @(negedge clk);
+        if (round_starts != starts_before) begin
+            fail($sformatf("%0d rounds started during the output reset", round_starts - starts_before));
+        end
+        if (group_running !== ~WITHHELD) begin
+            fail($sformatf("running %04b at the end of the output reset, expected %04b", group_running, ~WITHHELD));
+        end
+        $display("output reset: groups 0 and 1 stopped %0d and %0d cycles after group_ready fell",
+                 stop_latency[0], stop_latency[1]);
+        out_rst_n = 1'b1;
+
+        // Retirement at the first round start after the release
+        wait (round_starts >= starts_before + 3);
+        @(negedge clk);
+        if (group_running !== ~WITHHELD) begin
+            fail($sformatf("running %04b after three round starts with group_ready low, expected %04b",
+                           group_running, ~WITHHELD));
+        end
+
+        // Fresh start
+        ready_withheld = 4'b0000;
+        wait (group_ready == 4'b1111);
+        return_start = round_starts;
+        while (round_starts < return_start + 2) begin
+            @(negedge clk);
+            if ((group_running & WITHHELD) != 4'd0 && round_starts < return_start + 2) begin
+                fail($sformatf("running %04b before the second round start after group_ready returned",
+                               group_running));
+                break;
+            end
+        end
+        repeat (RUNNING_SETTLE) @(negedge clk);
+        if (group_running !== 4'b1111) begin
+            fail($sformatf("running %04b one round after the fresh start, expected 1111", group_running));
+        end
+        if (start_round[0] != return_start + 1 || start_round[1] != return_start + 1) begin
+            fail($sformatf("groups 0 and 1 started at round starts %0d and %0d, expected %0d",
+                           start_round[0], start_round[1], return_start + 1));
+        end
+        $display("output reset: groups 0 and 1 started again at round start %0d", return_start + 1);
+    endtask
 
     initial begin
         repeat (5) @(negedge clk);
@@ -473,6 +620,9 @@ module resampler_tb;
 
         loaded = 1'b1;
         start_cycle = cycle;
+        if (output_reset_run) begin
+            output_reset();
+        end
         wait (checked[0] >= words && checked[4] >= words && checked[8] >= words && checked[12] >= words
               && checked[3] >= words && checked[7] >= words && checked[11] >= words && checked[15] >= words);
         loaded = 1'b0;
