@@ -188,6 +188,9 @@ module input_scheduler (
     logic [3:0]  reference_moved;
     logic [6:0]  frame_offset [4];
     logic [6:0]  read_offset [4];
+    logic [6:0]  pending_base [4];
+    logic [3:0]  pending_on;
+    logic [3:0]  switch_now;
     logic [3:0]  offset_switch;
     logic [3:0]  pair_waiting;
     logic [13:0] pair_lead [4];
@@ -227,12 +230,16 @@ module input_scheduler (
         logic        realign_set;
         logic        drop_set;
         logic [1:0]  wait_port;
+        logic        retry;
+        logic        member_completion;
+        logic        member_timely;
 
-        // Pairing follows the lowest live member as it stands, so a port whose
-        // first frame comes a cycle after another's can pair with it at once.
+        // The reference is registered one cycle behind LIVE. A timely frame
+        // that finds no reference ready, as when another port of the group
+        // was admitted in the cycle before, is taken again one cycle later.
         assign group          = group_of[p];
-        assign ref_port       = lowest_live[group];
-        assign ref_live       = has_live[group] && (ref_port != p[1:0]);
+        assign ref_port       = reference_port[group];
+        assign ref_live       = reference_live[group] && live[ref_port] && (ref_port != p[1:0]);
         assign ref_completion = completion[ref_port];
 
         assign needs_pair = (!live[p] || realign[p]) && ref_live;
@@ -242,13 +249,15 @@ module input_scheduler (
         // Ports of an empty group whose frames complete in one cycle are
         // admitted together, since their frames pair at a gap of zero. Only a
         // pull of the port's own group moves the frame count under it.
-        assign timely      = completion[p] && !since_completion[p][13];
-        assign first_admit = timely && write_event[p] && !live[p] && !has_live[group]
-                          && !(pull_busy && pulled_groups[group]);
-        assign pair_now    = timely && needs_pair && ref_completion;
-        assign pair_begin  = timely && needs_pair && !ref_completion;
-        assign pair_decide = pair_waiting[p] && ref_completion && !completion[p] && needs_pair
-                          && (wait_port == ref_port);
+        assign timely            = completion[p] && !since_completion[p][13];
+        assign first_admit       = timely && write_event[p] && !live[p] && !has_live[group]
+                                && !(pull_busy && pulled_groups[group]);
+        assign member_completion = completion[p] || retry;
+        assign member_timely     = timely || retry;
+        assign pair_now          = member_timely && needs_pair && ref_completion;
+        assign pair_begin        = member_timely && needs_pair && !ref_completion;
+        assign pair_decide       = pair_waiting[p] && ref_completion && !member_completion && needs_pair
+                                && (wait_port == ref_port);
 
         // Pair with the reference completion that is nearest: the one before
         // the member's completion when that gap is no longer than the gap to
@@ -279,10 +288,9 @@ module input_scheduler (
         logic        is_live;
         logic [6:0]  offset;
         logic [6:0]  held_offset;
-        logic [6:0]  switch_frame;
+        logic [6:0]  switch_base;
         logic        switching;
         logic        dropped;
-        logic [6:0]  reach;
         logic        waiting;
         logic [13:0] lead;
         logic [1:0]  lead_port;
@@ -294,9 +302,10 @@ module input_scheduler (
                 is_live      <= 1'b0;
                 offset       <= '0;
                 held_offset  <= '0;
-                switch_frame <= '0;
+                switch_base  <= '0;
                 switching    <= 1'b0;
                 dropped      <= 1'b0;
+                retry        <= 1'b0;
                 waiting      <= 1'b0;
                 lead         <= '0;
                 lead_port    <= '0;
@@ -304,6 +313,7 @@ module input_scheduler (
                 lost_pulse   <= 1'b0;
             end else begin
                 lost_pulse <= lost_now;
+                retry      <= timely && !first_admit && !needs_pair && !retry && (!live[p] || realign[p]);
 
                 if (offset_switch[p]) begin
                     held_offset <= offset;
@@ -332,8 +342,8 @@ module input_scheduler (
                         held_offset <= write_frames[p] - paired_frame + frame_offset[ref_port];
                         switching   <= 1'b0;
                     end else if (!switching || offset_switch[p]) begin
-                        switch_frame <= write_frames[p];
-                        switching    <= 1'b1;
+                        switch_base <= (offset_switch[p] ? offset : held_offset) - write_frames[p];
+                        switching   <= 1'b1;
                     end
                 end else if (pair_begin) begin
                     waiting   <= 1'b1;
@@ -342,7 +352,7 @@ module input_scheduler (
                     stale     <= stale || realign_set;
                     dropped   <= dropped || drop_set;
                 end else begin
-                    if (!needs_pair || completion[p] || (lead_port != ref_port)) begin
+                    if (!needs_pair || member_completion || (lead_port != ref_port)) begin
                         waiting <= 1'b0;
                     end
                     if (realign_set) begin
@@ -355,12 +365,13 @@ module input_scheduler (
             end
         end
 
-        assign reach            = frame_to_pull[group] + held_offset - switch_frame;
-        assign offset_switch[p] = switching && (step == 4'd2) && pulled_groups[group] && !reach[6];
+        assign offset_switch[p] = (step == 4'd4) && switch_now[p];
 
         assign live[p]         = is_live;
         assign frame_offset[p] = offset;
-        assign read_offset[p]  = offset_switch[p] ? offset : held_offset;
+        assign read_offset[p]  = held_offset;
+        assign pending_base[p] = switch_base;
+        assign pending_on[p]   = switching;
         assign pair_waiting[p] = waiting;
         assign pair_lead[p]    = lead;
         assign wait_port       = lead_port;
@@ -372,8 +383,9 @@ module input_scheduler (
     // Pull sequence
     // ------------------------------------------------------------------------
 
-    // Steps: 0 takes the request, 1 places each group, 2 classifies each
-    // port, 3..6 read words 0..3 (data lands at 5..8), 10 updates pointers.
+    // Steps: 0 takes the request, 1 and 2 place each group, 3 chooses each
+    // port's offset, 4 classifies each port, 5..8 read words 0..3 (data lands
+    // at 7..10), 12 updates pointers.
     logic [3:0] started_groups;
     logic [6:0] port_frame [4];
     logic [3:0] port_take;
@@ -387,14 +399,14 @@ module input_scheduler (
             started_groups <= '0;
             pull_done      <= 1'b0;
         end else begin
-            pull_done <= (step == 4'd10);
+            pull_done <= (step == 4'd12);
             if (step == 4'd0) begin
                 if (pull_request != 4'd0) begin
                     step           <= 4'd1;
                     pulled_groups  <= pull_request;
                     started_groups <= pull_request & pull_start;
                 end
-            end else if (step == 4'd10) begin
+            end else if (step == 4'd12) begin
                 step <= 4'd0;
             end else begin
                 step <= step + 4'd1;
@@ -403,9 +415,12 @@ module input_scheduler (
     end
 
     // A start places frame 0 on the oldest frame that every live member
-    // holds. Each member's oldest frame is taken relative to the reference's,
-    // and a member that leads the reference can push frame 0 one frame on.
+    // holds. Step 1 takes each member's oldest frame relative to the
+    // reference's, and step 2 moves frame 0 on by the largest of them, which
+    // is non-zero where a member leads the reference.
     logic [6:0] oldest_frame [4];
+    logic [6:0] beyond [4];
+    logic [3:0] beyond_valid;
 
     always_comb begin
         for (int p = 0; p < 4; p++) begin
@@ -413,45 +428,66 @@ module input_scheduler (
         end
     end
 
+    for (genvar p = 0; p < 4; p++) begin : g_oldest
+        logic [6:0] relative;
+
+        assign relative = oldest_frame[p] - oldest_frame[reference_port[group_of[p]]];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                beyond[p]       <= '0;
+                beyond_valid[p] <= 1'b0;
+            end else if (step == 4'd1) begin
+                beyond[p]       <= relative;
+                beyond_valid[p] <= live[p] && !relative[6];
+            end
+        end
+    end
+
     for (genvar g = 0; g < 4; g++) begin : g_group_frame
-        logic [6:0] start_frame;
-        logic [6:0] beyond;
-        logic [6:0] latest;
+        logic [6:0] reference_oldest;
+        logic [6:0] lead_of [4];
+        logic [6:0] lead_low;
+        logic [6:0] lead_high;
+        logic [6:0] lead_most;
 
         always_comb begin
-            latest = '0;
             for (int p = 0; p < 4; p++) begin
-                beyond = oldest_frame[p] - oldest_frame[reference_port[g]];
-                if (live_members[g][p] && !beyond[6] && (beyond > latest)) begin
-                    latest = beyond;
-                end
+                lead_of[p] = (beyond_valid[p] && members[g][p]) ? beyond[p] : 7'd0;
             end
-            start_frame = oldest_frame[reference_port[g]] + latest;
+            lead_low  = (lead_of[1] > lead_of[0]) ? lead_of[1] : lead_of[0];
+            lead_high = (lead_of[3] > lead_of[2]) ? lead_of[3] : lead_of[2];
+            lead_most = (lead_high > lead_low) ? lead_high : lead_low;
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                group_frame[g]   <= '0;
-                frame_to_pull[g] <= '0;
+                group_frame[g]      <= '0;
+                frame_to_pull[g]    <= '0;
+                reference_oldest    <= '0;
             end else begin
                 if (step == 4'd1) begin
-                    frame_to_pull[g] <= (started_groups[g] && reference_live[g]) ? start_frame : group_frame[g];
+                    reference_oldest <= oldest_frame[reference_port[g]];
                 end
-                if (step == 4'd10 && pulled_groups[g]) begin
+                if (step == 4'd2) begin
+                    frame_to_pull[g] <= (started_groups[g] && reference_live[g]) ? reference_oldest + lead_most
+                                                                                 : group_frame[g];
+                end
+                if (step == 4'd12 && pulled_groups[g]) begin
                     group_frame[g] <= frame_to_pull[g] + 7'd1;
                 end
             end
         end
     end
 
-    // Slot s of every port loads only in step 5 + s, so each slot has a
+    // Slot s of every port loads only in step 7 + s, so each slot has a
     // clock gate of its own.
     logic [3:0] stage_clk;
 
     for (genvar s = 0; s < 4; s++) begin : g_stage_gate
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (step == 4'(5 + s) || !rst_n),
+            .enable      (step == 4'(7 + s) || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (stage_clk[s])
         );
@@ -464,14 +500,36 @@ module input_scheduler (
 
     for (genvar p = 0; p < 4; p++) begin : g_pull
         logic [6:0] wanted;
+        logic [6:0] wanted_held;
+        logic [6:0] wanted_new;
+        logic [6:0] reach;
+        logic       switch_due;
         logic [6:0] ahead;
         logic [6:0] held;
         logic       pulled_live;
         logic       held_take;
         logic       held_missing;
 
-        assign wanted       = frame_to_pull[group_of[p]] + read_offset[p];
-        assign ahead        = wanted - read_frames[p];
+        // Step 3 prepares the frame on both offsets of a port that waits to
+        // move to a new offset, and whether the group has reached the first
+        // frame written after the pairing.
+        assign reach = frame_to_pull[group_of[p]] + pending_base[p];
+
+        always_ff @(posedge clk or negedge port_rst_n[p]) begin
+            if (!port_rst_n[p]) begin
+                wanted_held <= '0;
+                wanted_new  <= '0;
+                switch_due  <= 1'b0;
+            end else if (step == 4'd3) begin
+                wanted_held <= frame_to_pull[group_of[p]] + read_offset[p];
+                wanted_new  <= frame_to_pull[group_of[p]] + frame_offset[p];
+                switch_due  <= pending_on[p] && pulled_groups[group_of[p]] && !reach[6];
+            end
+        end
+
+        assign switch_now[p] = switch_due;
+        assign wanted        = switch_due ? wanted_new : wanted_held;
+        assign ahead         = wanted - read_frames[p];
         assign held         = write_frames[p] - read_frames[p];
         assign pulled_live  = pulled_groups[group_of[p]] && live[p];
         assign held_take    = !ahead[6] && (ahead < held);
@@ -498,7 +556,7 @@ module input_scheduler (
         logic       gap_up;
         logic       gap_down;
 
-        assign gap_up   = starved && (step == 4'd10) && pulled_groups[group_of[p]];
+        assign gap_up   = starved && (step == 4'd12) && pulled_groups[group_of[p]];
         assign gap_down = starved && write_event[p];
 
         always_ff @(posedge clk or negedge port_rst_n[p]) begin
@@ -511,8 +569,8 @@ module input_scheduler (
                 starved   <= 1'b0;
                 gap       <= '0;
             end else begin
-                underflow <= (step == 4'd3) && missing;
-                if (step == 4'd2) begin
+                underflow <= (step == 4'd5) && missing;
+                if (step == 4'd4) begin
                     frame   <= wanted;
                     take    <= pulled_live && !starved && held_take;
                     missing <= pulled_live && (starved || held_missing);
@@ -521,7 +579,7 @@ module input_scheduler (
                 if (!live[p] || offset_moved[p] || offset_switch[p] || regroup
                     || (step == 4'd1 && started_groups[group_of[p]])) begin
                     starved <= 1'b0;
-                end else if (step == 4'd2 && pulled_live && !starved && held_missing) begin
+                end else if (step == 4'd4 && pulled_live && !starved && held_missing) begin
                     starved <= 1'b1;
                     gap     <= {1'b0, ahead - held};
                 end else if (gap_down && !gap_up) begin
@@ -536,7 +594,7 @@ module input_scheduler (
                 // that was waiting when its frame met the reference's in one
                 // cycle keeps the frame it was waiting with, which pairs at
                 // the same offset.
-                if (step == 4'd10 && take) begin
+                if (step == 4'd12 && take) begin
                     next_read <= frame + 7'd1;
                 end else if (admitted[p]) begin
                     next_read <= write_frames[p] - (admit_back[p] ? 7'd2 : 7'd1);
@@ -551,8 +609,8 @@ module input_scheduler (
         assign underflow_event[p] = underflow;
         assign read_pointer[p]    = {next_read, 2'b00};
 
-        assign read_enable[p]  = port_take[p] && (step >= 4'd3) && (step <= 4'd6);
-        assign read_address[p] = {port_frame[p][5:0], step[1:0] - 2'd3};
+        assign read_enable[p]  = port_take[p] && (step >= 4'd5) && (step <= 4'd8);
+        assign read_address[p] = {port_frame[p][5:0], step[1:0] - 2'd1};
 
         for (genvar s = 0; s < 4; s++) begin : g_slot
             always_ff @(posedge stage_clk[s] or negedge rst_n) begin
