@@ -98,6 +98,14 @@ module input_unit_tb;
                 lead_bits     = '{0, -23, 0, 0};
                 port_enable   = 4'h0;
             end
+            "drop_lead": begin
+                override_mode = 1'b1;
+                fixed_step    = 32'h8666_6666;
+                segment_ns    = 1.0e9 / (8.0 * 48000.0);
+                lead_bits     = '{0, 60, 0, 0};
+                bclk_phase    = '{3.1, 3.1, 3.1, 3.1};
+                port_enable   = 4'h0;
+            end
             // The output clock runs 1% slow, so that the pulls sweep every
             // phase of the frames, and the step is 0.75 of the true ratio.
             "drop_slow": begin
@@ -1214,6 +1222,62 @@ module input_unit_tb;
         end
     endtask
 
+    // Port 1 leads by 60 to 63 BCLK periods, and each stall ends between
+    // port 1's free-space check and port 0's, so port 1 drops one frame more.
+    // That dropped frame then pairs port 1 at a gap within a few BCLK periods
+    // of half a frame, where a drop counted early picks the wrong frame. Both
+    // ports share one BCLK phase, so each lead is exact.
+    task automatic run_drop_lead();
+        int    leads [5];
+        int    errors_before;
+        string where;
+        leads           = '{60, 61, 62, 63, 63};
+        check_alignment = 1'b0;
+        allow_missing   = 4'b0011;
+        compared        = 4'b0010;
+        for (int e = 0; e < 5; e++) begin
+            // 48 kHz family in the last episode
+            if (e == 4) begin
+                rst_n       = 1'b0;
+                bclk_period = 1.0e9 / (48000.0 * 128.0);
+                fixed_step  = 32'h2199_9999;
+            end
+            where = $sformatf("%0d kHz, port 1 leading %0d", (e < 4) ? 192 : 48, leads[e]);
+            errors_before = errors;
+            reset_all();
+            set_lead(1, leads[e]);
+            release_ports(4'b0011, 1 + e);
+
+            // Stalls before and after the start
+            wait_frames(3 + e);
+            stall_frames(36);
+            wait_start(where);
+            if (start_pull < 0) continue;
+            wait_frames(1);
+            stalled = 1'b1;
+            wait_frames(28);
+            resume_between_checks(-leads[e]);
+            paired_checks = 0;
+
+            // Frames written after the drops
+            for (int f = 0; f < 100 && paired_checks < 12; f++) begin
+                wait_frames(1);
+            end
+            $display("INFO %s: drops %0d and %0d, newest dropped frames %0d and %0d, %0d pulls compared after them, %0d errors",
+                     where, drops[0], drops[1], last_drop_frame[0], last_drop_frame[1], paired_checks,
+                     errors - errors_before);
+            if (drops[0] == 0 || drops[1] == 0) begin
+                report_error($sformatf("%s: stalls did not fill both buffers", where));
+            end else if (last_drop_frame[1] != last_drop_frame[0] + 1) begin
+                report_error($sformatf("%s: newest dropped frames %0d and %0d, port 1 did not drop the last one alone",
+                                       where, last_drop_frame[0], last_drop_frame[1]));
+            end
+            if (paired_checks < 12) begin
+                report_error($sformatf("%s: %0d pulls compared after the drops", where, paired_checks));
+            end
+        end
+    endtask
+
     // Frames are dropped every four frames on both ports. The pairing is
     // exact for frames written after each drop, so a frame written before it
     // is read at most one buffer frame off, which is two input frames at most.
@@ -1267,6 +1331,7 @@ module input_unit_tb;
             "pair_lead":         run_pair_lead();
             "underflow_far":     run_underflow_far();
             "drop_stall":        run_drop_stall();
+            "drop_lead":         run_drop_lead();
             "drop_slow":         run_drop_slow();
             default:             report_error({"unknown test ", test});
         endcase
