@@ -421,6 +421,7 @@ module input_scheduler (
     logic [6:0] oldest_frame [4];
     logic [6:0] beyond [4];
     logic [3:0] beyond_valid;
+    logic [3:0] beyond_group [4];
 
     always_comb begin
         for (int p = 0; p < 4; p++) begin
@@ -437,9 +438,11 @@ module input_scheduler (
             if (!rst_n) begin
                 beyond[p]       <= '0;
                 beyond_valid[p] <= 1'b0;
+                beyond_group[p] <= '0;
             end else if (step == 4'd1) begin
                 beyond[p]       <= relative;
                 beyond_valid[p] <= live[p] && !relative[6];
+                beyond_group[p] <= 4'b0001 << group_of[p];
             end
         end
     end
@@ -453,7 +456,7 @@ module input_scheduler (
 
         always_comb begin
             for (int p = 0; p < 4; p++) begin
-                lead_of[p] = (beyond_valid[p] && members[g][p]) ? beyond[p] : 7'd0;
+                lead_of[p] = (beyond_valid[p] && beyond_group[p][g]) ? beyond[p] : 7'd0;
             end
             lead_low  = (lead_of[1] > lead_of[0]) ? lead_of[1] : lead_of[0];
             lead_high = (lead_of[3] > lead_of[2]) ? lead_of[3] : lead_of[2];
