@@ -23,6 +23,9 @@ module input_unit_tb;
     logic [3:0]  port_enable = 4'hF;
     logic        override_mode;
     logic [31:0] fixed_step;
+    logic [7:0]  group_setting;
+    logic [3:0]  served_groups;
+    int          checked_group;
 
     initial begin
         if (!$value$plusargs("test=%s", test)) begin
@@ -36,6 +39,9 @@ module input_unit_tb;
         override_mode = 1'b0;
         fixed_step    = 32'h8000_0000;
         trim_value    = 0;
+        group_setting = 8'h00;
+        served_groups = 4'b0001;
+        checked_group = 0;
         errors        = 0;
         case (test)
             "deskew2": begin
@@ -108,12 +114,23 @@ module input_unit_tb;
             end
             // The output clock runs 1% slow, so that the pulls sweep every
             // phase of the frames, and the step is 0.75 of the true ratio.
-            "drop_slow": begin
+            // The member leading by 42 is port 1 in drop_slow and port 2 in
+            // the others. In drop_group ports 0 and 2 form group 1, and port
+            // 1 runs alone in group 0.
+            "drop_slow", "drop_slow2", "drop_group": begin
                 override_mode = 1'b1;
                 segment_ns    = 1.01e9 / (8.0 * 48000.0);
                 fixed_step    = 32'(longint'(0.75 * segment_ns / (128.0 * bclk_period) * 4294967296.0));
                 lead_bits     = '{0, 42, 0, 0};
                 port_enable   = 4'h0;
+                if (test != "drop_slow") begin
+                    lead_bits = '{0, 0, 42, 0};
+                end
+                if (test == "drop_group") begin
+                    group_setting = 8'h11;
+                    served_groups = 4'b0011;
+                    checked_group = 1;
+                end
             end
             default: ;
         endcase
@@ -287,7 +304,7 @@ module input_unit_tb;
         .rst_n                 (datapath_rst_n),
         .scan_en               (1'b0),
         .port_rst_n            (port_rst_n),
-        .group_of_port         (8'h00),
+        .group_of_port         (group_setting),
         .write_pointer         (write_pointer),
         .overflow_event        (overflow_event),
         .read_pointer          (read_pointer),
@@ -338,25 +355,36 @@ module input_unit_tb;
 
     // A stall stands for a DSD_CLK stop, in which no round starts. Each
     // sequence that ends a stall sets the first segment boundary after it.
+    // Group 0 steps by its tracker and every other served group by
+    // fixed_step, and groups due in one segment share one pull.
     real  next_segment;
     int   segment_count;
-    logic running;
-    logic pull_pending;
-    logic stalled = 1'b0;
-    logic [32:0] advanced;
+    logic [3:0]  running;
+    logic        pull_pending;
+    logic        stalled = 1'b0;
+    logic [31:0] position [4];
+    logic [32:0] advanced [4];
+    int          group_pulls [4];
 
     initial next_segment = 1000.0;
 
-    assign advanced = {1'b0, frac} + {1'b0, step_used};
+    assign frac = position[0];
+
+    always_comb begin
+        for (int g = 0; g < 4; g++) begin
+            advanced[g] = {1'b0, position[g]} + {1'b0, (g == 0) ? step_used : fixed_step};
+        end
+    end
 
     always @(posedge core_clk) begin
         pull_request       <= 4'd0;
         pull_start         <= 4'd0;
         output_frame_event <= 1'b0;
         if (!datapath_rst_n) begin
-            running       <= 1'b0;
+            running       <= 4'd0;
             pull_pending  <= 1'b0;
-            frac          <= 32'd0;
+            position      <= '{default: 32'd0};
+            group_pulls   <= '{default: 0};
             segment_count <= 0;
         end else begin
             if (pull_done) begin
@@ -371,18 +399,25 @@ module input_unit_tb;
                 if (pull_pending) begin
                     report_error("segment boundary reached with a pull outstanding");
                 end
-                if (running) begin
-                    frac <= advanced[31:0];
-                    if (advanced[32]) begin
-                        pull_request <= 4'b0001;
-                        pull_pending <= 1'b1;
+                for (int g = 0; g < 4; g++) begin
+                    if (!served_groups[g]) begin
+                        continue;
                     end
-                end else if (group_ready[0] && start_allowed) begin
-                    running      <= 1'b1;
-                    frac         <= 32'd0;
-                    pull_request <= 4'b0001;
-                    pull_start   <= 4'b0001;
-                    pull_pending <= 1'b1;
+                    if (running[g]) begin
+                        position[g] <= advanced[g][31:0];
+                        if (advanced[g][32]) begin
+                            pull_request[g] <= 1'b1;
+                            pull_pending    <= 1'b1;
+                            group_pulls[g]  <= group_pulls[g] + 1;
+                        end
+                    end else if (group_ready[g] && start_allowed) begin
+                        running[g]      <= 1'b1;
+                        position[g]     <= 32'd0;
+                        pull_request[g] <= 1'b1;
+                        pull_start[g]   <= 1'b1;
+                        pull_pending    <= 1'b1;
+                        group_pulls[g]  <= group_pulls[g] + 1;
+                    end
                 end
             end
         end
@@ -490,6 +525,8 @@ module input_unit_tb;
     logic       start_in_pull;
     logic [3:0] allow_missing;
     logic [3:0] missing_flagged;
+    logic [3:0] checked_ports;
+    logic       checked_in_pull;
 
     // Members compared with port 0 in every pull where both deliver data.
     // Frames written three or more frames after the newest drop of either
@@ -520,16 +557,26 @@ module input_unit_tb;
         end
     end
 
+    // Only the pulls of checked_group and the ports in it are checked.
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            checked_ports[p] = (group_setting[2*p +: 2] == checked_group[1:0]);
+        end
+    end
+
     // Frame 0 is the oldest frame that every live member holds at the start.
     always @(posedge core_clk) begin
-        if (pull_request[0]) begin
-            live_at_request   <= live;
+        if (pull_request != 4'd0) begin
+            checked_in_pull <= pull_request[checked_group];
+        end
+        if (pull_request[checked_group]) begin
+            live_at_request   <= live & checked_ports;
             underflow_in_pull <= 4'b0000;
-            start_in_pull     <= pull_start[0];
-            if (pull_start[0]) begin
+            start_in_pull     <= pull_start[checked_group];
+            if (pull_start[checked_group]) begin
                 expected_frame = -1;
                 for (int p = 0; p < 4; p++) begin
-                    if (live[p] && first_frame[p] > expected_frame) begin
+                    if (live[p] && checked_ports[p] && first_frame[p] > expected_frame) begin
                         expected_frame = first_frame[p];
                     end
                 end
@@ -539,7 +586,7 @@ module input_unit_tb;
         if (|underflow_event) begin
             underflow_in_pull <= underflow_in_pull | underflow_event;
         end
-        if (pull_done) begin
+        if (pull_done && checked_in_pull) begin
             check_pull();
         end
     end
@@ -553,6 +600,9 @@ module input_unit_tb;
         for (int p = 0; p < 4; p++) begin
             logic [23:0] word;
             frame_of_port[p] = -1;
+            if (!checked_ports[p]) begin
+                continue;
+            end
             for (int s = 0; s < 4; s++) begin
                 word = staged_sample[4*p+s];
                 if (word == 24'd0) begin
@@ -1148,7 +1198,7 @@ module input_unit_tb;
             @(posedge port_clk[0]);
         end while (!frame_valid[0]);
         target = $realtime + bclk_period * (128.0 + lag_bits / 2.0) - 250.0;
-        next_segment = advanced[32] ? target : target - segment_ns;
+        next_segment = advanced[0][32] ? target : target - segment_ns;
         stalled      = 1'b0;
     endtask
 
@@ -1281,16 +1331,27 @@ module input_unit_tb;
     // Frames are dropped every four frames on both ports. The pairing is
     // exact for frames written after each drop, so a frame written before it
     // is read at most one buffer frame off, which is two input frames at most.
-    task automatic run_drop_slow();
-        int pulls_dropping;
+    // In drop_group port 1 is released about 43 frames after the others, so
+    // that group 0 pulls about 32 frames behind group 1. A switch frame
+    // judged on the wrong group's count then falls due at the first pull
+    // after each pairing.
+    task automatic run_drop_slow(int member);
+        int    pulls_dropping;
+        int    behind;
+        string where;
+        where           = $sformatf("member %0d leading 42", member);
         check_alignment = 1'b0;
-        allow_missing   = 4'b0011;
-        compared        = 4'b0010;
+        allow_missing   = 4'b0001 | (4'b0001 << member);
+        compared        = 4'b0001 << member;
         drift_limit     = 2;
         reset_all();
-        release_ports(4'b0011, 1);
-        wait_start("member leading 42");
+        release_ports(allow_missing, 1);
+        wait_start(where);
         if (start_pull < 0) return;
+        if (served_groups[0] && checked_group != 0) begin
+            wait_frames(26);
+            port_enable[1] = 1'b1;
+        end
         for (int f = 0; f < 300 && drops[0] == 0; f++) begin
             wait_frames(1);
         end
@@ -1299,16 +1360,29 @@ module input_unit_tb;
         pulls_dropping = pulls;
         member_silent  = 0;
         while (pulls - start_pull < 260 && start_pull > 0) begin
-            wait_running_pulls(1, "member leading 42");
+            wait_running_pulls(1, where);
         end
         pulls_dropping = pulls - pulls_dropping;
-        $display("INFO drops %0d and %0d, port 1 silent in %0d of %0d pulls since the first drop, last frames %0d and %0d",
-                 drops[0], drops[1], member_silent, pulls_dropping, last_port_frame[0], last_port_frame[1]);
-        if (drops[0] < 10 || drops[1] < 10) begin
+        $display("INFO drops %0d and %0d, port %0d silent in %0d of %0d pulls since the first drop, last frames %0d and %0d",
+                 drops[0], drops[member], member, member_silent, pulls_dropping,
+                 last_port_frame[0], last_port_frame[member]);
+        if (drops[0] < 10 || drops[member] < 10) begin
             report_error("buffers did not overflow steadily");
         end
         if (2 * member_silent > pulls_dropping) begin
-            report_error($sformatf("port 1 silent in %0d of %0d pulls since the first drop", member_silent, pulls_dropping));
+            report_error($sformatf("port %0d silent in %0d of %0d pulls since the first drop",
+                                   member, member_silent, pulls_dropping));
+        end
+
+        // Group 0 must run well apart from the checked group
+        if (served_groups[0] && checked_group != 0) begin
+            behind = group_pulls[checked_group] - group_pulls[0];
+            $display("INFO group 0 pulled %0d times, %0d behind group %0d, port 1 dropped %0d frames",
+                     group_pulls[0], behind, checked_group, drops[1]);
+            if (behind < 16 || behind > 48) begin
+                report_error($sformatf("group 0 ran %0d pulls behind group %0d, outside 16 to 48",
+                                       behind, checked_group));
+            end
         end
     endtask
 
@@ -1332,7 +1406,8 @@ module input_unit_tb;
             "underflow_far":     run_underflow_far();
             "drop_stall":        run_drop_stall();
             "drop_lead":         run_drop_lead();
-            "drop_slow":         run_drop_slow();
+            "drop_slow":         run_drop_slow(1);
+            "drop_slow2", "drop_group": run_drop_slow(2);
             default:             report_error({"unknown test ", test});
         endcase
         $display("INFO %0d pulls, overflows %0d %0d %0d %0d, underflows %0d %0d %0d %0d", pulls,
