@@ -84,12 +84,12 @@ boundary, once the interpolator has finished its walk. In the cycle of the
 round start every group's position is updated and a group may start or be
 retired. A group whose ``group_ready`` falls leaves RUNNING at once, because
 rounds stop with the output side, and is retired at the next round start.
-The pull request leaves one cycle later, and the scheduler answers 11 cycles
+The pull request leaves one cycle later, and the scheduler answers 13 cycles
 after the request, once the pulled frames are staged. The pairs start in the
 cycle after the answer, or at once when no group pulls. The last result leaves
 the pipeline 10 cycles after the last issue, and the round is done one cycle
-later. A full round with every pair pulling therefore takes 264 + 3 + 11 + 11 =
-289 cycles at most, plus one cycle for each table access that falls in it. With
+later. A full round with every pair pulling therefore takes 264 + 3 + 13 + 11 =
+291 cycles at most, plus one cycle for each table access that falls in it. With
 the 17 cycles before the round start this is well inside the 356.8 cycles of
 the shortest segment. The resampler unit bench, with a stand-in scheduler that
 answers in 0 to 6 cycles, measured full rounds of 282 to 286 cycles, 291 at the
@@ -347,28 +347,32 @@ holds at least 64 words. Once the group has started, ``group_ready`` stays high
 while any member is LIVE, so the fill condition gates only the start and a fill
 that dips below 64 words under the fill loop never stops a running group.
 
-The pull runs in eleven cycles. For each port of a pulling group the scheduler
-compares the wanted frame with the frames held. A held frame is read in four
-cycles (one word per cycle, the sample two cycles after the read enable), a
-missing frame of a live port gives zeros and an underflow, and a port that is
-not live gives zeros without an event. Frame numbers are 7 bits wide, so once
-a frame is missing the port counts, in 8 saturating bits, how far the frame
-due runs ahead of its newest frame, and stays missing until that count shows
-the frame written. At a start, frame 0 is placed on the latest of the members'
-oldest frames, each taken relative to the reference's.
+The pull runs in thirteen cycles. At a start, steps 1 and 2 place frame 0 on
+the latest of the members' oldest frames, each taken relative to the
+reference's. Step 3 forms each port's wanted frame, and step 4 compares it with
+the frames held. A held frame is read in steps 5 to 8 (one word per cycle, the
+sample two cycles after the read enable), a missing frame of a live port gives
+zeros and an underflow, and a port that is not live gives zeros without an
+event. Frame numbers are 7 bits wide, so once a frame is missing the port
+counts, in 8 saturating bits, how far the frame due runs ahead of its newest
+frame, and stays missing until that count shows the frame written. The staged
+samples then stay unchanged until the next pull, because the resampler reads
+them during the whole round.
 
-Pairing times the gaps between completions of the member and of the lowest
-live member. A dropped frame's overflow toggle reaches the core five BCLK
-periods before a written frame's pointer would, so each port measures its
-frame period between two written frames and counts a drop as a completion
-5/128 of that period after its event. The loss time-out still runs from the
-undelayed events. A live member paired again after a drop keeps a second
-offset for the frames that it already holds, and moves to the new one when the
-group reaches the first frame written after the pairing. The member is then
-read at every pull until that frame, so a member that has dropped more than the
-reference holds less and drops less at its next checks. A pairing after a
-takeover corrects every held frame and moves at once. The staged samples then stay unchanged
-until the next pull, because the resampler reads them during the whole round.
+Pairing times the gaps between completions of the member and of the reference,
+the lowest live member registered one cycle behind LIVE. A timely frame that
+finds no reference ready is taken again one cycle later, which covers a port
+whose first frame follows another's admission by one cycle. A dropped frame's
+overflow toggle reaches the core five BCLK periods before a written frame's
+pointer would, so each port measures its frame period between two written
+frames and counts a drop as a completion 5/128 of that period after its event.
+The loss time-out still runs from the undelayed events. A live member paired
+again after a drop keeps a second offset for the frames that it already holds,
+and moves to the new one when the group reaches the first frame written after
+the pairing. The member is then read at every pull until that frame, so a
+member that has dropped more than the reference holds less and drops less at
+its next checks. A pairing after a takeover corrects every held frame and moves
+at once.
 
 The tracker of group g counts core cycles over 16 input frames of the
 reference (C_in) and over 2 output frames (C_out), divides them serially into
@@ -447,14 +451,17 @@ Resampler accumulators              1      106     Tap token at the accumulate s
 Resampler results                   1      51      Last token of a pair                             0.023
 ==================================  =====  ======  ===============================================  ==============
 
-The gates hold 5,172 of the 9,107 flops. The 16 engine bank gates date from
-release 1.0 and the other 41 from release 1.1. Each tracker has one window
-gate (44 flops) and one divider gate (106 flops), and each staging slot
-holds one sample of every port (96 flops). The function is that of release
-1.0.1 bit for bit in functional mode, which ``make bitexact`` proves on the
-RTL (run B2: 884 of 884 registers matched by name, clock and reset, and
-19,500 of 19,500 points proven). The proof covers neither scan mode nor the
-timing of the gates, which section 9.6 gives.
+In release 1.2 (run R10) the gates held 5,172 of the 9,107 flops. The 16
+engine bank gates date from release 1.0 and the other 41 from release 1.1.
+Each tracker has one window gate (44 flops) and one divider gate (106 flops),
+and each staging slot holds one sample of every port (96 flops). Outside the
+input scheduler and the round controller's group registers, which release
+1.3 changes on purpose, the function is that of release 1.0.1 bit for bit in
+functional mode. ``make bitexact`` proves it on the RTL with those parts cut
+in both cores (run BX1 on 372111c: 754 of 754 registers matched by name,
+clock and reset, and 16,993 of 16,993 points proven). The proof covers
+neither the cut parts, scan mode nor the timing of the gates, which section
+9.6 gives.
 
 3 Memories
 ==========

@@ -21,8 +21,10 @@ declare -A expected=(
     [word_enable_shifted]=FAIL
     [renamed_register]=FAIL
     [reset_value]=FAIL
+    [pull_start_widened]=FAIL
+    [box_input_tied]=FAIL
 )
-order="gate_renamed step_enable_high clear_missed hold_removed scan_tied_high engine_enable_high word_enable_shifted renamed_register reset_value"
+order="gate_renamed step_enable_high clear_missed hold_removed scan_tied_high engine_enable_high word_enable_shifted renamed_register reset_value pull_start_widened box_input_tied"
 
 mkdir -p "$work" || { echo "cannot create $work"; echo "PLANTS FAIL"; exit 1; }
 for plant in $order; do
@@ -32,7 +34,13 @@ done
 # ======================================================================
 # Runs, side by side
 # ======================================================================
+# BITEXACT_JOBS caps the runs at once, 0 runs every plant together.
+jobs_limit=${BITEXACT_JOBS:-0}
+[[ $jobs_limit =~ ^[0-9]+$ ]] || { echo "BITEXACT_JOBS must be a number"; echo "PLANTS FAIL"; exit 1; }
 for plant in $order; do
+    while [ "$jobs_limit" -gt 0 ] && [ "$(jobs -rp | wc -l)" -ge "$jobs_limit" ]; do
+        wait -n
+    done
     BITEXACT_BUILD=$work "$here/prove.sh" --plant "$plant" > "$work/plant-$plant.log" 2>&1 &
 done
 wait

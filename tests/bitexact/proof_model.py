@@ -161,36 +161,102 @@ class Netlist:
         return gates
 
     # ------------------------------------------------------------------------
-    # SRAM cut points
+    # SRAM cut points and boxes
     # ------------------------------------------------------------------------
 
-    # Macro outputs become inputs of the core and macro inputs become
+    # Cell outputs become inputs of the core and cell inputs become
     # outputs, both named after the instance and pin, so that equiv_make
     # shares the one and compares the other.
+    def cut_cell(self, name):
+        cell = self.cells.pop(name)
+        pins = []
+        for pin, bits in sorted(cell["connections"].items()):
+            port = f"{name}.{pin}"
+            if port in self.ports:
+                raise ModelError(f"{self.side}: port {port} exists already")
+            direction = cell["port_directions"].get(pin)
+            if direction == "output":
+                if any(not isinstance(bit, int) for bit in bits):
+                    raise ModelError(f"{self.side}: {port} drives a constant")
+                self.ports[port] = {"direction": "input", "bits": bits}
+            elif direction == "input":
+                copy = self.new_bits(len(bits))
+                self.add_cell("$pos", {"A_SIGNED": 0, "A_WIDTH": len(bits), "Y_WIDTH": len(bits)},
+                              {"A": bits, "Y": copy}, {"A": "input", "Y": "output"})
+                self.ports[port] = {"direction": "output", "bits": copy}
+            else:
+                raise ModelError(f"{self.side}: {port} has no direction")
+            self.module["netnames"][port] = {"hide_name": 0, "bits": self.ports[port]["bits"],
+                                             "attributes": {}}
+            tied = direction == "input" and all(not isinstance(bit, int) for bit in bits)
+            pins.append((pin, direction, len(bits), tied))
+        return cell["type"], pins
+
     def cut_macros(self):
         macros = []
         for name in sorted(n for n, c in self.cells.items() if c["type"] in MACROS):
-            cell = self.cells.pop(name)
-            for pin, bits in sorted(cell["connections"].items()):
-                port = f"{name}.{pin}"
-                if port in self.ports:
-                    raise ModelError(f"{self.side}: port {port} exists already")
-                direction = cell["port_directions"].get(pin)
-                if direction == "output":
-                    if any(not isinstance(bit, int) for bit in bits):
-                        raise ModelError(f"{self.side}: {port} drives a constant")
-                    self.ports[port] = {"direction": "input", "bits": bits}
-                elif direction == "input":
-                    copy = self.new_bits(len(bits))
-                    self.add_cell("$pos", {"A_SIGNED": 0, "A_WIDTH": len(bits), "Y_WIDTH": len(bits)},
-                                  {"A": bits, "Y": copy}, {"A": "input", "Y": "output"})
-                    self.ports[port] = {"direction": "output", "bits": copy}
-                else:
-                    raise ModelError(f"{self.side}: {port} has no direction")
-                self.module["netnames"][port] = {"hide_name": 0, "bits": self.ports[port]["bits"],
-                                                 "attributes": {}}
-            macros.append((name, cell["type"]))
+            kind, _ = self.cut_cell(name)
+            macros.append((name, kind))
         return macros
+
+    # A boxed module is read as a black box, so every instance of it must
+    # be listed, or an unlisted one would be cut without notice.
+    def cut_boxes(self, boxes):
+        found = {}
+        for instance, module in boxes:
+            cell = self.cells.get(instance)
+            if cell is None or cell["type"] != module:
+                raise ModelError(f"{self.side}: no instance {instance} of {module}")
+            found[instance] = self.cut_cell(instance)
+        modules = {module for _, module in boxes}
+        for name, cell in self.cells.items():
+            if cell["type"] in modules:
+                raise ModelError(f"{self.side}: instance {name} of boxed {cell['type']} is not in the cut list")
+        return found
+
+    # ------------------------------------------------------------------------
+    # Register cut points
+    # ------------------------------------------------------------------------
+
+    # The flops of a cut register are removed and their outputs become one
+    # input of the core named after the register, shared by both cores.
+    def cut_registers(self, wanted):
+        names = self.bit_names()
+        found = defaultdict(dict)
+        for cell_name in sorted(self.cells):
+            cell = self.cells[cell_name]
+            if cell["type"] not in FLOPS:
+                continue
+            q = cell["connections"]["Q"]
+            keys = [self.register_bit(cell_name, q, index, names) for index in range(len(q))]
+            cut = [key[0] in wanted for key in keys]
+            if not any(cut):
+                continue
+            if not all(cut):
+                raise ModelError(f"{self.side}: flop {cell_name} holds cut and kept register bits")
+            for (register, index), bit in zip(keys, q):
+                if index in found[register]:
+                    raise ModelError(f"{self.side}: register bit {register}[{index}] has two flops")
+                found[register][index] = bit
+            del self.cells[cell_name]
+
+        widths = {}
+        for register, bits in sorted(found.items()):
+            if sorted(bits) != list(range(len(bits))):
+                raise ModelError(f"{self.side}: cut register {register} has bits {sorted(bits)}")
+            self.add_input(register, [bits[index] for index in range(len(bits))])
+            widths[register] = len(bits)
+        return widths
+
+    def drop_output(self, port):
+        del self.ports[port]
+        del self.module["netnames"][port]
+
+    def add_input(self, port, bits):
+        if port in self.ports:
+            raise ModelError(f"{self.side}: port {port} exists already")
+        self.ports[port] = {"direction": "input", "bits": bits}
+        self.module["netnames"][port] = {"hide_name": 0, "bits": bits, "attributes": {}}
 
     def check_cells(self):
         for name, cell in self.cells.items():
@@ -357,24 +423,62 @@ def compare(gold, gate):
 # Main
 # ============================================================================
 
-def build(path, side):
+def read_cuts(path):
+    boxes, registers = [], []
+    seen = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "box" and len(words) >= 4:
+                boxes.append((words[1], words[2]))
+            elif words[0] == "register" and len(words) >= 3:
+                registers.append(words[1])
+            else:
+                raise ModelError(f"{path} line {number} not understood (box INSTANCE MODULE REASON"
+                                 " or register NAME REASON)")
+            name = words[1]
+            if name in seen:
+                raise ModelError(f"{path} line {number}: {name} listed twice")
+            seen.add(name)
+    if not boxes and not registers:
+        raise ModelError(f"{path} lists no cut")
+    return boxes, registers
+
+
+def build(path, side, boxes, registers):
     netlist = Netlist(path, side)
     netlist.tie_scan_enable()
     gates = netlist.absorb_gates()
     macros = netlist.cut_macros()
+    boxed = netlist.cut_boxes(boxes)
+    cut = netlist.cut_registers(set(registers))
     netlist.check_cells()
     flops, kept, public = netlist.registers()
-    return netlist, gates, macros, flops, kept, public
+    return netlist, gates, macros, boxed, cut, flops, kept, public
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: proof_model.py GOLD_JSON GATE_JSON OUT_DIR", file=sys.stderr)
+    if len(sys.argv) == 3 and sys.argv[1] == "--boxes":
+        try:
+            boxes, _ = read_cuts(sys.argv[2])
+        except (ModelError, OSError) as error:
+            print(f"model error: {error}")
+            return 2
+        for _, module in boxes:
+            print(f"--blackboxed-module {module}")
+        return 0
+    if len(sys.argv) != 5:
+        print("usage: proof_model.py CUTS GOLD_JSON GATE_JSON OUT_DIR | --boxes CUTS", file=sys.stderr)
         return 2
-    gold_path, gate_path, out = sys.argv[1:]
+    cuts_path, gold_path, gate_path, out = sys.argv[1:]
     try:
-        gold, gold_gates, gold_macros, gold_flops, gold_kept, gold_public = build(gold_path, "1.0.1")
-        gate, gate_gates, gate_macros, gate_flops, gate_kept, gate_public = build(gate_path, "current")
+        boxes, registers = read_cuts(cuts_path)
+        gold, gold_gates, gold_macros, gold_boxed, gold_cut, gold_flops, gold_kept, gold_public = \
+            build(gold_path, "1.0.1", boxes, registers)
+        gate, gate_gates, gate_macros, gate_boxed, gate_cut, gate_flops, gate_kept, gate_public = \
+            build(gate_path, "current", boxes, registers)
     except (ModelError, OSError, KeyError, ValueError) as error:
         print(f"model error: {error}")
         return 2
@@ -393,6 +497,36 @@ def main():
     if gold_macros != gate_macros:
         problems.append("SRAM instances differ: "
                         f"{sorted(set(gold_macros) ^ set(gate_macros))}")
+
+    # A box input in one core only is not compared when the model ties
+    # it to a constant (scan_en of a gated box). Any other unmatched pin fails.
+    for instance, module in boxes:
+        gold_pins = {pin[:3]: pin[3] for pin in gold_boxed[instance][1]}
+        gate_pins = {pin[:3]: pin[3] for pin in gate_boxed[instance][1]}
+        for side, own, other in ((gold, gold_pins, gate_pins), (gate, gate_pins, gold_pins)):
+            for pin, direction, width in sorted(set(own) - set(other)):
+                if direction == "input" and own[(pin, direction, width)]:
+                    print(f"cut box {instance}  input {pin} in {side.side} only, tied, not compared")
+                    side.drop_output(f"{instance}.{pin}")
+                else:
+                    problems.append(f"box {instance} pin {pin} ({direction}, {width} bits)"
+                                    f" in {side.side} only")
+        shared = set(gold_pins) & set(gate_pins)
+        inputs = [width for _, direction, width in shared if direction == "input"]
+        outputs = [width for _, direction, width in shared if direction == "output"]
+        print(f"cut box {instance} ({module})  pins compared {len(inputs)} ({sum(inputs)} bits)"
+              f"  pins shared {len(outputs)} ({sum(outputs)} bits)")
+    for register in registers:
+        left, right = gold_cut.get(register), gate_cut.get(register)
+        sizes = [f"{width} bits" if width else "none" for width in (left, right)]
+        print(f"cut register {register}  1.0.1 {sizes[0]}  current {sizes[1]}")
+        if left and right and left != right:
+            problems.append(f"cut register {register} is {left} bits in 1.0.1 and {right} in current")
+        elif left and not right:
+            gate.add_input(register, gate.new_bits(left))
+        elif right and not left:
+            gold.add_input(register, gold.new_bits(right))
+
     matched, register_problems, gold_count, gate_count = compare(gold_flops, gate_flops)
     problems += register_problems
     print(f"registers  1.0.1 {gold_count}  current {gate_count}  matched by name, clock and reset {matched}")

@@ -12,6 +12,7 @@ work=${BITEXACT_BUILD:-$root/build/bitexact}
 limit=${BITEXACT_TIMEOUT:-1200}
 commit=161249b
 archive=$here/reference_1_0_1.tar.gz
+cuts=$here/cuts.txt
 start=$SECONDS
 
 finish() {
@@ -53,7 +54,7 @@ done
 for tool in yosys python3 tar gzip patch diff timeout; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
-for file in "$archive" "$here/cells.sv" "$here/read.ys" "$here/prove.ys" "$here/proof_model.py" "$root/design.json"; do
+for file in "$archive" "$cuts" "$here/cells.sv" "$here/read.ys" "$here/prove.ys" "$here/proof_model.py" "$root/design.json"; do
     [ -f "$file" ] || fail "missing $file"
 done
 if [ -n "$plant" ]; then
@@ -99,12 +100,16 @@ fi
 # Elaboration
 # ======================================================================
 # leyburn_chip.sv only adds the pad ring and is left out on both sides.
+# Boxed modules are read as black boxes in both cores.
+python3 "$here/proof_model.py" --boxes "$cuts" > "$work/boxes.f" || { cat "$work/boxes.f"; fail "cannot read $cuts"; }
 {
+    cat "$work/boxes.f"
     echo "$here/cells.sv"
     find "$work/gold/rtl" -name '*.sv' ! -name leyburn_chip.sv | sort
 } > "$work/gold/files.f"
 
 {
+    cat "$work/boxes.f"
     echo "$here/cells.sv"
     python3 -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if f != "rtl/leyburn_chip.sv"))' \
         "$root/design.json" | sed "s|^|$work/gate/|"
@@ -112,7 +117,7 @@ fi
 
 while read -r file; do
     [ -f "$file" ] || fail "missing $file"
-done < <(cat "$work/gold/files.f" "$work/gate/files.f")
+done < <(grep -hv '^--' "$work/gold/files.f" "$work/gate/files.f")
 
 declare -A reader
 for side in gold gate; do
@@ -127,7 +132,7 @@ done
 # ======================================================================
 # Proof model and register match
 # ======================================================================
-python3 "$here/proof_model.py" "$work/gold/elaborated.json" "$work/gate/elaborated.json" "$work" \
+python3 "$here/proof_model.py" "$cuts" "$work/gold/elaborated.json" "$work/gate/elaborated.json" "$work" \
     | tee "$work/registers.txt"
 model_status=${PIPESTATUS[0]}
 [ "$model_status" -le 1 ] || fail "proof model not built"
