@@ -112,21 +112,20 @@ module input_scheduler (
 
         // A dropped frame's overflow toggle reaches the core five BCLK periods
         // before a written frame's pointer would, so the drop is delayed by
-        // 5/128 of the measured frame period. Written and dropped frames then
-        // both count as completions on one time base, and the deskew compares
-        // gaps between completions. since_frame drives the loss time-out from
-        // the undelayed events.
+        // 5/128 of the gap since the previous completion, which is the frame
+        // period less that delay. Written and dropped frames then both count
+        // as completions on one time base, and the deskew compares gaps
+        // between completions. since_frame drives the loss time-out from the
+        // undelayed events.
         logic [6:0]  seen;
         logic [13:0] completion_age;
         logic [13:0] frame_age;
-        logic [12:0] period;
-        logic        dropped_last;
         logic        drop_pending;
         logic [8:0]  drop_delay;
-        logic [15:0] period_x5;
+        logic [15:0] gap_x5;
         logic        drop_completion;
 
-        assign period_x5       = {1'b0, period, 2'b00} + {3'b000, period};
+        assign gap_x5       = {1'b0, completion_age[12:0], 2'b00} + {3'b000, completion_age[12:0]};
         assign drop_completion = drop_pending && (drop_delay == 9'd0);
 
         always_ff @(posedge clk or negedge port_rst_n[p]) begin
@@ -134,8 +133,6 @@ module input_scheduler (
                 seen           <= '0;
                 completion_age <= '0;
                 frame_age      <= '0;
-                period         <= '0;
-                dropped_last   <= 1'b0;
                 drop_pending   <= 1'b0;
                 drop_delay     <= '0;
             end else begin
@@ -143,20 +140,10 @@ module input_scheduler (
 
                 if (overflow_event[p]) begin
                     drop_pending <= 1'b1;
-                    drop_delay   <= period_x5[15:7];
+                    drop_delay   <= gap_x5[15:7];
                 end else if (drop_pending) begin
                     drop_pending <= (drop_delay != 9'd0);
                     drop_delay   <= drop_delay - 9'd1;
-                end
-
-                // Frame period from two written frames in a row
-                if (write_event[p] && !dropped_last && !completion_age[13]) begin
-                    period <= completion_age[12:0];
-                end
-                if (write_event[p]) begin
-                    dropped_last <= 1'b0;
-                end else if (drop_completion) begin
-                    dropped_last <= 1'b1;
                 end
 
                 if (completion[p]) begin
@@ -448,7 +435,6 @@ module input_scheduler (
     end
 
     for (genvar g = 0; g < 4; g++) begin : g_group_frame
-        logic [6:0] reference_oldest;
         logic [6:0] lead_of [4];
         logic [6:0] lead_low;
         logic [6:0] lead_high;
@@ -465,16 +451,13 @@ module input_scheduler (
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                group_frame[g]      <= '0;
-                frame_to_pull[g]    <= '0;
-                reference_oldest    <= '0;
+                group_frame[g]   <= '0;
+                frame_to_pull[g] <= '0;
             end else begin
-                if (step == 4'd1) begin
-                    reference_oldest <= oldest_frame[reference_port[g]];
-                end
                 if (step == 4'd2) begin
-                    frame_to_pull[g] <= (started_groups[g] && reference_live[g]) ? reference_oldest + lead_most
-                                                                                 : group_frame[g];
+                    frame_to_pull[g] <= (started_groups[g] && reference_live[g])
+                                      ? oldest_frame[reference_port[g]] + lead_most
+                                      : group_frame[g];
                 end
                 if (step == 4'd12 && pulled_groups[g]) begin
                     group_frame[g] <= frame_to_pull[g] + 7'd1;
@@ -503,9 +486,8 @@ module input_scheduler (
 
     for (genvar p = 0; p < 4; p++) begin : g_pull
         logic [6:0] wanted;
-        logic [6:0] wanted_held;
-        logic [6:0] wanted_new;
         logic [6:0] reach;
+        logic       reached;
         logic       switch_due;
         logic [6:0] ahead;
         logic [6:0] held;
@@ -513,25 +495,23 @@ module input_scheduler (
         logic       held_take;
         logic       held_missing;
 
-        // Step 3 prepares the frame on both offsets of a port that waits to
-        // move to a new offset, and whether the group has reached the first
-        // frame written after the pairing.
-        assign reach = frame_to_pull[group_of[p]] + pending_base[p];
+        // Step 3 forms the wanted frame, on the new offset of a port that
+        // waits to move once the group has reached the first frame written
+        // after the pairing.
+        assign reach   = frame_to_pull[group_of[p]] + pending_base[p];
+        assign reached = pending_on[p] && pulled_groups[group_of[p]] && !reach[6];
 
         always_ff @(posedge clk or negedge port_rst_n[p]) begin
             if (!port_rst_n[p]) begin
-                wanted_held <= '0;
-                wanted_new  <= '0;
-                switch_due  <= 1'b0;
+                wanted     <= '0;
+                switch_due <= 1'b0;
             end else if (step == 4'd3) begin
-                wanted_held <= frame_to_pull[group_of[p]] + read_offset[p];
-                wanted_new  <= frame_to_pull[group_of[p]] + frame_offset[p];
-                switch_due  <= pending_on[p] && pulled_groups[group_of[p]] && !reach[6];
+                wanted     <= frame_to_pull[group_of[p]] + (reached ? frame_offset[p] : read_offset[p]);
+                switch_due <= reached;
             end
         end
 
         assign switch_now[p] = switch_due;
-        assign wanted        = switch_due ? wanted_new : wanted_held;
         assign ahead         = wanted - read_frames[p];
         assign held         = write_frames[p] - read_frames[p];
         assign pulled_live  = pulled_groups[group_of[p]] && live[p];
