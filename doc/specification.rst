@@ -364,15 +364,16 @@ the lowest live member registered one cycle behind LIVE. A timely frame that
 finds no reference ready is taken again one cycle later, which covers a port
 whose first frame follows another's admission by one cycle. A dropped frame's
 overflow toggle reaches the core five BCLK periods before a written frame's
-pointer would, so each port measures its frame period between two written
-frames and counts a drop as a completion 5/128 of that period after its event.
-The loss time-out still runs from the undelayed events. A live member paired
-again after a drop keeps a second offset for the frames that it already holds,
-and moves to the new one when the group reaches the first frame written after
-the pairing. The member is then read at every pull until that frame, so a
-member that has dropped more than the reference holds less and drops less at
-its next checks. A pairing after a takeover corrects every held frame and moves
-at once.
+pointer would, so each port counts a drop as a completion 5/128 of the gap
+since its previous completion after the drop's event. That gap is the frame
+period less the delay itself, so the delay falls short by 5/128 of itself,
+about 0.2 BCLK periods. The loss time-out still runs from the undelayed events.
+A live member paired again after a drop keeps a second offset for the frames
+that it already holds, and moves to the new one when the group reaches the
+first frame written after the pairing. The member is then read at every pull
+until that frame, so a member that has dropped more than the reference holds
+less and drops less at its next checks. A pairing after a takeover corrects
+every held frame and moves at once.
 
 The tracker of group g counts core cycles over 16 input frames of the
 reference (C_in) and over 2 output frames (C_out), divides them serially into
