@@ -86,3 +86,17 @@ AS1,2aa6d0f,final,,,,,,,"make check-antenna-strict with the fixed script on R10'
 CI15,bce850f,,,,,,,,".ci/run in a fresh clone with an empty HOME, beside run R11: 10 of 10 steps pass, 674 s (make ci 671 s)"
 R11,2aa6d0f,final,+0.433,0.000,+0.005,0,0,1159410,"make signoff in a fresh clone with empty build at the fixed antenna script, 03:58 to 06:22 (2 h 24 min, beside AS1 and CI15), exit 0: final.odb and final.gds equal R10's; every own check passes, strict antenna PASS (10 markers, 200.12); runs/r10_release_1_2.rst section 11"
 SO17,2aa6d0f,final,+0.433,0.000,+0.005,,0,1159410,"whole signoff run inside R11 (-j 8): SIGNOFF OPEN, 27 pass, record 19/19, goals 5/5, power_mw 53.778, only the two tool: rows open"
+U1,c99e2fc,,,,,,,,"input unit bench with the runs for faults 1 to 4 (start_lead, pair_same, pair_four, pair_lag, pair_lead, underflow_far, drop_stall, drop_slow) on the RTL of release 1.2: all 8 fail, the 8 earlier runs pass; resampler bench run sinc64_output_reset (fault 5) fails, its 4 earlier runs pass; runs/d7_release_1_3.rst section 1"
+U2,ceeec8d,,,,,,,,"the same input runs on the first mend (RTL of 3faebb0): pair_lead, pair_lag, drop_stall and drop_slow fail, each on a fault of the mend (waiting frame dropped at admission, drop counted as a frame at a decision, offset moved at once after a drop: 38 drops against 63)"
+B3,372111c,,,,,,,,"chip testbench on the mended RTL inside run M6: 20 of 20 runs pass, load 72.82%, 0 underruns (also 20 of 20 on 3faebb0, e801469, 6b9d6e0 and ee9d991)"
+M5,e801469,,,,,,,,"signoff --only coverage,mutants -j 6: pass, 27 of 30 and 18 of 20; survivors 6, 15, 25, 90, 96 (25 and 96 in the mended scheduler)"
+D7a,3faebb0,place,,,,,,,"make gds in a fresh clone, stopped in the tree stage when the RTL changed (e801469)"
+D7b,e801469,place,-5.421,-831.4,,,,,"make gds stopped at placement: frame 0 choice 12.1 ns deep (four chained compares behind the group and reference selects); the pull gained two steps (6b9d6e0)"
+D7c,6b9d6e0,global_place,-0.431,,,,,,"make gds stopped after global placement: one path from GROUP through the membership compare into frame_to_pull; membership registered at step 1 (372111c)"
+M6,372111c,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 6: pass, 26 of 30 (bar 26) and 16 of 20; survivors 6, 15, 20, 26, 90, 94, 100, 105; 20, 26, 94 and 100 each fail a unit run, 105 unreachable (read, not proven)"
+BX1,372111c,,,,,,,,"make bitexact with the scheduler boxed and six group registers cut: BITEXACT PASS, 754 of 754 registers, 16,993 of 16,993 points, 122 s; 11 plants as expected (1,316 s at two jobs)"
+D7,372111c,final,+0.093,0.000,+0.050,0,,1217180,"first full layout of the mended RTL: make gds in a fresh clone, 102 min (route 1,900 s, eco_hang 848 s); flow's final timing func +0.093/+0.050; utilization at the floorplan 52.61% (own check FAIL, limit 52.5%); runs/d7_release_1_3.rst"
+SO18,372111c,final,+0.282,0.000,+0.062,,,1217180,"signoff --only design,bench,size,placement,parasitics,corners,slack,clocks,power,goals,constrained,exceptions,sdc,routing,record --record -j 8 on D7: FAIL on clocks, register clock-pin slew 207.05 ps at the typical corner (limit 150, 14 of 9,463 pins, engine 0 bank 7); goals 5/5, power_mw 56.683 (estimate); wire length 4.012 m (+7%); record written in D7's clone only, not committed"
+CK1,372111c,final,,,,,,,"make check-clocks on D7: CORE_CLK 3.498 ns insertion, 0.775 ns skew (limit 0.6), DSD_CLK 2.187/0.520 (limit 0.5), BCLK0-3 pass (worst 1.763/0.315): FAIL"
+TM3,372111c,final,,,,,,,"make tree-report on D7: below the gates 158 buf_8 leaves at 266 um mean span (153 um in R10) and 207 ps; engine 0 bank sinks spread over 710 x 502 um; runs/tm3_d7_tree.txt, runs/d7_core_clk_tree.png"
+UT1,ee9d991,scan,,,,,,,"synthesis, floorplan and scan in a scratch clone after the scheduler area cut (112 flops): own utilization check 52.40%, PASS"

@@ -15,8 +15,17 @@ two modes, `func` and `shift`.
 
 ![Placed core shaded by unit, clock gates in black, run R9; the placement of release 1.2 is the same](runs/r9_place_units.png)
 
-The design is **not signed off**: only SIGNOFF PASS signs it off. Release
-1.2 designs the clock trees for power on the placement of release 1.1, with
+The design is **not signed off**: only SIGNOFF PASS signs it off. The
+repository holds the RTL of release 1.3, which mends five faults of the
+input scheduler and the round controller, each shown by a unit-bench run
+that fails on release 1.2 and passes now. Release 1.3 is not complete: the
+first layout of the mended RTL (run D7) misses the register clock-pin slew
+of sign-off and the own clock and utilization checks, no clean `make
+signoff` of it has been made, and the figures in the table below are those
+of release 1.2 (tag `v1.2`). Section "Release 1.3" gives what is done and
+what is open.
+
+Release 1.2 designs the clock trees for power on the placement of release 1.1, with
 the RTL, the chip testbench, the die, the floorplan, the power grid and the
 placed database unchanged. It rests on run R10, one `make signoff` in a
 fresh clone of commit 41a73f1 with `build/` empty, which rebuilt the chip to
@@ -32,7 +41,9 @@ beside them, recorded in `runs/`.
 
 ## Targets and results
 
-Each target of the specification is listed with the measured figure. SO16
+Each target of the specification is listed with the measured figure of
+release 1.2. The RTL and the layout of release 1.3 differ (section "Release
+1.3"). SO16
 is the sign-off command's reading of the layout of run R10, and R10 the
 project's own scripts' reading of it (`make own-checks`); both come from one
 `make signoff` at commit 41a73f1. B2 is the bit-exactness proof on the gated
@@ -223,6 +234,7 @@ after it up to the tag change only the documents and run records.
 
 | Release | Figures of commit | Tag | Clean run and sign-off run |
 |---|---|---|---|
+| 1.3 | open | | none yet; first layout D7 at 372111c (SO18, SO19) |
 | 1.2 | 41a73f1 | `v1.2` | R10, SO16; R11, SO17 at 2aa6d0f (antenna check script fixed, same layout) |
 | 1.1 | 5e5ca93 | `v1.1` | R9, SO10 |
 | 1.0.1 | 161249b | `v1.0.1` on ad83e1a | R8, SO9 |
@@ -232,6 +244,87 @@ A release is rebuilt in a fresh clone, in which `git checkout` of the commit
 of its figures is followed by one `make signoff` with `build/` empty. The
 call rebuilds the chip from the committed files, writes the views, and runs
 the own checks and the whole sign-off side by side.
+
+## Release 1.3
+
+Release 1.3 mends five faults of the input scheduler and the round
+controller, which simulations at the chip pins of release 1.2 showed with
+legal input. It is to be laid out once from the changed RTL, with the die,
+floorplan, pads, macros, constraints and flow of release 1.2, the chip
+testbench and its cases locked, and no ECO or metal change, so no ECO script
+is left that the layout no longer needs. The release is open: the first
+layout misses three targets (below), and no clean `make signoff` of the
+release has been made. The record is `runs/d7_release_1_3.rst`.
+
+The faults, the mends and the unit-bench runs that show them are listed
+below. Each run fails on the RTL of release 1.2 (c99e2fc, runs U1) and passes
+on the RTL of ee9d991 (19 of 19 input runs and 5 of 5 resampler runs). The
+interface states the new rules in sections 8.2, 8.4, 9.1, 9.3 and 9.5.
+
+| Fault | Mend | Unit runs |
+|---|---|---|
+| 1. A member leading the reference across the release read zeros for frame 0, so identical input gave different streams | Frame 0 is the oldest frame that every live member holds | input `start_lead` |
+| 2. A member completing in the reference's core cycle was never LIVE; a lower port one cycle behind a higher one was admitted two frames late | Pairing at once on completions in one cycle, ports of an empty group admitted together, a frame that finds no reference ready taken again a cycle later | input `pair_same`, `pair_four`, `pair_lag`, `pair_lead` |
+| 3. A port read faster than written stopped flagging UNDERFLOW from 64 frames ahead and played frames 128 frames old | A starved port counts how far the frame due runs ahead, in 8 saturating bits | input `underflow_far` |
+| 4. After the reference dropped a frame that a lagging member kept, the member stayed a frame off; at 0.75 of the ratio a leading member fell behind | Gaps timed between completions, written or dropped; a re-paired member keeps its old offset for held frames until its switch frame | input `drop_stall`, `drop_slow` |
+| 5. RUNNING stayed 1 through an output reset, and the first words after it carried the old segment | RUNNING falls with the group's ready; the group is retired at the next round start | resampler `sinc64_output_reset` |
+
+Changes to the checks:
+
+- **Bit-exactness:** the whole-core proof against release 1.0.1 cannot pass
+  for the changed function. `make bitexact` now boxes the input scheduler and
+  cuts six group registers of the round controller in both cores
+  (`tests/bitexact/cuts.txt`, each entry with its reason), and proves the
+  rest bit-exact with release 1.0.1: 754 of 754 registers and 16,993 of
+  16,993 points (run BX1 on 372111c). It says nothing about the function of
+  the cut parts, which the unit runs cover. Two plants just outside the cuts
+  join the nine, and all eleven give their expected verdicts.
+- **Unit benches:** the input bench gains override mode, GROUP settings, a
+  stand-in that pulls several groups and stalls, and eleven runs; the
+  resampler bench gains the output-reset run and a check on every run that
+  RUNNING falls within four cycles of `group_ready`.
+- **Mutants:** the sign-off mutants check runs the locked chip testbench
+  only (run M6: 26 of 30, the bar, and 16 of 20). Its survivors in the
+  mended logic each fail a unit run: 26 fails `drop_slow`, 94 fails
+  `drop_lead`, 100 fails `drop_slow2` and `drop_group`, and 20 fails
+  `drop_group`. Survivor 105 changes a register of port 0 that only a port
+  below port 0 could set, so no run reaches it; that rests on reading the
+  RTL, not on a proof.
+- **Pull timing:** the scheduler answers a pull in 13 cycles (11 before), so
+  a full round takes at most 291 of the 356.8 cycles of the shortest
+  segment.
+
+The first layout, run D7 (`make gds` in a fresh clone of 372111c, 102 min),
+and its sign-off runs give the figures below against release 1.2. The flow
+was not changed, so the placement and the trees follow the changed netlist.
+
+| Figure | 1.2 (R10, SO16) | D7 (SO18, CK1, TM3) | Target |
+|---|---|---|---|
+| Register clock-pin slew, typical corner | 122.54 ps | **207.05 ps**, 14 pins of engine 0 bank 7 | <= 150 ps |
+| CORE_CLK insertion and skew | 3.234, 0.516 ns | 3.498, **0.775 ns** | 3.5, 0.6 ns |
+| DSD_CLK insertion and skew | 1.957, 0.268 ns | 2.187, **0.520 ns** | 3.5, 0.5 ns |
+| Utilization at the floorplan | 51.10% | **52.61%** | <= 52.5% |
+| Setup, worst (sign-off) | +0.433 ns | +0.282 ns | >= 0 |
+| Hold, worst (sign-off) | +0.005 ns | +0.062 ns | >= 0 |
+| `power_mw` (estimate) | 53.778 | 56.683 | goal <= 58.5 |
+| Wire length | 3.747 m | 4.012 m | |
+| Chip testbench | 20 of 20 | 20 of 20 | all pass |
+
+Causes and what was done:
+
+- **Utilization:** the scheduler grew from 885 to 1,229 flops. Commit
+  ee9d991 removes 112 of them (the per-port frame period, a step-1 copy of
+  the reference's oldest frame and one of two prepared wanted frames), which
+  gives 52.40% at the floorplan (run UT1; run D8 below).
+- **Clock-pin slew and skew:** with the new placement the registers of each
+  engine 0 bank spread over about 710 x 502 um, and the tree below the bank
+  gates ends in buf_8 leaves whose nets span 266 um on average (153 um in
+  R10). The ECO hang round raised those leaves to buf_8 for slew, which
+  left 14 pins at 207 ps and moved bank 7 to 2.723 ns, while resampler
+  registers arrive at 3.498 ns. The flow gives a leaf buffer of its own to a
+  register over 200 um from its leaf driver only in the BCLK and DSD_CLK
+  trees; doing so below the CORE_CLK gates, or holding each engine's banks
+  together at placement, has not been tried.
 
 ## Release 1.2
 
@@ -588,6 +681,22 @@ records.
 
 Items that do not pass are listed in `signoff/pending`, one row each with
 its figure and the runs that gave it. Apart from those rows:
+
+- Release 1.3 has no clean `make signoff` yet, and its first layout (run D7)
+  misses the register clock-pin slew (207.05 ps against 150 ps, SO18), the
+  CORE_CLK and DSD_CLK skew (0.775 and 0.520 ns against 0.6 and 0.5 ns, CK1)
+  and the utilization at the floorplan (52.61% against 52.5%, mended in
+  ee9d991). Causes are given in section "Release 1.3". These misses are not
+  in `signoff/pending`, because the release has not been signed off at all.
+- The unit runs of release 1.3 have these known limits: `drop_lead` covers
+  port 1 leading only, so a lagging member's own drop deciding its pairing
+  and the drop timing of ports 2 and 3 are not run; `drop_group` catches
+  survivor 20 only with group 0 running 16 to 48 pulls behind; the ±2 frame
+  and half-the-pulls bounds of `drop_slow` are the bench's own figures, not
+  the interface's; the output-reset run of the resampler bench drops ready
+  only while the round controller is idle, and not for the 300 us of the
+  fault report.
+- Mutants: run M6 catches 26 of 30 against a bar of 26; the margin is none.
 
 - SCAN_CLK skew is 0.592 ns against 0.6 ns (R10), 8 ps of margin. In shift
   the registers of ports 0 and 1 are the latest, because the test inputs of
