@@ -187,6 +187,13 @@ The own clock check (run CK1, ``make check-clocks`` on D7) reads::
 
 and the own utilization check 52.61% at the floorplan (limit 52.5%).
 
+Run SO19, the whole sign-off on D7's build at six jobs, reads SIGNOFF FAIL
+with 26 checks passing: only clocks fails, on the same slew, and electrical
+and routing are open only on their ``tool:`` rows. DRC, LVS (25 of 25),
+antenna, IR, equivalence, crossings, gatesim (24 of 24), coverage, mutants
+(26 of 30, 16 of 20, the survivors of M6), goals (5 of 5) and the record
+against SO18's file pass.
+
 
 4 Causes of the misses
 ======================

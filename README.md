@@ -234,7 +234,7 @@ after it up to the tag change only the documents and run records.
 
 | Release | Figures of commit | Tag | Clean run and sign-off run |
 |---|---|---|---|
-| 1.3 | open | | none yet; first layout D7 at 372111c (SO18, SO19) |
+| 1.3 | open | | none yet; first layout D7 at 372111c (SO18, SO19: SIGNOFF FAIL on clock-pin slew) |
 | 1.2 | 41a73f1 | `v1.2` | R10, SO16; R11, SO17 at 2aa6d0f (antenna check script fixed, same layout) |
 | 1.1 | 5e5ca93 | `v1.1` | R9, SO10 |
 | 1.0.1 | 161249b | `v1.0.1` on ad83e1a | R8, SO9 |
@@ -309,6 +309,7 @@ was not changed, so the placement and the trees follow the changed netlist.
 | `power_mw` (estimate) | 53.778 | 56.683 | goal <= 58.5 |
 | Wire length | 3.747 m | 4.012 m | |
 | Chip testbench | 20 of 20 | 20 of 20 | all pass |
+| Whole sign-off | SIGNOFF OPEN, 27 pass | SIGNOFF FAIL (SO19), 26 pass; only clocks fails, electrical and routing open on their `tool:` rows; DRC, LVS 25 of 25, gatesim 24 of 24 and mutants pass | PASS |
 
 Causes and what was done:
 
