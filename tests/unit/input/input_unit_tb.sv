@@ -112,6 +112,14 @@ module input_unit_tb;
                 bclk_phase    = '{3.1, 3.1, 3.1, 3.1};
                 port_enable   = 4'h0;
             end
+            "drop_reference": begin
+                override_mode = 1'b1;
+                fixed_step    = 32'h8666_6666;
+                segment_ns    = 1.0e9 / (8.0 * 48000.0);
+                lead_bits     = '{0, 63, 0, 0};
+                bclk_phase    = '{3.1, 3.1, 3.1, 3.1};
+                port_enable   = 4'h0;
+            end
             // The output clock runs 1% slow, so that the pulls sweep every
             // phase of the frames, and the step is 0.75 of the true ratio.
             // The member leading by 42 is port 1 in drop_slow and port 2 in
@@ -1328,6 +1336,57 @@ module input_unit_tb;
         end
     endtask
 
+    // Port 1 leads by 62 or 63 BCLK periods, and each stall ends between
+    // port 0's free-space check and port 1's next one, so the last two
+    // completions of port 0 before the final pairing are both drops. Port 0's
+    // dropped frame then decides the pairing, with port 1 within about two
+    // BCLK periods of the half-frame point, where a reference drop counted
+    // late picks the earlier frame.
+    task automatic run_drop_reference();
+        int    leads [4];
+        int    errors_before;
+        string where;
+        leads           = '{63, 62, 63, 62};
+        check_alignment = 1'b0;
+        allow_missing   = 4'b0011;
+        compared        = 4'b0010;
+        for (int e = 0; e < 4; e++) begin
+            where = $sformatf("port 1 leading %0d, episode %0d", leads[e], e);
+            errors_before = errors;
+            reset_all();
+            set_lead(1, leads[e]);
+            release_ports(4'b0011, 1 + e);
+
+            // Stalls before and after the start
+            wait_frames(3 + e);
+            stall_frames(36);
+            wait_start(where);
+            if (start_pull < 0) continue;
+            wait_frames(1);
+            stalled = 1'b1;
+            wait_frames(28);
+            resume_between_checks(128 - leads[e]);
+            paired_checks = 0;
+
+            // Frames written after the drops
+            for (int f = 0; f < 100 && paired_checks < 12; f++) begin
+                wait_frames(1);
+            end
+            $display("INFO %s: drops %0d and %0d, newest dropped frames %0d and %0d, %0d pulls compared after them, %0d errors",
+                     where, drops[0], drops[1], last_drop_frame[0], last_drop_frame[1], paired_checks,
+                     errors - errors_before);
+            if (drops[0] < 2 || drops[1] == 0) begin
+                report_error($sformatf("%s: stalls did not fill both buffers", where));
+            end else if (last_drop_frame[0] != last_drop_frame[1]) begin
+                report_error($sformatf("%s: newest dropped frames %0d and %0d, port 0 did not drop the last one",
+                                       where, last_drop_frame[0], last_drop_frame[1]));
+            end
+            if (paired_checks < 12) begin
+                report_error($sformatf("%s: %0d pulls compared after the drops", where, paired_checks));
+            end
+        end
+    endtask
+
     // Frames are dropped every four frames on both ports. The pairing is
     // exact for frames written after each drop, so a frame written before it
     // is read at most one buffer frame off, which is two input frames at most.
@@ -1406,6 +1465,7 @@ module input_unit_tb;
             "underflow_far":     run_underflow_far();
             "drop_stall":        run_drop_stall();
             "drop_lead":         run_drop_lead();
+            "drop_reference":    run_drop_reference();
             "drop_slow":         run_drop_slow(1);
             "drop_slow2", "drop_group": run_drop_slow(2);
             default:             report_error({"unknown test ", test});
