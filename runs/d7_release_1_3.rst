@@ -123,6 +123,15 @@ Survivor  Mutation                                              Unit run that fa
 105       port 0's move flag not cleared at the switch          none
 ========  ====================================================  ======================================
 
+Run M7 (``signoff --only lock,design,bench,coverage,mutants -j 6`` on the
+RTL of ee9d991, after the area cut of section 4, as in CI run CI16) drew a
+new sample and caught 25 of 30, under the bar of 26, and 16 of 20. Its new
+survivor 20, bit 8 of port 0's completion age stuck at 1 in the drop delay,
+counts port 0's drops about 1.8 BCLK periods late; the input run
+``drop_reference`` (port 1 leading by 62 and 63 BCLK with port 0's last two
+completions dropped) fails on it with 24 errors. The miss stands in
+``signoff/pending``.
+
 Survivor 105 changes a register of port 0 that a pairing sets only while
 port 0 is live and waits to be paired against a lower port, and no port
 lies below port 0. No run reaches it, and that rests on reading the RTL,

@@ -258,7 +258,7 @@ release has been made. The record is `runs/d7_release_1_3.rst`.
 
 The faults, the mends and the unit-bench runs that show them are listed
 below. Each run fails on the RTL of release 1.2 (c99e2fc, runs U1) and passes
-on the RTL of ee9d991 (19 of 19 input runs and 5 of 5 resampler runs). The
+on the RTL of ee9d991 (20 of 20 input runs and 5 of 5 resampler runs). The
 interface states the new rules in sections 8.2, 8.4, 9.1, 9.3 and 9.5.
 
 | Fault | Mend | Unit runs |
@@ -280,14 +280,16 @@ Changes to the checks:
   the cut parts, which the unit runs cover. Two plants just outside the cuts
   join the nine, and all eleven give their expected verdicts.
 - **Unit benches:** the input bench gains override mode, GROUP settings, a
-  stand-in that pulls several groups and stalls, and eleven runs; the
+  stand-in that pulls several groups and stalls, and twelve runs; the
   resampler bench gains the output-reset run and a check on every run that
   RUNNING falls within four cycles of `group_ready`.
 - **Mutants:** the sign-off mutants check runs the locked chip testbench
-  only (run M6: 26 of 30, the bar, and 16 of 20). Its survivors in the
-  mended logic each fail a unit run: 26 fails `drop_slow`, 94 fails
-  `drop_lead`, 100 fails `drop_slow2` and `drop_group`, and 20 fails
-  `drop_group`. Survivor 105 changes a register of port 0 that only a port
+  only. It caught 26 of 30, the bar, and 16 of 20 on 372111c (run M6), and
+  25 of 30 on ee9d991 (run M7), which stands in `signoff/pending`. Its
+  survivors in the mended logic each fail a unit run. On 372111c: 26 fails
+  `drop_slow`, 94 fails `drop_lead`, 100 fails `drop_slow2` and
+  `drop_group`, and 20 fails `drop_group`; on ee9d991 the new survivor 20
+  (port 0's drop delay) fails `drop_reference`. Survivor 105 changes a register of port 0 that only a port
   below port 0 could set, so no run reaches it; that rests on reading the
   RTL, not on a proof.
 - **Pull timing:** the scheduler answers a pull in 13 cycles (11 before), so
@@ -697,7 +699,13 @@ its figure and the runs that gave it. Apart from those rows:
   the interface's; the output-reset run of the resampler bench drops ready
   only while the round controller is idle, and not for the 300 us of the
   fault report.
-- Mutants: run M6 catches 26 of 30 against a bar of 26; the margin is none.
+- Mutants: on the RTL of ee9d991 the mutants check catches 25 of 30 against
+  a bar of 26 (CI run CI16, run M7), 26 of 30 on 372111c (M6, SO19). The
+  miss stands in `signoff/pending`: the chip testbench is locked and does not
+  reach the drop, pairing and offset-switch logic of the mended scheduler,
+  and each survivor there fails an input unit run (20 `drop_reference`, 21
+  `drop_group`, 27 `drop_slow`, 94 `drop_lead`), which the check does not
+  count.
 
 - SCAN_CLK skew is 0.592 ns against 0.6 ns (R10), 8 ps of margin. In shift
   the registers of ports 0 and 1 are the latest, because the test inputs of
