@@ -103,3 +103,4 @@ UT1,ee9d991,scan,,,,,,,"synthesis, floorplan and scan in a scratch clone after t
 SO19,372111c,final,+0.282,0.000,+0.062,,0,1217180,"whole signoff run on D7's build (-j 6, 4,054 s to the last check): SIGNOFF FAIL, 26 pass, failed only clocks (register clock-pin slew 207.05 ps, 14 pins), electrical and routing open only on their tool: rows; DRC, LVS 25/25, antenna, IR, equivalence, crossings, gatesim 24/24, coverage and mutants (26/30, 16/20) pass; record passes against SO18's file in D7's clone"
 CI16,b7954fc,,,,,,,,".ci/run in a fresh clone with an empty HOME, beside run D8: 9 of 10 steps pass, 694 s; signoff-function FAIL on mutants, 25 of 30 against 26 on the RTL of ee9d991"
 M7,ee9d991,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 6 with the mutants row in signoff/pending: PARTIAL, mutants open at 25 of 30 and 16 of 20; survivors 6, 15, 20, 21, 27, 90, 94, 104; 20 fails the new input run drop_reference (24 errors)"
+CI17,6906c17,,,,,,,,".ci/run in a fresh clone with an empty HOME, beside run D8: 10 of 10 steps pass, 764 s (signoff-function PARTIAL with mutants open on its pending row)"
