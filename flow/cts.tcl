@@ -247,6 +247,97 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # ======================================================================
+# Leaves over two clusters
+# ======================================================================
+# The builder gave some leaf buffers registers from two or three places
+# far apart. On ee9d991's placement 60 leaves below the clock gates
+# reached registers over 200 um away (engine 1's banks up to 507 um, the
+# scheduler's stage gates 350 um with six registers in two groups 250 um
+# apart), and in run D7 leaves of this kind gave 14 clock pins of engine 0
+# up to 207 ps of slew at the typical corner after routing (limit 150 ps),
+# which a larger leaf cell could not mend. The DSD_CLK tree had the same
+# fault: 40 of its 54 registers lay over 200 um from their leaf and each
+# got a buffer of its own below it, one level deeper than the rest (run
+# D7: DSD_CLK skew 0.520 ns against 0.5). The registers of a leaf that
+# reaches over part_reach are cut into groups at the widest gap along the
+# longer side until each group spans at most part_span um (width plus
+# height). The first group keeps the leaf, each other group gets a copy of
+# it, and each buffer stands at the centre of its group, driven from the
+# leaf's own input, so that every register keeps its depth in the tree. A
+# branch net driven over the fanout limit is split below, as any other.
+set part_reach 150.0
+set part_span  200.0
+proc part_groups {points span} {
+    # points: {iterm x y} in um; returns a list of groups
+    set xs [lmap p $points {lindex $p 1}]
+    set ys [lmap p $points {lindex $p 2}]
+    set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$w + $h <= $span || [llength $points] < 2} { return [list $points] }
+    set axis [expr {$w >= $h ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set gap -1.0
+    set cut 1
+    for {set k 1} {$k < [llength $sorted]} {incr k} {
+        set d [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+        if {$d > $gap} { set gap $d; set cut $k }
+    }
+    concat [part_groups [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+           [part_groups [lrange $sorted $cut end] $span]
+}
+set parts 0
+set parted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match clkbuf_* [$leaf getName]]} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set points {}
+    set reach 0.0
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![regexp {^sg13g2_s?dfrbp} [[[$iterm getInst] getMaster] getName]]} { incr other; continue }
+        lassign [$iterm getAvgXY] ok x y
+        lappend points [list $iterm [um $x] [um $y]]
+        set reach [expr {max($reach, (abs($x - $dx) + abs($y - $dy)) / double($dbu))}]
+    }
+    if {$other || $reach <= $part_reach} continue
+    set groups [part_groups $points $part_span]
+    set input [[$leaf findITerm A] getNet]
+    set k 0
+    foreach group $groups {
+        set xs [lmap p $group {lindex $p 1}]
+        set ys [lmap p $group {lindex $p 2}]
+        set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+        set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+        if {$k == 0} {
+            set buffer $leaf
+        } else {
+            set buffer [odb::dbInst_create $block [$leaf getMaster] clk_part_$parts]
+            set out [odb::dbNet_create $block clk_part_${parts}_net]
+            $out setSigType CLOCK
+            [$buffer findITerm X] connect $out
+            [$buffer findITerm A] connect $input
+            foreach p $group {
+                [lindex $p 0] disconnect
+                [lindex $p 0] connect $out
+            }
+            incr parts
+        }
+        $buffer setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        incr k
+    }
+    utl::info FLW 68 [format "%-64s reach %.0f um: %d registers in %d groups" \
+        [$net getName] $reach [llength $points] [llength $groups]]
+    incr parted
+}
+utl::info FLW 69 "$parted leaves over two clusters cut, $parts leaf copies added"
+
+# ======================================================================
 # Fanout over the limit
 # ======================================================================
 # In run G1 the tree builder gave the root buffer of each tracker
@@ -339,9 +430,10 @@ utl::info FLW 56 "$strays stray sinks given a leaf buffer"
 # ======================================================================
 # In run G1 a DSD_CLK leaf buffer reached registers up to 450 um away,
 # and their clock pins had 202 ps of slew at the typical corner (limit
-# 150 ps). In the BCLK and DSD_CLK trees a register more than leaf_reach
-# from its leaf driver gets a leaf buffer of its own beside it, as a
-# stray sink does. The CORE_CLK tree is left alone: there the same rule
+# 150 ps). In the BCLK and DSD_CLK trees a register still more than
+# leaf_reach from its leaf driver after the leaves are cut into groups
+# (none on ee9d991's placement) gets a leaf buffer of its own beside it,
+# as a stray sink does. The CORE_CLK tree is left alone: there the same rule
 # moved 85 registers and spread the arrivals by another 0.3 ns.
 set leaf_reach 200.0
 set far 0

@@ -150,6 +150,7 @@ proc role_of {inst} {
         clk_split_*  split
         clk_stray_*  stray
         clk_far_*    far
+        clk_part_*   part
         clk_hang_*   hang
         clkbuf_*     tree
     } {

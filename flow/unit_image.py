@@ -50,7 +50,7 @@ UNIT_PATTERNS = [
     ("output",       r"u_output"),
     ("control",      r"u_spi|u_registers"),
 ]
-CLOCK_TREE = re.compile(r"clkbuf_|clkload|clk_stray|clk_hang|u_clk_trunk")
+CLOCK_TREE = re.compile(r"clkbuf_|clkload|clk_stray|clk_hang|clk_part|u_clk_trunk")
 UNATTRIBUTED_LIMIT = 0.02
 
 
