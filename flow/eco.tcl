@@ -122,6 +122,54 @@ proc buffer_slew_drivers {prefix} {
     return $count
 }
 
+# Hold misses that the resizer leaves (RSZ-0064). In run R12's shift
+# round it left the input spi_cs_n, whose pad drives the first stage of
+# the SPI synchronizer alone, at -0.503 ns and inserted nothing there
+# (sign-off: -0.342 ns in shift at the slow corner, run SO20), while it
+# mended spi_sclk and spi_mosi with delay cells. Each endpoint still
+# under 0 gets a sg13g2_dlygate4sd3_1 in front of its pin, at the pin,
+# and the timing is read again, max_passes times at most; a clock pin,
+# a held net or an SRAM pin is reported and left. On R12's final
+# database one such cell took that endpoint from -0.36 to +0.10 ns.
+proc hold_delay_cells {prefix max_passes} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set added 0
+    for {set pass 0} {$pass < $max_passes} {incr pass} {
+        set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 \
+            -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $ends]} break
+        set inserted 0
+        foreach end $ends {
+            set pin  [$end pin]
+            set name [get_full_name $pin]
+            set net  [sta::Pin_net $pin]
+            set split [string last / $name]
+            set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+            if {$inst eq "NULL" || $net eq "NULL" || $net eq ""} {
+                utl::warn FLW 90 "hold miss at $name left: no instance or net"
+                continue
+            }
+            set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+            set dbnet [$iterm getNet]
+            if {[$dbnet isDoNotTouch] || [$dbnet getSigType] ne "SIGNAL" || [[$inst getMaster] isBlock]} {
+                utl::warn FLW 90 "hold miss at $name left: held, clock or SRAM pin"
+                continue
+            }
+            lassign [$iterm getAvgXY] ok px py
+            insert_buffer -net $net -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 \
+                -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+                -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+            utl::info FLW 91 [format "hold miss %.3f ns at %s: delay cell %d" [expr {[$end slack] * 1e9}] $name $added]
+            incr added
+            incr inserted
+        }
+        if {!$inserted} break
+    }
+    utl::info FLW 92 "$added delay cells for hold misses that the repair left, worst hold now [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+    return $added
+}
+
 # The incremental route starts before any edit, so that it takes every
 # net that changes.
 global_route -start_incremental
@@ -190,6 +238,7 @@ if {$electrical > 0} {
 }
 if {$hold < 0} {
     repair_timing -hold -hold_margin 0.05 -max_utilization 75
+    hold_delay_cells hold_delay_$target 3
 }
 if {$setup < 0} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75
