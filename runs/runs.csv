@@ -104,3 +104,14 @@ SO19,372111c,final,+0.282,0.000,+0.062,,0,1217180,"whole signoff run on D7's bui
 CI16,b7954fc,,,,,,,,".ci/run in a fresh clone with an empty HOME, beside run D8: 9 of 10 steps pass, 694 s; signoff-function FAIL on mutants, 25 of 30 against 26 on the RTL of ee9d991"
 M7,ee9d991,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 6 with the mutants row in signoff/pending: PARTIAL, mutants open at 25 of 30 and 16 of 20; survivors 6, 15, 20, 21, 27, 90, 94, 104; 20 fails the new input run drop_reference (24 errors)"
 CI17,6906c17,,,,,,,,".ci/run in a fresh clone with an empty HOME, beside run D8: 10 of 10 steps pass, 764 s (signoff-function PARTIAL with mutants open on its pending row)"
+D8,ee9d991,route,,,,,,,"make gds of ee9d991 in a fresh clone (placement WNS +0.139 ns, utilization 52.40%), started beside CI16 and CI17; the machine was replaced in the ECO hang round, whose log showed engine 1 bank leaves raised for clock-pin slew up to 0.539 ns (slow); no figure of it was kept"
+CT12,ee9d991,cts,,,,,,,"tree-stage trial (make place, then flow/cts.tcl with CTS_TREE_ONLY=1) on ee9d991's placement (WNS +0.125 ns), flow of ee9d991: 60 leaves reach registers over 200 um (89 over 150), all below clock gates or in DSD_CLK; worst gated clock-pin slew 0.186 ns (slow, estimate); 40 far DSD_CLK registers; own clock check on the estimate CORE_CLK 3.550/0.531 ns, DSD_CLK 2.333/0.277 ns"
+CT13,,cts,,,,,,,"CT12 with leaves over 150 um cut into groups of at most 200 um span below CORE_CLK only: 89 leaves cut, 38 copies; leaves over 150 um 3, worst gated slew 0.152 ns (slow, estimate); not taken (DSD_CLK left with 40 far registers)"
+CT14,12b22f5,cts,,,,,,,"CT13 with the rule on every tree: 96 leaves cut, 41 copies, no far register left; CORE_CLK 3.486/0.436 ns, DSD_CLK 2.029/0.093 ns, BCLK0-3 as CT12 (worst 0.241 ns, BCLK2), estimates; taken"
+D9,,cts,,,,,,,"make gds of the CT13 flow in the working build, stopped in the tree stage when the rule was extended to every tree (CT14)"
+R12,12b22f5,final,+0.290,0.000,+0.039,0,0,1208042,"make signoff in a fresh clone of 12b22f5 with build/ empty (8/12 threads): place.odb as CT12, GDS in 100 min (cts 580 s, route 1,582 s, ECO rounds 2,711 s, gds 534 s); stopped once the GDS was written, since its record could not match; flow's final func +0.290/+0.039; own checks run by hand: CORE_CLK 3.304/0.558 ns, DSD_CLK 1.867/0.202, BCLK worst 0.314 (BCLK1), SCAN_CLK 3.304/0.558, Gray spread 0.577 and delay 0.550 ns worst, utilization 52.40% (pass); tree report at the ECO hang round: register clock-pin slew 90 ps worst (typical)"
+SO20,12b22f5,final,+0.483,0.000,-0.342,,0,1208042,"signoff --only design,bench,size,placement,parasitics,corners,slack,clocks,power,goals,constrained,exceptions,sdc,routing,record --record -j 8 --out build/signoff_rec on R12's build: FAIL on slack alone, hold in shift at the slow corner -0.342 ns at spi_cs_n into the SPI synchronizer (1 of 28,606 endpoints), which the shift ECO round's hold repair had left (RSZ-0064); clocks 25 of 25 (clock-pin slew 88.75 ps), goals 5 of 5, power_mw 54.922, clock_power_mw 15.578 (estimates), wire length 3.971 m, 120,314 synthesis cells; routing open only on its tool: row; record written in the scratch clone, not used"
+CI18,85894f1,,,,,,,,".ci/run in a fresh clone with an empty HOME, beside run D10: 10 of 10 steps pass, 783 s (signoff-function PARTIAL with mutants open on its pending row, 25 of 30 as M7)"
+D10,85894f1,final,+0.290,0.000,+0.036,0,0,1208042,"make gds of 85894f1 in the working build, from R12's stages up to the route (same inputs, copied): ECO rounds again with the hold step, which put one delay cell at spi_cs_n into the SPI synchronizer in the shift round (-0.503 ns to a worst shift hold of +0.050 ns); 06:00 to 06:40; flow's final func +0.290/+0.036; own clock check CORE_CLK 3.304/0.558 ns, DSD_CLK 1.869/0.202, BCLK worst 0.323 (BCLK1), SCAN_CLK 3.304/0.558"
+SO21,85894f1,final,+0.483,0.000,+0.034,,0,1208042,"signoff --only design,bench,size,placement,parasitics,corners,slack,clocks,power,goals,constrained,exceptions,sdc,routing,record --record -j 8 on D10's build (13 min): PARTIAL, 13 pass, routing open only on its tool: row; slack 42 of 42 (worst hold +0.034 ns shift slow, func fast +0.051), clocks 25 of 25 (clock-pin slew 88.75 ps), goals 5 of 5, power_mw 54.923, clock_power_mw 15.579 (estimates), wire length 3.970 m; wrote runs/signoff.csv"
+TM4,85894f1,final,,,,,,,"make tree-report on D10's build: register clock-pin slew worst 90 ps (CORE_CLK), 78 (BCLK0), 71 (DSD_CLK) at the typical corner; u_eb2's SRAM write clock pin 196 ps, not judged by the command; 38 part buffers below the gates and 3 in DSD_CLK; runs/d10_core_clk_tree.png"
