@@ -342,7 +342,11 @@ utl::info FLW 69 "$parted leaves over two clusters cut, $parts leaf copies added
 # ======================================================================
 # In run G1 the tree builder gave the root buffer of each tracker
 # divider's tree 16 loads, twice the Liberty limit. Such a net is split
-# in two halves by position, each behind a copy of its driver.
+# by position into as many parts as eight loads need, each behind a copy
+# of its driver. Split into two halves only, as up to 85894f1, a net of
+# 18 loads (a branch net that the cut leaves above had grown) left two
+# copies with nine loads each in run R13 (sign-off SO22: fanout 9 against
+# 8 at clk_split_32 and clk_split_33).
 set splits 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -358,8 +362,13 @@ foreach net [$block getNets] {
     }
     if {[llength $loads] <= 8} continue
     set loads [lsort -integer -index 1 $loads]
-    set half [expr {[llength $loads] / 2}]
-    foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set count [llength $loads]
+    set pieces [expr {($count + 7) / 8}]
+    set parts {}
+    for {set k 0} {$k < $pieces} {incr k} {
+        lappend parts [lrange $loads [expr {$k * $count / $pieces}] [expr {($k + 1) * $count / $pieces - 1}]]
+    }
+    foreach part $parts {
         set sx 0
         set sy 0
         foreach load $part {
@@ -379,7 +388,7 @@ foreach net [$block getNets] {
         [$buffer findITerm A] connect $net
         incr splits
     }
-    utl::info FLW 58 "[$net getName]: [llength $loads] loads split behind two buffers"
+    utl::info FLW 58 "[$net getName]: $count loads split behind $pieces buffers"
 }
 utl::info FLW 59 "$splits split buffers"
 
