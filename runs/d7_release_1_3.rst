@@ -18,6 +18,8 @@ passes on the mended RTL.
 The first full layout of the mended RTL, run D7 at 372111c, misses three
 targets (section 4), so no clean release run was made and release 1.3 is not
 complete. This record gives the mends, their tests and the layout runs so far.
+The clock-tree and hold closure that followed, and the release run, are
+recorded in ``r13_release_1_3.rst``.
 
 
 1 Faults, mends and tests

@@ -9,96 +9,94 @@ sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
 table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
 two modes, `func` and `shift`.
 
-![Routed chip, run R10](runs/r10_routed.png)
+![Routed chip of release 1.3, run D10, whose layout run R13 repeats](runs/d10_routed.png)
 
-![CORE_CLK tree of release 1.2 on the placement, buffers shaded by cell size, run TM2](runs/r10_core_clk_tree.png)
+![CORE_CLK tree of release 1.3, final database, buffers shaded by cell size, run TM4](runs/d10_core_clk_tree.png)
 
-![Placed core shaded by unit, clock gates in black, run R9; the placement of release 1.2 is the same](runs/r9_place_units.png)
+![Placed core of release 1.2 shaded by unit, clock gates in black, run R9](runs/r9_place_units.png)
 
-The design is **not signed off**: only SIGNOFF PASS signs it off. The
-repository holds the RTL of release 1.3, which mends five faults of the
-input scheduler and the round controller, each shown by a unit-bench run
-that fails on release 1.2 and passes now. Release 1.3 is not complete: the
-first layout of the mended RTL (run D7) misses the register clock-pin slew
-of sign-off and the own clock and utilization checks, no clean `make
-signoff` of it has been made, and the figures in the table below are those
-of release 1.2 (tag `v1.2`). Section "Release 1.3" gives what is done and
-what is open.
+The design is **not signed off**: only SIGNOFF PASS signs it off.
+Release 1.3 is **not complete**: its release run R13, one `make signoff`
+in a fresh clone of 414a29c with `build/` empty (2 h 18 min), reads
+**SIGNOFF FAIL** in its sign-off SO22. Two clock tree buffers drive nine
+loads against Liberty's fanout limit of eight (`clk_split_32`,
+`clk_split_33`, electrical check), which the tree stage's split into two
+halves left; commit d1f79fb splits such a net into as many parts as eight
+loads need (tree-stage trial CT15), and its layout and clean run are still
+to come, so no release is tagged. Every other check of SO22 passes but the
+two `tool:` rows and the mutants row of `signoff/pending` (25 of 30 against
+26), and every own check of R13 passes. The figures below are those of
+R13 and SO22.
 
-Release 1.2 designs the clock trees for power on the placement of release 1.1, with
-the RTL, the chip testbench, the die, the floorplan, the power grid and the
-placed database unchanged. It rests on run R10, one `make signoff` in a
-fresh clone of commit 41a73f1 with `build/` empty, which rebuilt the chip to
-a filled GDS with a seal ring in 73 min and ran the own checks and the
-whole sign-off (run SO16) beside the views, 2 h 7 min in all. Every own check passes but one: the strict antenna check could not run, because its script handed KLayout a relative report path (fixed in commit 2aa6d0f), so `make signoff` exited with an error. Run R11, a clean `make signoff` at 2aa6d0f with the fixed script, repeats R10's layout byte for byte and passes in one call with every own check (sign-off SO17: SIGNOFF OPEN, 27 pass). The fixed script on R10's GDS (run AS1) passes: 10 markers over the kit's ratio of 200, all at two points in the core 1.7 um apart (ratio 200.12), none at the pad ring and none over the check's 220.
-The verdict of SO16 is **SIGNOFF OPEN**: 27 checks pass, record 19 of 19 and goals 5 of 5 among them, and only the electrical and routing items of the two `tool:` rows are open. Both power goals of
-the release are met: 53.778 mW against 58.5 mW, clock 15.856 mW against
-20.0 mW (estimates), against 68.764 and 30.736 mW in release 1.1. CI
-(`.ci/run`, empty `HOME`) passes on 0418fc4, the flow of the release, in
-11 min 18 s (run CI14), and on bce850f, the records of the release, in
-11 min 14 s beside run R11 (run CI15). The figures below come from the runs named
-beside them, recorded in `runs/`.
+Release 1.3 mends five faults of the input scheduler and the round
+controller, each shown by a unit-bench run that fails on release 1.2 and
+passes now, and lays the chip out once from the mended RTL. The tree stage
+now cuts leaf buffers whose registers lie in places far apart, which mends
+the clock-pin slew and the CORE_CLK and DSD_CLK skew of the first layout,
+and each ECO round puts a delay cell at a hold endpoint that the repair
+leaves. Section "Release 1.3" gives the faults, the tests and the runs.
+The figures below come from the runs named beside them, recorded in
+`runs/`.
 
 ## Targets and results
 
 Each target of the specification is listed with the measured figure of
-release 1.2. The RTL and the layout of release 1.3 differ (section "Release
-1.3"). SO16
-is the sign-off command's reading of the layout of run R10, and R10 the
-project's own scripts' reading of it (`make own-checks`); both come from one
-`make signoff` at commit 41a73f1. B2 is the bit-exactness proof on the gated
-RTL, M4 the mutants check of its first landing and M2 the load measurement
-of the bench.
+release 1.3. SO22 is the sign-off command's reading of the layout of
+run R13, and R13 the project's own scripts' reading of it (`make
+own-checks`); both come from one `make signoff` at commit 414a29c. D10 is
+the same layout built in the working tree before the release run, and
+SO21 the sign-off run that wrote the record from it. M2 is the load
+measurement of the bench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass, record 19 of 19, goals 5 of 5; electrical and routing open only on their `tool:` rows | SO16 |
-| Power, func workload at 137 MHz, typical corner | goal <= 58.5 mW | 53.778 mW (pads 8.841 mW), estimate; 68.764 mW in release 1.1 | SO16 |
-| Clock power, same workload | goal <= 20.0 mW | 15.856 mW, estimate; 30.736 mW in release 1.1 | SO16 |
-| Bit-exact with release 1.0.1, functional mode | proven | 884 of 884 registers matched, 19,500 of 19,500 points proven; eight planted faults fail (own checks of R10) | R10 |
-| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.433 ns worst (func, slow, `spi_miso`); engine update +0.678 ns; shift +9.232 ns (slow) | SO16 |
-| Hold, func and shift, all corners | >= 0 ns | +0.005 ns worst (shift, slow: input `tdm1_data`); func +0.095 ns (fast) | SO16 |
-| Clock-gate enables, setup and hold | >= 0 ns | pass in both modes at every corner; +0.864 ns setup (slow, scheduler slot gate), +0.471 ns hold (fast, engine bank gate) by `make report-gate-paths` | SO16, D6 |
-| Port budgets against the pin edge | as specified | pass | SO16 |
-| Clock-pin slew of the registers, typical corner | <= 150 ps | 122.54 ps; an SRAM clock pin, which the command does not judge, 166 ps (TM2) | SO16 |
-| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; least slack 0.075 ns (slow corner) | R10 |
-| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO16 |
-| Capacitance, fanout, port buffers | within limits | pass | SO16 |
-| Antenna | pass | pass (command); the strict own check on the merged GDS passes: 10 markers over the kit's ratio of 200, all at two points in the core 1.7 um apart (ratio 200.12), none at the pad ring and none over the check's 220 (AS1) | SO16, R10 |
-| LVS | clean | clean, 25 of 25 items | SO16 |
-| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO16 |
-| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`) | R10 |
-| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | SO16 |
-| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | SO16 |
-| Equivalence, RTL match, crossings, structure | pass | pass | SO16 |
-| Coverage, lines and branches | >= 90% | 99.0% and 97.47% | SO16 |
-| Mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30) and 95.0% (19 of 20, one more proved equivalent) | SO16 |
-| Static IR drop, VDD and VSS | <= 2.5% | 0.079% (0.949 mV) and 0.052% (0.618 mV), estimate | SO16 |
-| Record of the main figures | within 2% | pass, 19 of 19 (record written by SO15 from run D6, the same layout) | SO16 |
-| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass (bench run deskew_same), on the RTL and on the synthesized and final netlists | SO16 |
-| CORE_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.234 ns, 0.516 ns (2.941, 0.478 ns in release 1.1) | R10 |
-| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.864 ns (BCLK0), 0.266 ns (BCLK0) worst | R10 |
-| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.957 ns, 0.268 ns | R10 |
-| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.305 ns, 0.592 ns | R10 |
-| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.981 ns worst (`u_eb3` write pointer, slow), 19 ps inside the limit | R10 |
-| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.109 ns worst (output read pointer, slow) | R10 |
-| Scan shift through three chains, final netlist | intact | 3,036/3,041/3,030 flops shift intact | R10 |
-| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R10 |
-| Utilization at floorplan | at most 52.5% | 51.10%, 55.77% final without fill | R10 |
-| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | SO16, R10 |
-| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO16 |
-| Placed database equal to release 1.1's | equal | SHA-256 `0c5dc931...ef13a3` in R9 and R10 | R10 |
-| Turnaround of `make signoff` from a clean checkout | 6 h | 73 min to GDS, then sign-off 53 min beside views and own checks: 2 h 7 min in one call | R10, SO16 |
-| CI, `.ci/run` with its installs | aim 20 min | 11 min 18 s, 10 steps passed (`make ci` 672 s); 11 min 14 s on bce850f (`make ci` 671 s) | CI14, CI15 |
-| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO16 |
-| Load | <= 75% | 72.82% | M2, SO16 |
-| Logic cells | planned 31,000 | 55,222 read by sign-off (the netlist of release 1.1) | SO16 |
+| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass, record 19 of 19 and goals 5 of 5 among them; electrical fails on fanout 9 against 8 at `clk_split_32/X` and `clk_split_33/X` (mended in d1f79fb, not laid out), beside its `tool:` slew row; mutants and routing open on their pending rows | SO22 |
+| Power, func workload at 137 MHz, typical corner | goal <= 58.5 mW | 54.923 mW (pads 8.841 mW), estimate; 53.778 mW in release 1.2 | SO22 |
+| Clock power, same workload | goal <= 20.0 mW | 15.579 mW, estimate; 15.856 mW in release 1.2 | SO22 |
+| Bit-exact with release 1.0.1, functional mode, outside the cut parts | proven | 754 of 754 registers matched, 16,993 of 16,993 points proven, with the input scheduler boxed and six group registers of the round controller cut; eleven planted faults give their expected verdicts (own checks of R13) | R13 |
+| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.483 ns worst (func, slow); shift +9.505 ns (slow) | SO22 |
+| Hold, func and shift, all corners | >= 0 ns | +0.034 ns worst (shift, slow); func +0.051 ns (fast); `spi_cs_n` held by one delay cell of the shift ECO round | SO22 |
+| Clock-gate enables, setup and hold | >= 0 ns | pass in both modes at every corner; +0.998 ns setup (slow, resampler fraction gate), +0.445 ns hold (fast, engine 0 bank 4 gate) by `make report-gate-paths` (run GP1) | SO22, D10 |
+| Port budgets against the pin edge | as specified | pass | SO22 |
+| Clock-pin slew of the registers, typical corner | <= 150 ps | 88.75 ps; an SRAM clock pin, which the command does not judge, 196 ps (TM4) | SO22, TM4 |
+| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; least slack 0.068 ns (slow corner) | R13 |
+| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO22 |
+| Capacitance, fanout, port buffers | within limits | **fanout fails on two clock buffers** (9 against 8, see the verdict); capacitance and port buffers pass | SO22 |
+| Antenna | pass | pass (command); the strict own check on the merged GDS passes with no marker over the kit's ratio of 200 (own checks of R13) | SO22, R13 |
+| LVS | clean | clean, 25 of 25 items | SO22 |
+| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO22 |
+| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`, 74,604 signal nets) | R13 |
+| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | SO22, R13 |
+| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | SO22 |
+| Equivalence, RTL match, crossings, structure | pass | pass | SO22 |
+| Coverage, lines and branches | >= 90% | 98.59% and 96.85% | SO22 |
+| Mutants | 85% of 30, 70% of 20 | **83.3% (25 of 30)**, open in `signoff/pending`, and 85.0% (17 of 20, one more proved equivalent) | SO22 |
+| Static IR drop, VDD and VSS | <= 2.5% | 0.065% (0.784 mV) and 0.043% (0.521 mV), estimate | SO22 |
+| Record of the main figures | within 2% | pass, 19 of 19 (record written by SO21 from run D10, the same layout) | SO22 |
+| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass (bench run deskew_same), on the RTL and on the synthesized and final netlists | SO22 |
+| CORE_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.304 ns, 0.558 ns | R13 |
+| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.854 ns (BCLK0), 0.323 ns (BCLK1) worst | R13 |
+| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.869 ns, 0.202 ns | R13 |
+| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.304 ns, 0.558 ns | R13 |
+| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.577 ns worst (output buffer write pointer, slow) | R13 |
+| Gray bus delay, ten buses, slow and fast | 5.0 ns | 0.550 ns worst (`u_eb1` write pointer, slow) | R13 |
+| Scan shift through three chains, final netlist | intact | 3,117/3,115/3,111 flops shift intact | R13 |
+| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R13 |
+| Utilization at floorplan | at most 52.5% | 52.40%, 57.20% final without fill | R13 |
+| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | SO22, R13 |
+| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO22 |
+| Placed database of the release | as D10's | SHA-256 `f3d33916...129c0b` in R12, D10 and R13; the final database (`496223d3...7c3a`) and GDS (`9ae1c865...05aa`) of R13 equal D10's | R13 |
+| Turnaround of `make signoff` from a clean checkout | 6 h | 79 min to GDS, then sign-off 59 min beside views and own checks: 2 h 18 min in one call | R13, SO22 |
+| CI, `.ci/run` with its installs | aim 20 min | 13 min 3 s, 10 steps passed on 85894f1, the flow of the release (run CI18); the records of the release are not yet run in CI | CI18 |
+| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO22 |
+| Load | <= 75% | 72.82% | M2, SO22 |
+| Logic cells | planned 31,000 | 58,276 read by sign-off (120,314 synthesis cells) | SO22 |
 
 ## Hand-off views
 
 `make views` writes the following into `build/flow/views/` from the routed
 database. They are build outputs and are not committed. The views of release
-1.2 were written by `make views` on the final database of run R10 (within
+1.3 were written by `make views` on the final database of run R13 (within
 `make signoff`, logs `build/flow/logs/views*.log`). `flow/view_digest.py`
 lists each view's size, SHA-256 and a digest without write time in
 `build/flow/reports/view_digests.txt`. The GDS is written with zero time
@@ -106,17 +104,17 @@ stamps and each SPEF with a fixed `*DATE` line, so a rebuild repeats every
 view byte for byte. `make compare-views OLD=folder` compares the views with
 an earlier set and fails on any view that differs beyond its write time. The
 views of release 1.0.1 (run R8) equal those of release 1.0 (run R7). Those of
-releases 1.1 and 1.2 differ from the earlier ones, because the layout
+releases 1.1, 1.2 and 1.3 differ from the earlier ones, because the layout
 changed, and they were not compared.
 
 | View | File | Made by | Corner or mode | Run |
 |---|---|---|---|---|
-| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R10 |
-| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R10 |
-| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R10 |
-| Netlist | `final.v` | final stage, no supply pins | | R10 |
-| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R10 |
-| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R10 |
+| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R13 |
+| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R13 |
+| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R13 |
+| Netlist | `final.v` | final stage, no supply pins | | R13 |
+| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R13 |
+| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R13 |
 
 ## Tools
 
@@ -177,7 +175,12 @@ floorplan and constraint check failing once on a damaged input.
 
 `make bitexact` proves the current `leyburn_core` bit-exact with the RTL of
 release 1.0.1 in functional mode, with registers matched by name
-(`tests/bitexact/`). `make bitexact-plants` shows the proof failing on planted
+(`tests/bitexact/`), outside the parts that release 1.3 changed: the input
+scheduler is a box whose outputs are free inputs shared by both cores and
+whose inputs are compared, and six
+group registers of the round controller are cut (`tests/bitexact/cuts.txt`,
+each with its reason). The function of those parts rests on the unit
+benches. `make bitexact-plants` shows the proof failing on planted
 faults. `make ci` runs the proof, and `make signoff` runs both.
 
 `make power-groups POWER_FROM=folder` reads a finished build (`flow/` and
@@ -234,7 +237,7 @@ after it up to the tag change only the documents and run records.
 
 | Release | Figures of commit | Tag | Clean run and sign-off run |
 |---|---|---|---|
-| 1.3 | open | | none yet; first layout D7 at 372111c (SO18, SO19: SIGNOFF FAIL on clock-pin slew) |
+| 1.3 | 414a29c | none (SO22 fails) | R13, SO22; first layouts D7 (SO18, SO19) and R12 (SO20), record from D10 (SO21) |
 | 1.2 | 41a73f1 | `v1.2` | R10, SO16; R11, SO17 at 2aa6d0f (antenna check script fixed, same layout) |
 | 1.1 | 5e5ca93 | `v1.1` | R9, SO10 |
 | 1.0.1 | 161249b | `v1.0.1` on ad83e1a | R8, SO9 |
@@ -249,12 +252,15 @@ the own checks and the whole sign-off side by side.
 
 Release 1.3 mends five faults of the input scheduler and the round
 controller, which simulations at the chip pins of release 1.2 showed with
-legal input. It is to be laid out once from the changed RTL, with the die,
-floorplan, pads, macros, constraints and flow of release 1.2, the chip
-testbench and its cases locked, and no ECO or metal change, so no ECO script
-is left that the layout no longer needs. The release is open: the first
-layout misses three targets (below), and no clean `make signoff` of the
-release has been made. The record is `runs/d7_release_1_3.rst`.
+legal input. It is laid out once from the changed RTL, with the die,
+floorplan, pads, macros and constraints of release 1.2, the chip testbench
+and its cases locked, and no ECO or metal change, so no ECO script is left
+that the layout no longer needs. The flow gained two steps for the new
+placement: the tree stage cuts leaves that reach registers far apart, and
+each ECO round puts a delay cell at a hold endpoint that the repair leaves.
+The release run R13 (`make signoff` at 414a29c) reads SIGNOFF FAIL on
+the fanout of two clock buffers, mended in the flow at d1f79fb and not yet
+laid out; the release is therefore open and not tagged.
 
 The faults, the mends and the unit-bench runs that show them are listed
 below. Each run fails on the RTL of release 1.2 (c99e2fc, runs U1) and passes
@@ -285,7 +291,7 @@ Changes to the checks:
   RUNNING falls within four cycles of `group_ready`.
 - **Mutants:** the sign-off mutants check runs the locked chip testbench
   only. It caught 26 of 30, the bar, and 16 of 20 on 372111c (run M6), and
-  25 of 30 on ee9d991 (run M7), which stands in `signoff/pending`. Its
+  25 of 30 on ee9d991 (runs M7 and SO22), which stands in `signoff/pending`. Its
   survivors in the mended logic each fail a unit run. On 372111c: 26 fails
   `drop_slow`, 94 fails `drop_lead`, 100 fails `drop_slow2` and
   `drop_group`, and 20 fails `drop_group`; on ee9d991 the new survivor 20
@@ -296,38 +302,58 @@ Changes to the checks:
   a full round takes at most 291 of the 356.8 cycles of the shortest
   segment.
 
-The first layout, run D7 (`make gds` in a fresh clone of 372111c, 102 min),
-and its sign-off runs give the figures below against release 1.2. The flow
-was not changed, so the placement and the trees follow the changed netlist.
+The layouts of the release, with their sign-off runs, give the figures
+below against release 1.2. Run D7 is the first layout of the mended RTL
+(372111c, unchanged flow). Run R12 is a clean `make signoff` of 12b22f5,
+whose tree stage cuts leaves that reach registers in places far apart,
+stopped once its GDS was written. Run R13 is the release run (section
+"Releases"). The records are `runs/d7_release_1_3.rst` and
+`runs/r13_release_1_3.rst`.
 
-| Figure | 1.2 (R10, SO16) | D7 (SO18, CK1, TM3) | Target |
-|---|---|---|---|
-| Register clock-pin slew, typical corner | 122.54 ps | **207.05 ps**, 14 pins of engine 0 bank 7 | <= 150 ps |
-| CORE_CLK insertion and skew | 3.234, 0.516 ns | 3.498, **0.775 ns** | 3.5, 0.6 ns |
-| DSD_CLK insertion and skew | 1.957, 0.268 ns | 2.187, **0.520 ns** | 3.5, 0.5 ns |
-| Utilization at the floorplan | 51.10% | **52.61%** | <= 52.5% |
-| Setup, worst (sign-off) | +0.433 ns | +0.282 ns | >= 0 |
-| Hold, worst (sign-off) | +0.005 ns | +0.062 ns | >= 0 |
-| `power_mw` (estimate) | 53.778 | 56.683 | goal <= 58.5 |
-| Wire length | 3.747 m | 4.012 m | |
-| Chip testbench | 20 of 20 | 20 of 20 | all pass |
-| Whole sign-off | SIGNOFF OPEN, 27 pass | SIGNOFF FAIL (SO19), 26 pass; only clocks fails, electrical and routing open on their `tool:` rows; DRC, LVS 25 of 25, gatesim 24 of 24 and mutants pass | PASS |
+| Figure | 1.2 (R10, SO16) | D7 (SO18, CK1) | R12 (SO20, own checks by hand) | R13 (SO22) | Target |
+|---|---|---|---|---|---|
+| Register clock-pin slew, typical corner | 122.54 ps | **207.05 ps**, 14 pins of engine 0 bank 7 | 88.75 ps | 88.75 ps | <= 150 ps |
+| CORE_CLK insertion and skew | 3.234, 0.516 ns | 3.498, **0.775 ns** | 3.304, 0.558 ns | 3.304, 0.558 ns | 3.5, 0.6 ns |
+| DSD_CLK insertion and skew | 1.957, 0.268 ns | 2.187, **0.520 ns** | 1.867, 0.202 ns | 1.869, 0.202 ns | 3.5, 0.5 ns |
+| SCAN_CLK insertion and skew | 3.305, 0.592 ns | not read | 3.304, 0.558 ns | 3.304, 0.558 ns | 3.5, 0.6 ns |
+| Utilization at the floorplan | 51.10% | **52.61%** | 52.40% | 52.40% | <= 52.5% |
+| Setup, worst (sign-off) | +0.433 ns | +0.282 ns | +0.483 ns | +0.483 ns | >= 0 |
+| Hold, worst (sign-off) | +0.005 ns | +0.062 ns | **-0.342 ns** (shift, `spi_cs_n`) | +0.034 ns | >= 0 |
+| `power_mw` (estimate) | 53.778 | 56.683 | 54.922 | 54.923 | goal <= 58.5 |
+| `clock_power_mw` (estimate) | 15.856 | not read | 15.578 | 15.579 | goal <= 20.0 |
+| Wire length | 3.747 m | 4.012 m | 3.971 m | 3.970 m | |
+| Whole sign-off | SIGNOFF OPEN, 27 pass | SIGNOFF FAIL (SO19), only clocks | FAIL on slack (subset run) | **SIGNOFF FAIL**, 26 pass; electrical fails on fanout 9 against 8 at two clock buffers; mutants, routing and the bond-pad slew open on their pending rows | PASS |
 
 Causes and what was done:
 
 - **Utilization:** the scheduler grew from 885 to 1,229 flops. Commit
   ee9d991 removes 112 of them (the per-port frame period, a step-1 copy of
   the reference's oldest frame and one of two prepared wanted frames), which
-  gives 52.40% at the floorplan (run UT1; run D8 below).
-- **Clock-pin slew and skew:** with the new placement the registers of each
-  engine 0 bank spread over about 710 x 502 um, and the tree below the bank
-  gates ends in buf_8 leaves whose nets span 266 um on average (153 um in
-  R10). The ECO hang round raised those leaves to buf_8 for slew, which
-  left 14 pins at 207 ps and moved bank 7 to 2.723 ns, while resampler
-  registers arrive at 3.498 ns. The flow gives a leaf buffer of its own to a
-  register over 200 um from its leaf driver only in the BCLK and DSD_CLK
-  trees; doing so below the CORE_CLK gates, or holding each engine's banks
-  together at placement, has not been tried.
+  gives 52.40% at the floorplan (runs UT1, R12).
+- **Clock-pin slew and skew:** the tree builder gave some leaf buffers
+  registers from two or three places far apart: on ee9d991's placement 60
+  leaves below the clock gates and in the DSD_CLK tree reached registers
+  over 200 um away (engine bank leaves up to 507 um), and 40 of the 54
+  DSD_CLK registers got a buffer of their own one level deeper. The tree
+  stage (`flow/cts.tcl`, section "Leaves over two clusters") now splits
+  the registers of a leaf that reaches over 150 um into groups of at most
+  200 um span, each behind the leaf or a copy of it at the group's centre,
+  driven from the leaf's input, so that every register keeps its depth
+  (tree-stage runs CT12 to CT14).
+- **Hold:** in R12 the shift ECO round's hold repair left the input
+  `spi_cs_n`, whose pad drives the first SPI synchronizer stage alone, at
+  -0.503 ns (RSZ-0064) and sign-off read -0.342 ns. Each ECO round now puts
+  a delay cell in front of every endpoint that the repair leaves under 0
+  (`flow/eco.tcl`, `hold_delay_cells`; commit 85894f1).
+- **Record:** the figures of sign-off's record check (`runs/signoff.csv`)
+  were renewed by run SO21 on the layout of run D10, which R13 repeats
+  byte for byte (final database and GDS); SO22's record check passes, 19
+  of 19.
+- **Fanout:** SO21 left out the electrical check, and SO22 found two clock
+  buffers with nine loads: the tree stage split a net of 18 loads (a branch
+  that the cut leaves had grown) into two halves only. Commit d1f79fb
+  splits such a net into as many parts as eight loads need (trial CT15);
+  it is not yet laid out.
 
 ## Release 1.2
 
@@ -685,12 +711,12 @@ records.
 Items that do not pass are listed in `signoff/pending`, one row each with
 its figure and the runs that gave it. Apart from those rows:
 
-- Release 1.3 has no clean `make signoff` yet, and its first layout (run D7)
-  misses the register clock-pin slew (207.05 ps against 150 ps, SO18), the
-  CORE_CLK and DSD_CLK skew (0.775 and 0.520 ns against 0.6 and 0.5 ns, CK1)
-  and the utilization at the floorplan (52.61% against 52.5%, mended in
-  ee9d991). Causes are given in section "Release 1.3". These misses are not
-  in `signoff/pending`, because the release has not been signed off at all.
+- Release 1.3 is not signed off and not tagged: its release run R13 reads
+  SIGNOFF FAIL (SO22) on the fanout of two clock buffers, `clk_split_32`
+  and `clk_split_33`, with nine loads each against eight. The flow at
+  d1f79fb splits such a net into as many parts as eight loads need; its
+  tree stage (trial CT15) leaves no clock net over eight loads, but its
+  layout, the record run and a clean `make signoff` have not been made.
 - The unit runs of release 1.3 have these known limits: `drop_lead` covers
   port 1 leading only, so a lagging member's own drop deciding its pairing
   and the drop timing of ports 2 and 3 are not run; `drop_group` catches
@@ -700,43 +726,33 @@ its figure and the runs that gave it. Apart from those rows:
   only while the round controller is idle, and not for the 300 us of the
   fault report.
 - Mutants: on the RTL of ee9d991 the mutants check catches 25 of 30 against
-  a bar of 26 (CI run CI16, run M7), 26 of 30 on 372111c (M6, SO19). The
-  miss stands in `signoff/pending`: the chip testbench is locked and does not
-  reach the drop, pairing and offset-switch logic of the mended scheduler,
-  and each survivor there fails an input unit run (20 `drop_reference`, 21
-  `drop_group`, 27 `drop_slow`, 94 `drop_lead`), which the check does not
-  count.
-
-- SCAN_CLK skew is 0.592 ns against 0.6 ns (R10), 8 ps of margin. In shift
-  the registers of ports 0 and 1 are the latest, because the test inputs of
-  their clock muxes hang on the nearest tap-tree net in the west corridor,
-  which arrives later than their target; a buffer chain of their own from
-  the tap net was not tried (`runs/ct_tree_trials.rst`, section 5). The
-  same late edge leaves the input `tdm1_data` +0.005 ns of hold in shift at
-  the slow corner (SO16).
-- The Gray spread of the `u_eb3` write pointer is 0.981 ns at the slow
-  corner against 1.0 ns (R10), against 0.875 ns worst in release 1.1: the
-  smaller BCLK3 tree spreads the launch registers' clock. The margin is
-  19 ps, and no change was tried for it.
+  a bar of 26 (runs M7, CI16, CI18, SO22), 26 of 30 on 372111c (M6,
+  SO19). The miss stands in `signoff/pending`: the chip testbench is locked
+  and does not reach the drop, pairing and offset-switch logic of the mended
+  scheduler, and each survivor there fails an input unit run (20
+  `drop_reference`, 21 `drop_group`, 27 `drop_slow`, 94 `drop_lead`), which
+  the check does not count. Survivors 6, 15 and 90 are those of release 1.1,
+  each caught by a named unit-bench check (`runs/m4_survivors.rst`); the
+  equivalence of 15 at the pins rests on reading the RTL and the kit model,
+  not on a proof.
+- SCAN_CLK skew is 0.558 ns against 0.6 ns (R13), 0.592 ns in release
+  1.2. In shift the registers behind the clock muxes' test inputs set it; a
+  buffer chain of their own from the tap net was not tried
+  (`runs/ct_tree_trials.rst`, section 5).
+- The Gray bus spread is 0.577 ns at worst (output buffer write pointer,
+  slow corner, R13) against 1.0 ns; in release 1.2 the `u_eb3` write pointer
+  read 0.981 ns.
 - In run R10 the strict antenna check could not run (a relative report path
   in its script), so that call of `make signoff` exited with an error; the
   script was fixed in 2aa6d0f and run on R10's GDS by hand (AS1). A clean
   `make signoff` at 2aa6d0f, run R11 (03:58 to 06:22, 2 h 24 min, beside run AS1 and CI run CI15) repeated R10 in one call with exit status 0: the same SHA-256 for the final database and the GDS, every own check passing (the strict antenna check as in AS1), and SO17 inside it reading SIGNOFF OPEN with 27 checks passing, record 19 of 19 and goals 5 of 5.
-- The write clock pin of `u_eb2`'s SRAM, hung on a BCLK2 branch net 289 um
-  from its driver, reads 166 ps of slew at the typical corner (tree report
-  TM2). Sign-off holds register clock pins to 150 ps and does not judge
-  SRAM clock pins; the own slew check holds every pin to its Liberty limit
-  and 1.5 ns.
-- The flow's own timing report of the engine update and SRAM read paths
-  (specification, section 9.6) was not read again for release 1.2; sign-off
-  gives the engine update +0.678 ns (SO16).
-- Five mutants of the gated RTL survive the mutants check (run M4), which
-  catches 26 of 30 against a bar of 26, so the margin is none. Survivors 6,
-  15, 27, 29 and 90 are each caught by a named unit-bench check (engine reset
-  after activity, coefficient bank output across a write, interpolator ring
-  reset pulse, and input test restart for 29 and 90), which the mutants check
-  does not count. The equivalence of 15 and 27 at the pins rests on reading
-  the RTL and the kit model, not on a proof.
+- The write clock pin of `u_eb2`'s SRAM reads 196 ps of slew at the typical
+  corner (tree report TM4 on D10, the layout of R13; 166 ps in release 1.2).
+  Sign-off holds register clock pins to 150 ps and does not judge SRAM clock
+  pins; the own slew check holds every pin to its Liberty limit and 1.5 ns.
+- The flow's own final report on D10 (flow extraction, slow corner) gives
+  the engine update path +0.802 ns and the SRAM read paths +0.725 ns at worst
+  (`u_coef2`), +1.045 ns for `u_hist` (specification, section 9.6).
 - The Verilator "Missed a time slot" abort when clock periods change in the
   middle of a run was not traced.
 - The regroup case of the lowest member with an offset from another group is
@@ -758,7 +774,7 @@ its figure and the runs that gave it. Apart from those rows:
 - The bit-exactness proof covers functional mode only. Scan mode, the pad
   ring, the SRAM contents and the timing of the clock gates are outside it.
 - Every power and IR drop figure is an estimate at the typical corner.
-- The logic-cell count (55,222 in SO10) is above the planned 31,000.
+- The logic-cell count (58,276 in SO22) is above the planned 31,000.
 - The 843 Pad.fR markers of the kit deck's recommended pad-exit rule, which
   the sign-off command does not count, stay in the layout (`make
   pad-exit-report`). Meeting the rule would need metal across each I/O
