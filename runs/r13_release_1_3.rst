@@ -43,15 +43,15 @@ and each other group gets a copy of it, each buffer at the centre of its
 group and driven from the leaf's own input, so every register keeps its
 depth. Sizing, balancing and the rest of the tree stage are unchanged.
 
-=====  ===========================  =========  ==========  ==============  ==============
-Run    Rule                         Leaves     Worst gated CORE_CLK ins.,  DSD_CLK ins.,
-                                    over       clock-pin   skew (ns)       skew (ns)
+=====  ===========================  =========  ============  ==============  ==============
+Run    Rule                         Leaves     Worst gated   CORE_CLK ins.,  DSD_CLK ins.,
+                                    over       clock-pin     skew (ns)       skew (ns)
                                     150 um     slew (ns)
-=====  ===========================  =========  ==========  ==============  ==============
-CT12   none (flow of ee9d991)       89         0.186       3.550, 0.531    2.333, 0.277
-CT13   below CORE_CLK only          3          0.152       3.550, 0.567    2.332, 0.277
-CT14   every tree (12b22f5)         3          0.152       3.486, 0.436    2.029, 0.093
-=====  ===========================  =========  ==========  ==============  ==============
+=====  ===========================  =========  ============  ==============  ==============
+CT12   none (flow of ee9d991)       89         0.186         3.550, 0.531    2.333, 0.277
+CT13   below CORE_CLK only          3          0.152         3.550, 0.567    2.332, 0.277
+CT14   every tree (12b22f5)         3          0.152         3.486, 0.436    2.029, 0.093
+=====  ===========================  =========  ============  ==============  ==============
 
 CT14 cut 96 leaves and added 41 copies; no register was left for the
 long-leaf rule. The BCLK trees had no leaf over 150 um and are as in CT12.
