@@ -181,8 +181,15 @@ diodes aside, finds the two nets of SO22 and no other.
 5 Not done or not checked
 =========================
 
-* The layout of d1f79fb, a record run on it and a clean ``make signoff``
-  have not been made, so release 1.3 is not signed off and not tagged.
+* Run D11 laid out d1f79fb in the working build (``make gds`` from its
+  placement, 09:00 to 10:20): no clock net over eight loads at any stage,
+  and the shift ECO round put delay cells at ``spi_cs_n`` and ``spi_mosi``
+  (-0.506 and -0.495 ns to +0.050 ns). Run SO23 on it, with the electrical
+  check this time, reads PARTIAL: fanout passes, electrical and routing are
+  open only on their ``tool:`` rows, slack 42 of 42 (+0.431 and +0.033 ns),
+  clocks 25 of 25 (89.97 ps), goals 5 of 5; it wrote ``runs/signoff.csv``.
+  A clean ``make signoff`` of that commit has not been made, so release 1.3
+  is not signed off and not tagged.
 * The mutants miss (25 of 30 against 26) stays: the locked chip testbench
   does not reach the mended scheduler's drop, pairing and switch logic.
 * The hold step of the ECO rounds acted on one endpoint only; it was not

@@ -715,8 +715,10 @@ its figure and the runs that gave it. Apart from those rows:
   SIGNOFF FAIL (SO22) on the fanout of two clock buffers, `clk_split_32`
   and `clk_split_33`, with nine loads each against eight. The flow at
   d1f79fb splits such a net into as many parts as eight loads need; its
-  tree stage (trial CT15) leaves no clock net over eight loads, but its
-  layout, the record run and a clean `make signoff` have not been made.
+  layout (run D11) has no clock net over eight loads, and sign-off run
+  SO23 on it passes fanout, slack (+0.431 and +0.033 ns), clocks and goals
+  and renewed `runs/signoff.csv`; the clean `make signoff` of the release
+  has not been made.
 - The unit runs of release 1.3 have these known limits: `drop_lead` covers
   port 1 leading only, so a lagging member's own drop deciding its pairing
   and the drop timing of ports 2 and 3 are not run; `drop_group` catches
