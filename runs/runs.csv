@@ -119,5 +119,5 @@ GP1,85894f1,final,,,,,,,"make report-gate-paths on D10's build (func; setup slow
 CT15,d1f79fb,cts,,,,,,,"tree-stage trial of the split into parts of at most eight loads (commit after 414a29c) on ee9d991's placement: tracker 1 divider root 18 loads behind 3 buffers, 35 split buffers, no clock net over 8 loads (antenna diodes aside; CT14 left clk_split_32 and clk_split_33 at 9, as R13 routed them); CORE_CLK 3.486/0.436, DSD_CLK 2.029/0.093, BCLK as CT14 (estimates)"
 R13,414a29c,final,+0.290,0.000,+0.036,0,0,1208042,"release run of 1.3: make signoff in a fresh clone of 414a29c with build/ empty (8/12 threads, sign-off -j 8), 06:53 to 09:11 (2 h 18 min), exit 2 on sign-off alone; GDS in 79 min; place.odb, final.odb and final.gds equal D10's; views and every own check pass (clocks CORE_CLK 3.304/0.558, DSD_CLK 1.869/0.202, SCAN_CLK 3.304/0.558, BCLK worst 0.323; Gray 0.577/0.550; slew least slack 0.068 ns; strict antenna no marker; utilization 52.40%; scan and reset checks; bitexact 754/754 and 16,993 points, plants pass); Pad.fR 843"
 SO22,414a29c,final,+0.483,0.000,+0.034,,0,1208042,"whole sign-off inside R13 (3,565 s): SIGNOFF FAIL, 26 pass; electrical fails on fanout 9 against 8 at clk_split_32/X and clk_split_33/X (tree stage split of an 18-load net into halves, mended in d1f79fb) beside its tool: slew row; mutants open 25 of 30 and 17 of 20; routing open on its tool: row; record 19 of 19, goals 5 of 5 (power_mw 54.923, clock_power_mw 15.579, estimates), clocks 25 of 25 (88.75 ps), DRC, LVS 25 of 25, gatesim 24 of 24, coverage 98.59/96.85%, IR 0.065/0.043%"
-D11,d1f79fb,final,+0.245,0.000,+0.050,0,0,1207100,"make gds of d1f79fb in the working build from its placement (09:00 to 10:20): no clock net over 8 loads at any stage (scratch count, antenna diodes aside); the shift ECO round put delay cells at spi_cs_n and spi_mosi into the SPI synchronizer (-0.506 and -0.495 ns to +0.050 ns); flow's final func +0.245/+0.050; own clock check CORE_CLK 3.319/0.558 ns, DSD_CLK 1.846/0.189, BCLK worst 0.352 (BCLK3), SCAN_CLK 3.319/0.558"
-SO23,d1f79fb,final,+0.431,0.000,+0.033,,0,1207100,"signoff --only design,bench,size,placement,parasitics,corners,slack,clocks,power,goals,constrained,exceptions,sdc,electrical,routing,record --record -j 12 on D11's build (12 min): PARTIAL, 13 pass; electrical open only on its tool: slew row (fanout passes), routing only on its tool: row; slack 42 of 42 (setup +0.431, hold +0.033 ns), clocks 25 of 25 (89.97 ps), goals 5 of 5 (power_mw 54.883, clock_power_mw 15.554, estimates); wrote runs/signoff.csv for the next clean run"
+D11,d1f79fb,final,+0.245,0.000,+0.050,0,0,1207144,"make gds of d1f79fb in the working build from its placement (09:00 to 10:20): no clock net over 8 loads at any stage (scratch count, antenna diodes aside); the shift ECO round put delay cells at spi_cs_n and spi_mosi into the SPI synchronizer (-0.506 and -0.495 ns to +0.050 ns); flow's final func +0.245/+0.050; own clock check CORE_CLK 3.319/0.558 ns, DSD_CLK 1.846/0.189, BCLK worst 0.352 (BCLK3), SCAN_CLK 3.319/0.558"
+SO23,d1f79fb,final,+0.431,0.000,+0.033,,0,1207144,"signoff --only design,bench,size,placement,parasitics,corners,slack,clocks,power,goals,constrained,exceptions,sdc,electrical,routing,record --record -j 12 on D11's build (12 min): PARTIAL, 13 pass; electrical open only on its tool: slew row (fanout passes), routing only on its tool: row; slack 42 of 42 (setup +0.431, hold +0.033 ns), clocks 25 of 25 (89.97 ps), goals 5 of 5 (power_mw 54.883, clock_power_mw 15.554, estimates); wrote runs/signoff.csv for the next clean run"
