@@ -355,7 +355,10 @@ sample two cycles after the read enable), a missing frame of a live port gives
 zeros and an underflow, and a port that is not live gives zeros without an
 event. Frame numbers are 7 bits wide, so once a frame is missing the port
 counts, in 8 saturating bits, how far the frame due runs ahead of its newest
-frame, and stays missing until that count shows the frame written. The staged
+frame, and stays missing until that count shows the frame written. A new read
+offset moves the frame due, and the count with it, so a member that is paired
+again at every overflow of a starved reference stays missing, and only a GROUP
+write that moves the port itself ends the count. The staged
 samples then stay unchanged until the next pull, because the resampler reads
 them during the whole round.
 

@@ -175,6 +175,7 @@ module input_scheduler (
     logic [3:0]  reference_moved;
     logic [6:0]  frame_offset [4];
     logic [6:0]  read_offset [4];
+    logic [6:0]  offset_step [4];
     logic [6:0]  pending_base [4];
     logic [3:0]  pending_on;
     logic [3:0]  switch_now;
@@ -288,7 +289,6 @@ module input_scheduler (
             if (!port_rst_n[p]) begin
                 is_live      <= 1'b0;
                 offset       <= '0;
-                held_offset  <= '0;
                 switch_base  <= '0;
                 switching    <= 1'b0;
                 dropped      <= 1'b0;
@@ -303,8 +303,7 @@ module input_scheduler (
                 retry      <= timely && !first_admit && !needs_pair && !retry && (!live[p] || realign[p]);
 
                 if (offset_switch[p]) begin
-                    held_offset <= offset;
-                    switching   <= 1'b0;
+                    switching <= 1'b0;
                 end
 
                 if (lost_now) begin
@@ -317,7 +316,6 @@ module input_scheduler (
                     is_live     <= 1'b1;
                     waiting     <= 1'b0;
                     offset      <= write_frames[p] - LEAD_FRAMES - group_frame[group];
-                    held_offset <= write_frames[p] - LEAD_FRAMES - group_frame[group];
                     switching   <= 1'b0;
                 end else if (pair_now || pair_decide) begin
                     is_live <= 1'b1;
@@ -326,7 +324,6 @@ module input_scheduler (
                     dropped <= drop_set;
                     offset  <= write_frames[p] - paired_frame + frame_offset[ref_port];
                     if (!live[p] || !dropped) begin
-                        held_offset <= write_frames[p] - paired_frame + frame_offset[ref_port];
                         switching   <= 1'b0;
                     end else if (!switching || offset_switch[p]) begin
                         switch_base <= (offset_switch[p] ? offset : held_offset) - write_frames[p];
@@ -354,9 +351,30 @@ module input_scheduler (
 
         assign offset_switch[p] = (step == 4'd4) && switch_now[p];
 
+        // Read offset
+        logic [6:0] held_next;
+
+        always_comb begin
+            held_next = offset_switch[p] ? offset : held_offset;
+            if (!lost_now && first_admit) begin
+                held_next = write_frames[p] - LEAD_FRAMES - group_frame[group];
+            end else if (!lost_now && (pair_now || pair_decide) && (!live[p] || !dropped)) begin
+                held_next = write_frames[p] - paired_frame + frame_offset[ref_port];
+            end
+        end
+
+        always_ff @(posedge clk or negedge port_rst_n[p]) begin
+            if (!port_rst_n[p]) begin
+                held_offset <= '0;
+            end else begin
+                held_offset <= held_next;
+            end
+        end
+
         assign live[p]         = is_live;
         assign frame_offset[p] = offset;
         assign read_offset[p]  = held_offset;
+        assign offset_step[p]  = held_next - held_offset;
         assign pending_base[p] = switch_base;
         assign pending_on[p]   = switching;
         assign pair_waiting[p] = waiting;
@@ -479,11 +497,6 @@ module input_scheduler (
         );
     end
 
-    // A GROUP write moves the frame count that a port is read against.
-    logic regroup;
-
-    assign regroup = (group_of_port != group_held);
-
     for (genvar p = 0; p < 4; p++) begin : g_pull
         logic [6:0] wanted;
         logic [6:0] reach;
@@ -533,14 +546,23 @@ module input_scheduler (
         // numbers wrap at 128, so only this count tells a frame still to come
         // from one already passed once the group is 64 frames ahead. The gap
         // saturates, since a port 255 frames short can fill its buffer before
-        // it catches up and then never gets a frame written again.
+        // it catches up and then never gets a frame written again. A new
+        // read offset moves the frame due by the same step, and the gap
+        // follows it, because a starved member is paired again at every
+        // overflow of a starved reference. Only a GROUP write that moves the
+        // port itself ends the count.
         logic       starved;
         logic [7:0] gap;
         logic       gap_up;
         logic       gap_down;
+        logic       moved;
+        logic [9:0] gap_next;
 
         assign gap_up   = starved && (step == 4'd12) && pulled_groups[group_of[p]];
         assign gap_down = starved && write_event[p];
+        assign moved    = (group_of_port[2*p +: 2] != group_of[p]);
+        assign gap_next = {2'b00, gap} + {{3{offset_step[p][6]}}, offset_step[p]}
+                        + {9'd0, gap_up} - {9'd0, gap_down};
 
         always_ff @(posedge clk or negedge port_rst_n[p]) begin
             if (!port_rst_n[p]) begin
@@ -559,17 +581,15 @@ module input_scheduler (
                     missing <= pulled_live && (starved || held_missing);
                 end
 
-                if (!live[p] || offset_moved[p] || offset_switch[p] || regroup
+                if (!live[p] || offset_moved[p] || moved
                     || (step == 4'd1 && started_groups[group_of[p]])) begin
                     starved <= 1'b0;
                 end else if (step == 4'd4 && pulled_live && !starved && held_missing) begin
                     starved <= 1'b1;
                     gap     <= {1'b0, ahead - held};
-                end else if (gap_down && !gap_up) begin
-                    starved <= (gap != 8'd0);
-                    gap     <= gap - 8'd1;
-                end else if (gap_up && !gap_down && (gap != 8'hFF)) begin
-                    gap <= gap + 8'd1;
+                end else if (starved) begin
+                    starved <= !gap_next[9];
+                    gap     <= (gap_next[9:8] == 2'b01) ? 8'hFF : gap_next[7:0];
                 end
 
                 // Frames held from before an admission have no known timing, so

@@ -140,6 +140,30 @@ module input_unit_tb;
                     checked_group = 1;
                 end
             end
+            // Port 0 runs alone in group 1 and port 1 in group 0 until GROUP
+            // returns port 0 to group 0. Both groups read at 1.5 times the
+            // input rate.
+            "drop_return": begin
+                override_mode = 1'b1;
+                fixed_step    = 32'hC000_0000;
+                segment_ns    = 1.0e9 / (8.0 * 48000.0);
+                lead_bits     = '{0, 0, 0, 0};
+                bclk_phase    = '{3.1, 3.1, 3.1, 3.1};
+                port_enable   = 4'h0;
+                group_setting = 8'hE1;
+                served_groups = 4'b0011;
+            end
+            // Ports 0 and 1 share one BCLK in group 0, read at 1.5 times the
+            // input rate. Ports 2 and 3 stay in reset in group 1.
+            "underflow_pair", "underflow_regroup": begin
+                override_mode = 1'b1;
+                fixed_step    = 32'hC000_0000;
+                segment_ns    = 1.0e9 / (8.0 * 48000.0);
+                lead_bits     = '{0, 0, 0, 0};
+                bclk_phase    = '{3.1, 3.1, 3.1, 3.1};
+                port_enable   = 4'h0;
+                group_setting = 8'h50;
+            end
             default: ;
         endcase
     end
@@ -453,9 +477,21 @@ module input_unit_tb;
     int   losts [4];
 
     logic [8:0] words_written [4];
+    logic [3:0] frame_arriving;
 
+    function automatic logic [8:0] binary_of(logic [8:0] gray);
+        logic [8:0] value;
+        value[8] = gray[8];
+        for (int i = 7; i >= 0; i--) begin
+            value[i] = value[i+1] ^ gray[i];
+        end
+        return value;
+    endfunction
+
+    // A frame reaches the scheduler at the next core clock edge
     for (genvar p = 0; p < 4; p++) begin : g_watch
-        assign words_written[p] = g_port[p].u_eb.write_count;
+        assign words_written[p]  = g_port[p].u_eb.write_count;
+        assign frame_arriving[p] = (binary_of(g_port[p].u_eb.write_gray_read) >> 2) != 9'(write_pointer[p][8:2]);
 
         always @(posedge port_clk[p] or negedge write_rst_n[p]) begin
             if (!write_rst_n[p]) begin
@@ -1445,6 +1481,224 @@ module input_unit_tb;
         end
     endtask
 
+    // Port 0 overflows in a stall while it is alone in group 1, so it waits
+    // for a pairing that no reference can give. GROUP then returns it to
+    // group 0, whose reference is port 1, and the write is timed to reach the
+    // scheduler in the edge that brings both ports' frame completions. Port 0
+    // is then paired against port 1 in the one cycle before it becomes the
+    // reference. The group reads faster than frames arrive, and every silent
+    // pull of port 0 must set UNDERFLOW up to the aliasing distance and beyond.
+    task automatic run_drop_return();
+        int    due_frame;
+        int    ahead;
+        int    ahead_most;
+        int    delivered_before;
+        int    waited;
+        int    target;
+        int    underflows_before;
+        int    pulls_before;
+        string where;
+        where           = "port 0 returning to group 0";
+        check_alignment = 1'b0;
+        allow_missing   = 4'b0011;
+        release_ports(4'b0011, 1);
+        wait_start(where);
+        if (start_pull < 0) return;
+
+        // Stall until both buffers drop frames
+        wait_frames(4);
+        stall_frames(70);
+        wait_frames(4);
+        if (drops[0] == 0 || drops[1] == 0) begin
+            report_error($sformatf("stall did not fill both buffers, drops %0d and %0d", drops[0], drops[1]));
+        end
+
+        // Regroup on a shared completion
+        waited = 0;
+        do begin
+            @(negedge core_clk);
+            waited = waited + 1;
+        end while (!(frame_arriving[1:0] == 2'b11 && !pull_pending) && waited < 20000);
+        if (waited >= 20000) begin
+            report_error("no frame completion shared by ports 0 and 1");
+            return;
+        end
+        group_setting     = 8'hE0;
+        missing_flagged   = 4'b0001;
+        allow_missing     = 4'b0010;
+        underflows_before = underflows[0];
+        pulls_before      = pulls;
+        $display("INFO GROUP written at %0.1f ns, frames %0d and %0d", $realtime, newest_frame[0], newest_frame[1]);
+
+        // Pull until the group is far ahead of port 0
+        due_frame  = -1;
+        ahead      = 0;
+        ahead_most = 0;
+        while (ahead < 130 && pulls - pulls_before < 1000) begin
+            delivered_before = delivered[0];
+            target           = pulls + 1;
+            waited           = 0;
+            while (pulls < target && waited < 2000) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
+            if (pulls < target) begin
+                report_error("pulls stopped");
+                break;
+            end
+            if (delivered[0] != delivered_before) begin
+                due_frame = last_port_frame[0];
+            end else if (due_frame >= 0) begin
+                due_frame = due_frame + 1;
+            end
+            if (due_frame >= 0) begin
+                ahead = due_frame - newest_frame[0];
+            end
+            if (ahead > ahead_most) begin
+                ahead_most = ahead;
+            end
+        end
+
+        $display("INFO %0d pulls after GROUP, port 0 delivered %0d, %0d underflows, %0d silent without underflow, last frame %0d, newest frame %0d, %0d frames ahead",
+                 pulls - pulls_before, delivered[0], underflows[0] - underflows_before, silent_unflagged,
+                 last_port_frame[0], newest_frame[0], ahead_most);
+        if (delivered[0] == 0) begin
+            report_error("port 0 delivered nothing in group 0");
+        end
+        if (ahead_most < 130) begin
+            report_error($sformatf("group reached %0d frames ahead of port 0, short of the aliasing distance", ahead_most));
+        end
+        if (!live[0] || reference[0] != 2'd0) begin
+            report_error($sformatf("port 0 live %b, reference of group 0 is port %0d", live[0], reference[0]));
+        end
+    endtask
+
+    // Frame due in the latest pull less the newest frame received
+    int         ahead_of [4];
+    logic [3:0] left_live;
+
+    task automatic pull_until_ahead(logic [3:0] mask, int frames, int pull_limit, string where);
+        int first_pull;
+        int target;
+        int waited;
+        int nearest;
+        first_pull = pulls;
+        do begin
+            target = pulls + 1;
+            waited = 0;
+            while (pulls < target && waited < 2000) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
+            if (pulls < target) begin
+                report_error($sformatf("%s: pulls stopped", where));
+                return;
+            end
+
+            nearest = frames;
+            for (int p = 0; p < 4; p++) begin
+                if (!mask[p]) continue;
+                ahead_of[p] = expected_frame - 1 - newest_frame[p];
+                if (ahead_of[p] < nearest) begin
+                    nearest = ahead_of[p];
+                end
+                if (!live[p] && !left_live[p]) begin
+                    left_live[p] = 1'b1;
+                    report_error($sformatf("%s: port %0d not live at pull %0d", where, p, pulls));
+                end
+            end
+        end while (nearest < frames && pulls - first_pull < pull_limit);
+        if (nearest < frames) begin
+            report_error($sformatf("%s: group reached %0d frames ahead in %0d pulls, short of %0d",
+                                   where, nearest, pulls - first_pull, frames));
+        end
+    endtask
+
+    task automatic report_pair(string where);
+        $display("INFO %s: pull %0d, group frame %0d, newest frames %0d and %0d, %0d and %0d frames ahead",
+                 where, pulls, expected_frame - 1, newest_frame[0], newest_frame[1], ahead_of[0], ahead_of[1]);
+        $display("INFO %s: delivered %0d and %0d, underflows %0d and %0d, overflows %0d and %0d, %0d silent without underflow, %0d errors",
+                 where, delivered[0], delivered[1], underflows[0], underflows[1], overflows[0], overflows[1],
+                 silent_unflagged, errors);
+    endtask
+
+    task automatic start_pair(string where);
+        missing_flagged = 4'b0011;
+        left_live       = 4'b0000;
+        release_ports(4'b0011, 1);
+        wait_start(where);
+        if (start_pull < 0) return;
+        check_first_frames(4'b0011, where);
+    endtask
+
+    task automatic expect_starved(string where);
+        for (int p = 0; p < 2; p++) begin
+            if (overflows[p] == 0 || underflows[p] == 0) begin
+                report_error($sformatf("%s: port %0d with %0d overflows and %0d underflows",
+                                       where, p, overflows[p], underflows[p]));
+            end
+        end
+    endtask
+
+    // Each overflow of port 0 pairs port 1 again while both are starved.
+    // The run goes on to 130 frames ahead, past the point where a frame
+    // number taken modulo 128 looks already read. Both ports share one BCLK
+    // and first frame, so the group frame is the frame due on each.
+    task automatic run_underflow_pair();
+        string where;
+        where = "ports 0 and 1 starved";
+        start_pair(where);
+        if (start_pull < 0) return;
+        pull_until_ahead(4'b0011, 130, 1200, where);
+        report_pair(where);
+        expect_starved(where);
+    endtask
+
+    // Port 3 moves from group 1 to the empty group 2 while it is held in
+    // reset, which touches no running group. The write is placed between
+    // two pulls of group 0, once the group is 80 frames ahead of both ports.
+    task automatic run_underflow_regroup();
+        int    errors_before;
+        int    silent_before;
+        int    waited;
+        int    delivered_before [2];
+        int    underflows_before [2];
+        string where;
+        where = "ports 0 and 1 starved";
+        start_pair(where);
+        if (start_pull < 0) return;
+        pull_until_ahead(4'b0011, 80, 800, where);
+        report_pair({where, ", before GROUP"});
+        expect_starved(where);
+
+        // GROUP write between pulls
+        waited = 0;
+        do begin
+            @(negedge core_clk);
+            waited = waited + 1;
+        end while (pull_pending && waited < 2000);
+        if (pull_pending) begin
+            report_error("no core cycle free of pulls for the GROUP write");
+            return;
+        end
+        group_setting = 8'h90;
+        errors_before = errors;
+        silent_before = silent_unflagged;
+        for (int p = 0; p < 2; p++) begin
+            delivered_before[p]  = delivered[p];
+            underflows_before[p] = underflows[p];
+        end
+        $display("INFO GROUP written at %0.1f ns after pull %0d, %0d and %0d frames ahead",
+                 $realtime, pulls, ahead_of[0], ahead_of[1]);
+
+        pull_until_ahead(4'b0011, 130, 800, {where, ", after GROUP"});
+        report_pair({where, ", after GROUP"});
+        $display("INFO since the GROUP write: %0d errors, %0d silent pulls without underflow, delivered %0d and %0d, underflows %0d and %0d",
+                 errors - errors_before, silent_unflagged - silent_before,
+                 delivered[0] - delivered_before[0], delivered[1] - delivered_before[1],
+                 underflows[0] - underflows_before[0], underflows[1] - underflows_before[1]);
+    endtask
+
     initial begin
         #1;
         rst_n = 1'b0;
@@ -1468,6 +1722,9 @@ module input_unit_tb;
             "drop_reference":    run_drop_reference();
             "drop_slow":         run_drop_slow(1);
             "drop_slow2", "drop_group": run_drop_slow(2);
+            "drop_return":       run_drop_return();
+            "underflow_pair":    run_underflow_pair();
+            "underflow_regroup": run_underflow_regroup();
             default:             report_error({"unknown test ", test});
         endcase
         $display("INFO %0d pulls, overflows %0d %0d %0d %0d, underflows %0d %0d %0d %0d", pulls,
