@@ -175,7 +175,6 @@ module input_scheduler (
     logic [3:0]  reference_moved;
     logic [6:0]  frame_offset [4];
     logic [6:0]  read_offset [4];
-    logic [6:0]  offset_step [4];
     logic [6:0]  pending_base [4];
     logic [3:0]  pending_on;
     logic [3:0]  switch_now;
@@ -289,6 +288,7 @@ module input_scheduler (
             if (!port_rst_n[p]) begin
                 is_live      <= 1'b0;
                 offset       <= '0;
+                held_offset  <= '0;
                 switch_base  <= '0;
                 switching    <= 1'b0;
                 dropped      <= 1'b0;
@@ -303,7 +303,8 @@ module input_scheduler (
                 retry      <= timely && !first_admit && !needs_pair && !retry && (!live[p] || realign[p]);
 
                 if (offset_switch[p]) begin
-                    switching <= 1'b0;
+                    held_offset <= offset;
+                    switching   <= 1'b0;
                 end
 
                 if (lost_now) begin
@@ -316,6 +317,7 @@ module input_scheduler (
                     is_live     <= 1'b1;
                     waiting     <= 1'b0;
                     offset      <= write_frames[p] - LEAD_FRAMES - group_frame[group];
+                    held_offset <= write_frames[p] - LEAD_FRAMES - group_frame[group];
                     switching   <= 1'b0;
                 end else if (pair_now || pair_decide) begin
                     is_live <= 1'b1;
@@ -324,6 +326,7 @@ module input_scheduler (
                     dropped <= drop_set;
                     offset  <= write_frames[p] - paired_frame + frame_offset[ref_port];
                     if (!live[p] || !dropped) begin
+                        held_offset <= write_frames[p] - paired_frame + frame_offset[ref_port];
                         switching   <= 1'b0;
                     end else if (!switching || offset_switch[p]) begin
                         switch_base <= (offset_switch[p] ? offset : held_offset) - write_frames[p];
@@ -351,30 +354,9 @@ module input_scheduler (
 
         assign offset_switch[p] = (step == 4'd4) && switch_now[p];
 
-        // Read offset
-        logic [6:0] held_next;
-
-        always_comb begin
-            held_next = offset_switch[p] ? offset : held_offset;
-            if (!lost_now && first_admit) begin
-                held_next = write_frames[p] - LEAD_FRAMES - group_frame[group];
-            end else if (!lost_now && (pair_now || pair_decide) && (!live[p] || !dropped)) begin
-                held_next = write_frames[p] - paired_frame + frame_offset[ref_port];
-            end
-        end
-
-        always_ff @(posedge clk or negedge port_rst_n[p]) begin
-            if (!port_rst_n[p]) begin
-                held_offset <= '0;
-            end else begin
-                held_offset <= held_next;
-            end
-        end
-
         assign live[p]         = is_live;
         assign frame_offset[p] = offset;
         assign read_offset[p]  = held_offset;
-        assign offset_step[p]  = held_next - held_offset;
         assign pending_base[p] = switch_base;
         assign pending_on[p]   = switching;
         assign pair_waiting[p] = waiting;
@@ -546,33 +528,37 @@ module input_scheduler (
         // numbers wrap at 128, so only this count tells a frame still to come
         // from one already passed once the group is 64 frames ahead. The gap
         // saturates, since a port 255 frames short can fill its buffer before
-        // it catches up and then never gets a frame written again. A new
-        // read offset moves the frame due by the same step, and the gap
-        // follows it, because a starved member is paired again at every
-        // overflow of a starved reference. Only a GROUP write that moves the
-        // port itself ends the count.
+        // it catches up and then never gets a frame written again.
+        // A new read offset moves the frame due by the same step, and the
+        // gap follows it one cycle later, because a starved member is paired
+        // again at every overflow of a starved reference. Only a GROUP write
+        // that moves the port itself ends the count.
         logic       starved;
         logic [7:0] gap;
         logic       gap_up;
         logic       gap_down;
         logic       moved;
+        logic [6:0] offset_seen;
+        logic [6:0] offset_step;
         logic [9:0] gap_next;
 
-        assign gap_up   = starved && (step == 4'd12) && pulled_groups[group_of[p]];
-        assign gap_down = starved && write_event[p];
-        assign moved    = (group_of_port[2*p +: 2] != group_of[p]);
-        assign gap_next = {2'b00, gap} + {{3{offset_step[p][6]}}, offset_step[p]}
-                        + {9'd0, gap_up} - {9'd0, gap_down};
+        assign gap_up      = starved && (step == 4'd12) && pulled_groups[group_of[p]];
+        assign gap_down    = starved && write_event[p];
+        assign moved       = (group_of_port[2*p +: 2] != group_of[p]);
+        assign offset_step = read_offset[p] - offset_seen;
+        assign gap_next    = {2'b00, gap} + {{3{offset_step[6]}}, offset_step}
+                           + {9'd0, gap_up} - {9'd0, gap_down};
 
         always_ff @(posedge clk or negedge port_rst_n[p]) begin
             if (!port_rst_n[p]) begin
-                frame     <= '0;
-                take      <= 1'b0;
-                missing   <= 1'b0;
-                underflow <= 1'b0;
-                next_read <= '0;
-                starved   <= 1'b0;
-                gap       <= '0;
+                frame       <= '0;
+                take        <= 1'b0;
+                missing     <= 1'b0;
+                underflow   <= 1'b0;
+                next_read   <= '0;
+                starved     <= 1'b0;
+                gap         <= '0;
+                offset_seen <= '0;
             end else begin
                 underflow <= (step == 4'd5) && missing;
                 if (step == 4'd4) begin
@@ -581,6 +567,7 @@ module input_scheduler (
                     missing <= pulled_live && (starved || held_missing);
                 end
 
+                offset_seen <= read_offset[p];
                 if (!live[p] || offset_moved[p] || moved
                     || (step == 4'd1 && started_groups[group_of[p]])) begin
                     starved <= 1'b0;
