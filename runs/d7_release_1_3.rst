@@ -139,6 +139,12 @@ port 0 is live and waits to be paired against a lower port, and no port
 lies below port 0. No run reaches it, and that rests on reading the RTL,
 not on a proof.
 
+That reading was wrong. The reference follows LIVE one core cycle late, so
+a GROUP write that returns port 0, after a drop, to a group whose reference
+is a higher port leaves one cycle in which port 0 is paired against that
+port. Unit run ``drop_return`` reaches it (record
+``runs/r13_release_1_3.rst``, section 5).
+
 
 
 3 Layout runs

@@ -178,7 +178,62 @@ of CT14. A scratch count of the loads on R13's final database, antenna
 diodes aside, finds the two nets of SO22 and no other.
 
 
-5 Not done or not checked
+5 Starved members and mutant 104
+================================
+
+Mutant 104 of ee9d991 (survivor 105 of 372111c) keeps port 0's switch flag
+set after its offset switch. A new input run, ``drop_return``, reaches it:
+ports 0 and 1 on one BCLK run alone in groups 1 and 0, a stall of 70 frames
+makes port 0 drop, and GROUP then returns port 0 to group 0 on the core
+cycle in which both ports' frames complete. Port 0 is paired once against
+port 1 before it becomes the reference, and its switch flag rises. With the
+mutant applied by hand to a copy of the RTL, the flag stays set, every pull
+ends port 0's starved count, and the run fails with 184 errors (first
+``pull 263 port 0 live and silent without underflow``). It passes on
+ee9d991 (run U3).
+
+The same run with port 1 checked as well showed that fault 3 was not
+mended everywhere. Two more runs give the case from the interface's rule
+alone. Both ports of group 0 are starved at a step 1.5 times the ratio, so
+the reference overflows at every frame and pairs port 1 again, and each of
+port 1's offset switches ended its starved count. In ``underflow_regroup``
+a GROUP write that moves only port 3, which is in reset, ends the count of
+ports 0 and 1 as well.
+
+=====================  ==========================================  ==========================
+Run                    ee9d991 (U3)                                a57f831, ea09686 (U4, U5)
+=====================  ==========================================  ==========================
+``underflow_pair``     FAIL, 236 errors: port 1 silent without     PASS, 388 and 388
+                       UNDERFLOW from 33 frames ahead (124         UNDERFLOWs, none silent
+                       pulls), then 112 stale frames
+``underflow_regroup``  FAIL, 400 errors, 300 after the write, on   PASS, 150 and 150
+                       both ports                                  UNDERFLOWs after the write
+``drop_return``        PASS                                        PASS
+other 20 runs          PASS                                        PASS
+=====================  ==========================================  ==========================
+
+Commit a57f831 moved the gap by the step of the read offset in the cycle
+in which the offset changes, at an offset switch or a pairing of a live
+port, and ends the count only at a GROUP write that moves the port itself.
+Its chip testbench passed 20 of 20 (run CB1), and the mutants check (run
+M8) drew the same five survivors over all modules (25 of 30 against 26) and
+18 of 20 in control logic, without mutant 104. Its layout, run D12, was
+stopped in the route stage: the step came from the next-state logic of the
+pairing, so the pairing decision, a subtraction and the 10-bit gap sum lay
+in one cycle, and 37 pull registers of the scheduler missed setup at
+placement before repair. The netlist had also come out slower in the
+register-file counters (-1.427 ns at ``resampler_count[25]``), and the
+repair strung 482 rebuffer cells in chains and left -2.614 ns.
+
+Commit ea09686 takes the step as the difference between the read offset
+and its copy one cycle older, so the gap moves one cycle after the offset
+and the pairing logic is that of ee9d991. The 23 input runs pass (run U5),
+the chip testbench passes 20 of 20 (run CB2), and the placement of run D13
+meets setup (+0.082 ns after repair, 208 endpoints and -0.293 ns before)
+with no rebuffer cell, at 52.43% starting utilization.
+
+
+6 Not done or not checked
 =========================
 
 * Run D11 laid out d1f79fb in the working build (``make gds`` from its

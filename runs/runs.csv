@@ -121,3 +121,14 @@ R13,414a29c,final,+0.290,0.000,+0.036,0,0,1208042,"release run of 1.3: make sign
 SO22,414a29c,final,+0.483,0.000,+0.034,,0,1208042,"whole sign-off inside R13 (3,565 s): SIGNOFF FAIL, 26 pass; electrical fails on fanout 9 against 8 at clk_split_32/X and clk_split_33/X (tree stage split of an 18-load net into halves, mended in d1f79fb) beside its tool: slew row; mutants open 25 of 30 and 17 of 20; routing open on its tool: row; record 19 of 19, goals 5 of 5 (power_mw 54.923, clock_power_mw 15.579, estimates), clocks 25 of 25 (88.75 ps), DRC, LVS 25 of 25, gatesim 24 of 24, coverage 98.59/96.85%, IR 0.065/0.043%"
 D11,d1f79fb,final,+0.245,0.000,+0.050,0,0,1207144,"make gds of d1f79fb in the working build from its placement (09:00 to 10:20): no clock net over 8 loads at any stage (scratch count, antenna diodes aside); the shift ECO round put delay cells at spi_cs_n and spi_mosi into the SPI synchronizer (-0.506 and -0.495 ns to +0.050 ns); flow's final func +0.245/+0.050; own clock check CORE_CLK 3.319/0.558 ns, DSD_CLK 1.846/0.189, BCLK worst 0.352 (BCLK3), SCAN_CLK 3.319/0.558"
 SO23,d1f79fb,final,+0.431,0.000,+0.033,,0,1207144,"signoff --only design,bench,size,placement,parasitics,corners,slack,clocks,power,goals,constrained,exceptions,sdc,electrical,routing,record --record -j 12 on D11's build (12 min): PARTIAL, 13 pass; electrical open only on its tool: slew row (fanout passes), routing only on its tool: row; slack 42 of 42 (setup +0.431, hold +0.033 ns), clocks 25 of 25 (89.97 ps), goals 5 of 5 (power_mw 54.883, clock_power_mw 15.554, estimates); wrote runs/signoff.csv for the next clean run"
+CI19,36f7b08,,,,,,,,".ci/run in a fresh clone of 36f7b08 with an empty HOME, beside run R14: 10 of 10 steps pass, 717 s (signoff-function PARTIAL with mutants open on its pending row, 25 of 30 and 17 of 20; survivors 6, 15, 20, 21, 27 and, in control logic, 90, 94, 104)"
+U3,36f7b08,,,,,,,,"input unit bench with three new runs on the RTL of ee9d991: drop_return passes (and fails with 184 errors on a copy with mutant 104 applied by hand for port 0); underflow_pair fails with 236 errors (port 1, a member of a starved group, silent without UNDERFLOW from 33 frames ahead of its newest frame, 124 pulls, then 112 stale frames: each overflow of the reference pairs it again and the offset switch ended its starved count); underflow_regroup fails with 400 errors (a GROUP write moving only port 3 ended the count of ports 0 and 1); the 20 earlier runs pass"
+U4,a57f831,,,,,,,,"the 23 input unit runs on the mended scheduler (starved count kept across a new read offset and a GROUP write that does not move the port): 23 of 23 pass, underflow_pair 388 and 388 UNDERFLOWs with 0 silent pulls, underflow_regroup 150 and 150 after the write"
+UT2,a57f831,scan,,,,,,,"synthesis, floorplan and scan of the mended scheduler in a scratch clone (run D12's build): 117,323 synthesis cells (120,345 before), scan-stage utilization 51.88% (52.40% before); the scheduler alone, generic Yosys synthesis, 7,647 to 7,772 cells with the same 1,121 flops"
+CB1,a57f831,,,,,,,,"signoff --only design,bench -j 4 on the mended scheduler in D12's clone: design 14 of 14, bench 20 of 20"
+M8,a57f831,,,,,,,,"signoff --only design,bench,coverage,mutants -j 3 in a fresh clone of a57f831 beside runs R14 and D12 (24 min): design, bench 20 of 20, coverage 98.67% of lines and 96.53% of branches; mutants 25 of 30 against 26 (survivors 6, 15, 20, 21, 27, as on ee9d991) and 18 of 20 in control logic (90, 94; the draw no longer holds mutant 104)"
+D12,a57f831,place,-2.614,-53.094,,,,,"make gds of a57f831 in a scratch clone beside R14, stopped in the route stage: at placement 362 setup endpoints missed before repair (-1.427 ns, 37 of them scheduler pull registers behind the new gap sum, the others register-file counters and resampler accumulators on this netlist), and the repair strung 482 rebuffer cells in chains and left -2.614 ns (-3.383 ns after the tree); synthesis 117,323 cells, 51.88% starting utilization"
+U5,ea09686,,,,,,,,"the 23 input unit runs with the gap moved one cycle late from registers: 23 of 23 pass (underflow_pair 388 and 388 UNDERFLOWs, underflow_regroup 150 and 150 after the write)"
+CB2,ea09686,,,,,,,,"signoff --only design,bench -j 2 in run D13's clone: design 14 of 14, bench 20 of 20"
+M9,ea09686,,,,,,,,"signoff --only design,bench,coverage,mutants -j 4 in a fresh clone of ea09686 beside runs R14 and D13 (22 min): design, bench 20 of 20, coverage 98.59% of lines and 96.67% of branches; mutants 25 of 30 against 26 (survivors 6, 15, 20, 21, 27) and 17 of 20 in control logic (90, 94, 104); on a hand copy with mutant 104 every one of the 23 input unit runs passes, drop_return included, since an offset switch no longer ends the starved count"
+U6,ea09686,,,,,,,,"input unit run drop_rejoin (port 0 returned to group 0 twice after drops, the second time after 7 drops of its own in group 2): passes on ea09686 (113 pulls with both ports' frames, none apart, port 0 silent in exactly its 7 dropped frames) and fails on the hand copy with mutant 104 (60 errors, port 0 seven frames behind port 1 for 59 pulls); 24 of 24 input runs pass on ea09686"

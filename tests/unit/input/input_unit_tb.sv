@@ -142,10 +142,10 @@ module input_unit_tb;
             end
             // Port 0 runs alone in group 1 and port 1 in group 0 until GROUP
             // returns port 0 to group 0. Both groups read at 1.5 times the
-            // input rate.
-            "drop_return": begin
+            // input rate in drop_return and at 1.05 times in drop_rejoin.
+            "drop_return", "drop_rejoin": begin
                 override_mode = 1'b1;
-                fixed_step    = 32'hC000_0000;
+                fixed_step    = (test == "drop_return") ? 32'hC000_0000 : 32'h8666_6666;
                 segment_ns    = 1.0e9 / (8.0 * 48000.0);
                 lead_bits     = '{0, 0, 0, 0};
                 bclk_phase    = '{3.1, 3.1, 3.1, 3.1};
@@ -1497,6 +1497,7 @@ module input_unit_tb;
         int    target;
         int    underflows_before;
         int    pulls_before;
+        logic  returned;
         string where;
         where           = "port 0 returning to group 0";
         check_alignment = 1'b0;
@@ -1514,16 +1515,8 @@ module input_unit_tb;
         end
 
         // Regroup on a shared completion
-        waited = 0;
-        do begin
-            @(negedge core_clk);
-            waited = waited + 1;
-        end while (!(frame_arriving[1:0] == 2'b11 && !pull_pending) && waited < 20000);
-        if (waited >= 20000) begin
-            report_error("no frame completion shared by ports 0 and 1");
-            return;
-        end
-        group_setting     = 8'hE0;
+        return_port_0(1'b0, returned);
+        if (!returned) return;
         missing_flagged   = 4'b0001;
         allow_missing     = 4'b0010;
         underflows_before = underflows[0];
@@ -1570,6 +1563,163 @@ module input_unit_tb;
         end
         if (!live[0] || reference[0] != 2'd0) begin
             report_error($sformatf("port 0 live %b, reference of group 0 is port %0d", live[0], reference[0]));
+        end
+    endtask
+
+    // GROUP returns port 0 to group 0 in the core cycle that brings a frame
+    // completion of both ports. A port 0 that only drops completes in that
+    // cycle or the one before, and is then taken again in port 1's cycle.
+    task automatic return_port_0(logic dropping, output logic returned);
+        int waited;
+        int overflows_before;
+        overflows_before = overflows[0];
+        waited           = 0;
+        do begin
+            @(negedge core_clk);
+            waited = waited + 1;
+        end while (!(frame_arriving[1] && !pull_pending
+                     && (dropping ? overflows[0] != overflows_before : frame_arriving[0]))
+                   && waited < 20000);
+        returned = (waited < 20000);
+        if (!returned) begin
+            report_error("no frame completion shared by ports 0 and 1");
+            return;
+        end
+        group_setting = 8'hE0;
+    endtask
+
+    // Port 0 overflows in a stall while alone in group 1 and returns to
+    // group 0 on a shared completion, as in drop_return. Once the group has
+    // read past its switch frame, GROUP parks port 0 in group 2 for 10
+    // frames. Group 2 is not served, because its tracker needs 16 frames of
+    // the new reference before the group can start, so port 0 drops frames
+    // that port 1 still writes. Port 0 then returns on one of its drops and
+    // is paired again at a new offset. It must read the frames that it held
+    // in step with port 1, give zeros without UNDERFLOW once for each frame
+    // dropped, and then read in step again. The second pairing comes about
+    // 40 pulls after the first switch frame, so a switch frame left over from
+    // the first pairing would fall due at once.
+    task automatic run_drop_rejoin();
+        int    first_written;
+        int    switch_pull;
+        int    target;
+        int    waited;
+        int    dropped;
+        int    both;
+        int    apart;
+        int    silent;
+        int    drops_before [2];
+        int    underflows_before [2];
+        int    delivered_before [2];
+        logic  returned;
+        string where;
+        where           = "port 0 rejoining group 0";
+        check_alignment = 1'b0;
+        allow_missing   = 4'b0011;
+        release_ports(4'b0011, 1);
+        wait_start(where);
+        if (start_pull < 0) return;
+
+        // Stall until both buffers drop frames
+        wait_frames(4);
+        stall_frames(70);
+        wait_frames(4);
+        if (drops[0] == 0 || drops[1] == 0) begin
+            report_error($sformatf("stall did not fill both buffers, drops %0d and %0d", drops[0], drops[1]));
+        end
+
+        // First return, then past its switch frame
+        return_port_0(1'b0, returned);
+        if (!returned) return;
+        first_written = newest_frame[0] + 1;
+        switch_pull   = -1;
+        for (int i = 0; i < 200 && switch_pull < 0; i++) begin
+            wait_running_pulls(1, where);
+            if (last_port_frame[0] >= first_written) begin
+                switch_pull = pulls;
+            end
+        end
+        if (switch_pull < 0) begin
+            report_error($sformatf("port 0 did not reach frame %0d, its first written after the pairing", first_written));
+            return;
+        end
+        $display("INFO first pairing: frame %0d read at pull %0d", first_written, switch_pull);
+        wait_running_pulls(30, where);
+
+        // Park port 0 between pulls
+        waited = 0;
+        do begin
+            @(negedge core_clk);
+            waited = waited + 1;
+        end while (pull_pending && waited < 2000);
+        if (pull_pending) begin
+            report_error("no core cycle free of pulls for the GROUP write");
+            return;
+        end
+        group_setting = 8'hE2;
+        for (int p = 0; p < 2; p++) begin
+            drops_before[p] = drops[p];
+        end
+        wait_frames(10);
+
+        // Second return on a drop of port 0
+        return_port_0(1'b1, returned);
+        if (!returned) return;
+        dropped = drops[0] - drops_before[0];
+        for (int p = 0; p < 2; p++) begin
+            underflows_before[p] = underflows[p];
+        end
+        $display("INFO second pairing at pull %0d, %0d pulls after the first switch frame, drops %0d and %0d while parked",
+                 pulls, pulls - switch_pull, dropped, drops[1] - drops_before[1]);
+        if (dropped < 2 || drops[1] != drops_before[1]) begin
+            report_error($sformatf("parked port 0 dropped %0d frames and port 1 %0d", dropped, drops[1] - drops_before[1]));
+        end
+
+        // Both ports in step
+        both   = 0;
+        apart  = 0;
+        silent = 0;
+        for (int i = 0; i < 120; i++) begin
+            for (int p = 0; p < 2; p++) begin
+                delivered_before[p] = delivered[p];
+            end
+            target = pulls + 1;
+            waited = 0;
+            while (pulls < target && waited < 2000) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
+            if (pulls < target) begin
+                report_error("pulls stopped");
+                break;
+            end
+            if (delivered[1] == delivered_before[1]) begin
+                continue;
+            end
+            if (delivered[0] == delivered_before[0]) begin
+                silent = silent + 1;
+            end else begin
+                both = both + 1;
+                if (last_port_frame[0] != last_port_frame[1]) begin
+                    apart = apart + 1;
+                    report_error($sformatf("pull %0d port 0 frame %0d, port 1 frame %0d",
+                                           pulls, last_port_frame[0], last_port_frame[1]));
+                end
+            end
+        end
+        $display("INFO after the second pairing: %0d pulls with both frames, %0d apart, port 0 silent in %0d, underflows %0d and %0d",
+                 both, apart, silent, underflows[0] - underflows_before[0], underflows[1] - underflows_before[1]);
+        if (both < 100) begin
+            report_error($sformatf("%0d pulls with frames of both ports", both));
+        end
+        if (silent != dropped) begin
+            report_error($sformatf("port 0 silent in %0d pulls, %0d frames dropped", silent, dropped));
+        end
+        if (underflows[0] != underflows_before[0] || underflows[1] != underflows_before[1]) begin
+            report_error("underflow after the second pairing");
+        end
+        if (live[1:0] != 2'b11 || reference[0] != 2'd0) begin
+            report_error($sformatf("live %b, reference of group 0 is port %0d", live[1:0], reference[0]));
         end
     endtask
 
@@ -1723,6 +1873,7 @@ module input_unit_tb;
             "drop_slow":         run_drop_slow(1);
             "drop_slow2", "drop_group": run_drop_slow(2);
             "drop_return":       run_drop_return();
+            "drop_rejoin":       run_drop_rejoin();
             "underflow_pair":    run_underflow_pair();
             "underflow_regroup": run_underflow_regroup();
             default:             report_error({"unknown test ", test});

@@ -30,7 +30,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 failed=0
 tests="deskew deskew2 lost overflow tracker tracker_low restart trim
        start_lead pair_same pair_four pair_lag pair_lead underflow_far drop_stall drop_lead
-       drop_reference drop_slow drop_slow2 drop_group drop_return
+       drop_reference drop_slow drop_slow2 drop_group drop_return drop_rejoin
        underflow_pair underflow_regroup"
 
 for test in ${TESTS:-$tests}; do

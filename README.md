@@ -267,11 +267,28 @@ below. Each run fails on the RTL of release 1.2 (c99e2fc, runs U1) and passes
 on the RTL of ee9d991 (20 of 20 input runs and 5 of 5 resampler runs). The
 interface states the new rules in sections 8.2, 8.4, 9.1, 9.3 and 9.5.
 
+Fault 3 also occurred where the first mend did not reach it, which a unit
+run written for a mutant survivor showed after the first release run. With
+two members starved, the reference overflows at every frame and pairs the
+other member again, and that member's offset switch ended its starved count.
+From 33 frames ahead of its newest frame it gave zeros without UNDERFLOW, and
+later it played stale frames. A GROUP write that moved another port ended the
+count of every port in the same way. Commits a57f831 and ea09686 mend
+both: a new read offset moves the count by the same step, one cycle later,
+and only a GROUP write that moves the port itself ends it. The runs
+`underflow_pair` and `underflow_regroup` fail on ee9d991 (236 and 400
+errors, run U3) and pass on ea09686 with the other 21 input runs (run U5).
+Interface section 9.3 already states the rule that they check, so the
+interface is unchanged. In a57f831 the count took the step in the cycle of
+the change, which put the pairing decision and the count's sum in one
+cycle, and its placement (run D12) missed setup by 1.4 ns before repair;
+ea09686 takes the step from the read offset and a copy one cycle older.
+
 | Fault | Mend | Unit runs |
 |---|---|---|
 | 1. A member leading the reference across the release read zeros for frame 0, so identical input gave different streams | Frame 0 is the oldest frame that every live member holds | input `start_lead` |
 | 2. A member completing in the reference's core cycle was never LIVE; a lower port one cycle behind a higher one was admitted two frames late | Pairing at once on completions in one cycle, ports of an empty group admitted together, a frame that finds no reference ready taken again a cycle later | input `pair_same`, `pair_four`, `pair_lag`, `pair_lead` |
-| 3. A port read faster than written stopped flagging UNDERFLOW from 64 frames ahead and played frames 128 frames old | A starved port counts how far the frame due runs ahead, in 8 saturating bits | input `underflow_far` |
+| 3. A port read faster than written stopped flagging UNDERFLOW from 64 frames ahead and played frames 128 frames old | A starved port counts how far the frame due runs ahead, in 8 saturating bits; a new read offset moves the count, and only a GROUP write that moves the port ends it (a57f831, ea09686) | input `underflow_far`, `underflow_pair`, `underflow_regroup` |
 | 4. After the reference dropped a frame that a lagging member kept, the member stayed a frame off; at 0.75 of the ratio a leading member fell behind | Gaps timed between completions, written or dropped; a re-paired member keeps its old offset for held frames until its switch frame | input `drop_stall`, `drop_slow` |
 | 5. RUNNING stayed 1 through an output reset, and the first words after it carried the old segment | RUNNING falls with the group's ready; the group is retired at the next round start | resampler `sinc64_output_reset` |
 
@@ -286,18 +303,24 @@ Changes to the checks:
   the cut parts, which the unit runs cover. Two plants just outside the cuts
   join the nine, and all eleven give their expected verdicts.
 - **Unit benches:** the input bench gains override mode, GROUP settings, a
-  stand-in that pulls several groups and stalls, and twelve runs; the
+  stand-in that pulls several groups and stalls, and fifteen runs; the
   resampler bench gains the output-reset run and a check on every run that
   RUNNING falls within four cycles of `group_ready`.
 - **Mutants:** the sign-off mutants check runs the locked chip testbench
   only. It caught 26 of 30, the bar, and 16 of 20 on 372111c (run M6), and
-  25 of 30 on ee9d991 (runs M7 and SO22), which stands in `signoff/pending`. Its
-  survivors in the mended logic each fail a unit run. On 372111c: 26 fails
-  `drop_slow`, 94 fails `drop_lead`, 100 fails `drop_slow2` and
-  `drop_group`, and 20 fails `drop_group`; on ee9d991 the new survivor 20
-  (port 0's drop delay) fails `drop_reference`. Survivor 105 changes a register of port 0 that only a port
-  below port 0 could set, so no run reaches it; that rests on reading the
-  RTL, not on a proof.
+  25 of 30 on ee9d991 (runs M7 and SO22) and on a57f831 (run M8, the same
+  survivors), which stands in `signoff/pending`. Its survivors in the
+  mended logic each fail a unit run. On 372111c: 26 fails `drop_slow`, 94
+  fails `drop_lead`, 100 fails `drop_slow2` and `drop_group`, and 20 fails
+  `drop_group`; on ee9d991 the new survivor 20 (port 0's drop delay) fails
+  `drop_reference`. Survivor 105 of 372111c (104 of ee9d991) leaves port
+  0's switch flag set after its offset switch. The earlier records said
+  that no run could set that flag, which was wrong: a GROUP write that
+  returns port 0, after a drop, to a group whose reference is a higher port
+  pairs it once if the two ports' frames complete in the core cycle of the
+  write. Run `drop_return` does that and fails on ee9d991 with the mutant
+  applied by hand (184 errors, run U3). On a57f831 the flag no longer ends
+  the starved count, and run M8 did not draw that mutant.
 - **Pull timing:** the scheduler answers a pull in 13 cycles (11 before), so
   a full round takes at most 291 of the 356.8 cycles of the shortest
   segment.
