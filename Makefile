@@ -129,7 +129,7 @@ route-stage:
 
 # Three ECO rounds on sign-off's extraction, each saved, so that a stopped
 # run resumes at the round it stopped in.
-ECO_INPUTS := flow/eco.tcl flow/eco_hang.tcl flow/hang.tcl flow/tree_size.tcl flow/extract.tcl flow/macro_pins.tcl $(SETUP) $(CONSTRAINTS)
+ECO_INPUTS := flow/eco.tcl flow/eco_hang.tcl flow/gray_balance.tcl flow/hang.tcl flow/tree_size.tcl flow/extract.tcl flow/macro_pins.tcl $(SETUP) $(CONSTRAINTS)
 
 $(BUILD)/eco_hang.sum: $(BUILD)/route.odb $(ECO_INPUTS) FORCE
 	$(stamp)

@@ -1,15 +1,18 @@
 # ----------------------------------------------------------------------
 # eco.tcl  Last timing repairs on the routed database
 # ----------------------------------------------------------------------
-# One round a mode. The hang round (MODE=hang) first hangs the clock
-# muxes' test inputs again on the extraction, and repairs nothing. The
-# shift round (MODE=shift) repairs hold only, on
+# One round a mode. The hang round (MODE=hang) removes clock-gate delay
+# buffers that the extraction shows late, raises leaves for clock-pin
+# slew and hangs the clock muxes' test inputs again on the extraction,
+# and repairs nothing. The shift round (MODE=shift) repairs hold only, on
 # the paths between clock trees that scan capture times and func does
 # not. A func round repairs slew and capacitance, hold at the fast corner
-# and setup at the slow one. Two func rounds run, the second on the
-# extraction of the first: in run R2 one round left -0.38 ns at sign-off,
-# and in run R3 the first round's rerouting left 29 pins over the slew
-# limit. With nothing to repair, the database passes through.
+# and setup at the slow one, and evens out the bits of a Gray bus whose
+# spread is over its margin (flow/gray_balance.tcl). Two func rounds run,
+# the second on the extraction of the first: in run R2 one round left
+# -0.38 ns at sign-off, and in run R3 the first round's rerouting left 29
+# pins over the slew limit. With nothing to repair, the database passes
+# through.
 
 source flow/setup.tcl
 set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
@@ -181,10 +184,12 @@ global_route -start_incremental
 set rehung 0
 if {$mode eq "hang"} {
     source flow/eco_hang.tcl
-    # Leaves first, about 125 ps at the typical corner against sign-off's
+    # Gate delay buffers that the extraction shows late go first, then
+    # the leaves, about 125 ps at the typical corner against sign-off's
     # 150 ps (run D3: 0.270 ns slow for 184 ps typical), then the muxes'
     # test inputs on the timing with the new leaves.
-    set rehung [eco_raise_leaves {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.185]
+    set rehung [eco_trim_gate_delays SCAN_CLK 0.10 0.10]
+    incr rehung [eco_raise_leaves {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.185]
     incr rehung [eco_rehang_muxes SCAN_CLK]
     set setup 0.0
     set hold  0.0
@@ -194,6 +199,15 @@ if {$mode eq "hang"} {
     set hold  [sta::worst_slack_cmd min]
     set electrical [internal_electrical_misses]
 }
+# Gray buses over gray_limit at the slow corner get delay cells in a func
+# round (flow/gray_balance.tcl): 0.6 ns leaves 0.4 ns of the 1.0 ns
+# bound to the rerouting and the fast corner.
+set gray_limit 0.6
+set gray 0
+if {$mode eq "func"} {
+    source flow/gray_balance.tcl
+    set gray [gray_misses $gray_limit]
+}
 utl::info FLW 80 [format "%s on %s: setup WNS %.3f ns, hold WNS %.3f ns, %d internal slew and capacitance misses" \
     $mode $source [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
 if {$mode eq "shift"} {
@@ -201,7 +215,7 @@ if {$mode eq "shift"} {
     set electrical 0
 }
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $rehung == 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $rehung == 0 && $gray == 0} {
     utl::info FLW 81 "no repair needed: the database passes through unchanged"
     file copy -force $build/$source.odb $build/$target.odb
     exit
@@ -239,6 +253,9 @@ if {$electrical > 0} {
 if {$hold < 0} {
     repair_timing -hold -hold_margin 0.05 -max_utilization 75
     hold_delay_cells hold_delay_$target 3
+}
+if {$gray > 0} {
+    gray_balance gray_delay_$target $gray_limit 2
 }
 if {$setup < 0} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75

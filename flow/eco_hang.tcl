@@ -158,3 +158,69 @@ proc eco_raise_leaves {cells max_slew} {
     utl::info FLW 148 "$raised branch nets' leaves raised for clock-pin slew"
     return $raised
 }
+
+# ======================================================================
+# Gate delay buffers on the extraction
+# ======================================================================
+# The tree stage puts a chain of delay buffers (clk_delay_*) before a
+# clock gate whose registers arrive early on placement estimates. In run
+# R15 the routed registers of the output buffer words came late behind
+# them: words 9 and 11 at 3.43 and 3.46 ns against 3.02 ns for all CORE_CLK
+# registers, one leaf of word 4 at 3.479 ns, and the own clock check read
+# 0.676 ns of CORE_CLK skew against 0.6 ns. Here a gate whose registers'
+# mean arrival lies more than margin after the mean of the registers
+# outside the clock muxes' trees (the CORE_CLK registers, which SCAN_CLK
+# reaches the same way in shift) loses the last buffer of its chain for
+# every step of the difference, as many as the chain has. The gate's
+# clock pin joins the removed buffer's input net, whose wires are removed
+# for the incremental route.
+proc eco_trim_gate_delays {clock margin step} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set behind [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_mux2* [[$inst getMaster] getName]]} continue
+        if {![string match u_core.u_*_mux.u_mux [$inst getName]]} continue
+        foreach iterm [hang_registers [hang_tree_nets [[$inst findITerm X] getNet]]] {
+            dict set behind [hang_pin_name $iterm] 1
+        }
+    }
+    set times {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[dict exists $behind [sta::get_full_name $pin]]} continue
+        set t [eco_pin_arrival $pin $clock]
+        if {$t ne ""} { lappend times $t }
+    }
+    if {![llength $times]} { utl::error FLW 149 "no $clock arrival at the registers" }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+        set own [hang_mean [hang_registers [hang_tree_nets [[$inst findITerm GCLK] getNet]]] $clock]
+        if {$own eq "" || $own - $mean <= $margin} continue
+        set count [expr {int(ceil(($own - $mean - $margin) / $step))}]
+        set pin [$inst findITerm CLK]
+        set taken 0
+        while {$taken < $count} {
+            set out [$pin getNet]
+            set driver ""
+            set loads 0
+            foreach iterm [$out getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+            }
+            if {$driver eq "" || $loads != 1 || ![string match clk_delay_* [$driver getName]]} break
+            set in [[$driver findITerm A] getNet]
+            $pin disconnect
+            $pin connect $in
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $out
+            if {[$in getWire] ne "NULL"} { odb::dbWire_destroy [$in getWire] }
+            incr taken
+        }
+        utl::info FLW 150 [format "%-50s registers %.3f ns against %.3f ns: %d of %d delay buffers removed" \
+            [$inst getName] $own $mean $taken $count]
+        incr removed $taken
+    }
+    utl::info FLW 151 "$removed gate delay buffers removed"
+    return $removed
+}
