@@ -132,3 +132,6 @@ U5,ea09686,,,,,,,,"the 23 input unit runs with the gap moved one cycle late from
 CB2,ea09686,,,,,,,,"signoff --only design,bench -j 2 in run D13's clone: design 14 of 14, bench 20 of 20"
 M9,ea09686,,,,,,,,"signoff --only design,bench,coverage,mutants -j 4 in a fresh clone of ea09686 beside runs R14 and D13 (22 min): design, bench 20 of 20, coverage 98.59% of lines and 96.67% of branches; mutants 25 of 30 against 26 (survivors 6, 15, 20, 21, 27) and 17 of 20 in control logic (90, 94, 104); on a hand copy with mutant 104 every one of the 23 input unit runs passes, drop_return included, since an offset switch no longer ends the starved count"
 U6,ea09686,,,,,,,,"input unit run drop_rejoin (port 0 returned to group 0 twice after drops, the second time after 7 drops of its own in group 2): passes on ea09686 (113 pulls with both ports' frames, none apart, port 0 silent in exactly its 7 dropped frames) and fails on the hand copy with mutant 104 (60 errors, port 0 seven frames behind port 1 for 59 pulls); 24 of 24 input runs pass on ea09686"
+R14,36f7b08,final,,,,,,,"one make signoff in a fresh clone of 36f7b08 (the layout of D11) with build/ empty, from 10:46: GDS at about 12:47, with the placed database, the final database (2e7d5d42...) and the GDS (b55627ae...) equal to D11's byte for byte; its sign-off SO24 was still in the DRC check when the machine was shut down, so it gave no verdict, and the build was lost with the machine"
+D13,ea09686,eco,,,,,,,"make gds of the RTL of ea09686 in a scratch clone of 36f7b08: synthesis 120,577 cells, 52.429% starting utilization, placement setup +0.082 ns after repair (-0.293 ns and 208 endpoints before) with no rebuffer cell, tree -0.376 ns setup and -0.207 ns hold before the route's repair, route 2,199 s; cut off in the ECO rounds by the machine's shutdown and lost with the machine; no final figures"
+CI20,32a2bbc,,,,,,,,".ci/run in a fresh clone of 32a2bbc with an empty HOME, beside run R15: 10 of 10 steps pass, 968 s (.ci/run 16 min 14 s; signoff-function PARTIAL with mutants open on its pending row, 25 of 30 and 17 of 20; survivors 6, 15, 20, 21, 27 and, in control logic, 90, 94, 104); a first start was spoiled by a signoff process left from an aborted start without FLOW_HOME, which wrote into the new clone's folder, and is not counted"
