@@ -201,8 +201,11 @@ if {$mode eq "hang"} {
 }
 # Gray buses over gray_limit at the slow corner get delay cells in a func
 # round (flow/gray_balance.tcl): 0.6 ns leaves 0.4 ns of the 1.0 ns
-# bound to the rerouting and the fast corner.
+# bound to the rerouting and the fast corner. A bit is raised when it
+# lies more than gray_step before the bus's latest bit, so that one
+# delay cell does not carry it far past that bit.
 set gray_limit 0.6
+set gray_step  0.5
 set gray 0
 if {$mode eq "func"} {
     source flow/gray_balance.tcl
@@ -255,7 +258,7 @@ if {$hold < 0} {
     hold_delay_cells hold_delay_$target 3
 }
 if {$gray > 0} {
-    gray_balance gray_delay_$target $gray_limit 2
+    gray_balance gray_delay_$target $gray_limit $gray_step 2
 }
 if {$setup < 0} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 75

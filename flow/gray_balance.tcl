@@ -13,12 +13,17 @@
 #   output buffer write pointer, 1.070 ns: the hold repair of the shift
 #     round, which times scan capture on one clock, put a delay cell on
 #     two of the five bits (1.04 ns against 0.46 to 0.51 ns).
-# Here every bit whose early arrival lies more than limit before the
-# bus's largest late arrival, at the slow corner, gets a
-# sg13g2_dlygate4sd3_1 in front of its first stage's D pin, and the
-# timing is read again, max_passes times at most. A delay cell only adds
-# to the bit's delay, so hold does not get worse; the bus's total delay
-# stays far under its 5 ns bound.
+# A bus whose spread at the slow corner is over limit has each bit whose
+# late arrival lies more than step before the bus's largest late
+# arrival raised by a sg13g2_dlygate4sd3_1 in front of its first stage's
+# D pin (about 0.65 ns at the slow corner), and the timing is read again,
+# max_passes times at most. Bits are compared by their late arrivals: a
+# bit's own early and late arrivals lie about 10% of its clock and data
+# delay apart (the derates), so that comparing early arrivals with the
+# largest late one raised every bit in trial D14 and the spread grew
+# from 1.103 to 1.198 ns. A delay cell only adds to the bit's delay, so
+# hold does not get worse; the bus's total delay stays far under its
+# 5 ns bound.
 
 set gray_buses {
     u_core.u_eb0.u_write_sync
@@ -89,7 +94,7 @@ proc gray_misses {limit} {
     return $count
 }
 
-proc gray_balance {prefix limit max_passes} {
+proc gray_balance {prefix limit step max_passes} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set added 0
@@ -101,7 +106,7 @@ proc gray_balance {prefix limit max_passes} {
             set top [tcl::mathfunc::max {*}[lmap b $bits {lindex $b 1}]]
             foreach bit $bits {
                 lassign $bit d late early
-                if {$top - $early <= $limit} continue
+                if {$top - $late <= $step} continue
                 set name "[[$d getInst] getName]/D"
                 set pin  [sta::find_pin $name]
                 lassign [$d getAvgXY] ok px py
