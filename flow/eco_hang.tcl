@@ -167,15 +167,23 @@ proc eco_raise_leaves {cells max_slew} {
 # R15 the routed registers of the output buffer words came late behind
 # them: words 9 and 11 at 3.43 and 3.46 ns against 3.02 ns for all CORE_CLK
 # registers, one leaf of word 4 at 3.479 ns, and the own clock check read
-# 0.676 ns of CORE_CLK skew against 0.6 ns. Here a gate whose registers'
-# mean arrival lies more than margin after the mean of the registers
-# outside the clock muxes' trees (the CORE_CLK registers, which SCAN_CLK
-# reaches the same way in shift) loses the last buffer of its chain for
-# every step of the difference, as many as the chain has. The gate's
-# clock pin joins the removed buffer's input net, whose wires are removed
-# for the incremental route.
-proc eco_trim_gate_delays {clock margin step} {
+# 0.676 ns of CORE_CLK skew against 0.6 ns. With their delay buffers
+# removed (trial D14) the skew was 0.626 ns, now between ungated leaves at
+# 3.43 ns and the registers of gates that came early on the extraction:
+# 213 leaves under 2.93 ns, all but a few below the scheduler's stage
+# gates, the engines' bank gates and the tracker and interpolator gates.
+# Here each gate is held to the mean of the registers outside the clock
+# muxes' trees (the CORE_CLK registers, which SCAN_CLK reaches the same way
+# in shift), with the tree stage's rule on the extraction: a gate whose
+# registers' mean lies more than margin after it loses the last buffer of
+# its chain for every step of the difference, as many as the chain has,
+# and one that lies more than margin before it gets a sg13g2_buf_1 for
+# every step, at most max_added in all. A gate's clock pin joins the
+# removed buffer's input net or the new buffer's output net, and the
+# wires of the nets that change are removed for the incremental route.
+proc eco_balance_gate_delays {clock margin step max_added} {
     set block [ord::get_db_block]
+    set delay_cell [[ord::get_db] findMaster sg13g2_buf_1]
     sta::worst_slack_cmd max
     set behind [dict create]
     foreach inst [$block getInsts] {
@@ -193,34 +201,61 @@ proc eco_trim_gate_delays {clock margin step} {
     }
     if {![llength $times]} { utl::error FLW 149 "no $clock arrival at the registers" }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set removed 0
+    set gates {}
     foreach inst [$block getInsts] {
         if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
         set own [hang_mean [hang_registers [hang_tree_nets [[$inst findITerm GCLK] getNet]]] $clock]
-        if {$own eq "" || $own - $mean <= $margin} continue
-        set count [expr {int(ceil(($own - $mean - $margin) / $step))}]
-        set pin [$inst findITerm CLK]
-        set taken 0
-        while {$taken < $count} {
-            set out [$pin getNet]
-            set driver ""
-            set loads 0
-            foreach iterm [$out getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
-            }
-            if {$driver eq "" || $loads != 1 || ![string match clk_delay_* [$driver getName]]} break
-            set in [[$driver findITerm A] getNet]
-            $pin disconnect
-            $pin connect $in
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $out
-            if {[$in getWire] ne "NULL"} { odb::dbWire_destroy [$in getWire] }
-            incr taken
-        }
-        utl::info FLW 150 [format "%-50s registers %.3f ns against %.3f ns: %d of %d delay buffers removed" \
-            [$inst getName] $own $mean $taken $count]
-        incr removed $taken
+        if {$own ne ""} { lappend gates [list $inst $own] }
     }
-    utl::info FLW 151 "$removed gate delay buffers removed"
-    return $removed
+    set removed 0
+    set added 0
+    foreach entry $gates {
+        lassign $entry inst own
+        set pin [$inst findITerm CLK]
+        if {$own - $mean > $margin} {
+            set count [expr {int(ceil(($own - $mean - $margin) / $step))}]
+            set taken 0
+            while {$taken < $count} {
+                set out [$pin getNet]
+                set driver ""
+                set loads 0
+                foreach iterm [$out getITerms] {
+                    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+                }
+                if {$driver eq "" || $loads != 1 || ![string match clk_delay_* [$driver getName]]} break
+                set in [[$driver findITerm A] getNet]
+                $pin disconnect
+                $pin connect $in
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $out
+                if {[$in getWire] ne "NULL"} { odb::dbWire_destroy [$in getWire] }
+                incr taken
+            }
+            utl::info FLW 150 [format "%-50s registers %.3f ns against %.3f ns: %d of %d delay buffers removed" \
+                [$inst getName] $own $mean $taken $count]
+            incr removed $taken
+        } elseif {$mean - $own > $margin} {
+            set count [expr {min($max_added, int(ceil(($mean - $own - $margin) / $step)))}]
+            set old [$pin getNet]
+            if {[$old getWire] ne "NULL"} { odb::dbWire_destroy [$old getWire] }
+            lassign [$inst getLocation] x y
+            for {set k 0} {$k < $count} {incr k} {
+                set name clk_eco_delay_${added}
+                set buffer [odb::dbInst_create $block $delay_cell $name]
+                $buffer setLocation $x [expr {$y + 3780 * ($k + 1)}]
+                $buffer setPlacementStatus PLACED
+                set out [odb::dbNet_create $block ${name}_net]
+                $out setSigType CLOCK
+                [$buffer findITerm A] connect [$pin getNet]
+                [$buffer findITerm X] connect $out
+                $pin disconnect
+                $pin connect $out
+                incr added
+            }
+            utl::info FLW 157 [format "%-50s registers %.3f ns against %.3f ns: %d delay buffers added" \
+                [$inst getName] $own $mean $count]
+        }
+    }
+    utl::info FLW 151 "$removed gate delay buffers removed, $added added"
+    return [expr {$removed + $added}]
 }
