@@ -2,9 +2,10 @@
 # eco.tcl  Last timing repairs on the routed database
 # ----------------------------------------------------------------------
 # One round a mode. The hang round (MODE=hang) removes or adds clock-gate
-# delay buffers where the extraction shows a gate late or early, raises
-# leaves for clock-pin slew and hangs the clock muxes' test inputs again
-# on the extraction, and repairs nothing. The shift round (MODE=shift) repairs hold only, on
+# delay buffers where the extraction shows a gate late or early, hangs
+# late leaves above the gates again, raises leaves for clock-pin slew and
+# hangs the clock muxes' test inputs again on the extraction, and repairs
+# nothing. The shift round (MODE=shift) repairs hold only, on
 # the paths between clock trees that scan capture times and func does
 # not. A func round repairs slew and capacitance, hold at the fast corner
 # and setup at the slow one, and evens out the bits of a Gray bus whose
@@ -184,11 +185,13 @@ global_route -start_incremental
 set rehung 0
 if {$mode eq "hang"} {
     source flow/eco_hang.tcl
-    # Gates that the extraction shows late or early go first, then
+    # Gates that the extraction shows late or early go first, and leaves
+    # above the gates that it shows late hang again, then
     # the leaves, about 125 ps at the typical corner against sign-off's
     # 150 ps (run D3: 0.270 ns slow for 184 ps typical), then the muxes'
     # test inputs on the timing with the new leaves.
     set rehung [eco_balance_gate_delays SCAN_CLK 0.10 0.10 2]
+    incr rehung [eco_rehang_late_leaves SCAN_CLK 0.25]
     incr rehung [eco_raise_leaves {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 0.185]
     incr rehung [eco_rehang_muxes SCAN_CLK]
     set setup 0.0

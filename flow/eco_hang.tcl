@@ -259,3 +259,90 @@ proc eco_balance_gate_delays {clock margin step max_added} {
     utl::info FLW 151 "$removed gate delay buffers removed, $added added"
     return [expr {$removed + $added}]
 }
+
+# ======================================================================
+# Late leaves on the extraction
+# ======================================================================
+# Above the gates, the latest registers of trial D14 were those of ungated
+# leaves south of the core's centre, 3.26 to 3.43 ns against a CORE_CLK
+# mean of 3.01 ns, behind branches that the tree stage had timed on
+# placement estimates. With the earliest SRAM clock pin at 2.746 ns in
+# shift, they set 0.682 ns of SCAN_CLK skew against 0.6. Each leaf whose
+# registers' mean lies more than margin after the mean of the registers
+# outside the clock muxes' trees moves, like a mux's test input, to the
+# tree net above the gates whose arrival plus the leaf's own delay comes
+# nearest that mean (eco_choose: a buf_8 or buf_16 driver with room under
+# the fanout limit, within reach). A net takes one moved leaf at most, so
+# that its own arrival, read before the moves, still holds: in a first
+# form of trial D15 six of fourteen leaves went to one net. The wires of
+# the nets that change are removed for the incremental route.
+proc eco_rehang_late_leaves {clock margin} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set behind [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_mux2* [[$inst getMaster] getName]]} continue
+        if {![string match u_core.u_*_mux.u_mux [$inst getName]]} continue
+        foreach iterm [hang_registers [hang_tree_nets [[$inst findITerm X] getNet]]] {
+            dict set behind [hang_pin_name $iterm] 1
+        }
+    }
+    set times {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[dict exists $behind [sta::get_full_name $pin]]} continue
+        set t [eco_pin_arrival $pin $clock]
+        if {$t ne ""} { lappend times $t }
+    }
+    if {![llength $times]} { utl::error FLW 149 "no $clock arrival at the registers" }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lassign [hang_collect [dict create core_clk_tap $clock]] candidates means
+    set candidates [dict get $candidates core_clk_tap]
+    # Leaves above the gates: buffers on the core_clk_tap tree that drive
+    # registers
+    set leaves {}
+    foreach entry $candidates {
+        set net [lindex $entry 0]
+        set regs [hang_registers [list $net]]
+        if {![llength $regs]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![hang_is_buffer $driver]} continue
+        set own [hang_mean $regs $clock]
+        if {$own eq "" || $own - $mean <= $margin} continue
+        lappend leaves [list $driver $own]
+    }
+    set moved 0
+    set taken [dict create]
+    foreach entry $leaves {
+        lassign $entry leaf own
+        set a [$leaf findITerm A]
+        set at [hang_arrival $a $clock]
+        if {$at eq ""} continue
+        set target [expr {$at - ($own - $mean)}]
+        set old [$a getNet]
+        set own_out [[$leaf findITerm X] getNet]
+        set others [lmap c $candidates {
+            set net [lindex $c 0]
+            expr {$net eq $own_out || [dict exists $taken [$net getName]] ? [continue] : $c}
+        }]
+        if {[catch {eco_choose $others $a $target} choice]} {
+            utl::info FLW 158 [format "%-40s registers %.3f ns against %.3f ns: no net can take it" [$leaf getName] $own $mean]
+            continue
+        }
+        lassign $choice best best_t best_d
+        utl::info FLW 158 [format "%-40s registers %.3f ns against %.3f ns; pin %.3f, target %.3f -> %s (driver %.3f ns, %.0f um)" \
+            [$leaf getName] $own $mean $at $target [$best getName] $best_t $best_d]
+        if {$best eq $old} continue
+        $a disconnect
+        $a connect $best
+        foreach net [list $old $best] {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        dict set taken [$best getName] 1
+        incr moved
+    }
+    utl::info FLW 159 "$moved late leaves hung again"
+    return $moved
+}

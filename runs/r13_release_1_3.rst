@@ -243,8 +243,9 @@ with no rebuffer cell, at 52.43% starting utilization.
   check this time, reads PARTIAL: fanout passes, electrical and routing are
   open only on their ``tool:`` rows, slack 42 of 42 (+0.431 and +0.033 ns),
   clocks 25 of 25 (89.97 ps), goals 5 of 5; it wrote ``runs/signoff.csv``.
-  A clean ``make signoff`` of that commit has not been made, so release 1.3
-  is not signed off and not tagged.
+  Its clean ``make signoff``, run R14, was cut off in its sign-off by a
+  shutdown of the machine; the later runs are recorded in
+  ``r15_release_1_3.rst``.
 * The mutants miss (25 of 30 against 26) stays: the locked chip testbench
   does not reach the mended scheduler's drop, pairing and switch logic.
 * The hold step of the ECO rounds acted on one endpoint only; it was not

@@ -135,3 +135,8 @@ U6,ea09686,,,,,,,,"input unit run drop_rejoin (port 0 returned to group 0 twice 
 R14,36f7b08,final,,,,,,,"one make signoff in a fresh clone of 36f7b08 (the layout of D11) with build/ empty, from 10:46: GDS at about 12:47, with the placed database, the final database (2e7d5d42...) and the GDS (b55627ae...) equal to D11's byte for byte; its sign-off SO24 was still in the DRC check when the machine was shut down, so it gave no verdict, and the build was lost with the machine"
 D13,ea09686,eco,,,,,,,"make gds of the RTL of ea09686 in a scratch clone of 36f7b08: synthesis 120,577 cells, 52.429% starting utilization, placement setup +0.082 ns after repair (-0.293 ns and 208 endpoints before) with no rebuffer cell, tree -0.376 ns setup and -0.207 ns hold before the route's repair, route 2,199 s; cut off in the ECO rounds by the machine's shutdown and lost with the machine; no final figures"
 CI20,32a2bbc,,,,,,,,".ci/run in a fresh clone of 32a2bbc with an empty HOME, beside run R15: 10 of 10 steps pass, 968 s (.ci/run 16 min 14 s; signoff-function PARTIAL with mutants open on its pending row, 25 of 30 and 17 of 20; survivors 6, 15, 20, 21, 27 and, in control logic, 90, 94, 104); a first start was spoiled by a signoff process left from an aborted start without FLOW_HOME, which wrote into the new clone's folder, and is not counted"
+R15,32a2bbc,final,+0.505,0.000,+0.045,,0,1211772,"one make signoff in a fresh clone of 32a2bbc (the RTL of ea09686) with build/ empty, 14:11 to 18:12 (4 h 1 min, exit 2), beside CI20 and later trials: GDS at 16:18 (cts 823 s, route 2,545 s, ECO rounds 2,771 s, gds 714 s); own checks fail on CORE_CLK skew (3.479/0.676 ns against 0.6: output buffer words late behind the tree stage's gate delay buffers, scheduler staging registers at 2.802 ns) and Gray spread (u_eb0 write pointer 1.174 ns, one launch register 370 um from its first stage; output write pointer 1.070 ns, shift-round hold cells on two of five bits); every other own check passes (slew least slack 0.049 ns, top layer 74,759 nets, strict antenna 0 markers, utilization 52.43%/57.31%, scan 3,124/3,124/3,123, reset 0 of 69, bit-exactness 754/754 and 16,993/16,993 with its plants); Pad.fR 843; views written"
+SO25,32a2bbc,final,+0.505,0.000,+0.045,,0,1211772,"sign-off inside run R15 (6,837 s): SIGNOFF FAIL, 25 pass; record fails on power_mw 56.272 against 54.883 recorded from D11 (18 of 19); electrical (bond-pad slew 5.418/3.513/2.46 ns), routing (bond-pad pins) and mutants (25 of 30, 17 of 20) open on their pending rows; slack 42 of 42 (setup +0.505 func slow, shift +9.029; hold +0.045 shift slow, func +0.067 fast), clocks 25 of 25 (115.25 ps), goals 5 of 5 (power_mw 56.272, clock_power_mw 16.840, estimates), IR 0.071%, DRC 0, LVS 25 of 25, gatesim 24 of 24, coverage 98.59%/96.67%; 58,378 logic cells, 120,546 synthesis cells, wire 3.954 m"
+TM5,32a2bbc,final,,,,,,,"make tree-report on R15's final database: CORE_CLK leaves from 2.802 ns (scheduler stage gate 0) to 3.479 ns (output word 4 part leaf); output words' register means 3.048 to 3.459 ns against a CORE_CLK mean of 3.02 ns (words 9 and 11 latest); runs/r15_core_clk_tree.png"
+D14,5b6db65,final,,,,,,,"ECO rounds of ad2b32b on a copy of R15's build from its route (hang: 17 gate delay buffers removed at 14 output word gates; shift as R15), then the func rounds of 5b6db65 by hand (9 delay cells on Gray bits; a first func round with the early-against-late rule of ad2b32b raised every bit and was stopped), finish and own checks: Gray buses pass (0.578 ns u_eb0 write, 0.707 ns output write, slow); CORE_CLK 3.428/0.626 ns and SCAN_CLK 3.428/0.682 ns fail (late ungated leaves at 3.26 to 3.43 ns; u_eb2 SRAM clock pin at 2.746 ns in shift); func round setup +0.268 ns, hold +0.052 ns"
+TM6,5b6db65,final,,,,,,,"make tree-report on D14's final database: 213 CORE_CLK leaves under 2.93 ns, 64 below the scheduler's stage gates, 80 below the engines' bank gates, the rest mostly below tracker, resampler, interpolator and register-file gates; latest leaves ungated, 3.26 to 3.43 ns, south of the core's centre"

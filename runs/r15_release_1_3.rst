@@ -1,0 +1,172 @@
+..
+   Run record, written by hand from the logs and reports named in it.
+
+===========================================================
+Release 1.3: release runs of the mended scheduler
+===========================================================
+
+The RTL of release 1.3 changed once more after the release run R13 (commits
+a57f831 and ea09686, record ``r13_release_1_3.rst``, section 5). This
+record follows the layouts of that RTL: two runs cut off by a shutdown of
+the machine, the release run R15 of 32a2bbc, which failed two own checks,
+the changes to the ECO rounds that those failures led to and their trials.
+
+
+1 Runs cut off by the machine's shutdown
+========================================
+
+* Run R14, one ``make signoff`` in a fresh clone of 36f7b08 (the flow of
+  d1f79fb, the RTL of ee9d991), wrote its GDS at about 12:47. Its placed
+  database, final database and GDS equal those of D11 byte for byte. Its
+  sign-off SO24 was still in the DRC check when the machine was shut down,
+  so it gave no verdict. The commits after it changed the RTL, so R14 was
+  not run again.
+* Run D13, ``make gds`` of the RTL of ea09686, met setup at placement
+  (+0.082 ns after repair) at 52.43% starting utilization and was in its
+  ECO rounds at the shutdown.
+
+Both builds were lost with the machine; their rows in ``runs.csv`` give what
+their logs had shown before.
+
+
+2 The release run R15
+=====================
+
+Run R15 was one ``make signoff`` in a fresh clone of 32a2bbc with
+``build/`` empty, at the Makefile's thread counts, from 14:11. CI run CI20
+ran beside it for 16 minutes, and later a record run and a tree report on
+its database (both stopped or not used for the figures here). It wrote the
+GDS at 16:18 (synthesis 63 s, cts 823 s, route 2,545 s, ECO rounds
+2,771 s, gds 714 s).
+
+========================================  ====================  ===========
+Figure (own checks of R15)                R15                   Limit
+========================================  ====================  ===========
+Synthesis cells                           120,577               
+Utilization at the floorplan, final       52.43%, 57.31%        52.5%
+Flow setup, hold (final, func)            +0.266, +0.048 ns     >= 0
+CORE_CLK insertion, skew (slow)           3.479, **0.676 ns**   3.5, 0.6
+BCLK0 to 3 skew, worst                    0.417 ns (BCLK0)      0.5
+DSD_CLK insertion, skew                   1.767, 0.085 ns       3.5, 0.5
+Gray spread, ``u_eb0`` write pointer      **1.174 ns** (slow)   1.0
+Gray spread, output write pointer         **1.070 ns** (slow)   1.0
+Internal slew, top layer, strict antenna  pass                  
+========================================  ====================  ===========
+
+The clock check stops at the first mode that fails, so SCAN_CLK was not
+read.
+
+CORE_CLK skew: the latest registers were those of the output buffer words,
+up to 3.479 ns, and the earliest the scheduler's staging registers at
+2.802 ns (tree report TM5 on R15's final database). The tree stage had put
+one or two delay buffers before each output word's gate, because on
+placement estimates their registers came 0.1 to 0.23 ns before the mean.
+Routed, the same words came after it: words 9 and 11 at 3.43 and 3.46 ns
+against 3.02 ns for all CORE_CLK registers.
+
+Gray spread: in the ``u_eb0`` write pointer the placer put bit 0's launch
+register 370 um from its first stage, next to the write counter logic that
+feeds it, and that bit took 1.17 ns against 0.38 to 0.47 ns for the other
+eight. In the output write pointer the shift round's hold repair, which
+times scan capture with every register on SCAN_CLK, put a delay cell on
+two of the five bits (1.04 ns against 0.46 to 0.51 ns). The func
+constraints do not check hold across the clocks, so the func rounds left
+them.
+
+
+3 Change to the ECO rounds
+==========================
+
+Commit ad2b32b, with the corrections 5b6db65 and ebcf816 and the
+commit that carries this record:
+
+* The hang round holds each clock gate to the mean of the CORE_CLK
+  registers on the routed extraction (``flow/eco_hang.tcl``,
+  ``eco_balance_gate_delays``): a gate whose registers lie more than 0.1 ns
+  after it loses the last delay buffers of its chain, one for every
+  0.1 ns, and from ebcf816 on a gate that lies more than 0.1 ns before it
+  gets up to two ``sg13g2_buf_1``. On R15's route ad2b32b removed 17 delay
+  buffers at 14 output word gates.
+* The hang round then hangs each leaf above the gates whose registers lie
+  more than 0.25 ns after the mean on the tree net whose arrival plus the
+  leaf's own delay comes nearest the mean, one moved leaf to a net
+  (``eco_rehang_late_leaves``, as the clock muxes' test inputs are hung).
+  A first form without the limit of one leaf a net put six of fourteen
+  leaves on one net and was stopped in the hang round.
+* A func round puts a delay cell in front of each first stage of a Gray
+  bus whose spread is over 0.6 ns at the slow corner, where the bit's late
+  arrival lies more than 0.5 ns before the bus's latest bit
+  (``flow/gray_balance.tcl``). The first form compared each bit's early
+  arrival with the latest bit's late arrival. Since the derates put a bit's
+  own early and late arrivals about 10% of its delay apart, it raised every
+  bit, the latest included, and in trial D14 the output write pointer's
+  spread grew from 1.103 to 1.198 ns; 5b6db65 compares late arrivals.
+
+
+4 Trial D14
+===========
+
+Run D14 ran the ECO rounds of ad2b32b on a copy of R15's build, from its
+route (the hang and shift rounds), and then the func rounds of 5b6db65 on
+that shift round's database, by hand, with the finish step and the own
+clock and Gray checks on the final database. It is a trial and gives no
+release figure.
+
+* Hang round: 17 delay buffers removed at 14 output word gates (words 9
+  and 11 had 3.441 and 3.462 ns against a mean of 3.024 ns).
+* Shift round: as in R15, two delay cells for hold misses that the
+  repair left, hold +0.052 ns after them.
+* First func round: on the shift round's extraction the ``u_eb0`` write
+  pointer read 1.143 ns of spread and the output write pointer 1.103 ns
+  at the slow corner. Nine delay cells went in (bits 1 to 8 of the
+  ``u_eb0`` write pointer and bit 4 of the output write pointer), which
+  gave 0.609 and 0.718 ns before the reroute. The second func round read
+  setup +0.268 ns, hold +0.052 ns and 0.707 ns on the output write pointer,
+  and added none.
+
+========================================  =============  =============  ========
+Own check, final database (slow corner)   R15            D14            Limit
+========================================  =============  =============  ========
+CORE_CLK insertion, skew                  3.479, 0.676   3.428, 0.626   3.5, 0.6
+SCAN_CLK insertion, skew                  not read       3.428, 0.682   3.5, 0.6
+BCLK0 skew (worst BCLK)                   0.417          0.417          0.5
+DSD_CLK skew                              0.085          0.082          0.5
+Gray spread, ``u_eb0`` write pointer      1.174          0.578          1.0
+Gray spread, output write pointer         1.070          0.707          1.0
+Gray delay, worst                         1.169          1.223          5.0
+========================================  =============  =============  ========
+
+The Gray buses pass. CORE_CLK and SCAN_CLK still fail. The tree report on
+D14's final database (run TM6) puts the late end at ungated leaves south
+of the core's centre (3.26 to 3.43 ns, the resampler's coefficient
+registers the latest) and the early end below gates that came early on
+the extraction: of the 213 leaves under 2.93 ns, 64 lie below the
+scheduler's stage gates, 80 below the engines' bank gates and most of the
+rest below the tracker, resampler, interpolator and register-file gates. In shift
+the earliest pin is the clock pin of ``u_eb2``'s SRAM at 2.746 ns, the same
+as in R13, so SCAN_CLK needs the late end under 3.346 ns.
+
+
+5 Release runs stopped
+======================
+
+Run R16, one ``make signoff`` in a fresh clone, was started at 5e37aa4 and
+again at 5b6db65, and stopped each time in its flow when a trial showed
+that the ECO rounds it carried still missed: at 5e37aa4 the Gray balance
+of ad2b32b (D14's first func round), at 5b6db65 the CORE_CLK and SCAN_CLK
+skew of D14. No release run of the current ECO rounds has been made, and
+``runs/signoff.csv`` still holds the record of D11, which the new layout
+will not meet (SO25 failed on it).
+
+
+6 Not done or not checked
+=========================
+
+* The hang round's new steps were run on R15's route only; their effect
+  on another placement is not known.
+
+* The delay cells of the Gray balance were not shown on a damaged input:
+  the step acts only where a bus misses, which R15's layout gave.
+* The gate-delay removal uses the placement-estimate step of the tree
+  stage (0.1 ns a buffer) and does not time the tree again after each
+  removal.

@@ -9,24 +9,26 @@ sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
 table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
 two modes, `func` and `shift`.
 
-![Routed chip of release 1.3, run D10, whose layout run R13 repeats](runs/d10_routed.png)
+![Routed chip of the release run R15 (32a2bbc), which failed two own checks](runs/r15_routed.png)
 
-![CORE_CLK tree of release 1.3, final database, buffers shaded by cell size, run TM4](runs/d10_core_clk_tree.png)
+![CORE_CLK tree of run R15, final database, buffers shaded by cell size, tree report TM5](runs/r15_core_clk_tree.png)
 
 ![Placed core of release 1.2 shaded by unit, clock gates in black, run R9](runs/r9_place_units.png)
 
 The design is **not signed off**: only SIGNOFF PASS signs it off.
-Release 1.3 is **not complete**: its release run R13, one `make signoff`
-in a fresh clone of 414a29c with `build/` empty (2 h 18 min), reads
-**SIGNOFF FAIL** in its sign-off SO22. Two clock tree buffers drive nine
-loads against Liberty's fanout limit of eight (`clk_split_32`,
-`clk_split_33`, electrical check), which the tree stage's split into two
-halves left; commit d1f79fb splits such a net into as many parts as eight
-loads need (tree-stage trial CT15), and its layout and clean run are still
-to come, so no release is tagged. Every other check of SO22 passes but the
-two `tool:` rows and the mutants row of `signoff/pending` (25 of 30 against
-26), and every own check of R13 passes. The figures below are those of
-R13 and SO22.
+Release 1.3 is **not complete** and not tagged. Its latest release run R15,
+one `make signoff` in a fresh clone of 32a2bbc (the RTL of ea09686) with
+`build/` empty, reads **SIGNOFF FAIL** in its sign-off SO25 on the record
+check alone: `power_mw` is 56.272 mW against the 54.883 mW recorded from
+the layout of the RTL before the last scheduler mend (run D11), 2.5% apart
+against 2%. Two own checks of R15 fail: CORE_CLK skew, 0.676 ns against
+0.6, and the spread of two Gray buses, 1.174 and 1.070 ns against 1.0.
+Every other check of SO25 passes but the two `tool:` rows and the mutants
+row of `signoff/pending` (25 of 30 against 26), and every other own check
+of R15 passes. The ECO rounds have changed since (commits ad2b32b to
+ebcf816 and later, section "Release 1.3"); their trials are recorded in
+`runs/r15_release_1_3.rst`, and no clean run of them has been made. The
+figures below are those of R15 and SO25.
 
 Release 1.3 mends five faults of the input scheduler and the round
 controller, each shown by a unit-bench run that fails on release 1.2 and
@@ -41,62 +43,62 @@ The figures below come from the runs named beside them, recorded in
 ## Targets and results
 
 Each target of the specification is listed with the measured figure of
-release 1.3. SO22 is the sign-off command's reading of the layout of
-run R13, and R13 the project's own scripts' reading of it (`make
-own-checks`); both come from one `make signoff` at commit 414a29c. D10 is
-the same layout built in the working tree before the release run, and
-SO21 the sign-off run that wrote the record from it. M2 is the load
-measurement of the bench.
+release 1.3. SO25 is the sign-off command's reading of the layout of
+run R15, and R15 the project's own scripts' reading of it (`make
+own-checks`); both come from one `make signoff` at commit 32a2bbc. M2 is
+the load measurement of the bench. Rows marked R13 or SO22 come from the
+release run of the RTL before the last scheduler mend (414a29c), where R15
+gave no figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass, record 19 of 19 and goals 5 of 5 among them; electrical fails on fanout 9 against 8 at `clk_split_32/X` and `clk_split_33/X` (mended in d1f79fb, not laid out), beside its `tool:` slew row; mutants and routing open on their pending rows | SO22 |
-| Power, func workload at 137 MHz, typical corner | goal <= 58.5 mW | 54.923 mW (pads 8.841 mW), estimate; 53.778 mW in release 1.2 | SO22 |
-| Clock power, same workload | goal <= 20.0 mW | 15.579 mW, estimate; 15.856 mW in release 1.2 | SO22 |
-| Bit-exact with release 1.0.1, functional mode, outside the cut parts | proven | 754 of 754 registers matched, 16,993 of 16,993 points proven, with the input scheduler boxed and six group registers of the round controller cut; eleven planted faults give their expected verdicts (own checks of R13) | R13 |
-| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.483 ns worst (func, slow); shift +9.505 ns (slow) | SO22 |
-| Hold, func and shift, all corners | >= 0 ns | +0.034 ns worst (shift, slow); func +0.051 ns (fast); `spi_cs_n` held by one delay cell of the shift ECO round | SO22 |
-| Clock-gate enables, setup and hold | >= 0 ns | pass in both modes at every corner; +0.998 ns setup (slow, resampler fraction gate), +0.445 ns hold (fast, engine 0 bank 4 gate) by `make report-gate-paths` (run GP1) | SO22, D10 |
-| Port budgets against the pin edge | as specified | pass | SO22 |
-| Clock-pin slew of the registers, typical corner | <= 150 ps | 88.75 ps; an SRAM clock pin, which the command does not judge, 196 ps (TM4) | SO22, TM4 |
-| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; least slack 0.068 ns (slow corner) | R13 |
-| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO22 |
-| Capacitance, fanout, port buffers | within limits | **fanout fails on two clock buffers** (9 against 8, see the verdict); capacitance and port buffers pass | SO22 |
-| Antenna | pass | pass (command); the strict own check on the merged GDS passes with no marker over the kit's ratio of 200 (own checks of R13) | SO22, R13 |
-| LVS | clean | clean, 25 of 25 items | SO22 |
-| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO22 |
-| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`, 74,604 signal nets) | R13 |
-| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | SO22, R13 |
-| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | SO22 |
-| Equivalence, RTL match, crossings, structure | pass | pass | SO22 |
-| Coverage, lines and branches | >= 90% | 98.59% and 96.85% | SO22 |
-| Mutants | 85% of 30, 70% of 20 | **83.3% (25 of 30)**, open in `signoff/pending`, and 85.0% (17 of 20, one more proved equivalent) | SO22 |
-| Static IR drop, VDD and VSS | <= 2.5% | 0.065% (0.784 mV) and 0.043% (0.521 mV), estimate | SO22 |
-| Record of the main figures | within 2% | pass, 19 of 19 (record written by SO21 from run D10, the same layout) | SO22 |
-| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass (bench run deskew_same), on the RTL and on the synthesized and final netlists | SO22 |
-| CORE_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.304 ns, 0.558 ns | R13 |
-| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.854 ns (BCLK0), 0.323 ns (BCLK1) worst | R13 |
-| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.869 ns, 0.202 ns | R13 |
-| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.304 ns, 0.558 ns | R13 |
-| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.577 ns worst (output buffer write pointer, slow) | R13 |
-| Gray bus delay, ten buses, slow and fast | 5.0 ns | 0.550 ns worst (`u_eb1` write pointer, slow) | R13 |
-| Scan shift through three chains, final netlist | intact | 3,117/3,115/3,111 flops shift intact | R13 |
-| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R13 |
-| Utilization at floorplan | at most 52.5% | 52.40%, 57.20% final without fill | R13 |
-| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | SO22, R13 |
-| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO22 |
-| Placed database of the release | as D10's | SHA-256 `f3d33916...129c0b` in R12, D10 and R13; the final database (`496223d3...7c3a`) and GDS (`9ae1c865...05aa`) of R13 equal D10's | R13 |
-| Turnaround of `make signoff` from a clean checkout | 6 h | 79 min to GDS, then sign-off 59 min beside views and own checks: 2 h 18 min in one call | R13, SO22 |
-| CI, `.ci/run` with its installs | aim 20 min | 13 min 3 s, 10 steps passed on 85894f1, the flow of the release (run CI18); the records of the release are not yet run in CI | CI18 |
-| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO22 |
-| Load | <= 75% | 72.82% | M2, SO22 |
-| Logic cells | planned 31,000 | 58,276 read by sign-off (120,314 synthesis cells) | SO22 |
+| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass, goals 5 of 5 among them; record fails on `power_mw` (56.272 against 54.883 recorded from run D11, within 2% required); electrical (bond-pad slew), routing (bond-pad pins) and mutants open on their pending rows | SO25 |
+| Power, func workload at 137 MHz, typical corner | goal <= 58.5 mW | 56.272 mW (pads 8.842 mW), estimate; 53.778 mW in release 1.2 | SO25 |
+| Clock power, same workload | goal <= 20.0 mW | 16.840 mW, estimate; 15.856 mW in release 1.2 | SO25 |
+| Bit-exact with release 1.0.1, functional mode, outside the cut parts | proven | 754 of 754 registers matched, 16,993 of 16,993 points proven, with the input scheduler boxed and six group registers of the round controller cut; eleven planted faults give their expected verdicts (own checks of R15) | R15 |
+| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.505 ns worst (func, slow); shift +9.029 ns (slow) | SO25 |
+| Hold, func and shift, all corners | >= 0 ns | +0.045 ns worst (shift, slow); func +0.067 ns (fast) | SO25 |
+| Clock-gate enables, setup and hold | >= 0 ns | pass in both modes at every corner (slack check); `make report-gate-paths` was not run on R15 (on D10, run GP1: +0.998 ns setup, +0.445 ns hold) | SO25 |
+| Port budgets against the pin edge | as specified | pass | SO25 |
+| Clock-pin slew of the registers, typical corner | <= 150 ps | 115.25 ps | SO25 |
+| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; least slack 0.049 ns (slow corner) | R15 |
+| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO25 |
+| Capacitance, fanout, port buffers | within limits | pass | SO25 |
+| Antenna | pass | pass (command); the strict own check on the merged GDS passes with no marker over the kit's ratio of 200 (own checks of R15) | SO25, R15 |
+| LVS | clean | clean, 25 of 25 items | SO25 |
+| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO25 |
+| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`, 74,759 signal nets) | R15 |
+| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | SO25, R15 |
+| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | SO25 |
+| Equivalence, RTL match, crossings, structure | pass | pass | SO25 |
+| Coverage, lines and branches | >= 90% | 98.59% and 96.67% | SO25 |
+| Mutants | 85% of 30, 70% of 20 | **83.3% (25 of 30)**, open in `signoff/pending`, and 85.0% (17 of 20) | SO25 |
+| Static IR drop | <= 2.5% | 0.071% (0.848 mV) worst, estimate | SO25 |
+| Record of the main figures | within 2% | **fails** on `power_mw`, 18 of 19 pass (record written by SO23 from run D11, the layout of the RTL before the last mend) | SO25 |
+| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass (bench run deskew_same), on the RTL and on the synthesized and final netlists | SO25 |
+| CORE_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.479 ns, **0.676 ns** (output buffer words late behind the tree stage's gate delay buffers, scheduler staging registers early) | R15 |
+| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.844 ns, 0.417 ns (BCLK0) worst | R15 |
+| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.767 ns, 0.085 ns | R15 |
+| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | not read: the clock check stops at the failing func mode; 3.304 ns, 0.558 ns in R13 | R15, R13 |
+| Gray bus spread, ten buses, slow and fast | 1.0 ns | **1.174 ns** (`u_eb0` write pointer, slow) and **1.070 ns** (output buffer write pointer, slow); the other eight pass | R15 |
+| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.169 ns worst (`u_eb0` write pointer, slow) | R15 |
+| Scan shift through three chains, final netlist | intact | 3,124/3,124/3,123 flops shift intact | R15 |
+| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R15 |
+| Utilization at floorplan | at most 52.5% | 52.43%, 57.31% final without fill | R15 |
+| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | SO25, R15 |
+| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO25 |
+| Placed database of the release | repeatable | R15 is the first layout of its RTL to end; run R14 (the RTL before the last mend) repeated D11 byte for byte | R14 |
+| Turnaround of `make signoff` from a clean checkout | 6 h | 2 h 7 min to GDS, then sign-off 1 h 54 min beside views and own checks: 4 h 1 min in one call, on a machine shared with other runs | R15, SO25 |
+| CI, `.ci/run` with its installs | aim 20 min | 16 min 14 s, 10 steps passed on 32a2bbc (run CI20) | CI20 |
+| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO25 |
+| Load | <= 75% | 72.82% | M2, SO25 |
+| Logic cells | planned 31,000 | 58,378 read by sign-off (120,546 synthesis cells) | SO25 |
 
 ## Hand-off views
 
 `make views` writes the following into `build/flow/views/` from the routed
 database. They are build outputs and are not committed. The views of release
-1.3 were written by `make views` on the final database of run R13 (within
+1.3 were written by `make views` on the final database of run R15 (within
 `make signoff`, logs `build/flow/logs/views*.log`). `flow/view_digest.py`
 lists each view's size, SHA-256 and a digest without write time in
 `build/flow/reports/view_digests.txt`. The GDS is written with zero time
@@ -109,12 +111,12 @@ changed, and they were not compared.
 
 | View | File | Made by | Corner or mode | Run |
 |---|---|---|---|---|
-| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R13 |
-| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R13 |
-| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R13 |
-| Netlist | `final.v` | final stage, no supply pins | | R13 |
-| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R13 |
-| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R13 |
+| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R15 |
+| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R15 |
+| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R15 |
+| Netlist | `final.v` | final stage, no supply pins | | R15 |
+| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R15 |
+| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R15 |
 
 ## Tools
 
@@ -237,7 +239,7 @@ after it up to the tag change only the documents and run records.
 
 | Release | Figures of commit | Tag | Clean run and sign-off run |
 |---|---|---|---|
-| 1.3 | 414a29c | none (SO22 fails) | R13, SO22; first layouts D7 (SO18, SO19) and R12 (SO20), record from D10 (SO21) |
+| 1.3 | not yet | none (SO22 and SO25 fail) | R13, SO22 at 414a29c; R15, SO25 at 32a2bbc (the RTL of ea09686); first layouts D7 (SO18, SO19) and R12 (SO20), records from D10 (SO21) and D11 (SO23) |
 | 1.2 | 41a73f1 | `v1.2` | R10, SO16; R11, SO17 at 2aa6d0f (antenna check script fixed, same layout) |
 | 1.1 | 5e5ca93 | `v1.1` | R9, SO10 |
 | 1.0.1 | 161249b | `v1.0.1` on ad83e1a | R8, SO9 |
@@ -258,9 +260,15 @@ and its cases locked, and no ECO or metal change, so no ECO script is left
 that the layout no longer needs. The flow gained two steps for the new
 placement: the tree stage cuts leaves that reach registers far apart, and
 each ECO round puts a delay cell at a hold endpoint that the repair leaves.
-The release run R13 (`make signoff` at 414a29c) reads SIGNOFF FAIL on
-the fanout of two clock buffers, mended in the flow at d1f79fb and not yet
-laid out; the release is therefore open and not tagged.
+The release run R13 (`make signoff` at 414a29c) read SIGNOFF FAIL on
+the fanout of two clock buffers, which the flow at d1f79fb mends (layout
+D11, sign-off SO23). The scheduler then changed once more (below), and the
+release run R15 of that RTL (`make signoff` at 32a2bbc) reads SIGNOFF FAIL
+on the record check alone, with the CORE_CLK skew and the spread of two
+Gray buses over their limits in the own checks. The ECO rounds changed for
+both (commits ad2b32b, 5b6db65, ebcf816 and later; record
+`runs/r15_release_1_3.rst`), and a clean run of them has not been made;
+the release is therefore open and not tagged.
 
 The faults, the mends and the unit-bench runs that show them are listed
 below. Each run fails on the RTL of release 1.2 (c99e2fc, runs U1) and passes
@@ -303,7 +311,7 @@ Changes to the checks:
   the cut parts, which the unit runs cover. Two plants just outside the cuts
   join the nine, and all eleven give their expected verdicts.
 - **Unit benches:** the input bench gains override mode, GROUP settings, a
-  stand-in that pulls several groups and stalls, and fifteen runs; the
+  stand-in that pulls several groups and stalls, and sixteen runs; the
   resampler bench gains the output-reset run and a check on every run that
   RUNNING falls within four cycles of `group_ready`.
 - **Mutants:** the sign-off mutants check runs the locked chip testbench
@@ -319,8 +327,13 @@ Changes to the checks:
   returns port 0, after a drop, to a group whose reference is a higher port
   pairs it once if the two ports' frames complete in the core cycle of the
   write. Run `drop_return` does that and fails on ee9d991 with the mutant
-  applied by hand (184 errors, run U3). On a57f831 the flag no longer ends
-  the starved count, and run M8 did not draw that mutant.
+  applied by hand (184 errors, run U3). On a57f831 and ea09686 the flag no
+  longer ends the starved count, so `drop_return` passes with it. Run M8
+  on a57f831 did not draw that mutant; run M9 on ea09686 drew it again
+  (25 of 30 and 17 of 20, survivors 6, 15, 20, 21, 27, 90, 94 and 104), and
+  run `drop_rejoin`, which returns port 0 to its group twice after drops,
+  fails on a hand copy with it (60 errors, port 0 seven frames behind port
+  1) and passes on ea09686 (run U6).
 - **Pull timing:** the scheduler answers a pull in 13 cycles (11 before), so
   a full round takes at most 291 of the 356.8 cycles of the shortest
   segment.
@@ -329,23 +342,24 @@ The layouts of the release, with their sign-off runs, give the figures
 below against release 1.2. Run D7 is the first layout of the mended RTL
 (372111c, unchanged flow). Run R12 is a clean `make signoff` of 12b22f5,
 whose tree stage cuts leaves that reach registers in places far apart,
-stopped once its GDS was written. Run R13 is the release run (section
-"Releases"). The records are `runs/d7_release_1_3.rst` and
-`runs/r13_release_1_3.rst`.
+stopped once its GDS was written. Run R13 is the release run of 414a29c and
+R15 that of 32a2bbc, after the last scheduler mend. The records are
+`runs/d7_release_1_3.rst`, `runs/r13_release_1_3.rst` and
+`runs/r15_release_1_3.rst`.
 
-| Figure | 1.2 (R10, SO16) | D7 (SO18, CK1) | R12 (SO20, own checks by hand) | R13 (SO22) | Target |
-|---|---|---|---|---|---|
-| Register clock-pin slew, typical corner | 122.54 ps | **207.05 ps**, 14 pins of engine 0 bank 7 | 88.75 ps | 88.75 ps | <= 150 ps |
-| CORE_CLK insertion and skew | 3.234, 0.516 ns | 3.498, **0.775 ns** | 3.304, 0.558 ns | 3.304, 0.558 ns | 3.5, 0.6 ns |
-| DSD_CLK insertion and skew | 1.957, 0.268 ns | 2.187, **0.520 ns** | 1.867, 0.202 ns | 1.869, 0.202 ns | 3.5, 0.5 ns |
-| SCAN_CLK insertion and skew | 3.305, 0.592 ns | not read | 3.304, 0.558 ns | 3.304, 0.558 ns | 3.5, 0.6 ns |
-| Utilization at the floorplan | 51.10% | **52.61%** | 52.40% | 52.40% | <= 52.5% |
-| Setup, worst (sign-off) | +0.433 ns | +0.282 ns | +0.483 ns | +0.483 ns | >= 0 |
-| Hold, worst (sign-off) | +0.005 ns | +0.062 ns | **-0.342 ns** (shift, `spi_cs_n`) | +0.034 ns | >= 0 |
-| `power_mw` (estimate) | 53.778 | 56.683 | 54.922 | 54.923 | goal <= 58.5 |
-| `clock_power_mw` (estimate) | 15.856 | not read | 15.578 | 15.579 | goal <= 20.0 |
-| Wire length | 3.747 m | 4.012 m | 3.971 m | 3.970 m | |
-| Whole sign-off | SIGNOFF OPEN, 27 pass | SIGNOFF FAIL (SO19), only clocks | FAIL on slack (subset run) | **SIGNOFF FAIL**, 26 pass; electrical fails on fanout 9 against 8 at two clock buffers; mutants, routing and the bond-pad slew open on their pending rows | PASS |
+| Figure | 1.2 (R10, SO16) | D7 (SO18, CK1) | R12 (SO20, own checks by hand) | R13 (SO22) | R15 (SO25) | Target |
+|---|---|---|---|---|---|---|
+| Register clock-pin slew, typical corner | 122.54 ps | **207.05 ps**, 14 pins of engine 0 bank 7 | 88.75 ps | 88.75 ps | 115.25 ps | <= 150 ps |
+| CORE_CLK insertion and skew | 3.234, 0.516 ns | 3.498, **0.775 ns** | 3.304, 0.558 ns | 3.304, 0.558 ns | 3.479, **0.676 ns** | 3.5, 0.6 ns |
+| DSD_CLK insertion and skew | 1.957, 0.268 ns | 2.187, **0.520 ns** | 1.867, 0.202 ns | 1.869, 0.202 ns | 1.767, 0.085 ns | 3.5, 0.5 ns |
+| SCAN_CLK insertion and skew | 3.305, 0.592 ns | not read | 3.304, 0.558 ns | 3.304, 0.558 ns | not read | 3.5, 0.6 ns |
+| Utilization at the floorplan | 51.10% | **52.61%** | 52.40% | 52.40% | 52.43% | <= 52.5% |
+| Setup, worst (sign-off) | +0.433 ns | +0.282 ns | +0.483 ns | +0.483 ns | +0.505 ns | >= 0 |
+| Hold, worst (sign-off) | +0.005 ns | +0.062 ns | **-0.342 ns** (shift, `spi_cs_n`) | +0.034 ns | +0.045 ns | >= 0 |
+| `power_mw` (estimate) | 53.778 | 56.683 | 54.922 | 54.923 | 56.272 | goal <= 58.5 |
+| `clock_power_mw` (estimate) | 15.856 | not read | 15.578 | 15.579 | 16.840 | goal <= 20.0 |
+| Wire length | 3.747 m | 4.012 m | 3.971 m | 3.970 m | 3.954 m | |
+| Whole sign-off | SIGNOFF OPEN, 27 pass | SIGNOFF FAIL (SO19), only clocks | FAIL on slack (subset run) | **SIGNOFF FAIL**, 26 pass; electrical fails on fanout 9 against 8 at two clock buffers; mutants, routing and the bond-pad slew open on their pending rows | **SIGNOFF FAIL**, 25 pass; record fails on `power_mw`; mutants, routing and the bond-pad slew open on their pending rows | PASS |
 
 Causes and what was done:
 
@@ -375,8 +389,24 @@ Causes and what was done:
 - **Fanout:** SO21 left out the electrical check, and SO22 found two clock
   buffers with nine loads: the tree stage split a net of 18 loads (a branch
   that the cut leaves had grown) into two halves only. Commit d1f79fb
-  splits such a net into as many parts as eight loads need (trial CT15);
-  it is not yet laid out.
+  splits such a net into as many parts as eight loads need (trial CT15).
+  Its layout D11 has no clock net over eight loads, and SO23 on it passes
+  fanout and renewed `runs/signoff.csv`; its clean run R14 repeated D11
+  byte for byte and was cut off in its sign-off by a shutdown of the
+  machine.
+- **Layout of the last mend:** R15, the first layout of ea09686's RTL to
+  end, failed two own checks. The output buffer words' registers came
+  late on the extraction behind the delay buffers that the tree stage had
+  put before their gates on placement estimates (CORE_CLK skew 0.676 ns),
+  one launch register of the `u_eb0` write pointer lay 370 um from its
+  first stage (1.174 ns of spread), and the shift round's hold repair put
+  delay cells on two of five bits of the output write pointer (1.070 ns).
+  The ECO rounds now even out a Gray bus whose spread is over 0.6 ns with
+  delay cells on its early bits (`flow/gray_balance.tcl`), and the hang
+  round holds each clock gate to the CORE_CLK mean on the extraction and
+  hangs late leaves above the gates again (`flow/eco_hang.tcl`). Trial
+  D14 passed the Gray buses (0.707 ns worst) and left CORE_CLK at 0.626 ns
+  and SCAN_CLK at 0.682 ns (`runs/r15_release_1_3.rst`).
 
 ## Release 1.2
 
@@ -734,14 +764,26 @@ records.
 Items that do not pass are listed in `signoff/pending`, one row each with
 its figure and the runs that gave it. Apart from those rows:
 
-- Release 1.3 is not signed off and not tagged: its release run R13 reads
-  SIGNOFF FAIL (SO22) on the fanout of two clock buffers, `clk_split_32`
-  and `clk_split_33`, with nine loads each against eight. The flow at
-  d1f79fb splits such a net into as many parts as eight loads need; its
-  layout (run D11) has no clock net over eight loads, and sign-off run
-  SO23 on it passes fanout, slack (+0.431 and +0.033 ns), clocks and goals
-  and renewed `runs/signoff.csv`; the clean `make signoff` of the release
-  has not been made.
+- Release 1.3 is not signed off and not tagged. Its release run R15
+  (32a2bbc) reads SIGNOFF FAIL (SO25) on the record check alone, because
+  the record came from the layout of the RTL before the last mend, and
+  its own checks fail on CORE_CLK skew (0.676 ns) and the spread of two
+  Gray buses (1.174 and 1.070 ns). The ECO rounds have changed for both;
+  trial D14 passed the Gray buses and left CORE_CLK and SCAN_CLK skew at
+  0.626 and 0.682 ns, and the later change is recorded in
+  `runs/r15_release_1_3.rst`. The record must be written again from the
+  new layout before a clean run can pass.
+- Weaknesses of the input scheduler's tests, noted and not checked
+  further: the unit bench's stand-in for the round controller never stops
+  a group that has emptied; `tracker_valid[3:1]` is tied high in the input
+  bench; a port reset and released while its group reads about 63 frames
+  behind its newest frame overflowed, was paired again at every frame and
+  gave silence without UNDERFLOW for dozens of pulls (seen in a scratch
+  run, not compared with the interface); by reasoning, a port paired again
+  only at a GROUP return reads the frames written between its last drop
+  and the return as many frames off as it dropped (not simulated); by
+  reasoning, a change of the read offset by a pairing in the cycle in
+  which the starved count is set leaves the count off by that step.
 - The unit runs of release 1.3 have these known limits: `drop_lead` covers
   port 1 leading only, so a lagging member's own drop deciding its pairing
   and the drop timing of ports 2 and 3 are not run; `drop_group` catches
@@ -760,13 +802,17 @@ its figure and the runs that gave it. Apart from those rows:
   each caught by a named unit-bench check (`runs/m4_survivors.rst`); the
   equivalence of 15 at the pins rests on reading the RTL and the kit model,
   not on a proof.
-- SCAN_CLK skew is 0.558 ns against 0.6 ns (R13), 0.592 ns in release
-  1.2. In shift the registers behind the clock muxes' test inputs set it; a
-  buffer chain of their own from the tap net was not tried
-  (`runs/ct_tree_trials.rst`, section 5).
-- The Gray bus spread is 0.577 ns at worst (output buffer write pointer,
-  slow corner, R13) against 1.0 ns; in release 1.2 the `u_eb3` write pointer
-  read 0.981 ns.
+- SCAN_CLK skew was 0.558 ns against 0.6 ns in R13 and 0.592 ns in
+  release 1.2. R15's clock check stopped at the failing func mode, and in
+  trial D14 it read 0.682 ns, from the clock pin of `u_eb2`'s SRAM at
+  2.746 ns (as in R13) to ungated leaves at 3.43 ns. A buffer chain of
+  their own from the tap net for the registers behind the clock muxes'
+  test inputs was not tried (`runs/ct_tree_trials.rst`, section 5).
+- The Gray bus spread was 0.577 ns at worst in R13; in R15 two buses
+  failed (first item), and in trial D14, with the new balance step, the
+  worst was 0.707 ns (output buffer write pointer, slow corner). The step
+  adds delay cells on the early bits, so a bus's total delay grows
+  (1.223 ns worst in D14, against 5.0 ns).
 - In run R10 the strict antenna check could not run (a relative report path
   in its script), so that call of `make signoff` exited with an error; the
   script was fixed in 2aa6d0f and run on R10's GDS by hand (AS1). A clean
@@ -799,7 +845,7 @@ its figure and the runs that gave it. Apart from those rows:
 - The bit-exactness proof covers functional mode only. Scan mode, the pad
   ring, the SRAM contents and the timing of the clock gates are outside it.
 - Every power and IR drop figure is an estimate at the typical corner.
-- The logic-cell count (58,276 in SO22) is above the planned 31,000.
+- The logic-cell count (58,378 in SO25) is above the planned 31,000.
 - The 843 Pad.fR markers of the kit deck's recommended pad-exit rule, which
   the sign-off command does not count, stay in the layout (`make
   pad-exit-report`). Meeting the rule would need metal across each I/O
