@@ -147,19 +147,70 @@ the earliest pin is the clock pin of ``u_eb2``'s SRAM at 2.746 ns, the same
 as in R13, so SCAN_CLK needs the late end under 3.346 ns.
 
 
-5 Release runs stopped
+5 Trial D15
+===========
+
+Run D15 is ``make gds`` of 21f1c2a on a copy of R15's build, from its
+route: every ECO round, the finish step and the GDS ran as a clean run
+would run them, and the own clock and Gray checks were run by hand on the
+final database.
+
+* Hang round: the gates' delay buffers as in D14 (17 removed), one
+  ``sg13g2_buf_1`` added before each of nine early gates (the scheduler's
+  four stage gates, engine 0's bank 7, interpolator next gate 7, tracker
+  1's window gate and tracker 2's divider and window gates, 2.855 to
+  2.924 ns against a mean of 3.024 ns), 14 late leaves hung on other
+  nets, one branch's leaves raised for clock-pin slew and two clock mux
+  test inputs hung again. On the hang round's own extraction the clock
+  check read CORE_CLK 3.289/0.456 ns and SCAN_CLK 3.289/0.554 ns.
+* Shift round: one delay cell for a hold miss that the repair left, hold
+  +0.050 ns after it.
+* First func round: 1.142, 0.913 and 1.036 ns of spread on the ``u_eb0``,
+  ``u_eb2`` and output write pointers at the slow corner; 18 delay cells
+  in two passes gave 0.609, 0.710 and 0.718 ns. The second func round
+  read setup +0.307 ns and hold +0.052 ns, and added none.
+
+========================================  ===============  ===============  ===============  ========
+Own check, final database (slow corner)   R15              D14              D15              Limit
+========================================  ===============  ===============  ===============  ========
+CORE_CLK insertion, skew                  3.479, 0.676     3.428, 0.626     3.289, 0.457     3.5, 0.6
+SCAN_CLK insertion, skew                  not read         3.428, 0.682     3.289, 0.553     3.5, 0.6
+BCLK0 skew (worst BCLK)                   0.417            0.417            0.418            0.5
+DSD_CLK skew                              0.085            0.082            0.079            0.5
+Gray spread, worst bus                    1.174            0.707            0.706            1.0
+Gray delay, worst bus                     1.169            1.223            1.264            5.0
+Flow setup, hold (final, func)            +0.266, +0.048   +0.268, +0.052   +0.307, +0.052   >= 0
+========================================  ===============  ===============  ===============  ========
+
+D15 passes both checks that R15 failed.
+
+Run SO26 (``signoff --only design,bench,size,placement,parasitics,corners,
+slack,clocks,power,goals,constrained,exceptions,sdc,electrical,routing,
+record --record -j 12`` on D15's build, 14 min) reads SIGNOFF PARTIAL with
+13 checks passing and electrical and routing open only on their ``tool:``
+rows: slack 42 of 42 (setup +0.390 ns, hold +0.049 ns), clocks 25 of 25
+(register clock-pin slew 115.25 ps), goals 5 of 5 (``power_mw`` 56.216 and
+``clock_power_mw`` 16.783, estimates). It wrote ``runs/signoff.csv``, so
+that the next clean run's record check compares with this layout, which
+a clean run of the same flow is expected to repeat (R16's placed and tree
+databases equal R15's).
+
+
+6 Release runs stopped
 ======================
 
 Run R16, one ``make signoff`` in a fresh clone, was started at 5e37aa4 and
 again at 5b6db65, and stopped each time in its flow when a trial showed
 that the ECO rounds it carried still missed: at 5e37aa4 the Gray balance
 of ad2b32b (D14's first func round), at 5b6db65 the CORE_CLK and SCAN_CLK
-skew of D14. No release run of the current ECO rounds has been made, and
-``runs/signoff.csv`` still holds the record of D11, which the new layout
-will not meet (SO25 failed on it).
+skew of D14. A third start at 21f1c2a, the flow of D15, was stopped in
+its route stage, since its sign-off could not end within the session;
+its placed and tree databases equal R15's byte for byte (SHA-256
+``37d2a0b5...0306`` and ``968f8e1c...f200``). No release run of the current
+ECO rounds has been made.
 
 
-6 Not done or not checked
+7 Not done or not checked
 =========================
 
 * The hang round's new steps were run on R15's route only; their effect

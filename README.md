@@ -26,9 +26,9 @@ against 2%. Two own checks of R15 fail: CORE_CLK skew, 0.676 ns against
 Every other check of SO25 passes but the two `tool:` rows and the mutants
 row of `signoff/pending` (25 of 30 against 26), and every other own check
 of R15 passes. The ECO rounds have changed since (commits ad2b32b to
-ebcf816 and later, section "Release 1.3"); their trials are recorded in
-`runs/r15_release_1_3.rst`, and no clean run of them has been made. The
-figures below are those of R15 and SO25.
+21f1c2a, section "Release 1.3"), and their trial D15 on R15's route passes
+both failed own checks (`runs/r15_release_1_3.rst`); no clean run of them
+has been made. The figures below are those of R15 and SO25.
 
 Release 1.3 mends five faults of the input scheduler and the round
 controller, each shown by a unit-bench run that fails on release 1.2 and
@@ -406,7 +406,9 @@ Causes and what was done:
   round holds each clock gate to the CORE_CLK mean on the extraction and
   hangs late leaves above the gates again (`flow/eco_hang.tcl`). Trial
   D14 passed the Gray buses (0.707 ns worst) and left CORE_CLK at 0.626 ns
-  and SCAN_CLK at 0.682 ns (`runs/r15_release_1_3.rst`).
+  and SCAN_CLK at 0.682 ns. Trial D15, `make gds` of 21f1c2a from R15's
+  route, passes both own checks: CORE_CLK 3.289/0.457 ns, SCAN_CLK
+  3.289/0.553 ns, Gray spread 0.706 ns worst (`runs/r15_release_1_3.rst`).
 
 ## Release 1.2
 
@@ -768,11 +770,10 @@ its figure and the runs that gave it. Apart from those rows:
   (32a2bbc) reads SIGNOFF FAIL (SO25) on the record check alone, because
   the record came from the layout of the RTL before the last mend, and
   its own checks fail on CORE_CLK skew (0.676 ns) and the spread of two
-  Gray buses (1.174 and 1.070 ns). The ECO rounds have changed for both;
-  trial D14 passed the Gray buses and left CORE_CLK and SCAN_CLK skew at
-  0.626 and 0.682 ns, and the later change is recorded in
-  `runs/r15_release_1_3.rst`. The record must be written again from the
-  new layout before a clean run can pass.
+  Gray buses (1.174 and 1.070 ns). The ECO rounds have changed for both,
+  and trial D15, the flow of 21f1c2a on R15's route, passes both checks
+  (CORE_CLK 0.457 ns, SCAN_CLK 0.553 ns, Gray 0.706 ns). A clean
+  `make signoff` of the current flow has not been made.
 - Weaknesses of the input scheduler's tests, noted and not checked
   further: the unit bench's stand-in for the round controller never stops
   a group that has emptied; `tracker_valid[3:1]` is tied high in the input
