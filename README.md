@@ -825,6 +825,10 @@ its figure and the runs that gave it. Apart from those rows:
 - The flow's own final report on D10 (flow extraction, slow corner) gives
   the engine update path +0.802 ns and the SRAM read paths +0.725 ns at worst
   (`u_coef2`), +1.045 ns for `u_hist` (specification, section 9.6).
+- A pass-through ECO round copies its database with Tcl's `file copy`,
+  which keeps the source's time, so make runs that round again for every
+  later target that needs the final database (about a minute each, the
+  same file each time; seen in R15's own checks). It was not changed.
 - The Verilator "Missed a time slot" abort when clock periods change in the
   middle of a run was not traced.
 - The regroup case of the lowest member with an offset from another group is
