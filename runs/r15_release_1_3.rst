@@ -195,6 +195,14 @@ that the next clean run's record check compares with this layout, which
 a clean run of the same flow is expected to repeat (R16's placed and tree
 databases equal R15's).
 
+The other own checks on D15's final database, run by hand with the
+Makefile's targets, pass: internal slew (no pin over, least slack
+0.049 ns), no signal wire above Metal5 (74,777 nets), utilization 52.43%
+at the floorplan and 57.32% final, the strict antenna check on the merged
+GDS (no marker), scan shift (3,124/3,124/3,123 flops intact) and the reset
+check (0 of 69 bits unknown). The bit-exactness proof reads the RTL, which
+is R15's, and was not run again.
+
 
 6 Release runs stopped
 ======================

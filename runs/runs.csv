@@ -143,3 +143,4 @@ TM6,5b6db65,final,,,,,,,"make tree-report on D14's final database: 213 CORE_CLK 
 D15,21f1c2a,final,,,,,,,"make gds of 21f1c2a on a copy of R15's build from its route: hang round removes 17 gate delay buffers, adds 9 before early gates and hangs 14 late leaves again; shift round 1 delay cell (hold +0.050 ns); first func round 18 Gray delay cells (u_eb0, u_eb2 and output write pointers); final func setup +0.307 ns, hold +0.052 ns (flow); own checks by hand on the final database: CORE_CLK 3.289/0.457 ns, SCAN_CLK 3.289/0.553 ns, BCLK0 0.418 ns, DSD_CLK 0.079 ns, Gray spread 0.706 ns and delay 1.264 ns worst, all pass; GDS written"
 R16,21f1c2a,cts,,,,,,,"make signoff in a fresh clone (third start; the first two, at 5e37aa4 and 5b6db65, were stopped when trials D14 showed their ECO rounds still missing), stopped in its route stage because its sign-off could not end within the session: placed and tree databases equal R15's byte for byte (37d2a0b5...0306, 968f8e1c...f200)"
 SO26,21f1c2a,final,+0.390,0.000,+0.049,,,1212161,"signoff --only design,bench,size,placement,parasitics,corners,slack,clocks,power,goals,constrained,exceptions,sdc,electrical,routing,record --record -j 12 on D15's build (14 min): PARTIAL, 13 pass; electrical and routing open only on their tool: rows; slack 42 of 42 (setup +0.390 ns func slow, shift +9.012; hold +0.049 ns, func +0.069 fast), clocks 25 of 25 (115.25 ps), goals 5 of 5 (power_mw 56.216, clock_power_mw 16.783, estimates); 58,378 logic cells, 120,546 synthesis cells, wire 3.954 m; wrote runs/signoff.csv for the next clean run"
+OC15,21f1c2a,final,,,,,,,"own checks by hand on D15's final database (make check-slew, check-top-layer, check-utilization, check-antenna-strict, check-scan-final, check-xcheck-final): slew no pin over, least slack 0.049 ns; 74,777 signal nets, none above Metal5; utilization 52.43%/57.32%; strict antenna 0 markers; scan 3,124/3,124/3,123 intact; reset 0 of 69 unknown; all pass"
