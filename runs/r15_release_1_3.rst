@@ -203,6 +203,16 @@ GDS (no marker), scan shift (3,124/3,124/3,123 flops intact) and the reset
 check (0 of 69 bits unknown). The bit-exactness proof reads the RTL, which
 is R15's, and was not run again.
 
+Run SO27, the whole ``signoff run`` at ten jobs from a clone of 3c64ffa on
+D15's build (83 min), reads **SIGNOFF OPEN**: 26 checks pass, and only the
+pending rows are open (mutants 25 of 30 and 17 of 20; electrical and
+routing on their ``tool:`` rows). Record 19 of 19, goals 5 of 5, slack 42
+of 42, clocks 25 of 25, DRC 0, LVS 25 of 25, antenna, equivalence,
+crossings, structure, gatesim 24 of 24 and IR (0.071%, estimate) pass. D15
+is a trial built from R15's route by hand-started stages, so SO27 is not
+the release's verdict; the clean run of 3c64ffa or a later docs-only
+commit is still to be made.
+
 
 6 Release runs stopped
 ======================

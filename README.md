@@ -772,8 +772,11 @@ its figure and the runs that gave it. Apart from those rows:
   its own checks fail on CORE_CLK skew (0.676 ns) and the spread of two
   Gray buses (1.174 and 1.070 ns). The ECO rounds have changed for both,
   and trial D15, the flow of 21f1c2a on R15's route, passes both checks
-  (CORE_CLK 0.457 ns, SCAN_CLK 0.553 ns, Gray 0.706 ns). A clean
-  `make signoff` of the current flow has not been made.
+  (CORE_CLK 0.457 ns, SCAN_CLK 0.553 ns, Gray 0.706 ns), as do the other
+  own checks run on it (run OC15), and the whole sign-off on it (run SO27)
+  reads SIGNOFF OPEN with 26 checks passing and only the pending rows
+  open. A clean `make signoff` of the current flow has not been made, so
+  no figure of D15 stands as the release's.
 - Weaknesses of the input scheduler's tests, noted and not checked
   further: the unit bench's stand-in for the round controller never stops
   a group that has emptied; `tracker_valid[3:1]` is tied high in the input
