@@ -113,6 +113,17 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, transparent while the clock is low; added by the flow, each with its reset tied high"
 
 # ---------------------------------------------------------------------------
+# Extra bench runs
+# ---------------------------------------------------------------------------
+
+# The chip bench in design.json already holds the twelve runs allowed there
+[[extra_bench]]
+top       = "leyburn_tb"
+files     = ["tb/leyburn_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=overflow", "+test=overflow_groups", "+test=overflow_return"]
+
+# ---------------------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
 

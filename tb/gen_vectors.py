@@ -56,6 +56,9 @@ PARAM_COUNT = 32
 
 CENTRE_WORDS = list(range(960, 1024))
 
+# 192 kHz read at 1.05 times its rate into 256x on the 48 kHz family
+READ_FAST = 0x86666666
+
 # ----------------------------------------------------------------------------
 # Sample patterns
 # ----------------------------------------------------------------------------
@@ -249,6 +252,51 @@ def make_runs():
         samples[channel] = [int(round(level * FULL_SCALE))] * 1024
     run["samples"] = samples
     run["compare"] = 0xFFFF
+    runs.append(run)
+
+    # Overflow in DSD_CLK stalls, with port 1 leading by 63 BCLK periods,
+    # port 2 lagging by 63 and port 3 leading by 62. The group reads 1.05
+    # times as fast as the ports write, so that a member has room in its
+    # buffer when it gives zeros for a frame that it dropped. One noisy tone
+    # on every slot of every port, and no model streams.
+    run = base_run("overflow")
+    run["group"] = 0x00
+    run["offsets"] = [0.0, -63.0, 63.0, -62.0]
+    run["override"] = 0x1
+    run["steps"][0] = READ_FAST
+    run["phases"][0] = 0x3D17
+    run["words"] = CENTRE_WORDS
+    run["frames"] = 1024
+    tone = sine(1024, 23.9, 0.33, 0.0, 2500, np.random.default_rng(11))
+    run["samples"] = [tone] * 16
+    runs.append(run)
+
+    # Ports 0 and 3 in group 0, ports 1 and 2 in group 1, which starts about
+    # 30 frames later. Port 3 lags port 0 by 62 BCLK periods, and port 2 leads
+    # port 1 by 62.
+    run = base_run("overflow_groups")
+    run["group"] = 0x14
+    run["offsets"] = [0.0, 20.0, -42.0, 62.0]
+    run["override"] = 0x3
+    run["steps"][0:2] = [READ_FAST, READ_FAST]
+    run["phases"][0:2] = [0x3D17, 0x3D17]
+    run["words"] = CENTRE_WORDS
+    run["frames"] = 1024
+    tone = sine(1024, 29.3, 0.31, 0.0, 2500, np.random.default_rng(12))
+    run["samples"] = [tone] * 16
+    runs.append(run)
+
+    # Port 0 alone in group 1 and port 1 alone in group 0, on one BCLK phase.
+    # Group 2, where port 0 is parked, stays in tracker mode.
+    run = base_run("overflow_return")
+    run["group"] = 0xE1
+    run["override"] = 0x3
+    run["steps"][0:2] = [READ_FAST, READ_FAST]
+    run["phases"][0:2] = [0x3D17, 0x3D17]
+    run["words"] = CENTRE_WORDS
+    run["frames"] = 1024
+    tone = sine(1024, 31.7, 0.3, 0.0, 2500, np.random.default_rng(13))
+    run["samples"] = [tone] * 16
     runs.append(run)
 
     return runs

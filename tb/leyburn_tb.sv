@@ -131,7 +131,7 @@ module leyburn_tb;
     // literal bounds made the main process about 59 MB of C++, whose compile
     // took about 35 minutes; with these it is about 4.5 MB.
     int          count_1 = 1, count_3 = 3, count_4 = 4, count_6 = 6, count_8 = 8, count_10 = 10, count_12 = 12,
-                 count_13 = 13, count_16 = 16, count_32 = 32, count_64 = 64, count_96 = 96;
+                 count_13 = 13, count_16 = 16, count_17 = 17, count_32 = 32, count_64 = 64, count_96 = 96;
     int          top_7 = 7, top_15 = 15;
 
     task automatic fail(input string message);
@@ -167,6 +167,7 @@ module leyburn_tb;
     int  frames_sent [4];
     bit  sources_on;
     bit  slot_mirror;
+    bit  quiet_frame [MAX_FRAMES];
 
     localparam real LAUNCH_NS = 5.0;
     localparam int  IDLE      = 32'h7FFF_FFFF;
@@ -190,6 +191,8 @@ module leyburn_tb;
             index = index % frames;
         end
         sample = (index < frames) ? samples[((port * frames) + index) * 4 + slot] : 24'h0;
+        if (frame < MAX_FRAMES && quiet_frame[frame])
+            sample = 24'h0;
         fsync = (position == 0);
         if (position % 32 >= 24)
             return 1'($urandom);
@@ -1831,6 +1834,236 @@ module leyburn_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Runs: overflow, overflow_groups, overflow_return
+    // ------------------------------------------------------------------------
+
+    task automatic wait_frames(input int port, input int count);
+        int target;
+
+        target = frames_sent[port] + count;
+        wait (frames_sent[port] >= target);
+    endtask
+
+    // DSD_CLK stops for the given time, below the loss limit of the
+    // Interface, section 4.3
+    task automatic pause_output(input real nanoseconds, input string what);
+        real restart;
+        logic [15:0] value;
+
+        restart = $realtime + nanoseconds;
+        dsd_enable = 1'b0;
+        #(nanoseconds - 4000.0);
+        reg_read(STATUS, value);
+        if (value[OUT_STOPPED_BIT])
+            fail($sformatf("%s: OUT_STOPPED set in a stall of %0.1f us", what, nanoseconds / 1000.0));
+        #(restart - $realtime);
+        dsd_enable = 1'b1;
+    endtask
+
+    // DSD_CLK stops at a frame start of the port for the given number of its
+    // BCLK periods. The frames that a port can drop meanwhile, and five after
+    // the restart, carry zeros on every port. A member that gives zeros for a
+    // frame that it dropped, or skips one that its reference dropped, then
+    // reads what its reference reads (Interface, section 9.1).
+    task automatic stall_output(input int port, input int periods, input string what);
+        int frame;
+
+        frame = current_frame(port) + 3;
+        for (int quiet = frame - 1; quiet <= frame + periods / 128 + 5; quiet++)
+            if (quiet < MAX_FRAMES)
+                quiet_frame[quiet] = 1'b1;
+        #(bclk_origin[port] + real'(frame) * 128.0 * bclk_period[port] - $realtime);
+        pause_output(real'(periods) * bclk_period[port], what);
+        wait_frames(port, 6);
+    endtask
+
+    // Every port of the mask dropped frames in the stall, and the flags are
+    // cleared for the next one
+    task automatic check_overflow(input logic [3:0] ports, input string what);
+        logic [15:0] value;
+
+        reg_read(PORT_STATUS, value);
+        burst_read(FILL, 4);
+        note($sformatf("%s: PORT_STATUS %04h, FILL %0d %0d %0d %0d", what, value,
+                       spi_buffer[0], spi_buffer[1], spi_buffer[2], spi_buffer[3]));
+        if ((value[3:0] & ports) !== ports || (value[7:4] & ports) !== ports || value[15:8] !== 8'h00)
+            fail($sformatf("%s: PORT_STATUS %04h (live and overflow of ports %b, no underflow or loss expected)",
+                           what, value, ports));
+        reg_write(PORT_STATUS, 16'h00F0);
+    endtask
+
+    // Every channel of the set carries one DSD stream
+    task automatic check_same_streams(input logic [15:0] channels, input int first, input int last,
+                                      input string what);
+        int mismatches;
+        logic [15:0] value;
+
+        mismatches = 0;
+        for (int index = first; index < last; index++) begin
+            value = captured[index] & channels;
+            if (value !== 16'h0000 && value !== channels) begin
+                if (mismatches == 0)
+                    fail($sformatf("%s: outputs %04h differ in period %0d (%04h)", what, channels, index,
+                                   captured[index]));
+                mismatches++;
+            end
+        end
+        note($sformatf("%s: outputs %04h compared in periods %0d..%0d, %0d mismatching", what, channels,
+                       first, last - 1, mismatches));
+        if (mismatches > 0)
+            fail($sformatf("%s: %0d periods with differing outputs", what, mismatches));
+    endtask
+
+    // A first stall overflows every buffer, and each later one pairs the
+    // members again once the group has read the frames written after the
+    // stall before. The stall end moves across the frame of the reference.
+    task automatic overflow_episodes(input logic [3:0] ports, input int reference, input int phase,
+                                     input int phase_step, input int episodes, input int stall_frames,
+                                     input string what);
+        wait_frames(reference, 4);
+        stall_output(reference, 28 * 128 + phase, $sformatf("%s stall 1", what));
+        check_overflow(ports, $sformatf("%s stall 1", what));
+        for (int episode = 0; episode < episodes; episode++) begin
+            phase = (phase + phase_step) % 128;
+            wait_frames(reference, 60);
+            note($sformatf("%s: stall %0d ends %0d BCLK periods into a frame of port %0d, from period %0d",
+                           what, episode + 2, phase, reference, captured_count));
+            stall_output(reference, stall_frames * 128 + phase, $sformatf("%s stall %0d", what, episode + 2));
+            check_overflow(ports, $sformatf("%s stall %0d", what, episode + 2));
+        end
+        wait_frames(reference, 100);
+    endtask
+
+    task automatic run_overflow();
+        int first;
+
+        configure(1'b1);
+        first = captured_count;
+        resume_ports(4'hF);
+
+        // Buffers fill while DSD_CLK stops before the start
+        wait_frames(0, 3);
+        pause_output(38.0 * 128.0 * bclk_period[0], "overflow start");
+        wait_running(4'h1, 100.0, "overflow start");
+        expect_group_status(4'hF, 4'b0001, 0, 0, "overflow start");
+        check_ports_clean(4'hF, "overflow start");
+
+        overflow_episodes(4'hF, 0, 40, 88, 4, 7, "overflow");
+        expect_group_status(4'hF, 4'b0001, 0, 0, "overflow end");
+        check_ports_clean(4'hF, "overflow end");
+
+        check_same_streams(16'hFFFF, first, captured_count, "overflow");
+        check_not_silent(0, captured_count - 4096, captured_count, "overflow");
+    endtask
+
+    task automatic run_overflow_groups();
+        int first;
+
+        configure(1'b1);
+        first = captured_count;
+
+        // Group 1 starts about 30 frames after group 0
+        resume_ports(4'b1001);
+        wait_running(4'b0001, 200.0, "group 0 start");
+        wait_frames(0, 30);
+        resume_ports(4'b0110);
+        wait_frames(1, 3);
+        pause_output(38.0 * 128.0 * bclk_period[1], "group 1 start");
+        wait_running(4'b0011, 100.0, "group 1 start");
+        expect_group_status(4'hF, 4'b0011, 0, 0, "overflow_groups start");
+        expect_group_status(4'hF, 4'b0011, 1, 1, "overflow_groups start");
+        check_ports_clean(4'hF, "overflow_groups start");
+
+        overflow_episodes(4'hF, 1, 24, 120, 4, 7, "overflow_groups");
+        expect_group_status(4'hF, 4'b0011, 0, 0, "overflow_groups end");
+        expect_group_status(4'hF, 4'b0011, 1, 1, "overflow_groups end");
+        check_ports_clean(4'hF, "overflow_groups end");
+
+        check_same_streams(16'hF00F, first, captured_count, "group 0");
+        check_same_streams(16'h0FF0, first, captured_count, "group 1");
+        check_not_silent(0, captured_count - 4096, captured_count, "group 0");
+        check_not_silent(4, captured_count - 4096, captured_count, "group 1");
+    endtask
+
+    // GROUP write whose last SCLK rising edge comes the given time after the
+    // BCLK edge that ends period 126 of a frame of the port, where the frame
+    // reaches the core (Interface, sections 3.2 and 5.1)
+    task automatic group_write_at(input int port, input real delay, input logic [15:0] value);
+        int  frame;
+        real edge_time;
+
+        frame = current_frame(port) + 2;
+        edge_time = bclk_origin[port] + (real'(frame) * 128.0 + 127.0) * bclk_period[port];
+        #(edge_time + delay - 48.0 * spi_half - $realtime);
+        reg_write(GROUP, value);
+    endtask
+
+    // Port 0 runs alone in group 1 and port 1 in group 0, on one BCLK phase.
+    // Each step fills both buffers in a stall, parks port 0 in group 2 until
+    // it has dropped frames that port 1 wrote, and returns it to group 0 on a
+    // frame completion of both ports. Port 0 becomes the reference there, and
+    // every port is paired again, so that both read the same frames once the
+    // group has passed the frames held at the last return (Interface,
+    // sections 9.1 and 9.5). A return that meets the completion to a core
+    // cycle pairs port 0 against port 1 before it becomes the reference, so
+    // the write moves by half a core cycle a step over eight cycles.
+    task automatic run_overflow_return();
+        int difference;
+        int worst;
+        logic [15:0] value;
+
+        bclk_enable[2] = 1'b0;
+        bclk_enable[3] = 1'b0;
+        configure(1'b1);
+        resume_ports(4'b0011);
+        wait_frames(0, 3);
+        pause_output(38.0 * 128.0 * bclk_period[0], "overflow_return start");
+        wait_running(4'b0011, 100.0, "overflow_return start");
+        expect_group_status(4'hF, 4'b0011, 0, 1, "overflow_return start");
+        expect_group_status(4'hF, 4'b0011, 1, 0, "overflow_return start");
+        check_ports_clean(4'b0011, "overflow_return start");
+
+        // Both buffers overflow while the ports run apart
+        wait_frames(0, 4);
+        pause_output(28.0 * 128.0 * bclk_period[0], "overflow_return stall");
+        wait_frames(0, 4);
+        for (int attempt = 0; attempt < count_17; attempt++) begin
+            if (attempt > 0) begin
+                pause_output(6.0 * 128.0 * bclk_period[0], "overflow_return stall");
+                wait_frames(0, 2);
+                reg_write(GROUP, 16'h00E2);
+                wait_frames(0, 8);
+            end
+            group_write_at(0, real'(attempt - 13) * core_period / 2.0, 16'h00E0);
+            wait_frames(0, 2);
+        end
+        expect_group_status(4'b0111, 4'b0001, 0, 0, "overflow_return end");
+        wait_frames(0, 72);
+        expect_group_status(4'b0111, 4'b0001, 0, 0, "overflow_return end");
+
+        // FILL 1 is sampled one SPI frame after FILL 0, so ports that read
+        // the same frames agree within two frames
+        worst = 0;
+        for (int sample = 0; sample < count_4; sample++) begin
+            burst_read(FILL, 2);
+            difference = int'(spi_buffer[0]) - int'(spi_buffer[1]);
+            note($sformatf("overflow_return: FILL %0d and %0d", spi_buffer[0], spi_buffer[1]));
+            if (difference < 0)
+                difference = -difference;
+            if (difference > worst)
+                worst = difference;
+            wait_us(3.0);
+        end
+        if (worst > 8)
+            fail($sformatf("overflow_return: fills of ports 0 and 1 differ by up to %0d words", worst));
+        reg_read(PORT_STATUS, value);
+        note($sformatf("overflow_return: PORT_STATUS %04h", value));
+        if (value[1:0] !== 2'b11 || value[5:4] !== 2'b11 || value[9:8] !== 2'b00 || value[13:12] !== 2'b00)
+            fail($sformatf("overflow_return: PORT_STATUS %04h (live and overflow of ports 0 and 1, no underflow or loss expected)",
+                           value));
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------------
 
@@ -1863,19 +2096,22 @@ module leyburn_tb;
         apply_reset();
 
         case (test_name)
-            "smoke":       run_smoke();
-            "workload":    run_workload();
-            "identity":    run_identity();
-            "exact_256":   run_exact_256();
-            "exact_64":    run_exact_64();
-            "tracker":     run_tracker();
-            "table":       run_table();
-            "faults":      run_faults();
-            "review":      run_review();
-            "deskew":      run_deskew();
-            "deskew_same": run_deskew_same();
-            "regroup":     run_regroup();
-            default:       fail($sformatf("unknown run %s", test_name));
+            "smoke":           run_smoke();
+            "workload":        run_workload();
+            "identity":        run_identity();
+            "exact_256":       run_exact_256();
+            "exact_64":        run_exact_64();
+            "tracker":         run_tracker();
+            "table":           run_table();
+            "faults":          run_faults();
+            "review":          run_review();
+            "deskew":          run_deskew();
+            "deskew_same":     run_deskew_same();
+            "regroup":         run_regroup();
+            "overflow":        run_overflow();
+            "overflow_groups": run_overflow_groups();
+            "overflow_return": run_overflow_return();
+            default:           fail($sformatf("unknown run %s", test_name));
         endcase
 
         note($sformatf("%s: %0d DSD periods captured", test_name, captured_count));
