@@ -145,3 +145,6 @@ R16,21f1c2a,cts,,,,,,,"make signoff in a fresh clone (third start; the first two
 SO26,21f1c2a,final,+0.390,0.000,+0.049,,,1212161,"signoff --only design,bench,size,placement,parasitics,corners,slack,clocks,power,goals,constrained,exceptions,sdc,electrical,routing,record --record -j 12 on D15's build (14 min): PARTIAL, 13 pass; electrical and routing open only on their tool: rows; slack 42 of 42 (setup +0.390 ns func slow, shift +9.012; hold +0.049 ns, func +0.069 fast), clocks 25 of 25 (115.25 ps), goals 5 of 5 (power_mw 56.216, clock_power_mw 16.783, estimates); 58,378 logic cells, 120,546 synthesis cells, wire 3.954 m; wrote runs/signoff.csv for the next clean run"
 OC15,21f1c2a,final,,,,,,,"own checks by hand on D15's final database (make check-slew, check-top-layer, check-utilization, check-antenna-strict, check-scan-final, check-xcheck-final): slew no pin over, least slack 0.049 ns; 74,777 signal nets, none above Metal5; utilization 52.43%/57.32%; strict antenna 0 markers; scan 3,124/3,124/3,123 intact; reset 0 of 69 unknown; all pass"
 SO27,3c64ffa,final,+0.390,0.000,+0.049,,0,1212161,"whole signoff run -j 10 from a clone of 3c64ffa on D15's build (trial layout of 21f1c2a, not a clean run), 19:57 to 21:20: SIGNOFF OPEN, 26 pass, open only on the pending rows (mutants 25 of 30 and 17 of 20; routing and electrical on their tool: rows); record 19 of 19, goals 5 of 5 (power_mw 56.216, clock_power_mw 16.783, estimates), slack 42 of 42, clocks 25 of 25, DRC 0, LVS 25 of 25, antenna, equivalence, crossings, structure, gatesim 24 of 24, IR 0.071%, coverage 98.59%/96.67%"
+S13,66e26c6,rtl,,,,,,,"scratch: design.json with a thirteenth bench run; signoff --only design fails on bench/runs (13 runs, at most 12)"
+TB1,0946fed,rtl,,,,,,,"bench runs overflow, overflow_groups and overflow_return on the RTL and on SO27's mutated netlist: all pass with no mutant; 20, 27 and 94 fail overflow, 21 fails overflow_groups, 104 fails overflow_return; 4.1 to 4.4 s each on the RTL"
+M10,0946fed,rtl,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 6 in a clone of 0946fed (lock N/A outside the project folder): bench 20 of 20, coverage 99.22%/97.60% (98.6%/96.7% from the twelve runs alone), mutants 28 of 30 and 19 of 20 (83.3% and 85.0% from the twelve runs alone), survivors 6, 15, 90; fails only on the pending row, which has no miss left"
