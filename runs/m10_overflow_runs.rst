@@ -2,9 +2,9 @@
 .. m10_overflow_runs.rst  Run M10 and the chip-bench overflow runs
 .. ===========================================================================
 
-===========================================
+============================================
 Run M10: overflow runs of the chip testbench
-===========================================
+============================================
 
 Release 1.3 left five mutants of the mended input scheduler alive in the
 sign-off mutants check (runs M9, SO25, CI20, SO27), because no run of the
