@@ -228,7 +228,42 @@ its placed and tree databases equal R15's byte for byte (SHA-256
 ECO rounds has been made.
 
 
-7 Not done or not checked
+7 The release run R17
+=====================
+
+Run R17 was made in one fresh clone with ``build/`` empty. ``make gds``
+ran at 66e26c6 from 22:42 to 00:27 (1 h 45 min). The chip testbench then
+gained its three overflow runs (0946fed) and the mutants row left
+``signoff/pending`` (2af1d8a, run M10), so the clone was moved forward to
+474b8d1, which changes no input of the layout, and ``make signoff`` ran
+from 00:27 to 01:53. The content stamps redid no stage, and the sign-off
+SO28 took 5,121 s beside the views and the own checks.
+
+The placed and tree databases equal R15's, and the final database and GDS
+equal trial D15's, byte for byte (SHA-256 ``8e77e67e4806dd5f...`` and
+``59ffc6b4468da6f8...``). The results are given below.
+
+========================================  =================  ===========
+Figure                                    R17, SO28          Limit
+========================================  =================  ===========
+Sign-off verdict                          SIGNOFF OPEN       PASS
+Checks passing                            27
+Setup, hold (sign-off)                    +0.390, +0.049 ns  >= 0
+CORE_CLK insertion, skew (slow)           3.289, 0.457 ns    3.5, 0.6
+SCAN_CLK insertion, skew (slow)           3.289, 0.553 ns    3.5, 0.6
+Gray spread, worst                        0.706 ns           1.0
+Mutants, all and control                  28/30, 19/20       26, 14
+``power_mw``, ``clock_power_mw``          56.216, 16.783     58.5, 20.0
+========================================  =================  ===========
+
+The two open checks are the ``tool:`` rows of the bond-pad slew and of
+the bond-pad pins above Metal5, which fail as in every earlier release.
+Every own check passes (``own checks: all passed``), and the views and the
+pad-exit report end with status 0. CI run CI21 on 474b8d1 passed 10 of 10
+steps beside the sign-off.
+
+
+8 Not done or not checked
 =========================
 
 * The hang round's new steps were run on R15's route only; their effect

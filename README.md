@@ -9,26 +9,21 @@ sixteen DSD pins at 64x or 256x. SPI sets modes and groups and loads the filter
 table. The chip has a pad ring, nine kit SRAMs, full scan with clock gating and
 two modes, `func` and `shift`.
 
-![Routed chip of the release run R15 (32a2bbc), which failed two own checks](runs/r15_routed.png)
+![Routed chip of release 1.3, run R17 (474b8d1)](runs/r17_routed.png)
 
 ![CORE_CLK tree of run R15, final database, buffers shaded by cell size, tree report TM5](runs/r15_core_clk_tree.png)
 
 ![Placed core of release 1.2 shaded by unit, clock gates in black, run R9](runs/r9_place_units.png)
 
 The design is **not signed off**: only SIGNOFF PASS signs it off.
-Release 1.3 is **not complete** and not tagged. Its latest release run R15,
-one `make signoff` in a fresh clone of 32a2bbc (the RTL of ea09686) with
-`build/` empty, reads **SIGNOFF FAIL** in its sign-off SO25 on the record
-check alone: `power_mw` is 56.272 mW against the 54.883 mW recorded from
-the layout of the RTL before the last scheduler mend (run D11), 2.5% apart
-against 2%. Two own checks of R15 fail: CORE_CLK skew, 0.676 ns against
-0.6, and the spread of two Gray buses, 1.174 and 1.070 ns against 1.0.
-Every other check of SO25 passes but the two `tool:` rows and the mutants
-row of `signoff/pending` (25 of 30 against 26), and every other own check
-of R15 passes. The ECO rounds have changed since (commits ad2b32b to
-21f1c2a, section "Release 1.3"), and their trial D15 on R15's route passes
-both failed own checks (`runs/r15_release_1_3.rst`); no clean run of them
-has been made. The figures below are those of R15 and SO25.
+Release 1.3 is complete and tagged `v1.3`. Its release run R17, in a fresh
+clone with `build/` empty, built the chip with `make gds` at 66e26c6 and
+ran `make signoff` at 474b8d1, whose layout inputs are the same, so no
+stage was redone. Its sign-off SO28 reads **SIGNOFF OPEN**: 27 checks
+pass, and only the two `tool:` rows of `signoff/pending` are open (the
+bond-pad slew and the bond-pad pins above Metal5). Every own check of R17
+passes. The final database and GDS of R17 equal those of trial D15 byte
+for byte. The figures below are those of R17 and SO28.
 
 Release 1.3 mends five faults of the input scheduler and the round
 controller, each shown by a unit-bench run that fails on release 1.2 and
@@ -43,62 +38,60 @@ The figures below come from the runs named beside them, recorded in
 ## Targets and results
 
 Each target of the specification is listed with the measured figure of
-release 1.3. SO25 is the sign-off command's reading of the layout of
-run R15, and R15 the project's own scripts' reading of it (`make
-own-checks`); both come from one `make signoff` at commit 32a2bbc. M2 is
-the load measurement of the bench. Rows marked R13 or SO22 come from the
-release run of the RTL before the last scheduler mend (414a29c), where R15
-gave no figure.
+release 1.3. SO28 is the sign-off command's reading of the layout of
+run R17, and R17 the project's own scripts' reading of it (`make
+own-checks`); both come from the `make signoff` of the release run at
+474b8d1. M2 is the load measurement of the bench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass, goals 5 of 5 among them; record fails on `power_mw` (56.272 against 54.883 recorded from run D11, within 2% required); electrical (bond-pad slew), routing (bond-pad pins) and mutants open on their pending rows | SO25 |
-| Power, func workload at 137 MHz, typical corner | goal <= 58.5 mW | 56.272 mW (pads 8.842 mW), estimate; 53.778 mW in release 1.2 | SO25 |
-| Clock power, same workload | goal <= 20.0 mW | 16.840 mW, estimate; 15.856 mW in release 1.2 | SO25 |
-| Bit-exact with release 1.0.1, functional mode, outside the cut parts | proven | 754 of 754 registers matched, 16,993 of 16,993 points proven, with the input scheduler boxed and six group registers of the round controller cut; eleven planted faults give their expected verdicts (own checks of R15) | R15 |
-| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.505 ns worst (func, slow); shift +9.029 ns (slow) | SO25 |
-| Hold, func and shift, all corners | >= 0 ns | +0.045 ns worst (shift, slow); func +0.067 ns (fast) | SO25 |
-| Clock-gate enables, setup and hold | >= 0 ns | pass in both modes at every corner (slack check); `make report-gate-paths` was not run on R15 (on D10, run GP1: +0.998 ns setup, +0.445 ns hold) | SO25 |
-| Port budgets against the pin edge | as specified | pass | SO25 |
-| Clock-pin slew of the registers, typical corner | <= 150 ps | 115.25 ps | SO25 |
-| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; least slack 0.049 ns (slow corner) | R15 |
-| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO25 |
-| Capacitance, fanout, port buffers | within limits | pass | SO25 |
-| Antenna | pass | pass (command); the strict own check on the merged GDS passes with no marker over the kit's ratio of 200 (own checks of R15) | SO25, R15 |
-| LVS | clean | clean, 25 of 25 items | SO25 |
-| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO25 |
-| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`, 74,759 signal nets) | R15 |
-| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | SO25, R15 |
-| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (twelve runs, each from three random starts and all ones) | SO25 |
-| Equivalence, RTL match, crossings, structure | pass | pass | SO25 |
-| Coverage, lines and branches | >= 90% | 99.22% and 97.60% with the extra bench runs; 98.59% and 96.67% from the twelve runs of `design.json` alone | M10, SO25 |
-| Mutants | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 95.0% (19 of 20), with the three extra bench runs; the twelve runs of `design.json` alone catch 83.3% and 85.0%, which a `--release` run would judge | M10 |
-| Static IR drop | <= 2.5% | 0.071% (0.848 mV) worst, estimate | SO25 |
-| Record of the main figures | within 2% | **fails** on `power_mw`, 18 of 19 pass (record written by SO23 from run D11, the layout of the RTL before the last mend) | SO25 |
-| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass (bench run deskew_same), on the RTL and on the synthesized and final netlists | SO25 |
-| CORE_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.479 ns, **0.676 ns** (output buffer words late behind the tree stage's gate delay buffers, scheduler staging registers early) | R15 |
-| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.844 ns, 0.417 ns (BCLK0) worst | R15 |
-| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.767 ns, 0.085 ns | R15 |
-| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | not read: the clock check stops at the failing func mode; 3.304 ns, 0.558 ns in R13 | R15, R13 |
-| Gray bus spread, ten buses, slow and fast | 1.0 ns | **1.174 ns** (`u_eb0` write pointer, slow) and **1.070 ns** (output buffer write pointer, slow); the other eight pass | R15 |
-| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.169 ns worst (`u_eb0` write pointer, slow) | R15 |
-| Scan shift through three chains, final netlist | intact | 3,124/3,124/3,123 flops shift intact | R15 |
-| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R15 |
-| Utilization at floorplan | at most 52.5% | 52.43%, 57.31% final without fill | R15 |
-| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | SO25, R15 |
-| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO25 |
-| Placed database of the release | repeatable | R15 is the first layout of its RTL to end; run R14 (the RTL before the last mend) repeated D11 byte for byte | R14 |
-| Turnaround of `make signoff` from a clean checkout | 6 h | 2 h 7 min to GDS, then sign-off 1 h 54 min beside views and own checks: 4 h 1 min in one call, on a machine shared with other runs | R15, SO25 |
-| CI, `.ci/run` with its installs | aim 20 min | 16 min 14 s, 10 steps passed on 32a2bbc (run CI20) | CI20 |
-| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO25 |
-| Load | <= 75% | 72.82% | M2, SO25 |
-| Logic cells | planned 31,000 | 58,378 read by sign-off (120,546 synthesis cells) | SO25 |
+| Sign-off verdict, whole run, both modes, clean checkout | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass, goals 5 of 5 and record 19 of 19 among them; electrical (bond-pad slew) and routing (bond-pad pins) open on their `tool:` rows | SO28 |
+| Power, func workload at 137 MHz, typical corner | goal <= 58.5 mW | 56.216 mW (pads 8.842 mW), estimate; 53.778 mW in release 1.2 | SO28 |
+| Clock power, same workload | goal <= 20.0 mW | 16.783 mW, estimate; 15.856 mW in release 1.2 | SO28 |
+| Bit-exact with release 1.0.1, functional mode, outside the cut parts | proven | 754 of 754 registers matched, 16,993 of 16,993 points proven, with the input scheduler boxed and six group registers of the round controller cut; eleven planted faults give their expected verdicts (own checks of R17) | R17 |
+| Setup, func and shift, all corners, sign-off extraction | >= 0 ns | +0.390 ns worst (func, slow); shift +9.012 ns (slow) | SO28 |
+| Hold, func and shift, all corners | >= 0 ns | +0.049 ns worst (shift, slow); func +0.069 ns (fast) | SO28 |
+| Clock-gate enables, setup and hold | >= 0 ns | pass in both modes at every corner (slack check); `make report-gate-paths` was not run on R17 (on D10, run GP1: +0.998 ns setup, +0.445 ns hold) | SO28 |
+| Port budgets against the pin edge | as specified | pass | SO28 |
+| Clock-pin slew of the registers, typical corner | <= 150 ps | 115.25 ps | SO28 |
+| Internal slew, every pin but the bond pads, both modes, all corners | <= 1.5 ns | no pin over; least slack 0.049 ns (slow corner) | R17 |
+| Slew at the bond pads of the output pads (board load) | `tool:` row | 5.418 / 3.513 / 2.46 ns slow / typ / fast, judged by the command against 1.5 ns | SO28 |
+| Capacitance, fanout, port buffers | within limits | pass | SO28 |
+| Antenna | pass | pass (command); the strict own check on the merged GDS passes with no marker (own checks of R17) | SO28, R17 |
+| LVS | clean | clean, 25 of 25 items | SO28 |
+| Routing opens and rules | clean | clean; the top_layer item fails on the bond-pad pins (`tool:` row) | SO28 |
+| No signal wire above Metal5 | 0 | 0 (`flow/top_layer_check.py`, 74,777 signal nets) | R17 |
+| DRC (kit deck, density) | 0 | 0; the kit deck's recommended Pad.fR rule, which the command does not count, marks 843 pad exits at the 65 bond pads (`make pad-exit-report`) | SO28, R17 |
+| Gate-level bench, synthesised and final netlists | all pass | 24 of 24 (the twelve runs of `design.json`, each from three random starts and all ones) | SO28 |
+| Equivalence, RTL match, crossings, structure | pass | pass | SO28 |
+| Coverage, lines and branches | >= 90% | 99.22% and 97.60% with the extra bench runs; 98.6% and 96.7% from the twelve runs of `design.json` alone | SO28 |
+| Mutants | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 95.0% (19 of 20), with the three extra bench runs; the twelve runs of `design.json` alone catch 83.3% and 85.0%, which a `--release` run would judge | SO28, M10 |
+| Static IR drop | <= 2.5% | 0.071% (0.848 mV) worst, estimate | SO28 |
+| Record of the main figures | within 2% | 19 of 19 (record written by SO26 from trial D15, which R17 repeats byte for byte) | SO28 |
+| Deskew, four ports in one group, skews up to half a frame less one BCLK | 16 outputs identical | pass (bench run deskew_same), on the RTL and on the synthesized and final netlists | SO28 |
+| CORE_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.289 ns, 0.457 ns | R17 |
+| BCLK0-3 insertion and skew | 3.5 ns, 0.5 ns | 1.844 ns, 0.418 ns (BCLK0) worst | R17 |
+| DSD_CLK insertion and skew | 3.5 ns, 0.5 ns | 1.761 ns, 0.079 ns | R17 |
+| SCAN_CLK insertion and skew | 3.5 ns, 0.6 ns | 3.289 ns, 0.553 ns | R17 |
+| Gray bus spread, ten buses, slow and fast | 1.0 ns | 0.706 ns worst (output buffer write pointer, slow) | R17 |
+| Gray bus delay, ten buses, slow and fast | 5.0 ns | 1.264 ns worst (`u_eb2` write pointer, slow) | R17 |
+| Scan shift through three chains, final netlist | intact | 3,124/3,124/3,123 flops shift intact | R17 |
+| No unknown control output after reset, final netlist | 0 | 0 of 69 bits | R17 |
+| Utilization at floorplan | at most 52.5% | 52.43%, 57.32% final without fill | R17 |
+| Die area, outline fixed at RTL freeze | <= 6,533,136 um2 | 6,533,136 um2 (2,556 um square), fixed in the flow and held by the floorplan check | SO28, R17 |
+| Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO28 |
+| Placed database of the release | repeatable | R17's placed and tree databases equal R15's, and its final database and GDS equal trial D15's, byte for byte | R17 |
+| Turnaround of `make signoff` from a clean checkout | 6 h | 1 h 45 min to GDS (`make gds`), then sign-off 1 h 25 min beside views and own checks (`make signoff`): 3 h 11 min in two calls, on a machine shared with other runs | R17, SO28 |
+| CI, `.ci/run` with its installs | aim 20 min | 18 min 12 s, 10 steps passed on 474b8d1 (run CI21, beside the release run's sign-off) | CI21 |
+| Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO28 |
+| Load | <= 75% | 72.82% | M2, SO28 |
+| Logic cells | planned 31,000 | 58,378 read by sign-off (120,546 synthesis cells) | SO28 |
 
 ## Hand-off views
 
 `make views` writes the following into `build/flow/views/` from the routed
 database. They are build outputs and are not committed. The views of release
-1.3 were written by `make views` on the final database of run R15 (within
+1.3 were written by `make views` on the final database of run R17 (within
 `make signoff`, logs `build/flow/logs/views*.log`). `flow/view_digest.py`
 lists each view's size, SHA-256 and a digest without write time in
 `build/flow/reports/view_digests.txt`. The GDS is written with zero time
@@ -111,12 +104,12 @@ changed, and they were not compared.
 
 | View | File | Made by | Corner or mode | Run |
 |---|---|---|---|---|
-| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R15 |
-| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R15 |
-| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R15 |
-| Netlist | `final.v` | final stage, no supply pins | | R15 |
-| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R15 |
-| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R15 |
+| Layout | `final.gds` | `flow/gds.sh`: seal ring, the kit's metal fill, dense Metal2 to Metal5 fill, Activ and GatPoly fill | | R17 |
+| Abstract | `leyburn_chip.lef` | `write_abstract_lef -bloat_occupied_layers` | | R17 |
+| Timing | `leyburn_chip_slow.lib`, `leyburn_chip_typ.lib`, `leyburn_chip_fast.lib` | `write_timing_model` in func, one OpenROAD session each, with that corner's Liberty and SPEF | slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C | R17 |
+| Netlist | `final.v` | final stage, no supply pins | | R17 |
+| Parasitics | `final.spef`, `final_slow.spef`, `final_fast.spef` | final stage extraction; capacitance scaled by 1.12 and 0.88, as sign-off extracts | nominal, slow, fast | R17 |
+| Constraints | `leyburn_chip_func.sdc`, `leyburn_chip_shift.sdc` | `write_sdc` after the mode's constraints and parasitics | func, shift | R17 |
 
 ## Tools
 
@@ -248,7 +241,7 @@ after it up to the tag change only the documents and run records.
 
 | Release | Figures of commit | Tag | Clean run and sign-off run |
 |---|---|---|---|
-| 1.3 | not yet | none (SO22 and SO25 fail) | R13, SO22 at 414a29c; R15, SO25 at 32a2bbc (the RTL of ea09686); first layouts D7 (SO18, SO19) and R12 (SO20), records from D10 (SO21) and D11 (SO23) |
+| 1.3 | 474b8d1 | `v1.3` | R17, SO28 (`make gds` at 66e26c6, `make signoff` at 474b8d1, the same layout inputs); earlier R13, SO22 at 414a29c and R15, SO25 at 32a2bbc, which failed; first layouts D7 (SO18, SO19) and R12 (SO20), records from D10 (SO21) and D11 (SO23) |
 | 1.2 | 41a73f1 | `v1.2` | R10, SO16; R11, SO17 at 2aa6d0f (antenna check script fixed, same layout) |
 | 1.1 | 5e5ca93 | `v1.1` | R9, SO10 |
 | 1.0.1 | 161249b | `v1.0.1` on ad83e1a | R8, SO9 |
@@ -275,9 +268,12 @@ D11, sign-off SO23). The scheduler then changed once more (below), and the
 release run R15 of that RTL (`make signoff` at 32a2bbc) reads SIGNOFF FAIL
 on the record check alone, with the CORE_CLK skew and the spread of two
 Gray buses over their limits in the own checks. The ECO rounds changed for
-both (commits ad2b32b, 5b6db65, ebcf816 and later; record
-`runs/r15_release_1_3.rst`), and a clean run of them has not been made;
-the release is therefore open and not tagged.
+both (commits ad2b32b, 5b6db65, ebcf816 and 21f1c2a; record
+`runs/r15_release_1_3.rst`). The chip testbench then gained three runs
+for the scheduler's drops, pairing and offset switch (below). The release
+run R17, `make gds` at 66e26c6 and `make signoff` at 474b8d1 in one fresh
+clone, reads SIGNOFF OPEN (SO28) with every own check passing, and its
+final database and GDS equal those of trial D15 byte for byte.
 
 The faults, the mends and the unit-bench runs that show them are listed
 below. Each run fails on the RTL of release 1.2 (c99e2fc, runs U1) and passes
@@ -350,23 +346,24 @@ below against release 1.2. Run D7 is the first layout of the mended RTL
 (372111c, unchanged flow). Run R12 is a clean `make signoff` of 12b22f5,
 whose tree stage cuts leaves that reach registers in places far apart,
 stopped once its GDS was written. Run R13 is the release run of 414a29c and
-R15 that of 32a2bbc, after the last scheduler mend. The records are
+R15 that of 32a2bbc, after the last scheduler mend. Run R17 is the release
+run of the changed ECO rounds. The records are
 `runs/d7_release_1_3.rst`, `runs/r13_release_1_3.rst` and
 `runs/r15_release_1_3.rst`.
 
-| Figure | 1.2 (R10, SO16) | D7 (SO18, CK1) | R12 (SO20, own checks by hand) | R13 (SO22) | R15 (SO25) | Target |
-|---|---|---|---|---|---|---|
-| Register clock-pin slew, typical corner | 122.54 ps | **207.05 ps**, 14 pins of engine 0 bank 7 | 88.75 ps | 88.75 ps | 115.25 ps | <= 150 ps |
-| CORE_CLK insertion and skew | 3.234, 0.516 ns | 3.498, **0.775 ns** | 3.304, 0.558 ns | 3.304, 0.558 ns | 3.479, **0.676 ns** | 3.5, 0.6 ns |
-| DSD_CLK insertion and skew | 1.957, 0.268 ns | 2.187, **0.520 ns** | 1.867, 0.202 ns | 1.869, 0.202 ns | 1.767, 0.085 ns | 3.5, 0.5 ns |
-| SCAN_CLK insertion and skew | 3.305, 0.592 ns | not read | 3.304, 0.558 ns | 3.304, 0.558 ns | not read | 3.5, 0.6 ns |
-| Utilization at the floorplan | 51.10% | **52.61%** | 52.40% | 52.40% | 52.43% | <= 52.5% |
-| Setup, worst (sign-off) | +0.433 ns | +0.282 ns | +0.483 ns | +0.483 ns | +0.505 ns | >= 0 |
-| Hold, worst (sign-off) | +0.005 ns | +0.062 ns | **-0.342 ns** (shift, `spi_cs_n`) | +0.034 ns | +0.045 ns | >= 0 |
-| `power_mw` (estimate) | 53.778 | 56.683 | 54.922 | 54.923 | 56.272 | goal <= 58.5 |
-| `clock_power_mw` (estimate) | 15.856 | not read | 15.578 | 15.579 | 16.840 | goal <= 20.0 |
-| Wire length | 3.747 m | 4.012 m | 3.971 m | 3.970 m | 3.954 m | |
-| Whole sign-off | SIGNOFF OPEN, 27 pass | SIGNOFF FAIL (SO19), only clocks | FAIL on slack (subset run) | **SIGNOFF FAIL**, 26 pass; electrical fails on fanout 9 against 8 at two clock buffers; mutants, routing and the bond-pad slew open on their pending rows | **SIGNOFF FAIL**, 25 pass; record fails on `power_mw`; mutants, routing and the bond-pad slew open on their pending rows | PASS |
+| Figure | 1.2 (R10, SO16) | D7 (SO18, CK1) | R12 (SO20, own checks by hand) | R13 (SO22) | R15 (SO25) | R17 (SO28) | Target |
+|---|---|---|---|---|---|---|---|
+| Register clock-pin slew, typical corner | 122.54 ps | **207.05 ps**, 14 pins of engine 0 bank 7 | 88.75 ps | 88.75 ps | 115.25 ps | 115.25 ps | <= 150 ps |
+| CORE_CLK insertion and skew | 3.234, 0.516 ns | 3.498, **0.775 ns** | 3.304, 0.558 ns | 3.304, 0.558 ns | 3.479, **0.676 ns** | 3.289, 0.457 ns | 3.5, 0.6 ns |
+| DSD_CLK insertion and skew | 1.957, 0.268 ns | 2.187, **0.520 ns** | 1.867, 0.202 ns | 1.869, 0.202 ns | 1.767, 0.085 ns | 1.761, 0.079 ns | 3.5, 0.5 ns |
+| SCAN_CLK insertion and skew | 3.305, 0.592 ns | not read | 3.304, 0.558 ns | 3.304, 0.558 ns | not read | 3.289, 0.553 ns | 3.5, 0.6 ns |
+| Utilization at the floorplan | 51.10% | **52.61%** | 52.40% | 52.40% | 52.43% | 52.43% | <= 52.5% |
+| Setup, worst (sign-off) | +0.433 ns | +0.282 ns | +0.483 ns | +0.483 ns | +0.505 ns | +0.390 ns | >= 0 |
+| Hold, worst (sign-off) | +0.005 ns | +0.062 ns | **-0.342 ns** (shift, `spi_cs_n`) | +0.034 ns | +0.045 ns | +0.049 ns | >= 0 |
+| `power_mw` (estimate) | 53.778 | 56.683 | 54.922 | 54.923 | 56.272 | 56.216 | goal <= 58.5 |
+| `clock_power_mw` (estimate) | 15.856 | not read | 15.578 | 15.579 | 16.840 | 16.783 | goal <= 20.0 |
+| Wire length | 3.747 m | 4.012 m | 3.971 m | 3.970 m | 3.954 m | 3.954 m | |
+| Whole sign-off | SIGNOFF OPEN, 27 pass | SIGNOFF FAIL (SO19), only clocks | FAIL on slack (subset run) | **SIGNOFF FAIL**, 26 pass; electrical fails on fanout 9 against 8 at two clock buffers; mutants, routing and the bond-pad slew open on their pending rows | **SIGNOFF FAIL**, 25 pass; record fails on `power_mw`; mutants, routing and the bond-pad slew open on their pending rows | **SIGNOFF OPEN**, 27 pass; only the bond-pad slew and the bond-pad pins open on their `tool:` rows | PASS |
 
 Causes and what was done:
 
@@ -416,6 +413,7 @@ Causes and what was done:
   and SCAN_CLK at 0.682 ns. Trial D15, `make gds` of 21f1c2a from R15's
   route, passes both own checks: CORE_CLK 3.289/0.457 ns, SCAN_CLK
   3.289/0.553 ns, Gray spread 0.706 ns worst (`runs/r15_release_1_3.rst`).
+  The release run R17 repeats D15's final database and GDS byte for byte.
 
 ## Release 1.2
 
@@ -773,17 +771,12 @@ records.
 Items that do not pass are listed in `signoff/pending`, one row each with
 its figure and the runs that gave it. Apart from those rows:
 
-- Release 1.3 is not signed off and not tagged. Its release run R15
-  (32a2bbc) reads SIGNOFF FAIL (SO25) on the record check alone, because
-  the record came from the layout of the RTL before the last mend, and
-  its own checks fail on CORE_CLK skew (0.676 ns) and the spread of two
-  Gray buses (1.174 and 1.070 ns). The ECO rounds have changed for both,
-  and trial D15, the flow of 21f1c2a on R15's route, passes both checks
-  (CORE_CLK 0.457 ns, SCAN_CLK 0.553 ns, Gray 0.706 ns), as do the other
-  own checks run on it (run OC15), and the whole sign-off on it (run SO27)
-  reads SIGNOFF OPEN with 26 checks passing and only the pending rows
-  open. A clean `make signoff` of the current flow has not been made, so
-  no figure of D15 stands as the release's.
+- Release 1.3 is not signed off: its sign-off SO28 reads SIGNOFF OPEN on
+  the two `tool:` rows of `signoff/pending`. Its release run R17 made the
+  layout with `make gds` at 66e26c6 and the sign-off with `make signoff`
+  at 474b8d1, in the same clone, since the three testbench runs were added
+  while the layout ran; the layout's inputs are equal in both commits and
+  make redid no stage. A single call at 474b8d1 was not made.
 - Weaknesses of the input scheduler's tests, noted and not checked
   further: the unit bench's stand-in for the round controller never stops
   a group that has emptied; `tracker_valid[3:1]` is tied high in the input
