@@ -151,3 +151,4 @@ M10,0946fed,rtl,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 6 in
 R17,474b8d1,final,+0.390,0.000,+0.049,,0,1212161,"release run of 1.3 in one fresh clone, build/ empty: make gds at 66e26c6 (22:42 to 00:27, 1 h 45 min), then git fast-forward to 474b8d1 (testbench, pending and docs only) and make signoff (00:27 to 01:53; no stage redone); placed and tree databases equal R15's (37d2a0b5...0306, 968f8e1c...f200), final database and GDS equal D15's (8e77e67e4806dd5f..., 59ffc6b4468da6f8...); own checks all pass: CORE_CLK 3.289/0.457 ns, SCAN_CLK 3.289/0.553 ns, BCLK0 0.418 ns, DSD_CLK 0.079 ns, Gray spread 0.706 ns, delay 1.264 ns, slew least slack 0.049 ns, 74,777 nets none above Metal5, utilization 52.43%/57.32%, strict antenna 0 markers, scan 3,124/3,124/3,123, reset 0 of 69, bit-exactness 754/754 and 16,993/16,993 with plants; views, signoff and pad-exit report exit 0"
 SO28,474b8d1,final,+0.390,0.000,+0.049,,0,1212161,"sign-off inside R17 (signoff run -j 8, 5,121 s): SIGNOFF OPEN, 27 pass, open only electrical (bond-pad slew) and routing (bond-pad pins) on their tool: rows; mutants 28 of 30 and 19 of 20 (83.3%/85.0% from the twelve design.json runs alone), coverage 99.22%/97.60%, record 19 of 19, goals 5 of 5 (power_mw 56.216, clock_power_mw 16.783, estimates), slack 42 of 42, clocks 25 of 25 (115.25 ps), gatesim 24 of 24, DRC 0, LVS 25 of 25, IR 0.071%"
 CI21,474b8d1,ci,,,,,,,".ci/run with an empty HOME in a fresh clone of 474b8d1, beside R17's sign-off: 10 of 10 steps pass, make ci 1,086 s, .ci/run 1,092 s; signoff-function PARTIAL with mutants 28 of 30 and 19 of 20"
+CI22,2fff1d6,ci,,,,,,,".ci/run with an empty HOME in a fresh clone of 2fff1d6 (tag v1.3), machine otherwise idle: 10 of 10 steps pass, make ci 886 s, .ci/run 891 s; signoff-function PARTIAL with mutants 28 of 30 and 19 of 20"

@@ -82,7 +82,7 @@ own-checks`); both come from the `make signoff` of the release run at
 | Core and die | square | core 1,845.6 x 1,844.64 um, die 2,556 x 2,556 um | SO28 |
 | Placed database of the release | repeatable | R17's placed and tree databases equal R15's, and its final database and GDS equal trial D15's, byte for byte | R17 |
 | Turnaround of `make signoff` from a clean checkout | 6 h | 1 h 45 min to GDS (`make gds`), then sign-off 1 h 25 min beside views and own checks (`make signoff`): 3 h 11 min in two calls, on a machine shared with other runs | R17, SO28 |
-| CI, `.ci/run` with its installs | aim 20 min | 18 min 12 s, 10 steps passed on 474b8d1 (run CI21, beside the release run's sign-off) | CI21 |
+| CI, `.ci/run` with its installs | aim 20 min | 14 min 51 s, 10 steps passed on 2fff1d6, the commit tagged `v1.3` (run CI22); 18 min 12 s on 474b8d1 beside the release run's sign-off (run CI21) | CI22, CI21 |
 | Output underruns, 256x, 48 kHz family, 192 kHz in | 0 | 0 | M2, SO28 |
 | Load | <= 75% | 72.82% | M2, SO28 |
 | Logic cells | planned 31,000 | 58,378 read by sign-off (120,546 synthesis cells) | SO28 |
